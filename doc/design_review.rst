@@ -1,0 +1,202 @@
+Design review
+=============
+
+The specification was checked against the requirements before design work
+started, once for ordinary operation, once for limits, errors and mode
+changes, and once for the budgets. A finding is listed only with a concrete
+case that fails, and the specification carries every fix below. Findings R1 to R13 come from the first
+reading and S1 to S5 from a second reading of the fixed specification.
+
+Bench runs are named as in the testbench: ``workload``, ``nvme_random``,
+``sd_mode``, ``ring``, ``errors``, ``firmware``, ``reset_each``,
+``reset_min`` and ``ready_drops``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With a fixed bank rotation W0 misses its 6-cycle bound. With PRP1 at
+       page + 0x008 and completions of 248, 256 and 8 bytes, the last source
+       beat completes two realigned beats and beat 31 is written at cycle 7.
+       With PRP1 at page + 0x004 or + 0x104 and interleaved tags, two
+       completions meet on one bank, and the one-deep lane either waits a
+       whole turn (9 cycles) or is overwritten and loses 12 bytes.
+     - high
+     - W0 has priority and writes in the cycle after its bank register. The
+       displaced port takes W0's turn, and partial beats are written with
+       dword masks. The worst case is 5 cycles.
+     - ``nvme_random`` with an assertion on every W0 beat, PRP1 offsets
+       0x004, 0x008, 0x104 and 0xFF0, split and interleaved completions
+   * - R2
+     - R0 and R1 had no buffering. A 256-byte MWr is 17 beats, and its header
+       cycle makes R0 miss its bank turn by 4 cycles, so a page took 16 x 20
+       = 320 cycles. A dropped ``ready`` on R1 cost the same.
+     - high
+     - R0 and R1 read up to four beats ahead into reorder buffers, and W1
+       has a lane register per bank.
+     - ``workload`` (page_cycles), ``ready_drops`` on ``pcie_tx`` and
+       ``be_wr``
+   * - R3
+     - A data read answered with UR or CA, or never answered, held its tag,
+       slot and credit for good. Four such commands took all 32 slots, the
+       host's Abort could not be fetched, and CSTS.RDY never fell after CC.EN
+       was cleared. Freeing the tags instead let a late completion land in
+       the slot of a reused tag.
+     - high
+     - A read ends on any status other than SC or on a completion timeout
+       (one shared counter, two epochs). The command ends with Data Transfer
+       Error, a failed fetch sets CSTS.CFS, and a timed-out tag stays unused
+       until the controller is reset.
+     - ``errors`` (UR, CA, dropped completions, CC.EN cleared in traffic)
+   * - R4
+     - ``rst_sd_n`` alone after word 60 of a 128-word write block cleared
+       both FIFO halves while the core-side engine still waited for 68 words.
+       The next block's first 68 words finished the old block, and every
+       later block was shifted. ``rst_core_n`` alone failed the same way from
+       the other side.
+     - high
+     - The SD engine takes the synchronized ``rst_sd_n`` as an abort, the SD
+       side is cleared by the synchronized ``rst_core_n``, and every FIFO
+       word carries a block-start mark.
+     - ``reset_each`` at every word position of a block, ``reset_min`` with
+       both resets together
+   * - R5
+     - A failed PRP list read went straight to the completion writer. The CQ
+       entry and interrupt went out with up to 16 chunks still in flight,
+       which then wrote host memory that the host had taken back and gave a
+       second completion.
+     - medium
+     - Errors go into the status collection of ``cmd_exec``, which stops
+       issuing chunks and posts one entry after every issued chunk has
+       reported.
+     - ``errors`` with a list read failing mid-command, checking that no
+       data or second entry follows the entry
+   * - R6
+     - Revision B built on the database of revision A would carry the admin
+       reserve, which is not yet approved, and any miss of revision A.
+     - medium
+     - Both ECOs go on the frozen base, each on its own.
+     - sign-off timing of ``nfe_reva`` and ``nfe_revb``, each started from
+       the base
+   * - R7
+     - The CQ entry could win transmit arbitration over the last MWr of its
+       own data, and the interrupt was requested before the entry was
+       accepted. The host could see an entry without its data, or an
+       interrupt without an entry.
+     - medium
+     - A command completes only after its last MWr is accepted on
+       ``pcie_tx``, and an interrupt is requested only after its entry is
+       accepted.
+     - ``workload`` and ``nvme_random``, whose host model checks each entry
+       against its data and each interrupt against its entry
+   * - R8
+     - With PRP1 at page + 0xFF0 and the completions of tag B ahead of tag A,
+       the slot was marked full from the tag table while slot beat 0 still
+       sat in a lane, so R1 sent 16 stale bytes. Submission entries and PRP
+       list entries had the same race.
+     - medium
+     - A slot or entry becomes full or valid when its last outstanding beat
+       has been written into the macro, counted from a done mark carried with
+       every beat.
+     - ``nvme_random`` with an assertion that no slot or entry is read before
+       its last write, and that case
+   * - R9
+     - Reads and writes mixed one to one put 272 MWr beats, 8 MRds and the
+       CQ entries on the transmit stream, at least 284.5 beats a page, so 280
+       cycles cannot be met in mixed traffic.
+     - medium
+     - The 280-cycle target holds for each direction alone. Fetches take up
+       to four entries a request, and the mixed figure is reported beside
+       the target.
+     - ``workload`` (page_cycles, mixed_page_cycles)
+   * - R10
+     - Firmware commands were passed on undecoded, so nothing gave their
+       length or direction. Identify moves 4 KB and Get Log Page 512 bytes,
+       and Create I/O CQ moves nothing although its opcode's direction bits
+       say host to controller.
+     - medium
+     - The back end sends transfer requests (direction, byte count, offset)
+       on the status link, and data moves only on those.
+     - ``firmware`` with Identify, a 512-byte Get Log Page and Create I/O CQ
+   * - R11
+     - Skew taken over clock-gate pins cannot meet 0.6 ns. A gate driving a
+       140-bit register spread over 1.6 mm arrives 0.9 to 1.0 ns ahead of its
+       flops.
+     - medium
+     - Skew and insertion are measured at flop and SRAM clock pins. Gates sit
+       among their flops, each gating at most 64 bits of one macro column.
+     - clock report after clock tree synthesis and after routing, every
+       corner
+   * - R12
+     - An SRAM clock offset of up to 1.0 ns puts the 13 SRAM clock pins
+       outside the 0.6 ns skew window, from which the targets exempt nothing.
+     - medium
+     - SRAM clock pins count in the skew, and any offset stays inside the
+       window. About 1,500 hold buffers are budgeted on the SRAM inputs.
+     - clock report, sign-off timing (hold at both corners)
+   * - R13
+     - The clock fanout limit is 8 and the tree builder fills leaves to 8,
+       so an ECO flop on an existing leaf breaks the limit or goes to a
+       distant leaf.
+     - medium
+     - At least two free-running leaves of at most six sinks are kept near
+       ``slot_mgr`` and near ``prp_walker``, found by query in the ECO
+       scripts.
+     - clock report of the base, sign-off timing of each revision
+   * - S1
+     - A 512-byte write chunk with PRP1 at page + 0xF00 is read as two
+       requests on tags A and B. Tag A ends with UR, the slot and credit were
+       released at once, and another command claimed the slot. Tag B's
+       completions then wrote 256 bytes into that command's data.
+     - high
+     - A slot and its credit are released only when every tag aimed at the
+       slot has ended and all accepted beats are written. The error waits in
+       the status collection until then.
+     - ``errors`` with one of two tags of a slot failing
+   * - S2
+     - CC.EN was cleared while a Read had data in a slot and its MWr not yet
+       sent. RDY fell once every tag had settled, the host set up new queues
+       and buffers, and the old MWr then wrote into them.
+     - high
+     - RDY falls only when every tag has completed or timed out, every
+       back-end command has ended or been acknowledged as ABORTED, every slot
+       is free, and ``pcie_tx`` has accepted the last MWr.
+     - ``errors`` (CC.EN cleared with reads and writes in flight)
+   * - S3
+     - The synchronized ``rst_sd_n`` reset the SD engine in ``clk_core``. It
+       dropped ``be_cmd_valid`` in the middle of a READ before acceptance,
+       and it freed the slot while the back end still sent ``be_rd`` beats
+       into it, which then landed in the next SD command's data.
+     - high
+     - ``rst_sd_n`` is only an abort request on the SD engine, which is reset
+       by ``rst_core_n`` alone. The engine sends ABORT and keeps its slots
+       and credits until ABORTED.
+     - ``reset_each`` and ``reset_min`` in ``sd_mode`` traffic
+   * - S4
+     - ``pcie_rx`` waited for ``pcie_tx`` to take each BAR0 read completion.
+       With ``pcie_tx`` held by the link for lack of host credit, a BAR0 read
+       stopped ``pcie_rx``, the completions of the block's own reads queued
+       behind it, and the host credit was never returned.
+     - high
+     - ``pcie_rx`` never waits for ``pcie_tx``. It holds up to 4 BAR0 reads,
+       the non-posted credit advertised for this function, and drops and
+       counts a fifth.
+     - ``ready_drops`` on ``pcie_tx`` with BAR0 reads during ``nvme_random``
+       traffic
+   * - S5
+     - A completion with EP set and status SC was taken as good. Poisoned
+       data went to flash, and a poisoned submission entry or PRP list entry
+       was executed. Ending the tag at once on EP made the rest of its
+       completions look unexpected.
+     - high
+     - EP is a failed read for data, submission entries and PRP lists. The
+       data is discarded, and the tag stays allocated until its byte count
+       is exhausted or it times out. A status other than SC still ends the
+       request at once.
+     - ``errors`` (poisoned completions for data, entries and lists)

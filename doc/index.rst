@@ -1,0 +1,10 @@
+NFE
+===
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   design_review
+   protocol_models

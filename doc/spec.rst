@@ -1,0 +1,965 @@
+NFE specification
+=================
+
+NFE is the NVMe front end, with SD-mode fallback, of an SD Express card
+controller in IHP SG13G2. It is one flat level, ``nfe``, with 13 SRAM macros
+and about 31,000 standard cells, and its core clock runs at 133 MHz (7.5 ns)
+at the slow corner (1.08 V, 125 C).
+
+At initialization the block latches one of two modes from the strap
+``mode_nvme``. In NVMe mode it exchanges PCIe transaction-layer packets with
+the data link layer on the west edge, fetches commands from the host's
+submission queues, moves data between host memory and 512-byte staging slots,
+and exchanges the slots with the flash back end on the east edge. In SD mode
+the PCIe ports are quiet, and block commands from the SD link layer on the
+south edge cross asynchronous FIFOs onto the same slots and back-end links.
+The register ring on the north edge configures the block and reads its
+status.
+
+Ports, formats, registers, reset behaviour and the outcome of colliding
+requests are specified in *Ports and registers*.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 36 40
+
+   * - clock
+     - period
+     - source and entry
+     - loads
+   * - ``clk_core``
+     - 7.5 ns
+     - PCIe PHY, west edge at the southwest corner
+     - everything not listed below
+   * - ``clk_sd``
+     - 10.0 ns
+     - SD link layer, south edge
+     - SD side of the SD FIFOs, SD command and response registers
+   * - ``clk_ring``
+     - 40.0 ns
+     - register ring, north edge
+     - ring node
+
+The three clocks are mutually asynchronous, and there are no generated or
+divided clocks. Every register group of eight bits or more with a load enable
+is clocked through a ``clock_gate`` wrapper (an integrated gate whose test
+enable is ``scan_en``).
+
+Each domain has its own active-low reset (``rst_core_n``, ``rst_sd_n``,
+``rst_ring_n``), asserted asynchronously and released through a
+``reset_sync`` wrapper of two flops. A foreign reset only clears crossing
+structures, through a two-flop ``sync_ff`` of the receiving clock, and raises
+the abort request of the SD command engine. The SD command engine itself is
+reset only by ``rst_core_n``. On the synchronized ``rst_sd_n`` it stops, sends
+ABORT to the back end, and keeps its slots and credits until the back end
+acknowledges with ABORTED. This keeps a slot from being reused while the back
+end may still write it.
+
+The minimum reset lengths follow from the slowest clock that must see each
+reset. A low pulse of four cycles of the receiving clock is sampled by a
+two-flop synchronizer with two cycles to spare, and the structure behind it
+sees a clear of at least two cycles.
+
+.. list-table:: Reset lengths
+   :header-rows: 1
+   :widths: 16 40 14 30
+
+   * - reset
+     - slowest clock that must see it
+     - minimum
+     - derivation
+   * - ``rst_core_n``
+     - ``clk_ring`` (ring handshake), also ``clk_sd``
+     - 160 ns
+     - 4 x 40 ns
+   * - ``rst_sd_n``
+     - ``clk_sd`` (SD FIFO halves), also ``clk_core``
+     - 40 ns
+     - 4 x 10 ns
+   * - ``rst_ring_n``
+     - ``clk_ring``, also ``clk_core`` (handshake)
+     - 160 ns
+     - 4 x 40 ns
+
+The synchronized ``rst_sd_n`` stays low for two ``clk_sd`` cycles after the
+port rises, so ``clk_core`` sees a low of at least 60 ns (eight core cycles).
+The core logic leaves reset two ``clk_core`` edges after
+``rst_core_n`` rises.
+
+The mode is synchronized and captured on the first ``clk_core`` edge after the
+core reset is released, and it is held until the next core reset.
+
+The sign-off modes are ``func`` (every clock at its period, ``scan_en`` and
+``scan_mode`` at 0) and ``shift`` (every clock at 40 ns from its own port,
+``scan_en`` and ``scan_mode`` at 1).
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 12 18
+
+   * - unit
+     - function
+     - estimated cells
+     - measured cells
+   * - ``pcie_rx``
+     - input register, TLP decode, BAR0 registers and doorbells, read queue of
+       four BAR0 reads, completion routing by tag
+     - 2,000
+     - to be measured at first synthesis
+   * - ``cpl_align``
+     - dword realignment of completion data to its destination offset
+     - 2,000
+     - to be measured at first synthesis
+   * - ``tag_table``
+     - ``NUM_TAGS`` read tags: destination, bytes left, owner, failed mark,
+       timeout
+     - 3,700
+     - to be measured at first synthesis
+   * - ``queue_mgr``
+     - admin and four I/O queue pairs, round-robin arbitration
+     - 2,300
+     - to be measured at first synthesis
+   * - ``sq_fetch``
+     - submission entry fetch into the 64-entry command store
+     - 1,300
+     - to be measured at first synthesis
+   * - ``cmd_exec``
+     - command decode and table, 512-byte chunks, firmware hand-off, status
+       collection
+     - 2,600
+     - to be measured at first synthesis
+   * - ``prp_walker``
+     - PRP1, PRP2 and list handling, PRP cache of 512 entries, slot claims
+     - 2,200
+     - to be measured at first synthesis
+   * - ``slot_mgr``
+     - 32 slots, one-cycle claim, release, credit count
+     - 1,000
+     - to be measured at first synthesis
+   * - ``stage_xbar``
+     - 4x4 crossbar of W0, W1, R0 and R1 to four banks, W1 lanes, R0 and R1
+       read-ahead
+     - 9,000
+     - to be measured at first synthesis
+   * - ``host_dma``
+     - host read requests and tag allocation, memory writes of read data,
+       transmit realignment
+     - 1,800
+     - to be measured at first synthesis
+   * - ``cq_writer``
+     - completion entries through the CQ staging macro, interrupt requests
+     - 900
+     - to be measured at first synthesis
+   * - ``pcie_tx``
+     - transmit arbitration and TLP assembly (MRd, MWr, CplD)
+     - 1,800
+     - to be measured at first synthesis
+   * - ``be_if``
+     - back-end command, status, credit and data links
+     - 1,000
+     - to be measured at first synthesis
+   * - ``sd_front``
+     - SD FIFOs and the SD command engine
+     - 1,500
+     - to be measured at first synthesis
+   * - ``ring_node``, ``reg_file``
+     - ring node in ``clk_ring``, register file in ``clk_core``, handshake
+     - 1,300
+     - to be measured at first synthesis
+   * - wrappers
+     - ``sram_256x64``, ``sram_64x64``, ``clock_gate``, ``sync_ff``,
+       ``reset_sync``, ``async_fifo``
+     - 300
+     - to be measured at first synthesis
+
+The estimates add up to about 34,000 cells at 32 tags, and hold buffers on the
+SRAM inputs add about 1,500 at layout. ``NUM_TAGS`` is set at the first
+synthesis, within 16 to 48, to come nearest 31,000 cells. The tag table is the
+unit that scales with it.
+
+Commands Read (02h), Write (01h) and Flush (00h) on the I/O queues are
+executed by hardware. Every other command is handed to the back end as a
+firmware command carrying its 64-byte entry. Its data moves through slots only
+on transfer requests from the back end, which give direction, byte count and
+offset, because the block does not decode those commands' lengths. The I/O
+queues are configured over the register ring by firmware when it handles
+Create I/O Queue.
+
+Ordering follows from one rule at each hand-off. A command that moves data to
+the host completes only after its last back-end status has arrived and its
+last memory write has been accepted on ``pcie_tx``. An interrupt is requested
+only after the CQ entry that it reports has been accepted. Since ``pcie_tx``
+is one ordered stream of posted writes, the host sees data, then the entry,
+then the message.
+
+Every error is reported into the status collection of ``cmd_exec``, which
+records the first error, stops issuing chunks and posts one CQ entry after
+every issued chunk has reported and released its slot. A slot and its credit
+are released only when every tag aimed at that slot has ended and all of its
+accepted beats have been written, and the error is held in the status
+collection until then. A completion with EP set is a failed read, for data,
+submission entries and PRP lists alike. Its tag stays allocated until the
+remaining completions have arrived or it times out, so they are not taken as
+unexpected.
+
+CSTS.RDY falls after CC.EN is cleared only when every tag has completed or
+timed out, every back-end command has ended or its abort has been acknowledged
+(ABORTED), all slots are free, and ``pcie_tx`` has accepted the last memory
+write. ``pcie_rx`` never waits for ``pcie_tx``, and it holds up to four BAR0
+reads, which is the non-posted credit advertised for this function. Without
+that, a BAR0 read waiting for ``pcie_tx`` behind the block's own read requests,
+whose completions wait behind it on ``pcie_rx``, would deadlock the two
+streams.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 7 25 20
+
+   * - store
+     - macro
+     - count
+     - organization
+     - instances
+   * - staging banks 0 to 3
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 8
+     - per bank 256 x 128, lo and hi macros side by side
+     - ``bank0_lo`` to ``bank3_hi``
+   * - command store
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - 256 x 128, 64 entries of four beats
+     - ``cmd_store_lo``, ``cmd_store_hi``
+   * - PRP cache
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - 256 x 128, two entries a row
+     - ``prp_cache_lo``, ``prp_cache_hi``
+   * - CQ staging
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - 64 x 64, 32 entries of two words
+     - ``cq_stage``
+
+The staging buffer holds 32 slots of 512 bytes (16 KB). Beat ``k`` of slot
+``s`` is in bank ``k mod 4`` at row ``8s + k/4``, so a stream of beats visits
+the banks in turn. Every macro is single-port, and the macro inside each
+wrapper is ``u_macro``.
+
+The read path sets the SRAM rules. Clock to ``A_DOUT`` is 5.15 ns at the slow
+corner. With the macro clock up to 0.6 ns late against the capturing flop
+(the skew window) and 0.25 ns of setup uncertainty, 7.5 - 5.15 - 0.6 - 0.25 =
+1.50 ns remain for wire and flop setup. Each output bit is therefore captured
+by a flop placed at its pin with no logic in between, and no macro drives
+another.
+
+Input hold at the slow corner is 0.85 ns for the address and 1.05 ns for data
+and bit mask, against about 0.6 ns of clock to output and wire from the
+driving flops. With the macro clock up to 0.6 ns late and 50 ps of hold
+uncertainty, a data pin needs up to 1.05 + 0.6 + 0.05 - 0.6 = 1.10 ns of added
+delay. One delay buffer per input pin gives the hold budget:
+
+.. list-table:: SRAM input pins
+   :header-rows: 1
+   :widths: 30 10 40 20
+
+   * - macros
+     - count
+     - pins each (address, data, mask, control)
+     - total
+   * - staging banks
+     - 8
+     - 8 + 64 + 64 + 3
+     - 1,112
+   * - command store and PRP cache
+     - 4
+     - 8 + 64 + 0 + 3
+     - 300
+   * - CQ staging
+     - 1
+     - 6 + 64 + 0 + 3
+     - 73
+   * - total
+     -
+     -
+     - 1,485
+
+``A_DLY`` is tied high and the BIST inputs are tied inactive. The staging
+banks use ``A_BM`` as dword write enables, because realigned first and last
+beats are partial. The other macros tie ``A_BM`` high. Figures that rest on
+the macros' timing model are estimates until they are checked at sign-off.
+
+
+Data paths
+----------
+
+The crossbar connects four ports to the four banks. W0 carries realigned
+completion data (NVMe) or SD write data (SD mode), W1 carries back-end read
+data, R0 feeds host writes on ``pcie_tx`` (NVMe) or SD read data (SD mode),
+and R1 feeds back-end write data. In cycle ``t`` port ``p`` owns bank
+``(t + p) mod 4``.
+
+W0 has priority. Its beat is written into the bank that it needs in the cycle
+after it enters the W0 bank register, and the port that owned that bank in
+that cycle takes W0's turn instead. Partial beats are written with their
+dword masks, so two completions that meet on one row need no merge. W1 has a
+lane register for each bank, and R0 and R1 each read up to four beats ahead
+(one a bank) into a reorder buffer. A displaced turn, a TLP header cycle or a
+dropped ``ready`` therefore does not show as a gap in a stream.
+
+A completion beat is written into its bank at most 6 cycles after the west
+port register captures the last source dword that it needs.
+
+.. list-table:: W0 latency
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - cycles
+     - worst case
+   * - port register
+     - 1
+     - 1
+   * - realign register (2 for the second beat completed by a last source
+       beat)
+     - 1
+     - 2
+   * - W0 bank register
+     - 1
+     - 1
+   * - bank write
+     - 1
+     - 1
+   * - total against the bound of 6
+     -
+     - 5
+
+When a completion header reads its tag's entry (bytes left and next offset)
+while the realign register still holds the last beat of an earlier completion
+of the same tag, the header takes that beat's updated entry instead of the
+table. The bypass stays active during the extra realign cycle. The model of
+the completion pipeline in *Protocol models* needs it to place every beat at
+its offset.
+
+The realign output reaches the W0 bank registers in the channels in one cycle,
+across up to 2.1 mm, so no logic other than the register's load enable stands
+on that path.
+
+A slot is full, and a command-store or PRP-cache entry valid, when its last
+outstanding beat has been written into the macro, not when the byte count of
+its tag reaches zero. A done mark travels with each beat through the realign
+and bank registers and is counted per slot. The same holds for slot data from
+the back end, whose DONE is passed on only after the last ``be_rd`` beat is in
+its bank.
+
+A slot claim completes in one cycle. A registered request from one of four
+claimants (NVMe read, NVMe write, firmware command, SD command) is granted in
+round-robin order, the lowest free slot of 32 is picked, the credit count is
+compared with zero, and the busy bit and the credit count are updated at the
+same edge. The routed base keeps at least 2.0 ns of setup slack at the slow
+corner on every path through the claim. The admin reserve of revision A adds
+about 40 gates there (a compare of the free-slot count against two, gating
+every grant except the firmware claimant's), and the 2.0 ns covers that logic
+and the detour of ECO cells placed in the free space beside ``slot_mgr``.
+
+
+Throughput and sizing
+---------------------
+
+One beat (16 bytes) moves per cycle in each direction. A 4 KB page with its
+PRP cached takes at most 280 cycles in each direction, which is 4,096 bytes in
+2.1 us, or 15.6 Gb/s. This holds for a maximum payload size of 256 bytes, a
+maximum read request size of 512 bytes, host completions of 256 bytes or more,
+and a host round trip of up to 1 us (133 cycles).
+
+At 256-byte TLPs a page is 16 TLPs of 64 payload dwords and a 3 or 4 dword
+header, which is 17 beats each because every TLP starts in dword 0 of a beat.
+The busy stream therefore carries 16 x 17 = 272 beats a page, and at most 8
+cycles a page remain for doorbells, submission fetches and CQ entries.
+Submission fetches take up to four entries a request to fit.
+
+With reads and writes mixed one to one, the transmit stream carries for each
+pair of 4 KB commands the read's 272 MWr beats, the write's 8 MRd beats
+(512 bytes each), two CQ entries of 2 beats and half a fetch request. That is
+284.5 beats, so about 285 cycles a page are set by the link. This figure is
+reported beside the target rather than held to 280.
+
+Read tags must cover the round trip at full rate. At 16 bytes a cycle and 133
+cycles, 2,128 bytes are in flight, which is 5 tags at a 512-byte read request
+size, 9 at 256 bytes and 17 at 128 bytes. The planned 32 tags cover the
+smallest request size with the fetch and PRP list reads beside it, and 16 is
+the least that keeps full rate at 256 bytes and above.
+
+The 32 slots (16 KB) hold a slot from its claim until its release. For a host
+write that is the host round trip, the 32-cycle fill and the back end's
+acceptance, about 200 cycles, so 32 slots of 32 beats leave the back end a
+wide margin before claims stall.
+
+
+Floorplan
+---------
+
+Core outline
+~~~~~~~~~~~~
+
+The core is sized so that standard cells and macros fill 46% of it, as a
+rectangle of 1.6:1 with the long side east-west. Utilization is the area of
+standard cells and macros over the core area, as OpenROAD reports it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - 12 macros of 784.48 x 118.78 um
+     - 1,118,166 um2
+   * - 1 macro of 784.48 x 64.36 um
+     - 50,489 um2
+   * - macros
+     - 1.169 mm2
+   * - standard cells (estimate)
+     - 0.70 mm2
+   * - core at 46%
+     - (1.169 + 0.70) / 0.46 = 4.06 mm2
+   * - outline at 1.6:1
+     - 2,550 x 1,595 um
+
+The cell area is re-derived from the first synthesis, and the outline follows
+it. The outline is rounded to the placement site (0.48 x 3.78 um).
+
+Macro array
+~~~~~~~~~~~
+
+The twelve 256x64 macros form an array of two columns and six rows at the
+east side of the core. The lo macros (bits 63:0) form the west column and the
+hi macros the east column, 40 um apart, so the array is 2 x 784.48 + 40 =
+1,609 um wide. A strip of about 160 um is left along the east edge for the
+back-end registers, which puts the array's west side at about x = 781 um.
+Every macro in a column sits at the same x, so bit ``i`` of every bank lies on
+one column and the crossbar is built bit-sliced in the channels under those
+pins.
+
+.. list-table:: Rows from the south
+   :header-rows: 1
+   :widths: 12 28 20 40
+
+   * - row
+     - store
+     - orientation
+     - channel
+   * - 1
+     - bank 0
+     - flipped, pins up
+     - A
+   * - 2
+     - bank 1
+     - pins down
+     - A
+   * - 3
+     - bank 2
+     - flipped, pins up
+     - B
+   * - 4
+     - bank 3
+     - pins down
+     - B
+   * - 5
+     - command store
+     - flipped, pins up
+     - C
+   * - 6
+     - PRP cache
+     - pins down
+     - C
+
+Each pair of rows faces a horizontal channel of 170 um, and the backs of
+neighbouring pairs are 30 um apart. The array is 3 x (2 x 118.78 + 170) + 2 x
+30 = 1,283 um tall, which leaves 312 um of the core height for a south band
+(``sd_front`` and the clock trunk) and a north band (ring node, register file
+and the CQ staging macro).
+
+Channel height
+~~~~~~~~~~~~~~
+
+Channels A and B each hold half of ``stage_xbar`` and the hold buffers of
+their four macros, about 5,000 cells or 103,000 um2 at the average cell area
+of the estimate (20.6 um2). Over the 1,609 um length this is 64 um of full
+rows, or about 107 um at a local density of 60%. The W0, R0, W1 and R1 buses
+run east-west on Metal3 and Metal5, because Metal1 to Metal4 are blocked over
+the macros. Since the crossbar is bit-sliced, W0 and R0 bits end at their own
+column and W1 and R1 enter from the east, so at most about 300 bus and control
+wires pass any point of a channel. That is 150 tracks on each of the two
+layers, of the 354 that a 170 um channel has at the 0.48 um pitch. A channel
+of 170 um (45 rows) leaves the cells at about 40% density and the buses at
+under half of the horizontal tracks, which is the margin for the macro pin
+access and the local crossbar wiring. Channel C holds the capture flops and
+write registers of the command store and PRP cache and keeps the same height
+so that the three channels are alike.
+
+Regions and pins
+~~~~~~~~~~~~~~~~
+
+The west region (about 781 x 1,595 um) holds ``pcie_rx``, ``pcie_tx``,
+``tag_table``, ``cpl_align``, ``host_dma``, ``queue_mgr``, ``sq_fetch``,
+``cmd_exec``, ``prp_walker`` and ``slot_mgr``, with the slot manager at the
+mouths of the channels. The CQ staging macro sits in the northwest corner
+with its pins facing south. The south band holds ``sd_front``, and the north
+band holds the ring node and the register file.
+
+Pins follow their interfaces by edge, on Metal3 on the west and east edges and
+on Metal2 on the north and south edges, ordered to match the bit order of the
+data path.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 48 14 26
+
+   * - edge
+     - interfaces
+     - pins
+     - layer
+   * - west
+     - ``pcie_*``, ``clk_core`` (south end), ``rst_core_n``, ``mode_nvme``
+     - 303
+     - Metal3
+   * - east
+     - ``be_*``
+     - 499
+     - Metal3
+   * - south
+     - ``sd_*``, ``clk_sd``, ``rst_sd_n``
+     - 123
+     - Metal2
+   * - north
+     - ``ring_*``, ``scan_*``, ``clk_ring``, ``rst_ring_n``
+     - 42
+     - Metal2
+
+The 499 east pins over the 1,283 um beside the array are about 2.6 um apart,
+more than five Metal3 tracks each.
+
+
+Clock tree
+----------
+
+``clk_core`` enters at the southwest corner. Its trunk runs east along the
+south band and north along the array's west side into the channels, where
+most of its loads are. Insertion delay is at most 3.0 ns and skew at most
+0.6 ns, matching the PHY-side blocks, at every corner. Both are measured from
+the ``clk_core`` port to the clock pins of its flops and SRAMs, and clock-gate
+pins are not sinks of that measure. The SRAM clock pins count in the skew, so
+any useful offset of a macro clock stays inside the 0.6 ns window.
+
+.. list-table:: Insertion delay budget
+   :header-rows: 1
+   :widths: 60 40
+
+   * - section
+     - budget
+   * - port to the channel mouths (south band and array west side, up to
+       about 2 mm)
+     - 1.8 ns
+   * - channel spines (up to 1.6 mm east)
+     - 0.7 ns
+   * - clock gate and last buffer level
+     - 0.5 ns
+   * - total
+     - 3.0 ns
+
+Clock gates are placed among the flops that they drive, and each gates at
+most 64 bits of one macro column, so at most one buffer level follows a gate.
+The fanout limit of 8 holds on clock nets too. ``clk_sd`` and ``clk_ring``
+drive small trees in their bands and have no insertion target.
+
+
+Power grid and IR drop
+----------------------
+
+The grid has Metal1 rails, Metal5 stripes east-west and TopMetal1 stripes
+north-south. TopMetal2 is left for chip power, and the block's supply pins are
+its TopMetal1 stripes. The macros' Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) are crossed by the Metal5 stripes of a macro grid.
+
+Static IR drop is held to 3% per rail (36 mV of the 1.2 V nominal supply, on
+VDD and on VSS alike). It is analysed with feed points where assumed chip TopMetal2 straps
+(east-west, 10 um wide, 200 um pitch) cross the TopMetal1 stripes. The drop in
+the chip's TopMetal2 and package is the chip's share and is not part of the
+block's 3%. Within the block the budget is shared out as follows, and the
+stripe widths and pitches are chosen to meet it:
+
+.. list-table:: IR budget per rail
+   :header-rows: 1
+   :widths: 60 40
+
+   * - section
+     - budget
+   * - TopMetal1 stripes and vias from the feed points
+     - 6 mV
+   * - Metal5 stripes and via stacks to Metal1
+     - 15 mV
+   * - Metal1 rails and macro supply pins
+     - 15 mV
+   * - total
+     - 36 mV
+
+The analysis uses the activity of the sustained workload run.
+
+
+Test
+----
+
+Full scan uses ten chains, each in one clock domain: chains 0 to 7 on
+``clk_core``, chain 8 on ``clk_sd`` and chain 9 on ``clk_ring``. Chains are
+stitched by location after global placement, the core chains are balanced,
+and no chain ends on the first stage of a synchronizer. Clock gates pass the
+clock while ``scan_en`` is high, and ``scan_mode`` bypasses the reset
+synchronizers. Shift runs at 25 MHz on every clock. Chain lengths are to be
+measured at first synthesis.
+
+
+Late changes
+------------
+
+Two functional ECOs go on the frozen routed base, each on its own, so either
+revision can ship without the other. Revision A (``nfe_reva``) adds the admin
+reserve to the slot claim, which keeps two slots for admin commands. Revision
+B (``nfe_revb``) adds the PRP offset check, which reports a non-zero offset in
+a PRP list entry into the status collection of ``cmd_exec`` with status PRP
+Offset Invalid (13h). Each ECO adds at most 200 cells, moves at most 2% of
+instances, and leaves SRAMs, pins, grid and clock tree as they are.
+
+.. list-table:: Provisions in the base
+   :header-rows: 1
+   :widths: 40 60
+
+   * - provision
+     - for
+   * - at least 2.0 ns of setup slack through the slot claim
+     - revision A
+   * - error path from ``prp_walker`` to the status collection, used in the
+       base by failed PRP list reads
+     - revision B
+   * - free placement area beside ``slot_mgr`` and ``prp_walker``
+     - both
+   * - near each of those two areas, at least two free-running clock leaf
+       nets with at most six sinks, found by query in the ECO scripts
+     - new flops of both
+   * - new flops stitched into the nearest scan chain
+     - both
+
+The leaves are kept below the fanout limit of 8, because the tree builder
+fills leaves to 8 and a new flop would otherwise break the limit or go to a
+distant leaf.
+
+
+Internal interfaces
+-------------------
+
+Every interface below is in ``clk_core``, uses valid/ready where it has both,
+and is active high. A pulse lasts one cycle. The units on the A side are
+``pcie_rx``, ``pcie_tx``, ``tag_table``, ``cpl_align``, ``stage_xbar``,
+``host_dma``, ``slot_mgr`` and ``be_if``. The units on the B side are
+``queue_mgr``, ``sq_fetch``, ``cmd_exec``, ``prp_walker``, ``cq_writer``,
+``sd_front``, ``ring_node``, ``reg_file`` and the top ``nfe``.
+
+Controller registers and doorbells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 22 40
+
+   * - signal
+     - width
+     - direction
+     - meaning
+   * - ``cc_en``
+     - 1
+     - ``pcie_rx`` to B
+     - CC.EN
+   * - ``cc_shn``
+     - 2
+     - ``pcie_rx`` to B
+     - CC.SHN
+   * - ``aqa``
+     - 32
+     - ``pcie_rx`` to B
+     - AQA
+   * - ``asq``, ``acq``
+     - 64 each
+     - ``pcie_rx`` to B
+     - admin queue bases
+   * - ``intms``
+     - 5
+     - ``pcie_rx`` to B
+     - interrupt mask
+   * - ``csts_rdy``, ``csts_cfs``
+     - 1 each
+     - B to ``pcie_rx``
+     - CSTS.RDY, CSTS.CFS
+   * - ``csts_shst``
+     - 2
+     - B to ``pcie_rx``
+     - CSTS.SHST
+   * - ``db_valid``
+     - 1
+     - ``pcie_rx`` to ``queue_mgr``
+     - doorbell pulse
+   * - ``db_queue``
+     - 3
+     - ``pcie_rx`` to ``queue_mgr``
+     - queue 0 to 4
+   * - ``db_is_cq``
+     - 1
+     - ``pcie_rx`` to ``queue_mgr``
+     - 1 for a CQ head, 0 for an SQ tail
+   * - ``db_value``
+     - 16
+     - ``pcie_rx`` to ``queue_mgr``
+     - new tail or head
+
+Host reads
+~~~~~~~~~~
+
+``sq_fetch``, ``prp_walker`` and ``cmd_exec`` share one arbitrated request
+port in ``host_dma``. ``host_dma`` splits a request at the maximum read
+request size and at 4 KB, and allocates the tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - signal
+     - width
+     - meaning
+   * - ``rd_req_valid``, ``rd_req_ready``
+     - 1 each
+     - request handshake (B to ``host_dma``)
+   * - ``rd_req_addr``
+     - 64
+     - host address
+   * - ``rd_req_bytes``
+     - 13
+     - 4 to 4096, a multiple of 4
+   * - ``rd_req_dest``
+     - 2
+     - 0 slot, 1 command store, 2 PRP cache
+   * - ``rd_req_dest_addr``
+     - 14
+     - slot: slot ``[13:9]`` and byte offset ``[8:0]``. Command store and PRP
+       cache: byte address 0 to 4095, row ``[11:4]``
+   * - ``rd_req_owner``
+     - 7
+     - command id, 64 for the fetch
+   * - ``rd_end_valid``
+     - 1
+     - pulse, once per original request (``host_dma`` to B)
+   * - ``rd_end_owner``, ``rd_end_dest``, ``rd_end_dest_addr``
+     - 7, 2, 14
+     - as in the request
+   * - ``rd_end_err``
+     - 1
+     - any part failed or timed out
+
+``rd_end`` is given after every beat of every part has been written into its
+macro and every tag of the request has ended. A failed part's slot therefore
+stays held until the other tags aimed at it have ended.
+
+Host writes and CQ entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - signal
+     - width
+     - meaning
+   * - ``wr_req_valid``, ``wr_req_ready``
+     - 1 each
+     - request handshake (B to ``host_dma``)
+   * - ``wr_req_addr``
+     - 64
+     - host address
+   * - ``wr_req_bytes``
+     - 13
+     - byte count
+   * - ``wr_req_slot``
+     - 5
+     - source slot
+   * - ``wr_req_offset``
+     - 9
+     - byte offset in the slot
+   * - ``wr_req_owner``
+     - 7
+     - command id
+   * - ``wr_end_valid``
+     - 1
+     - pulse when the last MWr of the request has been accepted by
+       ``pcie_tx``
+   * - ``wr_end_owner``, ``wr_end_slot``
+     - 7, 5
+     - as in the request
+   * - ``cq_tlp_valid``, ``cq_tlp_ready``
+     - 1 each
+     - CQ entry handshake (``cq_writer`` to ``pcie_tx``)
+   * - ``cq_tlp_addr``
+     - 64
+     - host address of the entry
+   * - ``cq_tlp_data``
+     - 128
+     - the 16-byte entry
+   * - ``cq_tlp_done``
+     - 1
+     - pulse when the entry's eop beat has been accepted
+
+Slot claims and back end
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - signal
+     - width
+     - meaning
+   * - ``claim_req``
+     - 4
+     - 0 NVMe read, 1 NVMe write, 2 firmware, 3 SD. A registered level held
+       until granted
+   * - ``claim_gnt``
+     - 4
+     - grant pulse
+   * - ``claim_slot``
+     - 5
+     - granted slot, valid with the grant
+   * - ``release_valid``
+     - 4
+     - one release port per claimant group
+   * - ``release_slot``
+     - 4 x 5
+     - slot of each release port, taking effect in the next cycle
+   * - ``credits``
+     - 6
+     - credit count (``slot_mgr`` to B)
+   * - ``bc_valid``, ``bc_ready``
+     - 1 each
+     - back-end command handshake (B to ``be_if``)
+   * - ``bc_op``, ``bc_id``, ``bc_slot``, ``bc_last``
+     - 3, 7, 5, 1
+     - as ``be_cmd``
+   * - ``bc_data``
+     - 128
+     - as ``be_cmd_data``
+   * - ``bc_bytes``
+     - 10
+     - bytes that ``be_if`` sends from the slot on ``be_wr`` after a WRITE or
+       an XFER from the host (0 means 512)
+   * - ``bs_valid``, ``bs_ready``
+     - 1 each
+     - back-end status handshake (``be_if`` to B)
+   * - ``bs_op``, ``bs_id``, ``bs_slot``
+     - 2, 7, 5
+     - as ``be_sts``
+   * - ``bs_data``
+     - 64
+     - as ``be_sts_data``
+
+``be_if`` reads the slot through R1 for ``be_wr``. A DONE for a READ chunk or
+for an XFER to the host is passed on only after the slot's last ``be_rd`` beat
+has been written into its bank. ``be_credit_valid`` reaches ``slot_mgr``
+through ``be_if``.
+
+SD data, aligned writes and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - signal
+     - width
+     - meaning
+   * - ``sdw_valid``, ``sdw_ready``
+     - 1 each
+     - SD write beat on W0 (``sd_front`` to ``stage_xbar``)
+   * - ``sdw_slot``, ``sdw_beat``
+     - 5, 5
+     - slot and beat
+   * - ``sdw_data``
+     - 128
+     - beat data
+   * - ``sdw_last``
+     - 1
+     - slot complete after this beat
+   * - ``sdw_done``
+     - 1
+     - pulse, with the slot, when the last beat is in the bank
+   * - ``sdr_req_valid``, ``sdr_req_ready``, ``sdr_req_slot``
+     - 1, 1, 5
+     - request to read a whole slot (32 beats) on R0
+   * - ``sdr_valid``, ``sdr_ready``, ``sdr_data``, ``sdr_last``
+     - 1, 1, 128, 1
+     - SD read beats from R0
+   * - ``aw_valid``
+     - 1
+     - aligned write pulse (``cpl_align`` to ``cmd_exec`` or ``prp_walker``)
+   * - ``aw_dest``
+     - 2
+     - 1 command store, 2 PRP cache
+   * - ``aw_row``, ``aw_mask``
+     - 8, 4
+     - macro row and dword enables
+   * - ``aw_data``
+     - 128
+     - beat data
+   * - ``err_pulse``
+     - 1
+     - one pulse per counted error (A to ``reg_file``)
+   * - ``timeout_pulse``
+     - 1
+     - one pulse per timed-out tag
+   * - ``timeout_limit``
+     - 32
+     - epoch length (``reg_file`` to ``tag_table``)
+   * - ``nvme_mode``
+     - 1
+     - latched mode, distributed by ``nfe``
+   * - ``core_rst_n``
+     - 1
+     - synchronized core reset, distributed by ``nfe``
+
+An aligned write must be performed into the macro in the cycle in which it is
+presented, because ``host_dma`` gives ``rd_end`` one cycle after the last beat.
+Writes therefore have priority over the owner's reads. The command store
+macros are instantiated in ``cmd_exec``, the PRP cache macros in
+``prp_walker`` and the CQ staging macro in ``cq_writer``.
+
+
+Sign-off names
+--------------
+
+The level is ``nfe`` and the revisions are ``nfe_reva`` and ``nfe_revb``. All
+three use the same locked limits. The modes are ``func`` and ``shift``, and
+the clocks are named as their ports. Top instances are ``u_`` followed by the
+module name, and the reset synchronizers are ``u_reset_sync_core``,
+``u_reset_sync_sd`` and ``u_reset_sync_ring``.
+
+The sustained workload prints ``FIGURE page_cycles N``, the larger of the
+host-read and host-write cycles per 4 KB page, each measured over at least 16
+pages of traffic in one direction. It also prints ``FIGURE mixed_page_cycles
+N`` for reads and writes mixed one to one. The first is held to 280, and the
+second is reported beside it.

@@ -1,0 +1,40 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = nfe
+export DESIGN_NICKNAME = nfe
+
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+export SDC_FILE = flow/nfe.sdc
+
+# pinned to the thread budget of a shared machine
+export NUM_CORES = 8
+
+# macros
+SRAM_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/gds/$(m).gds)
+export CORNERS = slow fast
+
+# synthesis
+# Map at the slow corner, where the 7.5 ns target is set. The area script of
+# ABC maps for delay and gave faster logic on this kit than the speed script.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export ABC_AREA = 1
+# Flat, because the units meet on valid/ready registers and flops keep their
+# hierarchical names, which is what path reports by unit need.
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# ABC's buffers come out before the floorplan is sized; repair_design buffers
+# again from placement.
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION = 46
+# height over width, for a core 1.6 times as wide as it is tall
+export CORE_ASPECT_RATIO = 0.625
+
+# placement and repair
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0

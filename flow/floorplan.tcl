@@ -1,0 +1,45 @@
+set input build/nfe/1_synth.odb
+source flow/load.tcl
+
+# abc buffers
+if {$::env(REMOVE_ABC_BUFFERS)} {
+    remove_buffers
+}
+
+# core size
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect $::env(CORE_ASPECT_RATIO)
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set site_width 0.48
+set row_height 3.78
+set core_area [expr {$area / $utilization}]
+set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
+
+# The margin leaves room for pins and matches whole sites and rows.
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "floorplan: cells and macros %.0f um2, core %.2f x %.2f um" $area $core_width $core_height]
+
+# tracks
+# One grid of 0.48 by 0.42 on Metal1 to Metal5 matches the cells' pins; the
+# platform's own tracks miss them and slow the router.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
+report_design_area
+write_db build/nfe/2_floorplan.odb

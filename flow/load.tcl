@@ -1,0 +1,36 @@
+set_thread_count 8
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach sram $srams {
+    read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+}
+
+read_db $input
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Any warning while the SDC is read, such as a name that matches nothing,
+# stops the stage.
+rename ::sta::sta_warn ::sta::sta_warn_logged
+proc ::sta::sta_warn {id message} {
+    error "STA-$id $message"
+}
+read_sdc flow/nfe.sdc
+rename ::sta::sta_warn {}
+rename ::sta::sta_warn_logged ::sta::sta_warn
+
+source $platform/setRC.tcl
+
+proc check_constraints {} {
+    set report [sta::with_output_to_variable output { check_setup -verbose }]
+    if {[string trim $output] ne ""} {
+        puts $output
+        error "check_setup found unconstrained or unclocked paths"
+    }
+}

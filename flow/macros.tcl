@@ -1,0 +1,128 @@
+set input build/nfe/2_floorplan.odb
+source flow/load.tcl
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set site_width 0.48
+set row_height 3.78
+
+# find the srams
+set macros {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        lappend macros $inst
+    }
+}
+proc find_macro {macros name} {
+    set found {}
+    foreach inst $macros {
+        if {[regexp "(^|\[./\])${name}\[./\]u_macro\$" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macros: expected one instance $name, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+if {[llength $macros] != 13} {
+    error "macros: expected 13 srams, found [llength $macros]"
+}
+
+proc snap {value origin step} {
+    return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+# array of twelve
+# Two columns at the east side, lo bits west and hi bits east, 40 um apart,
+# with a 160 um strip for the back-end registers along the east edge. From
+# the south the rows face each other in pairs across channels A, B and C.
+set bank [find_macro $macros bank0_lo]
+set width [expr {[[$bank getMaster] getWidth] / double($dbu)}]
+set height [expr {[[$bank getMaster] getHeight] / double($dbu)}]
+set east_strip 160.0
+set column_gap 40.0
+set channel 170.0
+set back_gap 30.0
+set hi_x [snap [expr {$core_x1 - $east_strip - $width}] 0 $site_width]
+set lo_x [snap [expr {$hi_x - $column_gap - $width}] 0 $site_width]
+set stack [expr {6 * $height + 3 * $channel + 2 * $back_gap}]
+set y [expr {$core_y0 + ($core_y1 - $core_y0 - $stack) / 2}]
+
+# Pins are on the bottom edge, so MX faces them north and R0 south.
+set rows {
+    bank0     MX
+    bank1     R0
+    bank2     MX
+    bank3     R0
+    cmd_store MX
+    prp_cache R0
+}
+set row_y {}
+foreach {name orient} $rows {
+    set row_bottom [snap $y $core_y0 $row_height]
+    lappend row_y $row_bottom
+    foreach {half x} [list lo $lo_x hi $hi_x] {
+        set inst [find_macro $macros ${name}_$half]
+        place_macro -exact -macro_name [$inst getName] -location [list $x $row_bottom] -orientation $orient
+    }
+    set y [expr {$y + $height + ($orient eq "MX" ? $channel : $back_gap)}]
+}
+
+# cq staging
+set cq [find_macro $macros cq_stage]
+set cq_height [expr {[[$cq getMaster] getHeight] / double($dbu)}]
+set cq_y [snap [expr {$core_y1 - $cq_height}] $core_y0 $row_height]
+if {$cq_y + $cq_height > $core_y1} {
+    set cq_y [expr {$cq_y - $row_height}]
+}
+place_macro -exact -macro_name [$cq getName] -location [list $core_x0 $cq_y] -orientation R0
+
+foreach inst $macros {
+    $inst setPlacementStatus FIRM
+}
+
+# keep-outs
+# Rows stop 10 um short of every macro. The 30 um gaps between the backs of
+# neighbouring pairs and the 40 um gaps between the columns are closed along
+# the macros, because cells there could only be reached around the array and
+# no TopMetal1 stripe of both supplies falls inside them.
+set halo 10.0
+proc block_area {block dbu x0 y0 x1 y1} {
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+foreach {lower upper} {1 2 3 4} {
+    block_area $block $dbu [expr {$lo_x - $halo}] [expr {[lindex $row_y $lower] + $height}] \
+        [expr {$hi_x + $width + $halo}] [lindex $row_y $upper]
+}
+foreach bottom $row_y {
+    block_area $block $dbu [expr {$lo_x + $width}] $bottom $hi_x [expr {$bottom + $height}]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Standard cells are not placed yet, so check_placement waits for the place
+# stage. Macros must lie in the core, on the site grid and apart.
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macros: [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % round($site_width * $dbu) != 0} {
+        error "macros: [$inst getName] is off the site grid"
+    }
+    foreach other $macros {
+        if {$other eq $inst} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "macros: [$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+report_design_area
+write_db build/nfe/2_macros.odb

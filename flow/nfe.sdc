@@ -1,0 +1,140 @@
+source /opt/signoff/sdc.tcl
+
+# Sign-off names its mode. The flow leaves SIGNOFF_MODE unset and times the
+# functional clocks with scan_en and scan_mode free, so that repair also sees
+# the shift paths.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+    error "nfe.sdc: unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "shift"} {
+    set period(clk_core) 40.0
+    set period(clk_sd) 40.0
+    set period(clk_ring) 40.0
+} else {
+    set period(clk_core) 7.5
+    set period(clk_sd) 10.0
+    set period(clk_ring) 40.0
+}
+foreach clock {clk_core clk_sd clk_ring} {
+    create_clock -name $clock -period $period($clock) [get_ports $clock]
+}
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan_en and scan_mode are static within each sign-off mode: 0 in func, 1 in shift
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [get_ports -filter "direction == output" pcie_*]
+set_load 0.020 [get_ports -filter "direction == output" be_*]
+set_load 0.015 [get_ports -filter "direction == output" sd_*]
+set_load 0.010 [get_ports -filter "direction == output" ring_*]
+set_load 0.010 [get_ports scan_out*]
+
+# Port delays count from the mean arrival at each clock's registers once the
+# tree is built, and from the ideal clock before.
+foreach clock {clk_core clk_sd clk_ring} {
+    set arrival($clock) [at_mean_arrival $clock]
+}
+
+# pcie, west edge
+set pcie_in [get_ports -filter "direction == input" pcie_*]
+set pcie_out [get_ports -filter "direction == output" pcie_*]
+set_input_delay {*}$arrival(clk_core) -max 2.6 $pcie_in
+set_input_delay {*}$arrival(clk_core) -min 0.0 $pcie_in
+set_output_delay {*}$arrival(clk_core) -max 2.6 $pcie_out
+set_output_delay {*}$arrival(clk_core) -min 0.0 $pcie_out
+
+# flash back end, east edge
+set be_in [get_ports -filter "direction == input" be_*]
+set be_out [get_ports -filter "direction == output" be_*]
+set_input_delay {*}$arrival(clk_core) -max 3.4 $be_in
+set_input_delay {*}$arrival(clk_core) -min 0.0 $be_in
+set_output_delay {*}$arrival(clk_core) -max 3.4 $be_out
+set_output_delay {*}$arrival(clk_core) -min 0.0 $be_out
+
+# sd link, south edge
+set sd_in [get_ports -filter "direction == input" sd_*]
+set sd_out [get_ports -filter "direction == output" sd_*]
+set_input_delay {*}$arrival(clk_sd) -max 4.0 $sd_in
+set_input_delay {*}$arrival(clk_sd) -min 0.0 $sd_in
+set_output_delay {*}$arrival(clk_sd) -max 4.0 $sd_out
+set_output_delay {*}$arrival(clk_sd) -min 0.0 $sd_out
+
+# register ring, north edge
+set ring_in [get_ports -filter "direction == input" ring_*]
+set ring_out [get_ports -filter "direction == output" ring_*]
+set_input_delay {*}$arrival(clk_ring) -max 16.0 $ring_in
+set_input_delay {*}$arrival(clk_ring) -min 0.0 $ring_in
+set_output_delay {*}$arrival(clk_ring) -max 16.0 $ring_out
+set_output_delay {*}$arrival(clk_ring) -min 0.0 $ring_out
+
+# scan, north edge
+# Every scan port gets 40% of its chain clock's period, which is the 16 ns
+# shift budget at 40 ns and keeps the functional clocks reachable in the flow.
+set scan_budget(clk_core) [expr {0.4 * $period(clk_core)}]
+set scan_budget(clk_sd) [expr {0.4 * $period(clk_sd)}]
+set scan_budget(clk_ring) [expr {0.4 * $period(clk_ring)}]
+set_input_delay {*}$arrival(clk_core) -max $scan_budget(clk_core) [get_ports {scan_en scan_mode}]
+set_input_delay {*}$arrival(clk_core) -min 0.0 [get_ports {scan_en scan_mode}]
+for {set chain 0} {$chain < 10} {incr chain} {
+    if {$chain < 8} {
+        set clock clk_core
+    } elseif {$chain == 8} {
+        set clock clk_sd
+    } else {
+        set clock clk_ring
+    }
+    set_input_delay {*}$arrival($clock) -max $scan_budget($clock) [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$arrival($clock) -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$arrival($clock) -max $scan_budget($clock) [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$arrival($clock) -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
+
+# asynchronous inputs
+# Each takes its own domain's clock only to be a timed start point. Resets and
+# the mode strap enter two-flop synchronizers (in shift, the reset bypass too),
+# so the bound below replaces the clock relation and holds the wire to one core
+# period.
+set_input_delay {*}$arrival(clk_core) 0.0 [get_ports {rst_core_n mode_nvme}]
+set_input_delay {*}$arrival(clk_sd) 0.0 [get_ports rst_sd_n]
+set_input_delay {*}$arrival(clk_ring) 0.0 [get_ports rst_ring_n]
+set async_in [get_ports {rst_core_n rst_sd_n rst_ring_n mode_nvme}]
+set_max_delay -ignore_clock_latency 7.5 -from $async_in
+# no hold relation exists with an unclocked strap or reset
+set_false_path -hold -from $async_in
+
+# clock domain crossings
+# The three clocks are asynchronous. Each crossing lands in a synchronizer or
+# in data held stable until a synchronized handshake, so its delay is bounded
+# to one core period, which keeps Gray pointers and held words within one
+# capture cycle of each other.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_core] -to [get_clocks clk_sd]
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_sd] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# hold between unrelated clocks has no meaning, the bound above stays
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sd]
+set_false_path -hold -from [get_clocks clk_sd] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

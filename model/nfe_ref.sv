@@ -1,0 +1,666 @@
+`timescale 1ns/1ps
+
+package nfe_ref_pkg;
+
+  // page kinds
+  localparam int PG_SQ      = 1;
+  localparam int PG_CQ      = 2;
+  localparam int PG_LIST    = 3;
+  localparam int PG_DATA    = 4;
+  localparam int PG_RETIRED = 5;
+
+  // opcodes
+  localparam bit [7:0] OP_FLUSH    = 8'h00;
+  localparam bit [7:0] OP_WRITE    = 8'h01;
+  localparam bit [7:0] OP_READ     = 8'h02;
+  localparam bit [7:0] OP_GET_LOG  = 8'h02;
+  localparam bit [7:0] OP_CREATE_SQ = 8'h01;
+  localparam bit [7:0] OP_CREATE_CQ = 8'h05;
+  localparam bit [7:0] OP_IDENTIFY = 8'h06;
+  localparam bit [7:0] OP_GET_FEAT = 8'h0A;
+  localparam bit [7:0] OP_FW_DL    = 8'h11;
+  localparam bit [7:0] OP_DSM      = 8'h09;
+
+  // status fields, {SCT, SC}
+  localparam bit [10:0] SC_OK       = 11'h000;
+  localparam bit [10:0] SC_INVALID  = 11'h002;
+  localparam bit [10:0] SC_TRANSFER = 11'h004;
+  localparam bit [10:0] SC_MEDIA    = 11'h281;
+
+  // injected host faults
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_UR   = 1;
+  localparam int FAULT_CA   = 2;
+  localparam int FAULT_EP   = 3;
+  localparam int FAULT_DROP = 4;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s", message);
+    $finish;
+  endfunction
+
+  function automatic bit [31:0] flash_pattern(longint lba, int word);
+    bit [31:0] mix;
+    mix = lba[31:0] * 32'h9E3779B1 ^ word * 32'h85EBCA6B ^ lba[63:32];
+    return {mix[31:16], lba[7:0] ^ mix[15:8], word[7:0]};
+  endfunction
+
+  function automatic bit [31:0] firmware_pattern(bit [15:0] cid, int offset);
+    return {cid, 16'h0} ^ (offset * 32'h01000193) ^ 32'h7F4A7C15;
+  endfunction
+
+  class nfe_cmd;
+    int        serial;
+    int        sqid;
+    int        sq_slot;
+    bit [7:0]  opcode;
+    bit [15:0] cid;
+    bit [31:0] nsid;
+    bit [1:0]  psdt;
+    longint    slba;
+    int        nlb;
+    bit [63:0] prp1;
+    bit [63:0] prp2;
+    bit [31:0] cdw10;
+    bit [31:0] cdw11;
+    int        bytes;
+    bit        to_host;
+    bit        hardware;
+    bit [63:0] pages[$];
+    bit [63:0] lists[$];
+    bit [31:0] data[];
+    bit        written[];
+    int        written_count;
+    bit        chunk_seen[int];
+    bit [10:0] expect_status;
+    bit        status_free;
+    bit [31:0] expect_dw0;
+    int        xfer_to_host[$];
+    int        xfer_bytes[$];
+    int        xfer_offset[$];
+    bit [10:0] final_status;
+    bit [31:0] final_dw0;
+    bit        final_hold;
+    int        fault;
+    longint    fault_offset;
+    int        fault_on_list;
+    int        late_offset;
+    int        late_cycles;
+    int        chunk_error;
+    bit [10:0] chunk_error_status;
+    bit        done;
+    bit        dropped;
+    int        be_id;
+    int        submit_cycle;
+    int        done_cycle;
+
+    function new();
+      be_id = -1;
+      fault_offset = -1;
+      late_offset = -1;
+      chunk_error = -1;
+      fault_on_list = -1;
+    endfunction
+
+    function automatic bit [63:0] data_address(int offset);
+      int first;
+      int page_index;
+      first = 4096 - prp1[11:0];
+      if (offset < first)
+        return prp1 + offset;
+      page_index = 1 + (offset - first) / 4096;
+      return pages[page_index] + (offset - first) % 4096;
+    endfunction
+  endclass
+
+  class nfe_page;
+    int     kind;
+    int     queue;
+    nfe_cmd cmd;
+    int     base_offset;
+  endclass
+
+  class nfe_queue;
+    int        id;
+    bit [63:0] sq_base;
+    bit [63:0] cq_base;
+    int        sq_size;
+    int        cq_size;
+    int        vector;
+    bit        irq_enable;
+    bit        enabled;
+    int        sq_tail;
+    int        sq_tail_rung;
+    int        sq_head_seen;
+    int        cq_tail;
+    bit        phase;
+    int        cq_head_rung;
+    int        cq_consumed;
+    nfe_cmd    slot_cmd[int];
+    int        outstanding;
+  endclass
+
+  class nfe_ref;
+    bit [31:0] host_mem[longint];
+    nfe_page   page_map[longint];
+    bit [31:0] flash[longint];
+    bit        flash_unknown[longint];
+    nfe_cmd    lba_owner[longint];
+    nfe_cmd    active[$];
+    nfe_cmd    by_cid[int];
+    nfe_queue  queue[5];
+    longint    next_low_page;
+    longint    next_high_page;
+    int        serial;
+    bit [15:0] next_cid;
+    longint    next_lba;
+    int        cycle;
+    int        completed;
+    int        entries_posted;
+    bit [4:0]  irq_mask;
+    bit        admin_irq_enable;
+    int        vector_entries[8];
+    int        vector_uncovered[8];
+    int        vector_uncovered_cycle[8];
+    bit        irq_active;
+    int        irq_vector_active;
+    bit        disabled;
+    int        host_writes;
+
+    function new();
+      next_low_page = 64'h0000_0000_1000_0000 >> 12;
+      next_high_page = 64'h0000_0002_0000_0000 >> 12;
+      next_lba = 1000;
+      admin_irq_enable = 1;
+      for (int q = 0; q < 5; q++) begin
+        queue[q] = new();
+        queue[q].id = q;
+      end
+    endfunction
+
+    // host memory
+
+    function automatic bit [63:0] alloc_page(int kind, bit high);
+      nfe_page page;
+      bit [63:0] address;
+      page = new();
+      page.kind = kind;
+      if (high) begin
+        address = next_high_page << 12;
+        next_high_page++;
+      end else begin
+        address = next_low_page << 12;
+        next_low_page++;
+      end
+      page_map[address >> 12] = page;
+      return address;
+    endfunction
+
+    function automatic nfe_page page_of(bit [63:0] address);
+      if (page_map.exists(address >> 12))
+        return page_map[address >> 12];
+      return null;
+    endfunction
+
+    function automatic bit [31:0] read_dword(bit [63:0] address);
+      if (host_mem.exists(address >> 2))
+        return host_mem[address >> 2];
+      return 32'h0;
+    endfunction
+
+    function automatic void write_dword(bit [63:0] address, bit [31:0] value);
+      host_mem[address >> 2] = value;
+    endfunction
+
+    function automatic void retire_page(bit [63:0] page_address);
+      nfe_page page;
+      page = page_of(page_address);
+      if (page == null)
+        return;
+      page.kind = PG_RETIRED;
+      page.cmd = null;
+      for (int d = 0; d < 1024; d++)
+        host_mem.delete((page_address >> 2) + d);
+    endfunction
+
+    // flash
+
+    function automatic bit [31:0] flash_word(longint lba, int word);
+      longint key;
+      key = lba * 128 + word;
+      if (flash.exists(key))
+        return flash[key];
+      return flash_pattern(lba, word);
+    endfunction
+
+    function automatic longint alloc_lba(int blocks);
+      longint lba;
+      lba = next_lba;
+      next_lba += blocks + 3;
+      return lba;
+    endfunction
+
+    // queues
+
+    function automatic void set_queue(int q, int sq_size, int cq_size, int vector, bit irq_enable, bit high);
+      nfe_queue entry;
+      entry = queue[q];
+      if (entry.sq_base != 0) begin
+        for (int p = 0; p < (entry.sq_size * 64 + 4095) / 4096; p++)
+          retire_page(entry.sq_base + p * 4096);
+        retire_page(entry.cq_base);
+      end
+      entry.sq_size = sq_size;
+      entry.cq_size = cq_size;
+      entry.vector = vector;
+      entry.irq_enable = irq_enable;
+      entry.sq_base = alloc_page(PG_SQ, high);
+      page_map[entry.sq_base >> 12].queue = q;
+      for (int p = 1; p < (sq_size * 64 + 4095) / 4096; p++) begin
+        bit [63:0] extra;
+        extra = alloc_page(PG_SQ, high);
+        page_map[extra >> 12].queue = q;
+        if (extra != entry.sq_base + p * 4096)
+          fail("sq pages not contiguous");
+      end
+      entry.cq_base = alloc_page(PG_CQ, high);
+      page_map[entry.cq_base >> 12].queue = q;
+      restart_queue(q);
+    endfunction
+
+    function automatic void restart_queue(int q);
+      nfe_queue entry;
+      entry = queue[q];
+      entry.sq_tail = 0;
+      entry.sq_tail_rung = 0;
+      entry.sq_head_seen = 0;
+      entry.cq_tail = 0;
+      entry.phase = 1;
+      entry.cq_head_rung = 0;
+      entry.cq_consumed = 0;
+      entry.outstanding = 0;
+      entry.slot_cmd.delete();
+      for (longint d = 0; d < entry.cq_size * 4; d++)
+        host_mem[(entry.cq_base >> 2) + d] = 32'h0;
+      entry.enabled = 1;
+    endfunction
+
+    function automatic bit sq_has_room(int q);
+      nfe_queue entry;
+      entry = queue[q];
+      if (!entry.enabled)
+        return 0;
+      if ((entry.sq_tail + 1) % entry.sq_size == entry.sq_head_seen)
+        return 0;
+      return (entry.outstanding < entry.cq_size - 1);
+    endfunction
+
+    // commands
+
+    function automatic nfe_cmd new_cmd(int q, bit [7:0] opcode);
+      nfe_cmd cmd;
+      cmd = new();
+      serial++;
+      cmd.serial = serial;
+      cmd.sqid = q;
+      cmd.opcode = opcode;
+      while (by_cid.exists(next_cid))
+        next_cid++;
+      cmd.cid = next_cid;
+      next_cid++;
+      cmd.nsid = 1;
+      cmd.hardware = (q != 0) && (opcode == OP_READ || opcode == OP_WRITE || opcode == OP_FLUSH);
+      return cmd;
+    endfunction
+
+    // Builds PRP1, PRP2 and any list pages for the command's data. A list that
+    // would run past its page is chained through the page's last entry.
+    function automatic void build_prps(nfe_cmd cmd, int first_offset, int list_offset, bit high);
+      int first;
+      int page_count;
+      bit [63:0] page_address;
+      nfe_page page;
+      first = 4096 - first_offset;
+      page_count = (cmd.bytes <= first) ? 1 : 1 + (cmd.bytes - first + 4095) / 4096;
+      cmd.pages.delete();
+      cmd.lists.delete();
+      for (int p = 0; p < page_count; p++) begin
+        page_address = alloc_page(PG_DATA, high ^ (p % 3 == 2));
+        page = page_of(page_address);
+        page.cmd = cmd;
+        page.base_offset = (p == 0) ? -first_offset : first + (p - 1) * 4096;
+        cmd.pages.push_back(page_address);
+      end
+      cmd.prp1 = cmd.pages[0] + first_offset;
+      cmd.prp2 = 0;
+      if (page_count == 2)
+        cmd.prp2 = cmd.pages[1];
+      else if (page_count > 2) begin
+        bit [63:0] list_page;
+        bit [63:0] entry_address;
+        int remaining;
+        int p;
+        list_page = alloc_page(PG_LIST, high);
+        page_of(list_page).cmd = cmd;
+        cmd.lists.push_back(list_page);
+        entry_address = list_page + list_offset;
+        cmd.prp2 = entry_address;
+        p = 1;
+        while (p < page_count) begin
+          remaining = page_count - p;
+          if (entry_address[11:0] == 12'hFF8 && remaining > 1) begin
+            list_page = alloc_page(PG_LIST, high);
+            page_of(list_page).cmd = cmd;
+            cmd.lists.push_back(list_page);
+            write_dword(entry_address, list_page[31:0]);
+            write_dword(entry_address + 4, list_page[63:32]);
+            entry_address = list_page;
+          end else begin
+            write_dword(entry_address, cmd.pages[p][31:0]);
+            write_dword(entry_address + 4, cmd.pages[p][63:32]);
+            entry_address += 8;
+            p++;
+          end
+        end
+      end
+    endfunction
+
+    // Fills the data that the command moves: host data for transfers to the
+    // device, the predicted data for transfers to the host.
+    function automatic void fill_data(nfe_cmd cmd);
+      cmd.data = new[cmd.bytes / 4];
+      cmd.written = new[cmd.bytes / 4];
+      cmd.written_count = 0;
+      for (int d = 0; d < cmd.bytes / 4; d++) begin
+        if (cmd.hardware && cmd.opcode == OP_READ)
+          cmd.data[d] = flash_word(cmd.slba + d / 128, d % 128);
+        else if (cmd.to_host)
+          cmd.data[d] = firmware_pattern(cmd.cid, d * 4);
+        else
+          cmd.data[d] = $urandom;
+        if (!cmd.to_host)
+          write_dword(cmd.data_address(d * 4), cmd.data[d]);
+      end
+    endfunction
+
+    function automatic void claim_lbas(nfe_cmd cmd);
+      for (int b = 0; b <= cmd.nlb; b++)
+        lba_owner[cmd.slba + b] = cmd;
+    endfunction
+
+    function automatic void finish_lbas(nfe_cmd cmd);
+      for (int b = 0; b <= cmd.nlb; b++)
+        if (lba_owner.exists(cmd.slba + b) && lba_owner[cmd.slba + b] == cmd)
+          lba_owner.delete(cmd.slba + b);
+    endfunction
+
+    function automatic bit lba_busy(longint lba, int nlb);
+      for (int b = 0; b <= nlb; b++)
+        if (lba_owner.exists(lba + b) || flash_unknown.exists(lba + b))
+          return 1;
+      return 0;
+    endfunction
+
+    // Writes the entry at the host tail of its submission queue.
+    function automatic void place_entry(nfe_cmd cmd);
+      nfe_queue entry;
+      bit [63:0] address;
+      bit [31:0] dw[16];
+      entry = queue[cmd.sqid];
+      for (int d = 0; d < 16; d++)
+        dw[d] = 0;
+      dw[0] = {cmd.cid, cmd.psdt, 6'h0, cmd.opcode};
+      dw[1] = cmd.nsid;
+      dw[6] = cmd.prp1[31:0];
+      dw[7] = cmd.prp1[63:32];
+      dw[8] = cmd.prp2[31:0];
+      dw[9] = cmd.prp2[63:32];
+      if (cmd.hardware) begin
+        dw[10] = cmd.slba[31:0];
+        dw[11] = cmd.slba[63:32];
+        dw[12] = cmd.nlb;
+      end else begin
+        dw[10] = cmd.cdw10;
+        dw[11] = cmd.cdw11;
+      end
+      address = entry.sq_base + entry.sq_tail * 64;
+      for (int d = 0; d < 16; d++)
+        write_dword(address + d * 4, dw[d]);
+      cmd.sq_slot = entry.sq_tail;
+      entry.slot_cmd[entry.sq_tail] = cmd;
+      entry.sq_tail = (entry.sq_tail + 1) % entry.sq_size;
+      entry.outstanding++;
+      by_cid[cmd.cid] = cmd;
+      active.push_back(cmd);
+      cmd.submit_cycle = cycle;
+    endfunction
+
+    function automatic bit [31:0] entry_dword(nfe_cmd cmd, int d);
+      return read_dword(queue[cmd.sqid].sq_base + cmd.sq_slot * 64 + d * 4);
+    endfunction
+
+    // host side checks
+
+    function automatic string check_read(bit [63:0] address, int bytes, output nfe_page page);
+      page = page_of(address);
+      if (page == null)
+        return $sformatf("MRd to unowned host address %h", address);
+      case (page.kind)
+        PG_SQ, PG_LIST:
+          return "";
+        PG_DATA: begin
+          int offset;
+          offset = page.base_offset + address[11:0];
+          if (page.cmd.to_host)
+            return $sformatf("MRd from to-host buffer %h (cid %h)", address, page.cmd.cid);
+          if (offset < 0 || offset + bytes > page.cmd.bytes)
+            return $sformatf("MRd %h +%0d outside buffer of cid %h", address, bytes, page.cmd.cid);
+          return "";
+        end
+        default:
+          return $sformatf("MRd from %s page %h", page.kind == PG_RETIRED ? "retired" : "queue", address);
+      endcase
+    endfunction
+
+    function automatic string host_write(bit [63:0] address, bit [31:0] value);
+      nfe_page page;
+      nfe_cmd cmd;
+      int offset;
+      page = page_of(address);
+      if (page == null)
+        return $sformatf("MWr to unowned host address %h", address);
+      if (disabled)
+        return $sformatf("MWr to %h after CSTS.RDY fell", address);
+      if (page.kind != PG_DATA)
+        return $sformatf("MWr data to page kind %0d at %h", page.kind, address);
+      cmd = page.cmd;
+      if (!cmd.to_host)
+        return $sformatf("MWr into to-device buffer %h of cid %h", address, cmd.cid);
+      offset = page.base_offset + address[11:0];
+      if (offset < 0 || offset >= cmd.bytes)
+        return $sformatf("MWr %h outside buffer of cid %h (offset %0d)", address, cmd.cid, offset);
+      if (cmd.written[offset / 4])
+        return $sformatf("MWr %h written twice (cid %h offset %0d)", address, cmd.cid, offset);
+      if (value !== cmd.data[offset / 4])
+        return $sformatf("MWr data at %h cid %h offset %0d is %h, expected %h", address, cmd.cid, offset,
+                         value, cmd.data[offset / 4]);
+      cmd.written[offset / 4] = 1;
+      cmd.written_count++;
+      host_writes++;
+      write_dword(address, value);
+      return "";
+    endfunction
+
+    // CQ entries
+
+    function automatic string cq_entry(bit [63:0] address, bit [31:0] dw[4], output nfe_cmd cmd);
+      nfe_page page;
+      nfe_queue entry;
+      nfe_queue sq;
+      int slot;
+      int head;
+      bit [10:0] status;
+      cmd = null;
+      page = page_of(address);
+      if (disabled)
+        return $sformatf("CQ entry at %h after CSTS.RDY fell", address);
+      if (page == null || page.kind != PG_CQ)
+        return $sformatf("16-byte MWr to %h is not in a CQ", address);
+      entry = queue[page.queue];
+      slot = (address - entry.cq_base) / 16;
+      if (address[3:0] != 0 || slot >= entry.cq_size)
+        return $sformatf("CQ %0d entry at bad address %h", entry.id, address);
+      if (slot != entry.cq_tail)
+        return $sformatf("CQ %0d entry at slot %0d, expected %0d", entry.id, slot, entry.cq_tail);
+      if ((entry.cq_tail + 1) % entry.cq_size == entry.cq_head_rung)
+        return $sformatf("CQ %0d written while full (head %0d)", entry.id, entry.cq_head_rung);
+      if (dw[3][16] != entry.phase)
+        return $sformatf("CQ %0d slot %0d phase %0d", entry.id, slot, dw[3][16]);
+      if (dw[2][31:16] != entry.id)
+        return $sformatf("CQ %0d entry names SQ %0d", entry.id, dw[2][31:16]);
+      if (!by_cid.exists(dw[3][15:0]))
+        return $sformatf("CQ %0d entry for unknown cid %h", entry.id, dw[3][15:0]);
+      cmd = by_cid[dw[3][15:0]];
+      if (cmd.sqid != entry.id)
+        return $sformatf("cid %h of SQ %0d completed on CQ %0d", cmd.cid, cmd.sqid, entry.id);
+      status = {dw[3][27:25], dw[3][24:17]};
+      if (!cmd.status_free && status != cmd.expect_status)
+        return $sformatf("cid %h status %h, expected %h", cmd.cid, status, cmd.expect_status);
+      if (dw[1] != 0)
+        return $sformatf("cid %h DW1 %h", cmd.cid, dw[1]);
+      if (!cmd.status_free && dw[0] != cmd.expect_dw0)
+        return $sformatf("cid %h DW0 %h, expected %h", cmd.cid, dw[0], cmd.expect_dw0);
+      if (cmd.to_host && status == SC_OK && cmd.written_count != cmd.bytes / 4)
+        return $sformatf("cid %h entry before its data (%0d of %0d dwords)", cmd.cid, cmd.written_count,
+                         cmd.bytes / 4);
+
+      // sq head between this command and the last rung tail
+      sq = queue[cmd.sqid];
+      head = dw[2][15:0];
+      if (head >= sq.sq_size)
+        return $sformatf("cid %h SQ head %0d", cmd.cid, head);
+      if ((head - cmd.sq_slot - 1 + 2 * sq.sq_size) % sq.sq_size >
+          (sq.sq_tail_rung - cmd.sq_slot - 1 + 2 * sq.sq_size) % sq.sq_size)
+        return $sformatf("cid %h SQ head %0d outside (%0d, %0d]", cmd.cid, head, cmd.sq_slot, sq.sq_tail_rung);
+      sq.sq_head_seen = head;
+
+      entry.cq_tail = (entry.cq_tail + 1) % entry.cq_size;
+      if (entry.cq_tail == 0)
+        entry.phase = !entry.phase;
+      entry.cq_consumed++;
+      finish_cmd(cmd);
+      completed++;
+      entries_posted++;
+      if (entry.irq_enable && (entry.id != 0 || admin_irq_enable)) begin
+        vector_entries[entry.vector]++;
+        if (!(irq_active && irq_vector_active == entry.vector) && !vector_uncovered[entry.vector]) begin
+          vector_uncovered[entry.vector] = 1;
+          vector_uncovered_cycle[entry.vector] = cycle;
+        end
+      end
+      return "";
+    endfunction
+
+    function automatic void finish_cmd(nfe_cmd cmd);
+      cmd.done = 1;
+      cmd.done_cycle = cycle;
+      by_cid.delete(cmd.cid);
+      foreach (active[i])
+        if (active[i] == cmd) begin
+          active.delete(i);
+          break;
+        end
+      queue[cmd.sqid].outstanding--;
+      queue[cmd.sqid].slot_cmd.delete(cmd.sq_slot);
+      foreach (cmd.pages[p])
+        retire_page(cmd.pages[p]);
+      foreach (cmd.lists[p])
+        retire_page(cmd.lists[p]);
+      if (cmd.hardware)
+        finish_lbas(cmd);
+    endfunction
+
+    // Forgets every command in flight, as after a controller or core reset.
+    // Their flash blocks are no longer predicted.
+    function automatic void drop_all();
+      nfe_cmd cmd;
+      while (active.size() > 0) begin
+        cmd = active[0];
+        if (cmd.hardware && cmd.opcode == OP_WRITE)
+          for (int b = 0; b <= cmd.nlb; b++)
+            flash_unknown[cmd.slba + b] = 1;
+        finish_cmd(cmd);
+        cmd.dropped = 1;
+      end
+      by_cid.delete();
+      for (int v = 0; v < 8; v++) begin
+        vector_uncovered[v] = 0;
+        vector_entries[v] = 0;
+      end
+    endfunction
+
+    // interrupts
+
+    function automatic string irq_raised(int vector);
+      if (vector < 5 && irq_mask[vector])
+        return $sformatf("interrupt on masked vector %0d", vector);
+      if (vector_entries[vector] == 0)
+        return $sformatf("interrupt on vector %0d with no CQ entry before it", vector);
+      vector_entries[vector] = 0;
+      vector_uncovered[vector] = 0;
+      irq_active = 1;
+      irq_vector_active = vector;
+      return "";
+    endfunction
+
+    function automatic void irq_acked();
+      irq_active = 0;
+    endfunction
+
+    function automatic string irq_overdue(int limit);
+      for (int v = 0; v < 8; v++)
+        if (vector_uncovered[v] && (v >= 5 || !irq_mask[v]) && cycle - vector_uncovered_cycle[v] > limit)
+          return $sformatf("CQ entry on vector %0d at cycle %0d got no interrupt", v, vector_uncovered_cycle[v]);
+      return "";
+    endfunction
+
+    // back end checks
+
+    function automatic string be_chunk(bit [2:0] op, bit [127:0] data, output nfe_cmd cmd);
+      longint lba;
+      lba = data[63:0];
+      cmd = null;
+      if (!lba_owner.exists(lba))
+        return $sformatf("%s chunk for LBA %0d that no command owns", op == 0 ? "READ" : "WRITE", lba);
+      cmd = lba_owner[lba];
+      if (data[95:64] != cmd.nsid || data[127:96] != 0)
+        return $sformatf("chunk LBA %0d NSID field %h", lba, data[127:64]);
+      if ((op == 0) != (cmd.opcode == OP_READ))
+        return $sformatf("op %0d for LBA %0d of opcode %h", op, lba, cmd.opcode);
+      if (cmd.chunk_seen.exists(lba - cmd.slba))
+        return $sformatf("chunk LBA %0d issued twice", lba);
+      cmd.chunk_seen[lba - cmd.slba] = 1;
+      return "";
+    endfunction
+
+    function automatic string be_write_data(nfe_cmd cmd, longint lba, bit [31:0] words[128]);
+      int base;
+      base = (lba - cmd.slba) * 128;
+      for (int w = 0; w < 128; w++)
+        if (words[w] !== cmd.data[base + w])
+          return $sformatf("be_wr LBA %0d word %0d is %h, expected %h", lba, w, words[w], cmd.data[base + w]);
+      for (int w = 0; w < 128; w++)
+        flash[lba * 128 + w] = words[w];
+      flash_unknown.delete(lba);
+      return "";
+    endfunction
+
+    function automatic nfe_cmd firmware_lookup(bit [31:0] dw[16]);
+      if (!by_cid.exists(dw[0][31:16]))
+        return null;
+      return by_cid[dw[0][31:16]];
+    endfunction
+
+  endclass
+
+endpackage

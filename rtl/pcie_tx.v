@@ -1,0 +1,308 @@
+module pcie_tx (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire [15:0]  pcie_cfg_requester_id,
+
+    output wire         pcie_tx_valid,
+    input  wire         pcie_tx_ready,
+    output wire         pcie_tx_sop,
+    output wire         pcie_tx_eop,
+    output wire [3:0]   pcie_tx_keep,
+    output wire [127:0] pcie_tx_data,
+
+    input  wire         bar_cpl_valid,
+    output wire         bar_cpl_ready,
+    input  wire [15:0]  bar_cpl_requester,
+    input  wire [7:0]   bar_cpl_tag,
+    input  wire [6:0]   bar_cpl_lower_addr,
+    input  wire         bar_cpl_two,
+    input  wire [63:0]  bar_cpl_data,
+
+    input  wire         mrd_valid,
+    output wire         mrd_ready,
+    input  wire [63:0]  mrd_addr,
+    input  wire [9:0]   mrd_dwords,
+    input  wire [5:0]   mrd_tag,
+
+    input  wire         mwr_valid,
+    output wire         mwr_ready,
+    input  wire [63:0]  mwr_addr,
+    input  wire [9:0]   mwr_dwords,
+    input  wire         mwd_valid,
+    output wire         mwd_ready,
+    input  wire [127:0] mwd_data,
+    input  wire [3:0]   mwd_keep,
+    input  wire         mwd_last,
+    output reg          mwr_done,
+
+    input  wire         cq_tlp_valid,
+    output wire         cq_tlp_ready,
+    input  wire [63:0]  cq_tlp_addr,
+    input  wire [127:0] cq_tlp_data,
+    output reg          cq_tlp_done
+);
+
+    localparam KIND_OTHER = 2'd0;
+    localparam KIND_MWR   = 2'd1;
+    localparam KIND_CQ    = 2'd2;
+
+    localparam SEL_NONE = 3'd0;
+    localparam SEL_CPL  = 3'd1;
+    localparam SEL_MRD  = 3'd2;
+    localparam SEL_MWR  = 3'd3;
+    localparam SEL_CQ   = 3'd4;
+
+    reg [15:0] requester_id;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            requester_id <= 16'd0;
+        else
+            requester_id <= pcie_cfg_requester_id;
+    end
+
+    // output register with a skid entry, so pcie_tx_ready only reaches flops
+    reg         out_valid;
+    reg         out_sop;
+    reg         out_eop;
+    reg  [3:0]  out_keep;
+    reg  [127:0] out_data;
+    reg  [1:0]  out_kind;
+    reg         skid_valid;
+    reg         skid_sop;
+    reg         skid_eop;
+    reg  [3:0]  skid_keep;
+    reg  [127:0] skid_data;
+    reg  [1:0]  skid_kind;
+    reg         room;
+
+    wire        beat_valid;
+    reg         beat_sop;
+    reg         beat_eop;
+    reg  [3:0]  beat_keep;
+    reg  [127:0] beat_data;
+    reg  [1:0]  beat_kind;
+
+    wire push = beat_valid & room;
+    wire pop = out_valid & pcie_tx_ready;
+    wire out_load = pop | ~out_valid;
+    wire out_take = out_load & (skid_valid | push);
+    wire skid_take = push & ~out_load;
+    wire gclk_out_lo;
+    wire gclk_out_hi;
+    wire gclk_skid_lo;
+    wire gclk_skid_hi;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+            room       <= 1'b0;
+            mwr_done   <= 1'b0;
+            cq_tlp_done <= 1'b0;
+        end else begin
+            if (out_load)
+                out_valid <= skid_valid | push;
+            if (skid_take)
+                skid_valid <= 1'b1;
+            else if (out_load)
+                skid_valid <= 1'b0;
+            room        <= ~(skid_take | (skid_valid & ~out_load));
+            mwr_done    <= pop & out_eop & (out_kind == KIND_MWR);
+            cq_tlp_done <= pop & out_eop & (out_kind == KIND_CQ);
+        end
+    end
+
+    clock_gate u_gate_out_lo (.clk(clk), .enable(out_take), .test_enable(scan_en), .gated_clk(gclk_out_lo));
+    clock_gate u_gate_out_hi (.clk(clk), .enable(out_take), .test_enable(scan_en), .gated_clk(gclk_out_hi));
+    clock_gate u_gate_skid_lo (.clk(clk), .enable(skid_take), .test_enable(scan_en), .gated_clk(gclk_skid_lo));
+    clock_gate u_gate_skid_hi (.clk(clk), .enable(skid_take), .test_enable(scan_en), .gated_clk(gclk_skid_hi));
+
+    always @(posedge gclk_out_lo or negedge rst_n) begin
+        if (!rst_n) begin
+            out_sop          <= 1'b0;
+            out_eop          <= 1'b0;
+            out_keep         <= 4'd0;
+            out_kind         <= KIND_OTHER;
+            out_data[63:0]   <= 64'd0;
+        end else begin
+            out_sop          <= skid_valid ? skid_sop : beat_sop;
+            out_eop          <= skid_valid ? skid_eop : beat_eop;
+            out_keep         <= skid_valid ? skid_keep : beat_keep;
+            out_kind         <= skid_valid ? skid_kind : beat_kind;
+            out_data[63:0]   <= skid_valid ? skid_data[63:0] : beat_data[63:0];
+        end
+    end
+
+    always @(posedge gclk_out_hi or negedge rst_n) begin
+        if (!rst_n)
+            out_data[127:64] <= 64'd0;
+        else
+            out_data[127:64] <= skid_valid ? skid_data[127:64] : beat_data[127:64];
+    end
+
+    always @(posedge gclk_skid_lo or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_sop        <= 1'b0;
+            skid_eop        <= 1'b0;
+            skid_keep       <= 4'd0;
+            skid_kind       <= KIND_OTHER;
+            skid_data[63:0] <= 64'd0;
+        end else begin
+            skid_sop        <= beat_sop;
+            skid_eop        <= beat_eop;
+            skid_keep       <= beat_keep;
+            skid_kind       <= beat_kind;
+            skid_data[63:0] <= beat_data[63:0];
+        end
+    end
+
+    always @(posedge gclk_skid_hi or negedge rst_n) begin
+        if (!rst_n)
+            skid_data[127:64] <= 64'd0;
+        else
+            skid_data[127:64] <= beat_data[127:64];
+    end
+
+    assign pcie_tx_valid = out_valid;
+    assign pcie_tx_sop   = out_sop;
+    assign pcie_tx_eop   = out_eop;
+    assign pcie_tx_keep  = out_keep;
+    assign pcie_tx_data  = out_data;
+
+    // arbitration at TLP boundaries: completions first, then round robin
+    reg  [2:0] select;
+    reg  [2:0] last_pick;
+    reg        second;
+    wire       idle = (select == SEL_NONE);
+    reg  [2:0] pick;
+
+    always @(*) begin
+        pick = SEL_NONE;
+        if (bar_cpl_valid)
+            pick = SEL_CPL;
+        else begin
+            case (last_pick)
+                SEL_MRD: begin
+                    if (mwr_valid)         pick = SEL_MWR;
+                    else if (cq_tlp_valid) pick = SEL_CQ;
+                    else if (mrd_valid)    pick = SEL_MRD;
+                end
+                SEL_MWR: begin
+                    if (cq_tlp_valid)      pick = SEL_CQ;
+                    else if (mrd_valid)    pick = SEL_MRD;
+                    else if (mwr_valid)    pick = SEL_MWR;
+                end
+                default: begin
+                    if (mrd_valid)         pick = SEL_MRD;
+                    else if (mwr_valid)    pick = SEL_MWR;
+                    else if (cq_tlp_valid) pick = SEL_CQ;
+                end
+            endcase
+        end
+    end
+
+    // TLP assembly
+    wire        mrd_long = (mrd_addr[63:32] != 32'd0);
+    wire        mwr_long = (mwr_addr[63:32] != 32'd0);
+    wire        cq_long = (cq_tlp_addr[63:32] != 32'd0);
+    wire [31:0] mrd_dw0 = {2'b00, mrd_long, 5'b00000, 14'd0, mrd_dwords};
+    wire [31:0] mrd_dw1 = {requester_id, 2'b00, mrd_tag, (mrd_dwords == 10'd1) ? 4'h0 : 4'hf, 4'hf};
+    wire [31:0] mwr_dw0 = {2'b01, mwr_long, 5'b00000, 14'd0, mwr_dwords};
+    wire [31:0] mwr_dw1 = {requester_id, 8'd0, (mwr_dwords == 10'd1) ? 4'h0 : 4'hf, 4'hf};
+    wire [31:0] cq_dw0 = {2'b01, cq_long, 5'b00000, 14'd0, 10'd4};
+    wire [31:0] cq_dw1 = {requester_id, 8'd0, 4'hf, 4'hf};
+    wire [31:0] cpl_dw0 = {3'b010, 5'b01010, 14'd0, bar_cpl_two ? 10'd2 : 10'd1};
+    wire [31:0] cpl_dw1 = {requester_id, 3'b000, 1'b0, bar_cpl_two ? 12'd8 : 12'd4};
+    wire [31:0] cpl_dw2 = {bar_cpl_requester, bar_cpl_tag, 1'b0, bar_cpl_lower_addr};
+
+    wire        use_pick = idle;
+    wire [2:0]  current = use_pick ? pick : select;
+
+    always @(*) begin
+        beat_sop  = 1'b0;
+        beat_eop  = 1'b0;
+        beat_keep = 4'hf;
+        beat_data = 128'd0;
+        beat_kind = KIND_OTHER;
+        case (current)
+            SEL_CPL: begin
+                beat_sop  = ~second;
+                beat_eop  = second | ~bar_cpl_two;
+                beat_keep = second ? 4'h1 : 4'hf;
+                beat_data = second ? {96'd0, bar_cpl_data[63:32]} :
+                                     {bar_cpl_data[31:0], cpl_dw2, cpl_dw1, cpl_dw0};
+            end
+            SEL_MRD: begin
+                beat_sop  = 1'b1;
+                beat_eop  = 1'b1;
+                beat_keep = mrd_long ? 4'hf : 4'h7;
+                beat_data = mrd_long ? {mrd_addr[31:2], 2'b00, mrd_addr[63:32], mrd_dw1, mrd_dw0} :
+                                       {32'd0, mrd_addr[31:2], 2'b00, mrd_dw1, mrd_dw0};
+            end
+            SEL_MWR: begin
+                beat_kind = KIND_MWR;
+                if (~second) begin
+                    beat_sop  = 1'b1;
+                    beat_eop  = ~mwr_long & mwd_last;
+                    beat_keep = mwr_long ? 4'hf : mwd_keep;
+                    beat_data = mwr_long ? {mwr_addr[31:2], 2'b00, mwr_addr[63:32], mwr_dw1, mwr_dw0} :
+                                           {mwd_data[127:96], mwr_addr[31:2], 2'b00, mwr_dw1, mwr_dw0};
+                end else begin
+                    beat_eop  = mwd_last;
+                    beat_keep = mwd_keep;
+                    beat_data = mwd_data;
+                end
+            end
+            SEL_CQ: begin
+                beat_kind = KIND_CQ;
+                beat_sop  = ~second;
+                beat_eop  = second;
+                if (cq_long) begin
+                    beat_keep = 4'hf;
+                    beat_data = second ? cq_tlp_data :
+                                         {cq_tlp_addr[31:2], 2'b00, cq_tlp_addr[63:32], cq_dw1, cq_dw0};
+                end else begin
+                    beat_keep = second ? 4'h7 : 4'hf;
+                    beat_data = second ? {32'd0, cq_tlp_data[127:32]} :
+                                         {cq_tlp_data[31:0], cq_tlp_addr[31:2], 2'b00, cq_dw1, cq_dw0};
+                end
+            end
+            default: begin
+                beat_keep = 4'hf;
+            end
+        endcase
+    end
+
+    // an MWr beat that needs payload waits for it
+    wire mwr_needs_data = ~second ? ~mwr_long : 1'b1;
+    assign beat_valid = (current != SEL_NONE) & ~((current == SEL_MWR) & mwr_needs_data & ~mwd_valid);
+
+    wire beat_end = push & beat_eop;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select    <= SEL_NONE;
+            last_pick <= SEL_CQ;
+            second    <= 1'b0;
+        end else if (push) begin
+            if (beat_end) begin
+                select <= SEL_NONE;
+                second <= 1'b0;
+            end else begin
+                select <= current;
+                second <= 1'b1;
+            end
+            if (idle & (pick != SEL_CPL))
+                last_pick <= pick;
+        end
+    end
+
+    assign bar_cpl_ready = beat_end & (current == SEL_CPL);
+    assign mrd_ready     = push & (current == SEL_MRD);
+    assign mwr_ready     = push & idle & (current == SEL_MWR);
+    assign mwd_ready     = push & (current == SEL_MWR) & mwr_needs_data;
+    assign cq_tlp_ready  = beat_end & (current == SEL_CQ);
+
+endmodule

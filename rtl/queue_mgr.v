@@ -1,0 +1,379 @@
+module queue_mgr (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         cc_en,
+    input  wire [1:0]   cc_shn,
+    input  wire [31:0]  aqa,
+    input  wire [63:0]  asq,
+    input  wire [63:0]  acq,
+    output reg          csts_rdy,
+    output reg          csts_cfs,
+    output reg  [1:0]   csts_shst,
+
+    input  wire         db_valid,
+    input  wire [2:0]   db_queue,
+    input  wire         db_is_cq,
+    input  wire [15:0]  db_value,
+    output reg          db_error,
+
+    input  wire [255:0] io_sq_base,
+    input  wire [255:0] io_cq_base,
+    input  wire [31:0]  io_sq_size,
+    input  wire [31:0]  io_cq_size,
+    input  wire [3:0]   io_sq_enable,
+    input  wire [3:0]   io_cq_enable,
+
+    output reg          fetch_valid,
+    input  wire         fetch_ready,
+    output reg  [2:0]   fetch_queue,
+    output reg  [63:0]  fetch_addr,
+    output reg  [2:0]   fetch_count,
+    input  wire         fetch_fail,
+
+    input  wire [2:0]   cq_queue,
+    output reg  [63:0]  cq_addr,
+    output reg          cq_phase,
+    output reg          cq_full,
+    output reg  [7:0]   cq_sq_head,
+    input  wire         cq_advance,
+
+    input  wire         cmd_idle,
+    input  wire         fetch_idle,
+    input  wire         cq_idle,
+    input  wire         tags_idle,
+    input  wire         slots_idle,
+    input  wire         writes_idle,
+    output reg          tags_clear,
+    output reg          ctrl_run,
+    output reg          ctrl_stop,
+    output reg          ctrl_clear
+);
+
+    integer i;
+
+    // controller state
+    localparam [1:0] CTRL_OFF  = 2'd0;
+    localparam [1:0] CTRL_LOAD = 2'd1;
+    localparam [1:0] CTRL_RUN  = 2'd2;
+    localparam [1:0] CTRL_STOP = 2'd3;
+
+    reg  [1:0] ctrl_state;
+    reg  [1:0] quiet_count;
+    wire       quiet = cmd_idle & fetch_idle & cq_idle & tags_idle & slots_idle & writes_idle;
+
+    // the idle inputs are registered in their own units, so they must hold for four cycles
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ctrl_state <= CTRL_OFF;
+            quiet_count <= 2'd0;
+            csts_rdy <= 1'b0;
+            ctrl_run <= 1'b0;
+            ctrl_stop <= 1'b0;
+            ctrl_clear <= 1'b0;
+            tags_clear <= 1'b0;
+        end else begin
+            ctrl_clear <= 1'b0;
+            tags_clear <= 1'b0;
+            case (ctrl_state)
+                CTRL_OFF: begin
+                    if (cc_en)
+                        ctrl_state <= CTRL_LOAD;
+                end
+                CTRL_LOAD: begin
+                    csts_rdy <= 1'b1;
+                    ctrl_run <= 1'b1;
+                    ctrl_state <= CTRL_RUN;
+                end
+                CTRL_RUN: begin
+                    quiet_count <= 2'd0;
+                    if (!cc_en) begin
+                        ctrl_run <= 1'b0;
+                        ctrl_stop <= 1'b1;
+                        ctrl_state <= CTRL_STOP;
+                    end
+                end
+                default: begin
+                    if (!quiet) begin
+                        quiet_count <= 2'd0;
+                    end else if (quiet_count != 2'd3) begin
+                        quiet_count <= quiet_count + 2'd1;
+                    end else begin
+                        csts_rdy <= 1'b0;
+                        ctrl_stop <= 1'b0;
+                        ctrl_clear <= 1'b1;
+                        tags_clear <= 1'b1;
+                        ctrl_state <= CTRL_OFF;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            csts_cfs <= 1'b0;
+        else if (ctrl_state == CTRL_LOAD)
+            csts_cfs <= 1'b0;
+        else if (fetch_fail)
+            csts_cfs <= 1'b1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            csts_shst <= 2'b00;
+        else if (cc_shn == 2'b00)
+            csts_shst <= 2'b00;
+        else if (fetch_idle && cq_idle && slots_idle && writes_idle)
+            csts_shst <= 2'b10;
+        else
+            csts_shst <= 2'b01;
+    end
+
+    // queue configuration, admin queue is 0
+    wire [7:0]  admin_sq_size = (aqa[11:8] != 4'd0) ? 8'hff : aqa[7:0];
+    wire [7:0]  admin_cq_size = (aqa[27:24] != 4'd0) ? 8'hff : aqa[23:16];
+    wire [39:0] sq_size = {io_sq_size, admin_sq_size};
+    wire [39:0] cq_size = {io_cq_size, admin_cq_size};
+    wire [319:0] sq_base = {io_sq_base, asq[63:12], 12'd0};
+    wire [319:0] cq_base = {io_cq_base, acq[63:12], 12'd0};
+    wire [4:0]  sq_enable = {io_sq_enable, 1'b1};
+    wire [4:0]  cq_enable = {io_cq_enable, 1'b1};
+
+    // pointers
+    wire [39:0] sq_tail_flat;
+    wire [39:0] sq_head_flat;
+    wire [39:0] cq_head_flat;
+    wire [39:0] cq_tail_flat;
+    reg  [4:0]  cq_phase_bits;
+
+    reg         db_seen;
+    reg  [2:0]  db_seen_queue;
+    reg         db_seen_is_cq;
+    reg  [15:0] db_seen_value;
+    wire        db_capture = db_valid & ctrl_run;
+    wire        db_clk;
+
+    clock_gate u_gate_doorbell (.clk(clk), .enable(db_capture), .test_enable(scan_en), .gated_clk(db_clk));
+
+    always @(posedge db_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            db_seen_queue <= 3'd0;
+            db_seen_is_cq <= 1'b0;
+            db_seen_value <= 16'd0;
+        end else begin
+            db_seen_queue <= db_queue;
+            db_seen_is_cq <= db_is_cq;
+            db_seen_value <= db_value;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            db_seen <= 1'b0;
+        else
+            db_seen <= db_capture;
+    end
+
+    wire        db_known = db_seen & (db_seen_queue <= 3'd4) & ctrl_run;
+    wire [7:0]  db_limit = db_seen_is_cq ? cq_size[8*db_seen_queue +: 8] : sq_size[8*db_seen_queue +: 8];
+    wire        db_enabled = db_seen_is_cq ? cq_enable[db_seen_queue] : sq_enable[db_seen_queue];
+    wire        db_in_range = (db_seen_value[15:8] == 8'd0) & (db_seen_value[7:0] <= db_limit);
+    wire        db_accept = db_known & db_enabled & db_in_range;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            db_error <= 1'b0;
+        else
+            db_error <= db_known & db_enabled & ~db_in_range;
+    end
+
+    // fetch arbitration
+    localparam [1:0] FETCH_PICK  = 2'd0;
+    localparam [1:0] FETCH_SIZE  = 2'd1;
+    localparam [1:0] FETCH_OFFER = 2'd2;
+
+    reg  [1:0] fetch_state;
+    reg  [2:0] fetch_last;
+    reg  [4:0] sq_pending;
+
+    always @* begin
+        for (i = 0; i < 5; i = i + 1)
+            sq_pending[i] = sq_enable[i] & (sq_tail_flat[8*i +: 8] != sq_head_flat[8*i +: 8]);
+    end
+
+    reg       pick_found;
+    reg [2:0] pick_queue;
+
+    always @* begin
+        pick_found = 1'b0;
+        pick_queue = 3'd0;
+        for (i = 4; i >= 0; i = i - 1) begin
+            if (sq_pending[i] && i > fetch_last) begin
+                pick_found = 1'b1;
+                pick_queue = i[2:0];
+            end
+        end
+        if (!pick_found) begin
+            for (i = 4; i >= 0; i = i - 1) begin
+                if (sq_pending[i]) begin
+                    pick_found = 1'b1;
+                    pick_queue = i[2:0];
+                end
+            end
+        end
+    end
+
+    wire [7:0] fetch_head = sq_head_flat[8*fetch_queue +: 8];
+    wire [7:0] fetch_tail = sq_tail_flat[8*fetch_queue +: 8];
+    wire [8:0] fetch_entries = {1'b0, sq_size[8*fetch_queue +: 8]} + 9'd1;
+    wire [8:0] fetch_to_end = fetch_entries - {1'b0, fetch_head};
+    wire [8:0] fetch_waiting = (fetch_tail >= fetch_head) ? ({1'b0, fetch_tail} - {1'b0, fetch_head}) : (fetch_to_end + {1'b0, fetch_tail});
+    wire [8:0] fetch_limit = (fetch_waiting < fetch_to_end) ? fetch_waiting : fetch_to_end;
+    wire [2:0] fetch_size = (fetch_limit > 9'd4) ? 3'd4 : fetch_limit[2:0];
+    wire       fetch_taken = fetch_valid & fetch_ready;
+    wire [8:0] fetch_head_sum = {1'b0, fetch_head} + {6'd0, fetch_count};
+    wire [7:0] fetch_head_next = (fetch_head_sum == fetch_entries) ? 8'd0 : fetch_head_sum[7:0];
+    wire       fetch_clk;
+
+    clock_gate u_gate_fetch (.clk(clk), .enable(fetch_state == FETCH_SIZE), .test_enable(scan_en), .gated_clk(fetch_clk));
+
+    always @(posedge fetch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_addr <= 64'd0;
+            fetch_count <= 3'd0;
+        end else begin
+            fetch_addr <= sq_base[64*fetch_queue +: 64] + {50'd0, fetch_head, 6'd0};
+            fetch_count <= fetch_size;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_state <= FETCH_PICK;
+            fetch_last <= 3'd4;
+            fetch_queue <= 3'd0;
+            fetch_valid <= 1'b0;
+        end else if (!ctrl_run) begin
+            fetch_state <= FETCH_PICK;
+            fetch_valid <= 1'b0;
+        end else begin
+            case (fetch_state)
+                FETCH_PICK: begin
+                    if (pick_found && !csts_cfs) begin
+                        fetch_queue <= pick_queue;
+                        fetch_state <= FETCH_SIZE;
+                    end
+                end
+                FETCH_SIZE: begin
+                    fetch_valid <= 1'b1;
+                    fetch_state <= FETCH_OFFER;
+                end
+                default: begin
+                    if (fetch_ready) begin
+                        fetch_valid <= 1'b0;
+                        fetch_last <= fetch_queue;
+                        fetch_state <= FETCH_PICK;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // per queue pointer registers
+    genvar q;
+    generate
+        for (q = 0; q < 5; q = q + 1) begin : queue
+            reg  [7:0] sq_tail;
+            reg  [7:0] sq_head;
+            reg  [7:0] cq_head;
+            reg  [7:0] cq_tail;
+
+            wire tail_load = ctrl_clear | (db_accept & ~db_seen_is_cq & (db_seen_queue == q));
+            wire head_load = ctrl_clear | (fetch_taken & (fetch_queue == q));
+            wire cq_head_load = ctrl_clear | (db_accept & db_seen_is_cq & (db_seen_queue == q));
+            wire cq_tail_load = ctrl_clear | (cq_advance & (cq_queue == q));
+            wire [7:0] cq_tail_next = (cq_tail == cq_size[8*q +: 8]) ? 8'd0 : cq_tail + 8'd1;
+            wire tail_clk;
+            wire head_clk;
+            wire cq_head_clk;
+            wire cq_tail_clk;
+
+            clock_gate u_gate_sq_tail (.clk(clk), .enable(tail_load), .test_enable(scan_en), .gated_clk(tail_clk));
+            clock_gate u_gate_sq_head (.clk(clk), .enable(head_load), .test_enable(scan_en), .gated_clk(head_clk));
+            clock_gate u_gate_cq_head (.clk(clk), .enable(cq_head_load), .test_enable(scan_en), .gated_clk(cq_head_clk));
+            clock_gate u_gate_cq_tail (.clk(clk), .enable(cq_tail_load), .test_enable(scan_en), .gated_clk(cq_tail_clk));
+
+            always @(posedge tail_clk or negedge rst_n) begin
+                if (!rst_n)
+                    sq_tail <= 8'd0;
+                else if (ctrl_clear)
+                    sq_tail <= 8'd0;
+                else
+                    sq_tail <= db_seen_value[7:0];
+            end
+
+            always @(posedge head_clk or negedge rst_n) begin
+                if (!rst_n)
+                    sq_head <= 8'd0;
+                else if (ctrl_clear)
+                    sq_head <= 8'd0;
+                else
+                    sq_head <= fetch_head_next;
+            end
+
+            always @(posedge cq_head_clk or negedge rst_n) begin
+                if (!rst_n)
+                    cq_head <= 8'd0;
+                else if (ctrl_clear)
+                    cq_head <= 8'd0;
+                else
+                    cq_head <= db_seen_value[7:0];
+            end
+
+            always @(posedge cq_tail_clk or negedge rst_n) begin
+                if (!rst_n)
+                    cq_tail <= 8'd0;
+                else if (ctrl_clear)
+                    cq_tail <= 8'd0;
+                else
+                    cq_tail <= cq_tail_next;
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    cq_phase_bits[q] <= 1'b1;
+                else if (ctrl_clear)
+                    cq_phase_bits[q] <= 1'b1;
+                else if (cq_tail_load && cq_tail_next == 8'd0)
+                    cq_phase_bits[q] <= ~cq_phase_bits[q];
+            end
+
+            assign sq_tail_flat[8*q +: 8] = sq_tail;
+            assign sq_head_flat[8*q +: 8] = sq_head;
+            assign cq_head_flat[8*q +: 8] = cq_head;
+            assign cq_tail_flat[8*q +: 8] = cq_tail;
+        end
+    endgenerate
+
+    // completion queue view for cq_writer, one cycle behind cq_queue and cq_advance
+    wire [7:0] view_tail = cq_tail_flat[8*cq_queue +: 8];
+    wire [7:0] view_head = cq_head_flat[8*cq_queue +: 8];
+    wire [7:0] view_tail_next = (view_tail == cq_size[8*cq_queue +: 8]) ? 8'd0 : view_tail + 8'd1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cq_addr <= 64'd0;
+            cq_phase <= 1'b1;
+            cq_full <= 1'b0;
+            cq_sq_head <= 8'd0;
+        end else begin
+            cq_addr <= cq_base[64*cq_queue +: 64] + {52'd0, view_tail, 4'd0};
+            cq_phase <= cq_phase_bits[cq_queue];
+            cq_full <= ~cq_enable[cq_queue] | (view_tail_next == view_head);
+            cq_sq_head <= sq_head_flat[8*cq_queue +: 8];
+        end
+    end
+
+endmodule

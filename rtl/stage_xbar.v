@@ -1,0 +1,439 @@
+module stage_xbar (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         nvme_mode,
+
+    input  wire         w0_valid,
+    input  wire         w0_write,
+    input  wire [1:0]   w0_bank,
+    input  wire [7:0]   w0_row,
+    input  wire [3:0]   w0_mask,
+    input  wire [127:0] w0_data,
+    input  wire         w0_done,
+    input  wire [5:0]   w0_tag,
+    input  wire         w0_err,
+    input  wire [2:0]   w0_age,
+    output reg          w0_end_valid,
+    output reg  [5:0]   w0_end_tag,
+    output reg          w0_end_err,
+    output reg          sdw_done,
+    output reg  [4:0]   sdw_done_slot,
+
+    input  wire         w1_valid,
+    output wire         w1_ready,
+    input  wire [4:0]   w1_slot,
+    input  wire [4:0]   w1_beat,
+    input  wire         w1_last,
+    input  wire [127:0] w1_data,
+    output reg          w1_done,
+    output reg  [4:0]   w1_done_slot,
+
+    input  wire         r0_req_valid,
+    output wire         r0_req_ready,
+    input  wire [4:0]   r0_req_slot,
+    input  wire [4:0]   r0_req_beat,
+    input  wire [5:0]   r0_req_count,
+    output wire         r0_valid,
+    input  wire         r0_ready,
+    output wire [127:0] r0_data,
+    output wire         r0_last,
+
+    input  wire         sdr_req_valid,
+    output wire         sdr_req_ready,
+    input  wire [4:0]   sdr_req_slot,
+    output wire         sdr_valid,
+    input  wire         sdr_ready,
+    output wire [127:0] sdr_data,
+    output wire         sdr_last,
+
+    input  wire         r1_req_valid,
+    output wire         r1_req_ready,
+    input  wire [4:0]   r1_req_slot,
+    input  wire [5:0]   r1_req_count,
+    output wire         r1_valid,
+    input  wire         r1_ready,
+    output wire [127:0] r1_data,
+    output wire         r1_last,
+
+    input  wire         fill_set_valid,
+    input  wire [4:0]   fill_set_slot,
+    input  wire [3:0]   claim_gnt,
+    input  wire [4:0]   claim_slot
+);
+
+    // rotation and next-cycle grants
+    reg  [1:0]  phase;
+    reg  [1:0]  grant_r0;
+    reg  [1:0]  grant_r1;
+    reg  [15:0] bank_select;
+
+    wire [1:0] phase_next = phase + 2'd1;
+    wire [1:0] own_w1 = phase_next + 2'd1;
+    wire [1:0] own_r0 = phase_next + 2'd2;
+    wire [1:0] own_r1 = phase_next + 2'd3;
+    wire       w0_access = w0_valid & w0_write;
+    wire [1:0] next_w1 = (w0_access & (w0_bank == own_w1)) ? phase_next : own_w1;
+    wire [1:0] next_r0 = (w0_access & (w0_bank == own_r0)) ? phase_next : own_r0;
+    wire [1:0] next_r1 = (w0_access & (w0_bank == own_r1)) ? phase_next : own_r1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase    <= 2'd0;
+            grant_r0 <= 2'd2;
+            grant_r1 <= 2'd3;
+        end else begin
+            phase    <= phase_next;
+            grant_r0 <= next_r0;
+            grant_r1 <= next_r1;
+        end
+    end
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : gen_select
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    bank_select[4*b +: 4] <= 4'd0;
+                else begin
+                    bank_select[4*b]     <= w0_access & (w0_bank == b);
+                    bank_select[4*b + 1] <= (next_w1 == b) & ~(w0_access & (w0_bank == b));
+                    bank_select[4*b + 2] <= (next_r0 == b) & ~(w0_access & (w0_bank == b));
+                    bank_select[4*b + 3] <= (next_r1 == b) & ~(w0_access & (w0_bank == b));
+                end
+            end
+        end
+    endgenerate
+
+    // W0 bank registers
+    reg  [3:0]   w0_bank_valid;
+    reg  [31:0]  w0_bank_row;
+    reg  [15:0]  w0_bank_mask;
+    reg  [511:0] w0_bank_data;
+
+    // W0 item pipeline for done marks
+    reg          w0_item_valid;
+    reg          w0_item_write;
+    reg          w0_item_done;
+    reg  [5:0]   w0_item_tag;
+    reg          w0_item_err;
+    reg  [2:0]   w0_item_age;
+    reg  [4:0]   w0_item_slot;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w0_item_valid <= 1'b0;
+            w0_item_write <= 1'b0;
+            w0_item_done  <= 1'b0;
+            w0_item_tag   <= 6'd0;
+            w0_item_err   <= 1'b0;
+            w0_item_age   <= 3'd0;
+            w0_item_slot  <= 5'd0;
+        end else begin
+            w0_item_valid <= w0_valid;
+            w0_item_write <= w0_access;
+            w0_item_done  <= w0_valid & w0_done;
+            w0_item_tag   <= w0_tag;
+            w0_item_err   <= w0_err;
+            w0_item_age   <= w0_age;
+            w0_item_slot  <= w0_row[7:3];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w0_end_valid  <= 1'b0;
+            w0_end_tag    <= 6'd0;
+            w0_end_err    <= 1'b0;
+            sdw_done      <= 1'b0;
+            sdw_done_slot <= 5'd0;
+        end else begin
+            w0_end_valid  <= w0_item_done & nvme_mode;
+            w0_end_tag    <= w0_item_tag;
+            w0_end_err    <= w0_item_err;
+            sdw_done      <= w0_item_done & ~nvme_mode;
+            sdw_done_slot <= w0_item_slot;
+        end
+    end
+
+    // completion beats reach their bank within 6 cycles of the port register
+    always @(posedge clk) begin
+        if (rst_n && w0_item_valid && w0_item_write && nvme_mode)
+            assert (w0_item_age <= 3'd4);
+    end
+
+    // W1 lanes
+    reg  [3:0]   lane_valid;
+    reg  [31:0]  lane_row;
+    reg  [19:0]  lane_slot;
+    reg  [3:0]   lane_last;
+    reg  [511:0] lane_data;
+
+    wire [1:0] w1_bank = w1_beat[1:0];
+    wire       w1_take = w1_valid & w1_ready;
+    wire [3:0] w1_write_bank;
+
+    assign w1_ready = ~lane_valid[w1_bank];
+
+    wire [63:0]  bank0_lo_rdata;
+    wire [63:0]  bank0_hi_rdata;
+    wire [63:0]  bank1_lo_rdata;
+    wire [63:0]  bank1_hi_rdata;
+    wire [63:0]  bank2_lo_rdata;
+    wire [63:0]  bank2_hi_rdata;
+    wire [63:0]  bank3_lo_rdata;
+    wire [63:0]  bank3_hi_rdata;
+    wire [3:0]   sram_enable;
+    wire [3:0]   sram_write;
+    wire [31:0]  sram_addr;
+    wire [511:0] sram_wdata;
+    wire [511:0] sram_mask;
+    wire [511:0] sram_rdata = {bank3_hi_rdata, bank3_lo_rdata, bank2_hi_rdata, bank2_lo_rdata,
+                               bank1_hi_rdata, bank1_lo_rdata, bank0_hi_rdata, bank0_lo_rdata};
+
+
+    // read ports
+    wire         r0_read_en;
+    wire [7:0]   r0_read_row;
+    wire         r1_read_en;
+    wire [7:0]   r1_read_row;
+
+    wire         port0_req_valid = nvme_mode ? r0_req_valid : sdr_req_valid;
+    wire [4:0]   port0_req_slot  = nvme_mode ? r0_req_slot : sdr_req_slot;
+    wire [4:0]   port0_req_beat  = nvme_mode ? r0_req_beat : 5'd0;
+    wire [5:0]   port0_req_count = nvme_mode ? r0_req_count : 6'd32;
+    wire         port0_req_ready;
+    wire         port0_valid;
+    wire         port0_ready = nvme_mode ? r0_ready : sdr_ready;
+    wire [127:0] port0_data;
+    wire         port0_last;
+
+    read_port u_read_r0 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .req_valid  (port0_req_valid),
+        .req_ready  (port0_req_ready),
+        .req_slot   (port0_req_slot),
+        .req_beat   (port0_req_beat),
+        .req_count  (port0_req_count),
+        .grant_bank (grant_r0),
+        .read_en    (r0_read_en),
+        .read_row   (r0_read_row),
+        .sram_rdata (sram_rdata),
+        .out_valid  (port0_valid),
+        .out_ready  (port0_ready),
+        .out_data   (port0_data),
+        .out_last   (port0_last)
+    );
+
+    assign r0_req_ready  = nvme_mode & port0_req_ready;
+    assign sdr_req_ready = ~nvme_mode & port0_req_ready;
+    assign r0_valid      = nvme_mode & port0_valid;
+    assign sdr_valid     = ~nvme_mode & port0_valid;
+    assign r0_data       = port0_data;
+    assign sdr_data      = port0_data;
+    assign r0_last       = port0_last;
+    assign sdr_last      = port0_last;
+
+    read_port u_read_r1 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .req_valid  (r1_req_valid),
+        .req_ready  (r1_req_ready),
+        .req_slot   (r1_req_slot),
+        .req_beat   (5'd0),
+        .req_count  (r1_req_count),
+        .grant_bank (grant_r1),
+        .read_en    (r1_read_en),
+        .read_row   (r1_read_row),
+        .sram_rdata (sram_rdata),
+        .out_valid  (r1_valid),
+        .out_ready  (r1_ready),
+        .out_data   (r1_data),
+        .out_last   (r1_last)
+    );
+
+    // banks
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : gen_bank
+            wire sel_w0 = bank_select[4*b];
+            wire sel_w1 = bank_select[4*b + 1];
+            wire sel_r0 = bank_select[4*b + 2];
+            wire sel_r1 = bank_select[4*b + 3];
+            wire w1_write = sel_w1 & lane_valid[b];
+            wire r0_read = sel_r0 & r0_read_en;
+            wire r1_read = sel_r1 & r1_read_en;
+            wire [3:0] dword_mask = sel_w0 ? w0_bank_mask[4*b +: 4] : 4'hf;
+            wire w0_load = w0_access & (w0_bank == b);
+            wire lane_load = w1_take & (w1_bank == b);
+            wire gclk_w0_lo;
+            wire gclk_w0_hi;
+            wire gclk_w0_ctl;
+            wire gclk_lane_lo;
+            wire gclk_lane_hi;
+            wire gclk_lane_ctl;
+
+            assign w1_write_bank[b] = w1_write;
+            assign sram_enable[b] = (sel_w0 & w0_bank_valid[b]) | w1_write | r0_read | r1_read;
+            assign sram_write[b]  = (sel_w0 & w0_bank_valid[b]) | w1_write;
+            assign sram_addr[8*b +: 8] = sel_w0 ? w0_bank_row[8*b +: 8] :
+                                         sel_w1 ? lane_row[8*b +: 8] :
+                                         sel_r0 ? r0_read_row : r1_read_row;
+            assign sram_wdata[128*b +: 128] = sel_w0 ? w0_bank_data[128*b +: 128] : lane_data[128*b +: 128];
+            assign sram_mask[128*b +: 128] = {{32{dword_mask[3]}}, {32{dword_mask[2]}},
+                                              {32{dword_mask[1]}}, {32{dword_mask[0]}}};
+
+            // W0 bank register
+            clock_gate u_gate_w0_lo (.clk(clk), .enable(w0_load), .test_enable(scan_en), .gated_clk(gclk_w0_lo));
+            clock_gate u_gate_w0_hi (.clk(clk), .enable(w0_load), .test_enable(scan_en), .gated_clk(gclk_w0_hi));
+            clock_gate u_gate_w0_ctl (.clk(clk), .enable(w0_load), .test_enable(scan_en), .gated_clk(gclk_w0_ctl));
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    w0_bank_valid[b] <= 1'b0;
+                else
+                    w0_bank_valid[b] <= w0_load;
+            end
+
+            always @(posedge gclk_w0_ctl or negedge rst_n) begin
+                if (!rst_n) begin
+                    w0_bank_row[8*b +: 8]  <= 8'd0;
+                    w0_bank_mask[4*b +: 4] <= 4'd0;
+                end else begin
+                    w0_bank_row[8*b +: 8]  <= w0_row;
+                    w0_bank_mask[4*b +: 4] <= w0_mask;
+                end
+            end
+
+            always @(posedge gclk_w0_lo or negedge rst_n) begin
+                if (!rst_n)
+                    w0_bank_data[128*b +: 64] <= 64'd0;
+                else
+                    w0_bank_data[128*b +: 64] <= w0_data[63:0];
+            end
+
+            always @(posedge gclk_w0_hi or negedge rst_n) begin
+                if (!rst_n)
+                    w0_bank_data[128*b+64 +: 64] <= 64'd0;
+                else
+                    w0_bank_data[128*b+64 +: 64] <= w0_data[127:64];
+            end
+
+            // W1 lane
+            clock_gate u_gate_lane_lo (.clk(clk), .enable(lane_load), .test_enable(scan_en), .gated_clk(gclk_lane_lo));
+            clock_gate u_gate_lane_hi (.clk(clk), .enable(lane_load), .test_enable(scan_en), .gated_clk(gclk_lane_hi));
+            clock_gate u_gate_lane_ctl (.clk(clk), .enable(lane_load), .test_enable(scan_en), .gated_clk(gclk_lane_ctl));
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    lane_valid[b] <= 1'b0;
+                else if (lane_load)
+                    lane_valid[b] <= 1'b1;
+                else if (w1_write)
+                    lane_valid[b] <= 1'b0;
+            end
+
+            always @(posedge gclk_lane_ctl or negedge rst_n) begin
+                if (!rst_n) begin
+                    lane_row[8*b +: 8]  <= 8'd0;
+                    lane_slot[5*b +: 5] <= 5'd0;
+                    lane_last[b]        <= 1'b0;
+                end else begin
+                    lane_row[8*b +: 8]  <= {w1_slot, w1_beat[4:2]};
+                    lane_slot[5*b +: 5] <= w1_slot;
+                    lane_last[b]        <= w1_last;
+                end
+            end
+
+            always @(posedge gclk_lane_lo or negedge rst_n) begin
+                if (!rst_n)
+                    lane_data[128*b +: 64] <= 64'd0;
+                else
+                    lane_data[128*b +: 64] <= w1_data[63:0];
+            end
+
+            always @(posedge gclk_lane_hi or negedge rst_n) begin
+                if (!rst_n)
+                    lane_data[128*b+64 +: 64] <= 64'd0;
+                else
+                    lane_data[128*b+64 +: 64] <= w1_data[127:64];
+            end
+        end
+    endgenerate
+
+    sram_256x64 bank0_lo (.clk(clk), .enable(sram_enable[0]), .write(sram_write[0]), .addr(sram_addr[7:0]),
+                          .wdata(sram_wdata[63:0]), .mask(sram_mask[63:0]), .rdata(bank0_lo_rdata));
+    sram_256x64 bank0_hi (.clk(clk), .enable(sram_enable[0]), .write(sram_write[0]), .addr(sram_addr[7:0]),
+                          .wdata(sram_wdata[127:64]), .mask(sram_mask[127:64]), .rdata(bank0_hi_rdata));
+    sram_256x64 bank1_lo (.clk(clk), .enable(sram_enable[1]), .write(sram_write[1]), .addr(sram_addr[15:8]),
+                          .wdata(sram_wdata[191:128]), .mask(sram_mask[191:128]), .rdata(bank1_lo_rdata));
+    sram_256x64 bank1_hi (.clk(clk), .enable(sram_enable[1]), .write(sram_write[1]), .addr(sram_addr[15:8]),
+                          .wdata(sram_wdata[255:192]), .mask(sram_mask[255:192]), .rdata(bank1_hi_rdata));
+    sram_256x64 bank2_lo (.clk(clk), .enable(sram_enable[2]), .write(sram_write[2]), .addr(sram_addr[23:16]),
+                          .wdata(sram_wdata[319:256]), .mask(sram_mask[319:256]), .rdata(bank2_lo_rdata));
+    sram_256x64 bank2_hi (.clk(clk), .enable(sram_enable[2]), .write(sram_write[2]), .addr(sram_addr[23:16]),
+                          .wdata(sram_wdata[383:320]), .mask(sram_mask[383:320]), .rdata(bank2_hi_rdata));
+    sram_256x64 bank3_lo (.clk(clk), .enable(sram_enable[3]), .write(sram_write[3]), .addr(sram_addr[31:24]),
+                          .wdata(sram_wdata[447:384]), .mask(sram_mask[447:384]), .rdata(bank3_lo_rdata));
+    sram_256x64 bank3_hi (.clk(clk), .enable(sram_enable[3]), .write(sram_write[3]), .addr(sram_addr[31:24]),
+                          .wdata(sram_wdata[511:448]), .mask(sram_mask[511:448]), .rdata(bank3_hi_rdata));
+
+    // W1 slot completion, once no lane holds a beat of the slot
+    reg       w1_wait;
+    reg [4:0] w1_wait_slot;
+    wire [3:0] lane_match;
+    wire       last_written = |(w1_write_bank & lane_last);
+    wire [4:0] last_slot = w1_write_bank[0] & lane_last[0] ? lane_slot[4:0] :
+                           w1_write_bank[1] & lane_last[1] ? lane_slot[9:5] :
+                           w1_write_bank[2] & lane_last[2] ? lane_slot[14:10] : lane_slot[19:15];
+
+    assign lane_match[0] = lane_valid[0] & (lane_slot[4:0] == w1_wait_slot);
+    assign lane_match[1] = lane_valid[1] & (lane_slot[9:5] == w1_wait_slot);
+    assign lane_match[2] = lane_valid[2] & (lane_slot[14:10] == w1_wait_slot);
+    assign lane_match[3] = lane_valid[3] & (lane_slot[19:15] == w1_wait_slot);
+
+    wire w1_finish = w1_wait & ~(|lane_match);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w1_wait      <= 1'b0;
+            w1_wait_slot <= 5'd0;
+            w1_done      <= 1'b0;
+            w1_done_slot <= 5'd0;
+        end else begin
+            w1_done      <= w1_finish;
+            w1_done_slot <= w1_wait_slot;
+            if (last_written) begin
+                w1_wait      <= 1'b1;
+                w1_wait_slot <= last_slot;
+            end else if (w1_finish) begin
+                w1_wait <= 1'b0;
+            end
+        end
+    end
+
+    // filled slots
+    reg  [31:0] filled;
+    wire [31:0] fill_clear = (|claim_gnt) ? (32'd1 << claim_slot) : 32'd0;
+    wire [31:0] fill_set = (fill_set_valid ? (32'd1 << fill_set_slot) : 32'd0) |
+                           (w1_done ? (32'd1 << w1_done_slot) : 32'd0) |
+                           (sdw_done ? (32'd1 << sdw_done_slot) : 32'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            filled <= 32'd0;
+        else
+            filled <= (filled & ~fill_clear) | fill_set;
+    end
+
+    // no slot is read before it is filled
+    always @(posedge clk) begin
+        if (rst_n && port0_req_valid && port0_req_ready)
+            assert (filled[port0_req_slot]);
+        if (rst_n && r1_req_valid && r1_req_ready)
+            assert (filled[r1_req_slot]);
+    end
+
+endmodule

@@ -1,0 +1,2465 @@
+`timescale 1ns/1ps
+
+module nfe_tb;
+  import nfe_ref_pkg::*;
+
+  localparam bit [15:0] HOST_ID = 16'h0000;
+  localparam bit [15:0] DEVICE_ID = 16'h0310;
+  localparam bit [31:0] BAR0 = 32'hF000_0000;
+  localparam bit [7:0] NODE = 8'h4E;
+
+  // clocks
+  logic clk_core = 0;
+  logic clk_sd = 0;
+  logic clk_ring = 0;
+  real core_half = 3.75;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_half = period / 2.0;
+    #0.7;
+    forever #(core_half) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #2.3;
+    forever #5.0 clk_sd = ~clk_sd;
+  end
+
+  initial begin
+    #11.1;
+    forever #20.0 clk_ring = ~clk_ring;
+  end
+
+  // design inputs
+  logic rst_core_n = 0;
+  logic rst_sd_n = 0;
+  logic rst_ring_n = 0;
+  logic mode_nvme = 1;
+  logic pcie_rx_valid = 0;
+  logic pcie_rx_sop = 0;
+  logic pcie_rx_eop = 0;
+  logic [3:0] pcie_rx_keep = 0;
+  logic [127:0] pcie_rx_data = 0;
+  logic pcie_tx_ready = 0;
+  logic [15:0] pcie_cfg_requester_id = DEVICE_ID;
+  logic [2:0] pcie_cfg_max_payload = 1;
+  logic [2:0] pcie_cfg_max_read_request = 2;
+  logic pcie_cfg_bus_master_enable = 1;
+  logic pcie_irq_ack = 0;
+  logic be_cmd_ready = 0;
+  logic be_sts_valid = 0;
+  logic [1:0] be_sts_op = 0;
+  logic [6:0] be_sts_id = 0;
+  logic [4:0] be_sts_slot = 0;
+  logic [63:0] be_sts_data = 0;
+  logic be_credit_valid = 0;
+  logic be_wr_ready = 0;
+  logic be_rd_valid = 0;
+  logic [4:0] be_rd_slot = 0;
+  logic be_rd_last = 0;
+  logic [127:0] be_rd_data = 0;
+  logic sd_cmd_valid = 0;
+  logic sd_cmd_write = 0;
+  logic [31:0] sd_cmd_addr = 0;
+  logic [7:0] sd_cmd_count = 0;
+  logic sd_resp_ready = 0;
+  logic sd_wdata_valid = 0;
+  logic [31:0] sd_wdata_data = 0;
+  logic sd_rdata_ready = 0;
+  logic ring_in_frame = 0;
+  logic [7:0] ring_in_data = 0;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [9:0] scan_in = 0;
+
+  // design outputs
+  wire pcie_rx_ready;
+  wire pcie_tx_valid;
+  wire pcie_tx_sop;
+  wire pcie_tx_eop;
+  wire [3:0] pcie_tx_keep;
+  wire [127:0] pcie_tx_data;
+  wire pcie_irq_req;
+  wire [2:0] pcie_irq_vector;
+  wire be_cmd_valid;
+  wire [2:0] be_cmd_op;
+  wire [6:0] be_cmd_id;
+  wire [4:0] be_cmd_slot;
+  wire be_cmd_last;
+  wire [127:0] be_cmd_data;
+  wire be_sts_ready;
+  wire be_wr_valid;
+  wire [4:0] be_wr_slot;
+  wire be_wr_last;
+  wire [127:0] be_wr_data;
+  wire be_rd_ready;
+  wire sd_cmd_ready;
+  wire sd_resp_valid;
+  wire [7:0] sd_resp_status;
+  wire sd_wdata_ready;
+  wire sd_rdata_valid;
+  wire [31:0] sd_rdata_data;
+  wire ring_out_frame;
+  wire [7:0] ring_out_data;
+  wire [9:0] scan_out;
+
+  nfe dut (.*);
+
+  nfe_ref model;
+  string test_name = "workload";
+  int cycle;
+  bit nvme_latched = 1;
+
+  // run settings
+  int host_latency_min = 40;
+  int host_latency_max = 200;
+  int split_mode = 0;
+  bit interleave = 1;
+  bit tx_drops = 0;
+  bit rx_gaps = 0;
+  bit be_drops = 0;
+  bit be_gaps = 0;
+  bit sd_drops = 0;
+  bit sd_gaps = 0;
+  int be_latency_min = 4;
+  int be_latency_max = 60;
+  int be_capacity = 32;
+  int irq_ack_delay = 20;
+  int cq_doorbell_rate = 2;
+  int errors_expected = 0;
+  int timeouts_expected = 0;
+  int fetch_fault[5];
+  bit cc_disabling = 0;
+  bit bme_grace = 0;
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (model != null)
+      model.cycle = cycle;
+  end
+
+  // received TLP queue of the host
+
+  class tlp_item;
+    bit [31:0] dw[$];
+    int        data_bytes;
+    int        doorbell_queue = -1;
+    int        doorbell_value;
+  endclass
+
+  tlp_item rx_queue[$];
+  tlp_item rx_item;
+  int rx_pos;
+  int rx_data_bytes;
+  int rx_page_cycle[$];
+  bit cq_doorbell_busy[5];
+
+  task automatic rx_finished(tlp_item item);
+    if (item.data_bytes > 0) begin
+      if ((rx_data_bytes + item.data_bytes) / 4096 != rx_data_bytes / 4096)
+        rx_page_cycle.push_back(cycle);
+      rx_data_bytes += item.data_bytes;
+    end
+    if (item.doorbell_queue >= 0) begin
+      model.queue[item.doorbell_queue].cq_head_rung = item.doorbell_value;
+      cq_doorbell_busy[item.doorbell_queue] = 0;
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      pcie_rx_valid <= 0;
+      rx_item = null;
+      rx_queue.delete();
+      for (int q = 0; q < 5; q++)
+        cq_doorbell_busy[q] = 0;
+    end else begin
+      if (pcie_rx_valid && pcie_rx_ready) begin
+        rx_pos += 4;
+        if (rx_pos >= rx_item.dw.size()) begin
+          rx_finished(rx_item);
+          rx_item = null;
+        end
+      end
+      if (!pcie_rx_valid || pcie_rx_ready) begin
+        if (rx_item == null && rx_queue.size() > 0 && !(rx_gaps && $urandom_range(3) == 0)) begin
+          rx_item = rx_queue.pop_front();
+          rx_pos = 0;
+        end
+        if (rx_item != null) begin
+          bit [127:0] beat;
+          bit [3:0] keep;
+          beat = {$urandom, $urandom, $urandom, $urandom};
+          keep = 0;
+          for (int d = 0; d < 4; d++)
+            if (rx_pos + d < rx_item.dw.size()) begin
+              beat[32 * d +: 32] = rx_item.dw[rx_pos + d];
+              keep[d] = 1;
+            end
+          pcie_rx_valid <= 1;
+          pcie_rx_sop <= (rx_pos == 0);
+          pcie_rx_eop <= (rx_pos + 4 >= rx_item.dw.size());
+          pcie_rx_keep <= keep;
+          pcie_rx_data <= beat;
+        end else
+          pcie_rx_valid <= 0;
+      end
+    end
+  end
+
+  // BAR0 accesses of the host
+
+  bit bar_busy[4];
+  bit bar_done[4];
+  int bar_offset[4];
+  int bar_length[4];
+  bit [31:0] bar_data[4][2];
+
+  function automatic void push_tlp(bit [31:0] dw0, bit [31:0] dw1, bit [31:0] dw2, bit [31:0] payload[$]);
+    tlp_item item;
+    item = new();
+    item.dw.push_back(dw0);
+    item.dw.push_back(dw1);
+    item.dw.push_back(dw2);
+    foreach (payload[i])
+      item.dw.push_back(payload[i]);
+    rx_queue.push_back(item);
+  endfunction
+
+  function automatic void reg_write(int offset, bit [31:0] value);
+    bit [31:0] payload[$];
+    payload.push_back(value);
+    push_tlp(32'h4000_0001, {HOST_ID, 8'h00, 8'h0F}, BAR0 + offset, payload);
+  endfunction
+
+  function automatic void reg_write64(int offset, bit [63:0] value);
+    bit [31:0] payload[$];
+    payload.push_back(value[31:0]);
+    payload.push_back(value[63:32]);
+    push_tlp(32'h4000_0002, {HOST_ID, 8'h00, 8'hFF}, BAR0 + offset, payload);
+  endfunction
+
+  task automatic reg_read2(int offset, int length, output bit [31:0] value, output bit [31:0] value_hi);
+    bit [31:0] none[$];
+    int tag;
+    int waited;
+    tag = -1;
+    while (tag < 0) begin
+      for (int t = 0; t < 4; t++)
+        if (!bar_busy[t] && tag < 0)
+          tag = t;
+      if (tag < 0)
+        @(posedge clk_core);
+    end
+    bar_busy[tag] = 1;
+    bar_done[tag] = 0;
+    bar_offset[tag] = offset;
+    bar_length[tag] = length;
+    push_tlp({22'h0, length[9:0]}, {HOST_ID, tag[7:0], length == 1 ? 8'h0F : 8'hFF}, BAR0 + offset, none);
+    waited = 0;
+    while (!bar_done[tag]) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000)
+        fail($sformatf("no completion for BAR0 read of %h", offset));
+    end
+    value = bar_data[tag][0];
+    value_hi = bar_data[tag][1];
+    bar_busy[tag] = 0;
+  endtask
+
+  task automatic reg_read(int offset, output bit [31:0] value);
+    bit [31:0] unused;
+    reg_read2(offset, 1, value, unused);
+  endtask
+
+  // transmitted TLPs
+
+  bit [31:0] tx_dw[$];
+  bit tx_in_tlp;
+  bit tx_hold;
+  bit [133:0] tx_held;
+  int tx_data_bytes;
+  int tx_page_cycle[$];
+  int tx_mwr_count;
+  int bme_fall_cycle;
+  bit bme_was_low;
+  bit tx_started_without_bme;
+
+  class host_req;
+    bit [63:0] address;
+    int        bytes;
+    int        tag;
+    int        due;
+    int        sent;
+    int        fault;
+    int        fault_after;
+    bit        poisoned;
+    bit        data;
+  endclass
+
+  host_req host_pending[$];
+  bit host_tag_busy[256];
+  bit host_tag_dropped[256];
+
+  function automatic int mps_bytes();
+    return pcie_cfg_max_payload == 0 ? 128 : pcie_cfg_max_payload == 1 ? 256 : 512;
+  endfunction
+
+  function automatic int mrrs_bytes();
+    return pcie_cfg_max_read_request == 0 ? 128 : pcie_cfg_max_read_request == 1 ? 256 : 512;
+  endfunction
+
+  function automatic void host_mrd(bit [63:0] address, int bytes, int tag);
+    nfe_page page;
+    host_req request;
+    string message;
+    int offset;
+    message = model.check_read(address, bytes, page);
+    if (message != "")
+      fail(message);
+    if (host_tag_busy[tag])
+      fail($sformatf("MRd reuses tag %0d %s", tag, host_tag_dropped[tag] ? "after its timeout" : "still outstanding"));
+    request = new();
+    request.address = address;
+    request.bytes = bytes;
+    request.tag = tag;
+    request.due = cycle + $urandom_range(host_latency_max, host_latency_min);
+    case (page.kind)
+      PG_SQ: begin
+        if (fetch_fault[page.queue] != FAULT_NONE) begin
+          request.fault = fetch_fault[page.queue];
+          fetch_fault[page.queue] = FAULT_NONE;
+        end
+      end
+      PG_LIST: begin
+        if (page.cmd.fault_on_list > 0) begin
+          request.fault = page.cmd.fault_on_list;
+          page.cmd.fault_on_list = -1;
+        end
+      end
+      PG_DATA: begin
+        nfe_cmd cmd;
+        cmd = page.cmd;
+        request.data = 1;
+        offset = page.base_offset + address[11:0];
+        if (cmd.fault != FAULT_NONE && cmd.fault_offset >= offset && cmd.fault_offset < offset + bytes) begin
+          request.fault = cmd.fault;
+          request.fault_after = ((cmd.fault_offset - offset) / 64) * 64;
+          cmd.fault = FAULT_NONE;
+        end
+        if (cmd.late_offset >= offset && cmd.late_offset < offset + bytes) begin
+          request.due += cmd.late_cycles;
+          cmd.late_offset = -1;
+        end
+      end
+      default: ;
+    endcase
+    if (request.fault == FAULT_DROP)
+      timeouts_expected++;
+    else if (request.fault != FAULT_NONE)
+      errors_expected++;
+    host_tag_busy[tag] = 1;
+    host_tag_dropped[tag] = 0;
+    host_pending.push_back(request);
+  endfunction
+
+  function automatic void host_mwr(bit [63:0] address, bit [31:0] payload[$]);
+    string message;
+    if (payload.size() == 4 && model.page_of(address) != null && model.page_of(address).kind == PG_CQ) begin
+      bit [31:0] entry[4];
+      nfe_cmd cmd;
+      for (int i = 0; i < 4; i++)
+        entry[i] = payload[i];
+      message = model.cq_entry(address, entry, cmd);
+      if (message != "")
+        fail(message);
+      return;
+    end
+    foreach (payload[i]) begin
+      message = model.host_write(address + 4 * i, payload[i]);
+      if (message != "")
+        fail(message);
+    end
+    if ((tx_data_bytes + 4 * payload.size()) / 4096 != tx_data_bytes / 4096)
+      tx_page_cycle.push_back(cycle);
+    tx_data_bytes += 4 * payload.size();
+  endfunction
+
+  function automatic void host_cpld(bit [31:0] dw[$]);
+    int tag;
+    int length;
+    length = dw[0][9:0];
+    tag = dw[2][15:8];
+    if (tag > 3 || !bar_busy[tag] || bar_done[tag])
+      fail($sformatf("CplD with tag %0d that the host did not ask for", tag));
+    if (dw[1][31:16] != pcie_cfg_requester_id || dw[1][15:13] != 0 || dw[1][11:0] != 4 * bar_length[tag])
+      fail($sformatf("CplD DW1 %h for BAR0 read of %h", dw[1], bar_offset[tag]));
+    if (dw[2][31:16] != HOST_ID || dw[2][6:0] != bar_offset[tag][6:0])
+      fail($sformatf("CplD DW2 %h for BAR0 read of %h", dw[2], bar_offset[tag]));
+    if (length != bar_length[tag] || dw.size() != 3 + length)
+      fail($sformatf("CplD length %0d for BAR0 read of %h", length, bar_offset[tag]));
+    bar_data[tag][0] = dw[3];
+    bar_data[tag][1] = length == 2 ? dw[4] : 0;
+    bar_done[tag] = 1;
+    if (bar_offset[tag] == 'h1C && cc_disabling && !dw[3][0])
+      model.disabled = 1;
+  endfunction
+
+  function automatic void tx_tlp(bit [31:0] dw[$]);
+    bit [2:0] fmt;
+    bit [4:0] kind;
+    int length;
+    int header;
+    bit [63:0] address;
+    bit [31:0] payload[$];
+    fmt = dw[0][31:29];
+    kind = dw[0][28:24];
+    length = dw[0][9:0] == 0 ? 1024 : dw[0][9:0];
+    if (kind == 5'b01010 && fmt == 3'b010) begin
+      host_cpld(dw);
+      return;
+    end
+    if (kind != 0 || fmt > 3)
+      fail($sformatf("TLP with DW0 %h on pcie_tx", dw[0]));
+    if (tx_started_without_bme)
+      fail($sformatf("memory request started with bus master enable low (DW0 %h)", dw[0]));
+    header = fmt[0] ? 4 : 3;
+    address = fmt[0] ? {dw[2], dw[3][31:2], 2'b00} : {32'h0, dw[2][31:2], 2'b00};
+    if (fmt[0] && address[63:32] == 0)
+      fail($sformatf("4DW header for address %h", address));
+    if (dw[1][31:16] != pcie_cfg_requester_id)
+      fail($sformatf("requester ID %h", dw[1][31:16]));
+    if (dw[1][7:0] != (length == 1 ? 8'h0F : 8'hFF))
+      fail($sformatf("byte enables %h for length %0d", dw[1][7:0], length));
+    if (address[11:0] + 4 * length > 4096)
+      fail($sformatf("request %h of %0d dwords crosses 4 KB", address, length));
+    if (dw[0][23:10] != 0)
+      fail($sformatf("DW0 %h has attribute bits set", dw[0]));
+    if (!fmt[1]) begin
+      if (dw.size() != header)
+        fail($sformatf("MRd of %0d dwords", dw.size()));
+      if (4 * length > mrrs_bytes())
+        fail($sformatf("MRd of %0d bytes above max read request", 4 * length));
+      host_mrd(address, 4 * length, dw[1][15:8]);
+    end else begin
+      if (dw.size() != header + length)
+        fail($sformatf("MWr length %0d with %0d dwords", length, dw.size() - header));
+      if (4 * length > mps_bytes())
+        fail($sformatf("MWr of %0d bytes above max payload", 4 * length));
+      for (int i = header; i < dw.size(); i++)
+        payload.push_back(dw[i]);
+      tx_mwr_count++;
+      host_mwr(address, payload);
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      if (pcie_tx_valid || pcie_rx_ready || be_sts_ready || be_rd_ready || be_cmd_valid || be_wr_valid || pcie_irq_req)
+        fail("core port active during rst_core_n");
+      tx_dw.delete();
+      tx_in_tlp = 0;
+      tx_hold = 0;
+      pcie_tx_ready <= 0;
+      host_pending.delete();
+      for (int t = 0; t < 256; t++) begin
+        host_tag_busy[t] = 0;
+        host_tag_dropped[t] = 0;
+      end
+      for (int t = 0; t < 4; t++)
+        bar_busy[t] = 0;
+    end else begin
+      if (tx_hold && (!pcie_tx_valid || tx_held != {pcie_tx_sop, pcie_tx_eop, pcie_tx_keep, pcie_tx_data}))
+        fail("pcie_tx changed while it waited for ready");
+      if (tx_in_tlp && !pcie_tx_valid)
+        fail("pcie_tx valid dropped inside a TLP");
+      if (pcie_tx_valid && !nvme_latched)
+        fail("pcie_tx active in SD mode");
+      if (pcie_tx_valid && pcie_tx_ready) begin
+        if (pcie_tx_sop == tx_in_tlp)
+          fail($sformatf("pcie_tx sop %0d inside=%0d", pcie_tx_sop, tx_in_tlp));
+        if (!pcie_tx_eop && pcie_tx_keep != 4'hF)
+          fail("partial pcie_tx beat before eop");
+        if (!(pcie_tx_keep inside {4'h1, 4'h3, 4'h7, 4'hF}))
+          fail($sformatf("pcie_tx keep %b", pcie_tx_keep));
+        if (pcie_tx_sop)
+          tx_started_without_bme = bme_was_low && cycle - bme_fall_cycle > 4;
+        for (int d = 0; d < 4; d++)
+          if (pcie_tx_keep[d])
+            tx_dw.push_back(pcie_tx_data[32 * d +: 32]);
+        tx_in_tlp = !pcie_tx_eop;
+        if (pcie_tx_eop) begin
+          tx_tlp(tx_dw);
+          tx_dw.delete();
+        end
+      end
+      tx_hold = pcie_tx_valid && !pcie_tx_ready;
+      tx_held = {pcie_tx_sop, pcie_tx_eop, pcie_tx_keep, pcie_tx_data};
+      pcie_tx_ready <= tx_drops ? ($urandom_range(3) != 0) : 1'b1;
+      if (!pcie_cfg_bus_master_enable && !bme_was_low)
+        bme_fall_cycle = cycle;
+      bme_was_low = !pcie_cfg_bus_master_enable;
+    end
+  end
+
+  // host completions
+
+  function automatic void host_serve(int index);
+    host_req request;
+    tlp_item item;
+    int remaining;
+    int piece;
+    bit [63:0] at;
+    bit [63:0] stop;
+    bit poison;
+    request = host_pending[index];
+    remaining = request.bytes - request.sent;
+    at = request.address + request.sent;
+    if (request.fault == FAULT_DROP) begin
+      host_pending.delete(index);
+      host_tag_dropped[request.tag] = 1;
+      return;
+    end
+    item = new();
+    if ((request.fault == FAULT_UR || request.fault == FAULT_CA) && request.sent >= request.fault_after) begin
+      item.dw.push_back(32'h0A00_0000);
+      item.dw.push_back({HOST_ID, request.fault == FAULT_UR ? 3'b001 : 3'b100, 1'b0, remaining[11:0]});
+      item.dw.push_back({pcie_cfg_requester_id, request.tag[7:0], 1'b0, at[6:0]});
+      rx_queue.push_back(item);
+      host_tag_busy[request.tag] = 0;
+      host_pending.delete(index);
+      return;
+    end
+    if (split_mode == 1)
+      stop = (at & ~64'hFF) + 256;
+    else if (split_mode == 2)
+      stop = at + remaining;
+    else
+      stop = (at & ~64'h3F) + 64 * $urandom_range(4, 1);
+    if (stop > request.address + request.bytes)
+      stop = request.address + request.bytes;
+    piece = stop - at;
+    poison = request.fault == FAULT_EP && request.sent >= request.fault_after && !request.poisoned;
+    item.dw.push_back({3'b010, 5'b01010, 9'b0, poison, 4'b0, 10'(piece / 4)});
+    item.dw.push_back({HOST_ID, 3'b000, 1'b0, remaining[11:0]});
+    item.dw.push_back({pcie_cfg_requester_id, request.tag[7:0], 1'b0, at[6:0]});
+    for (int d = 0; d < piece / 4; d++)
+      item.dw.push_back(model.read_dword(at + 4 * d));
+    item.data_bytes = request.data ? piece : 0;
+    rx_queue.push_back(item);
+    if (poison)
+      request.poisoned = 1;
+    request.sent += piece;
+    if (request.sent >= request.bytes) begin
+      host_tag_busy[request.tag] = 0;
+      host_pending.delete(index);
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && rx_queue.size() < 2) begin
+      int pick;
+      int count;
+      pick = -1;
+      count = 0;
+      foreach (host_pending[i])
+        if (host_pending[i].due <= cycle) begin
+          count++;
+          if (pick < 0 || (interleave && $urandom_range(count - 1) == 0))
+            pick = i;
+        end
+      if (pick >= 0)
+        host_serve(pick);
+    end
+  end
+
+  // CQ head doorbells
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && model != null && !model.disabled)
+      for (int q = 0; q < 5; q++)
+        if (model.queue[q].enabled && model.queue[q].cq_consumed > 0 && !cq_doorbell_busy[q] &&
+            $urandom_range(cq_doorbell_rate - 1) == 0) begin
+          tlp_item item;
+          item = new();
+          item.dw.push_back(32'h4000_0001);
+          item.dw.push_back({HOST_ID, 8'h00, 8'h0F});
+          item.dw.push_back(BAR0 + 32'h1004 + 8 * q);
+          item.dw.push_back(model.queue[q].cq_tail);
+          item.doorbell_queue = q;
+          item.doorbell_value = model.queue[q].cq_tail;
+          model.queue[q].cq_consumed = 0;
+          cq_doorbell_busy[q] = 1;
+          rx_queue.push_back(item);
+        end
+  end
+
+  // interrupts
+
+  int irq_state;
+  int irq_wait;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      pcie_irq_ack <= 0;
+      irq_state = 0;
+      if (model != null)
+        model.irq_acked();
+    end else begin
+      string message;
+      pcie_irq_ack <= 0;
+      case (irq_state)
+        0: if (pcie_irq_req) begin
+          message = model.irq_raised(pcie_irq_vector);
+          if (message != "")
+            fail(message);
+          irq_state = 1;
+          irq_wait = $urandom_range(irq_ack_delay, 1);
+        end
+        1: begin
+          if (!pcie_irq_req || pcie_irq_vector != model.irq_vector_active)
+            fail("pcie_irq_req dropped or its vector changed before ack");
+          irq_wait--;
+          if (irq_wait == 0) begin
+            pcie_irq_ack <= 1;
+            irq_state = 2;
+          end
+        end
+        2: irq_state = 3;
+        3: begin
+          model.irq_acked();
+          if (pcie_irq_req)
+            irq_state = 4;
+          else
+            irq_state = 0;
+        end
+        4: begin
+          if (pcie_irq_req)
+            fail("pcie_irq_req held two cycles after ack");
+          irq_state = 0;
+        end
+      endcase
+      if (model.irq_overdue(3000) != "")
+        fail(model.irq_overdue(3000));
+    end
+  end
+
+  // back end
+
+  class be_work;
+    int        op;
+    int        id;
+    int        slot;
+    longint    lba;
+    nfe_cmd    cmd;
+    int        due;
+    int        beats;
+    int        bytes;
+    int        offset;
+    bit [10:0] status;
+    bit [31:0] words[$];
+    bit        aborted;
+  endclass
+
+  class be_status;
+    bit [1:0]  op;
+    int        id;
+    int        slot;
+    bit [63:0] data;
+    int        due;
+    bit        credit;
+  endclass
+
+  class fw_state;
+    nfe_cmd    cmd;
+    int        step;
+    bit        waiting;
+    int        due;
+    bit [63:0] request;
+  endclass
+
+  be_work be_rd_list[$];
+  be_work be_rd_current;
+  int be_rd_beat;
+  be_work be_wr_list[$];
+  bit [31:0] be_wr_words[$];
+  be_status be_sts_list[$];
+  fw_state fw_table[int];
+  bit be_abort_wait[int];
+  bit be_slot_busy[32];
+  int be_in_use;
+  int be_credit_due;
+  bit be_credit_started;
+  bit [127:0] be_cmd_beats[$];
+  int be_cmd_first_op;
+  int be_cmd_first_id;
+  int be_cmd_first_slot;
+  bit be_cmd_hold;
+  bit [142:0] be_cmd_held;
+  bit be_wr_hold;
+  bit [133:0] be_wr_held;
+  int be_done_count;
+  int be_aborts;
+
+  function automatic int be_latency();
+    return $urandom_range(be_latency_max, be_latency_min);
+  endfunction
+
+  function automatic void be_post(bit [1:0] op, int id, int slot, bit [63:0] data, int delay, bit credit);
+    be_status status;
+    status = new();
+    status.op = op;
+    status.id = id;
+    status.slot = slot;
+    status.data = data;
+    status.due = cycle + delay;
+    status.credit = credit;
+    be_sts_list.push_back(status);
+  endfunction
+
+  function automatic void be_take_slot(int slot);
+    if (be_slot_busy[slot])
+      fail($sformatf("slot %0d handed to the back end twice", slot));
+    be_slot_busy[slot] = 1;
+    be_in_use++;
+    if (be_in_use > be_capacity)
+      fail($sformatf("%0d slot commands at the back end with %0d credits", be_in_use, be_capacity));
+  endfunction
+
+  function automatic void be_free_slot(int slot);
+    be_slot_busy[slot] = 0;
+    be_in_use--;
+  endfunction
+
+  function automatic void be_transfer_done(be_work work);
+    if (work.aborted) begin
+      be_free_slot(work.slot);
+      be_credit_due++;
+      return;
+    end
+    be_free_slot(work.slot);
+    be_post(0, work.id, work.slot, {53'h0, work.status}, $urandom_range(4, 1), 1);
+    be_done_count++;
+    if (work.op == 5 && fw_table.exists(work.id)) begin
+      fw_table[work.id].step++;
+      fw_table[work.id].waiting = 0;
+      fw_table[work.id].due = cycle + be_latency();
+    end
+  endfunction
+
+  function automatic void be_reset();
+    be_rd_list.delete();
+    be_rd_current = null;
+    be_wr_list.delete();
+    be_wr_words.delete();
+    be_sts_list.delete();
+    fw_table.delete();
+    be_abort_wait.delete();
+    for (int s = 0; s < 32; s++)
+      be_slot_busy[s] = 0;
+    be_in_use = 0;
+    be_credit_due = 0;
+    be_credit_started = 0;
+    be_cmd_beats.delete();
+    be_cmd_hold = 0;
+    be_wr_hold = 0;
+  endfunction
+
+  function automatic void be_abort(int id);
+    be_aborts++;
+    be_abort_wait[id] = 1;
+    for (int i = be_rd_list.size() - 1; i >= 0; i--)
+      if (be_rd_list[i].id == id) begin
+        be_free_slot(be_rd_list[i].slot);
+        be_credit_due++;
+        be_rd_list.delete(i);
+      end
+    foreach (be_wr_list[i])
+      if (be_wr_list[i].id == id)
+        be_wr_list[i].aborted = 1;
+    fw_table.delete(id);
+  endfunction
+
+  function automatic void be_command(int op, int id, int slot, bit [127:0] beats[$]);
+    string message;
+    nfe_cmd cmd;
+    be_work work;
+    if (op != 3 && beats.size() != 1)
+      fail($sformatf("be_cmd op %0d with %0d beats", op, beats.size()));
+    if (nvme_latched ? id > 63 : id != 64)
+      fail($sformatf("be_cmd id %0d in %s mode", id, nvme_latched ? "NVMe" : "SD"));
+    if (be_abort_wait.exists(id) && op != 4)
+      fail($sformatf("be_cmd op %0d for id %0d after its ABORT", op, id));
+    work = new();
+    work.op = op;
+    work.id = id;
+    work.slot = slot;
+    case (op)
+      0, 1: begin
+        message = model.be_chunk(op, beats[0], cmd);
+        if (message != "")
+          fail(message);
+        be_take_slot(slot);
+        work.cmd = cmd;
+        work.lba = beats[0][63:0];
+        work.beats = 32;
+        work.bytes = 512;
+        work.status = (cmd.chunk_error == work.lba - cmd.slba) ? cmd.chunk_error_status : 0;
+        if (op == 0) begin
+          for (int w = 0; w < 128; w++)
+            work.words.push_back(model.flash_word(work.lba, w));
+          work.due = cycle + be_latency();
+          be_rd_list.push_back(work);
+        end else
+          be_wr_list.push_back(work);
+      end
+      2: begin
+        if (beats[0] != {32'h0, 32'h1, 64'h0})
+          fail($sformatf("FLUSH data %h", beats[0]));
+        be_post(1, id, 0, 64'h0, be_latency(), 0);
+      end
+      3: begin
+        bit [31:0] entry[16];
+        fw_state state;
+        if (beats.size() != 4)
+          fail($sformatf("FIRMWARE with %0d beats", beats.size()));
+        for (int d = 0; d < 16; d++)
+          entry[d] = beats[d / 4][32 * (d % 4) +: 32];
+        cmd = model.firmware_lookup(entry);
+        if (cmd == null)
+          fail($sformatf("FIRMWARE for unknown cid %h", entry[0][31:16]));
+        if (cmd.hardware)
+          fail($sformatf("cid %h opcode %h handed to firmware", cmd.cid, cmd.opcode));
+        for (int d = 0; d < 16; d++)
+          if (entry[d] != model.entry_dword(cmd, d))
+            fail($sformatf("FIRMWARE cid %h dword %0d is %h, expected %h", cmd.cid, d, entry[d], model.entry_dword(cmd, d)));
+        if (fw_table.exists(id))
+          fail($sformatf("FIRMWARE on busy id %0d", id));
+        state = new();
+        state.cmd = cmd;
+        state.due = cycle + be_latency();
+        fw_table[id] = state;
+        cmd.be_id = id;
+      end
+      4: begin
+        if (beats[0] != 0)
+          fail("ABORT with data");
+        be_abort(id);
+      end
+      5: begin
+        fw_state state;
+        if (!fw_table.exists(id) || !fw_table[id].waiting)
+          fail($sformatf("XFER for id %0d with no transfer request", id));
+        state = fw_table[id];
+        if (beats[0] != {64'h0, state.request})
+          fail($sformatf("XFER data %h for request %h", beats[0], state.request));
+        be_take_slot(slot);
+        work.cmd = state.cmd;
+        work.bytes = state.request[31:16];
+        work.offset = state.request[63:32];
+        work.beats = (work.bytes + 15) / 16;
+        if (state.request[0]) begin
+          for (int w = 0; w < 4 * work.beats; w++)
+            work.words.push_back(w < work.bytes / 4 ? state.cmd.data[work.offset / 4 + w] : 32'h0);
+          work.due = cycle + be_latency();
+          be_rd_list.push_back(work);
+        end else
+          be_wr_list.push_back(work);
+      end
+      default: fail($sformatf("be_cmd op %0d", op));
+    endcase
+  endfunction
+
+  // command stream
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      be_reset();
+      be_cmd_ready <= 0;
+    end else begin
+      if (be_cmd_hold && (!be_cmd_valid || be_cmd_held != {be_cmd_op, be_cmd_id, be_cmd_slot, be_cmd_last, be_cmd_data}))
+        fail("be_cmd changed while it waited for ready");
+      if (be_cmd_valid && be_cmd_ready) begin
+        if (be_cmd_beats.size() == 0) begin
+          be_cmd_first_op = be_cmd_op;
+          be_cmd_first_id = be_cmd_id;
+          be_cmd_first_slot = be_cmd_slot;
+        end else if (be_cmd_op != be_cmd_first_op || be_cmd_id != be_cmd_first_id || be_cmd_slot != be_cmd_first_slot)
+          fail("be_cmd fields changed inside a command");
+        be_cmd_beats.push_back(be_cmd_data);
+        if (be_cmd_last) begin
+          be_command(be_cmd_first_op, be_cmd_first_id, be_cmd_first_slot, be_cmd_beats);
+          be_cmd_beats.delete();
+        end else if (be_cmd_beats.size() >= 4)
+          fail("be_cmd command longer than 4 beats");
+      end
+      be_cmd_hold = be_cmd_valid && !be_cmd_ready;
+      be_cmd_held = {be_cmd_op, be_cmd_id, be_cmd_slot, be_cmd_last, be_cmd_data};
+      be_cmd_ready <= be_drops ? ($urandom_range(3) != 0) : 1'b1;
+    end
+  end
+
+  // read data from flash
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      be_rd_valid <= 0;
+    end else begin
+      if (be_rd_valid && be_rd_ready) begin
+        be_rd_beat++;
+        if (be_rd_beat == be_rd_current.beats) begin
+          be_transfer_done(be_rd_current);
+          be_rd_current = null;
+        end
+      end
+      if (!be_rd_valid || be_rd_ready) begin
+        if (be_rd_current == null && !(be_gaps && $urandom_range(2) == 0))
+          foreach (be_rd_list[i])
+            if (be_rd_list[i].due <= cycle) begin
+              be_rd_current = be_rd_list[i];
+              be_rd_list.delete(i);
+              be_rd_beat = 0;
+              break;
+            end
+        if (be_rd_current != null) begin
+          be_rd_valid <= 1;
+          be_rd_slot <= be_rd_current.slot;
+          be_rd_last <= (be_rd_beat == be_rd_current.beats - 1);
+          for (int w = 0; w < 4; w++)
+            be_rd_data[32 * w +: 32] <= be_rd_current.words[4 * be_rd_beat + w];
+        end else
+          be_rd_valid <= 0;
+      end
+    end
+  end
+
+  // write data to flash
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      be_wr_ready <= 0;
+    end else begin
+      if (be_wr_hold && (!be_wr_valid || be_wr_held != {be_wr_slot, be_wr_last, be_wr_data}))
+        fail("be_wr changed while it waited for ready");
+      if (be_wr_valid && be_wr_ready) begin
+        be_work work;
+        if (be_wr_list.size() == 0)
+          fail("be_wr beat with no WRITE or XFER before it");
+        work = be_wr_list[0];
+        if (be_wr_slot != work.slot)
+          fail($sformatf("be_wr slot %0d, expected %0d", be_wr_slot, work.slot));
+        for (int w = 0; w < 4; w++)
+          be_wr_words.push_back(be_wr_data[32 * w +: 32]);
+        if (be_wr_last != (be_wr_words.size() == 4 * work.beats))
+          fail($sformatf("be_wr last %0d at beat %0d of %0d", be_wr_last, be_wr_words.size() / 4, work.beats));
+        if (be_wr_last) begin
+          if (work.op == 1) begin
+            bit [31:0] block[128];
+            string message;
+            for (int w = 0; w < 128; w++)
+              block[w] = be_wr_words[w];
+            message = model.be_write_data(work.cmd, work.lba, block);
+            if (message != "")
+              fail(message);
+            if (work.status != 0)
+              model.flash_unknown[work.lba] = 1;
+          end else
+            for (int w = 0; w < work.bytes / 4; w++)
+              if (be_wr_words[w] != work.cmd.data[work.offset / 4 + w])
+                fail($sformatf("be_wr XFER cid %h offset %0d is %h, expected %h", work.cmd.cid, work.offset + 4 * w,
+                               be_wr_words[w], work.cmd.data[work.offset / 4 + w]));
+          void'(be_wr_list.pop_front());
+          be_wr_words.delete();
+          be_transfer_done(work);
+        end
+      end
+      be_wr_hold = be_wr_valid && !be_wr_ready;
+      be_wr_held = {be_wr_slot, be_wr_last, be_wr_data};
+      be_wr_ready <= be_drops ? ($urandom_range(3) != 0) : 1'b1;
+    end
+  end
+
+  // status, firmware steps and credits
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      be_sts_valid <= 0;
+      be_credit_valid <= 0;
+    end else begin
+      int finished[$];
+      if (be_sts_valid && be_sts_ready) begin
+        be_status status;
+        status = be_sts_list.pop_front();
+        if (status.credit)
+          be_credit_due++;
+      end
+      if (!be_sts_valid || be_sts_ready) begin
+        if (be_sts_list.size() > 0 && be_sts_list[0].due <= cycle && !(be_gaps && $urandom_range(2) == 0)) begin
+          be_sts_valid <= 1;
+          be_sts_op <= be_sts_list[0].op;
+          be_sts_id <= be_sts_list[0].id;
+          be_sts_slot <= be_sts_list[0].slot;
+          be_sts_data <= be_sts_list[0].data;
+        end else
+          be_sts_valid <= 0;
+      end
+
+      foreach (fw_table[id])
+        if (!fw_table[id].waiting && fw_table[id].due <= cycle) begin
+          fw_state state;
+          state = fw_table[id];
+          if (state.step < state.cmd.xfer_bytes.size()) begin
+            state.request = {32'(state.cmd.xfer_offset[state.step]), 16'(state.cmd.xfer_bytes[state.step]), 15'h0,
+                             1'(state.cmd.xfer_to_host[state.step])};
+            state.waiting = 1;
+            be_post(2, id, 0, state.request, 0, 0);
+          end else if (!state.cmd.final_hold) begin
+            be_post(1, id, 0, {state.cmd.final_dw0, 16'h0, 5'h0, state.cmd.final_status}, 0, 0);
+            finished.push_back(id);
+          end
+        end
+      foreach (finished[i])
+        fw_table.delete(finished[i]);
+
+      finished.delete();
+      foreach (be_abort_wait[id]) begin
+        bit busy;
+        busy = be_rd_current != null && be_rd_current.id == id;
+        foreach (be_wr_list[i])
+          if (be_wr_list[i].id == id)
+            busy = 1;
+        if (!busy) begin
+          be_post(3, id, 0, 64'h0, 1, 0);
+          finished.push_back(id);
+        end
+      end
+      foreach (finished[i])
+        be_abort_wait.delete(finished[i]);
+
+      if (!be_credit_started && be_sts_ready) begin
+        be_credit_started = 1;
+        be_credit_due += be_capacity;
+      end
+      if (be_credit_due > 0 && !(be_gaps && $urandom_range(1) == 0)) begin
+        be_credit_valid <= 1;
+        be_credit_due--;
+      end else
+        be_credit_valid <= 0;
+    end
+  end
+
+  function automatic bit be_idle();
+    return be_rd_list.size() == 0 && be_rd_current == null && be_wr_list.size() == 0 && fw_table.size() == 0 &&
+           be_abort_wait.size() == 0 && be_in_use == 0 && be_sts_list.size() == 0;
+  endfunction
+
+  // SD link
+
+  bit sd_abort;
+  int sd_core_reset_edges;
+  bit sd_rdata_hold;
+  bit [31:0] sd_rdata_held;
+  bit sd_resp_hold;
+  bit [7:0] sd_resp_held;
+
+  always @(posedge clk_sd) begin
+    if (!rst_core_n)
+      sd_core_reset_edges++;
+    else
+      sd_core_reset_edges = 0;
+    if (!rst_sd_n || sd_core_reset_edges > 3) begin
+      if (sd_cmd_ready || sd_wdata_ready || sd_rdata_valid || sd_resp_valid)
+        fail("SD port active during a reset");
+      sd_rdata_hold = 0;
+      sd_resp_hold = 0;
+    end else if (rst_core_n) begin
+      if (nvme_latched && (sd_cmd_ready || sd_wdata_ready || sd_rdata_valid || sd_resp_valid))
+        fail("SD port active in NVMe mode");
+      if (sd_rdata_hold && (!sd_rdata_valid || sd_rdata_data != sd_rdata_held))
+        fail("sd_rdata changed while it waited for ready");
+      if (sd_resp_hold && (!sd_resp_valid || sd_resp_status != sd_resp_held))
+        fail("sd_resp changed while it waited for ready");
+      sd_rdata_hold = sd_rdata_valid && !sd_rdata_ready;
+      sd_rdata_held = sd_rdata_data;
+      sd_resp_hold = sd_resp_valid && !sd_resp_ready;
+      sd_resp_held = sd_resp_status;
+    end else begin
+      sd_rdata_hold = 0;
+      sd_resp_hold = 0;
+    end
+  end
+
+  task automatic sd_command(bit write, int address, int count, output int status, output bit aborted);
+    nfe_cmd cmd;
+    int total;
+    int sent;
+    int got;
+    bit answered;
+    cmd = new();
+    cmd.hardware = 1;
+    cmd.opcode = write ? OP_WRITE : OP_READ;
+    cmd.slba = address;
+    cmd.nlb = count;
+    cmd.cid = 16'hFFFF;
+    total = (count + 1) * 128;
+    cmd.bytes = total * 4;
+    cmd.data = new[total];
+    for (int w = 0; w < total; w++)
+      cmd.data[w] = write ? $urandom : model.flash_word(address + w / 128, w % 128);
+    model.claim_lbas(cmd);
+    aborted = 0;
+    status = -1;
+    sent = 0;
+    got = 0;
+    answered = 0;
+    sd_abort = 0;
+
+    // Inputs change at the falling edge, where the registered outputs are
+    // already stable, so a transfer at the next rising edge is known here.
+    @(negedge clk_sd);
+    sd_cmd_valid = 1;
+    sd_cmd_write = write;
+    sd_cmd_addr = address;
+    sd_cmd_count = count;
+    forever begin
+      bit taken;
+      taken = sd_cmd_ready;
+      @(negedge clk_sd);
+      if (sd_abort) begin
+        aborted = 1;
+        break;
+      end
+      if (taken)
+        break;
+    end
+    sd_cmd_valid = 0;
+
+    // data and response
+    while (!aborted && !answered) begin
+      bit word_out;
+      bit word_in;
+      bit response;
+      if (write) begin
+        if (sent < total && !(sd_gaps && $urandom_range(3) == 0)) begin
+          sd_wdata_valid = 1;
+          sd_wdata_data = cmd.data[sent];
+        end else
+          sd_wdata_valid = 0;
+      end
+      sd_rdata_ready = !write && !(sd_drops && $urandom_range(2) == 0);
+      sd_resp_ready = !(sd_drops && $urandom_range(2) == 0);
+      word_out = sd_wdata_valid && sd_wdata_ready;
+      word_in = sd_rdata_valid && sd_rdata_ready;
+      response = sd_resp_valid && sd_resp_ready;
+      if (word_in) begin
+        if (write || got >= total)
+          fail("sd_rdata word beyond the command");
+        if (sd_rdata_data != cmd.data[got] && !model.flash_unknown.exists(address + got / 128))
+          fail($sformatf("sd_rdata LBA %0d word %0d is %h, expected %h", address + got / 128, got % 128, sd_rdata_data,
+                         cmd.data[got]));
+      end
+      if (response)
+        status = sd_resp_status;
+      @(negedge clk_sd);
+      if (sd_abort) begin
+        aborted = 1;
+        break;
+      end
+      if (word_out)
+        sent++;
+      if (word_in)
+        got++;
+      if (response) begin
+        answered = 1;
+        if (write ? sent != total : got != total)
+          fail($sformatf("sd_resp after %0d of %0d words", write ? sent : got, total));
+      end
+    end
+    sd_wdata_valid = 0;
+    sd_rdata_ready = 0;
+    sd_resp_ready = 0;
+    if (aborted && write)
+      for (int b = 0; b <= count; b++)
+        model.flash_unknown[address + b] = 1;
+  endtask
+
+  // register ring
+
+  class ring_req;
+    bit        write;
+    bit [7:0]  node;
+    bit [7:0]  index;
+    bit [31:0] data;
+    bit [7:0]  status;
+    bit [31:0] rdata;
+    int        length = 8;
+    bit        done;
+    bit        lost;
+  endclass
+
+  ring_req ring_queue[$];
+  ring_req ring_current;
+  int ring_pos;
+  int ring_gap;
+  ring_req ring_drive_req;
+  int ring_drive_pos;
+  bit [8:0] ring_hist_byte[16];
+  ring_req ring_hist_req[16];
+  int ring_hist_pos[16];
+  bit ring_hist_clean[16];
+  int ring_edge;
+  int ring_clean_from;
+  int ring_frames_checked;
+
+  function automatic bit [7:0] ring_byte(ring_req request, int pos);
+    case (pos)
+      0: return request.node;
+      1: return {7'h0, request.write};
+      2: return request.index;
+      3: return 8'h00;
+      default: return request.data[8 * (pos - 4) +: 8];
+    endcase
+  endfunction
+
+  always @(posedge clk_ring) begin
+    int slot;
+    int old;
+    slot = ring_edge % 16;
+    ring_hist_byte[slot] = {ring_in_frame, ring_in_data};
+    ring_hist_req[slot] = ring_in_frame ? ring_drive_req : null;
+    ring_hist_pos[slot] = ring_drive_pos;
+    ring_hist_clean[slot] = rst_ring_n && ring_edge >= ring_clean_from;
+    if (!ring_hist_clean[slot] && ring_hist_req[slot] != null)
+      ring_hist_req[slot].lost = 1;
+    if (!rst_ring_n) begin
+      if (ring_out_frame)
+        fail("ring_out_frame during rst_ring_n");
+      ring_clean_from = ring_edge + 4;
+    end else if (ring_edge >= 8) begin
+      ring_req request;
+      int pos;
+      old = (ring_edge - 8) % 16;
+      request = ring_hist_req[old];
+      pos = ring_hist_pos[old];
+      if (request != null && request.lost) begin
+        if (pos == request.length - 1)
+          request.done = 1;
+      end else if (!ring_hist_clean[old]) begin
+        if (ring_out_frame && {ring_out_frame, ring_out_data} != ring_hist_byte[old])
+          fail("ring byte changed after a ring reset");
+      end else if (request == null || request.node != NODE || request.length != 8) begin
+        if ({ring_out_frame, ring_out_data} != ring_hist_byte[old])
+          fail($sformatf("ring byte %h out, %h in 8 cycles before", {ring_out_frame, ring_out_data}, ring_hist_byte[old]));
+        if (request != null && pos == request.length - 1)
+          request.done = 1;
+      end else begin
+        if (!ring_out_frame)
+          fail("ring frame lost a byte");
+        if (pos < 3 && ring_out_data != ring_hist_byte[old][7:0])
+          fail($sformatf("ring frame byte %0d changed", pos));
+        if (pos == 3) begin
+          request.status = ring_out_data;
+          if (ring_out_data != 8'h01 && ring_out_data != 8'h02)
+            fail($sformatf("ring status %h", ring_out_data));
+        end
+        if (pos > 3) begin
+          if (request.status == 8'h01 && !request.write)
+            request.rdata[8 * (pos - 4) +: 8] = ring_out_data;
+          else if (ring_out_data != ring_hist_byte[old][7:0])
+            fail($sformatf("ring data byte %0d changed on a %s", pos, request.write ? "write" : "frame not done"));
+        end
+        if (pos == 7) begin
+          request.done = 1;
+          ring_frames_checked++;
+        end
+      end
+    end
+    ring_edge++;
+
+    // driver
+    if (!rst_ring_n) begin
+      ring_in_frame <= 0;
+      ring_drive_req = null;
+      if (ring_current != null) begin
+        ring_current.lost = 1;
+        ring_current.done = 1;
+        ring_current = null;
+      end
+    end else begin
+      ring_drive_req = null;
+      if (ring_current == null && ring_gap == 0 && ring_queue.size() > 0) begin
+        ring_current = ring_queue.pop_front();
+        ring_pos = 0;
+      end
+      if (ring_current != null) begin
+        ring_in_frame <= 1;
+        ring_in_data <= ring_byte(ring_current, ring_pos);
+        ring_drive_req = ring_current;
+        ring_drive_pos = ring_pos;
+        ring_pos++;
+        if (ring_pos == ring_current.length) begin
+          ring_current = null;
+          ring_gap = $urandom_range(2);
+        end
+      end else begin
+        if (ring_gap > 0)
+          ring_gap--;
+        ring_in_frame <= 0;
+        ring_in_data <= $urandom;
+      end
+    end
+  end
+
+  function automatic ring_req ring_post(bit write, bit [7:0] index, bit [31:0] data);
+    ring_req request;
+    request = new();
+    request.write = write;
+    request.node = NODE;
+    request.index = index;
+    request.data = data;
+    ring_queue.push_back(request);
+    return request;
+  endfunction
+
+  function automatic void ring_other(int frames);
+    for (int f = 0; f < frames; f++) begin
+      ring_req request;
+      request = new();
+      request.node = $urandom_range(255);
+      if (request.node == NODE)
+        request.node = 8'h12;
+      request.write = $urandom;
+      request.index = $urandom;
+      request.data = $urandom;
+      ring_queue.push_back(request);
+    end
+  endfunction
+
+  task automatic ring_wait(ring_req request);
+    int waited;
+    waited = 0;
+    while (!request.done) begin
+      @(posedge clk_ring);
+      waited++;
+      if (waited > 2000)
+        fail("ring frame never returned");
+    end
+  endtask
+
+  task automatic ring_write(bit [7:0] index, bit [31:0] data);
+    ring_req request;
+    request = ring_post(1, index, data);
+    ring_wait(request);
+    if (request.status != 8'h01 || request.lost)
+      fail($sformatf("ring write of register %h returned status %h", index, request.status));
+  endtask
+
+  task automatic ring_read(bit [7:0] index, output bit [31:0] value);
+    ring_req request;
+    request = ring_post(0, index, 0);
+    ring_wait(request);
+    if (request.status != 8'h01 || request.lost)
+      fail($sformatf("ring read of register %h returned status %h", index, request.status));
+    value = request.rdata;
+  endtask
+
+  task automatic ring_expect(bit [7:0] index, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] value;
+    ring_read(index, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("ring register %h reads %h, expected %h", index, value, expected));
+  endtask
+
+  // resets and power up
+
+  int core_release_cycle;
+  bit rx_ready_seen;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      rx_ready_seen = 0;
+      core_release_cycle = cycle;
+    end else if (!rx_ready_seen) begin
+      if (pcie_rx_ready)
+        rx_ready_seen = 1;
+      else if (cycle - core_release_cycle > 17)
+        fail("pcie_rx_ready still low 16 cycles after rst_core_n");
+    end
+  end
+
+  task automatic core_reset(real length_ns, bit nvme);
+    rst_core_n = 0;
+    sd_abort = 1;
+    mode_nvme = nvme;
+    #(length_ns);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    nvme_latched = nvme;
+    model.drop_all();
+    model.disabled = 1;
+    for (int q = 0; q < 5; q++)
+      model.queue[q].enabled = 0;
+    model.irq_mask = 0;
+    model.admin_irq_enable = 1;
+    model.entries_posted = 0;
+    errors_expected = 0;
+    timeouts_expected = 0;
+    cc_disabling = 0;
+  endtask
+
+  task automatic power_up(bit nvme);
+    mode_nvme = nvme;
+    rst_core_n = 0;
+    rst_sd_n = 0;
+    rst_ring_n = 0;
+    #(200 + $urandom_range(50));
+    rst_ring_n = 1;
+    #($urandom_range(30));
+    rst_sd_n = 1;
+    #($urandom_range(30));
+    @(negedge clk_core);
+    rst_core_n = 1;
+    nvme_latched = nvme;
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  // NVMe host
+
+  function automatic void ring_doorbell(int q);
+    model.queue[q].sq_tail_rung = model.queue[q].sq_tail;
+    reg_write('h1000 + 8 * q, model.queue[q].sq_tail);
+  endfunction
+
+  task automatic wait_rdy(bit level);
+    bit [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read('h1C, value);
+      tries++;
+      if (tries > 400)
+        fail($sformatf("CSTS.RDY never became %0d", level));
+      if (value[0] != level)
+        repeat (20) @(posedge clk_core);
+    end while (value[0] != level);
+  endtask
+
+  task automatic setup_io_queue(int q, int sq_size, int cq_size, int vector, bit irq_enable);
+    ring_req last;
+    bit high;
+    bit [7:0] base;
+    high = $urandom_range(1);
+    model.set_queue(q, sq_size, cq_size, vector, irq_enable, high);
+    base = 8'h10 + 8 * (q - 1);
+    last = ring_post(1, base + 5, 0);
+    last = ring_post(1, base + 0, model.queue[q].sq_base[31:0]);
+    last = ring_post(1, base + 1, model.queue[q].sq_base[63:32]);
+    last = ring_post(1, base + 2, model.queue[q].cq_base[31:0]);
+    last = ring_post(1, base + 3, model.queue[q].cq_base[63:32]);
+    last = ring_post(1, base + 4, {16'(cq_size - 1), 16'(sq_size - 1)});
+    last = ring_post(1, base + 5, {22'h0, 2'b11, 3'h0, irq_enable, 1'b0, 3'(vector)});
+    ring_wait(last);
+    if (last.status != 8'h01)
+      fail("ring write of a queue control register failed");
+  endtask
+
+  task automatic nvme_start(int admin_size, bit io_queues, int io_size_min = 16, int io_size_max = 64);
+    bit [31:0] value;
+    bit [31:0] value_hi;
+    model.set_queue(0, admin_size, admin_size, 0, 1, $urandom_range(1));
+    reg_write('h24, {4'h0, 12'(admin_size - 1), 4'h0, 12'(admin_size - 1)});
+    reg_write64('h28, model.queue[0].sq_base);
+    reg_write64('h30, model.queue[0].cq_base);
+    reg_write('h14, 32'h0046_0001);
+    cc_disabling = 0;
+    wait_rdy(1);
+    model.disabled = 0;
+    reg_read2('h28, 2, value, value_hi);
+    if ({value_hi, value} != model.queue[0].sq_base)
+      fail($sformatf("ASQ reads %h", {value_hi, value}));
+    if (io_queues)
+      for (int q = 1; q <= 4; q++) begin
+        int size;
+        size = $urandom_range(io_size_max, io_size_min);
+        setup_io_queue(q, size, $urandom_range(io_size_max, io_size_min), q, 1);
+      end
+  endtask
+
+  // Clears CC.EN and waits for RDY to fall. Every command still in flight may
+  // complete with any status until then.
+  task automatic nvme_stop();
+    foreach (model.active[i])
+      model.active[i].status_free = 1;
+    cc_disabling = 1;
+    reg_write('h14, 32'h0046_0000);
+    wait_rdy(0);
+    if (host_pending.size() > 0)
+      foreach (host_pending[i])
+        if (host_pending[i].fault != FAULT_DROP)
+          fail("CSTS.RDY fell while a host read was still open");
+    foreach (rx_queue[i])
+      if (rx_queue[i].dw[0][28:24] == 5'b01010)
+        fail("CSTS.RDY fell while a completion was on its way");
+    if (rx_item != null && rx_item.dw[0][28:24] == 5'b01010)
+      fail("CSTS.RDY fell while a completion was on its way");
+    repeat (4) @(posedge clk_core);
+    if (!be_idle())
+      fail("CSTS.RDY fell while the back end still held work");
+    for (int t = 0; t < 256; t++)
+      if (host_tag_dropped[t]) begin
+        host_tag_busy[t] = 0;
+        host_tag_dropped[t] = 0;
+      end
+    model.drop_all();
+    for (int q = 0; q < 5; q++)
+      model.queue[q].enabled = 0;
+    cc_disabling = 0;
+  endtask
+
+  task automatic submit(nfe_cmd cmd, bit ring = 1);
+    int waited;
+    waited = 0;
+    while (!model.sq_has_room(cmd.sqid)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 200000)
+        fail($sformatf("SQ %0d never had room", cmd.sqid));
+    end
+    model.place_entry(cmd);
+    if (ring)
+      ring_doorbell(cmd.sqid);
+  endtask
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (model.active.size() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%0d commands outstanding, oldest cid %h opcode %h on SQ %0d", model.active.size(),
+                       model.active[0].cid, model.active[0].opcode, model.active[0].sqid));
+    end
+  endtask
+
+  longint written_lba[$];
+  int written_nlb[$];
+
+  function automatic nfe_cmd make_io(int q, bit [7:0] opcode, int nlb, int first_offset, int list_offset,
+                                     longint slba = -1);
+    nfe_cmd cmd;
+    bit high;
+    cmd = model.new_cmd(q, opcode);
+    high = $urandom_range(1);
+    cmd.nlb = nlb;
+    cmd.expect_status = SC_OK;
+    if (opcode == OP_FLUSH) begin
+      cmd.bytes = 0;
+      return cmd;
+    end
+    cmd.slba = slba >= 0 ? slba : model.alloc_lba(nlb + 1);
+    cmd.to_host = opcode == OP_READ;
+    if (nlb > 255) begin
+      cmd.bytes = 512;
+      model.build_prps(cmd, first_offset, list_offset, high);
+      cmd.bytes = 0;
+      cmd.expect_status = SC_INVALID;
+      return cmd;
+    end
+    cmd.bytes = (nlb + 1) * 512;
+    model.build_prps(cmd, first_offset, list_offset, high);
+    model.fill_data(cmd);
+    model.claim_lbas(cmd);
+    if (opcode == OP_WRITE) begin
+      written_lba.push_back(cmd.slba);
+      written_nlb.push_back(nlb);
+    end
+    return cmd;
+  endfunction
+
+  function automatic nfe_cmd make_firmware(int q, bit [7:0] opcode, int bytes, bit to_host, int first_offset,
+                                           int xfer_max);
+    nfe_cmd cmd;
+    cmd = model.new_cmd(q, opcode);
+    cmd.hardware = 0;
+    cmd.bytes = bytes;
+    cmd.to_host = to_host;
+    cmd.cdw10 = $urandom;
+    cmd.cdw11 = $urandom;
+    if (bytes > 0) begin
+      model.build_prps(cmd, first_offset, 8 * $urandom_range(511), $urandom_range(1));
+      model.fill_data(cmd);
+    end
+    for (int offset = 0; offset < bytes;) begin
+      int size;
+      size = xfer_max > 0 ? xfer_max : 4 * $urandom_range(128, 1);
+      if (size > bytes - offset)
+        size = bytes - offset;
+      cmd.xfer_to_host.push_back(to_host);
+      cmd.xfer_bytes.push_back(size);
+      cmd.xfer_offset.push_back(offset);
+      offset += size;
+    end
+    cmd.final_status = SC_OK;
+    cmd.final_dw0 = $urandom;
+    cmd.expect_status = SC_OK;
+    cmd.expect_dw0 = cmd.final_dw0;
+    return cmd;
+  endfunction
+
+  function automatic int pick_offset();
+    case ($urandom_range(9))
+      0: return 'h004;
+      1: return 'h008;
+      2: return 'h104;
+      3: return 'hFF0;
+      4, 5: return 0;
+      default: return 4 * $urandom_range(1023);
+    endcase
+  endfunction
+
+  function automatic int pick_list_offset();
+    case ($urandom_range(4))
+      0: return 'hFE0;
+      1: return 'hFF8;
+      2: return 0;
+      default: return 8 * $urandom_range(511);
+    endcase
+  endfunction
+
+  function automatic int pick_nlb();
+    case ($urandom_range(19))
+      0: return $urandom_range(63, 16);
+      1: return $urandom_range(255, 200);
+      default: return $urandom_range(15);
+    endcase
+  endfunction
+
+  function automatic nfe_cmd random_io(int q);
+    nfe_cmd cmd;
+    int choice;
+    choice = $urandom_range(99);
+    if (choice < 4)
+      return make_io(q, OP_FLUSH, 0, 0, 0);
+    if (choice < 6)
+      return make_io(q, $urandom_range(1) ? OP_READ : OP_WRITE, 256 + $urandom_range(20), 0, 0);
+    if (choice < 8) begin
+      cmd = make_io(q, OP_READ, 0, 0, 0);
+      cmd.psdt = 2'b01;
+      cmd.expect_status = SC_INVALID;
+      cmd.bytes = 0;
+      model.finish_lbas(cmd);
+      return cmd;
+    end
+    if (choice < 22 && written_lba.size() > 0) begin
+      int pick;
+      pick = $urandom_range(written_lba.size() - 1);
+      if (!model.lba_busy(written_lba[pick], written_nlb[pick]))
+        return make_io(q, OP_READ, written_nlb[pick], pick_offset(), pick_list_offset(), written_lba[pick]);
+    end
+    cmd = make_io(q, choice < 60 ? OP_READ : OP_WRITE, pick_nlb(), pick_offset(), pick_list_offset());
+    if ($urandom_range(24) == 0) begin
+      cmd.chunk_error = $urandom_range(cmd.nlb);
+      cmd.chunk_error_status = SC_MEDIA;
+      cmd.expect_status = SC_MEDIA;
+    end
+    return cmd;
+  endfunction
+
+  function automatic nfe_cmd random_admin();
+    case ($urandom_range(3))
+      0: return make_firmware(0, OP_IDENTIFY, 4096, 1, pick_offset(), 512);
+      1: return make_firmware(0, OP_GET_LOG, 4 * $urandom_range(128, 1), 1, pick_offset(), 0);
+      2: return make_firmware(0, OP_FW_DL, 4 * $urandom_range(512, 1), 0, pick_offset(), 0);
+      default: return make_firmware(0, OP_GET_FEAT, 0, 0, 0, 0);
+    endcase
+  endfunction
+
+  task automatic check_counters();
+    bit [31:0] value;
+    repeat (16) @(posedge clk_core);
+    ring_expect(8'h04, model.entries_posted);
+    ring_expect(8'h05, errors_expected);
+    ring_expect(8'h06, timeouts_expected);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    nfe_cmd cmd;
+    int reads;
+    int writes;
+    int window;
+    int read_cycles;
+    int write_cycles;
+    int mixed_cycles;
+    host_latency_min = 133;
+    host_latency_max = 133;
+    split_mode = 1;
+    interleave = 0;
+    be_latency_min = 8;
+    be_latency_max = 16;
+    irq_ack_delay = 4;
+    cq_doorbell_rate = 1;
+    pcie_cfg_max_payload = 1;
+    pcie_cfg_max_read_request = 2;
+    power_up(1);
+    nvme_start(8, 0);
+    for (int q = 1; q <= 4; q++)
+      setup_io_queue(q, 64, 64, q, 1);
+
+    // host writes, NVMe Read of 4 KB pages
+    reads = 24;
+    window = reads - 4;
+    for (int i = 0; i < reads; i++)
+      submit(make_io(1 + i % 4, OP_READ, 7, 0, 0));
+    wait_idle(100000);
+    read_cycles = (tx_page_cycle[reads - 1] - tx_page_cycle[3]) / window;
+
+    // host reads, NVMe Write of 4 KB pages
+    rx_page_cycle.delete();
+    rx_data_bytes = 0;
+    writes = 24;
+    for (int i = 0; i < writes; i++)
+      submit(make_io(1 + i % 4, OP_WRITE, 7, 0, 0));
+    wait_idle(100000);
+    write_cycles = (rx_page_cycle[writes - 1] - rx_page_cycle[3]) / window;
+
+    // both directions
+    rx_page_cycle.delete();
+    rx_data_bytes = 0;
+    tx_page_cycle.delete();
+    tx_data_bytes = 0;
+    for (int i = 0; i < 16; i++) begin
+      submit(make_io(1 + (2 * i) % 4, OP_READ, 7, 0, 0));
+      submit(make_io(2 + (2 * i) % 4, OP_WRITE, 7, 0, 0));
+    end
+    wait_idle(100000);
+    mixed_cycles = ((tx_page_cycle[15] > rx_page_cycle[15] ? tx_page_cycle[15] : rx_page_cycle[15]) -
+                    (tx_page_cycle[3] < rx_page_cycle[3] ? tx_page_cycle[3] : rx_page_cycle[3])) / 12;
+    $display("host write %0d cycles a page, host read %0d cycles a page", read_cycles, write_cycles);
+    $display("FIGURE page_cycles %0d", read_cycles > write_cycles ? read_cycles : write_cycles);
+    $display("FIGURE mixed_page_cycles %0d", mixed_cycles);
+    check_counters();
+  endtask
+
+  task automatic random_traffic(int count, bit admin, int outstanding_max = 40);
+    for (int i = 0; i < count; i++) begin
+      nfe_cmd cmd;
+      if (admin && $urandom_range(9) == 0)
+        cmd = random_admin();
+      else
+        cmd = random_io($urandom_range(4, 1));
+      while (model.active.size() >= outstanding_max)
+        @(posedge clk_core);
+      submit(cmd, $urandom_range(3) != 0 || i == count - 1);
+      if ($urandom_range(3) == 0)
+        repeat ($urandom_range(60)) @(posedge clk_core);
+    end
+    ring_all();
+  endtask
+
+  function automatic void ring_all();
+    for (int q = 0; q < 5; q++)
+      if (model.queue[q].enabled && model.queue[q].sq_tail != model.queue[q].sq_tail_rung)
+        ring_doorbell(q);
+  endfunction
+
+  task automatic run_nvme_random();
+    bit [31:0] value;
+    bit [31:0] value_hi;
+    pcie_cfg_max_payload = $urandom_range(3);
+    pcie_cfg_max_read_request = $urandom_range(3);
+    be_capacity = $urandom_range(40, 8);
+    power_up(1);
+    reg_read2('h00, 2, value, value_hi);
+    if (value != 32'h1401_00FF || value_hi != 32'h0000_0020)
+      fail($sformatf("CAP reads %h_%h", value_hi, value));
+    reg_read('h08, value);
+    if (value != 32'h0001_0400)
+      fail($sformatf("VS reads %h", value));
+    nvme_start(16, 1, 8, 48);
+    random_traffic(60, 1);
+
+    // masked vector 2 for a while
+    reg_write('h0C, 32'h4);
+    reg_read('h0C, value);
+    if (value[4:0] != 5'h04)
+      fail($sformatf("INTMS reads %h after setting bit 2", value));
+    model.irq_mask = 5'h04;
+    random_traffic(30, 1);
+    repeat (200) @(posedge clk_core);
+    model.irq_mask = 0;
+    model.vector_uncovered_cycle[2] = cycle;
+    reg_write('h10, 32'h4);
+    reg_read('h0C, value);
+    if (value[4:0] != 0)
+      fail($sformatf("INTMS reads %h after INTMC", value));
+
+    // bus master enable low for a while
+    fork
+      random_traffic(30, 1);
+      begin
+        repeat (300) @(posedge clk_core);
+        @(negedge clk_core);
+        pcie_cfg_bus_master_enable = 0;
+        repeat (400) @(negedge clk_core);
+        pcie_cfg_bus_master_enable = 1;
+      end
+    join
+    wait_idle(300000);
+
+    // shutdown notification when idle
+    reg_write('h14, 32'h0046_4001);
+    repeat (50) @(posedge clk_core);
+    reg_read('h1C, value);
+    if (value[3:2] != 2'b10)
+      fail($sformatf("CSTS %h after SHN with no command", value));
+    reg_write('h14, 32'h0046_0001);
+    repeat (10) @(posedge clk_core);
+    random_traffic(20, 1);
+    wait_idle(300000);
+    check_counters();
+  endtask
+
+  task automatic run_sd_mode();
+    int status;
+    bit aborted;
+    longint lba[$];
+    int count[$];
+    bit [31:0] value;
+    power_up(0);
+    ring_expect(8'h01, 0, 32'h1);
+    repeat (20) @(posedge clk_core);
+    for (int i = 0; i < 8; i++) begin
+      int blocks;
+      blocks = i == 3 ? 12 : $urandom_range(3);
+      lba.push_back(model.alloc_lba(blocks + 1));
+      count.push_back(blocks);
+      sd_command(1, lba[i], blocks, status, aborted);
+      if (status != 0)
+        fail($sformatf("SD write status %0d", status));
+      if ($urandom_range(1))
+        sd_command(0, lba[$urandom_range(i)], 0, status, aborted);
+    end
+    foreach (lba[i]) begin
+      sd_command(0, lba[i], count[i], status, aborted);
+      if (status != 0)
+        fail($sformatf("SD read status %0d", status));
+    end
+
+    // a failed block
+    begin
+      nfe_cmd cmd;
+      longint address;
+      address = model.alloc_lba(3);
+      fork
+        sd_command(1, address, 2, status, aborted);
+        begin
+          while (!model.lba_owner.exists(address)) @(posedge clk_core);
+          model.lba_owner[address].chunk_error = 1;
+          model.lba_owner[address].chunk_error_status = SC_MEDIA;
+        end
+      join
+      if (status != 1)
+        fail($sformatf("SD write with a failed block gave status %0d", status));
+    end
+    sd_command(0, model.alloc_lba(2), 1, status, aborted);
+    if (status != 0)
+      fail($sformatf("SD read status %0d", status));
+    ring_expect(8'h01, 0, 32'h7);
+  endtask
+
+  task automatic run_ring();
+    bit [31:0] value;
+    ring_req request;
+    ring_req frames[$];
+    power_up(1);
+    ring_other(3);
+    ring_expect(8'h00, 32'h4E46_4531);
+    ring_expect(8'h01, 32'h1, 32'h7);
+    ring_expect(8'h02, 32'h1, 32'h1);
+    ring_expect(8'h07, 32'h0001_0000);
+    ring_expect(8'h05, 0);
+    ring_expect(8'h08, 0);
+    ring_write(8'h07, 32'h0000_1234);
+    ring_other(2);
+    ring_expect(8'h07, 32'h0000_1234);
+
+    // queue registers keep their page bits at 0
+    for (int q = 1; q <= 4; q++) begin
+      bit [7:0] base;
+      base = 8'h10 + 8 * (q - 1);
+      frames.push_back(ring_post(1, base + 0, 32'hABCD_E123 + q));
+      frames.push_back(ring_post(1, base + 1, 32'h0000_0003 * q));
+      frames.push_back(ring_post(1, base + 2, 32'h1234_5FFF));
+      frames.push_back(ring_post(1, base + 4, {16'(q * 7), 16'(q * 3)}));
+    end
+    ring_other(4);
+    ring_wait(frames[frames.size() - 1]);
+    foreach (frames[i])
+      if (frames[i].status != 1)
+        fail("queue register write not done");
+    for (int q = 1; q <= 4; q++) begin
+      bit [7:0] base;
+      base = 8'h10 + 8 * (q - 1);
+      ring_expect(base + 0, (32'hABCD_E123 + q) & ~32'hFFF);
+      ring_expect(base + 1, 32'h0000_0003 * q);
+      ring_expect(base + 2, 32'h1234_5000);
+      ring_expect(base + 4, {16'(q * 7), 16'(q * 3)});
+    end
+
+    // a frame cut short by a gap performs nothing
+    request = ring_post(1, 8'h07, 32'h0000_0077);
+    request.length = 6;
+    ring_other(1);
+    ring_wait(request);
+    ring_expect(8'h07, 32'h0000_1234);
+
+    // an access during core reset
+    rst_core_n = 0;
+    repeat (2) @(posedge clk_ring);
+    request = ring_post(1, 8'h07, 32'h0000_0555);
+    ring_wait(request);
+    if (request.status != 8'h02)
+      fail($sformatf("ring write during core reset returned status %h", request.status));
+    request = ring_post(0, 8'h00, 32'hCAFE_F00D);
+    ring_wait(request);
+    if (request.status != 8'h02)
+      fail($sformatf("ring read during core reset returned status %h", request.status));
+    @(negedge clk_core);
+    rst_core_n = 1;
+    repeat (30) @(posedge clk_core);
+    ring_expect(8'h07, 32'h0001_0000);
+
+    // ring and BAR0 traffic together
+    nvme_start(8, 1, 8, 16);
+    fork
+      random_traffic(20, 0);
+      begin
+        for (int i = 0; i < 12; i++) begin
+          ring_expect(8'h00, 32'h4E46_4531);
+          ring_other($urandom_range(2));
+          ring_expect(8'h01, 32'h7, 32'h7);
+        end
+      end
+    join
+    wait_idle(200000);
+    check_counters();
+    if (ring_frames_checked < 40)
+      fail("too few ring frames checked");
+  endtask
+
+  task automatic run_errors();
+    nfe_cmd cmd;
+    nfe_cmd others[$];
+    bit [31:0] value;
+    host_latency_min = 20;
+    host_latency_max = 120;
+    power_up(1);
+    nvme_start(16, 1, 16, 32);
+    ring_write(8'h07, 32'd1500);
+
+    // failed data reads
+    for (int i = 0; i < 9; i++) begin
+      cmd = make_io(1 + i % 4, OP_WRITE, $urandom_range(12, 1), pick_offset(), pick_list_offset());
+      cmd.fault = i % 3 == 0 ? FAULT_UR : i % 3 == 1 ? FAULT_CA : FAULT_EP;
+      cmd.fault_offset = 4 * $urandom_range(cmd.bytes / 4 - 1);
+      cmd.expect_status = SC_TRANSFER;
+      submit(cmd);
+      submit(random_io(1 + (i + 1) % 4));
+    end
+    wait_idle(100000);
+
+    // failed PRP list reads
+    for (int i = 0; i < 3; i++) begin
+      cmd = make_io(1 + i, i == 1 ? OP_WRITE : OP_READ, $urandom_range(40, 17), pick_offset(), pick_list_offset());
+      cmd.fault_on_list = i == 0 ? FAULT_UR : i == 1 ? FAULT_EP : FAULT_CA;
+      cmd.expect_status = SC_TRANSFER;
+      submit(cmd);
+      submit(random_io(4));
+    end
+    wait_idle(100000);
+
+    // a failed part while the other part of the same slot is late
+    cmd = make_io(2, OP_WRITE, 7, 'h104, 0);
+    cmd.fault = FAULT_UR;
+    cmd.fault_offset = 3900;
+    cmd.late_offset = 3600;
+    cmd.late_cycles = 600;
+    cmd.expect_status = SC_TRANSFER;
+    submit(cmd);
+    repeat (100) @(posedge clk_core);
+    for (int i = 0; i < 12; i++)
+      submit(random_io(1 + i % 4));
+    wait_idle(100000);
+
+    // completion timeout
+    cmd = make_io(3, OP_WRITE, 3, pick_offset(), 0);
+    cmd.fault = FAULT_DROP;
+    cmd.fault_offset = 600;
+    cmd.expect_status = SC_TRANSFER;
+    submit(cmd);
+    for (int i = 0; i < 6; i++)
+      submit(random_io(1 + i % 4));
+    wait_idle(100000);
+
+    // invalid doorbell
+    reg_write('h1000 + 8, model.queue[1].sq_size + 3);
+    errors_expected++;
+    for (int i = 0; i < 4; i++)
+      submit(random_io(1));
+    wait_idle(100000);
+    check_counters();
+
+    // CC.EN cleared mid-traffic with a read that never completes
+    cmd = make_io(4, OP_WRITE, 5, 0, 0);
+    cmd.fault = FAULT_DROP;
+    cmd.fault_offset = 100;
+    submit(cmd);
+    for (int i = 0; i < 16; i++)
+      submit(random_io(1 + i % 4));
+    repeat ($urandom_range(400, 100)) @(posedge clk_core);
+    nvme_stop();
+    ring_expect(8'h06, timeouts_expected);
+    nvme_start(16, 1, 16, 32);
+    ring_write(8'h07, 32'd1500);
+    for (int i = 0; i < 10; i++)
+      submit(random_io(1 + i % 4));
+    wait_idle(100000);
+
+    // failed submission fetch
+    fetch_fault[2] = FAULT_CA;
+    cmd = make_io(2, OP_READ, 1, 0, 0);
+    submit(cmd);
+    repeat (400) @(posedge clk_core);
+    reg_read('h1C, value);
+    if (!value[1])
+      fail($sformatf("CSTS %h after a failed fetch", value));
+    if (!cmd.done)
+      cmd.status_free = 1;
+    nvme_stop();
+    reg_read('h1C, value);
+    if (value[1:0] != 0)
+      fail($sformatf("CSTS %h after disable", value));
+    nvme_start(16, 1, 16, 32);
+    for (int i = 0; i < 12; i++)
+      submit(random_io(1 + i % 4));
+    wait_idle(100000);
+    check_counters();
+  endtask
+
+  task automatic run_firmware();
+    nfe_cmd cmd;
+    nfe_cmd create;
+    bit [7:0] base;
+    power_up(1);
+    nvme_start(8, 0);
+
+    // identify, log page and data from the host
+    submit(make_firmware(0, OP_IDENTIFY, 4096, 1, 0, 512));
+    submit(make_firmware(0, OP_IDENTIFY, 4096, 1, 'h200, 0));
+    submit(make_firmware(0, OP_GET_LOG, 512, 1, 'h104, 512));
+    cmd = make_firmware(0, OP_GET_LOG, 36, 1, 'hFF0, 0);
+    submit(cmd);
+    submit(make_firmware(0, OP_FW_DL, 1024, 0, 'h008, 512));
+    submit(make_firmware(0, OP_FW_DL, 100, 0, 'h004, 0));
+    cmd = make_firmware(0, OP_GET_FEAT, 0, 0, 0, 0);
+    cmd.final_status = 11'h002;
+    cmd.expect_status = 11'h002;
+    submit(cmd);
+    wait_idle(100000);
+
+    // create I/O queues through firmware and the ring
+    for (int q = 1; q <= 4; q++) begin
+      int size;
+      size = $urandom_range(48, 8);
+      base = 8'h10 + 8 * (q - 1);
+      model.set_queue(q, size, size, q, 1, $urandom_range(1));
+      model.queue[q].enabled = 0;
+      create = make_firmware(0, OP_CREATE_CQ, 0, 0, 0, 0);
+      create.final_hold = 1;
+      create.cdw10 = {16'(size - 1), 16'(q)};
+      create.cdw11 = {16'(q), 16'h0003};
+      submit(create);
+      while (create.be_id < 0)
+        @(posedge clk_core);
+      ring_write(base + 2, model.queue[q].cq_base[31:0]);
+      ring_write(base + 3, model.queue[q].cq_base[63:32]);
+      ring_write(base + 4, {16'(size - 1), 16'(size - 1)});
+      ring_write(base + 5, {22'h0, 2'b10, 3'h0, 1'b1, 1'b0, 3'(q)});
+      create.final_hold = 0;
+      wait_idle(100000);
+      create = make_firmware(0, OP_CREATE_SQ, 0, 0, 0, 0);
+      create.final_hold = 1;
+      submit(create);
+      while (create.be_id < 0)
+        @(posedge clk_core);
+      ring_write(base + 0, model.queue[q].sq_base[31:0]);
+      ring_write(base + 1, model.queue[q].sq_base[63:32]);
+      ring_write(base + 5, {22'h0, 2'b11, 3'h0, 1'b1, 1'b0, 3'(q)});
+      create.final_hold = 0;
+      wait_idle(100000);
+      model.restart_queue(q);
+    end
+
+    // I/O on the new queues, firmware opcodes on I/O queues too
+    for (int i = 0; i < 40; i++) begin
+      if (i % 10 == 5)
+        submit(make_firmware($urandom_range(4, 1), OP_DSM, 4 * $urandom_range(256, 1), 0, pick_offset(), 0));
+      else if (i % 10 == 8)
+        submit(random_admin());
+      else
+        submit(random_io($urandom_range(4, 1)));
+    end
+    wait_idle(200000);
+    check_counters();
+  endtask
+
+  // Each reset alone in mid-traffic, then an access in the first cycle after it.
+  task automatic run_reset_each();
+    int status;
+    bit aborted;
+    bit [31:0] value;
+    ring_req request;
+    power_up(1);
+    nvme_start(16, 1, 16, 32);
+
+    // core reset under NVMe traffic
+    fork
+      random_traffic(40, 1);
+    join_none
+    repeat (1500) @(posedge clk_core);
+    disable fork;
+    ring_all();
+    ring_other(2);
+    core_reset(200 + $urandom_range(60), 1);
+    reg_read('h08, value);
+    if (value != 32'h0001_0400)
+      fail("VS read right after core reset");
+    errors_expected = 0;
+    timeouts_expected = 0;
+    nvme_start(16, 1, 16, 32);
+    random_traffic(20, 1);
+    wait_idle(200000);
+
+    // ring reset under NVMe and ring traffic
+    fork
+      random_traffic(30, 0);
+      begin
+        repeat (400) @(posedge clk_core);
+        ring_other(3);
+        request = ring_post(0, 8'h00, 0);
+        repeat (3) @(posedge clk_ring);
+        rst_ring_n = 0;
+        #(200 + $urandom_range(60));
+        @(negedge clk_ring);
+        rst_ring_n = 1;
+        request = ring_post(0, 8'h00, 0);
+        ring_wait(request);
+        if (!request.lost && (request.status != 1 || request.rdata != 32'h4E46_4531))
+          fail("ring read right after ring reset");
+        ring_expect(8'h00, 32'h4E46_4531);
+      end
+    join
+    wait_idle(200000);
+
+    // SD reset in NVMe mode changes nothing
+    fork
+      random_traffic(20, 0);
+      begin
+        repeat (300) @(posedge clk_core);
+        rst_sd_n = 0;
+        #(60.37);
+        @(negedge clk_sd);
+        rst_sd_n = 1;
+      end
+    join
+    wait_idle(200000);
+    check_counters();
+
+    // SD mode
+    core_reset(200, 0);
+    repeat (30) @(posedge clk_core);
+    sd_command(1, model.alloc_lba(4), 3, status, aborted);
+
+    // SD reset in the middle of a write
+    begin
+      longint address;
+      address = model.alloc_lba(4);
+      fork
+        sd_command(1, address, 3, status, aborted);
+        begin
+          repeat (300) @(posedge clk_sd);
+          sd_abort = 1;
+          rst_sd_n = 0;
+          #(50.37);
+          @(negedge clk_sd);
+          rst_sd_n = 1;
+        end
+      join
+      if (!aborted)
+        fail("SD command not aborted by rst_sd_n");
+    end
+    address_check_sd();
+
+    // core reset in the middle of a read
+    begin
+      longint address;
+      address = model.alloc_lba(4);
+      fork
+        sd_command(0, address, 3, status, aborted);
+        begin
+          repeat (260) @(posedge clk_sd);
+          core_reset(180, 0);
+        end
+      join
+    end
+    address_check_sd();
+
+    // ring reset during SD traffic
+    fork
+      sd_command(1, model.alloc_lba(3), 2, status, aborted);
+      begin
+        repeat (100) @(posedge clk_sd);
+        rst_ring_n = 0;
+        #(170.37);
+        @(negedge clk_ring);
+        rst_ring_n = 1;
+        request = ring_post(0, 8'h01, 0);
+        ring_wait(request);
+        ring_expect(8'h01, 0, 32'h1);
+      end
+    join
+    if (aborted || status != 0)
+      fail("SD write disturbed by a ring reset");
+  endtask
+
+  // An SD command offered in the first cycle after a reset, then read back.
+  task automatic address_check_sd();
+    int status;
+    bit aborted;
+    longint address;
+    address = model.alloc_lba(3);
+    sd_command(1, address, 1, status, aborted);
+    if (aborted || status != 0)
+      fail($sformatf("SD write after a reset: status %0d", status));
+    sd_command(0, address, 1, status, aborted);
+    if (aborted || status != 0)
+      fail($sformatf("SD read after a reset: status %0d", status));
+  endtask
+
+  // Resets at their minimum length, alone and together, at every word of an SD
+  // block and at random points of NVMe and ring traffic.
+  task automatic run_reset_min();
+    int status;
+    bit aborted;
+    ring_req request;
+    power_up(0);
+
+    // rst_sd_n at each word of a write block and of a read block
+    for (int position = 0; position < 128; position += (position < 8 || position > 120) ? 1 : 5) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        longint address;
+        address = model.alloc_lba(3);
+        fork
+          sd_command(direction == 0, address, 1, status, aborted);
+          begin
+            int words;
+            words = 0;
+            while (words < 128 + position) begin
+              @(posedge clk_sd);
+              if (direction == 0 ? (sd_wdata_valid && sd_wdata_ready) : (sd_rdata_valid && sd_rdata_ready))
+                words++;
+            end
+            sd_abort = 1;
+            rst_sd_n = 0;
+            #(40.37);
+            rst_sd_n = 1;
+          end
+        join
+      end
+    end
+    address_check_sd();
+
+    // rst_core_n and both together at a few word positions
+    for (int position = 3; position < 128; position += 31) begin
+      longint address;
+      address = model.alloc_lba(3);
+      fork
+        sd_command(position % 2, address, 1, status, aborted);
+        begin
+          repeat (position) @(posedge clk_sd);
+          sd_abort = 1;
+          if (position % 3 == 0) begin
+            rst_sd_n = 0;
+            #($urandom_range(9));
+          end
+          rst_core_n = 0;
+          #(160.37);
+          rst_core_n = 1;
+          rst_sd_n = 1;
+          nvme_latched = 0;
+          model.drop_all();
+        end
+      join
+      address_check_sd();
+    end
+
+    // ring reset at each cycle of a ring access
+    for (int offset = 0; offset < 16; offset++) begin
+      request = ring_post(1, 8'h07, 32'h100 + offset);
+      repeat (offset) @(posedge clk_ring);
+      rst_ring_n = 0;
+      #(160.37);
+      rst_ring_n = 1;
+      ring_wait(request);
+      begin
+        bit [31:0] value;
+        bit expected;
+        ring_read(8'h07, value);
+        if (request.lost)
+          expected = value == 32'h0001_0000 || value == 32'h100 + offset;
+        else if (request.status == 8'h01)
+          expected = value == 32'h100 + offset;
+        else
+          expected = value == 32'h0001_0000;
+        if (!expected)
+          fail($sformatf("TIMEOUT_LIMIT %h after a ring reset at cycle %0d of a write", value, offset));
+      end
+      ring_write(8'h07, 32'h0001_0000);
+    end
+
+    // core reset at each cycle of a ring access
+    for (int offset = 0; offset < 16; offset++) begin
+      request = ring_post(1, 8'h07, 32'h200 + offset);
+      repeat (offset) @(posedge clk_ring);
+      rst_core_n = 0;
+      #(160.37);
+      rst_core_n = 1;
+      ring_wait(request);
+      repeat (25) @(posedge clk_core);
+      if (request.status != 8'h01)
+        ring_expect(8'h07, 32'h0001_0000);
+      ring_expect(8'h00, 32'h4E46_4531);
+      ring_write(8'h07, 32'h0001_0000);
+    end
+
+    // all three together, then NVMe from a random state
+    rst_core_n = 0;
+    rst_sd_n = 0;
+    rst_ring_n = 0;
+    mode_nvme = 1;
+    #(160.37);
+    rst_ring_n = 1;
+    rst_sd_n = 1;
+    rst_core_n = 1;
+    nvme_latched = 1;
+    model.drop_all();
+    repeat (30) @(posedge clk_core);
+    for (int round = 0; round < 3; round++) begin
+      errors_expected = 0;
+      timeouts_expected = 0;
+      nvme_start(16, 1, 8, 32);
+      fork
+        random_traffic(30, 1);
+      join_none
+      repeat ($urandom_range(2500, 300)) @(posedge clk_core);
+      disable fork;
+      ring_all();
+      case (round)
+        0: core_reset(160, 1);
+        1: begin
+          rst_sd_n = 0;
+          rst_ring_n = 0;
+          core_reset(160, 1);
+          rst_sd_n = 1;
+          rst_ring_n = 1;
+        end
+        default: begin
+          rst_ring_n = 0;
+          #(160.37);
+          rst_ring_n = 1;
+          repeat (20) @(posedge clk_ring);
+          wait_idle(200000);
+          core_reset(160, 1);
+        end
+      endcase
+      repeat (20) @(posedge clk_core);
+    end
+    nvme_start(16, 1, 8, 32);
+    random_traffic(20, 1);
+    wait_idle(200000);
+    check_counters();
+  endtask
+
+  task automatic run_ready_drops();
+    int status;
+    bit aborted;
+    tx_drops = 1;
+    rx_gaps = 1;
+    be_drops = 1;
+    be_gaps = 1;
+    sd_drops = 1;
+    sd_gaps = 1;
+    power_up(1);
+    nvme_start(16, 1, 8, 48);
+    random_traffic(60, 1);
+    wait_idle(300000);
+    check_counters();
+    core_reset(200, 0);
+    repeat (30) @(posedge clk_core);
+    for (int i = 0; i < 6; i++) begin
+      longint address;
+      int blocks;
+      blocks = $urandom_range(3);
+      address = model.alloc_lba(blocks + 1);
+      sd_command(1, address, blocks, status, aborted);
+      if (status != 0)
+        fail($sformatf("SD write status %0d", status));
+      sd_command(0, address, blocks, status, aborted);
+      if (status != 0)
+        fail($sformatf("SD read status %0d", status));
+    end
+  endtask
+
+  // watchdog and test selection
+
+  initial begin
+    int seed;
+    int limit_us;
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed * 7919 + test_name.len()));
+    limit_us = 4000;
+    void'($value$plusargs("limit_us=%d", limit_us));
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: %s still running after %0d us", test_name, limit_us));
+      end
+    join_none
+    case (test_name)
+      "workload": run_workload();
+      "nvme_random": run_nvme_random();
+      "sd_mode": run_sd_mode();
+      "ring": run_ring();
+      "errors": run_errors();
+      "firmware": run_firmware();
+      "reset_each": run_reset_each();
+      "reset_min": run_reset_min();
+      "ready_drops": run_ready_drops();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (200) @(posedge clk_core);
+    if (model.irq_overdue(0) != "")
+      fail(model.irq_overdue(0));
+    $display("%0d commands, %0d host writes, %0d back-end transfers, %0d aborts at %0t", model.serial,
+             model.host_writes, be_done_count, be_aborts, $time);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
