@@ -20,7 +20,7 @@ module cmd_exec (
     input  wire         ctrl_clear,
     output reg          cmd_idle,
 
-    output reg          ex_bc_valid,
+    output wire         ex_bc_valid,
     input  wire         ex_bc_ready,
     output reg  [2:0]   ex_bc_op,
     output reg  [6:0]   ex_bc_id,
@@ -41,6 +41,7 @@ module cmd_exec (
     input  wire [4:0]   claim_slot,
     output reg  [2:0]   release_valid,
     output wire [14:0]  release_slot,
+    output reg  [2:0]   release_refund,
 
     output reg          list_valid,
     input  wire         list_ready,
@@ -257,6 +258,7 @@ module cmd_exec (
     reg  [1:0]  event_kind;
     reg  [14:0] event_offset;
     reg  [6:0]  event_size;
+    wire [7:0]  event_dwords = {1'b0, event_size} + 8'd1;
     reg  [4:0]  event_slot;
     wire        event_set_waiting;
     wire        event_set_moving;
@@ -346,111 +348,67 @@ module cmd_exec (
     reg  [1:0]   issue_row_sel;
     reg  [5:0]   abort_id;
 
-    wire bc_load = ~ex_bc_valid | ex_bc_ready;
-    wire event_bc_grant = bc_load & event_bc_req & ~issue_bc_lock;
-    wire issue_bc_grant = bc_load & issue_bc_req & (issue_bc_lock | ~event_bc_req);
-    wire abort_bc_grant = bc_load & abort_bc_req & ~issue_bc_lock & ~event_bc_req & ~issue_bc_req;
-    wire bc_grant = event_bc_grant | issue_bc_grant | abort_bc_grant;
-    wire bc_clk;
+    wire event_bc_pick = event_bc_req & ~issue_bc_lock;
+    wire issue_bc_pick = issue_bc_req & (issue_bc_lock | ~event_bc_req);
+    wire abort_bc_pick = abort_bc_req & ~issue_bc_lock & ~event_bc_req & ~issue_bc_req;
+    wire event_bc_grant = ex_bc_ready & event_bc_pick;
+    wire issue_bc_grant = ex_bc_ready & issue_bc_pick;
+    wire abort_bc_grant = ex_bc_ready & abort_bc_pick;
 
-    clock_gate u_gate_bc (
-        .clk        (clk),
-        .enable     (bc_grant),
-        .test_enable(scan_en),
-        .gated_clk  (bc_clk)
-    );
+    // the back-end interface registers the command, so this side is a plain select
+    assign ex_bc_valid = event_bc_pick | issue_bc_pick | abort_bc_pick;
 
-    always @(posedge bc_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ex_bc_op <= 3'd0;
-            ex_bc_id <= 7'd0;
-            ex_bc_slot <= 5'd0;
-            ex_bc_last <= 1'b0;
-            ex_bc_data <= 128'd0;
-            ex_bc_bytes <= 10'd0;
-        end else if (event_bc_grant) begin
-            ex_bc_op <= event_bc_op;
-            ex_bc_id <= {1'b0, event_id};
-            ex_bc_slot <= event_slot;
-            ex_bc_last <= 1'b1;
-            ex_bc_data <= event_bc_data;
-            ex_bc_bytes <= event_bc_bytes;
-        end else if (issue_bc_grant) begin
-            ex_bc_op <= issue_bc_op;
-            ex_bc_id <= {1'b0, issue_id};
-            ex_bc_slot <= issue_slot;
-            ex_bc_last <= (issue_bc_op != OP_FIRMWARE) | (issue_row_sel == 2'd3);
-            ex_bc_data <= issue_bc_data;
-            ex_bc_bytes <= 10'd0;
-        end else begin
-            ex_bc_op <= OP_ABORT;
-            ex_bc_id <= {1'b0, abort_id};
-            ex_bc_slot <= 5'd0;
-            ex_bc_last <= 1'b1;
-            ex_bc_data <= 128'd0;
-            ex_bc_bytes <= 10'd0;
+    always @* begin
+        ex_bc_op = OP_ABORT;
+        ex_bc_id = {1'b0, abort_id};
+        ex_bc_slot = 5'd0;
+        ex_bc_last = 1'b1;
+        ex_bc_data = 128'd0;
+        ex_bc_bytes = 10'd0;
+        if (event_bc_pick) begin
+            ex_bc_op = event_bc_op;
+            ex_bc_id = {1'b0, event_id};
+            ex_bc_slot = event_slot;
+            ex_bc_data = event_bc_data;
+            ex_bc_bytes = event_bc_bytes;
+        end else if (issue_bc_pick) begin
+            ex_bc_op = issue_bc_op;
+            ex_bc_id = {1'b0, issue_id};
+            ex_bc_slot = issue_slot;
+            ex_bc_last = (issue_bc_op != OP_FIRMWARE) | (issue_row_sel == 2'd3);
+            ex_bc_data = issue_bc_data;
         end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            ex_bc_valid <= 1'b0;
-        else if (bc_load)
-            ex_bc_valid <= bc_grant;
     end
 
     // job arbitration
     wire        event_job_req;
     wire        issue_job_req;
-    wire        job_load = ~job_valid | job_ready;
-    wire        event_job_grant = job_load & event_job_req;
-    wire        issue_job_grant = job_load & issue_job_req & ~event_job_req;
+    wire        event_job_grant = job_ready & event_job_req;
+    wire        issue_job_grant = job_ready & issue_job_req & ~event_job_req;
     reg  [63:0] event_high;
     reg  [63:0] event_low;
     reg  [63:0] issue_prp1;
     reg  [63:0] issue_prp2;
-    wire        job_clk;
 
-    clock_gate u_gate_job (
-        .clk        (clk),
-        .enable     (event_job_grant | issue_job_grant),
-        .test_enable(scan_en),
-        .gated_clk  (job_clk)
-    );
-
-    always @(posedge job_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            job_to_host <= 1'b0;
-            job_id <= 6'd0;
-            job_prp1 <= 64'd0;
-            job_prp2 <= 64'd0;
-            job_offset <= 17'd0;
-            job_bytes <= 10'd0;
-            job_slot <= 5'd0;
-        end else if (event_job_grant) begin
-            job_to_host <= (event_kind == KIND_READ) | (event_kind == KIND_TO_HOST);
-            job_id <= event_id;
-            job_prp1 <= event_high;
-            job_prp2 <= event_low;
-            job_offset <= {event_offset, 2'd0};
-            job_bytes <= {event_dwords, 2'd0};
-            job_slot <= event_slot;
-        end else begin
-            job_to_host <= 1'b0;
-            job_id <= issue_id;
-            job_prp1 <= issue_prp1;
-            job_prp2 <= issue_prp2;
-            job_offset <= {issue_chunk, 9'd0};
-            job_bytes <= 10'd512;
-            job_slot <= issue_slot;
+    // both engines hold their fields until granted, and the walker registers them
+    always @* begin
+        job_valid = event_job_req | issue_job_req;
+        job_to_host = 1'b0;
+        job_id = issue_id;
+        job_prp1 = issue_prp1;
+        job_prp2 = issue_prp2;
+        job_offset = {issue_chunk, 9'd0};
+        job_bytes = 10'd512;
+        job_slot = issue_slot;
+        if (event_job_req) begin
+            job_to_host = (event_kind == KIND_READ) | (event_kind == KIND_TO_HOST);
+            job_id = event_id;
+            job_prp1 = event_high;
+            job_prp2 = event_low;
+            job_offset = {event_offset, 2'd0};
+            job_bytes = {event_dwords, 2'd0};
+            job_slot = event_slot;
         end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            job_valid <= 1'b0;
-        else if (job_load)
-            job_valid <= event_job_grant | issue_job_grant;
     end
 
     // error and final notes written into the command store
@@ -463,8 +421,10 @@ module cmd_exec (
     wire        issue_note_grant = ~note_valid & issue_note_req & ~event_note_req;
     wire [5:0]  note_new_id = event_note_grant ? event_id : issue_id;
     wire [10:0] note_new_status = event_note_grant ? event_note_status : issue_note_status;
-    wire        note_new_first = (note_new_status != 11'd0) & ~entry_error[note_new_id];
-    wire        note_new_dw0 = event_note_grant & event_note_final & entry_firmware[note_new_id];
+    // a non-zero final status replaces any error found by the block
+    wire        note_new_final = event_note_grant & event_note_final;
+    wire        note_new_first = (note_new_status != 11'd0) & (~entry_error[note_new_id] | note_new_final);
+    wire        note_new_dw0 = note_new_final & entry_firmware[note_new_id];
     wire        note_load = (event_note_grant | issue_note_grant) & (note_new_first | note_new_dw0);
     wire        note_clk;
 
@@ -527,6 +487,7 @@ module cmd_exec (
     reg          issue_write;
     reg          issue_claim;
     reg  [7:0]   issue_opcode;
+    reg  [1:0]   issue_psdt;
     reg  [31:0]  issue_nsid;
     reg  [63:0]  issue_lba;
     reg  [15:0]  issue_nlb;
@@ -586,9 +547,11 @@ module cmd_exec (
     always @(posedge row0_clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_opcode <= 8'd0;
+            issue_psdt <= 2'd0;
             issue_nsid <= 32'd0;
         end else begin
             issue_opcode <= store_rdata[7:0];
+            issue_psdt <= store_rdata[15:14];
             issue_nsid <= store_rdata[63:32];
         end
     end
@@ -684,6 +647,9 @@ module cmd_exec (
                     issue_pages <= issue_data_last[17:12];
                     if (issue_is_firmware) begin
                         issue_state <= ISSUE_FW_READ;
+                    end else if (issue_psdt != 2'd0) begin
+                        issue_note_status <= STATUS_INVALID_FIELD;
+                        issue_state <= ISSUE_ERROR;
                     end else if (issue_opcode == 8'h00) begin
                         issue_state <= ISSUE_FLUSH;
                     end else if (issue_nlb[15:8] != 8'd0) begin
@@ -745,6 +711,7 @@ module cmd_exec (
                         issue_state <= ISSUE_CLAIM;
                     end
                 end
+                // a request dropped on disable can still see the grant of its last cycle
                 ISSUE_CLAIM: begin
                     if (issue_gnt) begin
                         issue_claim <= 1'b0;
@@ -753,6 +720,10 @@ module cmd_exec (
                             issue_state <= ISSUE_SEND;
                         else
                             issue_state <= ISSUE_FINISH;
+                    end else if (!issue_claim) begin
+                        issue_state <= ISSUE_FINISH;
+                    end else if (!ctrl_run) begin
+                        issue_claim <= 1'b0;
                     end
                 end
                 ISSUE_SEND: begin
@@ -813,7 +784,6 @@ module cmd_exec (
     reg         event_note;
     reg         event_entry_error;
     reg         event_claim;
-    wire [7:0]  event_dwords = {1'b0, event_size} + 8'd1;
 
     wire take_move = (event_state == EVENT_IDLE) & move_end_valid & (event_prefer_move | ~ex_bs_valid);
     wire take_status = (event_state == EVENT_IDLE) & ex_bs_valid & ~take_move;
@@ -824,7 +794,7 @@ module cmd_exec (
     assign event_store_row = {event_id, ((event_state == EVENT_READ_A) == (event_action == ACT_WRITE)) ? 2'd2 : ((event_action == ACT_WRITE) ? 2'd0 : 2'd1)};
     assign event_bc_req = (event_state == EVENT_SEND);
     assign event_job_req = (event_state == EVENT_JOB);
-    assign event_note_req = (event_state == EVENT_NOTE);
+    assign event_note_req = (event_state == EVENT_NOTE) & event_note;
     assign event_slot_set = (event_state == EVENT_CLAIM) & claim_gnt[2] & ctrl_run;
     assign event_release = (event_state == EVENT_RELEASE);
     assign event_set_waiting = (event_state == EVENT_SEND) & event_bc_grant;
@@ -1043,6 +1013,10 @@ module cmd_exec (
                             event_state <= EVENT_SEND;
                         else
                             event_state <= EVENT_READ_A;
+                    end else if (!event_claim) begin
+                        event_state <= EVENT_IDLE;
+                    end else if (!ctrl_run) begin
+                        event_claim <= 1'b0;
                     end
                 end
                 default: begin
@@ -1254,7 +1228,8 @@ module cmd_exec (
         end
     end
 
-    // release ports
+    // release ports, a slot whose command never reached the back end or was aborted gives its credit back
+    wire event_refund = event_from_move ? ((event_kind == KIND_WRITE) | (event_kind == KIND_FROM_HOST)) : (event_op == STS_XFER);
     reg [4:0] event_release_slot;
     reg [4:0] issue_release_slot;
     reg [4:0] sweep_release_slot;
@@ -1262,11 +1237,13 @@ module cmd_exec (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             release_valid <= 3'd0;
+            release_refund <= 3'd0;
             event_release_slot <= 5'd0;
             issue_release_slot <= 5'd0;
             sweep_release_slot <= 5'd0;
         end else begin
             release_valid <= {issue_release, sweep_release, event_release};
+            release_refund <= {issue_release, sweep_release, event_release & event_refund};
             event_release_slot <= event_slot;
             issue_release_slot <= claim_slot;
             sweep_release_slot <= sweep_slot;

@@ -126,11 +126,14 @@ module host_dma (
     reg  [3:0]  rd_entry;
     reg  [12:0] rd_limit;
     reg  [12:0] rd_piece;
+    reg  [51:0] rd_page_next;
 
     wire        rd_take = rd_req_valid & rd_req_ready;
     wire [12:0] rd_to_page = 13'd4096 - {1'b0, rd_addr[11:0]};
     wire        rd_issue = (rd_state == RD_ISSUE) & free_valid & ~mrd_valid & bus_master;
     wire        rd_final = (rd_piece == rd_left);
+    wire [12:0] rd_low_next = {1'b0, rd_addr[11:0]} + rd_piece;
+    wire        rd_page_end = rd_low_next[12];
     wire gclk_rd;
 
     clock_gate u_gate_rd (.clk(clk), .enable(rd_take | rd_issue | (rd_state == RD_LIMIT) | (rd_state == RD_PIECE)),
@@ -145,6 +148,7 @@ module host_dma (
             rd_entry    <= 4'd0;
             rd_limit    <= 13'd0;
             rd_piece    <= 13'd0;
+            rd_page_next <= 52'd0;
         end else if (rd_take) begin
             rd_addr     <= rd_req_addr;
             rd_left     <= rd_req_bytes;
@@ -152,11 +156,12 @@ module host_dma (
             rd_dest     <= rd_req_dest;
             rd_entry    <= free_entry;
         end else if (rd_state == RD_LIMIT) begin
-            rd_limit <= (read_limit < rd_to_page) ? read_limit : rd_to_page;
+            rd_limit     <= (read_limit < rd_to_page) ? read_limit : rd_to_page;
+            rd_page_next <= rd_addr[63:12] + 52'd1;
         end else if (rd_state == RD_PIECE) begin
             rd_piece <= (rd_limit < rd_left) ? rd_limit : rd_left;
         end else begin
-            rd_addr     <= rd_addr + {51'd0, rd_piece};
+            rd_addr     <= {rd_page_end ? rd_page_next : rd_addr[63:12], rd_low_next[11:0]};
             rd_left     <= rd_left - rd_piece;
             rd_dest_pos <= rd_dest_pos + {1'b0, rd_piece};
         end
@@ -299,6 +304,7 @@ module host_dma (
     reg  [6:0]  wr_owner;
     reg  [12:0] wr_limit;
     reg  [12:0] wr_piece;
+    reg  [51:0] wr_page_next;
     reg         mwr_pending;
     reg  [2:0]  param_count;
     reg  [2:0]  done_count;
@@ -308,6 +314,8 @@ module host_dma (
     wire        wr_issue = (wr_state == WR_ISSUE) & ~mwr_pending & ~r0_req_valid & (param_count < 3'd2) &
                            (done_count < 3'd4) & bus_master;
     wire        wr_final = (wr_piece == wr_left);
+    wire [12:0] wr_low_next = {1'b0, wr_addr[11:0]} + wr_piece;
+    wire        wr_page_end = wr_low_next[12];
     wire [8:0]  piece_last_byte = wr_offset + wr_piece[8:0] - 9'd4;
     wire [4:0]  piece_beats = piece_last_byte[8:4] - wr_offset[8:4];
     wire        piece_long = (wr_addr[63:32] != 32'd0);
@@ -325,6 +333,7 @@ module host_dma (
             wr_owner  <= 7'd0;
             wr_limit  <= 13'd0;
             wr_piece  <= 13'd0;
+            wr_page_next <= 52'd0;
         end else if (wr_take) begin
             wr_addr   <= wr_req_addr;
             wr_left   <= wr_req_bytes;
@@ -332,11 +341,12 @@ module host_dma (
             wr_slot   <= wr_req_slot;
             wr_owner  <= wr_req_owner;
         end else if (wr_state == WR_LIMIT) begin
-            wr_limit <= (write_limit < wr_to_page) ? write_limit : wr_to_page;
+            wr_limit     <= (write_limit < wr_to_page) ? write_limit : wr_to_page;
+            wr_page_next <= wr_addr[63:12] + 52'd1;
         end else if (wr_state == WR_PIECE) begin
             wr_piece <= (wr_limit < wr_left) ? wr_limit : wr_left;
         end else begin
-            wr_addr   <= wr_addr + {51'd0, wr_piece};
+            wr_addr   <= {wr_page_end ? wr_page_next : wr_addr[63:12], wr_low_next[11:0]};
             wr_left   <= wr_left - wr_piece;
             wr_offset <= wr_offset + wr_piece[8:0];
         end

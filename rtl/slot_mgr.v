@@ -6,6 +6,7 @@ module slot_mgr (
     output reg  [4:0]  claim_slot,
     input  wire [3:0]  release_valid,
     input  wire [19:0] release_slot,
+    input  wire [3:0]  release_refund,
     input  wire        credit_return,
     output reg  [5:0]  credits,
     output reg         slots_idle
@@ -13,13 +14,13 @@ module slot_mgr (
 
     reg  [31:0] busy;
     reg  [3:0]  last_grant;
+    reg         credit_ok;
 
     // a request is ignored in the cycle its grant is seen
     wire [3:0] request = claim_req & ~claim_gnt;
 
     // round robin, starting after the last grant
     reg  [3:0] grant;
-    integer    k;
 
     always @(*) begin
         grant = 4'd0;
@@ -51,50 +52,60 @@ module slot_mgr (
         endcase
     end
 
-    // lowest free slot
-    reg       free_any;
-    reg [4:0] free_first;
+    // lowest free slot, picked in groups of eight to keep the claim shallow
+    wire [31:0] free = ~busy;
+    wire [3:0]  group_free;
+    wire [31:0] lowest_in_group;
 
-    always @(*) begin
-        free_any   = 1'b0;
-        free_first = 5'd0;
-        for (k = 31; k >= 0; k = k - 1) begin
-            if (~busy[k]) begin
-                free_any   = 1'b1;
-                free_first = k[4:0];
-            end
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : pick
+            wire [7:0] bits = free[8*group +: 8];
+            assign group_free[group] = |bits;
+            assign lowest_in_group[8*group +: 8] = bits & ~(bits - 8'd1);
         end
-    end
+    endgenerate
 
-    wire        claim = (|request) & free_any & (credits != 6'd0);
-    wire [31:0] claim_mask = claim ? (32'd1 << free_first) : 32'd0;
+    wire [3:0] lowest_group = group_free & ~(group_free - 4'd1);
+
+    wire [31:0] lowest = lowest_in_group & {{8{lowest_group[3]}}, {8{lowest_group[2]}}, {8{lowest_group[1]}}, {8{lowest_group[0]}}};
+
+    wire [4:0] lowest_index;
+
+    assign lowest_index[4] = lowest_group[2] | lowest_group[3];
+    assign lowest_index[3] = lowest_group[1] | lowest_group[3];
+    assign lowest_index[2] = |(lowest & 32'hF0F0F0F0);
+    assign lowest_index[1] = |(lowest & 32'hCCCCCCCC);
+    assign lowest_index[0] = |(lowest & 32'hAAAAAAAA);
+
+    wire claim = (|request) & (|group_free) & credit_ok;
+
     wire [31:0] release_mask = (release_valid[0] ? (32'd1 << release_slot[4:0]) : 32'd0) |
                                (release_valid[1] ? (32'd1 << release_slot[9:5]) : 32'd0) |
                                (release_valid[2] ? (32'd1 << release_slot[14:10]) : 32'd0) |
                                (release_valid[3] ? (32'd1 << release_slot[19:15]) : 32'd0);
 
+    // returns are summed apart from the claim, so only the final decrement waits for it
+    wire [3:0] refund = release_valid & release_refund;
+    wire [2:0] refund_count = {2'd0, refund[0]} + {2'd0, refund[1]} + {2'd0, refund[2]} + {2'd0, refund[3]};
+    wire [6:0] returned = {1'b0, credits} + {4'd0, refund_count} + {6'd0, credit_return};
+
     // credits saturate at 63
-    reg [5:0] credits_next;
-
-    always @(*) begin
-        credits_next = credits;
-        if (claim & ~credit_return)
-            credits_next = credits - 6'd1;
-        else if (~claim & credit_return & (credits != 6'd63))
-            credits_next = credits + 6'd1;
-    end
-
+    wire [5:0] kept = (returned > 7'd63) ? 6'd63 : returned[5:0];
+    wire [5:0] taken = (returned > 7'd64) ? 6'd63 : (returned[5:0] - 6'd1);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy       <= 32'd0;
             credits    <= 6'd0;
+            credit_ok  <= 1'b0;
             claim_gnt  <= 4'd0;
             last_grant <= 4'b1000;
             slots_idle <= 1'b1;
         end else begin
-            busy       <= (busy & ~release_mask) | claim_mask;
-            credits    <= credits_next;
+            busy       <= (busy & ~release_mask) | (claim ? lowest : 32'd0);
+            credits    <= claim ? taken : kept;
+            credit_ok  <= claim ? (returned > 7'd1) : (returned != 7'd0);
             claim_gnt  <= claim ? grant : 4'd0;
             if (claim)
                 last_grant <= grant;
@@ -106,7 +117,7 @@ module slot_mgr (
         if (!rst_n)
             claim_slot <= 5'd0;
         else if (claim)
-            claim_slot <= free_first;
+            claim_slot <= lowest_index;
     end
 
 endmodule
