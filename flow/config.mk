@@ -18,23 +18,19 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/gds/$(m).gds
 export CORNERS = slow fast
 
 # synthesis
-# Map at the slow corner, where the 7.5 ns target is set. The area script of
-# ABC maps for delay and gave faster logic on this kit than the speed script.
+# ABC's area script maps for delay and gives faster logic on this kit than
+# its speed script
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 export ABC_AREA = 1
-# Flat, because the units meet on valid/ready registers and flops keep their
-# hierarchical names, which is what path reports by unit need.
+# flat, because the units meet at registers and flops keep their unit names
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# ABC's buffers come out before the floorplan is sized; repair_design buffers
-# again from placement.
 export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION = 46
 # height over width, for a core 1.6 times as wide as it is tall
 export CORE_ASPECT_RATIO = 0.625
 
 # placement and repair
-export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

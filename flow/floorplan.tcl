@@ -20,7 +20,6 @@ set core_area [expr {$area / $utilization}]
 set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
 
-# The margin leaves room for pins and matches whole sites and rows.
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -31,8 +30,8 @@ initialize_floorplan -site CoreSite \
 puts [format "floorplan: cells and macros %.0f um2, core %.2f x %.2f um" $area $core_width $core_height]
 
 # tracks
-# One grid of 0.48 by 0.42 on Metal1 to Metal5 matches the cells' pins; the
-# platform's own tracks miss them and slow the router.
+# one grid of 0.48 by 0.42 on Metal1 to Metal5 matches the cells' pins, where
+# the platform's tracks miss them and slow the router
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }

@@ -37,9 +37,6 @@ proc snap {value origin step} {
 }
 
 # array of twelve
-# Two columns at the east side, lo bits west and hi bits east, 40 um apart,
-# with a 160 um strip for the back-end registers along the east edge. From
-# the south the rows face each other in pairs across channels A, B and C.
 set bank [find_macro $macros bank0_lo]
 set width [expr {[[$bank getMaster] getWidth] / double($dbu)}]
 set height [expr {[[$bank getMaster] getHeight] / double($dbu)}]
@@ -52,7 +49,7 @@ set lo_x [snap [expr {$hi_x - $column_gap - $width}] 0 $site_width]
 set stack [expr {6 * $height + 3 * $channel + 2 * $back_gap}]
 set y [expr {$core_y0 + ($core_y1 - $core_y0 - $stack) / 2}]
 
-# Pins are on the bottom edge, so MX faces them north and R0 south.
+# the pins are on the bottom edge, so MX faces them north and R0 south
 set rows {
     bank0     MX
     bank1     R0
@@ -86,26 +83,22 @@ foreach inst $macros {
 }
 
 # keep-outs
-# Rows stop 10 um short of every macro. The 30 um gaps between the backs of
-# neighbouring pairs and the 40 um gaps between the columns are closed along
-# the macros, because cells there could only be reached around the array and
-# no TopMetal1 stripe of both supplies falls inside them.
-set halo 10.0
-proc block_area {block dbu x0 y0 x1 y1} {
-    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-}
+# rows stop 20 um beside a macro, which closes the 40 um gap between the
+# columns, because no TopMetal1 stripe of both supplies falls inside it and
+# pdngen then fails. The gaps between the backs of neighbouring pairs are
+# blocked because cells there could only be reached around the array.
+set halo_x 20.0
+set halo_y 10.0
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 foreach {lower upper} {1 2 3 4} {
-    block_area $block $dbu [expr {$lo_x - $halo}] [expr {[lindex $row_y $lower] + $height}] \
-        [expr {$hi_x + $width + $halo}] [lindex $row_y $upper]
+    set gap_y0 [expr {[lindex $row_y $lower] + $height}]
+    set gap_y1 [lindex $row_y $upper]
+    odb::dbBlockage_create $block \
+        [expr {round(($lo_x - $halo_x) * $dbu)}] [expr {round($gap_y0 * $dbu)}] \
+        [expr {round(($hi_x + $width + $halo_x) * $dbu)}] [expr {round($gap_y1 * $dbu)}]
 }
-foreach bottom $row_y {
-    block_area $block $dbu [expr {$lo_x + $width}] $bottom $hi_x [expr {$bottom + $height}]
-}
-cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Standard cells are not placed yet, so check_placement waits for the place
-# stage. Macros must lie in the core, on the site grid and apart.
+# macro legality, check_placement follows in the place stage
 foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {

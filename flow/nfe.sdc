@@ -1,11 +1,13 @@
 source /opt/signoff/sdc.tcl
 
-# Sign-off names its mode. The flow leaves SIGNOFF_MODE unset and times the
-# functional clocks with scan_en and scan_mode free, so that repair also sees
-# the shift paths.
+# sign-off sets the mode to func or shift. The flow leaves it unset and
+# times the functional clocks with scan_en and scan_mode free, so that hold
+# repair also sees the shift paths.
 set mode flow
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set mode $::env(SIGNOFF_MODE)
+foreach name {NFE_MODE SIGNOFF_MODE} {
+    if {$mode eq "flow" && [info exists ::env($name)]} {
+        set mode $::env($name)
+    }
 }
 if {$mode ni {flow func shift}} {
     error "nfe.sdc: unknown mode $mode"
@@ -36,10 +38,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan_en and scan_mode are static within each sign-off mode: 0 in func, 1 in shift
+# test mode
 if {$mode eq "func"} {
+    # functional operation holds scan_en and scan_mode low
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } elseif {$mode eq "shift"} {
+    # shift holds both high, with the reset bypass on
     set_case_analysis 1 [get_ports {scan_en scan_mode}]
 }
 
@@ -51,8 +55,7 @@ set_load 0.015 [get_ports -filter "direction == output" sd_*]
 set_load 0.010 [get_ports -filter "direction == output" ring_*]
 set_load 0.010 [get_ports scan_out*]
 
-# Port delays count from the mean arrival at each clock's registers once the
-# tree is built, and from the ideal clock before.
+# port reference, the ideal clock before the tree
 foreach clock {clk_core clk_sd clk_ring} {
     set arrival($clock) [at_mean_arrival $clock]
 }
@@ -90,8 +93,8 @@ set_output_delay {*}$arrival(clk_ring) -max 16.0 $ring_out
 set_output_delay {*}$arrival(clk_ring) -min 0.0 $ring_out
 
 # scan, north edge
-# Every scan port gets 40% of its chain clock's period, which is the 16 ns
-# shift budget at 40 ns and keeps the functional clocks reachable in the flow.
+# every scan port gets 40% of its chain clock's period. That is the 16 ns
+# shift budget at 40 ns, and leaves the flow a reachable budget at 7.5 ns.
 set scan_budget(clk_core) [expr {0.4 * $period(clk_core)}]
 set scan_budget(clk_sd) [expr {0.4 * $period(clk_sd)}]
 set scan_budget(clk_ring) [expr {0.4 * $period(clk_ring)}]
@@ -112,29 +115,33 @@ for {set chain 0} {$chain < 10} {incr chain} {
 }
 
 # asynchronous inputs
-# Each takes its own domain's clock only to be a timed start point. Resets and
-# the mode strap enter two-flop synchronizers (in shift, the reset bypass too),
-# so the bound below replaces the clock relation and holds the wire to one core
-# period.
+# each takes its own domain's clock only to become a timed start point
 set_input_delay {*}$arrival(clk_core) 0.0 [get_ports {rst_core_n mode_nvme}]
 set_input_delay {*}$arrival(clk_sd) 0.0 [get_ports rst_sd_n]
 set_input_delay {*}$arrival(clk_ring) 0.0 [get_ports rst_ring_n]
 set async_in [get_ports {rst_core_n rst_sd_n rst_ring_n mode_nvme}]
+# resets and the mode strap enter two-flop synchronizers (in shift, the reset
+# bypass too), so only the wire is bounded, to one core period
 set_max_delay -ignore_clock_latency 7.5 -from $async_in
 # no hold relation exists with an unclocked strap or reset
 set_false_path -hold -from $async_in
 
+# scan control in the flow
+if {$mode eq "flow"} {
+    # scan_en and scan_mode are constant in both sign-off modes. The flow
+    # bounds them to the 24 ns of a shift cycle that the port budget leaves,
+    # so that repair does not build their trees for one core period.
+    set_max_delay -ignore_clock_latency 24.0 -from [get_ports {scan_en scan_mode}]
+    # they switch only between shift and capture, which sign-off does not time
+    set_false_path -hold -from [get_ports {scan_en scan_mode}]
+}
+
 # clock domain crossings
-# The three clocks are asynchronous. Each crossing lands in a synchronizer or
-# in data held stable until a synchronized handshake, so its delay is bounded
-# to one core period, which keeps Gray pointers and held words within one
-# capture cycle of each other.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_core] -to [get_clocks clk_sd]
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_sd] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# hold between unrelated clocks has no meaning, the bound above stays
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sd]
-set_false_path -hold -from [get_clocks clk_sd] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+foreach {launch capture} {clk_core clk_sd clk_sd clk_core clk_core clk_ring clk_ring clk_core} {
+    # the clocks are asynchronous and every crossing lands in a synchronizer
+    # or in a word held until a synchronized handshake, so the delay is
+    # bounded to one core period to keep Gray bits and held words together
+    set_max_delay -ignore_clock_latency 7.5 -from [get_clocks $launch] -to [get_clocks $capture]
+    # hold between unrelated clocks has no meaning, the bound above stays
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}

@@ -5,7 +5,7 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
-# Expands each pattern to its ports, buses in bit order.
+# ports of each pattern, buses in bit order
 proc ports_in_order {block patterns} {
     set names {}
     foreach pattern $patterns {
@@ -28,8 +28,7 @@ proc ports_in_order {block patterns} {
     return $names
 }
 
-# Spreads the ports evenly from start to end along one edge, on the layer's
-# track grid.
+# even spacing on the layer's tracks
 proc place_edge {block edge layer start end names} {
     set pitch [expr {$edge in {west east} ? 0.42 : 0.48}]
     set step [expr {[llength $names] > 1 ? ($end - $start) / ([llength $names] - 1) : 0}]
@@ -50,7 +49,6 @@ proc place_edge {block edge layer start end names} {
 }
 
 # pcie and core clock, west
-# clk_core enters at the southwest corner with its reset and the mode strap.
 place_edge $block west Metal3 20 30 [ports_in_order $block {clk_core rst_core_n mode_nvme}]
 place_edge $block west Metal3 60 [expr {$die_height - 20}] [ports_in_order $block {
     pcie_rx_valid pcie_rx_ready pcie_rx_sop pcie_rx_eop pcie_rx_keep* pcie_rx_data*

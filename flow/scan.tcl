@@ -1,9 +1,9 @@
 set input build/nfe/2_pins.odb
 source flow/load.tcl
 
-# Each flop is replaced by its scan twin in place, and keeps its name and
-# nets. scan_replace would do the same but crashes on this kit once the power
-# grid exists, and the chains are stitched by location after placement.
+# flops become their scan twins here, before the power grid, because
+# scan_replace crashes on this kit once the grid exists. The chains are
+# stitched by location after global placement.
 set db [ord::get_db]
 set twins {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1

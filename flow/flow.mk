@@ -1,0 +1,69 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+include flow/config.mk
+
+FLOW_BUILD = build/nfe
+ORFS_WORK = $(FLOW_BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/nfe/base
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base
+OPENROAD_STAGE = openroad -exit -no_init -threads 8
+STAGE_COMMON = flow/load.tcl flow/nfe.sdc flow/config.mk
+
+# a stage reruns only when the content of its inputs changes, whose hash is
+# kept in OUTPUT.sha
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@sum=$$(cat $(2) | sha1sum | cut -c1-40); \
+	if [ -f $(1) ] && [ "$$sum" = "$$(cat $(1).sha 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		echo "$(1): running"; \
+		rm -f $(1).sha; \
+		start=$$(date +%s); \
+		log=$(FLOW_BUILD)/logs/$(notdir $(basename $(1))).log; \
+		if ! ( $(3) ) > $$log 2>&1; then tail -30 $$log; echo "$(1): failed, see $$log"; exit 1; fi; \
+		echo "$(notdir $(1)) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/logs/runtimes.txt; \
+		echo $$sum > $(1).sha; \
+	fi
+endef
+
+.PHONY: synth floorplan gpl place check-floorplan check-floorplan-fault
+
+synth:
+	$(call run_stage,$(FLOW_BUILD)/1_synth.odb,$(VERILOG_FILES) flow/nfe.sdc flow/config.mk,\
+		$(ORFS) clean_synth && $(ORFS) synth && \
+		cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_BUILD)/ && \
+		cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v && \
+		cp $(ORFS_WORK)/reports/ihp-sg13g2/nfe/base/synth_stat.txt $(FLOW_BUILD)/)
+
+floorplan: synth
+	$(call run_stage,$(FLOW_BUILD)/2_floorplan.odb,$(FLOW_BUILD)/1_synth.odb flow/floorplan.tcl $(STAGE_COMMON),$(OPENROAD_STAGE) flow/floorplan.tcl)
+	$(call run_stage,$(FLOW_BUILD)/2_macros.odb,$(FLOW_BUILD)/2_floorplan.odb flow/macros.tcl $(STAGE_COMMON),$(OPENROAD_STAGE) flow/macros.tcl)
+	$(call run_stage,$(FLOW_BUILD)/2_pins.odb,$(FLOW_BUILD)/2_macros.odb flow/pins.tcl $(STAGE_COMMON),$(OPENROAD_STAGE) flow/pins.tcl)
+	$(call run_stage,$(FLOW_BUILD)/2_scan.odb,$(FLOW_BUILD)/2_pins.odb flow/scan.tcl $(STAGE_COMMON),$(OPENROAD_STAGE) flow/scan.tcl)
+	$(call run_stage,$(FLOW_BUILD)/2_pdn.odb,$(FLOW_BUILD)/2_scan.odb flow/pdn.tcl $(STAGE_COMMON),$(OPENROAD_STAGE) flow/pdn.tcl)
+
+gpl: floorplan
+	$(call run_stage,$(FLOW_BUILD)/3_gpl.odb,$(FLOW_BUILD)/2_pdn.odb flow/gpl.tcl $(STAGE_COMMON),$(OPENROAD_STAGE) flow/gpl.tcl)
+
+place: gpl
+	$(call run_stage,$(FLOW_BUILD)/3_place.odb,$(FLOW_BUILD)/3_gpl.odb flow/place.tcl $(STAGE_COMMON),$(OPENROAD_STAGE) flow/place.tcl)
+
+check-floorplan: gpl
+	openroad -exit -no_init .ci/check_floorplan.tcl
+
+# each fault damages a copy of the placed database and must be caught
+FLOORPLAN_FAULTS = $(wildcard tests/faults/*.tcl)
+
+check-floorplan-fault: gpl
+	@mkdir -p $(FLOW_BUILD)/faults
+	@for fault in $(FLOORPLAN_FAULTS); do \
+		name=$$(basename $$fault .tcl); \
+		openroad -exit -no_init $$fault > $(FLOW_BUILD)/faults/$$name.log 2>&1 || { echo "$$name: fault input did not build"; exit 1; }; \
+		if PLACED_ODB=$(FLOW_BUILD)/faults/$$name.odb openroad -exit -no_init .ci/check_floorplan.tcl > $(FLOW_BUILD)/faults/$$name.check 2>&1; then \
+			echo "$$name: check_floorplan passed a faulty floorplan"; exit 1; \
+		fi; \
+		grep "^FAIL:" $(FLOW_BUILD)/faults/$$name.check; \
+		grep -q "check_floorplan: FAIL" $(FLOW_BUILD)/faults/$$name.check || { echo "$$name: check crashed"; exit 1; }; \
+		echo "$$name: caught"; \
+	done

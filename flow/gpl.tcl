@@ -1,0 +1,158 @@
+set input build/nfe/2_pdn.odb
+source flow/load.tcl
+
+# timing-driven placement is off, because the unstitched scan paths and the
+# unbuffered reset and enable trees make its early timing meaningless
+global_placement -density 0.55 -pad_left 1 -pad_right 1
+
+# chains
+# 0 to 7 take clk_core in eight slices from west to east, 8 clk_sd, 9 clk_ring
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_s?lgcp_} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# rows 40 um high, east and west in turn
+proc serpentine {flops order} {
+    set rows {}
+    foreach flop $flops {
+        dict lappend rows [expr {int([lindex $flop 2] / 40.0)}] $flop
+    }
+    set result {}
+    set eastward 1
+    foreach row [lsort -integer $order [dict keys $rows]] {
+        set sorted [lsort -real -index 1 [dict get $rows $row]]
+        if {!$eastward} {
+            set sorted [lreverse $sorted]
+        }
+        lappend result {*}$sorted
+        set eastward [expr {!$eastward}]
+    }
+    return $result
+}
+
+# south through the west half and back north through the east half, so that
+# both ends lie near the scan pins
+proc chain_order {flops} {
+    set sorted [lsort -real -index 1 $flops]
+    set half [expr {[llength $sorted] / 2}]
+    set order [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] -decreasing] \
+        [serpentine [lrange $sorted $half end] -increasing]]
+    # a synchronizer's first stage must not drive scan_out, so it moves to
+    # the head of the chain
+    set tries 0
+    while {[regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$.*)?$} [[lindex $order end 0] getName]] && $tries < [llength $order]} {
+        set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+        incr tries
+    }
+    return $order
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set domains {clk_core {} clk_sd {} clk_ring {}}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_sdfrbpq?_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set source [clock_source [$inst findITerm CLK]]
+    if {![dict exists $domains $source]} {
+        error "scan: [$inst getName] has no clock from a clock port"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domains $source [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+set core_flops [lsort -real -index 1 [dict get $domains clk_core]]
+set chains {}
+set slice [expr {double([llength $core_flops]) / 8}]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set first [expr {round($chain * $slice)}]
+    set last [expr {round(($chain + 1) * $slice) - 1}]
+    lappend chains [chain_order [lrange $core_flops $first $last]]
+}
+lappend chains [chain_order [dict get $domains clk_sd]]
+lappend chains [chain_order [dict get $domains clk_ring]]
+
+# tie and buffer left without loads
+proc remove_dangling {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        set driver $iterm
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} {
+        return
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+        remove_dangling $input
+    }
+}
+
+set chain 0
+foreach order $chains {
+    if {![llength $order]} {
+        error "scan: chain $chain has no flops"
+    }
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $order {
+        set inst [lindex $flop 0]
+        [$inst findITerm SCD] connect $previous
+        set q [$inst findITerm Q]
+        set previous [$q getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            $q connect $previous
+        }
+    }
+
+    # scan_out is tied low in the RTL
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $previous
+    remove_dangling $tied
+
+    puts "scan: chain $chain has [llength $order] flops from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
+    incr chain
+}
+
+check_constraints
+report_design_area
+write_db build/nfe/3_gpl.odb

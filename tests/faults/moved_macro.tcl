@@ -1,0 +1,13 @@
+# deliberate test bug: bank2_lo is moved 60 um north into channel B
+read_db build/nfe/3_gpl.odb
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[string match *bank2_lo?u_macro [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y + 60 * [$block getDbUnitsPerMicron]}]
+        $inst setPlacementStatus FIRM
+    }
+}
+file mkdir build/nfe/faults
+write_db build/nfe/faults/moved_macro.odb
