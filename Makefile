@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all ci function fourstate early signoff clean-build
+.PHONY: all ci function fourstate fourstate-fault early signoff
 
 all: place
 
@@ -20,7 +20,19 @@ fourstate:
 early: gpl
 	signoff run signoff/nfe.toml --early build/nfe/3_gpl.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
-ci: function fourstate gpl check-floorplan check-floorplan-fault early
+ci: function fourstate fourstate-fault gpl check-floorplan check-floorplan-fault early
 
 signoff: final
 	signoff run signoff/nfe.toml -j $(THREADS) --out $(SIGNOFF_OUT)/nfe
+
+# the four-state check must fail on a design whose reset never reaches its flops
+fourstate-fault:
+	rm -rf build/fourstate_fault && mkdir -p build/fourstate_fault
+	cp rtl/*.v build/fourstate_fault/
+	sed -i -f tests/faults/fourstate_no_reset.sed build/fourstate_fault/reset_sync.v
+	grep -q "assign rst_out_n = 1'b1;" build/fourstate_fault/reset_sync.v || { echo "fault not planted"; exit 1; }
+	if NFE_RTL_DIR=build/fourstate_fault tclsh scripts/fourstate.tcl > build/fourstate_fault/check.log 2>&1; then \
+		echo "fourstate-fault: check passed a design without reset"; exit 1; \
+	fi
+	grep -q "^FOURSTATE FAIL" build/fourstate_fault/check.log
+	@echo "fourstate-fault: caught"

@@ -3,6 +3,10 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set work [file join $root build fourstate]
+set rtl [file join $root rtl]
+if {[info exists ::env(NFE_RTL_DIR)]} {
+    set rtl $::env(NFE_RTL_DIR)
+}
 file mkdir $work
 
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -12,7 +16,8 @@ set sources [list \
     $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
     $cells \
-    {*}[lsort [glob [file join $root rtl *.v]]] \
+    [file join [file dirname $cells] sg13g2_udp.v] \
+    {*}[lsort [glob [file join $rtl *.v]]] \
     [file join $root tests fourstate fourstate_tb.v]]
 
 set image [file join $work fourstate.vvp]
