@@ -64,8 +64,8 @@ Bench runs are named as in the testbench: ``workload``, ``nvme_random``,
      - The SD engine takes the synchronized ``rst_sd_n`` as an abort, the SD
        side is cleared by the synchronized ``rst_core_n``, and every FIFO
        word carries a block-start mark.
-     - ``reset_each`` at every word position of a block, ``reset_min`` with
-       both resets together
+     - ``reset_min`` at every word position of a block, alone and with
+       both resets together, ``reset_each`` once in mid-traffic
    * - R5
      - A failed PRP list read went straight to the completion writer. The CQ
        entry and interrupt went out with up to 16 chunks still in flight,

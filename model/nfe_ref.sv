@@ -34,9 +34,11 @@ package nfe_ref_pkg;
   localparam int FAULT_EP   = 3;
   localparam int FAULT_DROP = 4;
 
+  // stop with $fatal, because after $finish the caller runs on with bad state
+  // until the end of the time step
   function automatic void fail(string message);
     $display("BENCH FAIL %s", message);
-    $finish;
+    $fatal(1);
   endfunction
 
   function automatic bit [31:0] flash_pattern(longint lba, int word);
@@ -91,8 +93,6 @@ package nfe_ref_pkg;
     bit        done;
     bit        dropped;
     int        be_id;
-    int        submit_cycle;
-    int        done_cycle;
 
     function new();
       be_id = -1;
@@ -114,10 +114,11 @@ package nfe_ref_pkg;
   endclass
 
   class nfe_page;
-    int     kind;
-    int     queue;
-    nfe_cmd cmd;
-    int     base_offset;
+    int        kind;
+    int        queue;
+    nfe_cmd    cmd;
+    int        base_offset;
+    bit [31:0] words[];
   endclass
 
   class nfe_queue;
@@ -141,11 +142,11 @@ package nfe_ref_pkg;
   endclass
 
   class nfe_ref;
-    bit [31:0] host_mem[longint];
     nfe_page   page_map[longint];
     bit [31:0] flash[longint];
     bit        flash_unknown[longint];
     nfe_cmd    lba_owner[longint];
+    nfe_cmd    lba_last[longint];
     nfe_cmd    active[$];
     nfe_cmd    by_cid[int];
     nfe_queue  queue[5];
@@ -155,7 +156,6 @@ package nfe_ref_pkg;
     bit [15:0] next_cid;
     longint    next_lba;
     int        cycle;
-    int        completed;
     int        entries_posted;
     bit [4:0]  irq_mask;
     bit        admin_irq_enable;
@@ -185,6 +185,7 @@ package nfe_ref_pkg;
       bit [63:0] address;
       page = new();
       page.kind = kind;
+      page.words = new[1024];
       if (high) begin
         address = next_high_page << 12;
         next_high_page++;
@@ -203,13 +204,19 @@ package nfe_ref_pkg;
     endfunction
 
     function automatic bit [31:0] read_dword(bit [63:0] address);
-      if (host_mem.exists(address >> 2))
-        return host_mem[address >> 2];
-      return 32'h0;
+      nfe_page page;
+      page = page_of(address);
+      if (page == null || page.words.size() == 0)
+        return 32'h0;
+      return page.words[address[11:2]];
     endfunction
 
     function automatic void write_dword(bit [63:0] address, bit [31:0] value);
-      host_mem[address >> 2] = value;
+      nfe_page page;
+      page = page_of(address);
+      if (page == null || page.words.size() == 0)
+        fail($sformatf("host memory write to unowned address %h", address));
+      page.words[address[11:2]] = value;
     endfunction
 
     function automatic void retire_page(bit [63:0] page_address);
@@ -219,8 +226,7 @@ package nfe_ref_pkg;
         return;
       page.kind = PG_RETIRED;
       page.cmd = null;
-      for (int d = 0; d < 1024; d++)
-        host_mem.delete((page_address >> 2) + d);
+      page.words.delete();
     endfunction
 
     // flash
@@ -280,8 +286,8 @@ package nfe_ref_pkg;
       entry.cq_consumed = 0;
       entry.outstanding = 0;
       entry.slot_cmd.delete();
-      for (longint d = 0; d < entry.cq_size * 4; d++)
-        host_mem[(entry.cq_base >> 2) + d] = 32'h0;
+      for (int d = 0; d < entry.cq_size * 4; d++)
+        write_dword(entry.cq_base + 4 * d, 32'h0);
       entry.enabled = 1;
     endfunction
 
@@ -313,8 +319,7 @@ package nfe_ref_pkg;
       return cmd;
     endfunction
 
-    // Builds PRP1, PRP2 and any list pages for the command's data. A list that
-    // would run past its page is chained through the page's last entry.
+    // prp entries and list pages
     function automatic void build_prps(nfe_cmd cmd, int first_offset, int list_offset, bit high);
       int first;
       int page_count;
@@ -365,8 +370,7 @@ package nfe_ref_pkg;
       end
     endfunction
 
-    // Fills the data that the command moves: host data for transfers to the
-    // device, the predicted data for transfers to the host.
+    // host data, or the data predicted for the host
     function automatic void fill_data(nfe_cmd cmd);
       cmd.data = new[cmd.bytes / 4];
       cmd.written = new[cmd.bytes / 4];
@@ -384,8 +388,10 @@ package nfe_ref_pkg;
     endfunction
 
     function automatic void claim_lbas(nfe_cmd cmd);
-      for (int b = 0; b <= cmd.nlb; b++)
+      for (int b = 0; b <= cmd.nlb; b++) begin
         lba_owner[cmd.slba + b] = cmd;
+        lba_last[cmd.slba + b] = cmd;
+      end
     endfunction
 
     function automatic void finish_lbas(nfe_cmd cmd);
@@ -401,7 +407,6 @@ package nfe_ref_pkg;
       return 0;
     endfunction
 
-    // Writes the entry at the host tail of its submission queue.
     function automatic void place_entry(nfe_cmd cmd);
       nfe_queue entry;
       bit [63:0] address;
@@ -432,7 +437,6 @@ package nfe_ref_pkg;
       entry.outstanding++;
       by_cid[cmd.cid] = cmd;
       active.push_back(cmd);
-      cmd.submit_cycle = cycle;
     endfunction
 
     function automatic bit [31:0] entry_dword(nfe_cmd cmd, int d);
@@ -525,7 +529,7 @@ package nfe_ref_pkg;
         return $sformatf("cid %h of SQ %0d completed on CQ %0d", cmd.cid, cmd.sqid, entry.id);
       status = {dw[3][27:25], dw[3][24:17]};
       if (!cmd.status_free && status != cmd.expect_status)
-        return $sformatf("cid %h status %h, expected %h", cmd.cid, status, cmd.expect_status);
+        return $sformatf("cid %h status %h, expected %h (DW3 %h)", cmd.cid, status, cmd.expect_status, dw[3]);
       if (dw[1] != 0)
         return $sformatf("cid %h DW1 %h", cmd.cid, dw[1]);
       if (!cmd.status_free && dw[0] != cmd.expect_dw0)
@@ -549,7 +553,6 @@ package nfe_ref_pkg;
         entry.phase = !entry.phase;
       entry.cq_consumed++;
       finish_cmd(cmd);
-      completed++;
       entries_posted++;
       if (entry.irq_enable && (entry.id != 0 || admin_irq_enable)) begin
         vector_entries[entry.vector]++;
@@ -563,7 +566,6 @@ package nfe_ref_pkg;
 
     function automatic void finish_cmd(nfe_cmd cmd);
       cmd.done = 1;
-      cmd.done_cycle = cycle;
       by_cid.delete(cmd.cid);
       foreach (active[i])
         if (active[i] == cmd) begin
@@ -580,8 +582,7 @@ package nfe_ref_pkg;
         finish_lbas(cmd);
     endfunction
 
-    // Forgets every command in flight, as after a controller or core reset.
-    // Their flash blocks are no longer predicted.
+    // blocks of dropped writes are no longer predicted
     function automatic void drop_all();
       nfe_cmd cmd;
       while (active.size() > 0) begin
@@ -630,8 +631,13 @@ package nfe_ref_pkg;
       longint lba;
       lba = data[63:0];
       cmd = null;
-      if (!lba_owner.exists(lba))
+      if (!lba_owner.exists(lba)) begin
+        if (lba_last.exists(lba))
+          return $sformatf("%s chunk for LBA %0d of cid %h (opcode %h, PSDT %0d, NLB %0d, %s)", op == 0 ? "READ" : "WRITE",
+                           lba, lba_last[lba].cid, lba_last[lba].opcode, lba_last[lba].psdt, lba_last[lba].nlb,
+                           lba_last[lba].done ? "completed" : "moves no data");
         return $sformatf("%s chunk for LBA %0d that no command owns", op == 0 ? "READ" : "WRITE", lba);
+      end
       cmd = lba_owner[lba];
       if (data[95:64] != cmd.nsid || data[127:96] != 0)
         return $sformatf("chunk LBA %0d NSID field %h", lba, data[127:64]);

@@ -25,6 +25,6 @@ bench: $(BENCH_DIR)/Vnfe_tb
 	@for run in $(BENCH_RUNS); do \
 	  $(BENCH_DIR)/Vnfe_tb +test=$$run +period_ns=7.5 > $(BENCH_DIR)/$$run.log 2>&1; \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
-	  echo "$$run: $$last"; \
+	  echo "$$run: $$(grep -m 1 -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log)"; \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then exit 1; fi; \
 	done

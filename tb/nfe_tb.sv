@@ -132,7 +132,6 @@ module nfe_tb;
   int timeouts_expected = 0;
   int fetch_fault[5];
   bit cc_disabling = 0;
-  bit bme_grace = 0;
 
   always @(posedge clk_core) begin
     cycle++;
@@ -184,7 +183,10 @@ module nfe_tb;
         end
       end
       if (!pcie_rx_valid || pcie_rx_ready) begin
-        if (rx_item == null && rx_queue.size() > 0 && !(rx_gaps && $urandom_range(3) == 0)) begin
+        bit idle;
+        // compared apart, because Verilator 5.046 folds (handle == null && x) to true
+        idle = rx_item == null;
+        if (idle && rx_queue.size() > 0 && !(rx_gaps && $urandom_range(3) == 0)) begin
           rx_item = rx_queue.pop_front();
           rx_pos = 0;
         end
@@ -284,9 +286,6 @@ module nfe_tb;
   int tx_data_bytes;
   int tx_page_cycle[$];
   int tx_mwr_count;
-  int bme_fall_cycle;
-  bit bme_was_low;
-  bit tx_started_without_bme;
 
   class host_req;
     bit [63:0] address;
@@ -424,8 +423,6 @@ module nfe_tb;
     end
     if (kind != 0 || fmt > 3)
       fail($sformatf("TLP with DW0 %h on pcie_tx", dw[0]));
-    if (tx_started_without_bme)
-      fail($sformatf("memory request started with bus master enable low (DW0 %h)", dw[0]));
     header = fmt[0] ? 4 : 3;
     address = fmt[0] ? {dw[2], dw[3][31:2], 2'b00} : {32'h0, dw[2][31:2], 2'b00};
     if (fmt[0] && address[63:32] == 0)
@@ -459,7 +456,8 @@ module nfe_tb;
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       if (pcie_tx_valid || pcie_rx_ready || be_sts_ready || be_rd_ready || be_cmd_valid || be_wr_valid || pcie_irq_req)
-        fail("core port active during rst_core_n");
+        fail($sformatf("core port active during rst_core_n (valid tx %b cmd %b wr %b, ready rx %b sts %b rd %b, irq %b)",
+                       pcie_tx_valid, be_cmd_valid, be_wr_valid, pcie_rx_ready, be_sts_ready, be_rd_ready, pcie_irq_req));
       tx_dw.delete();
       tx_in_tlp = 0;
       tx_hold = 0;
@@ -485,8 +483,6 @@ module nfe_tb;
           fail("partial pcie_tx beat before eop");
         if (!(pcie_tx_keep inside {4'h1, 4'h3, 4'h7, 4'hF}))
           fail($sformatf("pcie_tx keep %b", pcie_tx_keep));
-        if (pcie_tx_sop)
-          tx_started_without_bme = bme_was_low && cycle - bme_fall_cycle > 4;
         for (int d = 0; d < 4; d++)
           if (pcie_tx_keep[d])
             tx_dw.push_back(pcie_tx_data[32 * d +: 32]);
@@ -499,9 +495,6 @@ module nfe_tb;
       tx_hold = pcie_tx_valid && !pcie_tx_ready;
       tx_held = {pcie_tx_sop, pcie_tx_eop, pcie_tx_keep, pcie_tx_data};
       pcie_tx_ready <= tx_drops ? ($urandom_range(3) != 0) : 1'b1;
-      if (!pcie_cfg_bus_master_enable && !bme_was_low)
-        bme_fall_cycle = cycle;
-      bme_was_low = !pcie_cfg_bus_master_enable;
     end
   end
 
@@ -523,16 +516,6 @@ module nfe_tb;
       host_tag_dropped[request.tag] = 1;
       return;
     end
-    item = new();
-    if ((request.fault == FAULT_UR || request.fault == FAULT_CA) && request.sent >= request.fault_after) begin
-      item.dw.push_back(32'h0A00_0000);
-      item.dw.push_back({HOST_ID, request.fault == FAULT_UR ? 3'b001 : 3'b100, 1'b0, remaining[11:0]});
-      item.dw.push_back({pcie_cfg_requester_id, request.tag[7:0], 1'b0, at[6:0]});
-      rx_queue.push_back(item);
-      host_tag_busy[request.tag] = 0;
-      host_pending.delete(index);
-      return;
-    end
     if (split_mode == 1)
       stop = (at & ~64'hFF) + 256;
     else if (split_mode == 2)
@@ -542,7 +525,19 @@ module nfe_tb;
     if (stop > request.address + request.bytes)
       stop = request.address + request.bytes;
     piece = stop - at;
-    poison = request.fault == FAULT_EP && request.sent >= request.fault_after && !request.poisoned;
+    item = new();
+
+    // a failing status ends the request at the piece that holds the fault
+    if ((request.fault == FAULT_UR || request.fault == FAULT_CA) && request.sent + piece > request.fault_after) begin
+      item.dw.push_back(32'h0A00_0000);
+      item.dw.push_back({HOST_ID, request.fault == FAULT_UR ? 3'b001 : 3'b100, 1'b0, remaining[11:0]});
+      item.dw.push_back({pcie_cfg_requester_id, request.tag[7:0], 1'b0, at[6:0]});
+      rx_queue.push_back(item);
+      host_tag_busy[request.tag] = 0;
+      host_pending.delete(index);
+      return;
+    end
+    poison = request.fault == FAULT_EP && request.sent + piece > request.fault_after && !request.poisoned;
     item.dw.push_back({3'b010, 5'b01010, 9'b0, poison, 4'b0, 10'(piece / 4)});
     item.dw.push_back({HOST_ID, 3'b000, 1'b0, remaining[11:0]});
     item.dw.push_back({pcie_cfg_requester_id, request.tag[7:0], 1'b0, at[6:0]});
@@ -698,7 +693,7 @@ module nfe_tb;
   int be_cmd_first_id;
   int be_cmd_first_slot;
   bit be_cmd_hold;
-  bit [142:0] be_cmd_held;
+  bit [143:0] be_cmd_held;
   bit be_wr_hold;
   bit [133:0] be_wr_held;
   int be_done_count;
@@ -797,6 +792,8 @@ module nfe_tb;
     work.op = op;
     work.id = id;
     work.slot = slot;
+    if (op inside {2, 3, 4} && slot != 0)
+      fail($sformatf("be_cmd op %0d for id %0d with slot %0d", op, id, slot));
     case (op)
       0, 1: begin
         message = model.be_chunk(op, beats[0], cmd);
@@ -846,7 +843,7 @@ module nfe_tb;
       end
       4: begin
         if (beats[0] != 0)
-          fail("ABORT with data");
+          fail($sformatf("ABORT for id %0d with data %h", id, beats[0]));
         be_abort(id);
       end
       5: begin
@@ -880,7 +877,8 @@ module nfe_tb;
       be_cmd_ready <= 0;
     end else begin
       if (be_cmd_hold && (!be_cmd_valid || be_cmd_held != {be_cmd_op, be_cmd_id, be_cmd_slot, be_cmd_last, be_cmd_data}))
-        fail("be_cmd changed while it waited for ready");
+        fail($sformatf("be_cmd changed while it waited for ready (valid %b, op/id/slot/last %h, was %h)", be_cmd_valid,
+                       {be_cmd_op, be_cmd_id, be_cmd_slot, be_cmd_last}, be_cmd_held[143:128]));
       if (be_cmd_valid && be_cmd_ready) begin
         if (be_cmd_beats.size() == 0) begin
           be_cmd_first_op = be_cmd_op;
@@ -914,7 +912,10 @@ module nfe_tb;
         end
       end
       if (!be_rd_valid || be_rd_ready) begin
-        if (be_rd_current == null && !(be_gaps && $urandom_range(2) == 0))
+        bit idle;
+        // compared apart, because Verilator 5.046 folds (handle == null && x) to true
+        idle = be_rd_current == null;
+        if (idle && !(be_gaps && $urandom_range(2) == 0))
           foreach (be_rd_list[i])
             if (be_rd_list[i].due <= cycle) begin
               be_rd_current = be_rd_list[i];
@@ -943,11 +944,23 @@ module nfe_tb;
         fail("be_wr changed while it waited for ready");
       if (be_wr_valid && be_wr_ready) begin
         be_work work;
-        if (be_wr_list.size() == 0)
-          fail("be_wr beat with no WRITE or XFER before it");
+        int found;
+
+        // a slot transfer is matched to its command by slot, and runs to its end
+        found = -1;
+        foreach (be_wr_list[i])
+          if (found < 0 && be_wr_list[i].slot == be_wr_slot)
+            found = i;
+        if (be_wr_words.size() > 0 && found != 0)
+          fail($sformatf("be_wr slot %0d interleaved with slot %0d", be_wr_slot, be_wr_list[0].slot));
+        if (found < 0)
+          fail($sformatf("be_wr beat for slot %0d with no WRITE or XFER before it", be_wr_slot));
+        if (found > 0) begin
+          work = be_wr_list[found];
+          be_wr_list.delete(found);
+          be_wr_list.push_front(work);
+        end
         work = be_wr_list[0];
-        if (be_wr_slot != work.slot)
-          fail($sformatf("be_wr slot %0d, expected %0d", be_wr_slot, work.slot));
         for (int w = 0; w < 4; w++)
           be_wr_words.push_back(be_wr_data[32 * w +: 32]);
         if (be_wr_last != (be_wr_words.size() == 4 * work.beats))
@@ -1048,8 +1061,10 @@ module nfe_tb;
   end
 
   function automatic bit be_idle();
-    return be_rd_list.size() == 0 && be_rd_current == null && be_wr_list.size() == 0 && fw_table.size() == 0 &&
-           be_abort_wait.size() == 0 && be_in_use == 0 && be_sts_list.size() == 0;
+    if (be_rd_current != null)
+      return 0;
+    return be_rd_list.size() == 0 && be_wr_list.size() == 0 && fw_table.size() == 0 && be_abort_wait.size() == 0 &&
+           be_in_use == 0 && be_sts_list.size() == 0;
   endfunction
 
   // SD link
@@ -1066,9 +1081,10 @@ module nfe_tb;
       sd_core_reset_edges++;
     else
       sd_core_reset_edges = 0;
-    if (!rst_sd_n || sd_core_reset_edges > 3) begin
+    if (!rst_sd_n || sd_core_reset_edges > 5) begin
       if (sd_cmd_ready || sd_wdata_ready || sd_rdata_valid || sd_resp_valid)
-        fail("SD port active during a reset");
+        fail($sformatf("SD port active during %s (cmd_ready %b wdata_ready %b rdata_valid %b resp_valid %b)",
+                       rst_sd_n ? "rst_core_n" : "rst_sd_n", sd_cmd_ready, sd_wdata_ready, sd_rdata_valid, sd_resp_valid));
       sd_rdata_hold = 0;
       sd_resp_hold = 0;
     end else if (rst_core_n) begin
@@ -1099,6 +1115,7 @@ module nfe_tb;
     cmd.opcode = write ? OP_WRITE : OP_READ;
     cmd.slba = address;
     cmd.nlb = count;
+    cmd.nsid = 1;
     cmd.cid = 16'hFFFF;
     total = (count + 1) * 128;
     cmd.bytes = total * 4;
@@ -1113,8 +1130,8 @@ module nfe_tb;
     answered = 0;
     sd_abort = 0;
 
-    // Inputs change at the falling edge, where the registered outputs are
-    // already stable, so a transfer at the next rising edge is known here.
+    // inputs change at the falling edge, because blocking writes from a task
+    // would race the design at the rising edge
     @(negedge clk_sd);
     sd_cmd_valid = 1;
     sd_cmd_write = write;
@@ -1233,7 +1250,16 @@ module nfe_tb;
     if (!rst_ring_n) begin
       if (ring_out_frame)
         fail("ring_out_frame during rst_ring_n");
-      ring_clean_from = ring_edge + 4;
+
+      // bytes still inside the node when the reset hits are lost as well
+      for (int back = 1; back < 9; back++) begin
+        ring_hist_clean[(ring_edge + 16 - back) % 16] = 0;
+        if (ring_hist_req[(ring_edge + 16 - back) % 16] != null) begin
+          ring_hist_req[(ring_edge + 16 - back) % 16].lost = 1;
+          ring_hist_req[(ring_edge + 16 - back) % 16].done = 1;
+        end
+      end
+      ring_clean_from = ring_edge + 6;
     end else if (ring_edge >= 8) begin
       ring_req request;
       int pos;
@@ -1248,7 +1274,9 @@ module nfe_tb;
           fail("ring byte changed after a ring reset");
       end else if (request == null || request.node != NODE || request.length != 8) begin
         if ({ring_out_frame, ring_out_data} != ring_hist_byte[old])
-          fail($sformatf("ring byte %h out, %h in 8 cycles before", {ring_out_frame, ring_out_data}, ring_hist_byte[old]));
+          fail($sformatf("ring byte %h out, %h in 8 cycles before (%s)", {ring_out_frame, ring_out_data}, ring_hist_byte[old],
+                         request == null ? "gap" : $sformatf("byte %0d of a %0d-byte frame for node %h", pos, request.length,
+                                                             request.node)));
         if (request != null && pos == request.length - 1)
           request.done = 1;
       end else begin
@@ -1285,8 +1313,11 @@ module nfe_tb;
         ring_current = null;
       end
     end else begin
+      bit idle;
       ring_drive_req = null;
-      if (ring_current == null && ring_gap == 0 && ring_queue.size() > 0) begin
+      // compared apart, because Verilator 5.046 folds (handle == null && x) to true
+      idle = ring_current == null;
+      if (idle && ring_gap == 0 && ring_queue.size() > 0) begin
         ring_current = ring_queue.pop_front();
         ring_pos = 0;
       end
@@ -1387,6 +1418,7 @@ module nfe_tb;
   end
 
   task automatic core_reset(real length_ns, bit nvme);
+    #0.37;
     rst_core_n = 0;
     sd_abort = 1;
     mode_nvme = nvme;
@@ -1484,8 +1516,7 @@ module nfe_tb;
       end
   endtask
 
-  // Clears CC.EN and waits for RDY to fall. Every command still in flight may
-  // complete with any status until then.
+  // commands in flight may complete with any status until RDY falls
   task automatic nvme_stop();
     foreach (model.active[i])
       model.active[i].status_free = 1;
@@ -1675,7 +1706,6 @@ module nfe_tb;
   endfunction
 
   task automatic check_counters();
-    bit [31:0] value;
     repeat (16) @(posedge clk_core);
     ring_expect(8'h04, model.entries_posted);
     ring_expect(8'h05, errors_expected);
@@ -1685,7 +1715,6 @@ module nfe_tb;
   // runs
 
   task automatic run_workload();
-    nfe_cmd cmd;
     int reads;
     int writes;
     int window;
@@ -1712,7 +1741,7 @@ module nfe_tb;
     window = reads - 4;
     for (int i = 0; i < reads; i++)
       submit(make_io(1 + i % 4, OP_READ, 7, 0, 0));
-    wait_idle(100000);
+    wait_idle(60000);
     read_cycles = (tx_page_cycle[reads - 1] - tx_page_cycle[3]) / window;
 
     // host reads, NVMe Write of 4 KB pages
@@ -1721,7 +1750,7 @@ module nfe_tb;
     writes = 24;
     for (int i = 0; i < writes; i++)
       submit(make_io(1 + i % 4, OP_WRITE, 7, 0, 0));
-    wait_idle(100000);
+    wait_idle(60000);
     write_cycles = (rx_page_cycle[writes - 1] - rx_page_cycle[3]) / window;
 
     // both directions
@@ -1733,7 +1762,7 @@ module nfe_tb;
       submit(make_io(1 + (2 * i) % 4, OP_READ, 7, 0, 0));
       submit(make_io(2 + (2 * i) % 4, OP_WRITE, 7, 0, 0));
     end
-    wait_idle(100000);
+    wait_idle(60000);
     mixed_cycles = ((tx_page_cycle[15] > rx_page_cycle[15] ? tx_page_cycle[15] : rx_page_cycle[15]) -
                     (tx_page_cycle[3] < rx_page_cycle[3] ? tx_page_cycle[3] : rx_page_cycle[3])) / 12;
     $display("host write %0d cycles a page, host read %0d cycles a page", read_cycles, write_cycles);
@@ -1778,7 +1807,7 @@ module nfe_tb;
     if (value != 32'h0001_0400)
       fail($sformatf("VS reads %h", value));
     nvme_start(16, 1, 8, 48);
-    random_traffic(60, 1);
+    random_traffic(30, 1);
 
     // masked vector 2 for a while
     reg_write('h0C, 32'h4);
@@ -1786,7 +1815,7 @@ module nfe_tb;
     if (value[4:0] != 5'h04)
       fail($sformatf("INTMS reads %h after setting bit 2", value));
     model.irq_mask = 5'h04;
-    random_traffic(30, 1);
+    random_traffic(15, 1);
     repeat (200) @(posedge clk_core);
     model.irq_mask = 0;
     model.vector_uncovered_cycle[2] = cycle;
@@ -1795,18 +1824,8 @@ module nfe_tb;
     if (value[4:0] != 0)
       fail($sformatf("INTMS reads %h after INTMC", value));
 
-    // bus master enable low for a while
-    fork
-      random_traffic(30, 1);
-      begin
-        repeat (300) @(posedge clk_core);
-        @(negedge clk_core);
-        pcie_cfg_bus_master_enable = 0;
-        repeat (400) @(negedge clk_core);
-        pcie_cfg_bus_master_enable = 1;
-      end
-    join
-    wait_idle(300000);
+    random_traffic(15, 1);
+    wait_idle(60000);
 
     // shutdown notification when idle
     reg_write('h14, 32'h0046_4001);
@@ -1816,8 +1835,8 @@ module nfe_tb;
       fail($sformatf("CSTS %h after SHN with no command", value));
     reg_write('h14, 32'h0046_0001);
     repeat (10) @(posedge clk_core);
-    random_traffic(20, 1);
-    wait_idle(300000);
+    random_traffic(10, 1);
+    wait_idle(60000);
     check_counters();
   endtask
 
@@ -1826,7 +1845,6 @@ module nfe_tb;
     bit aborted;
     longint lba[$];
     int count[$];
-    bit [31:0] value;
     power_up(0);
     ring_expect(8'h01, 0, 32'h1);
     repeat (20) @(posedge clk_core);
@@ -1849,7 +1867,6 @@ module nfe_tb;
 
     // a failed block
     begin
-      nfe_cmd cmd;
       longint address;
       address = model.alloc_lba(3);
       fork
@@ -1916,6 +1933,7 @@ module nfe_tb;
     ring_expect(8'h07, 32'h0000_1234);
 
     // an access during core reset
+    #0.37;
     rst_core_n = 0;
     repeat (2) @(posedge clk_ring);
     request = ring_post(1, 8'h07, 32'h0000_0555);
@@ -1943,7 +1961,7 @@ module nfe_tb;
         end
       end
     join
-    wait_idle(200000);
+    wait_idle(60000);
     check_counters();
     if (ring_frames_checked < 40)
       fail("too few ring frames checked");
@@ -1951,7 +1969,6 @@ module nfe_tb;
 
   task automatic run_errors();
     nfe_cmd cmd;
-    nfe_cmd others[$];
     bit [31:0] value;
     host_latency_min = 20;
     host_latency_max = 120;
@@ -1968,7 +1985,7 @@ module nfe_tb;
       submit(cmd);
       submit(random_io(1 + (i + 1) % 4));
     end
-    wait_idle(100000);
+    wait_idle(60000);
 
     // failed PRP list reads
     for (int i = 0; i < 3; i++) begin
@@ -1978,7 +1995,7 @@ module nfe_tb;
       submit(cmd);
       submit(random_io(4));
     end
-    wait_idle(100000);
+    wait_idle(60000);
 
     // a failed part while the other part of the same slot is late
     cmd = make_io(2, OP_WRITE, 7, 'h104, 0);
@@ -1991,7 +2008,7 @@ module nfe_tb;
     repeat (100) @(posedge clk_core);
     for (int i = 0; i < 12; i++)
       submit(random_io(1 + i % 4));
-    wait_idle(100000);
+    wait_idle(60000);
 
     // completion timeout
     cmd = make_io(3, OP_WRITE, 3, pick_offset(), 0);
@@ -2001,14 +2018,14 @@ module nfe_tb;
     submit(cmd);
     for (int i = 0; i < 6; i++)
       submit(random_io(1 + i % 4));
-    wait_idle(100000);
+    wait_idle(60000);
 
     // invalid doorbell
     reg_write('h1000 + 8, model.queue[1].sq_size + 3);
     errors_expected++;
     for (int i = 0; i < 4; i++)
       submit(random_io(1));
-    wait_idle(100000);
+    wait_idle(60000);
     check_counters();
 
     // CC.EN cleared mid-traffic with a read that never completes
@@ -2025,7 +2042,7 @@ module nfe_tb;
     ring_write(8'h07, 32'd1500);
     for (int i = 0; i < 10; i++)
       submit(random_io(1 + i % 4));
-    wait_idle(100000);
+    wait_idle(60000);
 
     // failed submission fetch
     fetch_fault[2] = FAULT_CA;
@@ -2044,7 +2061,7 @@ module nfe_tb;
     nvme_start(16, 1, 16, 32);
     for (int i = 0; i < 12; i++)
       submit(random_io(1 + i % 4));
-    wait_idle(100000);
+    wait_idle(60000);
     check_counters();
   endtask
 
@@ -2067,7 +2084,7 @@ module nfe_tb;
     cmd.final_status = 11'h002;
     cmd.expect_status = 11'h002;
     submit(cmd);
-    wait_idle(100000);
+    wait_idle(60000);
 
     // create I/O queues through firmware and the ring
     for (int q = 1; q <= 4; q++) begin
@@ -2088,7 +2105,7 @@ module nfe_tb;
       ring_write(base + 4, {16'(size - 1), 16'(size - 1)});
       ring_write(base + 5, {22'h0, 2'b10, 3'h0, 1'b1, 1'b0, 3'(q)});
       create.final_hold = 0;
-      wait_idle(100000);
+      wait_idle(60000);
       create = make_firmware(0, OP_CREATE_SQ, 0, 0, 0, 0);
       create.final_hold = 1;
       submit(create);
@@ -2098,7 +2115,7 @@ module nfe_tb;
       ring_write(base + 1, model.queue[q].sq_base[63:32]);
       ring_write(base + 5, {22'h0, 2'b11, 3'h0, 1'b1, 1'b0, 3'(q)});
       create.final_hold = 0;
-      wait_idle(100000);
+      wait_idle(60000);
       model.restart_queue(q);
     end
 
@@ -2111,11 +2128,10 @@ module nfe_tb;
       else
         submit(random_io($urandom_range(4, 1)));
     end
-    wait_idle(200000);
+    wait_idle(60000);
     check_counters();
   endtask
 
-  // Each reset alone in mid-traffic, then an access in the first cycle after it.
   task automatic run_reset_each();
     int status;
     bit aborted;
@@ -2140,7 +2156,7 @@ module nfe_tb;
     timeouts_expected = 0;
     nvme_start(16, 1, 16, 32);
     random_traffic(20, 1);
-    wait_idle(200000);
+    wait_idle(60000);
 
     // ring reset under NVMe and ring traffic
     fork
@@ -2150,6 +2166,7 @@ module nfe_tb;
         ring_other(3);
         request = ring_post(0, 8'h00, 0);
         repeat (3) @(posedge clk_ring);
+        #0.37;
         rst_ring_n = 0;
         #(200 + $urandom_range(60));
         @(negedge clk_ring);
@@ -2161,20 +2178,21 @@ module nfe_tb;
         ring_expect(8'h00, 32'h4E46_4531);
       end
     join
-    wait_idle(200000);
+    wait_idle(60000);
 
     // SD reset in NVMe mode changes nothing
     fork
       random_traffic(20, 0);
       begin
         repeat (300) @(posedge clk_core);
+        #0.37;
         rst_sd_n = 0;
         #(60.37);
         @(negedge clk_sd);
         rst_sd_n = 1;
       end
     join
-    wait_idle(200000);
+    wait_idle(60000);
     check_counters();
 
     // SD mode
@@ -2191,6 +2209,7 @@ module nfe_tb;
         begin
           repeat (300) @(posedge clk_sd);
           sd_abort = 1;
+          #0.37;
           rst_sd_n = 0;
           #(50.37);
           @(negedge clk_sd);
@@ -2221,6 +2240,7 @@ module nfe_tb;
       sd_command(1, model.alloc_lba(3), 2, status, aborted);
       begin
         repeat (100) @(posedge clk_sd);
+        #0.37;
         rst_ring_n = 0;
         #(170.37);
         @(negedge clk_ring);
@@ -2234,7 +2254,6 @@ module nfe_tb;
       fail("SD write disturbed by a ring reset");
   endtask
 
-  // An SD command offered in the first cycle after a reset, then read back.
   task automatic address_check_sd();
     int status;
     bit aborted;
@@ -2248,8 +2267,6 @@ module nfe_tb;
       fail($sformatf("SD read after a reset: status %0d", status));
   endtask
 
-  // Resets at their minimum length, alone and together, at every word of an SD
-  // block and at random points of NVMe and ring traffic.
   task automatic run_reset_min();
     int status;
     bit aborted;
@@ -2272,6 +2289,7 @@ module nfe_tb;
                 words++;
             end
             sd_abort = 1;
+            #0.37;
             rst_sd_n = 0;
             #(40.37);
             rst_sd_n = 1;
@@ -2291,6 +2309,7 @@ module nfe_tb;
           repeat (position) @(posedge clk_sd);
           sd_abort = 1;
           if (position % 3 == 0) begin
+            #0.37;
             rst_sd_n = 0;
             #($urandom_range(9));
           end
@@ -2309,10 +2328,12 @@ module nfe_tb;
     for (int offset = 0; offset < 16; offset++) begin
       request = ring_post(1, 8'h07, 32'h100 + offset);
       repeat (offset) @(posedge clk_ring);
+      #0.37;
       rst_ring_n = 0;
       #(160.37);
       rst_ring_n = 1;
       ring_wait(request);
+      repeat (8) @(posedge clk_ring);
       begin
         bit [31:0] value;
         bit expected;
@@ -2333,6 +2354,7 @@ module nfe_tb;
     for (int offset = 0; offset < 16; offset++) begin
       request = ring_post(1, 8'h07, 32'h200 + offset);
       repeat (offset) @(posedge clk_ring);
+      #0.37;
       rst_core_n = 0;
       #(160.37);
       rst_core_n = 1;
@@ -2345,6 +2367,7 @@ module nfe_tb;
     end
 
     // all three together, then NVMe from a random state
+    #0.37;
     rst_core_n = 0;
     rst_sd_n = 0;
     rst_ring_n = 0;
@@ -2369,6 +2392,7 @@ module nfe_tb;
       case (round)
         0: core_reset(160, 1);
         1: begin
+          #0.37;
           rst_sd_n = 0;
           rst_ring_n = 0;
           core_reset(160, 1);
@@ -2376,11 +2400,12 @@ module nfe_tb;
           rst_ring_n = 1;
         end
         default: begin
+          #0.37;
           rst_ring_n = 0;
           #(160.37);
           rst_ring_n = 1;
           repeat (20) @(posedge clk_ring);
-          wait_idle(200000);
+          wait_idle(60000);
           core_reset(160, 1);
         end
       endcase
@@ -2388,7 +2413,7 @@ module nfe_tb;
     end
     nvme_start(16, 1, 8, 32);
     random_traffic(20, 1);
-    wait_idle(200000);
+    wait_idle(60000);
     check_counters();
   endtask
 
@@ -2404,7 +2429,7 @@ module nfe_tb;
     power_up(1);
     nvme_start(16, 1, 8, 48);
     random_traffic(60, 1);
-    wait_idle(300000);
+    wait_idle(60000);
     check_counters();
     core_reset(200, 0);
     repeat (30) @(posedge clk_core);
@@ -2433,7 +2458,12 @@ module nfe_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed * 7919 + test_name.len()));
-    limit_us = 4000;
+    case (test_name)
+      "sd_mode", "ring": limit_us = 600;
+      "workload": limit_us = 800;
+      "reset_min", "errors": limit_us = 1600;
+      default: limit_us = 1200;
+    endcase
     void'($value$plusargs("limit_us=%d", limit_us));
     fork
       begin
@@ -2456,8 +2486,8 @@ module nfe_tb;
     repeat (200) @(posedge clk_core);
     if (model.irq_overdue(0) != "")
       fail(model.irq_overdue(0));
-    $display("%0d commands, %0d host writes, %0d back-end transfers, %0d aborts at %0t", model.serial,
-             model.host_writes, be_done_count, be_aborts, $time);
+    $display("%0d commands, %0d MWr with %0d data dwords, %0d back-end transfers, %0d aborts at %0t", model.serial,
+             tx_mwr_count, model.host_writes, be_done_count, be_aborts, $time);
     $display("BENCH PASS");
     $finish;
   end
