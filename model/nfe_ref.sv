@@ -538,14 +538,15 @@ package nfe_ref_pkg;
         return $sformatf("cid %h entry before its data (%0d of %0d dwords)", cmd.cid, cmd.written_count,
                          cmd.bytes / 4);
 
-      // sq head between this command and the last rung tail
+      // sq head moves forward from the last one reported and never passes the rung tail.
+      // the host may reuse a fetched slot, so the command's own slot can lie a lap behind
       sq = queue[cmd.sqid];
       head = dw[2][15:0];
       if (head >= sq.sq_size)
         return $sformatf("cid %h SQ head %0d", cmd.cid, head);
-      if ((head - cmd.sq_slot - 1 + 2 * sq.sq_size) % sq.sq_size >
-          (sq.sq_tail_rung - cmd.sq_slot - 1 + 2 * sq.sq_size) % sq.sq_size)
-        return $sformatf("cid %h SQ head %0d outside (%0d, %0d]", cmd.cid, head, cmd.sq_slot, sq.sq_tail_rung);
+      if ((head - sq.sq_head_seen + sq.sq_size) % sq.sq_size >
+          (sq.sq_tail_rung - sq.sq_head_seen + sq.sq_size) % sq.sq_size)
+        return $sformatf("cid %h SQ head %0d outside [%0d, %0d]", cmd.cid, head, sq.sq_head_seen, sq.sq_tail_rung);
       sq.sq_head_seen = head;
 
       entry.cq_tail = (entry.cq_tail + 1) % entry.cq_size;

@@ -82,13 +82,22 @@ module be_if (
 
     // command link
     wire [9:0] cmd_bytes;
+    wire       cmd_in_ready;
+
+    // a command that sends slot data waits while both job entries are taken, so no job is overwritten
+    reg  [1:0] jobs_open;
+    wire       bc_sends_data = (bc_op == OP_WRITE) | ((bc_op == OP_XFER) & ~bc_data[0]);
+    wire       cmd_blocked = bc_sends_data & jobs_open[1];
+    wire       jobs_take = bc_valid & bc_ready & bc_sends_data;
+
+    assign bc_ready = cmd_in_ready & ~cmd_blocked;
 
     skid_buffer #(.WIDTH(154)) u_cmd (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .in_valid  (bc_valid),
-        .in_ready  (bc_ready),
+        .in_valid  (bc_valid & ~cmd_blocked),
+        .in_ready  (cmd_in_ready),
         .in_data   ({bc_bytes, bc_op, bc_id, bc_slot, bc_last, bc_data}),
         .out_valid (be_cmd_valid),
         .out_ready (be_cmd_ready),
@@ -144,6 +153,15 @@ module be_if (
             end
         end
     endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            jobs_open <= 2'd0;
+        else if (jobs_take & ~job_pop)
+            jobs_open <= jobs_open + 2'd1;
+        else if (job_pop & ~jobs_take)
+            jobs_open <= jobs_open - 2'd1;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -111,6 +111,7 @@ module cmd_exec (
     wire        event_store_req;
     wire        issue_store_req;
     wire        complete_store_req;
+    wire        xfer_store_req;
     wire [7:0]  event_store_row;
     wire [7:0]  issue_store_row;
     wire [7:0]  complete_store_row;
@@ -119,6 +120,7 @@ module cmd_exec (
     wire event_store_grant    = ~aw_hit & ~note_store_req & event_store_req;
     wire issue_store_grant    = ~aw_hit & ~note_store_req & ~event_store_req & issue_store_req;
     wire complete_store_grant = ~aw_hit & ~note_store_req & ~event_store_req & ~issue_store_req & complete_store_req;
+    wire xfer_store_grant     = ~aw_hit & ~note_store_req & ~event_store_req & ~issue_store_req & ~complete_store_req & xfer_store_req;
 
     reg          note_valid;
     reg  [5:0]   note_id;
@@ -126,13 +128,15 @@ module cmd_exec (
     reg  [31:0]  note_dw0;
     reg          note_status_write;
     reg          note_dw0_write;
+    reg          note_xfer_write;
+    reg  [22:0]  note_xfer;
 
     assign note_store_req = note_valid;
 
     reg  [7:0]   store_addr;
     reg  [127:0] store_wdata;
     reg  [127:0] store_mask;
-    wire         store_enable = aw_hit | note_store_req | event_store_req | issue_store_req | complete_store_req;
+    wire         store_enable = aw_hit | note_store_req | event_store_req | issue_store_req | complete_store_req | xfer_store_req;
     wire         store_write = aw_hit | note_store_req;
 
     always @* begin
@@ -140,16 +144,18 @@ module cmd_exec (
         store_mask = {{32{aw_mask[3]}}, {32{aw_mask[2]}}, {32{aw_mask[1]}}, {32{aw_mask[0]}}};
         store_addr = aw_row;
         if (!aw_hit) begin
-            store_wdata = {note_dw0, 21'd0, note_status, 64'd0};
-            store_mask = {{32{note_dw0_write}}, {32{note_status_write}}, 64'd0};
+            store_wdata = {note_dw0, 21'd0, note_status, 41'd0, note_xfer};
+            store_mask = {{32{note_dw0_write}}, {32{note_status_write}}, {64{note_xfer_write}}};
             if (note_store_grant)
                 store_addr = {note_id, 2'd3};
             else if (event_store_grant)
                 store_addr = event_store_row;
             else if (issue_store_grant)
                 store_addr = issue_store_row;
-            else
+            else if (complete_store_grant)
                 store_addr = complete_store_row;
+            else
+                store_addr = {xfer_id, 2'd3};
         end
     end
 
@@ -253,7 +259,11 @@ module cmd_exec (
     wire [1:0]  issue_slot_kind;
     wire [5:0]  issue_id;
     reg  [7:0]  issue_chunk;
-    wire        event_slot_set;
+    wire        xfer_slot_set;
+    reg  [5:0]  xfer_id;
+    reg         xfer_to_host;
+    reg  [14:0] xfer_offset;
+    reg  [6:0]  xfer_size;
     reg  [5:0]  event_id;
     reg  [1:0]  event_kind;
     reg  [14:0] event_offset;
@@ -270,7 +280,7 @@ module cmd_exec (
     generate
         for (g = 0; g < 32; g = g + 1) begin : slot_entry
             wire issue_hit = issue_slot_set & (claim_slot == g);
-            wire event_hit = event_slot_set & (claim_slot == g);
+            wire event_hit = xfer_slot_set & (claim_slot == g);
             wire slot_clk;
 
             clock_gate u_gate (
@@ -297,10 +307,10 @@ module cmd_exec (
                     offset <= {issue_chunk, 7'd0};
                     size <= 7'd127;
                 end else begin
-                    id <= event_id;
-                    kind <= event_kind;
-                    offset <= event_offset;
-                    size <= event_size;
+                    id <= xfer_id;
+                    kind <= xfer_to_host ? KIND_TO_HOST : KIND_FROM_HOST;
+                    offset <= xfer_offset;
+                    size <= xfer_size;
                 end
             end
 
@@ -321,7 +331,7 @@ module cmd_exec (
                     slot_waiting[g] <= (issue_slot_kind == KIND_READ);
                 end else if (event_hit) begin
                     slot_busy[g] <= 1'b1;
-                    slot_waiting[g] <= (event_kind == KIND_TO_HOST);
+                    slot_waiting[g] <= xfer_to_host;
                 end else if ((event_release && event_slot == g) || (sweep_release && sweep_slot == g)) begin
                     slot_busy[g] <= 1'b0;
                     slot_waiting[g] <= 1'b0;
@@ -374,7 +384,7 @@ module cmd_exec (
         end else if (issue_bc_pick) begin
             ex_bc_op = issue_bc_op;
             ex_bc_id = {1'b0, issue_id};
-            ex_bc_slot = issue_slot;
+            ex_bc_slot = (issue_bc_op == OP_READ) ? issue_slot : 5'd0;
             ex_bc_last = (issue_bc_op != OP_FIRMWARE) | (issue_row_sel == 2'd3);
             ex_bc_data = issue_bc_data;
         end
@@ -425,7 +435,8 @@ module cmd_exec (
     wire        note_new_final = event_note_grant & event_note_final;
     wire        note_new_first = (note_new_status != 11'd0) & (~entry_error[note_new_id] | note_new_final);
     wire        note_new_dw0 = note_new_final & entry_firmware[note_new_id];
-    wire        note_load = (event_note_grant | issue_note_grant) & (note_new_first | note_new_dw0);
+    wire        note_new_xfer = event_note_grant & event_note_xfer;
+    wire        note_load = (event_note_grant | issue_note_grant) & (note_new_first | note_new_dw0 | note_new_xfer);
     wire        note_clk;
 
     clock_gate u_gate_note (
@@ -442,12 +453,16 @@ module cmd_exec (
             note_dw0 <= 32'd0;
             note_status_write <= 1'b0;
             note_dw0_write <= 1'b0;
+            note_xfer_write <= 1'b0;
+            note_xfer <= 23'd0;
         end else begin
             note_id <= note_new_id;
             note_status <= note_new_status;
             note_dw0 <= event_low[63:32];
             note_status_write <= note_new_first;
             note_dw0_write <= note_new_dw0;
+            note_xfer_write <= note_new_xfer;
+            note_xfer <= {event_kind == KIND_TO_HOST, event_offset, event_size};
         end
     end
 
@@ -764,15 +779,14 @@ module cmd_exec (
     localparam [3:0] EVENT_ADD       = 4'd9;
     localparam [3:0] EVENT_SEND      = 4'd10;
     localparam [3:0] EVENT_JOB       = 4'd11;
-    localparam [3:0] EVENT_CLAIM     = 4'd12;
-    localparam [3:0] EVENT_RELEASE   = 4'd13;
+    localparam [3:0] EVENT_RELEASE   = 4'd12;
 
     localparam [2:0] ACT_NONE     = 3'd0;
     localparam [2:0] ACT_RELEASE  = 3'd1;
     localparam [2:0] ACT_TO_HOST  = 3'd2;
     localparam [2:0] ACT_WRITE    = 3'd3;
     localparam [2:0] ACT_XFER_OUT = 3'd4;
-    localparam [2:0] ACT_CLAIM    = 3'd5;
+    localparam [2:0] ACT_TRANSFER = 3'd5;
 
     reg  [3:0]  event_state;
     reg         event_from_move;
@@ -783,10 +797,26 @@ module cmd_exec (
     reg  [2:0]  event_action;
     reg         event_note;
     reg         event_entry_error;
-    reg         event_claim;
+    reg         event_note_xfer;
 
-    wire take_move = (event_state == EVENT_IDLE) & move_end_valid & (event_prefer_move | ~ex_bs_valid);
-    wire take_status = (event_state == EVENT_IDLE) & ex_bs_valid & ~take_move;
+    // transfer claims
+    localparam [2:0] XFER_IDLE    = 3'd0;
+    localparam [2:0] XFER_READ    = 3'd1;
+    localparam [2:0] XFER_CAPTURE = 3'd2;
+    localparam [2:0] XFER_CLAIM   = 3'd3;
+    localparam [2:0] XFER_HANDOFF = 3'd4;
+
+    reg  [2:0]  xfer_state;
+    reg  [63:0] entry_xfer_pending;
+    reg         xfer_claim;
+    reg         xfer_drop;
+    reg  [4:0]  xfer_slot;
+    reg         xfer_found;
+    reg  [5:0]  xfer_next;
+
+    wire take_xfer = (event_state == EVENT_IDLE) & (xfer_state == XFER_HANDOFF);
+    wire take_move = (event_state == EVENT_IDLE) & ~take_xfer & move_end_valid & (event_prefer_move | ~ex_bs_valid);
+    wire take_status = (event_state == EVENT_IDLE) & ~take_xfer & ex_bs_valid & ~take_move;
 
     assign move_end_ready = take_move;
     assign ex_bs_ready = take_status;
@@ -795,11 +825,101 @@ module cmd_exec (
     assign event_bc_req = (event_state == EVENT_SEND);
     assign event_job_req = (event_state == EVENT_JOB);
     assign event_note_req = (event_state == EVENT_NOTE) & event_note;
-    assign event_slot_set = (event_state == EVENT_CLAIM) & claim_gnt[2] & ctrl_run;
+    assign xfer_slot_set = (xfer_state == XFER_CLAIM) & claim_gnt[2] & ctrl_run;
     assign event_release = (event_state == EVENT_RELEASE);
     assign event_set_waiting = (event_state == EVENT_SEND) & event_bc_grant;
     assign event_set_moving = (event_state == EVENT_JOB) & event_job_grant;
-    assign claim_req[2] = event_claim;
+    assign claim_req[2] = xfer_claim;
+    assign xfer_store_req = (xfer_state == XFER_READ);
+
+    // a transfer request waits in the command store (row 3, low half) until it holds a slot.
+    // Claiming inside the event engine would block the status link, and with every slot held by
+    // chunks the DONEs behind the request could then never free one.
+    always @* begin
+        xfer_found = 1'b0;
+        xfer_next = 6'd0;
+        for (i = 63; i >= 0; i = i - 1) begin
+            if (entry_xfer_pending[i]) begin
+                xfer_found = 1'b1;
+                xfer_next = i[5:0];
+            end
+        end
+    end
+
+    wire xfer_pick = (xfer_state == XFER_IDLE) & xfer_found & ctrl_run;
+    wire xfer_noted = note_store_grant & note_xfer_write;
+    wire xfer_fields_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            entry_xfer_pending <= 64'd0;
+        else if (ctrl_clear)
+            entry_xfer_pending <= 64'd0;
+        else
+            entry_xfer_pending <= (entry_xfer_pending | (xfer_noted ? (64'd1 << note_id) : 64'd0)) &
+                                  ~(xfer_pick ? (64'd1 << xfer_next) : 64'd0);
+    end
+
+    clock_gate u_gate_xfer_fields (.clk(clk), .enable(xfer_state == XFER_CAPTURE), .test_enable(scan_en), .gated_clk(xfer_fields_clk));
+
+    always @(posedge xfer_fields_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            xfer_to_host <= 1'b0;
+            xfer_offset <= 15'd0;
+            xfer_size <= 7'd0;
+        end else begin
+            xfer_to_host <= store_rdata_lo[22];
+            xfer_offset <= store_rdata_lo[21:7];
+            xfer_size <= store_rdata_lo[6:0];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            xfer_state <= XFER_IDLE;
+            xfer_id <= 6'd0;
+            xfer_claim <= 1'b0;
+            xfer_drop <= 1'b0;
+            xfer_slot <= 5'd0;
+        end else if (ctrl_clear) begin
+            xfer_state <= XFER_IDLE;
+            xfer_claim <= 1'b0;
+        end else begin
+            case (xfer_state)
+                XFER_IDLE: begin
+                    if (xfer_pick) begin
+                        xfer_id <= xfer_next;
+                        xfer_state <= XFER_READ;
+                    end
+                end
+                XFER_READ: begin
+                    if (xfer_store_grant)
+                        xfer_state <= XFER_CAPTURE;
+                end
+                XFER_CAPTURE: begin
+                    xfer_claim <= ctrl_run;
+                    xfer_state <= ctrl_run ? XFER_CLAIM : XFER_IDLE;
+                end
+                // a request dropped on disable can still see the grant of its last cycle
+                XFER_CLAIM: begin
+                    if (claim_gnt[2]) begin
+                        xfer_claim <= 1'b0;
+                        xfer_slot <= claim_slot;
+                        xfer_drop <= ~ctrl_run;
+                        xfer_state <= XFER_HANDOFF;
+                    end else if (!xfer_claim) begin
+                        xfer_state <= XFER_IDLE;
+                    end else if (!ctrl_run) begin
+                        xfer_claim <= 1'b0;
+                    end
+                end
+                default: begin
+                    if (take_xfer)
+                        xfer_state <= XFER_IDLE;
+                end
+            endcase
+        end
+    end
 
     always @* begin
         event_bc_op = OP_XFER;
@@ -815,15 +935,14 @@ module cmd_exec (
     always @* begin
         event_note_status = event_err ? STATUS_TRANSFER_ERROR : 11'd0;
         event_note_final = 1'b0;
-        if (!event_from_move) begin
+        if (!event_from_move && !event_note_xfer) begin
             event_note_status = event_data[10:0];
             event_note_final = (event_op == STS_FINAL);
         end
     end
 
-    wire event_claimed = (event_state == EVENT_CLAIM) & claim_gnt[2];
-    wire capture_event = take_move | take_status | event_claimed;
-    wire capture_lookup = (event_state == EVENT_LOOKUP);
+    wire capture_event = take_move | take_status | take_xfer;
+    wire capture_lookup = (event_state == EVENT_LOOKUP) | take_xfer;
     wire capture_high = ((event_state == EVENT_CAPTURE_A) | (event_state == EVENT_ADD));
     wire capture_low = (event_state == EVENT_CAPTURE_B) | (take_status & (bs_op == STS_FINAL));
     wire event_clk;
@@ -844,8 +963,13 @@ module cmd_exec (
             event_err <= 1'b0;
             event_slot <= 5'd0;
             event_id <= 6'd0;
-        end else if (event_claimed) begin
-            event_slot <= claim_slot;
+        end else if (take_xfer) begin
+            event_from_move <= 1'b0;
+            event_op <= STS_XFER;
+            event_data <= 64'd0;
+            event_err <= 1'b0;
+            event_slot <= xfer_slot;
+            event_id <= xfer_id;
         end else if (take_move) begin
             event_from_move <= 1'b1;
             event_op <= STS_DONE;
@@ -870,6 +994,11 @@ module cmd_exec (
             event_offset <= 15'd0;
             event_size <= 7'd0;
             event_entry_error <= 1'b0;
+        end else if (take_xfer) begin
+            event_kind <= xfer_to_host ? KIND_TO_HOST : KIND_FROM_HOST;
+            event_offset <= xfer_offset;
+            event_size <= xfer_size;
+            event_entry_error <= entry_error[xfer_id];
         end else if (!event_from_move && event_op == STS_XFER) begin
             event_kind <= event_data[0] ? KIND_TO_HOST : KIND_FROM_HOST;
             event_offset <= event_data[48:34];
@@ -910,14 +1039,21 @@ module cmd_exec (
             event_prefer_move <= 1'b0;
             event_action <= ACT_NONE;
             event_note <= 1'b0;
-            event_claim <= 1'b0;
+            event_note_xfer <= 1'b0;
         end else if (ctrl_clear) begin
             event_state <= EVENT_IDLE;
-            event_claim <= 1'b0;
         end else begin
             case (event_state)
                 EVENT_IDLE: begin
-                    if (take_move || take_status) begin
+                    if (take_xfer) begin
+                        event_action <= ACT_TRANSFER;
+                        if (xfer_drop)
+                            event_state <= EVENT_RELEASE;
+                        else if (xfer_to_host)
+                            event_state <= EVENT_SEND;
+                        else
+                            event_state <= EVENT_READ_A;
+                    end else if (take_move || take_status) begin
                         event_prefer_move <= take_status;
                         event_state <= EVENT_LOOKUP;
                     end
@@ -927,6 +1063,7 @@ module cmd_exec (
                 end
                 EVENT_DISPATCH: begin
                     event_note <= 1'b0;
+                    event_note_xfer <= 1'b0;
                     event_action <= ACT_NONE;
                     if (event_from_move) begin
                         event_note <= event_err;
@@ -949,8 +1086,8 @@ module cmd_exec (
                                 event_note <= 1'b1;
                             end
                             STS_XFER: begin
-                                if (ctrl_run)
-                                    event_action <= ACT_CLAIM;
+                                event_note <= ctrl_run;
+                                event_note_xfer <= ctrl_run;
                             end
                             default: begin
                                 event_action <= ACT_NONE;
@@ -969,10 +1106,6 @@ module cmd_exec (
                         ACT_TO_HOST: event_state <= EVENT_READ_A;
                         ACT_WRITE: event_state <= EVENT_READ_A;
                         ACT_XFER_OUT: event_state <= EVENT_SEND;
-                        ACT_CLAIM: begin
-                            event_claim <= 1'b1;
-                            event_state <= EVENT_CLAIM;
-                        end
                         default: event_state <= EVENT_IDLE;
                     endcase
                 end
@@ -1003,21 +1136,6 @@ module cmd_exec (
                 EVENT_JOB: begin
                     if (event_job_grant)
                         event_state <= EVENT_IDLE;
-                end
-                EVENT_CLAIM: begin
-                    if (claim_gnt[2]) begin
-                        event_claim <= 1'b0;
-                        if (!ctrl_run)
-                            event_state <= EVENT_RELEASE;
-                        else if (event_kind == KIND_TO_HOST)
-                            event_state <= EVENT_SEND;
-                        else
-                            event_state <= EVENT_READ_A;
-                    end else if (!event_claim) begin
-                        event_state <= EVENT_IDLE;
-                    end else if (!ctrl_run) begin
-                        event_claim <= 1'b0;
-                    end
                 end
                 default: begin
                     event_state <= EVENT_IDLE;
@@ -1306,7 +1424,7 @@ module cmd_exec (
         if (!rst_n)
             cmd_idle <= 1'b1;
         else
-            cmd_idle <= ~|slot_busy & (issue_state == ISSUE_IDLE) & (event_state == EVENT_IDLE) & ~abort_sending & ~note_valid & ~job_valid & ~ex_bc_valid & ~|(entry_valid & entry_be_sent & ~entry_aborted);
+            cmd_idle <= ~|slot_busy & (issue_state == ISSUE_IDLE) & (event_state == EVENT_IDLE) & (xfer_state == XFER_IDLE) & ~abort_sending & ~note_valid & ~job_valid & ~ex_bc_valid & ~|(entry_valid & entry_be_sent & ~entry_aborted);
     end
 
 endmodule

@@ -118,7 +118,7 @@ module cpl_align (
     wire head_silent_sop = head_sop & ((head_writes & (head_shift != 2'd0) & ~head_eop) | (~head_writes & ~head_close));
     wire merge = ~flush_pending & hold_valid & hold_bundle[53] & hold_bundle[51] & (head_shift != 2'd0) &
                  ~hold_bundle[52] & cpl_valid;
-    wire consume = nvme_mode & head_valid & (~flush_pending | head_silent_sop);
+    wire consume = ~sdw_ready & head_valid & (~flush_pending | head_silent_sop);
     wire start = consume & head_sop;
 
     // output beat source: rotate {upper, lower} right by shift lanes
@@ -308,8 +308,8 @@ module cpl_align (
 
     // hold register
     wire s1_consumed = (~hold_valid & consume) | merge;
-    wire hold_next = (hold_valid & ~consume & ~merge) | (cpl_valid & ~s1_consumed & nvme_mode);
-    wire hold_load = cpl_valid & ~s1_consumed & nvme_mode;
+    wire hold_next = (hold_valid & ~consume & ~merge) | (cpl_valid & ~s1_consumed & ~sdw_ready);
+    wire hold_load = cpl_valid & ~s1_consumed & ~sdw_ready;
     wire gclk_hold_lo;
     wire gclk_hold_hi;
 
@@ -344,7 +344,8 @@ module cpl_align (
     end
 
     // realign register, also loaded by SD write beats
-    wire sd_take = ~nvme_mode & sdw_valid & sdw_ready;
+    // sdw_ready is the local copy of the mode, so the global nvme_mode net stays off the realign path
+    wire sd_take = sdw_valid & sdw_ready;
     wire out_load = emit | sd_take;
     wire gclk_out_lo;
     wire gclk_out_hi;

@@ -127,6 +127,7 @@ module host_dma (
     reg  [12:0] rd_limit;
     reg  [12:0] rd_piece;
     reg  [51:0] rd_page_next;
+    reg         rd_page_carry;
 
     wire        rd_take = rd_req_valid & rd_req_ready;
     wire [12:0] rd_to_page = 13'd4096 - {1'b0, rd_addr[11:0]};
@@ -149,6 +150,7 @@ module host_dma (
             rd_limit    <= 13'd0;
             rd_piece    <= 13'd0;
             rd_page_next <= 52'd0;
+            rd_page_carry <= 1'b0;
         end else if (rd_take) begin
             rd_addr     <= rd_req_addr;
             rd_left     <= rd_req_bytes;
@@ -157,9 +159,11 @@ module host_dma (
             rd_entry    <= free_entry;
         end else if (rd_state == RD_LIMIT) begin
             rd_limit     <= (read_limit < rd_to_page) ? read_limit : rd_to_page;
-            rd_page_next <= rd_addr[63:12] + 52'd1;
+            rd_page_next[25:0] <= rd_addr[37:12] + 26'd1;
+            rd_page_carry <= &rd_addr[37:12];
         end else if (rd_state == RD_PIECE) begin
             rd_piece <= (rd_limit < rd_left) ? rd_limit : rd_left;
+            rd_page_next[51:26] <= rd_addr[63:38] + {25'd0, rd_page_carry};
         end else begin
             rd_addr     <= {rd_page_end ? rd_page_next : rd_addr[63:12], rd_low_next[11:0]};
             rd_left     <= rd_left - rd_piece;
@@ -305,6 +309,7 @@ module host_dma (
     reg  [12:0] wr_limit;
     reg  [12:0] wr_piece;
     reg  [51:0] wr_page_next;
+    reg         wr_page_carry;
     reg         mwr_pending;
     reg  [2:0]  param_count;
     reg  [2:0]  done_count;
@@ -334,6 +339,7 @@ module host_dma (
             wr_limit  <= 13'd0;
             wr_piece  <= 13'd0;
             wr_page_next <= 52'd0;
+            wr_page_carry <= 1'b0;
         end else if (wr_take) begin
             wr_addr   <= wr_req_addr;
             wr_left   <= wr_req_bytes;
@@ -342,9 +348,11 @@ module host_dma (
             wr_owner  <= wr_req_owner;
         end else if (wr_state == WR_LIMIT) begin
             wr_limit     <= (write_limit < wr_to_page) ? write_limit : wr_to_page;
-            wr_page_next <= wr_addr[63:12] + 52'd1;
+            wr_page_next[25:0] <= wr_addr[37:12] + 26'd1;
+            wr_page_carry <= &wr_addr[37:12];
         end else if (wr_state == WR_PIECE) begin
             wr_piece <= (wr_limit < wr_left) ? wr_limit : wr_left;
+            wr_page_next[51:26] <= wr_addr[63:38] + {25'd0, wr_page_carry};
         end else begin
             wr_addr   <= {wr_page_end ? wr_page_next : wr_addr[63:12], wr_low_next[11:0]};
             wr_left   <= wr_left - wr_piece;
@@ -534,12 +542,14 @@ module host_dma (
             tx_prev[127:64] <= r0_data[127:64];
     end
 
-    // payload queue to pcie_tx; a TLP starts only when four beats or its last beat are queued
-    reg  [531:0] payload_store;
-    reg  [1:0]   payload_wr;
-    reg  [1:0]   payload_rd;
-    reg  [2:0]   payload_count;
-    reg  [2:0]   payload_lasts;
+    // payload queue to pcie_tx; a TLP starts only when eight beats or its last beat are queued.
+    // R0 loses a bank turn to every W0 beat that lands on the bank it waits for, and the queue
+    // must cover those turns because pcie_tx never drops valid inside a 32-beat MWr.
+    reg  [1063:0] payload_store;
+    reg  [2:0]   payload_wr;
+    reg  [2:0]   payload_rd;
+    reg  [3:0]   payload_count;
+    reg  [3:0]   payload_lasts;
     wire [3:0]   emit_keep = ~out_final ? 4'hf :
                              (tlp_last_lane == 2'd0) ? 4'h1 :
                              (tlp_last_lane == 2'd1) ? 4'h3 :
@@ -550,7 +560,7 @@ module host_dma (
 
     genvar e;
     generate
-        for (e = 0; e < 4; e = e + 1) begin : gen_payload
+        for (e = 0; e < 8; e = e + 1) begin : gen_payload
             wire load = out_emit & (payload_wr == e);
             wire gclk_lo;
             wire gclk_hi;
@@ -576,35 +586,35 @@ module host_dma (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            payload_wr    <= 2'd0;
-            payload_rd    <= 2'd0;
-            payload_count <= 3'd0;
-            payload_lasts <= 3'd0;
+            payload_wr    <= 3'd0;
+            payload_rd    <= 3'd0;
+            payload_count <= 4'd0;
+            payload_lasts <= 4'd0;
         end else begin
             if (out_emit)
-                payload_wr <= payload_wr + 2'd1;
+                payload_wr <= payload_wr + 3'd1;
             if (payload_pop)
-                payload_rd <= payload_rd + 2'd1;
+                payload_rd <= payload_rd + 3'd1;
             if (out_emit & ~payload_pop)
-                payload_count <= payload_count + 3'd1;
+                payload_count <= payload_count + 4'd1;
             else if (payload_pop & ~out_emit)
-                payload_count <= payload_count - 3'd1;
+                payload_count <= payload_count - 4'd1;
             if ((out_emit & out_final) & ~(payload_pop & mwd_last))
-                payload_lasts <= payload_lasts + 3'd1;
+                payload_lasts <= payload_lasts + 4'd1;
             else if ((payload_pop & mwd_last) & ~(out_emit & out_final))
-                payload_lasts <= payload_lasts - 3'd1;
+                payload_lasts <= payload_lasts - 4'd1;
         end
     end
 
     always @(*) begin
-        mwd_valid = (payload_count != 3'd0);
+        mwd_valid = (payload_count != 4'd0);
         mwd_last  = payload_head[132];
         mwd_keep  = payload_head[131:128];
         mwd_data  = payload_head[127:0];
     end
 
-    assign out_free = (payload_count != 3'd4);
-    assign payload_ready = (payload_count == 3'd4) | (payload_lasts != 3'd0);
+    assign out_free = (payload_count != 4'd8);
+    assign payload_ready = (payload_count == 4'd8) | (payload_lasts != 4'd0);
     assign mwr_valid = mwr_pending & payload_ready;
 
     // write end once the last memory write of a request has left

@@ -1,5 +1,5 @@
 module nfe #(
-    parameter NUM_TAGS = 32
+    parameter NUM_TAGS = 16
 ) (
     input  wire         clk_core,
     input  wire         clk_sd,

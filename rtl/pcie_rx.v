@@ -96,7 +96,23 @@ module pcie_rx (
     // header decode
     wire [2:0]  fmt = port_data[31:29];
     wire [4:0]  kind = port_data[28:24];
-    wire        head = port_valid & port_sop & nvme_mode;
+    // a local copy of the mode keeps the global net off the decode. It reads NVMe
+    // until the mode has been latched, because a TLP taken in the first cycle after
+    // reset reaches the decode one cycle later, before the copy could follow.
+    reg         rx_nvme;
+    reg         rx_mode_known;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_nvme <= 1'b1;
+            rx_mode_known <= 1'b0;
+        end else begin
+            rx_nvme <= nvme_mode | ~rx_mode_known;
+            rx_mode_known <= 1'b1;
+        end
+    end
+
+    wire        head = port_valid & port_sop & rx_nvme;
     wire        is_cpl = (kind == 5'b01010) & ~fmt[2] & ~fmt[0];
     wire        is_mem = (kind == 5'b00000) & ~fmt[2];
     wire        is_mwr = is_mem & fmt[1];

@@ -296,7 +296,7 @@ module prp_walker (
     reg  [5:0]  work_id;
     reg  [63:0] work_prp1;
     reg  [63:0] work_prp2;
-    reg  [16:0] work_offset;
+    reg  [17:0] work_position;
     reg  [9:0]  work_bytes;
     reg  [4:0]  work_slot;
     reg  [5:0]  work_page;
@@ -320,7 +320,7 @@ module prp_walker (
             work_id <= 6'd0;
             work_prp1 <= 64'd0;
             work_prp2 <= 64'd0;
-            work_offset <= 17'd0;
+            work_position <= 18'd0;
             work_bytes <= 10'd0;
             work_slot <= 5'd0;
         end else begin
@@ -328,7 +328,7 @@ module prp_walker (
             work_id <= job_id;
             work_prp1 <= job_prp1;
             work_prp2 <= job_prp2;
-            work_offset <= job_offset;
+            work_position <= {6'd0, job_prp1[11:0]} + {1'b0, job_offset};
             work_bytes <= job_bytes;
             work_slot <= job_slot;
         end
@@ -348,8 +348,7 @@ module prp_walker (
         end
     end
 
-    wire [17:0] plan_position = {6'd0, work_prp1[11:0]} + {1'b0, work_offset};
-    wire [12:0] plan_room = 13'd4096 - {1'b0, plan_position[11:0]};
+    wire [12:0] plan_room = 13'd4096 - {1'b0, work_position[11:0]};
     wire        plan_split = {3'd0, work_bytes} > plan_room;
 
     // page being resolved, and its list entry when the command has a list
@@ -404,8 +403,8 @@ module prp_walker (
                         job_state <= JOB_PLAN;
                 end
                 JOB_PLAN: begin
-                    work_page <= plan_position[17:12];
-                    work_page_offset <= plan_position[11:0];
+                    work_page <= work_position[17:12];
+                    work_page_offset <= work_position[11:0];
                     work_segment <= 1'b0;
                     work_list <= region_hit;
                     work_region <= region_match;

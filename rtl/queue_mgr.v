@@ -61,7 +61,9 @@ module queue_mgr (
 
     reg  [1:0] ctrl_state;
     reg  [1:0] quiet_count;
+    reg        queue_clear_n;
     wire       quiet = cmd_idle & fetch_idle & cq_idle & tags_idle & slots_idle & writes_idle;
+    wire       stop_done = (ctrl_state == CTRL_STOP) & quiet & (quiet_count == 2'd3);
 
     // the idle inputs are registered in their own units, so they must hold for four cycles
     always @(posedge clk or negedge rst_n) begin
@@ -73,9 +75,11 @@ module queue_mgr (
             ctrl_stop <= 1'b0;
             ctrl_clear <= 1'b0;
             tags_clear <= 1'b0;
+            queue_clear_n <= 1'b1;
         end else begin
             ctrl_clear <= 1'b0;
             tags_clear <= 1'b0;
+            queue_clear_n <= 1'b1;
             case (ctrl_state)
                 CTRL_OFF: begin
                     if (cc_en)
@@ -104,6 +108,7 @@ module queue_mgr (
                         ctrl_stop <= 1'b0;
                         ctrl_clear <= 1'b1;
                         tags_clear <= 1'b1;
+                        queue_clear_n <= 1'b0;
                         ctrl_state <= CTRL_OFF;
                     end
                 end
@@ -114,7 +119,7 @@ module queue_mgr (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             csts_cfs <= 1'b0;
-        else if (ctrl_state == CTRL_LOAD)
+        else if (stop_done)
             csts_cfs <= 1'b0;
         else if (fetch_fail)
             csts_cfs <= 1'b1;
@@ -192,7 +197,8 @@ module queue_mgr (
     // fetch arbitration
     localparam [1:0] FETCH_PICK  = 2'd0;
     localparam [1:0] FETCH_SIZE  = 2'd1;
-    localparam [1:0] FETCH_OFFER = 2'd2;
+    localparam [1:0] FETCH_CARRY = 2'd2;
+    localparam [1:0] FETCH_OFFER = 2'd3;
 
     reg  [1:0] fetch_state;
     reg  [2:0] fetch_last;
@@ -227,6 +233,7 @@ module queue_mgr (
 
     wire [7:0] fetch_head = sq_head_flat[8*fetch_queue +: 8];
     wire [7:0] fetch_tail = sq_tail_flat[8*fetch_queue +: 8];
+    wire [63:0] fetch_base = sq_base[64*fetch_queue +: 64];
     wire [8:0] fetch_entries = {1'b0, sq_size[8*fetch_queue +: 8]} + 9'd1;
     wire [8:0] fetch_to_end = fetch_entries - {1'b0, fetch_head};
     wire [8:0] fetch_waiting = (fetch_tail >= fetch_head) ? ({1'b0, fetch_tail} - {1'b0, fetch_head}) : (fetch_to_end + {1'b0, fetch_tail});
@@ -235,17 +242,28 @@ module queue_mgr (
     wire       fetch_taken = fetch_valid & fetch_ready;
     wire [8:0] fetch_head_sum = {1'b0, fetch_head} + {6'd0, fetch_count};
     wire [7:0] fetch_head_next = (fetch_head_sum == fetch_entries) ? 8'd0 : fetch_head_sum[7:0];
+    wire [12:0] fetch_page_low = {1'b0, fetch_base[23:12]} + {11'd0, fetch_head[7:6]};
+    reg        fetch_carry;
+    reg        fetch_middle_ones;
     wire       fetch_clk;
 
-    clock_gate u_gate_fetch (.clk(clk), .enable(fetch_state == FETCH_SIZE), .test_enable(scan_en), .gated_clk(fetch_clk));
+    clock_gate u_gate_fetch (.clk(clk), .enable((fetch_state == FETCH_SIZE) | (fetch_state == FETCH_CARRY)), .test_enable(scan_en), .gated_clk(fetch_clk));
 
+    // queue bases are page aligned; the page carry goes into the upper bits a cycle later
     always @(posedge fetch_clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_addr <= 64'd0;
             fetch_count <= 3'd0;
-        end else begin
-            fetch_addr <= sq_base[64*fetch_queue +: 64] + {50'd0, fetch_head, 6'd0};
+            fetch_carry <= 1'b0;
+            fetch_middle_ones <= 1'b0;
+        end else if (fetch_state == FETCH_SIZE) begin
+            fetch_addr <= {fetch_base[63:24], fetch_page_low[11:0], fetch_head[5:0], 6'd0};
             fetch_count <= fetch_size;
+            fetch_carry <= fetch_page_low[12];
+            fetch_middle_ones <= &fetch_base[43:24];
+        end else begin
+            fetch_addr[43:24] <= fetch_addr[43:24] + {19'd0, fetch_carry};
+            fetch_addr[63:44] <= fetch_addr[63:44] + {19'd0, fetch_carry & fetch_middle_ones};
         end
     end
 
@@ -267,6 +285,9 @@ module queue_mgr (
                     end
                 end
                 FETCH_SIZE: begin
+                    fetch_state <= FETCH_CARRY;
+                end
+                FETCH_CARRY: begin
                     fetch_valid <= 1'b1;
                     fetch_state <= FETCH_OFFER;
                 end
@@ -282,6 +303,10 @@ module queue_mgr (
     end
 
     // per queue pointer registers
+    // the pointers clear from their own inverted copy of ctrl_clear, which
+    // synthesis cannot merge with the flop that fans out to the other units
+    wire queue_clear = ~queue_clear_n;
+
     genvar q;
     generate
         for (q = 0; q < 5; q = q + 1) begin : queue
@@ -290,10 +315,10 @@ module queue_mgr (
             reg  [7:0] cq_head;
             reg  [7:0] cq_tail;
 
-            wire tail_load = ctrl_clear | (db_accept & ~db_seen_is_cq & (db_seen_queue == q));
-            wire head_load = ctrl_clear | (fetch_taken & (fetch_queue == q));
-            wire cq_head_load = ctrl_clear | (db_accept & db_seen_is_cq & (db_seen_queue == q));
-            wire cq_tail_load = ctrl_clear | (cq_advance & (cq_queue == q));
+            wire tail_load = queue_clear | (db_accept & ~db_seen_is_cq & (db_seen_queue == q));
+            wire head_load = queue_clear | (fetch_taken & (fetch_queue == q));
+            wire cq_head_load = queue_clear | (db_accept & db_seen_is_cq & (db_seen_queue == q));
+            wire cq_tail_load = queue_clear | (cq_advance & (cq_queue == q));
             wire [7:0] cq_tail_next = (cq_tail == cq_size[8*q +: 8]) ? 8'd0 : cq_tail + 8'd1;
             wire tail_clk;
             wire head_clk;
@@ -308,7 +333,7 @@ module queue_mgr (
             always @(posedge tail_clk or negedge rst_n) begin
                 if (!rst_n)
                     sq_tail <= 8'd0;
-                else if (ctrl_clear)
+                else if (queue_clear)
                     sq_tail <= 8'd0;
                 else
                     sq_tail <= db_seen_value[7:0];
@@ -317,7 +342,7 @@ module queue_mgr (
             always @(posedge head_clk or negedge rst_n) begin
                 if (!rst_n)
                     sq_head <= 8'd0;
-                else if (ctrl_clear)
+                else if (queue_clear)
                     sq_head <= 8'd0;
                 else
                     sq_head <= fetch_head_next;
@@ -326,7 +351,7 @@ module queue_mgr (
             always @(posedge cq_head_clk or negedge rst_n) begin
                 if (!rst_n)
                     cq_head <= 8'd0;
-                else if (ctrl_clear)
+                else if (queue_clear)
                     cq_head <= 8'd0;
                 else
                     cq_head <= db_seen_value[7:0];
@@ -335,7 +360,7 @@ module queue_mgr (
             always @(posedge cq_tail_clk or negedge rst_n) begin
                 if (!rst_n)
                     cq_tail <= 8'd0;
-                else if (ctrl_clear)
+                else if (queue_clear)
                     cq_tail <= 8'd0;
                 else
                     cq_tail <= cq_tail_next;
@@ -344,7 +369,7 @@ module queue_mgr (
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     cq_phase_bits[q] <= 1'b1;
-                else if (ctrl_clear)
+                else if (queue_clear)
                     cq_phase_bits[q] <= 1'b1;
                 else if (cq_tail_load && cq_tail_next == 8'd0)
                     cq_phase_bits[q] <= ~cq_phase_bits[q];
@@ -369,7 +394,7 @@ module queue_mgr (
             cq_full <= 1'b0;
             cq_sq_head <= 8'd0;
         end else begin
-            cq_addr <= cq_base[64*cq_queue +: 64] + {52'd0, view_tail, 4'd0};
+            cq_addr <= {cq_base[64*cq_queue + 12 +: 52], view_tail, 4'd0};
             cq_phase <= cq_phase_bits[cq_queue];
             cq_full <= ~cq_enable[cq_queue] | (view_tail_next == view_head);
             cq_sq_head <= sq_head_flat[8*cq_queue +: 8];

@@ -8,6 +8,8 @@ module read_port (
     input  wire [4:0]   req_beat,
     input  wire [5:0]   req_count,
     input  wire [1:0]   grant_bank,
+    output reg          want_valid,
+    output reg  [1:0]   want_bank,
     output wire         read_en,
     output wire [7:0]   read_row,
     input  wire [511:0] sram_rdata,
@@ -46,9 +48,35 @@ module read_port (
     wire [1:0]  grant_state = entry_state[2*grant_bank +: 2];
     wire        read_waiting = (grant_state == ADDRESSED);
     wire        read_direct = allocate & (gen_bank == grant_bank);
-    wire [1:0]  head_bank = order[2*order_head +: 2];
+    reg  [1:0]  head_bank;
     wire [1:0]  head_state = entry_state[2*head_bank +: 2];
     wire        pop = (order_count != 3'd0) & (head_state == FULL) & out_ready;
+
+    // bank of the oldest beat still to be read in the next cycle
+    wire       read_now = read_waiting | read_direct;
+    wire [1:0] gen_bank_next = request_take ? req_beat[1:0] : gen_bank + {1'b0, allocate};
+    wire       gen_active_next = request_take | (gen_active & ~(allocate & gen_last));
+    reg  [1:0] candidate_bank;
+    reg        candidate_unread;
+    integer    k;
+
+    always @(*) begin
+        want_valid = 1'b0;
+        want_bank  = 2'd0;
+        for (k = 3; k >= 0; k = k - 1) begin
+            candidate_bank   = order[2*(order_head + k[1:0]) +: 2];
+            candidate_unread = (k < order_count) & (entry_state[2*candidate_bank +: 2] == ADDRESSED) &
+                               ~(read_now & (grant_bank == candidate_bank));
+            if (candidate_unread) begin
+                want_valid = 1'b1;
+                want_bank  = candidate_bank;
+            end
+        end
+        if (~want_valid) begin
+            want_valid = (allocate & ~read_direct) | gen_active_next;
+            want_bank  = (allocate & ~read_direct) ? gen_bank : gen_bank_next;
+        end
+    end
 
     assign req_ready = ~gen_active;
     assign read_en   = read_waiting | read_direct;
@@ -77,6 +105,7 @@ module read_port (
         if (!rst_n) begin
             order       <= 8'd0;
             order_head  <= 2'd0;
+            head_bank   <= 2'd0;
             order_tail  <= 2'd0;
             order_count <= 3'd0;
         end else begin
@@ -86,6 +115,10 @@ module read_port (
             end
             if (pop)
                 order_head <= order_head + 2'd1;
+            if ((order_count == 3'd0) | (pop & (order_count == 3'd1)))
+                head_bank <= gen_bank;
+            else if (pop)
+                head_bank <= order[2*(order_head + 2'd1) +: 2];
             if (allocate & ~pop)
                 order_count <= order_count + 3'd1;
             else if (pop & ~allocate)

@@ -91,13 +91,14 @@ module sd_engine (
     assign sdr_req_slot = slot;
     assign release_slot_sd = slot;
     assign sd_bc_id = 7'd64;
-    assign sd_bc_slot = slot;
+    assign sd_bc_slot = (sd_bc_op == OP_ABORT) ? 5'd0 : slot;
     assign sd_bc_last = 1'b1;
-    assign sd_bc_data = {32'd0, 32'd1, 32'd0, job_lba};
+    assign sd_bc_data = (sd_bc_op == OP_ABORT) ? 128'd0 : {32'd0, 32'd1, 32'd0, job_lba};
     assign sd_bc_bytes = 10'd0;
     assign sd_bs_ready = 1'b1;
     assign sdw_last = (sdw_beat == 5'd31);
 
+    reg  read_full;
     wire stopping = abort_pending | abort_request;
     wire cmd_take = cmd_valid & cmd_ready;
     wire release_now = (state == ENGINE_RELEASE) & (~read_full | stopping);
@@ -110,18 +111,41 @@ module sd_engine (
     always @(posedge job_clk or negedge rst_n) begin
         if (!rst_n) begin
             job_write <= 1'b0;
-            job_lba <= 32'd0;
+            job_lba[7:0] <= 8'd0;
             job_count <= 8'd0;
             job_block <= 8'd0;
         end else if (cmd_take) begin
             job_write <= cmd_data[40];
-            job_lba <= cmd_data[39:8];
+            job_lba[7:0] <= cmd_data[15:8];
             job_count <= cmd_data[7:0];
             job_block <= 8'd0;
         end else begin
-            job_lba <= job_lba + 32'd1;
+            job_lba[7:0] <= job_lba[7:0] + 8'd1;
             job_block <= job_block + 8'd1;
         end
+    end
+
+    // the carry out of the low byte reaches the upper bits a cycle later, well
+    // before the next claim completes and the address is sent
+    reg  job_lba_carry;
+    wire lba_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            job_lba_carry <= 1'b0;
+        else
+            job_lba_carry <= release_now & ~cmd_take & (job_lba[7:0] == 8'hff);
+    end
+
+    clock_gate u_gate_lba (.clk(clk), .enable(cmd_take | job_lba_carry), .test_enable(scan_en), .gated_clk(lba_clk));
+
+    always @(posedge lba_clk or negedge rst_n) begin
+        if (!rst_n)
+            job_lba[31:8] <= 24'd0;
+        else if (cmd_take)
+            job_lba[31:8] <= cmd_data[39:16];
+        else
+            job_lba[31:8] <= job_lba[31:8] + 24'd1;
     end
 
     // write beats gathered from four words, the first word of a block must carry the mark
@@ -153,7 +177,6 @@ module sd_engine (
 
     // read beats split into words
     reg  [127:0] read_beat;
-    reg          read_full;
     reg          read_first;
     wire         read_push = read_full & rdata_ready & ~stopping;
     wire         read_take = sdr_valid & sdr_ready;
@@ -175,8 +198,23 @@ module sd_engine (
     assign resp_valid = (state == ENGINE_RESPOND);
     assign resp_data = {7'd0, job_failed};
 
-    wire status_here = sd_bs_valid & (bs_op == STS_DONE) & (bs_slot == slot);
-    wire aborted_here = sd_bs_valid & (bs_op == STS_ABORTED);
+    // status from the back end is decoded into flops first, because it
+    // arrives from the east edge; sd_bs_ready is always high, so nothing waits
+    reg  status_here;
+    reg  status_failed;
+    reg  aborted_here;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_here <= 1'b0;
+            status_failed <= 1'b0;
+            aborted_here <= 1'b0;
+        end else begin
+            status_here <= sd_bs_valid & (bs_op == STS_DONE) & (bs_slot == slot);
+            status_failed <= (bs_data[10:0] != 11'd0);
+            aborted_here <= sd_bs_valid & (bs_op == STS_ABORTED);
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -269,7 +307,7 @@ module sd_engine (
                 end
                 ENGINE_WAIT_DONE: begin
                     if (status_here) begin
-                        if (bs_data[10:0] != 11'd0)
+                        if (status_failed)
                             job_failed <= 1'b1;
                         if (job_write || stopping) begin
                             state <= ENGINE_RELEASE;

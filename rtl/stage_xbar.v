@@ -73,9 +73,18 @@ module stage_xbar (
     wire [1:0] own_r0 = phase_next + 2'd2;
     wire [1:0] own_r1 = phase_next + 2'd3;
     wire       w0_access = w0_valid & w0_write;
-    wire [1:0] next_w1 = (w0_access & (w0_bank == own_w1)) ? phase_next : own_w1;
-    wire [1:0] next_r0 = (w0_access & (w0_bank == own_r0)) ? phase_next : own_r0;
-    wire [1:0] next_r1 = (w0_access & (w0_bank == own_r1)) ? phase_next : own_r1;
+    wire [1:0] turn_w1 = (w0_access & (w0_bank == own_w1)) ? phase_next : own_w1;
+    wire [1:0] turn_r0 = (w0_access & (w0_bank == own_r0)) ? phase_next : own_r0;
+    wire [1:0] turn_r1 = (w0_access & (w0_bank == own_r1)) ? phase_next : own_r1;
+
+    // R0 then takes the bank of its oldest unread beat and gives its turn to the port that had it.
+    // pcie_tx must not drop valid inside a TLP, and a lost turn would otherwise delay that beat by four cycles.
+    wire       r0_want_valid;
+    wire [1:0] r0_want_bank;
+    wire       r0_steal = r0_want_valid & (r0_want_bank != turn_r0) & ~(w0_access & (w0_bank == r0_want_bank));
+    wire [1:0] next_r0 = r0_steal ? r0_want_bank : turn_r0;
+    wire [1:0] next_w1 = (r0_steal & (turn_w1 == r0_want_bank)) ? turn_r0 : turn_w1;
+    wire [1:0] next_r1 = (r0_steal & (turn_r1 == r0_want_bank)) ? turn_r0 : turn_r1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -173,7 +182,11 @@ module stage_xbar (
     wire       w1_take = w1_valid & w1_ready;
     wire [3:0] w1_write_bank;
 
-    assign w1_ready = ~lane_valid[w1_bank];
+    // one last beat at a time, because a second slot ending while w1_wait is set would overwrite w1_wait_slot
+    reg        w1_wait;
+    wire       last_in_lanes = |(lane_valid & lane_last);
+
+    assign w1_ready = ~lane_valid[w1_bank] & ~(w1_last & (last_in_lanes | w1_wait));
 
     wire [63:0]  bank0_lo_rdata;
     wire [63:0]  bank0_hi_rdata;
@@ -198,13 +211,23 @@ module stage_xbar (
     wire         r1_read_en;
     wire [7:0]   r1_read_row;
 
-    wire         port0_req_valid = nvme_mode ? r0_req_valid : sdr_req_valid;
-    wire [4:0]   port0_req_slot  = nvme_mode ? r0_req_slot : sdr_req_slot;
-    wire [4:0]   port0_req_beat  = nvme_mode ? r0_req_beat : 5'd0;
-    wire [5:0]   port0_req_count = nvme_mode ? r0_req_count : 6'd32;
+    // the R0 port muxes take a local copy of the mode to keep the global net off the read path
+    reg          port0_nvme;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            port0_nvme <= 1'b0;
+        else
+            port0_nvme <= nvme_mode;
+    end
+
+    wire         port0_req_valid = port0_nvme ? r0_req_valid : sdr_req_valid;
+    wire [4:0]   port0_req_slot  = port0_nvme ? r0_req_slot : sdr_req_slot;
+    wire [4:0]   port0_req_beat  = port0_nvme ? r0_req_beat : 5'd0;
+    wire [5:0]   port0_req_count = port0_nvme ? r0_req_count : 6'd32;
     wire         port0_req_ready;
     wire         port0_valid;
-    wire         port0_ready = nvme_mode ? r0_ready : sdr_ready;
+    wire         port0_ready = port0_nvme ? r0_ready : sdr_ready;
     wire [127:0] port0_data;
     wire         port0_last;
 
@@ -218,6 +241,8 @@ module stage_xbar (
         .req_beat   (port0_req_beat),
         .req_count  (port0_req_count),
         .grant_bank (grant_r0),
+        .want_valid (r0_want_valid),
+        .want_bank  (r0_want_bank),
         .read_en    (r0_read_en),
         .read_row   (r0_read_row),
         .sram_rdata (sram_rdata),
@@ -227,10 +252,10 @@ module stage_xbar (
         .out_last   (port0_last)
     );
 
-    assign r0_req_ready  = nvme_mode & port0_req_ready;
-    assign sdr_req_ready = ~nvme_mode & port0_req_ready;
-    assign r0_valid      = nvme_mode & port0_valid;
-    assign sdr_valid     = ~nvme_mode & port0_valid;
+    assign r0_req_ready  = port0_nvme & port0_req_ready;
+    assign sdr_req_ready = ~port0_nvme & port0_req_ready;
+    assign r0_valid      = port0_nvme & port0_valid;
+    assign sdr_valid     = ~port0_nvme & port0_valid;
     assign r0_data       = port0_data;
     assign sdr_data      = port0_data;
     assign r0_last       = port0_last;
@@ -246,6 +271,8 @@ module stage_xbar (
         .req_beat   (5'd0),
         .req_count  (r1_req_count),
         .grant_bank (grant_r1),
+        .want_valid (),
+        .want_bank  (),
         .read_en    (r1_read_en),
         .read_row   (r1_read_row),
         .sram_rdata (sram_rdata),
@@ -381,7 +408,6 @@ module stage_xbar (
                           .wdata(sram_wdata[511:448]), .mask(sram_mask[511:448]), .rdata(bank3_hi_rdata));
 
     // W1 slot completion, once no lane holds a beat of the slot
-    reg       w1_wait;
     reg [4:0] w1_wait_slot;
     wire [3:0] lane_match;
     wire       last_written = |(w1_write_bank & lane_last);

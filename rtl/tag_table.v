@@ -47,21 +47,24 @@ module tag_table #(
     reg [14*NUM_TAGS-1:0] dest_end;
     reg [4*NUM_TAGS-1:0]  request;
 
-    // epoch counter
-    reg  [31:0] epoch_count;
+    // the epoch counts down and restarts when a new limit is written
+    reg  [31:0] epoch_left;
+    reg  [31:0] epoch_limit;
     reg         tick_pending;
     reg  [3:0]  settle;
-    wire [31:0] epoch_next = epoch_count + 32'd1;
-    wire        epoch_end = (epoch_next >= timeout_limit);
+    wire        epoch_end = (epoch_left[31:1] == 31'd0);
+    wire        epoch_reload = epoch_end | (epoch_limit != timeout_limit);
     wire        tick_apply = tick_pending & ~lookup_valid & ~upd_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            epoch_count  <= 32'd0;
+            epoch_left   <= 32'd0;
+            epoch_limit  <= 32'd0;
             tick_pending <= 1'b0;
             settle       <= 4'd0;
         end else begin
-            epoch_count <= epoch_end ? 32'd0 : epoch_next;
+            epoch_limit <= timeout_limit;
+            epoch_left <= epoch_reload ? timeout_limit : epoch_left - 32'd1;
             if (epoch_end)
                 tick_pending <= 1'b1;
             else if (tick_apply)

@@ -1329,7 +1329,8 @@ module nfe_tb;
         ring_pos++;
         if (ring_pos == ring_current.length) begin
           ring_current = null;
-          ring_gap = $urandom_range(2);
+          // a short frame needs a gap after it, or the next frame's bytes complete it
+          ring_gap = ring_drive_req.length != 8 ? 1 : $urandom_range(2);
         end
       end else begin
         if (ring_gap > 0)
