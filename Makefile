@@ -36,3 +36,8 @@ fourstate-fault:
 	fi
 	grep -q "^FOURSTATE FAIL" build/fourstate_fault/check.log
 	@echo "fourstate-fault: caught"
+
+# placed units and macros as a picture, for the records
+picture: place
+	LAYOUT_DATABASE=build/nfe/3_place.odb LAYOUT_LIST=build/nfe/3_place_units.txt openroad -exit -no_init -threads 2 scripts/layout_dump.tcl > build/nfe/logs/picture.log 2>&1 || { tail -5 build/nfe/logs/picture.log; exit 1; }
+	klayout -zz -rd dump=build/nfe/3_place_units.txt -rd image=build/nfe/3_place.png -r scripts/layout_picture.py

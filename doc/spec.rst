@@ -113,77 +113,85 @@ Units
      - input register, TLP decode, BAR0 registers and doorbells, read queue of
        four BAR0 reads, completion routing by tag
      - 2,000
-     - to be measured at first synthesis
+     - 2,761
    * - ``cpl_align``
      - dword realignment of completion data to its destination offset
      - 2,000
-     - to be measured at first synthesis
+     - 2,457
    * - ``tag_table``
      - ``NUM_TAGS`` read tags: destination, bytes left, owner, failed mark,
        timeout
      - 3,700
-     - to be measured at first synthesis
+     - 3,061 (32 tags)
    * - ``queue_mgr``
      - admin and four I/O queue pairs, round-robin arbitration
      - 2,300
-     - to be measured at first synthesis
+     - 2,295
    * - ``sq_fetch``
      - submission entry fetch into the 64-entry command store
      - 1,300
-     - to be measured at first synthesis
+     - 137
    * - ``cmd_exec``
      - command decode and table, 512-byte chunks, firmware hand-off, status
        collection
      - 2,600
-     - to be measured at first synthesis
+     - 11,697
    * - ``prp_walker``
      - PRP1, PRP2 and list handling, PRP cache of 512 entries, slot claims
      - 2,200
-     - to be measured at first synthesis
+     - 3,823
    * - ``slot_mgr``
      - 32 slots, one-cycle claim, release, credit count
      - 1,000
-     - to be measured at first synthesis
+     - 550
    * - ``stage_xbar``
      - 4x4 crossbar of W0, W1, R0 and R1 to four banks, W1 lanes, R0 and R1
        read-ahead
      - 9,000
-     - to be measured at first synthesis
+     - 4,902
    * - ``host_dma``
      - host read requests and tag allocation, memory writes of read data,
        transmit realignment
      - 1,800
-     - to be measured at first synthesis
+     - 5,533
    * - ``cq_writer``
      - completion entries through the CQ staging macro, interrupt requests
      - 900
-     - to be measured at first synthesis
+     - 602
    * - ``pcie_tx``
      - transmit arbitration and TLP assembly (MRd, MWr, CplD)
      - 1,800
-     - to be measured at first synthesis
+     - 1,400
    * - ``be_if``
      - back-end command, status, credit and data links
      - 1,000
-     - to be measured at first synthesis
+     - 2,090
    * - ``sd_front``
      - SD FIFOs and the SD command engine
      - 1,500
-     - to be measured at first synthesis
+     - 3,068
    * - ``ring_node``, ``reg_file``
      - ring node in ``clk_ring``, register file in ``clk_core``, handshake
      - 1,300
-     - to be measured at first synthesis
+     - 1,903 (with reg_file)
    * - wrappers
      - ``sram_256x64``, ``sram_64x64``, ``clock_gate``, ``sync_ff``,
        ``reset_sync``, ``async_fifo``
      - 300
-     - to be measured at first synthesis
+     - in their units
 
 The estimates add up to about 34,000 cells at 32 tags, and hold buffers on the
-SRAM inputs add about 1,500 at layout. ``NUM_TAGS`` is set at the first
-synthesis, within 16 to 48, to come nearest 31,000 cells. The tag table is the
-unit that scales with it.
+SRAM inputs add about 1,500 at layout. ``NUM_TAGS`` is set within 16 to 48 to
+come nearest 31,000 cells. The tag table is the unit that scales with it.
+
+The measured column comes from synthesis of each unit alone with Yosys and
+the typical library, at 32 tags, before the bench and timing fixes of the
+first placed runs. ``host_read_arb`` (214 cells) serves ``sq_fetch`` and
+``prp_walker``. The whole block, synthesized flat for the flow at 16 tags,
+has about 53,900 cells without the buffers that synthesis inserts (110,149
+with them) and 14,499 flip-flops. The command table in ``cmd_exec`` holds far
+more per-command state than its estimate allowed. Because the design is above
+31,000 cells at any setting, ``NUM_TAGS`` is 16.
 
 Commands Read (02h), Write (01h) and Flush (00h) on the I/O queues are
 executed by hardware. Every other command is handed to the back end as a

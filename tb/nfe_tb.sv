@@ -33,9 +33,9 @@ module nfe_tb;
   end
 
   // design inputs
-  logic rst_core_n = 0;
-  logic rst_sd_n = 0;
-  logic rst_ring_n = 0;
+  logic rst_core_n = 1;
+  logic rst_sd_n = 1;
+  logic rst_ring_n = 1;
   logic mode_nvme = 1;
   logic pcie_rx_valid = 0;
   logic pcie_rx_sop = 0;
@@ -1441,6 +1441,13 @@ module nfe_tb;
 
   task automatic power_up(bit nvme);
     mode_nvme = nvme;
+
+    // a falling edge is needed, because flops start in a random state and an
+    // asynchronous reset acts only on its edge
+    rst_core_n = 1;
+    rst_sd_n = 1;
+    rst_ring_n = 1;
+    #5;
     rst_core_n = 0;
     rst_sd_n = 0;
     rst_ring_n = 0;
