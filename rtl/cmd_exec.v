@@ -79,6 +79,9 @@ module cmd_exec (
     input  wire [5:0]   cpl_posted_id
 );
 
+    reg  [5:0]  xfer_id;
+    reg         event_note_xfer;
+
     localparam [2:0] OP_READ     = 3'd0;
     localparam [2:0] OP_WRITE    = 3'd1;
     localparam [2:0] OP_FLUSH    = 3'd2;
@@ -260,7 +263,6 @@ module cmd_exec (
     wire [5:0]  issue_id;
     reg  [7:0]  issue_chunk;
     wire        xfer_slot_set;
-    reg  [5:0]  xfer_id;
     reg         xfer_to_host;
     reg  [14:0] xfer_offset;
     reg  [6:0]  xfer_size;
@@ -797,7 +799,6 @@ module cmd_exec (
     reg  [2:0]  event_action;
     reg         event_note;
     reg         event_entry_error;
-    reg         event_note_xfer;
 
     // transfer claims
     localparam [2:0] XFER_IDLE    = 3'd0;
