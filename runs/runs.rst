@@ -59,8 +59,26 @@ tree yet, so hold, overflow and DRC are not measured.
      - not run
      - not recorded
      - not recorded
-PLACE4_ROW
+   * - place 4
+     - commit c45e3ff, NUM_TAGS 16
+     - detailed placement
+     - -3.200
+     - -1868.2
+     - not run
+     - not run
+     - not run
+     - 2,687,619
+     - 56% placed
 
 The records of the runs that decided something are in ``place_first.rst`` and
-``place_buffering.rst``. The layout picture ``place.png`` is of the newest
-placed run.
+``place_buffering.rst``. The layout picture ``place.png`` is of place 4. Its
+worst endpoints by unit::
+
+   u_be_if          -3.200  jobs_open[0]
+   u_cmd_exec       -2.940  event_high[62]
+   u_cpl_align      -2.450  al_mask[1]
+   u_prp_walker     -2.300  slot_pending[19][1]
+   u_tag_table      -2.260  dead[9]
+   u_cq_writer      -1.970  stage_write_ptr[5]
+
+The slot claim's worst path in place 4 has -1.398 ns of slack.
