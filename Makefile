@@ -12,7 +12,7 @@ include model/model.mk
 include flow/flow.mk
 
 function:
-	signoff run signoff/nfe.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/nfe.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 fourstate:
 	tclsh scripts/fourstate.tcl

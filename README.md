@@ -32,7 +32,7 @@ The picture shows the placed core of place 4 (`runs/runs.rst`). The twelve 256x6
 - The flow ends at detailed placement: no clock tree, routing, GDS, IR drop or full sign-off run exists yet, so hold, clock, layout and deck checks have not been run.
 - The design has about 53,900 cells against the estimate of 31,000, at the smallest `NUM_TAGS`.
 - The workload takes 289 cycles a page against 280.
-- The bench passes on the RTL, but its workload run fails on the RTL as Yosys reads it, so the mutant check cannot judge any mutant and stays out of CI until the difference is found. It may affect the synthesized netlist too.
+- The bench passes on the RTL, but its workload run fails on the RTL as Yosys reads it, so the mutant check, which runs in CI, cannot judge any mutant until the difference is found. It may affect the synthesized netlist too.
 - Coverage, gate-level simulation, equivalence and crossings have not been run.
 
 ## Building and testing
@@ -41,7 +41,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks (mutants are listed as open, see above), the four-state reset check and its planted fault, synthesis and the flow through global placement, the floorplan and scan check with its planted faults, and the early constraint check on the placed database. Other targets:
+It runs the sign-off command's lock, design, bench and mutant checks (the mutant check is listed as open, see above), the four-state reset check and its planted fault, synthesis and the flow through global placement, the floorplan and scan check with its planted faults, and the early constraint check on the placed database. Other targets:
 
 | target | what it does |
 |---|---|
