@@ -477,6 +477,8 @@ in ERRORS. Unmapped offsets read 0 and ignore writes.
 
 ``pcie_rx`` never waits for ``pcie_tx``. It holds up to 4 BAR0 reads, which is
 the non-posted credit that the PCIe controller advertises for this function. A
+read is outstanding from its header until ``pcie_tx`` accepts the last beat of
+its CplD, also while that CplD waits in the output registers of ``pcie_tx``. A
 fifth outstanding read is dropped and counted in ERRORS. ``pcie_rx_ready``
 falls only for the input skid buffer of ``pcie_rx``, not for a full read
 queue or a busy ``pcie_tx``.
@@ -530,7 +532,9 @@ payload size, an MRd asks for at most the maximum read request size, and
 neither crosses a 4 KB host page.
 
 CplD goes first. The other sources (host data reads and writes, fetches, PRP
-list reads, CQ entries) are served round robin at TLP boundaries.
+list reads, CQ entries) are served round robin at TLP boundaries. A waiting
+CplD is chosen at the next TLP boundary, so at most the TLP on the port and one
+TLP already started behind it are sent ahead of it.
 
 The block keeps these orders on ``pcie_tx``. Every MWr of a command's data is
 accepted before the MWr of its CQ entry starts. An interrupt is requested only
@@ -617,7 +621,9 @@ with head and tail at 0 and phase 1.
 When CC.EN goes from 1 to 0 the block starts no fetch, no chunk and no transfer
 any more. Read requests already sent run to their end (completion, failure or
 timeout), and memory writes already started are finished. For every command id
-that is still active the block sends ``be_cmd`` ABORT. A READ chunk whose DONE
+that is still active the block sends ``be_cmd`` ABORT. Once every tag has timed
+out, a read request that still waits for a tag is ended as failed without being
+sent, because no tag is freed before RDY falls. A READ chunk whose DONE
 arrives after CC.EN was cleared releases its slot without writing the host.
 Commands that hold no slot, and CQ entries that have not started on
 ``pcie_tx``, are dropped, so a full CQ cannot hold up the disable. CSTS.RDY

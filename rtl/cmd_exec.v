@@ -1456,7 +1456,8 @@ module cmd_exec (
         end
     end
 
-    // release ports, a slot whose command never reached the back end or was aborted gives its credit back
+    // release ports, a slot whose chunk never reached the back end gives its credit back.
+    // a swept slot returns none, because its chunk was sent and the back end returns that credit itself.
     wire event_refund = event_from_move ? ((event_kind == KIND_WRITE) | (event_kind == KIND_FROM_HOST)) : (event_op == STS_XFER);
     reg [4:0] event_release_slot;
     reg [4:0] issue_release_slot;
@@ -1471,7 +1472,7 @@ module cmd_exec (
             sweep_release_slot <= 5'd0;
         end else begin
             release_valid <= {issue_release, sweep_release, event_release};
-            release_refund <= {issue_release, sweep_release, event_release & event_refund};
+            release_refund <= {issue_release, 1'b0, event_release & event_refund};
             event_release_slot <= event_slot;
             issue_release_slot <= claim_slot;
             sweep_release_slot <= sweep_slot;

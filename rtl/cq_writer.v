@@ -281,7 +281,8 @@ module cq_writer (
             pcie_irq_vector <= 3'd0;
         end else if (ctrl_clear) begin
             irq_pending <= 8'd0;
-            pcie_irq_req <= 1'b0;
+            if (pcie_irq_ack)
+                pcie_irq_req <= 1'b0;
         end else begin
             for (i = 0; i < 8; i = i + 1) begin
                 if (entry_posted && queue_interrupt && queue_vector == i[2:0])

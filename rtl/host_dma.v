@@ -35,6 +35,8 @@ module host_dma (
 
     input  wire         free_valid,
     input  wire [5:0]   free_tag,
+    input  wire         tags_dead,
+    input  wire         ctrl_stop,
     output wire         alloc_valid,
     output wire [1:0]   alloc_dest,
     output wire [13:0]  alloc_dest_end,
@@ -132,6 +134,7 @@ module host_dma (
     wire        rd_take = rd_req_valid & rd_req_ready;
     wire [12:0] rd_to_page = 13'd4096 - {1'b0, rd_addr[11:0]};
     wire        rd_issue = (rd_state == RD_ISSUE) & free_valid & ~mrd_valid & bus_master;
+    wire        rd_drop = (rd_state == RD_ISSUE) & tags_dead & ctrl_stop;
     wire        rd_final = (rd_piece == rd_left);
     wire [12:0] rd_low_next = {1'b0, rd_addr[11:0]} + rd_piece;
     wire        rd_page_end = rd_low_next[12];
@@ -181,7 +184,12 @@ module host_dma (
                 RD_IDLE:  if (rd_take) rd_state <= RD_LIMIT;
                 RD_LIMIT: rd_state <= RD_PIECE;
                 RD_PIECE: rd_state <= RD_ISSUE;
-                default:  if (rd_issue) rd_state <= rd_final ? RD_IDLE : RD_LIMIT;
+                default: begin
+                    if (rd_issue)
+                        rd_state <= rd_final ? RD_IDLE : RD_LIMIT;
+                    else if (rd_drop)
+                        rd_state <= RD_IDLE;
+                end
             endcase
         end
     end
@@ -223,6 +231,7 @@ module host_dma (
         for (r = 0; r < 16; r = r + 1) begin : gen_request
             wire open_entry = rd_take & (free_entry == r);
             wire issue_here = rd_issue & (rd_entry == r);
+            wire drop_here = rd_drop & (rd_entry == r);
             wire end_here = tag_end_valid & (tag_end_request == r);
             wire [5:0] count = req_count[6*r +: 6];
             wire gclk_info;
@@ -249,6 +258,10 @@ module host_dma (
                         req_count[6*r +: 6] <= count - 6'd1;
                     if (end_here & ~issue_here & ~req_issuing[r] & (count == 6'd1))
                         req_busy[r] <= 1'b0;
+                    if (drop_here) begin
+                        req_issuing[r] <= 1'b0;
+                        req_busy[r] <= 1'b0;
+                    end
                 end
             end
 
@@ -268,11 +281,13 @@ module host_dma (
         end
     endgenerate
 
-    // read end, after the last tag of a fully issued request
+    // read end, after the last tag of a fully issued request. once every tag has timed out after
+    // CC.EN was cleared, a request still waiting for a tag ends here as failed, as no tag is freed before RDY falls.
     wire [5:0] end_count = req_count[6*tag_end_request +: 6];
     wire       end_request = tag_end_valid & ~req_issuing[tag_end_request] & (end_count == 6'd1);
-    wire [1:0] end_dest = req_dest[2*tag_end_request +: 2];
-    wire [13:0] end_dest_addr = req_dest_addr[14*tag_end_request +: 14];
+    wire [3:0] end_entry = rd_drop ? rd_entry : tag_end_request;
+    wire [1:0] end_dest = req_dest[2*end_entry +: 2];
+    wire [13:0] end_dest_addr = req_dest_addr[14*end_entry +: 14];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -284,12 +299,12 @@ module host_dma (
             fill_set_valid   <= 1'b0;
             fill_set_slot    <= 5'd0;
         end else begin
-            rd_end_valid     <= end_request;
-            rd_end_owner     <= req_owner[7*tag_end_request +: 7];
+            rd_end_valid     <= end_request | rd_drop;
+            rd_end_owner     <= req_owner[7*end_entry +: 7];
             rd_end_dest      <= end_dest;
             rd_end_dest_addr <= end_dest_addr;
-            rd_end_err       <= req_err[tag_end_request] | tag_end_err;
-            fill_set_valid   <= end_request & (end_dest == 2'd0);
+            rd_end_err       <= req_err[end_entry] | tag_end_err | rd_drop;
+            fill_set_valid   <= (end_request | rd_drop) & (end_dest == 2'd0);
             fill_set_slot    <= end_dest_addr[13:9];
         end
     end

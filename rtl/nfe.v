@@ -235,6 +235,7 @@ module nfe #(
     wire [6:0]   bar_cpl_lower_addr;
     wire         bar_cpl_two;
     wire [63:0]  bar_cpl_data;
+    wire         bar_cpl_sent;
 
     // realigned writes
     wire         al_valid;
@@ -261,6 +262,8 @@ module nfe #(
     wire [31:0]  timeout_limit;
     wire         tags_clear;
     wire         tags_idle;
+    wire         tags_dead;
+    wire         ctrl_stop;
     wire         free_valid;
     wire [5:0]   free_tag;
     wire         alloc_valid;
@@ -439,7 +442,8 @@ module nfe #(
         .bar_cpl_tag       (bar_cpl_tag),
         .bar_cpl_lower_addr(bar_cpl_lower_addr),
         .bar_cpl_two       (bar_cpl_two),
-        .bar_cpl_data      (bar_cpl_data)
+        .bar_cpl_data      (bar_cpl_data),
+        .bar_cpl_sent      (bar_cpl_sent)
     );
 
     tag_table #(
@@ -452,6 +456,7 @@ module nfe #(
         .tags_clear     (tags_clear),
         .timeout_pulse  (timeout_pulse),
         .tags_idle      (tags_idle),
+        .tags_dead      (tags_dead),
         .free_valid     (free_valid),
         .free_tag       (free_tag),
         .alloc_valid    (alloc_valid),
@@ -615,6 +620,8 @@ module nfe #(
         .reads_idle                (reads_idle),
         .free_valid                (free_valid),
         .free_tag                  (free_tag),
+        .tags_dead                 (tags_dead),
+        .ctrl_stop                 (ctrl_stop),
         .alloc_valid               (alloc_valid),
         .alloc_dest                (alloc_dest),
         .alloc_dest_end            (alloc_dest_end),
@@ -668,6 +675,7 @@ module nfe #(
         .bar_cpl_lower_addr   (bar_cpl_lower_addr),
         .bar_cpl_two          (bar_cpl_two),
         .bar_cpl_data         (bar_cpl_data),
+        .bar_cpl_sent         (bar_cpl_sent),
         .mrd_valid            (mrd_valid),
         .mrd_ready            (mrd_ready),
         .mrd_addr             (mrd_addr),
@@ -796,7 +804,6 @@ module nfe #(
     wire         cmd_idle;
     wire         cq_idle;
     wire         ctrl_run;
-    wire         ctrl_stop;
     wire         ctrl_clear;
     wire         ctrl_clear_prp;
     wire         ctrl_clear_cq;

@@ -50,7 +50,8 @@ module pcie_rx (
     output wire [7:0]   bar_cpl_tag,
     output wire [6:0]   bar_cpl_lower_addr,
     output wire         bar_cpl_two,
-    output wire [63:0]  bar_cpl_data
+    output wire [63:0]  bar_cpl_data,
+    input  wire         bar_cpl_sent
 );
 
     // port register; nothing behind it ever stalls, so ready only falls in reset
@@ -432,6 +433,7 @@ module pcie_rx (
     reg  [15:0] read_requester;
     reg  [7:0]  read_tag;
     reg         read_two;
+    reg         read_long;
     wire        mrd_head = head & is_mrd;
     wire gclk_read;
 
@@ -450,11 +452,13 @@ module pcie_rx (
             read_requester <= 16'd0;
             read_tag       <= 8'd0;
             read_two       <= 1'b0;
+            read_long      <= 1'b0;
         end else begin
             read_offset    <= {offset[13:2], 2'b00};
             read_requester <= port_data[63:48];
             read_tag       <= port_data[47:40];
-            read_two       <= (length != 10'd1);
+            read_two       <= (length == 10'd2);
+            read_long      <= (length != 10'd1) & (length != 10'd2);
         end
     end
 
@@ -494,13 +498,16 @@ module pcie_rx (
     wire [31:0] read_value1 = register_value(read_offset1, intms, cc_word, csts_word, aqa_word,
                                              asq_lo_word, asq_hi_word, acq_lo_word, acq_hi_word);
 
-    // read queue of four; a fifth outstanding read is dropped and counted
+    // read queue of four. a read stays outstanding until pcie_tx_ready takes the last beat
+    // of its CplD, so the count covers the CplDs already in the pcie_tx output and skid registers.
     reg  [383:0] queue_store;
     reg  [3:0]   queue_valid;
     reg  [1:0]   queue_wr;
     reg  [1:0]   queue_rd;
-    wire         queue_full = queue_valid[queue_wr];
-    wire         queue_push = read_go & ~queue_full;
+    reg  [2:0]   reads_held;
+    wire         queue_full = reads_held[2];
+    wire         read_drop = read_go & (queue_full | read_long);
+    wire         queue_push = read_go & ~queue_full & ~read_long;
     wire         queue_pop = bar_cpl_valid & bar_cpl_ready;
     wire [95:0]  queue_in = {read_requester, read_tag, read_offset[6:0], read_two, read_value1, read_value0};
     wire [95:0]  queue_head = queue_store[96*queue_rd +: 96];
@@ -535,11 +542,16 @@ module pcie_rx (
         if (!rst_n) begin
             queue_wr <= 2'd0;
             queue_rd <= 2'd0;
+            reads_held <= 3'd0;
         end else begin
             if (queue_push)
                 queue_wr <= queue_wr + 2'd1;
             if (queue_pop)
                 queue_rd <= queue_rd + 2'd1;
+            if (queue_push & ~bar_cpl_sent)
+                reads_held <= reads_held + 3'd1;
+            else if (bar_cpl_sent & ~queue_push)
+                reads_held <= reads_held - 3'd1;
         end
     end
 
@@ -552,7 +564,7 @@ module pcie_rx (
 
     // error count, merged so that none is lost
     wire       dropped = head & ~is_cpl & ~is_mem;
-    wire [1:0] err_new = {1'b0, dropped | (read_go & queue_full)} + {1'b0, cpl_err};
+    wire [1:0] err_new = {1'b0, dropped} + {1'b0, read_drop} + {1'b0, cpl_err};
     reg  [2:0] err_backlog;
     wire [2:0] err_total = err_backlog + {1'b0, err_new};
 

@@ -18,6 +18,7 @@ module pcie_tx (
     input  wire [6:0]   bar_cpl_lower_addr,
     input  wire         bar_cpl_two,
     input  wire [63:0]  bar_cpl_data,
+    output reg          bar_cpl_sent,
 
     input  wire         mrd_valid,
     output wire         mrd_ready,
@@ -46,6 +47,7 @@ module pcie_tx (
     localparam KIND_OTHER = 2'd0;
     localparam KIND_MWR   = 2'd1;
     localparam KIND_CQ    = 2'd2;
+    localparam KIND_CPL   = 2'd3;
 
     localparam SEL_NONE = 3'd0;
     localparam SEL_CPL  = 3'd1;
@@ -99,6 +101,7 @@ module pcie_tx (
             out_valid  <= 1'b0;
             skid_valid <= 1'b0;
             room       <= 1'b0;
+            bar_cpl_sent <= 1'b0;
             mwr_done   <= 1'b0;
             cq_tlp_done <= 1'b0;
         end else begin
@@ -109,6 +112,7 @@ module pcie_tx (
             else if (out_load)
                 skid_valid <= 1'b0;
             room        <= ~(skid_take | (skid_valid & ~out_load));
+            bar_cpl_sent <= pop & out_eop & (out_kind == KIND_CPL);
             mwr_done    <= pop & out_eop & (out_kind == KIND_MWR);
             cq_tlp_done <= pop & out_eop & (out_kind == KIND_CQ);
         end
@@ -176,6 +180,8 @@ module pcie_tx (
     // in every cycle until its first beat leaves, and at the last beat for the next TLP. At that
     // edge the finishing source still shows its valid and is left out, except an MWr past its
     // first beat, whose mwr_valid already belongs to the next MWr.
+    // a finishing CplD picks nothing, so the next queued read, whose valid shows one cycle later,
+    // still goes ahead of the other sources.
     reg  [2:0] select;
     reg  [2:0] last_pick;
     reg        second;
@@ -194,7 +200,7 @@ module pcie_tx (
         pick = SEL_NONE;
         if (offer_cpl)
             pick = SEL_CPL;
-        else begin
+        else if (~ending_cpl) begin
             case (last_pick)
                 SEL_MRD: begin
                     if (offer_mwr)         pick = SEL_MWR;
@@ -246,6 +252,7 @@ module pcie_tx (
         beat_kind = KIND_OTHER;
         case (select)
             SEL_CPL: begin
+                beat_kind = KIND_CPL;
                 beat_sop  = ~second;
                 beat_eop  = second | ~bar_cpl_two;
                 beat_keep = second ? 4'h1 : 4'hf;

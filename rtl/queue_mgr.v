@@ -160,7 +160,7 @@ module queue_mgr (
             csts_shst <= 2'b00;
         else if (cc_shn == 2'b00)
             csts_shst <= 2'b00;
-        else if (fetch_idle && cq_idle && slots_idle && writes_idle)
+        else if (cmd_idle && fetch_idle && cq_idle && slots_idle && writes_idle)
             csts_shst <= 2'b10;
         else
             csts_shst <= 2'b01;

@@ -8,6 +8,7 @@ module tag_table #(
     input  wire        tags_clear,
     output reg         timeout_pulse,
     output reg         tags_idle,
+    output reg         tags_dead,
 
     output reg         free_valid,
     output reg  [5:0]  free_tag,
@@ -238,10 +239,12 @@ module tag_table #(
             free_valid <= 1'b0;
             free_tag   <= 6'd0;
             tags_idle  <= 1'b1;
+            tags_dead  <= 1'b0;
         end else begin
             free_valid <= free_any & ~alloc_valid;
             free_tag   <= free_first;
             tags_idle  <= ~(|(allocated & ~dead)) & ~(|end_due) & ~timeout_busy;
+            tags_dead  <= (&dead) & ~(|end_due) & ~timeout_busy;
         end
     end
 
