@@ -22,8 +22,10 @@ early: gpl
 
 ci: function fourstate fourstate-fault gpl check-floorplan check-floorplan-fault early
 
+# the sign-off command on the final database, then the project's own checks of it
 signoff: final
-	signoff run signoff/nfe.toml -j $(THREADS) --out $(SIGNOFF_OUT)/nfe
+	signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/nfe
+	$(MAKE) clock-report scan-shift FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS)
 
 # the four-state check must fail on a design whose reset never reaches its flops
 fourstate-fault:

@@ -95,8 +95,19 @@ foreach {row orient} $planned {
     if {$lo_y0 != $hi_y0} {
         fail "$row halves are not in one row"
     }
-    if {![near [expr {$hi_x0 - $lo_x1}] 160.0 1.0]} {
-        fail "$row columns are [expr {$hi_x0 - $lo_x1}] um apart, 160 wanted"
+    if {![near [expr {$hi_x0 - $lo_x1}] 320.0 1.0]} {
+        fail "$row columns are [expr {$hi_x0 - $lo_x1}] um apart, 320 wanted"
+    }
+    set gap_blocked 0
+    foreach blockage [$block getBlockages] {
+        set b [$blockage getBBox]
+        if {[microns $block [$b xMin]] <= $lo_x1 + 0.01 && [microns $block [$b xMax]] >= $hi_x0 - 0.01 &&
+            [microns $block [$b yMin]] <= $lo_y0 && [microns $block [$b yMax]] >= $lo_y1} {
+            set gap_blocked 1
+        }
+    }
+    if {!$gap_blocked} {
+        fail "$row has cells allowed in the gap between the columns"
     }
     if {![near [expr {$core_x1 - $hi_x1}] 240.0 5.0]} {
         fail "$row leaves [expr {$core_x1 - $hi_x1}] um along the east edge, 240 wanted"

@@ -460,16 +460,17 @@ Macro array
 
 The twelve 256x64 macros form an array of two columns and six rows at the
 east side of the core. The lo macros (bits 63:0) form the west column and the
-hi macros the east column, 160 um apart, so the array is 2 x 784.48 + 160 =
-1,729 um wide. A strip of about 240 um is left along the east edge for the
-back-end registers, which puts the array's west side at about x = 800 um from
+hi macros the east column, 320 um apart, so the array is 2 x 784.48 + 320 =
+1,889 um wide. A strip of about 240 um is left along the east edge for the
+back-end registers, which puts the array's west side at about x = 660 um from
 the core's west edge. No north-south wire can cross a macro row, because
 Metal1 to Metal3 are blocked and Metal4 is 91% obstructed over the macros, so
 every net between two channels, and every net from the east strip to a
 channel, runs in the gap between the columns, in the east strip or along the
-array's west side. With a gap of 40 um and a strip of 160 um the first global
-route overflowed on Metal4. The gap holds 120 um of rows between the 20 um
-halos.
+array's west side. About 1,500 nets cross each pair of rows after placement.
+The gap carries no cells, so that its Metal2 and Metal4 tracks are left to
+them. With a gap of 40 um, and then 160 um with rows in it, global routing
+overflowed on Metal4.
 Every macro in a column sits at the same x, so bit ``i`` of every bank lies on
 one column and the crossbar is built bit-sliced in the channels under those
 pins.

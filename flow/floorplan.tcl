@@ -5,6 +5,7 @@ source flow/load.tcl
 if {$::env(REMOVE_ABC_BUFFERS)} {
     remove_buffers
 }
+write_verilog $::env(NFE_BUILD)/2_floorplan.v
 
 # core size
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]

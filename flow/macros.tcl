@@ -43,9 +43,10 @@ set height [expr {[[$bank getMaster] getHeight] / double($dbu)}]
 # north-south wires cannot cross a macro row, where Metal1 to Metal3 are
 # blocked and Metal4 is 91% obstructed, so every net between two channels or
 # from the east strip runs through the gap between the columns or the east
-# strip. At 40 and 160 um these overflowed global routing on Metal4.
+# strip. At 40 and 160 um, with cells in the gap, these overflowed global
+# routing on Metal4.
 set east_strip 240.0
-set column_gap 160.0
+set column_gap 320.0
 set channel 170.0
 set back_gap 30.0
 set hi_x [snap [expr {$core_x1 - $east_strip - $width}] 0 $site_width]
@@ -100,6 +101,15 @@ foreach {lower upper} {1 2 3 4} {
         [expr {round(($lo_x - $halo_x) * $dbu)}] [expr {round($gap_y0 * $dbu)}] \
         [expr {round(($hi_x + $width + $halo_x) * $dbu)}] [expr {round($gap_y1 * $dbu)}]
 }
+
+# the gap between the columns is kept for wires
+# about 1,500 nets cross each pair of macro rows, and the gap is their
+# shortest way round
+set array_y0 [lindex $row_y 0]
+set array_y1 [expr {[lindex $row_y end] + $height}]
+odb::dbBlockage_create $block \
+    [expr {round(($lo_x + $width) * $dbu)}] [expr {round(($array_y0 - $halo_y) * $dbu)}] \
+    [expr {round($hi_x * $dbu)}] [expr {round(($array_y1 + $halo_y) * $dbu)}]
 
 # macro legality, check_placement follows in the place stage
 foreach inst $macros {

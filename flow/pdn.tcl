@@ -22,10 +22,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # sram grid
-# VDD! covers only the lower third of the macro on Metal4, so the straps are
-# 10 um apart
+# VDD! covers only the lower third of the macro on Metal4, so each net has a
+# strap every 20 um. Horizontal signal wires cross the array on Metal5 alone,
+# and straps every 10 um took 40% of it there.
 define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

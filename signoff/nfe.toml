@@ -1,10 +1,16 @@
 include = ["signoff/nfe.limits.toml", "signoff/power_sources.toml", "signoff/coverage.toml"]
 design = "design.json"
 
+# the flow's build folder; another is given with -D build=FOLDER
+[vars]
+build = "build/nfe"
+
+# the synthesized netlist is taken after the floorplan removed the buffers
+# that ABC's area script inserts, which are counted in no cell figure
 [files]
-synth = "build/nfe/1_synth.v"
-odb = "build/nfe/6_final.odb"
-gds = "build/nfe/6_final.gds"
+synth = "$build/2_floorplan.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
