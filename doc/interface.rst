@@ -2,7 +2,7 @@ Ports and registers
 ===================
 
 The top module is ``nfe``. Its only parameter is ``NUM_TAGS``, the number of
-outstanding host read tags (default 32, legal 16 to 48). Every other size in
+outstanding host read tags (default 16, legal 16 to 48). Every other size in
 this document is fixed.
 
 The block has three clocks, which are mutually asynchronous. Nearly all logic

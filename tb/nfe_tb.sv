@@ -7,6 +7,7 @@ module nfe_tb;
   localparam bit [15:0] DEVICE_ID = 16'h0310;
   localparam bit [31:0] BAR0 = 32'hF000_0000;
   localparam bit [7:0] NODE = 8'h4E;
+  localparam int NUM_TAGS = 16;
 
   // clocks
   logic clk_core = 0;
@@ -2843,6 +2844,7 @@ module nfe_tb;
   task automatic run_edge_cases();
     bit [31:0] value;
     nfe_cmd cmd;
+    int reads_peak;
     power_up(1);
     nvme_start(16, 1, 16, 32);
     cpld_unasked_ok = 1;
@@ -2971,6 +2973,24 @@ module nfe_tb;
     end
     ring_write(8'h07, 32'h0001_0000);
     nvme_start(16, 1, 16, 32);
+
+    // every tag is in use while the host holds its completions back
+    host_latency_min = 800;
+    host_latency_max = 800;
+    for (int q = 1; q <= 4; q++)
+      submit(make_io(q, OP_WRITE, 7, 0, 0));
+    reads_peak = 0;
+    for (int waited = 0; model.active.size() > 0 && waited < 20000; waited++) begin
+      @(posedge clk_core);
+      if (host_pending.size() > reads_peak)
+        reads_peak = host_pending.size();
+    end
+    host_latency_min = 40;
+    host_latency_max = 200;
+    if (reads_peak != NUM_TAGS)
+      miss($sformatf("%0d host reads outstanding at most with 32 chunks waiting for data, expected %0d", reads_peak,
+                     NUM_TAGS));
+    wait_idle(60000);
 
     random_traffic(10, 1);
     wait_idle(60000);
