@@ -81,8 +81,9 @@ set halo_y 10.0
 set hub_y $channel_b
 proc region {x y} {
     global array_x0 array_y0 array_y1 halo_x halo_y hub_y channel_a channel_b channel_c
+    set half [expr {$x < $::column_split ? "" : "_hi"}]
     if {$y > $array_y1 + $halo_y} {
-        return north
+        return north$half
     }
     if {$y < $array_y0 - $halo_y} {
         return south
@@ -91,12 +92,12 @@ proc region {x y} {
         return [expr {$y < $hub_y ? "west_low" : "west_high"}]
     }
     if {$y < ($channel_a + $channel_b) / 2} {
-        return channel_a
+        return channel_a$half
     }
     if {$y < ($channel_b + $channel_c) / 2} {
-        return channel_b
+        return channel_b$half
     }
-    return channel_c
+    return channel_c$half
 }
 
 # clock gates among their flops
@@ -108,6 +109,62 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
+
+# gates split by column and band
+# in the array a gate's flops can lie in both columns and in more than one
+# channel, and no clock wire crosses a macro row or the gap between the
+# columns cheaply. Each part of the array gets its own copy of the gate,
+# with the same clock and enables, so that every tree stays in one part.
+set row_tops {}
+set row_bottoms {}
+foreach inst $array {
+    lappend row_bottoms [um [[$inst getBBox] yMin]]
+    lappend row_tops [um [[$inst getBBox] yMax]]
+}
+set column_split [expr {($array_x0 + $array_x1) / 2}]
+proc zone_of {x y} {
+    global array_x0 halo_x column_split row_bottoms
+    if {$x < $array_x0 - $halo_x} {
+        return west
+    }
+    set band 0
+    foreach bottom [lsort -unique -real $row_bottoms] {
+        if {$y > $bottom} {
+            incr band
+        }
+    }
+    return [expr {$x < $column_split ? "lo" : "hi"}]_$band
+}
+set clones 0
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set zones {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            dict lappend zones [zone_of [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [um [expr {([$box yMin] + [$box yMax]) / 2}]]] $iterm
+        }
+    }
+    foreach zone [lrange [lsort [dict keys $zones]] 1 end] {
+        set name [$gate getName]_$zone
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach iterm [dict get $zones $zone] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setPlacementStatus PLACED
+        lappend gates $clone
+        incr clones
+    }
+}
+puts "cts: $clones gate copies for the columns and bands of the array"
 foreach gate $gates {
     set xs {}
     set ys {}
@@ -172,7 +229,7 @@ set band_y [expr {($core_y0 + $array_y0 - $halo_y) / 2}]
 set stops [list \
     root 1 [list $root_x $root_y] \
     corner 1 [list $trunk_x $band_y] \
-    mouth_a 0 [list $trunk_x $channel_a] \
+    mouth_a 1 [list $trunk_x $channel_a] \
     mouth_b 1 [list $trunk_x $channel_b] \
     mouth_c 1 [list $trunk_x $channel_c]]
 
@@ -205,6 +262,19 @@ foreach {stop repeater position} $stops {
     dict set stop_nets $stop $trunk_net
     set previous $position
 }
+
+# spurs
+# the east column's sinks in each channel, and those of the north band east
+# of the gap, hang on a spur buffer at the column's west edge, past the gap,
+# so that no tree spans both columns
+set hi_column_x0 [max_of [dict get $edges x0]]
+foreach channel {a b c} {
+    set position [list [expr {$hi_column_x0 + 30.0}] [set channel_$channel]]
+    dict set stop_positions spur_$channel $position
+    dict set stop_nets spur_$channel [add_buffer clk_core_trunk_spur_$channel sg13g2_buf_16 \
+        {*}$position [dict get $stop_nets mouth_$channel]]
+    incr index
+}
 puts "cts: trunk of $index buffers"
 
 # taps
@@ -213,11 +283,15 @@ puts "cts: trunk of $index buffers"
 set tap_stops {
     south corner
     channel_a mouth_a
+    channel_a_hi spur_a
     channel_b mouth_b
-    west_low mouth_b
+    channel_b_hi spur_b
+    west_low mouth_a
     west_high mouth_b
     channel_c mouth_c
+    channel_c_hi spur_c
     north mouth_c
+    north_hi spur_c
 }
 set tap_nets {}
 foreach key [lsort [dict keys $sinks]] {
@@ -258,11 +332,16 @@ foreach clock {clk_sd clk_ring} {
     lappend other_roots [[[$block findBTerm $clock] getNet] getName]
 }
 # the names go in as one string, because braces around a name with brackets
-# would be taken as part of it
+# would be taken as part of it. Obstruction-aware placement moved a tree's
+# buffers out of the array and the gap between its columns, which it sees as
+# one obstruction, up to 640 um away to the array's north edge, and dummy
+# loads stretched the trees the same way, so both are off. Buffers that land
+# on a macro are legalized beside it.
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $other_roots $gated_nets] " "] \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 -distance_between_buffers 400 -apply_ndr none -repair_clock_nets
+    -sink_clustering_max_diameter 60 -distance_between_buffers 400 -apply_ndr none -repair_clock_nets \
+    -no_obstruction_aware -dont_use_dummy_load
 
 # far sinks
 # the tree builder hangs a sink that no cluster takes on the nearest branch
@@ -727,6 +806,27 @@ report_worst_slack -min -digits 3
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin 0.03
+detailed_placement
+
+# late srams after repair
+# legalizing the hold buffers moves the series buffer in front of the CQ
+# macro, which then ends 0.13 ns later than before repair. An sram tap that
+# ends more than 0.1 ns after the target loses delay cells ahead of it. Hold
+# is repaired again at global route.
+estimate_parasitics -placement
+set trimmed 0
+foreach tap [dict keys $tap_pins] {
+    if {![string match *_sram $tap]} {
+        continue
+    }
+    set iterm [[$block findInst $tap] findITerm A]
+    set pin [latest_pin [dict get $tap_pins $tap]]
+    while {[get_property $pin arrival_max_rise] > $target + 0.1 && [string match clk_core_delay_* [[$iterm getNet] getName]]} {
+        remove_delay $iterm
+        incr trimmed
+    }
+}
+puts "cts: $trimmed delay cells removed ahead of sram taps after repair"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -75,3 +75,75 @@ Several clock gates drive 128 to 172 flops spread over up to 1.5 mm, against
 the plan's 64 bits of one macro column, and they set the tree's latest
 arrivals. Splitting them is an RTL change that has not been made. None of
 these figures comes from extracted parasitics.
+
+Per-leaf balance (cts 3, not kept)
+----------------------------------
+
+Cts 3 added delay cells ahead of every leaf buffer or gate whose sinks
+arrived more than 0.35 ns before the target (987 cells), and removed delay
+cells after repair from any tap or leaf that ended 0.1 ns late. Legalizing a
+thousand delay cells moved them off their leaves, so the latest sinks came
+later and the earliest stayed early: skew 0.788 ns before repair and 0.975 ns
+after, setup -0.452 ns, and hold -0.431 ns, because the removals came after
+hold repair. The change was taken out.
+
+Tree on the 320 um floorplan (cts 4 and cts 5)
+-----------------------------------------------
+
+With the gap between the columns kept free of cells, the first tree (cts 4,
+on place 11) spread its sinks from 1.15 to 4.13 ns. Three causes were found
+by tracing the latest clock pins:
+
+* Gates whose flops lay in both columns or in more than one channel gave
+  trees that crossed the gap or a macro row. ``cts.tcl`` now gives each part
+  of the array (column and band between macro rows) its own copy of such a
+  gate, with the same clock and enables: 147 copies on place 13.
+* The tree builder's obstruction-aware mode treats the array and the gap as
+  one obstruction and moved a tree's buffers out of it. The tree of
+  ``u_cmd_exec.row1_clk``, whose flops sit in channel B at y = 880 to
+  950 um, had its root buffer at y = 1,553 um on the array's north edge and
+  a dummy load beside it. The tree is now built with
+  ``-no_obstruction_aware -dont_use_dummy_load``, and buffers that land on a
+  macro are legalized beside it.
+* The east column's sinks hung on taps at the channel mouths on the array's
+  west side, 1.1 mm away. Each channel now has a spur buffer at the east
+  column's west edge, fed from the trunk at the channel's mouth, and the east
+  column's taps (and those of the north band east of the gap) hang on it.
+  The mouth of channel A has its own trunk repeater, so that no trunk net
+  has more than eight loads.
+
+.. list-table:: ``clk_core`` sinks, placement estimate, slow corner
+   :header-rows: 1
+
+   * - run
+     - trees alone (ns)
+     - after balance (ns)
+     - after repair (ns)
+     - setup WNS / TNS after repair (ns)
+     - hold (ns)
+   * - cts 2 (place 9, 160 um gap)
+     - 1.22 .. 2.77
+     - 2.089 .. 2.705
+     - 2.155 .. 2.838
+     - -0.321 / -14.3
+     - +0.030
+   * - cts 4 (place 11, no copies, obstruction-aware)
+     - 1.15 .. 4.13
+     - 2.578 .. 3.429
+     - stopped
+     - -2.95 / -508 before repair
+     - 
+   * - cts 5 (place 13, commit of this record)
+     - 0.95 .. 2.80
+     - 2.265 .. 2.912
+     - 2.339 .. 2.949
+     - -0.349 / -3.04
+     - +0.018
+
+In cts 5 the channel A SRAMs ended at 2.34 ns, about 0.4 ns ahead of the
+flops that drive their inputs, while the SRAM taps that ended more than
+0.1 ns after the target lost 7 delay cells after repair. At global-route
+parasitics the early SRAM clock cost the worst setup path 0.475 ns into
+``bank1_lo`` (``A_MEN``), and hold repair had put a 1 ns delay cell on the
+same path. The SRAM taps are balanced in steps of one delay cell (0.2 to
+0.4 ns), which is too coarse for them.
