@@ -208,8 +208,9 @@ Bench runs are named as in the testbench: ``workload``, ``nvme_random``,
        strip and the west halo. The first global route overflowed 105,129
        gcells, mostly on Metal4.
      - high
-     - The columns are 160 um apart, with 120 um of rows between the halos,
-       and the east strip is 240 um wide.
+     - The columns are 320 um apart with no cells between them, the east
+       strip is 240 um wide, and global routing holds back fewer tracks. The
+       clock-tree database routes globally with 245 overflowed gcells.
      - ``runs/route_congestion.rst``; detailed routing still to run
    * - L2
      - The ring node counted frame positions from its own reset, which it
@@ -228,3 +229,53 @@ Bench runs are named as in the testbench: ``workload``, ``nvme_random``,
      - high
      - A command that sends slot data clears the slot's mark.
      - ``errors`` (seeds 11 to 13) and ``edge_cases`` (aborted_read_slot)
+   * - L4
+     - The sweep after an aborted command refunded the credit of a slot
+       whose chunk had reached the back end, which returns that credit
+       itself, so the credit count rose to 33 of 32.
+     - high
+     - A swept slot gives no refund.
+     - ``errors`` (credit count after the back end is idle)
+   * - L5
+     - With every tag timed out, a host read waiting for a tag kept the
+       fetch and its slots busy, so CSTS.RDY never fell after CC.EN was
+       cleared.
+     - medium
+     - Once every tag is dead and the controller is stopping, such a request
+       ends as failed without being sent.
+     - ``edge_cases`` (tags_dead_disable)
+   * - L6
+     - At the last beat of a CplD the next queued BAR0 read was not yet
+       valid, so another source won and each later CplD waited one TLP
+       more.
+     - medium
+     - A finishing CplD picks no source, and the next read is chosen at the
+       next TLP boundary.
+     - ``bar0``
+
+Surviving mutants
+-----------------
+
+The mutant check leaves four survivors on commit 0301d70. By a reading of
+the RTL, not a formal proof, three of them
+cannot be told apart at the ports:
+
+* ``sq_fetch.fetched_queue`` never reset (15). The register is read only
+  while ``fetched_valid`` is high, in the fetch's wait state, which is
+  entered at the same edge that loads it. Reset returns the fetch to idle.
+* ``slot_waiting`` in ``cmd_exec`` set on every event hit (6). It is read
+  only by the disable sweep, which needs the slot's command to be aborted.
+  The mutant differs only between a host transfer's slot claim and the grant
+  of its host read, while the event engine is busy and takes no ABORTED. An
+  ABORTED earlier than that needs an ABORT before the claim, and ABORT is
+  sent only after CC.EN is cleared, when no claim is granted.
+* ``~note_valid`` stuck at 1 in ``cmd_idle`` (97). ``cmd_idle`` is used only
+  together with ``fetch_idle``, and a note stays pending past its first
+  cycle only while the fetch writes the command store, when ``fetch_idle`` is
+  low.
+
+The fourth (1, ``ending_mrd`` never set in ``pcie_tx``) sends no extra MRd,
+because ``host_dma`` cannot offer one in the cycle after ``mrd_ready``. It
+costs one idle cycle after an MRd, which raises ``mixed_page_cycles`` from
+310 to 352 while ``page_cycles`` stays at 275. No limit holds the mixed
+figure, so no test can reject it.

@@ -143,8 +143,100 @@ sign-off's.
      - not run
      - 2,691,516
      - 55% placed
+   * - place 10
+     - RTL of place 9, SRAM straps every 20 um per net
+     - detailed placement
+     - -0.280
+     - -7.454
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 55% placed
+   * - cts 3
+     - place 10, per-leaf balance (not kept)
+     - clock tree, setup and hold repair
+     - -0.452
+     - not recorded
+     - -0.431 (delay cells removed after hold repair)
+     - not run
+     - not run
+     - not recorded
+     - 61%
+   * - grt 2
+     - place 10 with the clock tree of cts 2, adjustments 0.65 0.5 0.15 0.15
+     - global route, ten passes, stopped on overflow
+     - not measured
+     - not measured
+     - not measured
+     - 14,160 (Metal4 8,861)
+     - not run
+     - not recorded
+     - 61%
+   * - place 11
+     - RTL of place 9, columns 320 um apart with no cells between them
+     - detailed placement
+     - -0.017
+     - -0.033
+     - not run
+     - 4,419 in a trial route (206 with adjustments 0.4 0.25 0.1 0.1)
+     - not run
+     - 2,700,947
+     - 55% placed
+   * - place 12
+     - as place 11 with rows in the gap
+     - detailed placement
+     - -0.724
+     - -1.136
+     - not run
+     - 8,388 in a trial route
+     - not run
+     - not recorded
+     - not recorded
+   * - cts 4
+     - place 11, gates not split, obstruction-aware tree
+     - clock tree, stopped in repair
+     - -2.951 before repair
+     - -508.4 before repair
+     - not measured
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - place 13
+     - commit b37e6af, floorplan of c21b1dd
+     - detailed placement
+     - +0.005
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 55% placed
+   * - cts 5
+     - place 13, clock tree stage of commit 62fad85
+     - clock tree, setup and hold repair
+     - -0.349
+     - -3.044
+     - +0.018
+     - not run
+     - not run
+     - 2,953,936
+     - 61%
+   * - grt 3
+     - cts 5, global route stage of commit 62fad85
+     - global route and repair (diodes and database not finished in time)
+     - -3.090 before repair
+     - -786.0 before repair
+     - -0.218 before repair
+     - 245 after ten passes, 298 after repair
+     - not run
+     - not recorded
+     - not recorded
 
-Place 9 meets the placed bound of -0.375 ns. Its worst endpoints by unit::
+Place 13 is the current placed design and meets the placed bound of
+-0.375 ns with +0.005 ns, and its slot claim has +0.683 ns. Place 9 met
+the bound with -0.238 ns. Its worst endpoints by unit::
 
    u_cmd_exec         -0.240  entry_xfer_pending[34]
    u_queue_mgr         0.010  fetch_waiting_seen[8]

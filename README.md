@@ -4,37 +4,39 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 ![Placed units and SRAM macros](runs/place.png)
 
-The picture shows the placed core of place 9 (`runs/runs.rst`). The twelve 256x64 macros (dark grey) form the staging banks, command store and PRP cache on the east side, in two columns 160 um apart, with the crossbar (purple) in the channels between the rows. The CQ staging macro is in the northwest corner. Flip-flops are coloured by unit, and other logic is light grey.
+The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x64 macros (dark grey) form the staging banks, command store and PRP cache on the east side, in two columns 320 um apart with no cells between them, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner. Flip-flops are coloured by unit, and other logic is light grey.
 
-**The design is not signed off.** No database has been detail-routed yet, so no sign-off run of the layout exists. What is met and what is open is listed below and in `signoff/pending`. Figures below come from the project's flow, not from sign-off, and use placement parasitics.
+**The design is not signed off.** No database has been detail-routed yet, so no sign-off run of the layout exists. What is met and what is open is listed below and in `signoff/pending`. Layout figures come from the project's flow, not from sign-off, and use placement or global-route estimates.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | -0.238 ns (TNS -4.45 ns) after placement, met; -0.321 ns after the clock tree and its repairs | place 9 and cts 2, commit 3e66af4 |
-| hold, 50 ps uncertainty, fast corner | hold >= 0 | +0.030 ns after the clock tree (2,590 hold buffers) | cts 2 |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | +0.005 ns (TNS 0) after placement, met; -0.349 ns (TNS -3.04 ns) after the clock tree and its repairs | place 13 and cts 5, commit 62fad85 |
+| hold, 50 ps uncertainty, fast corner | hold >= 0 | +0.018 ns after the clock tree | cts 5 |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | insertion 2.838 / 1.862 / 1.364 ns, skew 0.682 / 0.392 / 0.312 ns (slow / typ / fast); slow skew not met | cts 2, `make clock-report` |
-| outline 1.6:1, 46% starting utilization | | core 2768.16 x 1731.24 um (1.599), 46.0% at floorplan, 55% placed, 60% after the clock tree | place 9, cts 2 |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | 2.949 ns and 0.610 ns at the slow corner from the tree stage's own estimate; the clock report has not been run on cts 5 | cts 5 |
+| outline 1.6:1, 46% starting utilization | | core 2768.16 x 1731.24 um (1.599), 46.0% at floorplan, 55% placed, 61% after the clock tree | place 13, cts 5 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
+| global route without overflow | | 245 overflowed gcells after ten passes on the clock-tree database, down from 14,160 on the 160 um floorplan | grt 3 (`runs/route_congestion.rst`) |
 | static IR drop <= 3% per rail | | not measured (feed points in `signoff/power_sources.toml`) | |
-| about 31,000 cells, NUM_TAGS 16 to 48 | nearest 31,000 | 54,102 without synthesis buffers at NUM_TAGS 16 (111,175 with them) | synthesis, commit 3e66af4 |
-| 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, commit a90178a |
+| about 31,000 cells, NUM_TAGS 16 to 48 | nearest 31,000 | 52,358 without synthesis buffers at NUM_TAGS 16 (112,180 with them) | synthesis, commit b37e6af |
+| 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, commit b37e6af |
+| bench, coverage and mutants | every run passes, 90% of lines and branches | all 12 runs pass; 98.96% of lines, 97.81% of branches; mutants 27 of 30 and 19 of 20 caught | sign-off function checks, commits b37e6af and 0301d70 |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
-| slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.052 ns after placement, not met | place 9 |
-| scan, ten chains | every chain shifts | all ten chains (14,499 flops) pass `make scan-shift` on the netlist of place 5, in 199 s | scan shift |
-| sign-off | SIGNOFF PASS | not signed off; lock and design pass, three bench runs fail (listed) | CI |
+| slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.683 ns after placement, not met | place 13 |
+| scan, ten chains | every chain shifts | all ten chains (14,499 flops) pass `make scan-shift` on the netlist of place 5; not run on a later netlist | scan shift |
+| sign-off | SIGNOFF PASS | not signed off; lock, design, bench, coverage and mutants pass | CI |
 
 ## Open items
 
-- Routing: global route of cts 2 did not converge (overflow left at extra iteration 35 of 50, where it was stopped), so detailed routing, GDS, DRC, LVS, antennas, IR drop, power and the full sign-off run have not been run. The first route showed that no north-south wire can cross a macro row; the columns are now 160 um apart and the east strip 240 um wide (`runs/route_congestion.rst`), which cut the overflow of a trial route from 2,578 to 416 gcells.
-- The slot claim has +0.052 ns after placement against +2.0 ns. The claim logic has 4.25 ns of slack with no wires; placement puts its flops about 1.1 mm apart, so it needs a placement region at the channel mouths.
-- Clock skew at the slow corner is 0.682 ns after hold repair, set by the CQ staging macro's clock pin.
-- The bench's `edge_cases` run fails on five rules of `doc/interface.rst` that the RTL breaks, the `errors` run finds one back-end credit counted twice, and the `bar0` run finds a third TLP ahead of a BAR0 completion. While they fail, the coverage and mutant checks cannot run; on the bench before these two runs' checks, coverage was 99.18% of lines and 98.06% of branches and the mutant check passed (27 of 30, 19 of 20).
-- The design has 54,102 cells against the estimate of 31,000, at the smallest `NUM_TAGS`.
-- The RTL is not frozen, because the bench misses above need RTL changes.
+- Routing: no database has been detail-routed, so GDS, DRC, LVS, antennas, IR drop, power and the full sign-off run have not been run. On the 320 um floorplan global routing of the clock-tree database leaves 245 overflowed gcells, but setup at global-route parasitics is -3.09 ns (TNS -786 ns) before repair. Its worst path ends at a channel A macro whose clock arrives 0.475 ns before its drivers' (`runs/clock_tree.rst`), and the repair at global route had not finished at the time of this record.
+- The slot claim has +0.683 ns after placement against +2.0 ns, after three changes: registered claim inputs, a placement region for `slot_mgr` (global placement diverged with it), and the free column gap.
+- Clock skew is 0.610 ns at the slow corner after repair (tree estimate), against 0.6 ns. The SRAM taps are balanced too coarsely.
+- Mutants 1, 6, 15 and 97 survive. 6, 15 and 97 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
+- The design has 52,358 cells against the estimate of 31,000, at the smallest `NUM_TAGS`.
+- The RTL is not frozen, because the routed runs that could call for RTL changes have not been made.
 
 ## Building and testing
 
@@ -50,7 +52,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks (
 | `make model` | the two Murphi protocol models and their counterexamples (installs rumur, outside CI) |
 | `make synth`, `floorplan`, `gpl`, `place` | the flow stages; each reruns only when the content of its inputs changed |
 | `make picture` | the placed layout picture |
-| `make cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, and the final database and GDS (not yet run to the end) |
+| `make cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, and the final database and GDS (route and final not yet run on the design) |
+| `make signoff` | the flow to GDS, the sign-off command on it, then the clock report and scan shift of the final database (not yet run) |
 | `make clock-report`, `clock-report-fault` | insertion delay and skew at every corner (`CLOCK_STAGE=4_cts` for the clock-tree database), and its planted faults |
 | `make scan-shift`, `scan-shift-fault` | shifts patterns through every scan chain of a netlist (`SCAN_NETLIST=`), and its planted faults |
 | `make power-sources` | writes the IR-drop feed points of `signoff/power_sources.toml` from the placed grid |
