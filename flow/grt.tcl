@@ -127,10 +127,9 @@ puts "grt: overflow $overflow in $overflow_cells gcells after repair"
 check_placement -verbose
 
 # antennas
-# diodes go in before detailed routing, since each later round costs another
-# detailed route
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
+# repair_antennas at this stage reroutes the nets that it changes without
+# allowing congestion, and on grt 3 it stopped with GRT-0232 after placing
+# 382 diodes, so antennas are repaired after detailed routing (route.tcl)
 global_connect
 check_supplies $block
 

@@ -7,8 +7,8 @@ set_propagated_clock [all_clocks]
 
 set reports $::env(NFE_BUILD)/reports
 file mkdir $reports
-set route_arguments [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set route_arguments [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments
 
 # antennas
