@@ -808,25 +808,52 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 
-# late srams after repair
-# legalizing the hold buffers moves the series buffer in front of the CQ
-# macro, which then ends 0.13 ns later than before repair. An sram tap that
-# ends more than 0.1 ns after the target loses delay cells ahead of it. Hold
-# is repaired again at global route.
-estimate_parasitics -placement
-set trimmed 0
-foreach tap [dict keys $tap_pins] {
-    if {![string match *_sram $tap]} {
-        continue
-    }
-    set iterm [[$block findInst $tap] findITerm A]
-    set pin [latest_pin [dict get $tap_pins $tap]]
-    while {[get_property $pin arrival_max_rise] > $target + 0.1 && [string match clk_core_delay_* [[$iterm getNet] getName]]} {
+# srams after repair
+# legalizing the hold buffers moves the delay cells ahead of the sram taps,
+# and on cts 5 removing whole cells from a late tap left channel A's macros
+# 0.4 ns before the flops that drive them. Each sram tap is therefore
+# balanced again from scratch: every delay cell ahead of it goes, the chain is
+# built anew against the target, finest cell last, and legalized, up to three
+# rounds while a tap ends more than 0.06 ns from the target. Hold is repaired
+# again at global route.
+proc strip_delays {iterm} {
+    set removed 0
+    while {[string match clk_core_delay_* [[$iterm getNet] getName]]} {
         remove_delay $iterm
-        incr trimmed
+        incr removed
+    }
+    return $removed
+}
+estimate_parasitics -placement
+set sram_taps {}
+foreach tap [dict keys $tap_pins] {
+    if {[string match *_sram $tap]} {
+        lappend sram_taps $tap
     }
 }
-puts "cts: $trimmed delay cells removed ahead of sram taps after repair"
+for {set round 0} {$round < 3} {incr round} {
+    set off {}
+    foreach tap $sram_taps {
+        set sram_arrival [latest [dict get $tap_pins $tap]]
+        if {abs($sram_arrival - $target) > 0.06} {
+            lappend off $tap
+        }
+    }
+    puts "cts: sram balance round $round, [llength $off] taps off the target"
+    if {![llength $off]} {
+        break
+    }
+    foreach tap $off {
+        set iterm [[$block findInst $tap] findITerm A]
+        strip_delays $iterm
+        balance $iterm [dict get $tap_pins $tap] $target
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+foreach tap $sram_taps {
+    puts [format "cts: sram tap %-28s %.3f ns, target %.3f ns" $tap [latest [dict get $tap_pins $tap]] $target]
+}
 detailed_placement
 check_placement -verbose
 global_connect
