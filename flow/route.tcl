@@ -10,9 +10,13 @@ file mkdir $reports
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set route_arguments [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments
+# each detailed route of the whole design takes about an hour at eight
+# threads (route 1), so the first one is kept before the antenna rounds
+write_db $::env(NFE_BUILD)/5_route_first.odb
 
 # antennas
-# each round of diodes is followed by a new detailed route
+# each round of diodes is followed by a detailed route, which on route 1
+# started again from 24,464 violations (30 minutes)
 set rounds 0
 while {[check_antennas -report_file $reports/5_route_antennas.rpt] && $rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

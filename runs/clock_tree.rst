@@ -147,3 +147,43 @@ parasitics the early SRAM clock cost the worst setup path 0.475 ns into
 ``bank1_lo`` (``A_MEN``), and hold repair had put a 1 ns delay cell on the
 same path. The SRAM taps are balanced in steps of one delay cell (0.2 to
 0.4 ns), which is too coarse for them.
+
+SRAM taps balanced again after repair (cts 6)
+---------------------------------------------
+
+Cts 6 is cts 5 with one change in ``flow/cts.tcl`` (commit a4ca60a): after
+setup and hold repair, each SRAM tap loses every delay cell ahead of it and
+gets a new chain against the target (2.758 ns), finest cell last, and is
+legalized, for up to three rounds while a tap ends more than 0.06 ns from
+the target. Four of the seven taps were still off after the third round,
+because legalization moves the new delay cells; all ended late, not early::
+
+   cts: sram tap clk_core_tap_channel_a_sram  2.920 ns, target 2.758 ns
+   cts: sram tap clk_core_tap_channel_a_hi_sram 2.800 ns, target 2.758 ns
+   cts: sram tap clk_core_tap_channel_b_sram  3.024 ns, target 2.758 ns
+   cts: sram tap clk_core_tap_channel_b_hi_sram 2.863 ns, target 2.758 ns
+   cts: sram tap clk_core_tap_channel_c_sram  2.800 ns, target 2.758 ns
+   cts: sram tap clk_core_tap_channel_c_hi_sram 2.789 ns, target 2.758 ns
+   cts: sram tap clk_core_tap_north_sram      2.876 ns, target 2.758 ns
+
+.. list-table:: ``clk_core`` sinks, placement estimate, slow corner
+   :header-rows: 1
+
+   * - run
+     - after repair (ns)
+     - setup WNS / TNS after repair (ns)
+     - hold (ns)
+   * - cts 5
+     - 2.339 .. 2.949 (0.610)
+     - -0.349 / -3.04
+     - +0.018
+   * - cts 6
+     - 2.457 .. 3.024 (0.567)
+     - -0.130 / -1.09
+     - -0.016
+
+Skew in the tree stage's estimate is now under 0.6 ns, but the latest sink
+(the channel B macros, 3.024 ns) is 24 ps over the 3.0 ns insertion delay.
+The clock report has not been run on cts 6. At global-route parasitics
+(grt 5 in ``route.rst``) setup before repair improved from -3.09 to
+-2.84 ns, and after repair it did not (-0.756 ns, TNS -67.7 ns).

@@ -5,9 +5,8 @@ Every run below is the project's flow on the RTL named, at the slow corner
 (1.08 V, 125 C) in the flow's own timing mode, with 5% OCV derates, 0.25 ns
 setup uncertainty and scan flops in. Placement runs use ideal clocks and
 placement parasitics. Clock tree and global route runs use propagated clocks
-and their stage's parasitic estimate, with hold at the fast corner. No run has
-reached detailed routing, so DRC is not measured and no figure here is
-sign-off's.
+and their stage's parasitic estimate, with hold at the fast corner. Route 1
+is the first detailed route (``route.rst``). No figure here is sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +232,46 @@ sign-off's.
      - not run
      - not recorded
      - not recorded
+   * - grt 4
+     - cts 5, global route stage of commit c5e32c9
+     - global route, repair, second global route
+     - -0.736
+     - -10.8
+     - -0.172
+     - 298 after repair
+     - not run
+     - 2,981,257
+     - 61%
+   * - cts 6
+     - place 13, clock tree stage of commit a4ca60a
+     - clock tree, setup and hold repair, SRAM taps balanced again
+     - -0.130
+     - -1.085
+     - -0.016
+     - not run
+     - not run
+     - 2,954,069
+     - 61%
+   * - grt 5
+     - cts 6, global route stage of commit c5e32c9
+     - global route, repair, second global route
+     - -0.756
+     - -67.7
+     - -0.194
+     - 323 after repair
+     - not run
+     - 2,980,514
+     - 61%
+   * - route 1
+     - grt 4, route stage of this commit
+     - detailed route and antenna rounds (``route.rst``)
+     - see ``route.rst``
+     - 
+     - 
+     - 
+     - 0 router violations after the first route
+     - 
+     - 
 
 Place 13 is the current placed design and meets the placed bound of
 -0.375 ns with +0.005 ns, and its slot claim has +0.683 ns. Place 9 met

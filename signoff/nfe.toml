@@ -1,6 +1,10 @@
 include = ["signoff/nfe.limits.toml", "signoff/power_sources.toml", "signoff/coverage.toml"]
 design = "design.json"
 
+# about 112,000 instances and a 2.8 x 1.8 mm die: every tool gets three times
+# its usual time-out
+patience = 3
+
 # the flow's build folder; another is given with -D build=FOLDER
 [vars]
 build = "build/nfe"

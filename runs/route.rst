@@ -1,0 +1,81 @@
+Global and detailed route
+=========================
+
+Grt 4 and route 1 are the first routes of the design to the end. They start
+from cts 5 (place 13, RTL of commit b37e6af, floorplan of commit c21b1dd) in
+``build/int5``, with ``flow/grt.tcl`` of commit c5e32c9 and ``flow/route.tcl``
+at eight threads. Grt 5 starts from cts 6, the same placement with the SRAM
+taps balanced again after repair (``clock_tree.rst``), at seven threads.
+
+Global route
+------------
+
+.. list-table:: Global route, global-route parasitics, slow corner for setup, fast for hold
+   :header-rows: 1
+
+   * - run
+     - overflow (gcells) first / after repair
+     - setup WNS / TNS before repair (ns)
+     - setup WNS / TNS after repair (ns)
+     - hold WNS after repair (ns)
+     - design area (um2)
+     - time
+   * - grt 4 (cts 5)
+     - 245 in 213 / 298 in 256
+     - -3.090 / -786.0
+     - -0.736 / -10.8
+     - -0.172
+     - 2,981,257 (61%)
+     - 58 min
+   * - grt 5 (cts 6)
+     - 261 in 230 / 323 in 278
+     - -2.837 / -680.6
+     - -0.756 / -67.7
+     - -0.194
+     - 2,980,514 (61%)
+     - 61 min
+
+Grt 3 had stopped in ``repair_antennas`` with GRT-0232 (congestion too high)
+after it had placed 382 diodes, because that command reroutes the nets that
+it changes without allowing congestion. Antennas are now repaired only after
+detailed routing.
+
+The worst setup path of grt 4 ends at ``u_stage_xbar.bank1_lo`` ``A_ADDR[1]``
+(-0.736 ns): the SRAM's clock arrives at 2.189 ns against 2.892 ns at the
+launching flop, and an ``sg13g2_nand3_1`` drives 0.182 pF with a 2.46 ns slew
+(1.95 ns of delay), followed by nine wire buffers across the array. In grt 5
+the SRAM taps are no longer early, and the worst path (-0.756 ns) ends at the
+enable of ``u_be_if.u_cmd.u_gate_out.u_icg``: the gate is clocked at 1.864 ns,
+about 1.1 ns before its flops, its enable comes through a chain of twelve
+``sg13g2_buf_1`` that setup and hold repair strung on a side path, and an
+``sg13g2_nor2_2`` drives 0.189 pF at 1.23 ns of slew. The recovery paths from
+the core reset synchronizer miss by -0.381 ns in grt 5 (+2.0 ns in grt 4).
+These three causes (unbuffered long nets left after the second global route,
+repair chains, early clock-gate clocks) are what the next runs address; no
+change for them has been made.
+
+Detailed route (route 1)
+------------------------
+
+``detailed_route`` on Metal2 to Metal5 (clock nets on Metal3 to Metal5) of
+the grt 4 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations by iteration
+     - time
+   * - first route
+     - 49,128, 12,667, 11,444, 351, 35, 18, 18, 0
+     - 58 min
+   * - antenna round 1: 377 nets, 807 diodes and 15 jumpers
+     - 24,464, 2,465, 1,980, 130, 32, 6, 6, 0
+     - 34 min
+   * - antenna round 2: 41 nets, 67 diodes and 5 jumpers
+     - 3,634, 289, 177, 33, 7, ...
+     - see below
+
+Every antenna round reroutes the whole design from its guides, so each costs
+most of a detailed route. ``route.tcl`` now keeps the first route as
+``5_route_first.odb`` before the antenna rounds.

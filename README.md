@@ -6,20 +6,20 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x64 macros (dark grey) form the staging banks, command store and PRP cache on the east side, in two columns 320 um apart with no cells between them, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner. Flip-flops are coloured by unit, and other logic is light grey.
 
-**The design is not signed off.** No database has been detail-routed yet, so no sign-off run of the layout exists. What is met and what is open is listed below and in `signoff/pending`. Layout figures come from the project's flow, not from sign-off, and use placement or global-route estimates.
+**The design is not signed off.** The first detailed route (route 1) is recorded in `runs/route.rst`, but no sign-off run of the layout exists yet. What is met and what is open is listed below and in `signoff/pending`. Layout figures come from the project's flow, not from sign-off, and use placement or global-route estimates.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | +0.005 ns (TNS 0) after placement, met; -0.349 ns (TNS -3.04 ns) after the clock tree and its repairs | place 13 and cts 5, commit 62fad85 |
-| hold, 50 ps uncertainty, fast corner | hold >= 0 | +0.018 ns after the clock tree | cts 5 |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | +0.005 ns (TNS 0) after placement, met; -0.130 ns (TNS -1.09 ns) after the clock tree and its repairs; -0.736 ns (TNS -10.8 ns) at global-route parasitics after repair | place 13, cts 6, grt 4 (`runs/runs.rst`) |
+| hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.172 ns at global-route parasitics after repair | grt 4 |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | 2.949 ns and 0.610 ns at the slow corner from the tree stage's own estimate; the clock report has not been run on cts 5 | cts 5 |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | 3.024 ns and 0.567 ns at the slow corner from the tree stage's own estimate; the clock report has not been run on cts 6 | cts 6 (`runs/clock_tree.rst`) |
 | outline 1.6:1, 46% starting utilization | | core 2768.16 x 1731.24 um (1.599), 46.0% at floorplan, 55% placed, 61% after the clock tree | place 13, cts 5 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
-| global route without overflow | | 245 overflowed gcells after ten passes on the clock-tree database, down from 14,160 on the 160 um floorplan | grt 3 (`runs/route_congestion.rst`) |
+| global route without overflow | | 298 overflowed gcells after repair, which detailed routing resolved (0 router violations after its first pass) | grt 4, route 1 (`runs/route.rst`) |
 | static IR drop <= 3% per rail | | not measured (feed points in `signoff/power_sources.toml`) | |
 | about 31,000 cells, NUM_TAGS 16 to 48 | nearest 31,000 | 52,358 without synthesis buffers at NUM_TAGS 16 (112,180 with them) | synthesis, commit b37e6af |
 | 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, commit b37e6af |
@@ -31,9 +31,9 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 
 ## Open items
 
-- Routing: no database has been detail-routed, so GDS, DRC, LVS, antennas, IR drop, power and the full sign-off run have not been run. On the 320 um floorplan global routing of the clock-tree database leaves 245 overflowed gcells, but setup at global-route parasitics is -3.09 ns (TNS -786 ns) before repair. Its worst path ends at a channel A macro whose clock arrives 0.475 ns before its drivers' (`runs/clock_tree.rst`), and the repair at global route had not finished at the time of this record.
+- Routing: route 1 is the first detailed route (grt 4 of cts 5). Its first pass ended at 0 violations in 58 minutes, and each antenna round reroutes the whole design (34 minutes for the first). GDS, DRC, LVS, IR drop, power and the full sign-off run have not been run on it. At global-route parasitics setup is -0.736 ns after repair; the causes found (long nets left unbuffered after the second global route, chains of repair buffers, clock gates clocked about 1 ns before their flops) are in `runs/route.rst`.
 - The slot claim has +0.683 ns after placement against +2.0 ns, after three changes: registered claim inputs, a placement region for `slot_mgr` (global placement diverged with it), and the free column gap.
-- Clock skew is 0.610 ns at the slow corner after repair (tree estimate), against 0.6 ns. The SRAM taps are balanced too coarsely.
+- Clock: in cts 6 the SRAM taps are balanced again after repair, and skew is 0.567 ns (tree estimate), but the channel B macros end at 3.024 ns against the 3.0 ns insertion delay.
 - Mutants 1, 6, 15 and 97 survive. 6, 15 and 97 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
 - The design has 52,358 cells against the estimate of 31,000, at the smallest `NUM_TAGS`.
 - The RTL is not frozen, because the routed runs that could call for RTL changes have not been made.
@@ -52,7 +52,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks (
 | `make model` | the two Murphi protocol models and their counterexamples (installs rumur, outside CI) |
 | `make synth`, `floorplan`, `gpl`, `place` | the flow stages; each reruns only when the content of its inputs changed |
 | `make picture` | the placed layout picture |
-| `make cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, and the final database and GDS (route and final not yet run on the design) |
+| `make cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, and the final database and GDS (final and GDS not yet run on the design) |
 | `make signoff` | the flow to GDS, the sign-off command on it, then the clock report and scan shift of the final database (not yet run) |
 | `make clock-report`, `clock-report-fault` | insertion delay and skew at every corner (`CLOCK_STAGE=4_cts` for the clock-tree database), and its planted faults |
 | `make scan-shift`, `scan-shift-fault` | shifts patterns through every scan chain of a netlist (`SCAN_NETLIST=`), and its planted faults |
