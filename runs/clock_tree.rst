@@ -184,6 +184,37 @@ because legalization moves the new delay cells; all ended late, not early::
 
 Skew in the tree stage's estimate is now under 0.6 ns, but the latest sink
 (the channel B macros, 3.024 ns) is 24 ps over the 3.0 ns insertion delay.
-The clock report has not been run on cts 6. At global-route parasitics
+The clock report (``make clock-report CLOCK_STAGE=4_cts``, placement
+estimate, late 5% derate) on cts 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest (ns)
+     - insertion delay (ns)
+     - skew (ns)
+     - SRAM clock pins (ns)
+     - verdict
+   * - slow
+     - 2.457
+     - 3.024 (``bank3_lo`` ``A_CLK``)
+     - 0.567
+     - 2.789 .. 3.024
+     - FAIL: insertion delay over 3.0 ns
+   * - typ
+     - 1.605
+     - 1.946
+     - 0.341
+     - 1.808 .. 1.946
+     - PASS
+   * - fast
+     - 1.102
+     - 1.413
+     - 0.311
+     - 1.257 .. 1.357
+     - PASS
+
+No clock pin is over 150 ps of slew at any corner. At global-route parasitics
 (grt 5 in ``route.rst``) setup before repair improved from -3.09 to
 -2.84 ns, and after repair it did not (-0.756 ns, TNS -67.7 ns).

@@ -16,7 +16,7 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 | hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.172 ns at global-route parasitics after repair | grt 4 |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | 3.024 ns and 0.567 ns at the slow corner from the tree stage's own estimate; the clock report has not been run on cts 6 | cts 6 (`runs/clock_tree.rst`) |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | 3.024 ns and 0.567 ns at the slow corner in the clock report of cts 6 (placement estimate), which fails on the insertion delay; typ and fast pass | cts 6 (`runs/clock_tree.rst`) |
 | outline 1.6:1, 46% starting utilization | | core 2768.16 x 1731.24 um (1.599), 46.0% at floorplan, 55% placed, 61% after the clock tree | place 13, cts 5 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
 | global route without overflow | | 298 overflowed gcells after repair, which detailed routing resolved (0 router violations after its first pass) | grt 4, route 1 (`runs/route.rst`) |
