@@ -92,3 +92,67 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "mode_nvme"
 driver = "sg13g2_buf_2"
+
+# the SD response status has two codes, 0 and 1 ("Interface", sd_resp_status);
+# code 2 is never produced, so bits 7 to 1 are always 0
+[[allow]]
+what = "constant_output"
+names = ["sd_resp_status[1]", "sd_resp_status[2]", "sd_resp_status[3]", "sd_resp_status[4]", "sd_resp_status[5]", "sd_resp_status[6]", "sd_resp_status[7]"]
+reason = "sd_resp_status carries only codes 0 and 1; its bits 7 to 1 are 0 by the interface's definition"
+
+# a TLP's length comes from its header, so the dword enables of a receive beat
+# carry nothing that the design needs
+[[allow]]
+what = "unread_input"
+names = ["pcie_rx_keep[0]", "pcie_rx_keep[1]", "pcie_rx_keep[2]", "pcie_rx_keep[3]"]
+reason = "pcie_rx takes a TLP's length from its header, so pcie_rx_keep is not read"
+
+# clock-domain crossings ("Specification", clocking and resets); the three
+# clocks are mutually asynchronous
+[[crossing]]
+scheme = "synchroniser"
+from = ["mode_nvme"]
+to = ["u_mode_sync.stage1"]
+reason = "the mode strap is sampled by a two-flop synchronizer of clk_core and captured after the core reset is released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.ring_ack", "u_ring_node.ring_req", "u_sd_front.sd_mode", "u_sd_front.u_cmd_fifo.rd_gray", "u_sd_front.u_cmd_fifo.wr_bin[2]", "u_sd_front.u_cmd_fifo.wr_gray", "u_sd_front.u_rdata_fifo.rd_bin[3]", "u_sd_front.u_rdata_fifo.rd_gray", "u_sd_front.u_rdata_fifo.wr_bin[3]", "u_sd_front.u_rdata_fifo.wr_gray", "u_sd_front.u_resp_fifo.rd_bin[2]", "u_sd_front.u_resp_fifo.rd_gray", "u_sd_front.u_resp_fifo.wr_bin[2]", "u_sd_front.u_resp_fifo.wr_gray", "u_sd_front.u_wdata_fifo.rd_bin[3]", "u_sd_front.u_wdata_fifo.rd_gray", "u_sd_front.u_wdata_fifo.wr_gray"]
+reason = "ring request and acknowledge levels of the four-phase handshake, the SD mode level, and the Gray pointers of the four SD FIFOs (the top pointer bit equals the Gray top bit), each into a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sd_n"]
+to = ["u_reset_sync_sd.stage1", "u_reset_sync_sd.stage2"]
+modes = ["func"]
+reason = "rst_sd_n is asserted asynchronously and released through the two-flop reset synchronizer of clk_sd"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_reset_sync_ring.stage1", "u_reset_sync_ring.stage2"]
+modes = ["func"]
+reason = "rst_ring_n is asserted asynchronously and released through the two-flop reset synchronizer of clk_ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_mode_sync.stage1", "u_mode_sync.stage2", "u_reset_sync_core.stage1", "u_reset_sync_core.stage2"]
+modes = ["func"]
+reason = "rst_core_n is asserted asynchronously and released through the two-flop reset synchronizer of clk_core; it also clears the mode synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_core.stage2", "u_reset_sync_ring.stage2", "u_reset_sync_sd.stage2"]
+modes = ["func"]
+reason = "a synchronized reset reaches another domain only to clear its crossing structures, through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sd_front.u_resp_fifo.word[*].value", "u_sd_front.u_wdata_fifo.word[*].value", "u_sd_front.u_cmd_fifo.word[*].value", "u_sd_front.u_rdata_fifo.word[*].value"]
+reason = "words of the asynchronous SD FIFOs, read only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.ring_rdata", "u_ring_node.ring_index", "u_ring_node.ring_wdata", "u_ring_node.ring_write"]
+reason = "ring request fields and read data, held stable while the four-phase handshake's synchronized request or acknowledge is raised, and taken only after it"
