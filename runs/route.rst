@@ -73,9 +73,18 @@ the grt 4 database:
      - 24,464, 2,465, 1,980, 130, 32, 6, 6, 0
      - 34 min
    * - antenna round 2: 41 nets, 67 diodes and 5 jumpers
-     - 3,634, 289, 177, 33, 7, ...
-     - see below
+     - 3,634, 289, 177, 33, 7, 7, 0
+     - 32 min
+   * - antenna round 3: 12 nets, 13 diodes and 1 jumper
+     - 984, 75, 39, 3, 1, 1, 0
+     - about 15 min
 
 Every antenna round reroutes the whole design from its guides, so each costs
 most of a detailed route. ``route.tcl`` now keeps the first route as
 ``5_route_first.odb`` before the antenna rounds.
+
+Round 3 ended at 0 violations (984, 75, 39, 3, 1, 1, 0), and the route
+stage reported ``route: 0 drc markers, 5 nets with antenna violations``. The
+whole stage took 2 h 55 min at eight threads. Design area after routing is
+2,986,091 um2 (61%). The routed layout is ``route1.png``; sign-off's
+checks on it are in ``signoff_route1.rst``.

@@ -6,7 +6,7 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x64 macros (dark grey) form the staging banks, command store and PRP cache on the east side, in two columns 320 um apart with no cells between them, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner. Flip-flops are coloured by unit, and other logic is light grey.
 
-**The design is not signed off.** The first detailed route (route 1) is recorded in `runs/route.rst`, but no sign-off run of the layout exists yet. What is met and what is open is listed below and in `signoff/pending`. Layout figures come from the project's flow, not from sign-off, and use placement or global-route estimates.
+**The design is not signed off.** The first detailed route (route 1) is recorded in `runs/route.rst`, and parts of the sign-off command ran on its final database and GDS (`runs/signoff_route1.rst`): setup misses by 2.20 ns, and slew, capacitance, fanout, hold, recovery in shift and five antenna nets fail. No full sign-off run exists yet. What is met and what is open is listed below and in `signoff/pending`. Layout figures come from the project's flow, not from sign-off, and use placement or global-route estimates.
 
 ## Targets and results
 
@@ -26,8 +26,8 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 | bench, coverage and mutants | every run passes, 90% of lines and branches | all 12 runs pass; 98.96% of lines, 97.81% of branches; mutants 27 of 30 and 19 of 20 caught | sign-off function checks, commits b37e6af and 0301d70 |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.683 ns after placement, not met | place 13 |
-| scan, ten chains | every chain shifts | all ten chains (14,499 flops) pass `make scan-shift` on the netlist of place 5; not run on a later netlist | scan shift |
-| sign-off | SIGNOFF PASS | not signed off; lock, design, bench, coverage and mutants pass | CI |
+| scan, ten chains | every chain shifts | all ten chains (14,875 flops) shift unchanged through the final netlist of route 1 (`scripts/scan_shift.py`) | route 1 |
+| sign-off | SIGNOFF PASS | not signed off; lock, design, bench, coverage and mutants pass in CI; on route 1 size, placement, grid, macros, equiv, structure, crossings, parasitics and corners pass, slack, electrical and antenna fail, and DRC, LVS, power, IR drop, gatesim and the full run were not finished | CI, route 1 (`runs/signoff_route1.rst`) |
 
 ## Open items
 
