@@ -6,7 +6,7 @@ renamed apart from instances) and ``flow/stream.py``: the GDS has 260 cells
 and 770,153 vias, with no cell missing. The sign-off command then ran in
 parts, with ``-D build=build/int5``, so no run here is a sign-off:
 
-* ``--only timing`` (whole group),
+* ``--only timing`` (whole group, ended in 1,155 s),
 * ``--only layout,logic,decks`` (DRC and LVS had not ended when this record
   was written; power, IR drop, rtl and routing had not reported either),
 * ``--only structure,crossings`` again after the entries of commit cbbe22a.
@@ -26,8 +26,8 @@ and gatesim, goals, faults and the full run were not run.
    * - structure, crossings
      - FAIL, then PASS with the entries of commit cbbe22a
      - 7 constant status bits and 4 unread keep bits listed; 10 crossing items
-   * - parasitics, corners
-     - PASS
+   * - parasitics, corners, clocks, sdc, constrained, exceptions
+     - PASS (timing group: SIGNOFF FAIL on slack and electrical only)
      - the kit's extraction rules are nominal; sign-off scales capacitance by 1.12 and 0.88
    * - antenna
      - FAIL

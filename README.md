@@ -27,7 +27,7 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.683 ns after placement, not met | place 13 |
 | scan, ten chains | every chain shifts | all ten chains (14,875 flops) shift unchanged through the final netlist of route 1 (`scripts/scan_shift.py`) | route 1 |
-| sign-off | SIGNOFF PASS | not signed off; lock, design, bench, coverage and mutants pass in CI; on route 1 size, placement, grid, macros, equiv, structure, crossings, parasitics and corners pass, slack, electrical and antenna fail, and DRC, LVS, power, IR drop, gatesim and the full run were not finished | CI, route 1 (`runs/signoff_route1.rst`) |
+| sign-off | SIGNOFF PASS | not signed off; lock, design, bench, coverage and mutants pass in CI; on route 1 size, placement, grid, macros, equiv, structure, crossings, parasitics, corners, clocks, sdc, constrained and exceptions pass, slack, electrical and antenna fail, and DRC, LVS, power, IR drop, gatesim and the full run were not finished | CI, route 1 (`runs/signoff_route1.rst`) |
 
 ## Open items
 
