@@ -456,6 +456,94 @@ foreach net $far_nets {
 puts "cts: $far_count groups of far sinks served"
 detailed_placement
 
+# fanout
+# the tree builder's first buffer under a tap or a gate drove 16 leaf
+# buffers, and the one under clk_ring 32 (route 1: 59 fanout misses at
+# sign-off, against the Liberty limit of 8). Such a buffer gets copies on its
+# own input net, each taking a share of its loads by position, so no level is
+# added. The copies stand beside the buffer: placed at their loads' centre,
+# they put a long net on the clock gate that drives most such buffers, whose
+# weak output then made the latest sink 0.35 ns later. Where the input net
+# has no room for the copies, a level of buffers goes in below it instead.
+proc centre_of_items {items} {
+    set xs {}
+    set ys {}
+    foreach item $items {
+        lappend xs [lindex $item 1]
+        lappend ys [lindex $item 2]
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set split_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] && [llength [loads_of $net]] > 8} {
+        lappend split_nets $net
+    }
+}
+set split_count 0
+foreach net $split_nets {
+    set driver [driver_of $net]
+    set items {}
+    set xs {}
+    set ys {}
+    foreach iterm [loads_of $net] {
+        lassign [centre_of $iterm] x y
+        lappend items [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+    }
+    set count [llength $items]
+    set groups [expr {($count + 7) / 8}]
+    if {$groups > 8} {
+        error "cts: [$net getName] drives $count loads, more than two levels of eight"
+    }
+    # the loads are cut into groups along the net's longer side
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set items [lsort -integer -index $axis $items]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set parent [[$driver findITerm A] getNet]
+    set copies [expr {[llength [loads_of $parent]] + $groups - 1 <= 8}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set part [lrange $items [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if {$copies} {
+            if {$group == 0} {
+                # the first share stays on the buffer
+                continue
+            }
+            lassign [$driver getLocation] centre_x centre_y
+        } else {
+            lassign [centre_of_items $part] centre_x centre_y
+        }
+        set name clk_split_$split_count
+        incr split_count
+        set inst [odb::dbInst_create $block [$driver getMaster] $name]
+        if {$copies} {
+            [$inst findITerm A] connect $parent
+        } else {
+            [$inst findITerm A] connect $net
+        }
+        $inst setLocation $centre_x $centre_y
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$inst findITerm X] connect $output
+        foreach item $part {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    puts "cts: [$net getName] split, $count loads in $groups groups, [expr {$copies ? {copies on the input net} : {a level added}}]"
+}
+puts "cts: $split_count buffers added for the fanout limit"
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -851,6 +939,111 @@ for {set round 0} {$round < 3} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+# trim
+# legalizing moves the delay cells, so a chain built before it misses: after
+# three rounds the sram taps of cts 6 ended up to 0.27 ns late, and those of
+# a later run up to 0.51 ns early. The chain ahead of each tap is therefore
+# trimmed after legalization, one cell a step: a late tap has a cell
+# resized one step faster, an early one a cell resized one step slower, or a
+# cell added when all are the slowest, each step taking the change that
+# leaves the tap nearest the target. A step that would overshoot by more
+# than 0.03 ns is not taken. Resizing keeps the cell in place; the cells
+# differ in width by half a site at most, so the rounds legalize again, up to
+# five while a tap is more than 0.03 ns off.
+set faster {
+    sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_buf_2
+}
+set slower {
+    sg13g2_buf_2 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}
+proc delay_chain {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {[string match clk_core_delay_* [$net getName]]} {
+        set inst [driver_of $net]
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $chain
+}
+# one step on the chain ahead of a tap; returns 1 when a step was taken
+proc trim_step {iterm pins target} {
+    global faster slower
+    set arrival [latest $pins]
+    set late [expr {$arrival > $target}]
+    if {$late} {
+        set steps $faster
+    } else {
+        set steps $slower
+    }
+    set best ""
+    set best_arrival $arrival
+    foreach inst [delay_chain $iterm] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $steps $master]} {
+            continue
+        }
+        replace_cell [$inst getName] [dict get $steps $master]
+        set value [latest $pins]
+        replace_cell [$inst getName] $master
+        if {abs($value - $target) < abs($best_arrival - $target) && ($late ? $value >= $target - 0.03 : $value <= $target + 0.03)} {
+            set best $inst
+            set best_arrival $value
+        }
+    }
+    if {$best ne ""} {
+        replace_cell [$best getName] [dict get $steps [[$best getMaster] getName]]
+        return 1
+    }
+    # no resize helps: a late tap loses the cell next to it, an early one
+    # gains the fastest cell
+    if {$late} {
+        set chain [delay_chain $iterm]
+        if {![llength $chain]} {
+            return 0
+        }
+        set master [[[lindex $chain 0] getMaster] getName]
+        remove_delay $iterm
+        if {[latest $pins] < $target - 0.03 && abs([latest $pins] - $target) >= abs($arrival - $target)} {
+            add_delay $iterm $master
+            return 0
+        }
+        return 1
+    }
+    add_delay $iterm sg13g2_buf_2
+    if {[latest $pins] > $target + 0.03 && abs([latest $pins] - $target) >= abs($arrival - $target)} {
+        remove_delay $iterm
+        return 0
+    }
+    return 1
+}
+set trimmed 0
+for {set round 0} {$round < 5} {incr round} {
+    set off 0
+    foreach tap $sram_taps {
+        set iterm [[$block findInst $tap] findITerm A]
+        set pins [dict get $tap_pins $tap]
+        set steps 0
+        while {abs([latest $pins] - $target) > 0.03 && $steps < 12 && [trim_step $iterm $pins $target]} {
+            incr steps
+        }
+        incr trimmed $steps
+        if {$steps} {
+            incr off
+        }
+    }
+    puts "cts: sram trim round $round, $off taps trimmed"
+    if {!$off} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: $trimmed trim steps at the sram taps"
 foreach tap $sram_taps {
     puts [format "cts: sram tap %-28s %.3f ns, target %.3f ns" $tap [latest [dict get $tap_pins $tap]] $target]
 }

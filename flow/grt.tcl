@@ -6,6 +6,92 @@ set ::clock_tree_built 1
 source flow/nfe.sdc
 set_propagated_clock [all_clocks]
 
+proc driver_of {net} {
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return [$candidate getInst]
+        }
+    }
+    return ""
+}
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# rebuffer chains
+# setup repair strings single-load buf_1 and buf_2 cells one after another on
+# a side path (grt 5: twelve in a row, 1.4 ns, on the worst path into a clock
+# gate's enable). Every such cell whose driver or only load is another one
+# goes, before routing and again after setup repair.
+proc chain_cell {inst} {
+    if {$inst eq "" || ![string match rebuffer* [$inst getName]]} {
+        return 0
+    }
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+        return 0
+    }
+    return [expr {[llength [loads_of [[$inst findITerm X] getNet]]] == 1}]
+}
+proc remove_rebuffer_chains {} {
+    global block
+    set chain_names {}
+    foreach inst [$block getInsts] {
+        if {![chain_cell $inst]} {
+            continue
+        }
+        set next [[lindex [loads_of [[$inst findITerm X] getNet]] 0] getInst]
+        set previous [driver_of [[$inst findITerm A] getNet]]
+        if {[chain_cell $next] || [chain_cell $previous]} {
+            lappend chain_names [$inst getName]
+        }
+    }
+    puts "grt: [llength $chain_names] buffers in rebuffer chains"
+    # an empty list would make remove_buffers strip every buffer
+    if {[llength $chain_names]} {
+        remove_buffers {*}$chain_names
+    }
+}
+remove_rebuffer_chains
+
+# reset trees
+# the reset trees that repair built are buf_4 cells driving eight reset
+# pins over 0.3 to 0.45 pF, 0.7 to 1.0 ns a level, and in shift the reset
+# port reaches the flops through them (route 1: recovery -0.741 ns in shift,
+# rst_core_n to cache_row RESET_B). Every buffer that leads to reset pins is
+# made at least a buf_8.
+set reset_buffers {}
+foreach net [$block getNets] {
+    set resets 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            set resets 1
+            break
+        }
+    }
+    if {!$resets} {
+        continue
+    }
+    set driver [driver_of $net]
+    while {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] && ![dict exists $reset_buffers [$driver getName]]} {
+        dict set reset_buffers [$driver getName] $driver
+        set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+}
+set upsized 0
+dict for {name inst} $reset_buffers {
+    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        replace_cell $name sg13g2_buf_8
+        incr upsized
+    }
+}
+puts "grt: [dict size $reset_buffers] buffers in the reset trees, $upsized made buf_8"
+
 # layers
 # Metal1 holds the rails and the cell pins, so signal wires start on Metal2.
 # Clock nets stay on Metal3 to Metal5, as the tree was built for them.
@@ -34,14 +120,6 @@ proc add_diode {iterm x y} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect [$iterm getNet]
-}
-proc driver_of {net} {
-    foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-            return [$candidate getInst]
-        }
-    }
-    return ""
 }
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -117,9 +195,18 @@ report_tns -min -digits 3
 # 79,000 nets after 13 minutes, so the repairs use the routes of the first
 # pass, new nets are estimated from placement, and the design is routed
 # again afterwards
-repair_design
+# sign-off scales the slow corner's capacitance by 1.12 over the kit's
+# nominal extraction, and route 1 missed 226 slew and 55 capacitance limits
+# that repair here had met, so repair keeps 20% in hand. Timing repair then
+# removes buffers and clones gates, which left fanouts of up to 21, so the
+# design is repaired again after it. A hold margin of 0.03 ns left 20
+# endpoints at the fast corner at sign-off.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin 0.03
+remove_rebuffer_chains
+report_worst_slack -max -digits 3
+repair_timing -hold -hold_margin 0.06
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/5_grt_congestion_repair.rpt
 lassign [overflow_of $reports/5_grt_congestion_repair.rpt] overflow overflow_cells
