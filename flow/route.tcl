@@ -16,10 +16,12 @@ write_db $::env(NFE_BUILD)/5_route_first.odb
 
 # antennas
 # each round of diodes is followed by a detailed route, which on route 1
-# started again from 24,464 violations (30 minutes)
+# started again from 24,464 violations (30 minutes). Route 1's rounds put in
+# 807, 67 and 13 diodes, the later ones on nets that the reroute had pushed
+# over the limit, so diodes go on every net within 30% of it
 set rounds 0
 while {[check_antennas -report_file $reports/5_route_antennas.rpt] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     check_placement -verbose
     detailed_route {*}$route_arguments
     incr rounds
