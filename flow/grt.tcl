@@ -28,7 +28,8 @@ proc loads_of {net} {
 # setup repair strings single-load buf_1 and buf_2 cells one after another on
 # a side path (grt 5: twelve in a row, 1.4 ns, on the worst path into a clock
 # gate's enable). Every such cell whose driver or only load is another one
-# goes, before routing and again after setup repair.
+# goes before routing. Removing them again after setup repair cost grt 6
+# 0.25 ns (-0.540 to -0.788 ns), so the chains that repair makes here stay.
 proc chain_cell {inst} {
     if {$inst eq "" || ![string match rebuffer* [$inst getName]]} {
         return 0
@@ -203,8 +204,6 @@ report_tns -min -digits 3
 # endpoints at the fast corner at sign-off.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-remove_rebuffer_chains
-report_worst_slack -max -digits 3
 repair_timing -hold -hold_margin 0.06
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement

@@ -218,3 +218,81 @@ estimate, late 5% derate) on cts 6:
 No clock pin is over 150 ps of slew at any corner. At global-route parasitics
 (grt 5 in ``route.rst``) setup before repair improved from -3.09 to
 -2.84 ns, and after repair it did not (-0.756 ns, TNS -67.7 ns).
+
+Fanout split and SRAM trim (cts 7, cts 8)
+-----------------------------------------
+
+Route 1 failed sign-off's fanout limit of 8 on 59 pins, most of them the
+first buffer that the tree builder put under a tap or a clock gate
+(``clkbuf_0_*``, 16 loads, and 32 under ``clk_ring``). Cts 7 (commit
+c84a5d8, ``make cts FLOW_BUILD=build/int7 THREADS=8`` on the placement of
+cts 6) gives each such buffer copies on its own input net, each copy taking
+a share of the loads cut along the net's longer side; 61 copies went in and
+no clock net is over the limit in the stage's electrical report. A first
+try placed the copies at the centre of their loads: that hung a long net on
+the weak output of each clock gate, and the latest sink moved from 2.80 to
+3.15 ns before balancing, so the copies now stand beside the buffer.
+
+Balancing the SRAM taps before legalization misses, because legalizing moves
+the delay cells: cts 6 ended up to 0.27 ns late. Cts 7 trims each chain
+after legalization, one cell a step (faster or slower cell, or one removed or
+added), up to five rounds. It still ended late, since each round's
+legalization moved the cells again:
+
+.. list-table:: ``clk_core`` sinks, placement estimate, slow corner
+   :header-rows: 1
+
+   * - run
+     - sinks after repair (ns)
+     - SRAM taps (ns), target 2.761
+     - setup WNS / TNS after repair (ns)
+     - hold (ns)
+   * - cts 7 (8 threads)
+     - 2.357 .. 3.039 (0.682)
+     - 2.759 .. 3.039
+     - -0.486 / -0.97
+     - -0.016
+   * - cts 8 (4 threads, working tree of c84a5d8 with a last pass of faster
+       steps only, not committed)
+     - 2.357 .. 2.956 (0.599)
+     - 2.322 .. 2.690
+     - -0.486 / -0.97
+     - +0.018
+
+At four threads the same script left five of the seven SRAM taps early, and
+the trim steps did not touch them: each round trimmed the same two taps. Why
+the step for an early tap is not taken was not found, so the last pass of
+cts 8 was not kept. The clock report on cts 7 (``make clock-report
+FLOW_BUILD=build/int7 CLOCK_STAGE=4_cts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest (ns)
+     - insertion delay (ns)
+     - skew (ns)
+     - SRAM clock pins (ns)
+     - verdict
+   * - slow
+     - 2.357
+     - 3.039 (``bank3_lo`` ``A_CLK``)
+     - 0.682
+     - 2.759 .. 3.039
+     - FAIL: insertion delay and skew
+   * - typ
+     - 1.540
+     - 1.954
+     - 0.414
+     - 1.787 .. 1.954
+     - PASS
+   * - fast
+     - 1.062
+     - 1.394
+     - 0.331
+     - 1.241 .. 1.364
+     - PASS
+
+The skew at the slow corner is set by the channel B macros: without them the
+latest flop is at 2.933 ns and the spread 0.576 ns. Cts 7 is the tree of
+route 2.

@@ -34,6 +34,13 @@ Global route
      - -0.194
      - 2,980,514 (61%)
      - 61 min
+   * - grt 6 (cts 7)
+     - 769 in 691 / 813 in 717
+     - -2.667 / -794.2
+     - -1.080 / -151.4
+     - -0.100
+     - 3,012,879 (62%)
+     - 100 min
 
 Grt 3 had stopped in ``repair_antennas`` with GRT-0232 (congestion too high)
 after it had placed 382 diodes, because that command reroutes the nets that
@@ -53,6 +60,39 @@ the core reset synchronizer miss by -0.381 ns in grt 5 (+2.0 ns in grt 4).
 These three causes (unbuffered long nets left after the second global route,
 repair chains, early clock-gate clocks) are what the next runs address; no
 change for them has been made.
+
+Grt 6 (commit c84a5d8, ``make grt FLOW_BUILD=build/int7 THREADS=8``, from
+cts 7) takes the three causes on:
+
+* chains of single-load ``rebuffer`` cells (``sg13g2_buf_1`` or ``_2``) are
+  removed before routing (39 cells) and again after setup repair (87),
+* every buffer that leads to reset pins becomes at least a ``sg13g2_buf_8``
+  (2,131 of 2,143),
+* ``repair_design`` keeps 20% slew and capacitance margin, and runs again
+  after timing repair; hold repair keeps 0.06 ns.
+
+What each did, from the stage's log and reports:
+
+* The reset paths from ``rst_core_n`` went from -0.381 ns (grt 5) to
+  +0.291 ns.
+* Electrical: the stage's report lists 16 slew and 3 capacitance violations
+  and no fanout violation, where sign-off found 226, 55 and 59 on route 1.
+* Hold improved from -0.194 to -0.100 ns.
+* Setup repair reached -0.540 ns (TNS -37.9 ns over 114 endpoints), better
+  than grt 5's -0.741 ns at the same point. Removing the 87 chain cells after
+  it made the worst slack -0.788 ns, so the chains were not dead weight here:
+  the removal after setup repair is a loss of 0.25 ns, and the next run
+  leaves it out.
+* After hold and design repair and the second global route, setup is
+  -1.080 ns (TNS -151.4 ns), worse than grt 5.
+* Overflow rose to 813 overflowed gcells, against 323.
+
+The worst path runs from ``u_cmd_exec.issue_write`` to
+``entry_be_sent[33]`` through 25 cells, with the capture clock 0.25 ns
+before the launch clock. An ``sg13g2_inv_8`` drives 0.293 pF with 0.94 ns of
+delay, and three buffer trees stand on the path. Grt 6 went on to detailed
+routing (route 2), because the repair on the routed database (``eco.rst``)
+times the same paths with sign-off's parasitics.
 
 Detailed route (route 1)
 ------------------------
