@@ -23,9 +23,11 @@ early: gpl
 ci: function fourstate fourstate-fault gpl check-floorplan check-floorplan-fault early
 
 # the sign-off command on the final database, then the project's own checks of it
-signoff: final
-	signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/nfe
-	$(MAKE) clock-report scan-shift FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS)
+# (FINAL=7_eco takes the database repaired after routing, and builds it with eco)
+FINAL ?= 6_final
+signoff: final $(if $(filter 7_eco,$(FINAL)),eco)
+	signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -D final=$(FINAL) -j $(THREADS) --out $(SIGNOFF_OUT)/nfe
+	$(MAKE) clock-report scan-shift FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) CLOCK_STAGE=$(FINAL) SCAN_NETLIST=$(FLOW_BUILD)/$(FINAL).v
 
 # the four-state check must fail on a design whose reset never reaches its flops
 fourstate-fault:

@@ -1,5 +1,6 @@
 set input $::env(NFE_BUILD)/3_place.odb
 source flow/load.tcl
+source flow/procs.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -352,24 +353,6 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets $other_roots $gated_nets]
 # otherwise a buffer in series drives them. A tap's own sinks, which are
 # srams, always get the buffer in series, since the tap's delay is set
 # later anyway.
-proc driver_of {net} {
-    foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-            return [$candidate getInst]
-        }
-    }
-    return ""
-}
-
-proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
 
 proc centre_of {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -434,21 +417,9 @@ foreach net $far_nets {
         set name clk_far_$far_count
         set parent [[$driver findITerm A] getNet]
         if {!$tap && [llength [loads_of $parent]] < 8} {
-            set inst [odb::dbInst_create $block [$driver getMaster] $name]
-            [$inst findITerm A] connect $parent
+            add_clock_buffer $name [$driver getMaster] $parent $centre_x $centre_y $group
         } else {
-            set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-            [$inst findITerm A] connect $net
-        }
-        $inst setLocation $centre_x $centre_y
-        $inst setPlacementStatus PLACED
-        set output [odb::dbNet_create $block $name]
-        $output setSigType CLOCK
-        [$inst findITerm X] connect $output
-        foreach item $group {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $output
+            add_clock_buffer $name [[ord::get_db] findMaster sg13g2_buf_8] $net $centre_x $centre_y $group
         }
         incr far_count
     }
@@ -522,21 +493,10 @@ foreach net $split_nets {
         }
         set name clk_split_$split_count
         incr split_count
-        set inst [odb::dbInst_create $block [$driver getMaster] $name]
         if {$copies} {
-            [$inst findITerm A] connect $parent
+            add_clock_buffer $name [$driver getMaster] $parent $centre_x $centre_y $part
         } else {
-            [$inst findITerm A] connect $net
-        }
-        $inst setLocation $centre_x $centre_y
-        $inst setPlacementStatus PLACED
-        set output [odb::dbNet_create $block $name]
-        $output setSigType CLOCK
-        [$inst findITerm X] connect $output
-        foreach item $part {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $output
+            add_clock_buffer $name [$driver getMaster] $net $centre_x $centre_y $part
         }
     }
     puts "cts: [$net getName] split, $count loads in $groups groups, [expr {$copies ? {copies on the input net} : {a level added}}]"
@@ -849,7 +809,6 @@ foreach unit {u_slot_mgr u_prp_walker} {
         set moved [lrange [lsort -integer -index 1 $sorted] [expr {[llength $loads] / 2}] end]
         set name clk_core_eco_${unit}_split_$spare_count
         incr spare_count
-        set copy [odb::dbInst_create $block [$driver getMaster] $name]
         set xs {}
         set ys {}
         foreach item $moved {
@@ -857,18 +816,8 @@ foreach unit {u_slot_mgr u_prp_walker} {
             lappend xs $x
             lappend ys $y
         }
-        $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        $copy setPlacementStatus PLACED
-        [$copy findITerm A] connect $parent
-        set copy_net [odb::dbNet_create $block $name]
-        $copy_net setSigType CLOCK
-        [$copy findITerm X] connect $copy_net
-        foreach item $moved {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        lappend kept $net $copy_net
+        set copy [add_clock_buffer $name [$driver getMaster] $parent [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $moved]
+        lappend kept $net [[$copy findITerm X] getNet]
     }
     if {[llength $kept] < 2} {
         error "cts: fewer than two spare leaves near $unit"
@@ -1057,13 +1006,7 @@ estimate_parasitics -placement
 set reports $::env(NFE_BUILD)/reports
 file mkdir $reports
 report_design_area
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-foreach corner {slow fast} {
-    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 3
-}
+report_slack
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/4_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt

@@ -1,21 +1,11 @@
 set input $::env(NFE_BUILD)/5_route.odb
 source flow/load.tcl
+source flow/procs.tcl
 
 # names
 # the clock tree stage named each delay cell and the net that it drives
-# alike (clk_core_delay_N), which a database allows and Verilog does not, so
-# every net that shares a name with an instance gets the suffix _net
-set instance_names {}
-foreach inst [$block getInsts] {
-    dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-    if {[dict exists $instance_names [$net getName]]} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
+# alike (clk_core_delay_N), which Verilog does not allow
+set renamed [rename_nets_apart $block]
 puts "final: $renamed nets renamed apart from instances"
 
 # filler

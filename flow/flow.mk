@@ -11,6 +11,8 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/nfe/base
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS)
 OPENROAD_STAGE = openroad -exit -no_init -threads $(THREADS)
 STAGE_COMMON = flow/load.tcl flow/nfe.sdc flow/config.mk
+# the stages after placement share procedures
+LATE_COMMON = flow/procs.tcl $(STAGE_COMMON)
 
 # a stage reruns only when the content of its inputs changes, whose hash is
 # kept in OUTPUT.sha
@@ -78,17 +80,32 @@ STAGE_MEMORY = /usr/bin/time -f "peak memory %M kB"
 .PHONY: cts grt route final clock-report clock-report-fault picture-final
 
 cts: place
-	$(call run_stage,$(FLOW_BUILD)/4_cts.odb,$(FLOW_BUILD)/3_place.odb flow/cts.tcl $(STAGE_COMMON),$(STAGE_MEMORY) $(OPENROAD_STAGE) flow/cts.tcl)
+	$(call run_stage,$(FLOW_BUILD)/4_cts.odb,$(FLOW_BUILD)/3_place.odb flow/cts.tcl $(LATE_COMMON),$(STAGE_MEMORY) $(OPENROAD_STAGE) flow/cts.tcl)
 
 grt: cts
-	$(call run_stage,$(FLOW_BUILD)/5_grt.odb,$(FLOW_BUILD)/4_cts.odb flow/grt.tcl $(STAGE_COMMON),$(STAGE_MEMORY) $(OPENROAD_STAGE) flow/grt.tcl)
+	$(call run_stage,$(FLOW_BUILD)/5_grt.odb,$(FLOW_BUILD)/4_cts.odb flow/grt.tcl $(LATE_COMMON),$(STAGE_MEMORY) $(OPENROAD_STAGE) flow/grt.tcl)
 
 route: grt
-	$(call run_stage,$(FLOW_BUILD)/5_route.odb,$(FLOW_BUILD)/5_grt.odb flow/route.tcl $(STAGE_COMMON),$(STAGE_MEMORY) $(OPENROAD_STAGE) flow/route.tcl)
+	$(call run_stage,$(FLOW_BUILD)/5_route.odb,$(FLOW_BUILD)/5_grt.odb flow/route.tcl $(LATE_COMMON),$(STAGE_MEMORY) $(OPENROAD_STAGE) flow/route.tcl)
 
 final: route
-	$(call run_stage,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/5_route.odb flow/final.tcl $(STAGE_COMMON),$(STAGE_MEMORY) $(OPENROAD_STAGE) flow/final.tcl)
+	$(call run_stage,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/5_route.odb flow/final.tcl $(LATE_COMMON),$(STAGE_MEMORY) $(OPENROAD_STAGE) flow/final.tcl)
 	$(call run_stage,$(FLOW_BUILD)/6_final.gds,$(FLOW_BUILD)/6_final.def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/6_final.def -rd gds=$(FLOW_BUILD)/6_final.gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
+
+# repair on the routed database
+# the final database is timed with the sign-off command's own parasitics of
+# it, repaired, and the changed nets routed again (7_eco); its GDS is
+# streamed like the final one. Sign-off then takes -D final=7_eco.
+ECO_PARASITICS = $(FLOW_BUILD)/eco_parasitics
+
+.PHONY: eco
+
+eco: final
+	$(call run_stage,$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef,$(FLOW_BUILD)/6_final.odb signoff/nfe.toml,\
+		signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) --only parasitics -j $(THREADS) --out $(ECO_PARASITICS))
+	$(call run_stage,$(FLOW_BUILD)/7_eco.odb,$(FLOW_BUILD)/6_final.odb $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(LATE_COMMON),\
+		ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(STAGE_MEMORY) $(OPENROAD_STAGE) flow/eco.tcl)
+	$(call run_stage,$(FLOW_BUILD)/7_eco.gds,$(FLOW_BUILD)/7_eco.def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/7_eco.def -rd gds=$(FLOW_BUILD)/7_eco.gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
 
 # clock report of one stage's database at every corner, one corner a session
 CLOCK_STAGE ?= 6_final

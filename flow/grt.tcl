@@ -1,28 +1,8 @@
 set input $::env(NFE_BUILD)/4_cts.odb
 source flow/load.tcl
+source flow/procs.tcl
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set ::clock_tree_built 1
-source flow/nfe.sdc
-set_propagated_clock [all_clocks]
-
-proc driver_of {net} {
-    foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-            return [$candidate getInst]
-        }
-    }
-    return ""
-}
-proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
+tree_timing
 
 # rebuffer chains
 # setup repair strings single-load buf_1 and buf_2 cells one after another on
@@ -222,13 +202,7 @@ check_supplies $block
 # reports
 estimate_parasitics -global_routing
 report_design_area
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-foreach corner {slow fast} {
-    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 3
-}
+report_slack
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/5_grt_setup.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/5_grt_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_grt_electrical.rpt

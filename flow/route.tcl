@@ -1,5 +1,6 @@
 set input $::env(NFE_BUILD)/5_grt.odb
 source flow/load.tcl
+source flow/procs.tcl
 
 set ::clock_tree_built 1
 source flow/nfe.sdc
@@ -19,26 +20,8 @@ write_db $::env(NFE_BUILD)/5_route_first.odb
 # started again from 24,464 violations (30 minutes). Route 1's rounds put in
 # 807, 67 and 13 diodes, the later ones on nets that the reroute had pushed
 # over the limit, so diodes go on every net within 30% of it
-set rounds 0
-while {[check_antennas -report_file $reports/5_route_antennas.rpt] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-    check_placement -verbose
-    detailed_route {*}$route_arguments
-    incr rounds
-}
+lassign [antenna_rounds $route_arguments $reports/5_route_antennas.rpt $reports/5_route_drc.rpt] rounds antenna_nets markers
 puts "route: $rounds rounds of antenna repair"
-set antenna_nets [check_antennas -report_file $reports/5_route_antennas.rpt]
-
-# drc count
-# the last detailed route leaves its remaining markers in the report
-set markers 0
-set file [open $reports/5_route_drc.rpt]
-foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-    }
-}
-close $file
 puts "route: $markers drc markers, $antenna_nets nets with antenna violations"
 global_connect
 check_supplies $block

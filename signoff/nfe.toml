@@ -5,16 +5,19 @@ design = "design.json"
 # its usual time-out
 patience = 3
 
-# the flow's build folder; another is given with -D build=FOLDER
+# the flow's build folder; another is given with -D build=FOLDER. The
+# database and GDS are the final stage's, or with -D final=7_eco those of the
+# repair on the routed database
 [vars]
 build = "build/nfe"
+final = "6_final"
 
 # the synthesized netlist is taken after the floorplan removed the buffers
 # that ABC's area script inserts, which are counted in no cell figure
 [files]
 synth = "$build/2_floorplan.v"
-odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
+odb = "$build/$final.odb"
+gds = "$build/$final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
