@@ -658,6 +658,33 @@ synchronizers. Shift runs at 25 MHz on every clock. Chain lengths are to be
 measured at first synthesis.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b37e6af: the files under ``rtl/`` as they stand
+there, with ``NUM_TAGS`` at 16. Synthesized by the flow, its cells (without
+the synthesis buffers) and macros take 2,243,722 um2, and 46% utilization at
+an aspect of 0.625 gives a core of 2793.60 x 1746.36 um and, with margins of
+21 sites and 3 rows, a die of 2813.76 x 1769.04 um (4,977,654 um2).
+
+From the freeze on, a change under ``rtl/`` needs a reason from a report, a
+review finding or a failing test, named in its commit message and listed
+here. The routed runs up to the freeze called for no RTL change: the misses
+that they show come from the clock tree, repair buffering and the reset
+trees, which the flow stages address (``runs/route.rst``). The slot claim's
+shortfall against the 2.0 ns kept for revision A stays open after three
+attempts, and no RTL change for it is made at the freeze.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 20 80
+
+   * - commit
+     - reason
+   * - none
+     -
+
+
 Late changes
 ------------
 

@@ -8,6 +8,8 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 
 **The design is not signed off.** The first detailed route (route 1) is recorded in `runs/route.rst`, and parts of the sign-off command ran on its final database and GDS (`runs/signoff_route1.rst`): setup misses by 2.20 ns, and slew, capacitance, fanout, hold, recovery in shift and five antenna nets fail. No full sign-off run exists yet. What is met and what is open is listed below and in `signoff/pending`. Layout figures come from the project's flow, not from sign-off, and use placement or global-route estimates.
 
+**The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
+
 ## Targets and results
 
 | target | specification | measured | run |
@@ -36,7 +38,7 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 - Clock: in cts 6 the SRAM taps are balanced again after repair, and skew is 0.567 ns (tree estimate), but the channel B macros end at 3.024 ns against the 3.0 ns insertion delay.
 - Mutants 1, 6, 15 and 97 survive. 6, 15 and 97 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
 - The design has 52,358 cells against the estimate of 31,000, at the smallest `NUM_TAGS`.
-- The RTL is not frozen, because the routed runs that could call for RTL changes have not been made.
+- None of these calls for an RTL change so far.
 
 ## Building and testing
 
