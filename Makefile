@@ -26,7 +26,7 @@ ci: function fourstate fourstate-fault gpl check-floorplan check-floorplan-fault
 # (FINAL=7_eco takes the database repaired after routing, and builds it with eco)
 FINAL ?= 6_final
 signoff: final $(if $(filter 7_eco,$(FINAL)),eco)
-	signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -D final=$(FINAL) -j $(THREADS) --out $(SIGNOFF_OUT)/nfe
+	signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -D final=$(FINAL) -j $(THREADS) --record --out $(SIGNOFF_OUT)/nfe
 	$(MAKE) clock-report scan-shift FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) CLOCK_STAGE=$(FINAL) SCAN_NETLIST=$(FLOW_BUILD)/$(FINAL).v
 
 # the four-state check must fail on a design whose reset never reaches its flops
