@@ -263,13 +263,56 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - 2,980,514
      - 61%
    * - route 1
-     - grt 4, route stage of this commit
-     - detailed route and antenna rounds (``route.rst``)
-     - see ``route.rst``
+     - grt 4, route stage of commit c5e32c9
+     - detailed route and antenna rounds (``route.rst``); full sign-off run
+       (``signoff_route1.rst``)
+     - -2.203 at sign-off
+     - -690.9 at sign-off
+     - -0.022 at sign-off
      - 
+     - 0 router violations; sign-off drc passes, 5 antenna nets
+     - 2,986,091
+     - 61%
+   * - cts 7
+     - place 13, clock tree stage of commit c84a5d8, eight threads
+     - tree, fanout split, repair, SRAM trim (``clock_tree.rst``)
+     - -0.486
+     - -0.965
+     - -0.016
+     - not run
+     - not run
+     - 2,956,504
+     - 61%
+   * - cts 8
+     - as cts 7 at four threads, with a last pass of faster steps (working
+       tree, not committed)
+     - as cts 7
+     - -0.486
+     - -0.965
+     - +0.018
+     - not run
+     - not run
+     - not recorded
      - 
+   * - grt 6
+     - cts 7, global route stage of commit c84a5d8
+     - chain removal, reset trees, repair with margins, second global route
+     - -1.080
+     - -151.4
+     - -0.100
+     - 813 after repair
+     - not run
+     - 3,012,879
+     - 62%
+   * - eco 1
+     - route 1's final database, draft of ``flow/eco.tcl``
+     - repair with sign-off parasitics, reroute stopped after pass 6
+       (``eco.rst``)
+     - -1.116 (new nets at wire-load estimate)
+     - -34.5
+     - +0.031
      - 
-     - 0 router violations after the first route
+     - 1,480 after pass 6
      - 
      - 
 

@@ -1,0 +1,61 @@
+Repair on the routed database (eco 1)
+=====================================
+
+``flow/eco.tcl`` (``make eco``) repairs the final database with the sign-off
+command's own parasitics of it. Eco 1 ran a draft of the script, equal to
+the committed one in its repair and reroute steps, on route 1's final
+database, with the SPEFs of route 1's sign-off timing run, at four threads
+(``build/eco1``).
+
+Timing read back
+----------------
+
+With the sign-off SPEFs read for the slow and fast corners, the flow's own
+timing before repair equals sign-off's::
+
+   eco: before repair, sign-off parasitics
+   worst slack max -2.203
+   tns max -699.839
+   worst slack min -0.022
+   eco: pins over the limit: slew 226 capacitance 72 fanout 136
+
+(setup and hold agree with sign-off's -2.203 and -0.022 ns; the fanout
+count includes each violation's repeat in the report's summary.)
+
+Repair
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``repair_design -slew_margin 10 -cap_margin 10``
+     - 77 slew, 77 fanout and 96 capacitance violations found; 146 buffers
+       in 241 nets, 24 cells resized
+   * - ``repair_timing -setup``
+     - -2.203 to -1.116 ns, end TNS -34.5 ns over 87 endpoints (new nets at
+       wire-load estimate, EST-0027); 859 cells sized up, 186 pin swaps
+   * - ``repair_timing -hold -hold_margin 0.03``
+     - 84 buffers, hold +0.031 ns
+   * - legalization
+     - 934 new or resized cells moved, every other cell locked
+   * - nets routed again
+     - 2,003 lost their wires
+
+Reroute
+-------
+
+``detailed_route`` after ``global_route -end_incremental`` started over the
+whole design, as every antenna round of route 1 did: 41,842 violations after
+its first pass (30 min, after 18 min of pin access), then 7,953, 6,711,
+2,944, 2,157, 1,761 and 1,480, at 12 to 19 minutes a pass. 1,635 of the
+1,761 markers of pass 5 lie in one 200 um square, x 1800 to 2000 um and
+y 1200 to 1400 um, mostly shorts on Metal2 and Metal3. The run was stopped
+after pass 6 as not converging within the session; what packs that square
+has not been looked at. No GDS or sign-off run of the repaired database
+exists.
+
+What follows from it: timing repair with sign-off's parasitics recovers
+about 1.1 ns of route 1's setup miss, the rest comes from the early SRAM
+clocks, and the reroute has to be made local before the stage can serve.

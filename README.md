@@ -6,7 +6,7 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x64 macros (dark grey) form the staging banks, command store and PRP cache on the east side, in two columns 320 um apart with no cells between them, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner. Flip-flops are coloured by unit, and other logic is light grey.
 
-**The design is not signed off.** The first detailed route (route 1) is recorded in `runs/route.rst`, and parts of the sign-off command ran on its final database and GDS (`runs/signoff_route1.rst`): setup misses by 2.20 ns, and slew, capacitance, fanout, hold, recovery in shift and five antenna nets fail. No full sign-off run exists yet. What is met and what is open is listed below and in `signoff/pending`. Layout figures come from the project's flow, not from sign-off, and use placement or global-route estimates.
+**The design is not signed off.** The sign-off command ran in full on route 1, the first detailed route (`runs/signoff_route1.rst`): 25 checks pass, DRC, LVS, routing, power and IR drop among them, and gatesim, slack, electrical, antenna and record fail (`SIGNOFF FAIL`). Setup misses by 2.20 ns. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates.
 
 **The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
@@ -14,22 +14,22 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | +0.005 ns (TNS 0) after placement, met; -0.130 ns (TNS -1.09 ns) after the clock tree and its repairs; -0.736 ns (TNS -10.8 ns) at global-route parasitics after repair | place 13, cts 6, grt 4 (`runs/runs.rst`) |
-| hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.172 ns at global-route parasitics after repair | grt 4 |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | +0.005 ns (TNS 0) after placement, met; -0.130 ns after the clock tree (cts 6); -1.080 ns at global-route parasitics after repair (grt 6); -2.203 ns (TNS -690.9 ns) at sign-off on route 1 | place 13, cts 6, grt 6, route 1 (`runs/runs.rst`) |
+| hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.022 ns at sign-off on route 1 (20 endpoints); -0.100 ns at global-route parasitics in grt 6 | route 1, grt 6 |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | 3.024 ns and 0.567 ns at the slow corner in the clock report of cts 6 (placement estimate), which fails on the insertion delay; typ and fast pass | cts 6 (`runs/clock_tree.rst`) |
-| outline 1.6:1, 46% starting utilization | | core 2768.16 x 1731.24 um (1.599), 46.0% at floorplan, 55% placed, 61% after the clock tree | place 13, cts 5 |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | slow corner, placement estimate: 3.024 ns and 0.567 ns (cts 6), 3.039 ns and 0.682 ns (cts 7, the tree of route 2), both failing on the SRAM taps; typ and fast pass | cts 6, cts 7 (`runs/clock_tree.rst`) |
+| outline 1.6:1, 46% starting utilization | | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.0% at floorplan, 61% after the clock tree, 61% routed | frozen RTL, route 1 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
-| global route without overflow | | 298 overflowed gcells after repair, which detailed routing resolved (0 router violations after its first pass) | grt 4, route 1 (`runs/route.rst`) |
-| static IR drop <= 3% per rail | | not measured (feed points in `signoff/power_sources.toml`) | |
+| global route without overflow | | 298 overflowed gcells after repair (grt 4) and 813 (grt 6), which detailed routing resolves (route 1: 0 router violations after its first pass) | grt 4, grt 6, route 1 (`runs/route.rst`) |
+| static IR drop <= 3% per rail | | 0.083% on VDD and 0.072% on VSS at sign-off, from the feed points of `signoff/power_sources.toml` | route 1 |
 | about 31,000 cells, NUM_TAGS 16 to 48 | nearest 31,000 | 52,358 without synthesis buffers at NUM_TAGS 16 (112,180 with them) | synthesis, commit b37e6af |
 | 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, commit b37e6af |
 | bench, coverage and mutants | every run passes, 90% of lines and branches | all 12 runs pass; 98.96% of lines, 97.81% of branches; mutants 27 of 30 and 19 of 20 caught | sign-off function checks, commits b37e6af and 0301d70 |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.683 ns after placement, not met | place 13 |
 | scan, ten chains | every chain shifts | all ten chains (14,875 flops) shift unchanged through the final netlist of route 1 (`scripts/scan_shift.py`) | route 1 |
-| sign-off | SIGNOFF PASS | not signed off; lock, design, bench, coverage and mutants pass in CI; on route 1 size, placement, grid, macros, equiv, structure, crossings, parasitics, corners, clocks, sdc, constrained and exceptions pass, slack, electrical and antenna fail, and DRC, LVS, power, IR drop, gatesim and the full run were not finished | CI, route 1 (`runs/signoff_route1.rst`) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on route 1: 25 checks pass (DRC, LVS, routing, power 109.5 mW, IR drop among them); gatesim, slack, electrical, antenna and record fail | route 1 (`runs/signoff_route1.rst`) |
 
 ## Open items
 
