@@ -33,12 +33,14 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 
 ## Open items
 
-- Routing: route 1 is the first detailed route (grt 4 of cts 5). Its first pass ended at 0 violations in 58 minutes, and each antenna round reroutes the whole design (34 minutes for the first). GDS, DRC, LVS, IR drop, power and the full sign-off run have not been run on it. At global-route parasitics setup is -0.736 ns after repair; the causes found (long nets left unbuffered after the second global route, chains of repair buffers, clock gates clocked about 1 ns before their flops) are in `runs/route.rst`.
+- Sign-off on route 1 fails on slack (setup -2.203 ns, hold -0.022 ns, recovery in shift -0.741 ns), electrical (226 slew, 55 capacitance and 59 fanout misses at the slow corner), antenna (5 nets), gatesim (both netlists fail most bench runs; the cause is not found) and record (the run lacked `--record`). Where each comes from is in `runs/signoff_route1.rst`.
+- The flow changes for those causes (fanout split of the tree, SRAM trim, reset trees of `sg13g2_buf_8`, repair with margins) are in cts 7 and grt 6 (`runs/clock_tree.rst`, `runs/route.rst`); grt 6 ends at -1.080 ns at global-route parasitics, and route 2 is its detailed route.
+- The repair on the routed database (`make eco`, `runs/eco.rst`) matches sign-off's timing and took route 1 from -2.203 to -1.116 ns before rerouting, but its reroute did not converge.
+- Clock: the SRAM taps end late after legalization; the slow corner fails insertion delay (3.039 ns) and skew (0.682 ns) on cts 7, and typ and fast pass.
 - The slot claim has +0.683 ns after placement against +2.0 ns, after three changes: registered claim inputs, a placement region for `slot_mgr` (global placement diverged with it), and the free column gap.
-- Clock: in cts 6 the SRAM taps are balanced again after repair, and skew is 0.567 ns (tree estimate), but the channel B macros end at 3.024 ns against the 3.0 ns insertion delay.
 - Mutants 1, 6, 15 and 97 survive. 6, 15 and 97 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
 - The design has 52,358 cells against the estimate of 31,000, at the smallest `NUM_TAGS`.
-- None of these calls for an RTL change so far.
+- `make signoff` has not been run end to end from a clean checkout: route 2's clock tree, global route and detailed route ran through `make`, and its final stage and every sign-off run were started by hand with the same scripts.
 
 ## Building and testing
 
@@ -54,8 +56,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks (
 | `make model` | the two Murphi protocol models and their counterexamples (installs rumur, outside CI) |
 | `make synth`, `floorplan`, `gpl`, `place` | the flow stages; each reruns only when the content of its inputs changed |
 | `make picture` | the placed layout picture |
-| `make cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, and the final database and GDS (final and GDS not yet run on the design) |
-| `make signoff` | the flow to GDS, the sign-off command on it, then the clock report and scan shift of the final database (not yet run) |
+| `make cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, and the final database and GDS |
+| `make eco` | sign-off's parasitics of the final database, the repair on the routed database and its GDS (`7_eco`) |
+| `make signoff` | the flow to GDS, the sign-off command on it with `--record`, then the clock report and scan shift of the final database (`FINAL=7_eco` for the repaired one; not yet run end to end) |
 | `make clock-report`, `clock-report-fault` | insertion delay and skew at every corner (`CLOCK_STAGE=4_cts` for the clock-tree database), and its planted faults |
 | `make scan-shift`, `scan-shift-fault` | shifts patterns through every scan chain of a netlist (`SCAN_NETLIST=`), and its planted faults |
 | `make power-sources` | writes the IR-drop feed points of `signoff/power_sources.toml` from the placed grid |
