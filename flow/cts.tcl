@@ -993,6 +993,23 @@ for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
 }
 puts "cts: $trimmed trim steps at the sram taps"
+# the last legalization left taps late again (up to 0.28 ns on cts 7, which
+# made the channel B macros the latest sinks at 3.039 ns). Making a cell
+# faster or removing one keeps the placement legal, so a last pass takes
+# only such steps, with no legalization after it. On cts 8 the arrivals
+# printed right after this pass were up to 0.46 ns earlier than those of the
+# stage's report after the next estimate_parasitics, which points to the
+# resized cells' nets losing their wire estimate in replace_cell; the
+# report's figures are the ones to read.
+set late_steps 0
+foreach tap $sram_taps {
+    set iterm [[$block findInst $tap] findITerm A]
+    set pins [dict get $tap_pins $tap]
+    while {[latest $pins] > $target + 0.03 && $late_steps < 100 && [trim_step $iterm $pins $target]} {
+        incr late_steps
+    }
+}
+puts "cts: $late_steps faster steps at late sram taps after the last legalization"
 foreach tap $sram_taps {
     puts [format "cts: sram tap %-28s %.3f ns, target %.3f ns" $tap [latest [dict get $tap_pins $tap]] $target]
 }

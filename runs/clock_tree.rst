@@ -236,8 +236,9 @@ the weak output of each clock gate, and the latest sink moved from 2.80 to
 Balancing the SRAM taps before legalization misses, because legalizing moves
 the delay cells: cts 6 ended up to 0.27 ns late. Cts 7 trims each chain
 after legalization, one cell a step (faster or slower cell, or one removed or
-added), up to five rounds. It still ended late, since each round's
-legalization moved the cells again:
+added), up to five rounds. It still ended late: each round's legalization
+moves the cells again, and the steps may read arrivals without the wires of
+the resized cells (below):
 
 .. list-table:: ``clk_core`` sinks, placement estimate, slow corner
    :header-rows: 1
@@ -252,47 +253,76 @@ legalization moved the cells again:
      - 2.759 .. 3.039
      - -0.486 / -0.97
      - -0.016
-   * - cts 8 (4 threads, working tree of c84a5d8 with a last pass of faster
-       steps only, not committed)
+   * - cts 8 (``build/int8``, four threads, c84a5d8 with a last pass of
+       faster steps, committed with the next records)
      - 2.357 .. 2.956 (0.599)
-     - 2.322 .. 2.690
+     - 2.759 .. 2.956
      - -0.486 / -0.97
      - +0.018
 
-At four threads the same script left five of the seven SRAM taps early, and
-the trim steps did not touch them: each round trimmed the same two taps. Why
-the step for an early tap is not taken was not found, so the last pass of
-cts 8 was not kept. The clock report on cts 7 (``make clock-report
-FLOW_BUILD=build/int7 CLOCK_STAGE=4_cts``):
+Cts 8 adds a last pass after the final legalization: a late SRAM tap gets
+only faster cells or loses one, which keeps the placement legal. Two steps
+brought the channel B macros from 3.039 to 2.956 ns. The SRAM arrivals that
+the stage printed right after that pass were 2.32 to 2.69 ns, up to 0.46 ns
+earlier than the stage's report after its next ``estimate_parasitics``
+(2.759 to 2.956 ns); the report's figures are the ones above. That points to
+``replace_cell`` leaving the nets that it touches without their wire
+estimate, which would also explain why the trim rounds kept stepping the same
+two taps: the steps read arrivals without those wires. This has not been
+checked further. The same script of cts 7 run at two threads (refactored
+into ``flow/procs.tcl``, ``build/int9``) printed every ``cts:`` line as cts 7
+did, so thread count does not change this stage.
+
+The clock report on cts 7 (``make clock-report FLOW_BUILD=build/int7
+CLOCK_STAGE=4_cts``) and on cts 8:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - run, corner
      - earliest (ns)
      - insertion delay (ns)
      - skew (ns)
      - SRAM clock pins (ns)
      - verdict
-   * - slow
+   * - cts 7, slow
      - 2.357
      - 3.039 (``bank3_lo`` ``A_CLK``)
      - 0.682
      - 2.759 .. 3.039
      - FAIL: insertion delay and skew
-   * - typ
+   * - cts 7, typ
      - 1.540
      - 1.954
      - 0.414
      - 1.787 .. 1.954
      - PASS
-   * - fast
+   * - cts 7, fast
      - 1.062
      - 1.394
      - 0.331
      - 1.241 .. 1.364
      - PASS
+   * - cts 8, slow
+     - 2.357
+     - 2.956 (``bank3_lo`` ``A_CLK``)
+     - 0.599
+     - 2.759 .. 2.956
+     - PASS, with 1 ps of skew to spare
+   * - cts 8, typ
+     - 
+     - 1.934
+     - 0.394
+     - 1.787 .. 1.909
+     - PASS
+   * - cts 8, fast
+     - 
+     - 1.394
+     - 0.331
+     - 1.240 .. 1.364
+     - PASS
 
-The skew at the slow corner is set by the channel B macros: without them the
-latest flop is at 2.933 ns and the spread 0.576 ns. Cts 7 is the tree of
-route 2.
+On cts 7 the skew at the slow corner is set by the channel B macros: without
+them the latest flop is at 2.933 ns and the spread 0.576 ns. Cts 7 is the tree
+of route 2; cts 8 has not been routed, and its figures are the placement
+estimate of the tree stage.

@@ -18,7 +18,7 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 | hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.022 ns at sign-off on route 1 (20 endpoints); -0.100 ns at global-route parasitics in grt 6 | route 1, grt 6 |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | slow corner, placement estimate: 3.024 ns and 0.567 ns (cts 6), 3.039 ns and 0.682 ns (cts 7, the tree of route 2), both failing on the SRAM taps; typ and fast pass | cts 6, cts 7 (`runs/clock_tree.rst`) |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | slow corner, placement estimate: 3.039 ns and 0.682 ns on cts 7 (the tree of route 2), failing on the SRAM taps; 2.956 ns and 0.599 ns on cts 8, which passes at every corner but is not routed | cts 7, cts 8 (`runs/clock_tree.rst`) |
 | outline 1.6:1, 46% starting utilization | | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.0% at floorplan, 61% after the clock tree, 61% routed | frozen RTL, route 1 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
 | global route without overflow | | 298 overflowed gcells after repair (grt 4) and 813 (grt 6), which detailed routing resolves (route 1: 0 router violations after its first pass) | grt 4, grt 6, route 1 (`runs/route.rst`) |
@@ -36,7 +36,7 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 - Sign-off on route 1 fails on slack (setup -2.203 ns, hold -0.022 ns, recovery in shift -0.741 ns), electrical (226 slew, 55 capacitance and 59 fanout misses at the slow corner), antenna (5 nets), gatesim (both netlists fail most bench runs; the cause is not found) and record (the run lacked `--record`). Where each comes from is in `runs/signoff_route1.rst`.
 - The flow changes for those causes (fanout split of the tree, SRAM trim, reset trees of `sg13g2_buf_8`, repair with margins) are in cts 7 and grt 6 (`runs/clock_tree.rst`, `runs/route.rst`); grt 6 ends at -1.080 ns at global-route parasitics, and route 2 is its detailed route.
 - The repair on the routed database (`make eco`, `runs/eco.rst`) matches sign-off's timing and took route 1 from -2.203 to -1.116 ns before rerouting, but its reroute did not converge.
-- Clock: the SRAM taps end late after legalization; the slow corner fails insertion delay (3.039 ns) and skew (0.682 ns) on cts 7, and typ and fast pass.
+- Clock: the SRAM taps end late after legalization. Cts 7, the tree of route 2, fails insertion delay (3.039 ns) and skew (0.682 ns) at the slow corner; cts 8, with a last pass of faster steps, passes the clock report at every corner (0.599 ns of skew) but is not routed.
 - The slot claim has +0.683 ns after placement against +2.0 ns, after three changes: registered claim inputs, a placement region for `slot_mgr` (global placement diverged with it), and the free column gap.
 - Mutants 1, 6, 15 and 97 survive. 6, 15 and 97 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
 - The design has 52,358 cells against the estimate of 31,000, at the smallest `NUM_TAGS`.
