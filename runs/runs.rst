@@ -284,16 +284,16 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - 2,956,504
      - 61%
    * - cts 8
-     - as cts 7 at four threads, with a last pass of faster steps (working
-       tree, not committed)
+     - as cts 7 at four threads, with the last pass of faster steps of
+       commit 9faa0e3
      - as cts 7
      - -0.486
      - -0.965
      - +0.018
      - not run
      - not run
-     - not recorded
-     - 
+     - 2,956,498
+     - 61%
    * - grt 6
      - cts 7, global route stage of commit c84a5d8
      - chain removal, reset trees, repair with margins, second global route
@@ -304,6 +304,16 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,012,879
      - 62%
+   * - route 2
+     - grt 6, route stage of commit ee8182b, ten threads
+     - first detailed route, not finished (``route.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 928 after pass 9
+     - 
+     - 
    * - eco 1
      - route 1's final database, draft of ``flow/eco.tcl``
      - repair with sign-off parasitics, reroute stopped after pass 6

@@ -21,7 +21,7 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 | insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | slow corner, placement estimate: 3.039 ns and 0.682 ns on cts 7 (the tree of route 2), failing on the SRAM taps; 2.956 ns and 0.599 ns on cts 8, which passes at every corner but is not routed | cts 7, cts 8 (`runs/clock_tree.rst`) |
 | outline 1.6:1, 46% starting utilization | | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.0% at floorplan, 61% after the clock tree, 61% routed | frozen RTL, route 1 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
-| global route without overflow | | 298 overflowed gcells after repair (grt 4) and 813 (grt 6), which detailed routing resolves (route 1: 0 router violations after its first pass) | grt 4, grt 6, route 1 (`runs/route.rst`) |
+| global route without overflow | | 298 overflowed gcells after repair (grt 4), which route 1 resolved (0 router violations after its first pass); 813 in grt 6, and route 2 stalled near 930 violations in the SRAM channels | grt 4, grt 6, routes 1 and 2 (`runs/route.rst`) |
 | static IR drop <= 3% per rail | | 0.083% on VDD and 0.072% on VSS at sign-off, from the feed points of `signoff/power_sources.toml` | route 1 |
 | about 31,000 cells, NUM_TAGS 16 to 48 | nearest 31,000 | 52,358 without synthesis buffers at NUM_TAGS 16 (112,180 with them) | synthesis, commit b37e6af |
 | 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, commit b37e6af |
@@ -34,7 +34,7 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 ## Open items
 
 - Sign-off on route 1 fails on slack (setup -2.203 ns, hold -0.022 ns, recovery in shift -0.741 ns), electrical (226 slew, 55 capacitance and 59 fanout misses at the slow corner), antenna (5 nets), gatesim (both netlists fail most bench runs; the cause is not found) and record (the run lacked `--record`). Where each comes from is in `runs/signoff_route1.rst`.
-- The flow changes for those causes (fanout split of the tree, SRAM trim, reset trees of `sg13g2_buf_8`, repair with margins) are in cts 7 and grt 6 (`runs/clock_tree.rst`, `runs/route.rst`); grt 6 ends at -1.080 ns at global-route parasitics, and route 2 is its detailed route.
+- The flow changes for those causes (fanout split of the tree, SRAM trim, reset trees of `sg13g2_buf_8`, repair with margins) are in cts 7 and grt 6 (`runs/clock_tree.rst`, `runs/route.rst`). Grt 6 ends at -1.080 ns at global-route parasitics with 813 overflowed gcells, and its detailed route (route 2) stalled near 930 violations in the channels between the SRAM rows, so it has no GDS or sign-off run.
 - The repair on the routed database (`make eco`, `runs/eco.rst`) matches sign-off's timing and took route 1 from -2.203 to -1.116 ns before rerouting, but its reroute did not converge.
 - Clock: the SRAM taps end late after legalization. Cts 7, the tree of route 2, fails insertion delay (3.039 ns) and skew (0.682 ns) at the slow corner; cts 8, with a last pass of faster steps, passes the clock report at every corner (0.599 ns of skew) but is not routed.
 - The slot claim has +0.683 ns after placement against +2.0 ns, after three changes: registered claim inputs, a placement region for `slot_mgr` (global placement diverged with it), and the free column gap.
