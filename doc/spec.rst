@@ -673,7 +673,10 @@ here. The routed runs up to the freeze called for no RTL change: the misses
 that they show come from the clock tree, repair buffering and the reset
 trees, which the flow stages address (``runs/route.rst``). The slot claim's
 shortfall against the 2.0 ns kept for revision A stays open after three
-attempts, and no RTL change for it is made at the freeze.
+attempts, and no RTL change for it is made at the freeze. The gate-level
+simulation of route 1's sign-off run fails on both netlists while the RTL
+passes the same bench; its cause is not traced, and should it lie in the
+RTL, that failing test is the reason for a change after the freeze.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
