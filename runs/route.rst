@@ -180,7 +180,7 @@ Route 1 was at 35 violations after its fourth pass; route 2 stays near 1,000
 and its later passes use one or two of the ten threads, working on the
 markers that lie between x 1800 and 2400 um and y 1000 and 1600 um, the
 channels between the SRAM rows (pass 5: 265, 212, 211, 180 and 160 markers
-in five 200 um squares there). That is where grt 6 overflowed. Route 2 had
-not finished its first route when this record was written, so it has no
-antenna rounds, GDS or sign-off run. The next global route has to clear the
+in five 200 um squares there). That is where grt 6 overflowed. Route 2 was
+stopped during pass 10 as not converging, so it has no antenna rounds, GDS
+or sign-off run. The next global route has to clear the
 channels first: grt 6 had 2.6 times the overflow of grt 4.

@@ -306,7 +306,7 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - 62%
    * - route 2
      - grt 6, route stage of commit ee8182b, ten threads
-     - first detailed route, not finished (``route.rst``)
+     - first detailed route, stopped in pass 10 (``route.rst``)
      - 
      - 
      - 
