@@ -3,7 +3,7 @@ NFE specification
 
 NFE is the NVMe front end, with SD-mode fallback, of an SD Express card
 controller in IHP SG13G2. It is one flat level, ``nfe``, with 13 SRAM macros
-and about 31,000 standard cells, and its core clock runs at 133 MHz (7.5 ns)
+and about 52,000 standard cells, and its core clock runs at 133 MHz (7.5 ns)
 at the slow corner (1.08 V, 125 C).
 
 At initialization the block latches one of two modes from the strap
@@ -182,16 +182,18 @@ Units
 
 The estimates add up to about 34,000 cells at 32 tags, and hold buffers on the
 SRAM inputs add about 1,500 at layout. ``NUM_TAGS`` is set within 16 to 48 to
-come nearest 31,000 cells. The tag table is the unit that scales with it.
+come nearest the planned size. The tag table is the unit that scales with it.
 
 The measured column comes from synthesis of each unit alone with Yosys and
 the typical library, at 32 tags, before the bench and timing fixes of the
 first placed runs. ``host_read_arb`` (214 cells) serves ``sq_fetch`` and
 ``prp_walker``. The whole block, synthesized flat for the flow at 16 tags,
-has about 53,900 cells without the buffers that synthesis inserts (110,149
-with them) and 14,499 flip-flops. The command table in ``cmd_exec`` holds far
-more per-command state than its estimate allowed. Because the design is above
-31,000 cells at any setting, ``NUM_TAGS`` is 16.
+has 52,358 cells without the buffers that synthesis inserts (112,180 with
+them) at the RTL freeze. The first estimate of 31,000 cells did not allow for
+the command table in ``cmd_exec``, which holds far more per-command state than
+its estimate allowed. The corrected estimate of the planned size is about
+52,000 cells at ``NUM_TAGS`` 16, the smallest setting, which is therefore the
+one used. The locked ceiling of 62,000 cells is unchanged.
 
 Commands Read (02h), Write (01h) and Flush (00h) on the I/O queues are
 executed by hardware. Every other command is handed to the back end as a

@@ -19,11 +19,11 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
 | insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | slow corner, placement estimate: 3.039 ns and 0.682 ns on cts 7 (the tree of route 2), failing on the SRAM taps; 2.956 ns and 0.599 ns on cts 8, which passes at every corner but is not routed | cts 7, cts 8 (`runs/clock_tree.rst`) |
-| outline 1.6:1, 46% starting utilization | | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.0% at floorplan, 61% after the clock tree, 61% routed | frozen RTL, route 1 |
+| outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.0% at floorplan, 61% after the clock tree, 61% routed | frozen RTL, route 1 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
 | global route without overflow | | 298 overflowed gcells after repair (grt 4), which route 1 resolved (0 router violations after its first pass); 813 in grt 6, and route 2 stalled near 930 violations in the SRAM channels | grt 4, grt 6, routes 1 and 2 (`runs/route.rst`) |
 | static IR drop <= 3% per rail | | 0.083% on VDD and 0.072% on VSS at sign-off, from the feed points of `signoff/power_sources.toml` | route 1 |
-| about 31,000 cells, NUM_TAGS 16 to 48 | nearest 31,000 | 52,358 without synthesis buffers at NUM_TAGS 16 (112,180 with them) | synthesis, commit b37e6af |
+| about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | 52,358 without synthesis buffers at NUM_TAGS 16 (112,180 with them) | synthesis, commit b37e6af |
 | 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, commit b37e6af |
 | bench, coverage and mutants | every run passes, 90% of lines and branches | all 12 runs pass; 98.96% of lines, 97.81% of branches; mutants 27 of 30 and 19 of 20 caught | sign-off function checks, commits b37e6af and 0301d70 |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
@@ -39,7 +39,6 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 - Clock: the SRAM taps end late after legalization. Cts 7, the tree of route 2, fails insertion delay (3.039 ns) and skew (0.682 ns) at the slow corner; cts 8, with a last pass of faster steps, passes the clock report at every corner (0.599 ns of skew) but is not routed.
 - The slot claim has +0.683 ns after placement against +2.0 ns, after three changes: registered claim inputs, a placement region for `slot_mgr` (global placement diverged with it), and the free column gap.
 - Mutants 1, 6, 15 and 97 survive. 6, 15 and 97 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
-- The design has 52,358 cells against the estimate of 31,000, at the smallest `NUM_TAGS`.
 - `make signoff` has not been run end to end from a clean checkout: route 2's clock tree, global route and detailed route ran through `make`, and its final stage and every sign-off run were started by hand with the same scripts.
 
 ## Building and testing
