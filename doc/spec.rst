@@ -682,12 +682,23 @@ RTL, that failing test is the reason for a change after the freeze.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
-   :widths: 20 80
+   :widths: 35 65
 
-   * - commit
+   * - change
      - reason
-   * - none
-     -
+   * - every stage macro takes its select, row, mask and write state from
+       registers of its own (``stage_xbar``, ``gen_macro``), and the hi
+       capture gate of each read port entry a copy of the capture flag
+       (``read_port``, ``capture_hi``); the W0 control gate goes, since its
+       registers moved behind the lo and hi data gates with the same enable
+     - sign-off's worst setup path on route 1 (-2.203 ns) ran from
+       ``bank_select[0]`` through a weak gate and nine buffers to
+       ``bank0_lo`` ``A_ADDR[1]``, and the worst capacitance miss was
+       ``capture[2]`` driving both capture gates (718 fF against 300). The lo
+       and hi macros of a bank sit about 1.1 mm apart, so one register cannot
+       be near both. No cycle changes; 112 flip-flops are added. The bench,
+       coverage and mutant checks pass as before (``bench_page_cycles`` 275,
+       survivors 1, 6, 15 and 97)
 
 
 Late changes

@@ -34,6 +34,7 @@ module read_port (
     reg  [3:0]  entry_last;
     reg  [511:0] entry_data;
     reg  [3:0]  capture;
+    reg  [3:0]  capture_hi;
     reg  [7:0]  order;
     reg  [1:0]  order_head;
     reg  [1:0]  order_tail;
@@ -163,8 +164,19 @@ module read_port (
                 end
             end
 
+            // the hi gate takes a copy of the capture flag, because the lo
+            // and hi macros of a bank sit about 1.1 mm apart. The copy is
+            // kept, since synthesis merges equal flip-flops.
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    capture_hi[b] <= 1'b0;
+                else
+                    capture_hi[b] <= entry_read;
+            end
+
             clock_gate u_gate_lo (.clk(clk), .enable(capture[b]), .test_enable(scan_en), .gated_clk(gclk_lo));
-            clock_gate u_gate_hi (.clk(clk), .enable(capture[b]), .test_enable(scan_en), .gated_clk(gclk_hi));
+            clock_gate u_gate_hi (.clk(clk), .enable(capture_hi[b]), .test_enable(scan_en), .gated_clk(gclk_hi));
 
             always @(posedge gclk_lo or negedge rst_n) begin
                 if (!rst_n)

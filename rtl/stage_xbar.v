@@ -66,7 +66,6 @@ module stage_xbar (
     reg  [1:0]  phase;
     reg  [1:0]  grant_r0;
     reg  [1:0]  grant_r1;
-    reg  [15:0] bank_select;
 
     wire [1:0] phase_next = phase + 2'd1;
     wire [1:0] own_w1 = phase_next + 2'd1;
@@ -99,25 +98,9 @@ module stage_xbar (
     end
 
     genvar b;
-    generate
-        for (b = 0; b < 4; b = b + 1) begin : gen_select
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    bank_select[4*b +: 4] <= 4'd0;
-                else begin
-                    bank_select[4*b]     <= w0_access & (w0_bank == b);
-                    bank_select[4*b + 1] <= (next_w1 == b) & ~(w0_access & (w0_bank == b));
-                    bank_select[4*b + 2] <= (next_r0 == b) & ~(w0_access & (w0_bank == b));
-                    bank_select[4*b + 3] <= (next_r1 == b) & ~(w0_access & (w0_bank == b));
-                end
-            end
-        end
-    endgenerate
+    genvar h;
 
     // W0 bank registers
-    reg  [3:0]   w0_bank_valid;
-    reg  [31:0]  w0_bank_row;
-    reg  [15:0]  w0_bank_mask;
     reg  [511:0] w0_bank_data;
 
     // W0 item pipeline for done marks
@@ -173,7 +156,6 @@ module stage_xbar (
 
     // W1 lanes
     reg  [3:0]   lane_valid;
-    reg  [31:0]  lane_row;
     reg  [19:0]  lane_slot;
     reg  [3:0]   lane_last;
     reg  [511:0] lane_data;
@@ -196,9 +178,9 @@ module stage_xbar (
     wire [63:0]  bank2_hi_rdata;
     wire [63:0]  bank3_lo_rdata;
     wire [63:0]  bank3_hi_rdata;
-    wire [3:0]   sram_enable;
-    wire [3:0]   sram_write;
-    wire [31:0]  sram_addr;
+    wire [7:0]   sram_enable;
+    wire [7:0]   sram_write;
+    wire [63:0]  sram_addr;
     wire [511:0] sram_wdata;
     wire [511:0] sram_mask;
     wire [511:0] sram_rdata = {bank3_hi_rdata, bank3_lo_rdata, bank2_hi_rdata, bank2_lo_rdata,
@@ -297,63 +279,37 @@ module stage_xbar (
     // banks
     generate
         for (b = 0; b < 4; b = b + 1) begin : gen_bank
-            wire sel_w0 = bank_select[4*b];
-            wire sel_w1 = bank_select[4*b + 1];
-            wire sel_r0 = bank_select[4*b + 2];
-            wire sel_r1 = bank_select[4*b + 3];
-            wire w1_write = sel_w1 & lane_valid[b];
-            wire r0_read = sel_r0 & r0_read_en;
-            wire r1_read = sel_r1 & r1_read_en;
-            wire [3:0] dword_mask = sel_w0 ? w0_bank_mask[4*b +: 4] : 4'hf;
-            wire w0_load = w0_access & (w0_bank == b);
-            wire lane_load = w1_take & (w1_bank == b);
-            wire gclk_w0_lo;
-            wire gclk_w0_hi;
-            wire gclk_w0_ctl;
-            wire gclk_lane_lo;
-            wire gclk_lane_hi;
-            wire gclk_lane_ctl;
+            wire       w0_load = w0_access & (w0_bank == b);
+            wire       lane_load = w1_take & (w1_bank == b);
+            wire [3:0] select_next = {(next_r1 == b) & ~w0_load, (next_r0 == b) & ~w0_load,
+                                      (next_w1 == b) & ~w0_load, w0_load};
+            reg        lane_select;
+            wire       w1_write = lane_select & lane_valid[b];
+            wire [1:0] gclk_w0;
+            wire [1:0] gclk_lane;
+            wire       gclk_lane_ctl;
 
             assign w1_write_bank[b] = w1_write;
-            assign sram_enable[b] = (sel_w0 & w0_bank_valid[b]) | w1_write | r0_read | r1_read;
-            assign sram_write[b]  = (sel_w0 & w0_bank_valid[b]) | w1_write;
-            assign sram_addr[8*b +: 8] = sel_w0 ? w0_bank_row[8*b +: 8] :
-                                         sel_w1 ? lane_row[8*b +: 8] :
-                                         sel_r0 ? r0_read_row : r1_read_row;
-            assign sram_wdata[128*b +: 128] = sel_w0 ? w0_bank_data[128*b +: 128] : lane_data[128*b +: 128];
-            assign sram_mask[128*b +: 128] = {{32{dword_mask[3]}}, {32{dword_mask[2]}},
-                                              {32{dword_mask[1]}}, {32{dword_mask[0]}}};
-
-            // W0 bank register
-            clock_gate u_gate_w0_lo (.clk(clk), .enable(w0_load), .test_enable(scan_en), .gated_clk(gclk_w0_lo));
-            clock_gate u_gate_w0_hi (.clk(clk), .enable(w0_load), .test_enable(scan_en), .gated_clk(gclk_w0_hi));
-            clock_gate u_gate_w0_ctl (.clk(clk), .enable(w0_load), .test_enable(scan_en), .gated_clk(gclk_w0_ctl));
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
-                    w0_bank_valid[b] <= 1'b0;
+                    lane_select <= 1'b0;
                 else
-                    w0_bank_valid[b] <= w0_load;
+                    lane_select <= select_next[1];
             end
 
-            always @(posedge gclk_w0_ctl or negedge rst_n) begin
-                if (!rst_n) begin
-                    w0_bank_row[8*b +: 8]  <= 8'd0;
-                    w0_bank_mask[4*b +: 4] <= 4'd0;
-                end else begin
-                    w0_bank_row[8*b +: 8]  <= w0_row;
-                    w0_bank_mask[4*b +: 4] <= w0_mask;
-                end
-            end
+            // W0 bank register
+            clock_gate u_gate_w0_lo (.clk(clk), .enable(w0_load), .test_enable(scan_en), .gated_clk(gclk_w0[0]));
+            clock_gate u_gate_w0_hi (.clk(clk), .enable(w0_load), .test_enable(scan_en), .gated_clk(gclk_w0[1]));
 
-            always @(posedge gclk_w0_lo or negedge rst_n) begin
+            always @(posedge gclk_w0[0] or negedge rst_n) begin
                 if (!rst_n)
                     w0_bank_data[128*b +: 64] <= 64'd0;
                 else
                     w0_bank_data[128*b +: 64] <= w0_data[63:0];
             end
 
-            always @(posedge gclk_w0_hi or negedge rst_n) begin
+            always @(posedge gclk_w0[1] or negedge rst_n) begin
                 if (!rst_n)
                     w0_bank_data[128*b+64 +: 64] <= 64'd0;
                 else
@@ -361,8 +317,8 @@ module stage_xbar (
             end
 
             // W1 lane
-            clock_gate u_gate_lane_lo (.clk(clk), .enable(lane_load), .test_enable(scan_en), .gated_clk(gclk_lane_lo));
-            clock_gate u_gate_lane_hi (.clk(clk), .enable(lane_load), .test_enable(scan_en), .gated_clk(gclk_lane_hi));
+            clock_gate u_gate_lane_lo (.clk(clk), .enable(lane_load), .test_enable(scan_en), .gated_clk(gclk_lane[0]));
+            clock_gate u_gate_lane_hi (.clk(clk), .enable(lane_load), .test_enable(scan_en), .gated_clk(gclk_lane[1]));
             clock_gate u_gate_lane_ctl (.clk(clk), .enable(lane_load), .test_enable(scan_en), .gated_clk(gclk_lane_ctl));
 
             always @(posedge clk or negedge rst_n) begin
@@ -376,47 +332,105 @@ module stage_xbar (
 
             always @(posedge gclk_lane_ctl or negedge rst_n) begin
                 if (!rst_n) begin
-                    lane_row[8*b +: 8]  <= 8'd0;
                     lane_slot[5*b +: 5] <= 5'd0;
                     lane_last[b]        <= 1'b0;
                 end else begin
-                    lane_row[8*b +: 8]  <= {w1_slot, w1_beat[4:2]};
                     lane_slot[5*b +: 5] <= w1_slot;
                     lane_last[b]        <= w1_last;
                 end
             end
 
-            always @(posedge gclk_lane_lo or negedge rst_n) begin
+            always @(posedge gclk_lane[0] or negedge rst_n) begin
                 if (!rst_n)
                     lane_data[128*b +: 64] <= 64'd0;
                 else
                     lane_data[128*b +: 64] <= w1_data[63:0];
             end
 
-            always @(posedge gclk_lane_hi or negedge rst_n) begin
+            always @(posedge gclk_lane[1] or negedge rst_n) begin
                 if (!rst_n)
                     lane_data[128*b+64 +: 64] <= 64'd0;
                 else
                     lane_data[128*b+64 +: 64] <= w1_data[127:64];
+            end
+
+            // macro controls
+            // each macro takes its select, row, mask and write state from
+            // registers of its own, because the lo and hi macros of a bank
+            // sit about 1.1 mm apart and one register cannot be near both.
+            // The copies are kept, since synthesis merges equal flip-flops.
+            for (h = 0; h < 2; h = h + 1) begin : gen_macro
+                reg [3:0] select;
+                reg       w0_pending;
+                reg       lane_full;
+                reg [7:0] w0_row_copy;
+                reg [1:0] w0_mask_copy;
+                reg [7:0] lane_row_copy;
+                wire      write = (select[0] & w0_pending) | (select[1] & lane_full);
+                wire [1:0] dword_mask = select[0] ? w0_mask_copy : 2'b11;
+
+                (* keep *)
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        select     <= 4'd0;
+                        w0_pending <= 1'b0;
+                        lane_full  <= 1'b0;
+                    end else begin
+                        select     <= select_next;
+                        w0_pending <= w0_load;
+                        if (lane_load)
+                            lane_full <= 1'b1;
+                        else if (w1_write)
+                            lane_full <= 1'b0;
+                    end
+                end
+
+                (* keep *)
+                always @(posedge gclk_w0[h] or negedge rst_n) begin
+                    if (!rst_n) begin
+                        w0_row_copy  <= 8'd0;
+                        w0_mask_copy <= 2'd0;
+                    end else begin
+                        w0_row_copy  <= w0_row;
+                        w0_mask_copy <= w0_mask[2*h +: 2];
+                    end
+                end
+
+                (* keep *)
+                always @(posedge gclk_lane[h] or negedge rst_n) begin
+                    if (!rst_n)
+                        lane_row_copy <= 8'd0;
+                    else
+                        lane_row_copy <= {w1_slot, w1_beat[4:2]};
+                end
+
+                assign sram_enable[2*b+h] = write | (select[2] & r0_read_en) | (select[3] & r1_read_en);
+                assign sram_write[2*b+h]  = write;
+                assign sram_addr[8*(2*b+h) +: 8] = select[0] ? w0_row_copy :
+                                                   select[1] ? lane_row_copy :
+                                                   select[2] ? r0_read_row : r1_read_row;
+                assign sram_wdata[64*(2*b+h) +: 64] = select[0] ? w0_bank_data[64*(2*b+h) +: 64] :
+                                                                  lane_data[64*(2*b+h) +: 64];
+                assign sram_mask[64*(2*b+h) +: 64] = {{32{dword_mask[1]}}, {32{dword_mask[0]}}};
             end
         end
     endgenerate
 
     sram_256x64 bank0_lo (.clk(clk), .enable(sram_enable[0]), .write(sram_write[0]), .addr(sram_addr[7:0]),
                           .wdata(sram_wdata[63:0]), .mask(sram_mask[63:0]), .rdata(bank0_lo_rdata));
-    sram_256x64 bank0_hi (.clk(clk), .enable(sram_enable[0]), .write(sram_write[0]), .addr(sram_addr[7:0]),
+    sram_256x64 bank0_hi (.clk(clk), .enable(sram_enable[1]), .write(sram_write[1]), .addr(sram_addr[15:8]),
                           .wdata(sram_wdata[127:64]), .mask(sram_mask[127:64]), .rdata(bank0_hi_rdata));
-    sram_256x64 bank1_lo (.clk(clk), .enable(sram_enable[1]), .write(sram_write[1]), .addr(sram_addr[15:8]),
+    sram_256x64 bank1_lo (.clk(clk), .enable(sram_enable[2]), .write(sram_write[2]), .addr(sram_addr[23:16]),
                           .wdata(sram_wdata[191:128]), .mask(sram_mask[191:128]), .rdata(bank1_lo_rdata));
-    sram_256x64 bank1_hi (.clk(clk), .enable(sram_enable[1]), .write(sram_write[1]), .addr(sram_addr[15:8]),
+    sram_256x64 bank1_hi (.clk(clk), .enable(sram_enable[3]), .write(sram_write[3]), .addr(sram_addr[31:24]),
                           .wdata(sram_wdata[255:192]), .mask(sram_mask[255:192]), .rdata(bank1_hi_rdata));
-    sram_256x64 bank2_lo (.clk(clk), .enable(sram_enable[2]), .write(sram_write[2]), .addr(sram_addr[23:16]),
+    sram_256x64 bank2_lo (.clk(clk), .enable(sram_enable[4]), .write(sram_write[4]), .addr(sram_addr[39:32]),
                           .wdata(sram_wdata[319:256]), .mask(sram_mask[319:256]), .rdata(bank2_lo_rdata));
-    sram_256x64 bank2_hi (.clk(clk), .enable(sram_enable[2]), .write(sram_write[2]), .addr(sram_addr[23:16]),
+    sram_256x64 bank2_hi (.clk(clk), .enable(sram_enable[5]), .write(sram_write[5]), .addr(sram_addr[47:40]),
                           .wdata(sram_wdata[383:320]), .mask(sram_mask[383:320]), .rdata(bank2_hi_rdata));
-    sram_256x64 bank3_lo (.clk(clk), .enable(sram_enable[3]), .write(sram_write[3]), .addr(sram_addr[31:24]),
+    sram_256x64 bank3_lo (.clk(clk), .enable(sram_enable[6]), .write(sram_write[6]), .addr(sram_addr[55:48]),
                           .wdata(sram_wdata[447:384]), .mask(sram_mask[447:384]), .rdata(bank3_lo_rdata));
-    sram_256x64 bank3_hi (.clk(clk), .enable(sram_enable[3]), .write(sram_write[3]), .addr(sram_addr[31:24]),
+    sram_256x64 bank3_hi (.clk(clk), .enable(sram_enable[7]), .write(sram_write[7]), .addr(sram_addr[63:56]),
                           .wdata(sram_wdata[511:448]), .mask(sram_mask[511:448]), .rdata(bank3_hi_rdata));
 
     // W1 slot completion, once no lane holds a beat of the slot
