@@ -997,16 +997,24 @@ puts "cts: $trimmed trim steps at the sram taps"
 # made the channel B macros the latest sinks at 3.039 ns). Making a cell
 # faster or removing one keeps the placement legal, so a last pass takes
 # only such steps, with no legalization after it. On cts 8 the arrivals
-# printed right after this pass were up to 0.46 ns earlier than those of the
-# stage's report after the next estimate_parasitics, which points to the
-# resized cells' nets losing their wire estimate in replace_cell; the
-# report's figures are the ones to read.
+# read during that pass were up to 0.46 ns earlier than after the next full
+# estimate_parasitics (a test on cts 8 found that a net's own estimate after
+# an edit misses 15 to 20 ps a cell that the full estimate adds), so the pass
+# is repeated after a full estimate until it takes no step.
 set late_steps 0
-foreach tap $sram_taps {
-    set iterm [[$block findInst $tap] findITerm A]
-    set pins [dict get $tap_pins $tap]
-    while {[latest $pins] > $target + 0.03 && $late_steps < 100 && [trim_step $iterm $pins $target]} {
-        incr late_steps
+for {set pass 0} {$pass < 4} {incr pass} {
+    set pass_steps 0
+    foreach tap $sram_taps {
+        set iterm [[$block findInst $tap] findITerm A]
+        set pins [dict get $tap_pins $tap]
+        while {[latest $pins] > $target + 0.03 && $pass_steps < 100 && [trim_step $iterm $pins $target]} {
+            incr pass_steps
+        }
+    }
+    incr late_steps $pass_steps
+    estimate_parasitics -placement
+    if {!$pass_steps} {
+        break
     }
 }
 puts "cts: $late_steps faster steps at late sram taps after the last legalization"

@@ -1,9 +1,50 @@
 set input $::env(NFE_BUILD)/2_pdn.odb
 source flow/load.tcl
 
+# channel density
+# the channels between facing macro rows carry the crossbar buses and the
+# nets that go round a row, and repair, the clock tree and the sram diodes
+# later add about 40,000 um2 of buffers to each (grt 6: channels at 37 to 44%
+# after global placement, 58 to 78% after global route). Grt 6 overflowed
+# in 717 gcells, most of them in and above channel C east, where unit logic
+# that serves no macro had been packed. A partial blockage scales the
+# density that global placement allows in a channel: channels A and B keep
+# 80% of it, so that the crossbar stays at its banks, and channel C 60%.
+set dbu [$block getDbUnitsPerMicron]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach lower_inst $macros {
+    set lower [$lower_inst getBBox]
+    foreach upper_inst $macros {
+        set upper [$upper_inst getBBox]
+        set gap [expr {([$upper yMin] - [$lower yMax]) / double($dbu)}]
+        if {[$lower xMin] != [$upper xMin] || [$lower xMax] != [$upper xMax] || $gap < 100 || $gap > 250} {
+            continue
+        }
+        set density [expr {[string match u_stage_xbar.* [$lower_inst getName]] ? 80 : 60}]
+        set region [list [expr {[$lower xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu)}] \
+            [expr {[$upper xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu)}]]
+        create_blockage -region $region -max_density $density
+        puts "gpl: channel $region, partial blockage of $density%"
+    }
+}
+
 # timing-driven placement is off, because the unstitched scan paths and the
 # unbuffered reset and enable trees make its early timing meaningless
 global_placement -density 0.55 -pad_left 1 -pad_right 1
+
+# the detailed placer takes any blockage that is not soft as a hard one
+# and spent over half an hour moving every cell out of the channels, so the
+# partial blockages go once global placement has used them
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # chains
 # 0 to 7 take clk_core in eight slices from west to east, 8 clk_sd, 9 clk_ring

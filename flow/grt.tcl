@@ -134,30 +134,13 @@ detailed_placement
 check_placement -verbose
 
 # route
-# the overflow left after ten rounds lies in gcells that straddle a macro's
-# edge, where the macro blocks Metal2 to Metal4 in part of the cell and the
-# router sees no track at all. Later rounds took three minutes each and did
-# not clear it, so the stage goes on with a small remainder, which detailed
-# routing resolves on real tracks, and stops on a larger one.
+# the first route only guides repair, and goes on with up to 1,000
+# overflowed gcells. The route after repair gets 30 rounds, and detailed
+# routing starts only if it leaves no overflow (route.tcl).
 set reports $::env(NFE_BUILD)/reports
 file mkdir $reports
 file delete -force $reports/5_grt_congestion.rpt $reports/5_grt_congestion_repair.rpt
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/5_grt_congestion.rpt -verbose
-proc overflow_of {report} {
-    set total 0
-    set cells 0
-    if {[file exists $report]} {
-        set file [open $report]
-        foreach line [split [read $file] "\n"] {
-            if {[regexp {overflow:([0-9]+)} $line -> overflow]} {
-                incr total $overflow
-                incr cells
-            }
-        }
-        close $file
-    }
-    return [list $total $cells]
-}
 lassign [overflow_of $reports/5_grt_congestion.rpt] overflow overflow_cells
 puts "grt: overflow $overflow in $overflow_cells gcells"
 if {$overflow > 1000} {
@@ -183,13 +166,19 @@ report_tns -min -digits 3
 # design is repaired again after it. A hold margin of 0.03 ns left 20
 # endpoints at the fast corner at sign-off.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# endpoints of route 1 spread by about 0.36 ns between the global-route
+# estimate and sign-off, and at a margin of 0.3 ns only 34 that passed the
+# estimate failed sign-off, against 135 at none (runs/correlation.rst)
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.06
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/5_grt_congestion_repair.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_grt_congestion_repair.rpt
 lassign [overflow_of $reports/5_grt_congestion_repair.rpt] overflow overflow_cells
 puts "grt: overflow $overflow in $overflow_cells gcells after repair"
+set file [open $reports/5_grt_overflow.txt w]
+puts $file "$overflow $overflow_cells"
+close $file
 check_placement -verbose
 
 # antennas

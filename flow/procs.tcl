@@ -104,3 +104,20 @@ proc tree_timing {} {
     uplevel #0 source flow/nfe.sdc
     set_propagated_clock [all_clocks]
 }
+
+# total overflow and overflowed gcells in a congestion report of global_route
+proc overflow_of {report} {
+    set total 0
+    set cells 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {overflow:([0-9]+)} $line -> overflow]} {
+                incr total $overflow
+                incr cells
+            }
+        }
+        close $file
+    }
+    return [list $total $cells]
+}

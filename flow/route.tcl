@@ -8,6 +8,19 @@ set_propagated_clock [all_clocks]
 
 set reports $::env(NFE_BUILD)/reports
 file mkdir $reports
+
+# detailed routing starts only from a global route without overflow, since
+# route 2 (813 overflowed gcells) stalled near 930 violations in them
+set congestion $reports/5_grt_overflow.txt
+if {![file exists $congestion]} {
+    error "route: $congestion is missing"
+}
+set file [open $congestion]
+lassign [read $file] overflow overflow_cells
+close $file
+if {![string is integer -strict $overflow] || $overflow > 0} {
+    error "route: global route left overflow $overflow in $overflow_cells gcells"
+}
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set route_arguments [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments

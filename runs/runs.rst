@@ -325,6 +325,27 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - 1,480 after pass 6
      - 
      - 
+   * - place 14
+     - commit 55efad0 (per-macro controls), layer RC of commit daef54e,
+       channel partial blockages (build s6)
+     - detailed placement
+     - -1.100
+     - -85.3
+     - not run
+     - not run
+     - not run
+     - 2,775,786
+     - 57%
+   * - cts 9
+     - place 14, clock tree stage with the repeated last pass (build s6)
+     - tree, fanout split, repair, SRAM trim (``place_rc.rst``)
+     - -1.712
+     - -972.8
+     - +0.012
+     - not run
+     - not run
+     - 3,040,273
+     - 62%
 
 Place 13 is the current placed design and meets the placed bound of
 -0.375 ns with +0.005 ns, and its slot claim has +0.683 ns. Place 9 met
