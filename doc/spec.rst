@@ -667,7 +667,9 @@ The RTL is frozen at commit b37e6af: the files under ``rtl/`` as they stand
 there, with ``NUM_TAGS`` at 16. Synthesized by the flow, its cells (without
 the synthesis buffers) and macros take 2,243,722 um2, and 46% utilization at
 an aspect of 0.625 gives a core of 2793.60 x 1746.36 um and, with margins of
-21 sites and 3 rows, a die of 2813.76 x 1769.04 um (4,977,654 um2).
+21 sites and 3 rows, a die of 2813.76 x 1769.04 um (4,977,654 um2). The floorplan
+keeps this outline through later RTL changes, which move the utilization
+slightly (46.1% with the changes below).
 
 From the freeze on, a change under ``rtl/`` needs a reason from a report, a
 review finding or a failing test, named in its commit message and listed
@@ -676,9 +678,9 @@ that they show come from the clock tree, repair buffering and the reset
 trees, which the flow stages address (``runs/route.rst``). The slot claim's
 shortfall against the 2.0 ns kept for revision A stays open after three
 attempts, and no RTL change for it is made at the freeze. The gate-level
-simulation of route 1's sign-off run fails on both netlists while the RTL
-passes the same bench; its cause is not traced, and should it lie in the
-RTL, that failing test is the reason for a change after the freeze.
+simulation of route 1's sign-off run failed on both netlists while the RTL
+passed the same bench. Its cause was an out-of-range part-select in
+``read_port`` (``runs/gatesim.rst``), which is the second change below.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -699,6 +701,15 @@ RTL, that failing test is the reason for a change after the freeze.
        be near both. No cycle changes; 112 flip-flops are added. The bench,
        coverage and mutant checks pass as before (``bench_page_cycles`` 275,
        survivors 1, 6, 15 and 97)
+   * - ``read_port`` finds the oldest unread beat and the next head bank from
+       two-bit order positions (``candidate_position``, ``head_following``)
+       instead of a sum inside the part-select
+     - route 1's gate-level simulation: a sum inside the part-select is 32
+       bits wide and indexed past ``order`` once the order wrapped. Verilator
+       wraps it, as the design means, and synthesis read zero, so R0 asked
+       for the wrong bank and the ``disable`` and ``ring`` runs stalled on
+       the netlist only. With the change all 48 runs of the synthesized
+       netlist pass
 
 
 Late changes

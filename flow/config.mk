@@ -28,9 +28,6 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 export REMOVE_ABC_BUFFERS = 1
-export CORE_UTILIZATION = 46
-# height over width, for a core 1.6 times as wide as it is tall
-export CORE_ASPECT_RATIO = 0.625
 
 # placement and repair
 export SETUP_SLACK_MARGIN = 0.0

@@ -8,8 +8,10 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 write_verilog $::env(NFE_BUILD)/2_floorplan.v
 
 # core size
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
+# the outline was fixed at the RTL freeze, from 46% utilization of the frozen
+# netlist at an aspect of 0.625, and a later RTL change keeps it. Sized from
+# the netlist, the 112 flops of the per-macro controls gave build s6 a die of
+# 2818.08 x 1772.82 um, over the locked die area.
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -17,9 +19,8 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {$area / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
+set core_width 2793.60
+set core_height 1746.36
 
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
@@ -28,7 +29,7 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "floorplan: cells and macros %.0f um2, core %.2f x %.2f um" $area $core_width $core_height]
+puts [format "floorplan: cells and macros %.0f um2, core %.2f x %.2f um, %.1f%% utilization" $area $core_width $core_height [expr {100.0 * $area / ($core_width * $core_height)}]]
 
 # tracks
 # one grid of 0.48 by 0.42 on Metal1 to Metal5 matches the cells' pins, where

@@ -50,6 +50,11 @@ module read_port (
     wire        read_waiting = (grant_state == ADDRESSED);
     wire        read_direct = allocate & (gen_bank == grant_bank);
     reg  [1:0]  head_bank;
+
+    // order positions wrap in two bits. A sum inside the part-select would be
+    // 32 bits wide and index past order, which Verilator wraps and synthesis
+    // reads as zero.
+    wire [1:0]  head_following = order_head + 2'd1;
     wire [1:0]  head_state = entry_state[2*head_bank +: 2];
     wire        pop = (order_count != 3'd0) & (head_state == FULL) & out_ready;
 
@@ -57,6 +62,7 @@ module read_port (
     wire       read_now = read_waiting | read_direct;
     wire [1:0] gen_bank_next = request_take ? req_beat[1:0] : gen_bank + {1'b0, allocate};
     wire       gen_active_next = request_take | (gen_active & ~(allocate & gen_last));
+    reg  [1:0] candidate_position;
     reg  [1:0] candidate_bank;
     reg        candidate_unread;
     integer    k;
@@ -66,7 +72,8 @@ module read_port (
         want_valid = 1'b0;
         want_bank  = 2'd0;
         for (k = 3; k >= 0; k = k - 1) begin
-            candidate_bank   = order[2*(order_head + k[1:0]) +: 2];
+            candidate_position = order_head + k[1:0];
+            candidate_bank   = order[2*candidate_position +: 2];
             candidate_unread = (k < order_count) & (entry_state[2*candidate_bank +: 2] == ADDRESSED) &
                                ~(read_now & (grant_bank == candidate_bank));
             if (candidate_unread) begin
@@ -124,7 +131,7 @@ module read_port (
             if ((order_count == 3'd0) | (pop & (order_count == 3'd1)))
                 head_bank <= gen_bank;
             else if (pop)
-                head_bank <= order[2*(order_head + 2'd1) +: 2];
+                head_bank <= order[2*head_following +: 2];
             if (allocate & ~pop)
                 order_count <= order_count + 3'd1;
             else if (pop & ~allocate)

@@ -1580,14 +1580,20 @@ module nfe_tb;
     mode_nvme = nvme;
 
     // a falling edge is needed, because flops start in a random state and an
-    // asynchronous reset acts only on its edge
+    // asynchronous reset acts only on its edge. It comes before the first clock
+    // edge, so that no check judges the start state. A reset synchronizer may
+    // start at 0 and then pass no edge, so scan_mode routes the port resets
+    // past the synchronizers for that edge.
     rst_core_n = 1;
     rst_sd_n = 1;
     rst_ring_n = 1;
-    #5;
+    scan_mode = 1;
+    #0.5;
     rst_core_n = 0;
     rst_sd_n = 0;
     rst_ring_n = 0;
+    #0.1;
+    scan_mode = 0;
     #(200 + $urandom_range(50));
     rst_ring_n = 1;
     #($urandom_range(30));
