@@ -7,7 +7,11 @@ whose stage macros take their controls from registers of their own. Its
 global placement also holds the channels between facing macro rows to a
 share of the density. It ran at eight threads: synthesis, floorplan and
 global placement, then place 14 (35 min) and cts 9 (33 min), and grt 7 at
-six threads.
+six threads. Its floorplan was still sized from the netlist, and the 112
+added flops made the die 2818.08 x 1772.82 um, over the locked die area of
+the freeze. The floorplan now keeps the frozen outline (commit 0e616ad).
+The RTL of s6 also lacks the ``read_port`` fix of that commit
+(``gatesim.rst``).
 
 Channel density
 ---------------
@@ -127,6 +131,16 @@ The tree stage copies a gate for each part of the array that its registers
 reach, and every copy hangs on the one enable net, here driven by an
 ``o21ai_1`` across three parts. The tree stage runs no ``repair_design``, so
 the slew is left to the global-route stage.
+
+Global route
+------------
+
+Grt 7 reached the repair at global-route parasitics and was stopped there.
+Before repair the worst setup slack was -3.802 ns (TNS -934.4 ns) and hold
+-0.249 ns. ``repair_design`` took it to -2.060 ns with 3,329 failing
+endpoints, and ``repair_timing`` with its 0.3 ns margin then printed nothing
+past its first line in an hour, so the run was stopped. No congestion after
+repair was measured.
 
 Not done
 --------

@@ -346,6 +346,17 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,040,273
      - 62%
+   * - grt 7
+     - cts 9, global route stage of commit 1c023ea (six threads)
+     - first global route, electrical repair; stopped in setup repair after
+       an hour
+     - -2.060 after electrical repair (-3.802 before)
+     - -631.9
+     - -0.249 before repair
+     - 358 in the first route
+     - not run
+     - 
+     - 
 
 Place 13 is the current placed design and meets the placed bound of
 -0.375 ns with +0.005 ns, and its slot claim has +0.683 ns. Place 9 met
