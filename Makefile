@@ -10,6 +10,7 @@ all: place
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/views.mk
 
 function:
 	signoff run signoff/nfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
