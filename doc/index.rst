@@ -6,5 +6,6 @@ NFE
 
    spec
    interface
+   integration
    design_review
    protocol_models
