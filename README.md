@@ -8,38 +8,40 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 
 **The design is not signed off.** The sign-off command ran in full on route 1, the first detailed route (`runs/signoff_route1.rst`): 25 checks pass, DRC, LVS, routing, power and IR drop among them, and gatesim, slack, electrical, antenna and record fail (`SIGNOFF FAIL`). Setup misses by 2.20 ns. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates.
 
-**The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
+**The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Two changes are listed there: per-macro control registers for the stage macros (route 1's worst sign-off path) and a part-select fix in `read_port` (route 1's gate-level simulation failures). At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | +0.005 ns (TNS 0) after placement, met; -0.130 ns after the clock tree (cts 6); -1.080 ns at global-route parasitics after repair (grt 6); -2.203 ns (TNS -690.9 ns) at sign-off on route 1 | place 13, cts 6, grt 6, route 1 (`runs/runs.rst`) |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | -2.203 ns (TNS -690.9 ns) at sign-off on route 1. With the flow's layer RC set from that extraction (its estimate of route 1 within 18 ps of sign-off's): -1.100 ns after placement, not met; -1.712 ns after the clock tree; -2.060 ns at global route after electrical repair. Earlier figures at the platform's RC (+0.005 ns placed, place 13) read about 1.5 ns optimistic | route 1, place 14, cts 9, grt 7 (`runs/runs.rst`, `runs/correlation.rst`, `runs/place_rc.rst`) |
 | hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.022 ns at sign-off on route 1 (20 endpoints); -0.100 ns at global-route parasitics in grt 6 | route 1, grt 6 |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | slow corner, placement estimate: 3.039 ns and 0.682 ns on cts 7 (the tree of route 2), failing on the SRAM taps; 2.956 ns and 0.599 ns on cts 8, which passes at every corner but is not routed | cts 7, cts 8 (`runs/clock_tree.rst`) |
-| outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.0% at floorplan, 61% after the clock tree, 61% routed | frozen RTL, route 1 |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | slow corner, placement estimate at sign-off's layer RC: 3.368 ns and 0.941 ns on cts 9, failing (typ 2.189 and 0.549 ns, fast 1.576 and 0.432 ns, passing). Cts 8 passed with 2.956 and 0.599 ns at the platform's clock wire estimate, which was 25% low | cts 9 (`runs/place_rc.rst`), cts 8 (`runs/clock_tree.rst`) |
+| outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.0% at floorplan, 61% after the clock tree, 61% routed; the floorplan keeps this outline after the RTL changes (46.1%) | frozen RTL, route 1, commit 0e616ad |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
-| global route without overflow | | 298 overflowed gcells after repair (grt 4), which route 1 resolved (0 router violations after its first pass); 813 in grt 6, and route 2 stalled near 930 violations in the SRAM channels | grt 4, grt 6, routes 1 and 2 (`runs/route.rst`) |
+| global route without overflow | | 298 overflowed gcells after repair (grt 4), which route 1 resolved (0 router violations after its first pass); 813 in grt 6, and route 2 stalled near 930 violations in the SRAM channels; with the channels held to part of the placement density, 358 in the first global route of grt 7 (769 in grt 6), after repair not measured. Detailed routing now starts only without overflow | grt 4, grt 6, grt 7, routes 1 and 2 (`runs/route.rst`, `runs/place_rc.rst`) |
 | static IR drop <= 3% per rail | | 0.083% on VDD and 0.072% on VSS at sign-off, from the feed points of `signoff/power_sources.toml` | route 1 |
-| about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | 52,358 without synthesis buffers at NUM_TAGS 16 (112,180 with them) | synthesis, commit b37e6af |
+| about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | 52,358 without synthesis buffers at NUM_TAGS 16 (112,180 with them); 112 flops more after the RTL changes | synthesis, commits b37e6af and 55efad0 |
 | 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, commit b37e6af |
-| bench, coverage and mutants | every run passes, 90% of lines and branches | all 12 runs pass; 98.96% of lines, 97.81% of branches; mutants 27 of 30 and 19 of 20 caught | sign-off function checks, commits b37e6af and 0301d70 |
+| bench, coverage and mutants | every run passes, 90% of lines and branches | all runs pass; coverage passes; mutants 27 of 30 and 19 of 20 caught, survivors 1, 6, 15 and 97 | sign-off function checks, commits b37e6af, 0301d70 and 55efad0 |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
-| slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.683 ns after placement, not met | place 13 |
+| slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.085 ns after placement at sign-off's layer RC, not met (+0.683 ns at the platform's RC) | place 14, place 13 |
 | scan, ten chains | every chain shifts | all ten chains (14,875 flops) shift unchanged through the final netlist of route 1 (`scripts/scan_shift.py`) | route 1 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on route 1: 25 checks pass (DRC, LVS, routing, power 109.5 mW, IR drop among them); gatesim, slack, electrical, antenna and record fail | route 1 (`runs/signoff_route1.rst`) |
 
 ## Open items
 
-- Sign-off on route 1 fails on slack (setup -2.203 ns, hold -0.022 ns, recovery in shift -0.741 ns), electrical (226 slew, 55 capacitance and 59 fanout misses at the slow corner), antenna (5 nets), gatesim (both netlists fail most bench runs; the cause is not found) and record (the run lacked `--record`). Where each comes from is in `runs/signoff_route1.rst`.
-- The flow changes for those causes (fanout split of the tree, SRAM trim, reset trees of `sg13g2_buf_8`, repair with margins) are in cts 7 and grt 6 (`runs/clock_tree.rst`, `runs/route.rst`). Grt 6 ends at -1.080 ns at global-route parasitics with 813 overflowed gcells, and its detailed route (route 2) stalled near 930 violations in the channels between the SRAM rows, so it has no GDS or sign-off run.
-- The repair on the routed database (`make eco`, `runs/eco.rst`) matches sign-off's timing and took route 1 from -2.203 to -1.116 ns before rerouting, but its reroute did not converge.
-- Clock: the SRAM taps end late after legalization. Cts 7, the tree of route 2, fails insertion delay (3.039 ns) and skew (0.682 ns) at the slow corner; cts 8, with a last pass of faster steps, passes the clock report at every corner (0.599 ns of skew) but is not routed.
-- The slot claim has +0.683 ns after placement against +2.0 ns, after three changes: registered claim inputs, a placement region for `slot_mgr` (global placement diverged with it), and the free column gap.
+- Sign-off has run in full only on route 1 (`SIGNOFF FAIL`: slack, electrical, antenna, gatesim, record). Its misses and their causes are in `runs/signoff_route1.rst` and the `route1_*` rows of `signoff/pending`.
+- The flow's layer RC now follows sign-off's extraction (`runs/correlation.rst`). At those values the placed design misses the placed bound (-1.100 ns in place 14), led by logic depth in `cmd_exec` (issue decode to the entry flags), `cpl_align` and `host_dma`, and the clock tree misses insertion delay and skew at the slow corner (3.368 and 0.941 ns in cts 9). Both need work ahead of any further routing.
+- Global route: the channel partial blockages halved the first route's overflow (358 against 769), but grt 7's setup repair did not finish in an hour and no route after repair exists at the new RC.
+- The enables of the clock-gate copies share one net across the array (cts 9's worst path, a weak gate at 3.7 ns of slew); the tree stage runs no electrical repair.
+- Gate-level simulation: the cause of route 1's failures is fixed (`runs/gatesim.rst`), and the synthesized netlist of the fix passes all 48 runs. No final netlist of the fixed RTL exists yet.
+- The repair on the routed database (`make eco`, `runs/eco.rst`) has no converged reroute on record yet.
+- The slot claim has +0.085 ns after placement at the new RC against +2.0 ns.
 - Mutants 1, 6, 15 and 97 survive. 6, 15 and 97 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
-- `make signoff` has not been run end to end from a clean checkout: route 2's clock tree, global route and detailed route ran through `make`, and its final stage and every sign-off run were started by hand with the same scripts.
+- `make signoff` has not been run end to end from a clean checkout, and revisions A and B have not been built.
 
 ## Building and testing
 
