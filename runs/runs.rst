@@ -357,9 +357,22 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 
      - 
+   * - place 15
+     - commit 0e616ad (read_port fix, frozen outline), build s7
+     - detailed placement
+     - -1.182
+     - -92.2
+     - not run
+     - not run
+     - not run
+     - 2,775,651
+     - 57% (46.1% at floorplan)
 
-Place 13 is the current placed design and meets the placed bound of
--0.375 ns with +0.005 ns, and its slot claim has +0.683 ns. Place 9 met
+Place 15 is the current placed design, at sign-off's layer RC. Only
+``cmd_exec`` misses (-1.180 ns at ``entry_be_sent``); ``cpl_align`` has
+-0.100 ns and every other unit is met. Its slot claim has +0.064 ns. Place
+13, at the platform's RC, met the placed bound of -0.375 ns with +0.005 ns,
+and its slot claim had +0.683 ns. Place 9 met
 the bound with -0.238 ns. Its worst endpoints by unit::
 
    u_cmd_exec         -0.240  entry_xfer_pending[34]
