@@ -142,6 +142,45 @@ endpoints, and ``repair_timing`` with its 0.3 ns margin then printed nothing
 past its first line in an hour, so the run was stopped. No congestion after
 repair was measured.
 
+Build s7
+--------
+
+Build s7 repeats s6 on commit 0e616ad (the ``read_port`` fix and the frozen
+outline, 46.1% at the floorplan). Place 15 ends at -1.182 ns (TNS -92.2 ns),
+and only ``cmd_exec`` misses by more than 0.1 ns::
+
+   u_cmd_exec   -1.180  u_cmd_exec.entry_be_sent[51]$_DFF_PN0_/D
+   u_cpl_align  -0.100  u_cpl_align.al_data[115]$_DFF_PN0_/D
+   u_prp_walker  0.030  u_prp_walker.cache_row[66]$_DFF_PN0_/D
+
+Its slot claim has +0.064 ns. Cts 10 ends at -2.156 ns (TNS -781.3 ns,
+``issue_state`` to the back end's command register) and hold -0.008 ns, and
+its clock report repeats cts 9's miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest (ns)
+     - insertion delay (ns)
+     - skew (ns)
+     - verdict
+   * - slow
+     - 2.641
+     - 3.453
+     - 0.812
+     - FAIL: insertion delay and skew
+   * - typ
+     - 1.780
+     - 2.238
+     - 0.458
+     - PASS
+   * - fast
+     - 1.217
+     - 1.582
+     - 0.365
+     - PASS
+
 Not done
 --------
 

@@ -367,6 +367,16 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 2,775,651
      - 57% (46.1% at floorplan)
+   * - cts 10
+     - place 15, clock tree stage of commit 1c023ea (build s7, six threads)
+     - tree, fanout split, repair, SRAM trim
+     - -2.156
+     - -781.3
+     - -0.008
+     - not run
+     - not run
+     - 3,033,959
+     - 62%
 
 Place 15 is the current placed design, at sign-off's layer RC. Only
 ``cmd_exec`` misses (-1.180 ns at ``entry_be_sent``); ``cpl_align`` has
