@@ -14,11 +14,11 @@ The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | -2.203 ns (TNS -690.9 ns) at sign-off on route 1. With the flow's layer RC set from that extraction (its estimate of route 1 within 18 ps of sign-off's): -1.100 ns after placement, not met; -1.712 ns after the clock tree; -2.060 ns at global route after electrical repair. Earlier figures at the platform's RC (+0.005 ns placed, place 13) read about 1.5 ns optimistic | route 1, place 14, cts 9, grt 7 (`runs/runs.rst`, `runs/correlation.rst`, `runs/place_rc.rst`) |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | -2.203 ns (TNS -690.9 ns) at sign-off on route 1. With the flow's layer RC set from that extraction (its estimate of route 1 within 18 ps of sign-off's): -1.182 ns after placement (place 15, current RTL; -1.100 ns in place 14), not met; -2.156 ns after the clock tree (cts 10; -1.712 ns in cts 9); -2.060 ns at global route after electrical repair. Earlier figures at the platform's RC (+0.005 ns placed, place 13) read about 1.5 ns optimistic | route 1, place 15, cts 10, place 14, cts 9, grt 7 (`runs/runs.rst`, `runs/correlation.rst`, `runs/place_rc.rst`) |
 | hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.022 ns at sign-off on route 1 (20 endpoints); -0.100 ns at global-route parasitics in grt 6 | route 1, grt 6 |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | slow corner, placement estimate at sign-off's layer RC: 3.368 ns and 0.941 ns on cts 9, failing (typ 2.189 and 0.549 ns, fast 1.576 and 0.432 ns, passing). Cts 8 passed with 2.956 and 0.599 ns at the platform's clock wire estimate, which was 25% low | cts 9 (`runs/place_rc.rst`), cts 8 (`runs/clock_tree.rst`) |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | slow corner, placement estimate at sign-off's layer RC: 3.453 ns and 0.812 ns on cts 10 (current RTL), 3.368 ns and 0.941 ns on cts 9, failing (typ 2.189 and 0.549 ns, fast 1.576 and 0.432 ns, passing). Cts 8 passed with 2.956 and 0.599 ns at the platform's clock wire estimate, which was 25% low | cts 10, cts 9 (`runs/place_rc.rst`), cts 8 (`runs/clock_tree.rst`) |
 | outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.0% at floorplan, 61% after the clock tree, 61% routed; the floorplan keeps this outline after the RTL changes (46.1%) | frozen RTL, route 1, commit 0e616ad |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
 | global route without overflow | | 298 overflowed gcells after repair (grt 4), which route 1 resolved (0 router violations after its first pass); 813 in grt 6, and route 2 stalled near 930 violations in the SRAM channels; with the channels held to part of the placement density, 358 in the first global route of grt 7 (769 in grt 6), after repair not measured. Detailed routing now starts only without overflow | grt 4, grt 6, grt 7, routes 1 and 2 (`runs/route.rst`, `runs/place_rc.rst`) |
