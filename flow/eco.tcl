@@ -5,10 +5,10 @@ source flow/procs.tcl
 # timing and electrical repair on the routed database
 # the final database is timed with the sign-off command's own parasitics of
 # it (its parasitics check writes one SPEF a corner, with the capacitance
-# scaled for that corner), so the repair sees what sign-off sees. Repair
-# changes cells and their nets only; the cells that it does not touch keep
-# their places, and only the nets whose pins changed or moved lose their
-# wires and are routed again.
+# scaled for that corner), so the repair sees what sign-off sees. Only the
+# new and resized cells move, into room cleared of filler next to them, and
+# only the nets whose pins changed or moved lose their wires. Every other
+# wire stays, so the router's incremental mode leaves those nets alone.
 tree_timing
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.4
@@ -16,6 +16,12 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
+# sign-off parasitics
+# placement estimates are made first and then replaced by the SPEF. The
+# resizer then estimates only the nets that it changes, from placement,
+# where without a source it falls back on rebuilding trees from the global
+# routes and stops with RSZ-0074 on route 1.
+estimate_parasitics -placement
 set spef_dir $::env(ECO_SPEF_DIR)
 foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
     set spef $spef_dir/$view.spef
@@ -51,10 +57,9 @@ report_state "before repair, sign-off parasitics"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/6_eco_setup_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical_before.rpt
 
-# state before repair
-# each cell's master and place, and each signal net's pins, so that the
-# changed cells and nets are found afterwards
-remove_fillers
+# cells and nets before a change
+# each cell's master and place, each signal net's pins and the shape of its
+# wire, so that what a change touched is found afterwards
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -65,88 +70,311 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-set before_cells {}
-foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set before_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
+
+proc signal_nets {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
     }
-    dict set before_nets [$net getName] [net_pins $net]
+    return $nets
 }
 
-# repair
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin 0.03
+proc wire_shape {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    return "[$wire length] [$wire count]"
+}
 
-# only new and resized cells move in legalization
-set moving {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
-        lappend moving $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+proc snapshot {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set nets {}
+    foreach net [signal_nets] {
+        dict set nets [$net getName] [list [net_pins $net] [wire_shape $net] [$net getId]]
+    }
+    return [list $cells $nets]
+}
+
+# wires of the changed nets
+# a net whose pins changed, or which reaches a cell that is new, resized or
+# moved, loses its wire. So does a net that the resizer removed and made
+# again under its old name when it undid a move, which lost its wire with
+# the old net. Returns the names of those nets.
+proc remove_changed_wires {before} {
+    lassign $before cells nets
+    set changed_cells {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            dict set changed_cells $name 1
+        }
+    }
+    set rerouted {}
+    foreach net [signal_nets] {
+        set name [$net getName]
+        set changed [expr {![dict exists $nets $name] || [lindex [dict get $nets $name] 0] ne [net_pins $net] || [lindex [dict get $nets $name] 2] != [$net getId]}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {$changed} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend rerouted $name
+        }
+    }
+    puts "eco: [dict size $changed_cells] cells new, resized or moved, [llength $rerouted] nets lose their wires"
+    return $rerouted
+}
+
+# the nets that kept their wires must still have them, unchanged, after a
+# global or detailed route; the names of those that did not are returned
+proc changed_kept_wires {before rerouted} {
+    lassign $before cells nets
+    set kept [dict remove $nets {*}$rerouted]
+    set changed {}
+    foreach net [signal_nets] {
+        set name [$net getName]
+        if {[dict exists $kept $name] && [lindex [dict get $kept $name] 1] ne [wire_shape $net]} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+# room for new cells
+# fillers are indexed by row and by 10 um of x. The filler in a window
+# around a point is removed, the window growing until the filler in it is
+# three times the width asked for.
+proc index_fillers {} {
+    set ::fillers_at {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            set box [$inst getBBox]
+            dict lappend ::fillers_at "[$box yMin] [expr {[$box xMin] / 10000}]" $inst
+        }
     }
 }
-puts "eco: [llength $moving] new or resized cells"
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+
+proc clear_filler {x y width} {
+    set first_row [[lindex [$::block getRows] 0] getBBox]
+    set row_height [$first_row dy]
+    set row_y [expr {[$first_row yMin] + ($y - [$first_row yMin]) / $row_height * $row_height}]
+    foreach {reach rows} {12000 1 24000 1 48000 2 96000 3} {
+        set left [expr {$x - $reach}]
+        set right [expr {$x + $width + $reach}]
+        set found {}
+        set free 0
+        for {set row [expr {-$rows}]} {$row <= $rows} {incr row} {
+            set bottom [expr {$row_y + $row * $row_height}]
+            for {set bin [expr {$left / 10000 - 1}]} {$bin <= $right / 10000} {incr bin} {
+                if {![dict exists $::fillers_at "$bottom $bin"]} {
+                    continue
+                }
+                foreach inst [dict get $::fillers_at "$bottom $bin"] {
+                    set box [$inst getBBox]
+                    if {[$box xMax] > $left && [$box xMin] < $right} {
+                        lappend found "$bottom $bin" $inst
+                        incr free [$box getDX]
+                    }
+                }
+            }
+        }
+        if {$free >= 3 * $width} {
+            break
+        }
+    }
+    foreach {key inst} $found {
+        dict set ::fillers_at $key [lsearch -all -inline -not -exact [dict get $::fillers_at $key] $inst]
+        odb::dbInst_destroy $inst
+    }
+    return [expr {[llength $found] / 2}]
+}
+
+# set every placed cell other than the given ones LOCKED, or undo that
+proc lock_others {movers} {
+    set names {}
+    foreach inst $movers {
+        dict set names [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock {locked} {
+    foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
 }
 
-# nets to route again
-# a net whose pins changed, or which reaches a cell that moved or changed,
-# loses its wire
-set changed_cells {}
+# repair
+# setup first, then hold at the fast corner with margin, then slew,
+# capacitance and fanout at every corner, because the timing repair's
+# larger cells and buffers change the loads that the last step sees
+set before [snapshot]
+
+# repair_timing times a fully routed design from its detailed routes and
+# falls back on trees from the global routes, which stop it on route 1 with
+# RSZ-0074 (grant_r1, _144757_). The wire of the shortest two-pin net is
+# removed first, so that the resizer estimates the nets it changes from
+# placement. That net is routed again with the changed ones.
+set spare ""
+foreach net [signal_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+        if {$spare eq "" || [$wire length] < $spare_length} {
+            set spare $net
+            set spare_length [$wire length]
+        }
+    }
+}
+set spare [$spare getName]
+odb::dbWire_destroy [[$block findNet $spare] getWire]
+
+# the global router follows every change from here, so that it routes
+# again each net whose pins changed or moved to another gcell. Buffer
+# removal is left out, because the global router cannot join the routes of
+# the two nets that it merges (GRT-0703 on route 1).
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+repair_design -slew_margin 10 -cap_margin 10
+report_state "after timing and design repair, changed nets at placement estimate"
+
+# repair_design sizes its fanout buffers for slew alone, and on route 1 a
+# sg13g2_buf_1 driving 0.155 pF on the reset tree took 1.1 ns from setup.
+# Setup is repaired once more by sizing and pin swaps only, which adds no
+# cell.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap
+report_state "after repair, changed nets at placement estimate"
+
+# legalization
+# the fillers stay where no new or resized cell goes, every unchanged cell
+# is locked, and the movers are placed into the cleared room next to them
+set before_cells [lindex $before 0]
+set movers {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        dict set changed_cells $name 1
+    if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend movers $inst
     }
 }
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-                set changed 1
-                break
-            }
-        }
-    }
-    if {$changed} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
+index_fillers
+set cleared 0
+foreach inst $movers {
+    lassign [$inst getLocation] x y
+    incr cleared [clear_filler $x $y [[$inst getMaster] getWidth]]
 }
-puts "eco: [dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+puts "eco: [llength $movers] new or resized cells, $cleared fillers removed for them"
+set locked [lock_others $movers]
+detailed_placement
+unlock $locked
 
-set route_arguments [list -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_arguments
-lassign [antenna_rounds $route_arguments $reports/6_eco_antennas.rpt $reports/6_eco_drc.rpt] rounds antenna_nets markers
-puts "eco: $rounds rounds of antenna repair, $markers drc markers, $antenna_nets nets with antenna violations"
-
-# filler and names, as in the final stage
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fillers
 check_placement -verbose
+
+# global route of the changed nets
+# without -allow_congestion the incremental global route also reroutes every
+# net through a gcell that was over capacity before, and those nets lose
+# their detailed wires (3,232 in the first repair of route 1). With it, the
+# global router routes again the nets whose pins changed or moved and the
+# nets that the repair tried and gave back (206 on route 1, all within
+# 110 um of a changed cell), and removes their wires. The other changed nets
+# lose theirs afterwards and keep their guides.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
+set rerouted [remove_changed_wires $before]
+set tried [changed_kept_wires $before $rerouted]
+puts "eco: [llength $tried] more nets rerouted by the global router"
+lappend rerouted {*}$tried
+if {$spare ni $rerouted} {
+    lappend rerouted $spare
+}
+
+# detailed route
+# the router leaves every net that still has its wire out of its first
+# passes, and later passes reroute only nets at a violation
+proc route_markers {drc_report} {
+    set markers 0
+    set file [open $drc_report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $file
+    return $markers
+}
+
+set route_arguments [list -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set start [clock seconds]
+detailed_route {*}$route_arguments
+set markers [route_markers $reports/6_eco_drc.rpt]
+puts "eco: detailed route [expr {[clock seconds] - $start}] s, $markers drc markers, [llength [changed_kept_wires $before $rerouted]] unchanged nets rerouted"
+
+# antennas
+# diodes go beside the gates of each net over the limit, into room cleared
+# of filler, with every other cell locked. The router keeps its pin access
+# from the first route and updates it for the diodes, so a round reroutes
+# only the nets that got diodes.
+set diode sg13g2_antennanp
+set diode_width [[[ord::get_db] findMaster $diode] getWidth]
+set rounds 0
+while {[check_antennas -report_file $reports/6_eco_antennas.rpt] && $rounds < 3} {
+    set gates {}
+    set file [open $reports/6_eco_antennas.rpt]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s+Pin:\s+(\S+)/\S+ } $line -> name]} {
+            dict set gates $name 1
+        }
+    }
+    close $file
+    set round_before [snapshot]
+    index_fillers
+    foreach name [dict keys $gates] {
+        set gate [$block findInst $name]
+        if {$gate ne "NULL"} {
+            lassign [$gate getLocation] x y
+            clear_filler $x $y $diode_width
+        }
+    }
+    set locked [lock_others {}]
+    repair_antennas $diode -diode_only -allow_congestion
+    unlock $locked
+    filler_placement $fillers
+    check_placement -verbose
+
+    set round_rerouted [remove_changed_wires $round_before]
+    set start [clock seconds]
+    detailed_route {*}$route_arguments -no_pin_access
+    set markers [route_markers $reports/6_eco_drc.rpt]
+    puts "eco: antenna round [incr rounds], detailed route [expr {[clock seconds] - $start}] s, $markers drc markers, [llength [changed_kept_wires $round_before $round_rerouted]] unchanged nets rerouted"
+}
+set antenna_nets [check_antennas -report_file $reports/6_eco_antennas.rpt]
+puts "eco: $rounds rounds of antenna repair, $markers drc markers, $antenna_nets nets with antenna violations"
+
+# names, as in the final stage
 rename_nets_apart $block
 global_connect
 check_supplies $block

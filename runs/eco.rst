@@ -59,3 +59,28 @@ exists.
 What follows from it: timing repair with sign-off's parasitics recovers
 about 1.1 ns of route 1's setup miss, the rest comes from the early SRAM
 clocks, and the reroute has to be made local before the stage can serve.
+
+Eco 2, in progress
+------------------
+
+``flow/eco.tcl`` was reworked so that the reroute is incremental: placement
+estimates are made before sign-off's SPEFs are read (without them the
+resizer rebuilt trees from the global routes and stopped with RSZ-0074),
+only the new and resized cells move, into room cleared of filler next to
+them, and only the nets whose pins, cells or identity changed lose their
+wires. Its eighth trial on route 1 (``build/eco2``, four threads) gave::
+
+   eco: before repair, sign-off parasitics
+   worst slack max -2.203
+   eco: after repair, changed nets at placement estimate
+   worst slack max -0.366
+   worst slack min 0.050
+   eco: pins over the limit: slew 40 capacitance 9 fanout 59
+   eco: 1302 cells new, resized or moved, 2445 nets lose their wires
+
+and its detailed route went 23,797, 3,523, 3,039, 447, 323, 192, 143, 92
+and 76 violations in its first nine passes, about five minutes a pass after
+the first, against 41,842 to 1,480 in six passes of 12 to 19 minutes for
+eco 1. The run had not ended when this was recorded, so the routed result,
+its antenna rounds, its GDS and sign-off's timing of it are not known. The
+-0.366 ns is at placement estimates for the changed nets, not sign-off's.
