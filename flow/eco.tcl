@@ -315,18 +315,6 @@ if {$spare ni $rerouted} {
 # detailed route
 # the router leaves every net that still has its wire out of its first
 # passes, and later passes reroute only nets at a violation
-proc route_markers {drc_report} {
-    set markers 0
-    set file [open $drc_report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $file
-    return $markers
-}
-
 set route_arguments [list -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
 set start [clock seconds]
 detailed_route {*}$route_arguments

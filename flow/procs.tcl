@@ -47,6 +47,11 @@ proc antenna_rounds {route_arguments antenna_report drc_report} {
     }
     set antenna_nets [check_antennas -report_file $antenna_report]
     # the last detailed route leaves its remaining markers in the report
+    return [list $rounds $antenna_nets [route_markers $drc_report]]
+}
+
+# the markers in a detailed route's violation report
+proc route_markers {drc_report} {
     set markers 0
     set file [open $drc_report]
     foreach line [split [read $file] "\n"] {
@@ -55,7 +60,7 @@ proc antenna_rounds {route_arguments antenna_report drc_report} {
         }
     }
     close $file
-    return [list $rounds $antenna_nets $markers]
+    return $markers
 }
 
 # a database allows a net and an instance of one name, and Verilog does not
