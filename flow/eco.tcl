@@ -159,8 +159,9 @@ proc changed_kept_wires {before rerouted} {
 
 # room for new cells
 # fillers are indexed by row and by 10 um of x. The filler in a window
-# around a point is removed, the window growing until the filler in it is
-# three times the width asked for.
+# around a point is removed, the window growing up to the given reach (um)
+# until the filler in it is three times the width asked for. Returns the
+# fillers removed, or -1 where the largest window holds too little.
 proc index_fillers {} {
     set ::fillers_at {}
     foreach inst [$::block getInsts] {
@@ -171,11 +172,14 @@ proc index_fillers {} {
     }
 }
 
-proc clear_filler {x y width} {
+proc clear_filler {x y width {limit 96}} {
     set first_row [[lindex [$::block getRows] 0] getBBox]
     set row_height [$first_row dy]
     set row_y [expr {[$first_row yMin] + ($y - [$first_row yMin]) / $row_height * $row_height}]
     foreach {reach rows} {12000 1 24000 1 48000 2 96000 3} {
+        if {$reach > $limit * 1000} {
+            break
+        }
         set left [expr {$x - $reach}]
         set right [expr {$x + $width + $reach}]
         set found {}
@@ -198,6 +202,9 @@ proc clear_filler {x y width} {
         if {$free >= 3 * $width} {
             break
         }
+    }
+    if {$free < 3 * $width && $reach < 96000} {
+        return -1
     }
     foreach {key inst} $found {
         dict set ::fillers_at $key [lsearch -all -inline -not -exact [dict get $::fillers_at $key] $inst]
@@ -267,26 +274,45 @@ report_state "after timing and design repair, changed nets at placement estimate
 # Setup is repaired once more by sizing and pin swaps only, which adds no
 # cell.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap
-report_state "after repair, changed nets at placement estimate"
 
 # legalization
 # the fillers stay where no new or resized cell goes, every unchanged cell
-# is locked, and the movers are placed into the cleared room next to them
+# is locked, and the movers are placed into the cleared room next to them.
+# A resized cell gets room within 24 um. Where there is none its old size
+# is restored, because on route 1 such cells moved up to 73 um and their
+# rerouted nets could not be routed clean in the crowded mouth of channel C.
 set before_cells [lindex $before 0]
-set movers {}
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
-        lappend movers $inst
+        lappend changed $inst
     }
 }
 index_fillers
+set movers {}
 set cleared 0
-foreach inst $movers {
+set restored 0
+foreach inst $changed {
+    set name [$inst getName]
     lassign [$inst getLocation] x y
-    incr cleared [clear_filler $x $y [[$inst getMaster] getWidth]]
+    if {![dict exists $before_cells $name]} {
+        incr cleared [clear_filler $x $y [[$inst getMaster] getWidth]]
+        lappend movers $inst
+        continue
+    }
+    set old_master [lindex [dict get $before_cells $name] 0]
+    set count [clear_filler $x $y [[$inst getMaster] getWidth] 24]
+    if {$count < 0} {
+        $inst swapMaster [[ord::get_db] findMaster $old_master]
+        incr restored
+    } else {
+        incr cleared $count
+        lappend movers $inst
+    }
 }
-puts "eco: [llength $movers] new or resized cells, $cleared fillers removed for them"
+puts "eco: [llength $movers] new or resized cells, $cleared fillers removed for them, $restored resized cells given back their old size"
+report_state "after repair, changed nets at placement estimate"
 set locked [lock_others $movers]
 detailed_placement
 unlock $locked
@@ -319,6 +345,9 @@ set route_arguments [list -output_drc $reports/6_eco_drc.rpt -drc_report_iter_st
 set start [clock seconds]
 detailed_route {*}$route_arguments
 set markers [route_markers $reports/6_eco_drc.rpt]
+# the routed database is kept before the antenna rounds, as in the route
+# stage
+write_db $::env(NFE_BUILD)/7_eco_first.odb
 puts "eco: detailed route [expr {[clock seconds] - $start}] s, $markers drc markers, [llength [changed_kept_wires $before $rerouted]] unchanged nets rerouted"
 
 # antennas

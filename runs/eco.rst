@@ -84,3 +84,25 @@ the first, against 41,842 to 1,480 in six passes of 12 to 19 minutes for
 eco 1. The run had not ended when this was recorded, so the routed result,
 its antenna rounds, its GDS and sign-off's timing of it are not known. The
 -0.366 ns is at placement estimates for the changed nets, not sign-off's.
+
+The tenth trial (``build/eco2``, four threads) added one rule to the
+legalization: a resized cell gets room within 24 um, and where there is
+none it gets its old size back, since on the eighth trial such cells had
+moved up to 73 um into the mouth of channel C. It gave::
+
+   eco: after timing and design repair, changed nets at placement estimate
+   worst slack max -1.477
+   eco: 1095 new or resized cells, 17146 fillers removed for them, 207 resized cells given back their old size
+   eco: after repair, changed nets at placement estimate
+   worst slack max -0.412
+   tns max -14.080
+   worst slack min 0.050
+   eco: 1095 cells new, resized or moved, 2163 nets lose their wires
+   eco: 489 more nets rerouted by the global router
+
+Its detailed route went 22,651, 3,399, 2,981, 456, 244, 111, 101, 81, 65,
+65, 48, 45 and 45 violations in thirteen passes, and the fourteenth stood
+at 10 when the run was ended by the end of the session. Giving the 207
+cells back their size cost 0.05 ns at the estimate (-0.366 to -0.412 ns)
+and took the last passes from 76 to 45 violations. The routed result, its
+antenna rounds, its GDS and sign-off's timing of it are still not known.
