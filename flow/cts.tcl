@@ -182,6 +182,45 @@ foreach gate $gates {
     }
 }
 
+# gate enables
+# every copy of a gate hangs on the original's enable net, so that net runs
+# across several parts of the array from one small driver (cts 9: an
+# o21ai_1 driving 0.252 pF with a 3.7 ns slew). repair_design buffers the
+# enables, and any other net over the bound, to the 0.75 ns slew that
+# placement repairs to.
+proc report_enable_slew {when} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *]] {
+        if {![string match */GATE [get_full_name $pin]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > 0.75} {
+            incr over
+        }
+    }
+    puts [format "cts: gate enables %s, worst slew %.3f ns at %s, %d over 0.75 ns" $when $worst $worst_pin $over]
+    return $over
+}
+set_max_transition 0.75 [current_design]
+estimate_parasitics -placement
+report_enable_slew "before repair"
+# the first pass left 13 enables at up to 2.3 ns behind its own fanout
+# buffers, whose loads lie up to a millimetre apart, and a second pass
+# mended them
+for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_design
+    if {![report_enable_slew "after repair pass $pass"]} {
+        break
+    }
+}
+
 # sinks of clk_core by region and kind
 set port [$block findBTerm clk_core]
 set clock_net [$port getNet]
@@ -217,64 +256,69 @@ proc add_buffer {name master x y input} {
 }
 
 # trunk
-# from the port east along the south band to the corner of the array, then
-# north beside its west halo past the mouths of channels A, B and C.
-# Repeaters stand at most 800 um apart, at the corner and at the mouths of
-# B and C. Channel A's taps hang on the wire that passes its mouth. A buffer
-# costs 0.13 ns here and a wire of 800 um on Metal3 to Metal5 less than that.
+# a root buffer at the port drives one leg for each stop: the corner of the
+# array, the mouths of channels A, B and C on the array's west side, and a
+# spur in each channel at the east column's west edge. A leg runs east along
+# the south band, north beside the array's west halo and east along its
+# channel, with repeaters at most 800 um apart. The serial trunk of cts 10
+# put seven buf_16 in series between the port and spur C, each also loaded
+# by the taps at its stop, and spur C's taps started 1.69 ns after the port.
+# Every leg starts with a buffer beside the root, so that the root drives
+# short wires only.
 set port_box [$port getBBox]
 set root_x [expr {$core_x0 + 5.0}]
 set root_y [expr {max([um [$port_box yMin]], $core_y0 + 2.0)}]
 set trunk_x [expr {$array_x0 - $halo_x - 10.0}]
 set band_y [expr {($core_y0 + $array_y0 - $halo_y) / 2}]
-set stops [list \
-    root 1 [list $root_x $root_y] \
-    corner 1 [list $trunk_x $band_y] \
-    mouth_a 1 [list $trunk_x $channel_a] \
-    mouth_b 1 [list $trunk_x $channel_b] \
-    mouth_c 1 [list $trunk_x $channel_c]]
+set hi_column_x0 [max_of [dict get $edges x0]]
+set spur_x [expr {$hi_column_x0 + 30.0}]
+set stop_positions [list \
+    corner [list $trunk_x $band_y] \
+    mouth_a [list $trunk_x $channel_a] \
+    mouth_b [list $trunk_x $channel_b] \
+    mouth_c [list $trunk_x $channel_c] \
+    spur_a [list $spur_x $channel_a] \
+    spur_b [list $spur_x $channel_b] \
+    spur_c [list $spur_x $channel_c]]
 
-set trunk_net $clock_net
-set index 0
-set previous {}
-set stop_nets {}
-set stop_positions {}
-foreach {stop repeater position} $stops {
-    dict set stop_positions $stop $position
-    if {!$repeater} {
-        dict set stop_nets $stop $trunk_net
-        continue
-    }
-    lassign $position x1 y1
-    if {[llength $previous]} {
-        lassign $previous x0 y0
-        set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        set pieces [expr {int(ceil($leg / 800.0))}]
-        for {set piece 1} {$piece < $pieces} {incr piece} {
-            set fraction [expr {double($piece) / $pieces}]
-            set x [expr {$x0 + ($x1 - $x0) * $fraction}]
-            set y [expr {$y0 + ($y1 - $y0) * $fraction}]
-            set trunk_net [add_buffer clk_core_trunk_$index sg13g2_buf_16 $x $y $trunk_net]
-            incr index
+# a point at the given length along a leg's path
+proc along_leg {path length} {
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$length <= $piece || $piece == 0} {
+            set fraction [expr {$piece == 0 ? 0.0 : $length / $piece}]
+            return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
         }
+        set length [expr {$length - $piece}]
     }
-    set trunk_net [add_buffer clk_core_trunk_$index sg13g2_buf_16 $x1 $y1 $trunk_net]
-    incr index
-    dict set stop_nets $stop $trunk_net
-    set previous $position
+    return [lrange $path end-1 end]
 }
 
-# spurs
-# the east column's sinks in each channel, and those of the north band east
-# of the gap, hang on a spur buffer at the column's west edge, past the gap,
-# so that no tree spans both columns
-set hi_column_x0 [max_of [dict get $edges x0]]
-foreach channel {a b c} {
-    set position [list [expr {$hi_column_x0 + 30.0}] [set channel_$channel]]
-    dict set stop_positions spur_$channel $position
-    dict set stop_nets spur_$channel [add_buffer clk_core_trunk_spur_$channel sg13g2_buf_16 \
-        {*}$position [dict get $stop_nets mouth_$channel]]
+set root_net [add_buffer clk_core_trunk_root sg13g2_buf_16 $root_x $root_y $clock_net]
+set index 1
+set stop_nets {}
+set leg_offset 0
+foreach {stop position} $stop_positions {
+    lassign $position stop_x stop_y
+    set path [list $root_x $root_y $trunk_x $root_y $trunk_x $stop_y $stop_x $stop_y]
+    if {$stop eq "corner"} {
+        set path [list $root_x $root_y $trunk_x $root_y $trunk_x $stop_y]
+    }
+    set leg_length 0.0
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        set leg_length [expr {$leg_length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set net [add_buffer clk_core_trunk_${stop}_0 sg13g2_buf_16 [expr {$root_x + 15.0 + 6.0 * $leg_offset}] $root_y $root_net]
+    incr leg_offset
     incr index
+    set pieces [expr {int(ceil($leg_length / 800.0))}]
+    for {set piece 1} {$piece <= $pieces} {incr piece} {
+        lassign [along_leg $path [expr {$leg_length * $piece / $pieces}]] x y
+        set net [add_buffer clk_core_trunk_${stop}_$piece sg13g2_buf_16 $x $y $net]
+        incr index
+    }
+    dict set stop_nets $stop $net
+    puts [format "cts: leg to %s, %.0f um, %d repeaters" $stop $leg_length [expr {$pieces + 1}]]
 }
 puts "cts: trunk of $index buffers"
 
@@ -307,7 +351,7 @@ foreach key [lsort [dict keys $sinks]] {
     lappend tap_nets [$tap getName]
     puts "cts: tap $key at $stop drives [llength [dict get $sinks $key]] sinks"
 }
-foreach {stop net} $stop_nets {
+foreach {stop net} [concat [list root $root_net] $stop_nets] {
     set loads [expr {[llength [$net getITerms]] - 1}]
     if {$loads > 8} {
         error "cts: trunk net at $stop drives $loads loads, more than the fanout limit of 8"
@@ -709,8 +753,8 @@ set tap_delays $delay_count
 
 # gates whose register arrives well before the target
 dict for {gate pins} $gate_pins {
-    if {$target - [latest $pins] > 0.4} {
-        balance [[$block findInst $gate] findITerm CLK] $pins [expr {$target - 0.3}]
+    if {$target - [latest $pins] > 0.25} {
+        balance [[$block findInst $gate] findITerm CLK] $pins [expr {$target - 0.12}]
     }
 }
 puts "cts: [expr {$delay_count - $tap_delays}] delay cells ahead of gates, $tap_delays ahead of taps, target [format %.3f $target] ns"
@@ -1001,13 +1045,39 @@ puts "cts: $trimmed trim steps at the sram taps"
 # estimate_parasitics (a test on cts 8 found that a net's own estimate after
 # an edit misses 15 to 20 ps a cell that the full estimate adds), so the pass
 # is repeated after a full estimate until it takes no step.
+# every chain ahead of a tap or a gate is trimmed the same way: on cts 10
+# legalization and repair left taps and gates up to 0.4 ns after the
+# target, which set the insertion delay. A tap is judged by its sinks that
+# no delayed gate follows, and the gates after it.
 set late_steps 0
 for {set pass 0} {$pass < 4} {incr pass} {
+    set behind_chains {}
+    set gate_groups {}
+    dict for {gate pins} $gate_pins {
+        set iterm [[$block findInst $gate] findITerm CLK]
+        if {[llength [delay_chain $iterm]]} {
+            lappend gate_groups $iterm $pins
+            foreach pin $pins {
+                dict set behind_chains $pin 1
+            }
+        }
+    }
+    set tap_groups {}
+    foreach tap [lsort [dict keys $tap_pins]] {
+        set own {}
+        foreach pin [dict get $tap_pins $tap] {
+            if {![dict exists $behind_chains $pin]} {
+                lappend own $pin
+            }
+        }
+        if {![llength $own]} {
+            set own [dict get $tap_pins $tap]
+        }
+        lappend tap_groups [[$block findInst $tap] findITerm A] $own
+    }
     set pass_steps 0
-    foreach tap $sram_taps {
-        set iterm [[$block findInst $tap] findITerm A]
-        set pins [dict get $tap_pins $tap]
-        while {[latest $pins] > $target + 0.03 && $pass_steps < 100 && [trim_step $iterm $pins $target]} {
+    foreach {iterm pins} [concat $tap_groups $gate_groups] {
+        while {[latest $pins] > $target + 0.03 && $pass_steps < 1000 && [trim_step $iterm $pins $target]} {
             incr pass_steps
         }
     }
@@ -1017,7 +1087,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
         break
     }
 }
-puts "cts: $late_steps faster steps at late sram taps after the last legalization"
+puts "cts: $late_steps faster steps at late taps and gates after the last legalization"
 foreach tap $sram_taps {
     puts [format "cts: sram tap %-28s %.3f ns, target %.3f ns" $tap [latest [dict get $tap_pins $tap]] $target]
 }
@@ -1032,6 +1102,7 @@ set reports $::env(NFE_BUILD)/reports
 file mkdir $reports
 report_design_area
 report_slack
+report_enable_slew "at the end of the stage"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/4_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
