@@ -613,6 +613,17 @@ report_taps $tap_pins
 # spread of its register, so delay cells ahead of a tap or a gate bring the
 # latest sink below it up to the latest of the whole clock
 set delay_count 0
+# wires of edited nets
+# an edit leaves the nets that it touches without a wire estimate until the
+# next estimate_parasitics, so arrivals read in between missed 30 to 90 ps
+# a delay cell, and all of the wire that a lifted gate adds to its new net.
+# Each edit below estimates its own nets again.
+proc refresh_wires {args} {
+    foreach net $args {
+        est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
+    }
+}
+
 proc add_delay {iterm master} {
     global block delay_count
     lassign [[$iterm getInst] getLocation] x y
@@ -628,6 +639,7 @@ proc add_delay {iterm master} {
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     $iterm connect $net
+    refresh_wires $input $net
 }
 
 proc remove_delay {iterm} {
@@ -638,6 +650,7 @@ proc remove_delay {iterm} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     $iterm connect $input
+    refresh_wires $input
 }
 
 proc latest_pin {pins} {
@@ -698,15 +711,18 @@ dict for {tap pins} $tap_pins {
 }
 # deepest gates
 # the latest gate's register sets the target for the whole clock. Such a
-# gate is driven from the net one level up, while that net can take a load
-# and the register then arrives earlier.
+# gate is driven from the nearest net above it that can take a load, below
+# the tap's own net, and the lift is kept when the gate's register arrives
+# earlier and no sink of its tap arrives later. Gates lifted onto the tap's
+# net (cts 12) made it a star of up to 900 um, and after balancing they
+# ended 0.3 ns after the target.
 set gate_latest {}
 dict for {gate pins} $gate_pins {
     dict set gate_latest $gate [latest $pins]
 }
 set lifted 0
 set settled {}
-for {set round 0} {$round < 40} {incr round} {
+for {set round 0} {$round < 80} {incr round} {
     set order [lsort -real -decreasing -stride 2 -index 1 $gate_latest]
     lassign $order gate gate_arrival
     if {$gate in $settled} {
@@ -714,21 +730,36 @@ for {set round 0} {$round < 40} {incr round} {
     }
     set clock_pin [[$block findInst $gate] findITerm CLK]
     set net [$clock_pin getNet]
-    set driver [driver_of $net]
     set parent ""
-    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] && ![string match clk_core_* [$driver getName]]} {
-        set parent [[$driver findITerm A] getNet]
+    set above $net
+    while {$parent eq ""} {
+        set driver [driver_of $above]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [string match clk_core_* [$driver getName]]} {
+            break
+        }
+        set above [[$driver findITerm A] getNet]
+        if {[string match clk_core_* [[driver_of $above] getName]]} {
+            break
+        }
+        if {[llength [loads_of $above]] < 8} {
+            set parent $above
+        }
     }
-    if {$parent eq "" || [llength [loads_of $parent]] >= 8} {
+    if {$parent eq ""} {
         lappend settled $gate
         continue
     }
+    set tap [tap_of $clock_pin]
+    set tap_before [latest [dict get $tap_pins $tap]]
+    set driver [driver_of $net]
     $clock_pin disconnect
     $clock_pin connect $parent
+    refresh_wires $parent $net
     set lifted_arrival [latest [dict get $gate_pins $gate]]
-    if {$lifted_arrival > $gate_arrival - 0.03} {
+    if {$lifted_arrival > $gate_arrival - 0.03 || [latest [dict get $tap_pins $tap]] > $tap_before + 0.01} {
         $clock_pin disconnect
         $clock_pin connect $net
+        refresh_wires $parent $net
         lappend settled $gate
         continue
     }
@@ -736,11 +767,13 @@ for {set round 0} {$round < 40} {incr round} {
     incr lifted
     # a leaf buffer left without loads goes
     if {![llength [loads_of $net]]} {
+        set upper [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
+        refresh_wires $upper
     }
 }
-puts "cts: $lifted gates lifted by one level"
+puts "cts: $lifted gates lifted towards their tap"
 
 set target 0.0
 foreach tap [dict keys $tap_pins] {
@@ -753,8 +786,8 @@ set tap_delays $delay_count
 
 # gates whose register arrives well before the target
 dict for {gate pins} $gate_pins {
-    if {$target - [latest $pins] > 0.25} {
-        balance [[$block findInst $gate] findITerm CLK] $pins [expr {$target - 0.12}]
+    if {$target - [latest $pins] > 0.2} {
+        balance [[$block findInst $gate] findITerm CLK] $pins [expr {$target - 0.08}]
     }
 }
 puts "cts: [expr {$delay_count - $tap_delays}] delay cells ahead of gates, $tap_delays ahead of taps, target [format %.3f $target] ns"
@@ -963,8 +996,13 @@ proc delay_chain {iterm} {
     }
     return $chain
 }
-# one step on the chain ahead of a tap; returns 1 when a step was taken
-proc trim_step {iterm pins target} {
+proc resize_delay {inst master} {
+    replace_cell [$inst getName] $master
+    refresh_wires [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+}
+# one step on the chain ahead of a tap; returns 1 when a step was taken.
+# A late tap may end up to floor ns before the target.
+proc trim_step {iterm pins target {floor 0.03}} {
     global faster slower
     set arrival [latest $pins]
     set late [expr {$arrival > $target}]
@@ -980,16 +1018,16 @@ proc trim_step {iterm pins target} {
         if {![dict exists $steps $master]} {
             continue
         }
-        replace_cell [$inst getName] [dict get $steps $master]
+        resize_delay $inst [dict get $steps $master]
         set value [latest $pins]
-        replace_cell [$inst getName] $master
-        if {abs($value - $target) < abs($best_arrival - $target) && ($late ? $value >= $target - 0.03 : $value <= $target + 0.03)} {
+        resize_delay $inst $master
+        if {abs($value - $target) < abs($best_arrival - $target) && ($late ? $value >= $target - $floor : $value <= $target + 0.03)} {
             set best $inst
             set best_arrival $value
         }
     }
     if {$best ne ""} {
-        replace_cell [$best getName] [dict get $steps [[$best getMaster] getName]]
+        resize_delay $best [dict get $steps [[$best getMaster] getName]]
         return 1
     }
     # no resize helps: a late tap loses the cell next to it, an early one
@@ -1001,7 +1039,7 @@ proc trim_step {iterm pins target} {
         }
         set master [[[lindex $chain 0] getMaster] getName]
         remove_delay $iterm
-        if {[latest $pins] < $target - 0.03 && abs([latest $pins] - $target) >= abs($arrival - $target)} {
+        if {[latest $pins] < $target - $floor && abs([latest $pins] - $target) >= abs($arrival - $target)} {
             add_delay $iterm $master
             return 0
         }
@@ -1048,7 +1086,8 @@ puts "cts: $trimmed trim steps at the sram taps"
 # every chain ahead of a tap or a gate is trimmed the same way: on cts 10
 # legalization and repair left taps and gates up to 0.4 ns after the
 # target, which set the insertion delay. A tap is judged by its sinks that
-# no delayed gate follows, and the gates after it.
+# no delayed gate follows, and the gates after it. A step may end 0.12 ns
+# early, because the finest cell (buf_2) is worth about 0.17 ns.
 set late_steps 0
 for {set pass 0} {$pass < 4} {incr pass} {
     set behind_chains {}
@@ -1077,7 +1116,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     set pass_steps 0
     foreach {iterm pins} [concat $tap_groups $gate_groups] {
-        while {[latest $pins] > $target + 0.03 && $pass_steps < 1000 && [trim_step $iterm $pins $target]} {
+        while {[latest $pins] > $target + 0.03 && $pass_steps < 1000 && [trim_step $iterm $pins $target 0.12]} {
             incr pass_steps
         }
     }
