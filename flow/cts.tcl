@@ -116,6 +116,9 @@ foreach inst [$block getInsts] {
 # channel, and no clock wire crosses a macro row or the gap between the
 # columns cheaply. Each part of the array gets its own copy of the gate,
 # with the same clock and enables, so that every tree stays in one part.
+# The west region is cut into bands of 440 um for the same reason. On
+# cts 13 the gate of u_host_dma.gclk_rd clocked registers from y = 49 to
+# 1,122 um, and its nearest ones were the clock's earliest sinks.
 set row_tops {}
 set row_bottoms {}
 foreach inst $array {
@@ -124,9 +127,9 @@ foreach inst $array {
 }
 set column_split [expr {($array_x0 + $array_x1) / 2}]
 proc zone_of {x y} {
-    global array_x0 halo_x column_split row_bottoms
+    global array_x0 halo_x column_split row_bottoms core_y0
     if {$x < $array_x0 - $halo_x} {
-        return west
+        return west_[expr {int(($y - $core_y0) / 440.0)}]
     }
     set band 0
     foreach bottom [lsort -unique -real $row_bottoms] {
