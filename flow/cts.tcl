@@ -214,9 +214,9 @@ proc report_enable_slew {when} {
 set_max_transition 0.75 [current_design]
 estimate_parasitics -placement
 report_enable_slew "before repair"
-# the first pass left 13 enables at up to 2.3 ns behind its own fanout
-# buffers, whose loads lie up to a millimetre apart, and a second pass
-# mended them
+# a pass leaves some enables over the bound behind fanout buffers that it
+# added itself (13 at up to 2.3 ns on cts 11), and the next pass mends
+# them. Cts 11 took two passes, cts 14 three.
 for {set pass 1} {$pass <= 3} {incr pass} {
     repair_design
     if {![report_enable_slew "after repair pass $pass"]} {
@@ -716,9 +716,9 @@ dict for {tap pins} $tap_pins {
 # the latest gate's register sets the target for the whole clock. Such a
 # gate is driven from the nearest net above it that can take a load, below
 # the tap's own net, and the lift is kept when the gate's register arrives
-# earlier and no sink of its tap arrives later. Gates lifted onto the tap's
-# net (cts 12) made it a star of up to 900 um, and after balancing they
-# ended 0.3 ns after the target.
+# earlier and no sink of its tap arrives later. With lifts onto the tap's
+# own net (cts 12) the target fell by 0.22 ns, but the balanced sinks still
+# ended at up to 3.04 ns, as late as without them, for a cause not traced.
 set gate_latest {}
 dict for {gate pins} $gate_pins {
     dict set gate_latest $gate [latest $pins]

@@ -326,3 +326,207 @@ On cts 7 the skew at the slow corner is set by the channel B macros: without
 them the latest flop is at 2.933 ns and the spread 0.576 ns. Cts 7 is the tree
 of route 2; cts 8 has not been routed, and its figures are the placement
 estimate of the tree stage.
+
+Parallel trunk and gate enables (cts 11 to cts 14)
+--------------------------------------------------
+
+These runs start from the placement of build s7 (place 15, commit 0e616ad),
+each in a build of its own (ck1 to ck4) with ``make cts THREADS=4`` and
+``make clock-report CLOCK_STAGE=4_cts``. Every figure is a placement
+estimate. None of these trees has been routed or extracted.
+
+Cause
+~~~~~
+
+In the tree stage's own estimate (sign-off's layer RC), the sinks of cts 10
+spread from 1.175 to 3.282 ns before balancing, and the latest were gated
+registers behind spur C. With the delay cells taken out of the cts 10
+database, one of them is reached so::
+
+   clk_core_trunk_0/A                                  0.052 ns  (14, 18)
+   clk_core_trunk_1/A                                  0.277     (645, 120)
+   clk_core_trunk_2/A                                  0.477     (641, 446)
+   clk_core_trunk_3/A                                  0.723     (645, 884)
+   clk_core_trunk_4/A                                  1.020     (645, 1326)
+   clk_core_trunk_spur_c/A                             1.435     (1811, 1319)
+   clk_core_tap_channel_c_hi_gated/A                   1.693     (1799, 1315)
+   clkbuf_0_clk_core_tap_channel_c_hi_gated/A          1.889     (2386, 1319)
+   clkbuf_3_1_0_clk_core_tap_channel_c_hi_gated/A      2.124     (2458, 1360)
+   u_cmd_exec.u_gate_beat.u_icg_hi_5/CLK               2.311     (2356, 1258)
+   clkbuf_0_u_cmd_exec.u_gate_beat.u_icg_hi_5/A        2.620     (2364, 1258)
+   clkbuf_4_12_0_u_cmd_exec.u_gate_beat.u_icg_hi_5/A   2.892     (2437, 1273)
+   clk_far_61/A                                        3.110     (2041, 1258)
+   u_cmd_exec.issue_beat[26]$_DFF_PN0_/CLK             3.252     (2013, 1258)
+
+Six buf_16 stood in series between the port and the tap, and each stage
+took 0.20 to 0.42 ns because it also drove up to six taps and the next
+repeater. Below the tap a gated register is two tree levels, the gate and
+two or three more levels away, about 1.56 ns. Every other sink was then
+delayed to that target, and the balance overshot it: after balancing and
+legalization the sinks ended at 2.619 to 3.602 ns.
+
+The enables of the gate copies had no repair in the tree stage. Before any
+repair the worst of them had a slew of 7.57 ns, and 308 gate pins were over
+the flow's bound of 0.75 ns.
+
+Changes
+~~~~~~~
+
+* Trunk (cts 11). A root buffer at the port drives one leg for each stop,
+  each with a buf_16 beside the root and repeaters at most 800 um apart
+  (27 buffers in all, 2 to 5 a leg). In the clock report's estimate the tap
+  of spur C now starts at 1.198 ns.
+* Enables (cts 11). After the copies are placed, ``repair_design`` runs
+  against the 0.75 ns bound, up to three passes, until no gate pin is over
+  it. The first pass
+  left 13 enables at up to 2.29 ns behind fanout buffers of its own, and the
+  second pass mended them.
+* Trim (cts 11). The last pass, which made late sram taps faster, now takes
+  every tap and every gate with a delay chain. A tap is judged by its sinks
+  that no delayed gate follows.
+* Lifts (cts 12). Gates were allowed onto any net above them with room, up
+  to the tap's own net. Fourteen were lifted and the target fell from 2.948
+  to 2.731 ns, but after balancing the sinks ended at 2.274 to 3.039 ns.
+  The cause was not traced. The run then stopped in the sram balance with a
+  Tcl parse error (``STA-0341``), because the script was edited while the
+  run was reading it, so it has no database. Cts 13 keeps lifts below the
+  tap's net, and none was possible.
+* Wires of edited nets (cts 13). Every delay-cell edit, resize and lift
+  estimates the nets that it touched at once
+  (``est::estimate_parasitic_net``). On a gate of cts 11 the arrivals read
+  after such an edit then equalled those of a full estimate (2.335 ns with
+  a cell removed, 2.957 ns with one added). The sram taps ended within
+  0.06 ns of the target, against up to 0.135 ns late in cts 11. Gates more
+  than 0.20 ns early are balanced to 0.08 ns before the target, and a late
+  chain may be trimmed to 0.12 ns early, since the finest delay cell is
+  worth about 0.17 ns.
+* West bands (cts 14). The earliest sinks of cts 13 hang on the gate of
+  ``u_host_dma.gclk_rd``, which clocks registers from y = 49 to 1,122 um in
+  the west region::
+
+     clk_core_tap_west_high_gated/A                      0.755 ns  (635, 895)
+     clk_far_91/A                                        1.343     (489, 729)
+     u_host_dma.u_gate_rd.u_icg/CLK                      1.470     (485, 718)
+     clkbuf_0_u_host_dma.gclk_rd/A                       1.677     (485, 721)
+     clkbuf_2_2_0_u_host_dma.gclk_rd/A                   1.884     (530, 1058)
+     clkbuf_5_20__f_u_host_dma.gclk_rd/A                 2.074     (542, 1118)
+     u_host_dma.rd_page_next[51]$_DFFE_PN0P_/CLK         2.223     (542, 1122)
+
+  Gates are now copied for each band of 440 um in the west region, as they
+  are for each part of the array.
+
+Results
+~~~~~~~
+
+Clock report (``make clock-report CLOCK_STAGE=4_cts``), placement estimate,
+late 5% derate, insertion delay / skew in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - build
+     - slow
+     - typ
+     - fast
+     - verdict
+   * - cts 10
+     - s7
+     - 3.453 / 0.812
+     - 2.238 / 0.458
+     - 1.582 / 0.365
+     - FAIL at slow
+   * - cts 11
+     - ck1
+     - 2.929 / 0.626
+     - 1.901 / 0.331
+     - 1.391 / 0.259
+     - FAIL: skew at slow
+   * - cts 12
+     - ck2
+     - not reached
+     - 
+     - 
+     - stopped
+   * - cts 13
+     - ck3
+     - 2.832 / 0.609
+     - 1.845 / 0.352
+     - 1.342 / 0.277
+     - FAIL: skew at slow
+   * - cts 14
+     - ck4
+     - 2.831 / 0.527
+     - 1.834 / 0.288
+     - 1.345 / 0.250
+     - PASS
+
+The tree stage's own report, and timing after the stage's repair (slow
+corner for setup, both corners for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sinks in the stage's estimate (ns)
+     - setup WNS / TNS (ns)
+     - hold (ns)
+     - worst enable slew (ns)
+     - worst setup into an enable (ns)
+   * - cts 10
+     - 2.953 .. 3.686
+     - -2.156 / -781.3
+     - -0.008
+     - 6.216, 64 pins over Liberty's 2.507
+     - -0.784
+   * - cts 11
+     - 2.559 .. 3.070
+     - -1.799 / -156.2
+     - -0.154
+     - 0.783
+     - 
+   * - cts 13
+     - 2.379 .. 2.976
+     - -1.919 / -169.9
+     - +0.014
+     - 0.783
+     - 
+   * - cts 14
+     - 2.553 .. 2.981
+     - -1.872 / -160.5
+     - +0.016
+     - 0.782, 6 pins over 0.75
+     - 0.000
+
+The enable figures of cts 10 and cts 14 were read in a session of their own
+on the stage's database, with the stage's layer RC. The worst enable of
+cts 14 (``u_reg_file.queue[3].u_gate_sq_hi.u_icg/GATE``) is over the flow's
+0.75 ns bound after the stage's timing repair, and inside Liberty's limit.
+
+The latest sinks of cts 14 at the slow corner are the srams of channel A
+(``bank1_lo``, 2.831 ns), and the earliest is
+``u_cmd_exec.event_low[35]`` in the east column of channel C (2.303 ns),
+at the end of the 3.1 mm leg to spur C. In the stage's own estimate the
+same tree spreads only 0.427 ns. The clock report takes the platform's
+Metal5 capacitance, so a path with long clock wires reads faster there
+than one that is balanced with delay cells. On cts 11 the gated registers
+of that tap began at 2.579 ns in the stage's estimate and at 2.304 ns in
+the clock report. Routing is expected to read closer to the stage's
+estimate, whose clock wires matched sign-off's on route 1. The insertion delay is 2.831 ns against
+the aim of 2.8 ns, and the skew 0.527 ns against 0.5 ns.
+
+The worst setup path after the tree is ``u_cmd_exec.issue_state[14]`` to
+``u_cmd_exec.slot_waiting[2]`` in every new run, through 45
+``sg13g2_buf_1`` rebuffer cells that the stage's ``repair_timing`` strings
+in series. Before that repair the worst slack was -1.52 to -1.60 ns. The
+stage does not remove such chains, as placement does. The hold buffers
+fell from 2,776 in cts 10 to 2,250 to 2,328.
+
+Not run
+~~~~~~~
+
+None of these trees has been routed, extracted or run through sign-off,
+and the 0.6 ns skew at sign-off's extraction is not shown. Cts 12 left no
+database. The spare leaves for the late changes were kept as before
+(``clk_core_eco_*``, at most six sinks each) but not checked against the
+ECO scripts. The clock report's fault targets were not run.
