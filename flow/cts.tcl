@@ -116,6 +116,9 @@ foreach inst [$block getInsts] {
 # channel, and no clock wire crosses a macro row or the gap between the
 # columns cheaply. Each part of the array gets its own copy of the gate,
 # with the same clock and enables, so that every tree stays in one part.
+# The west region is cut into bands of 440 um for the same reason. On
+# cts 13 the gate of u_host_dma.gclk_rd clocked registers from y = 49 to
+# 1,122 um, and its nearest ones were the clock's earliest sinks.
 set row_tops {}
 set row_bottoms {}
 foreach inst $array {
@@ -124,9 +127,9 @@ foreach inst $array {
 }
 set column_split [expr {($array_x0 + $array_x1) / 2}]
 proc zone_of {x y} {
-    global array_x0 halo_x column_split row_bottoms
+    global array_x0 halo_x column_split row_bottoms core_y0
     if {$x < $array_x0 - $halo_x} {
-        return west
+        return west_[expr {int(($y - $core_y0) / 440.0)}]
     }
     set band 0
     foreach bottom [lsort -unique -real $row_bottoms] {
@@ -182,6 +185,45 @@ foreach gate $gates {
     }
 }
 
+# gate enables
+# every copy of a gate hangs on the original's enable net, so that net runs
+# across several parts of the array from one small driver (cts 9: an
+# o21ai_1 driving 0.252 pF with a 3.7 ns slew). repair_design buffers the
+# enables, and any other net over the bound, to the 0.75 ns slew that
+# placement repairs to.
+proc report_enable_slew {when} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *]] {
+        if {![string match */GATE [get_full_name $pin]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > 0.75} {
+            incr over
+        }
+    }
+    puts [format "cts: gate enables %s, worst slew %.3f ns at %s, %d over 0.75 ns" $when $worst $worst_pin $over]
+    return $over
+}
+set_max_transition 0.75 [current_design]
+estimate_parasitics -placement
+report_enable_slew "before repair"
+# a pass leaves some enables over the bound behind fanout buffers that it
+# added itself (13 at up to 2.3 ns on cts 11), and the next pass mends
+# them. Cts 11 took two passes, cts 14 three.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_design
+    if {![report_enable_slew "after repair pass $pass"]} {
+        break
+    }
+}
+
 # sinks of clk_core by region and kind
 set port [$block findBTerm clk_core]
 set clock_net [$port getNet]
@@ -217,64 +259,69 @@ proc add_buffer {name master x y input} {
 }
 
 # trunk
-# from the port east along the south band to the corner of the array, then
-# north beside its west halo past the mouths of channels A, B and C.
-# Repeaters stand at most 800 um apart, at the corner and at the mouths of
-# B and C. Channel A's taps hang on the wire that passes its mouth. A buffer
-# costs 0.13 ns here and a wire of 800 um on Metal3 to Metal5 less than that.
+# a root buffer at the port drives one leg for each stop: the corner of the
+# array, the mouths of channels A, B and C on the array's west side, and a
+# spur in each channel at the east column's west edge. A leg runs east along
+# the south band, north beside the array's west halo and east along its
+# channel, with repeaters at most 800 um apart. The serial trunk of cts 10
+# put seven buf_16 in series between the port and spur C, each also loaded
+# by the taps at its stop, and spur C's taps started 1.69 ns after the port.
+# Every leg starts with a buffer beside the root, so that the root drives
+# short wires only.
 set port_box [$port getBBox]
 set root_x [expr {$core_x0 + 5.0}]
 set root_y [expr {max([um [$port_box yMin]], $core_y0 + 2.0)}]
 set trunk_x [expr {$array_x0 - $halo_x - 10.0}]
 set band_y [expr {($core_y0 + $array_y0 - $halo_y) / 2}]
-set stops [list \
-    root 1 [list $root_x $root_y] \
-    corner 1 [list $trunk_x $band_y] \
-    mouth_a 1 [list $trunk_x $channel_a] \
-    mouth_b 1 [list $trunk_x $channel_b] \
-    mouth_c 1 [list $trunk_x $channel_c]]
+set hi_column_x0 [max_of [dict get $edges x0]]
+set spur_x [expr {$hi_column_x0 + 30.0}]
+set stop_positions [list \
+    corner [list $trunk_x $band_y] \
+    mouth_a [list $trunk_x $channel_a] \
+    mouth_b [list $trunk_x $channel_b] \
+    mouth_c [list $trunk_x $channel_c] \
+    spur_a [list $spur_x $channel_a] \
+    spur_b [list $spur_x $channel_b] \
+    spur_c [list $spur_x $channel_c]]
 
-set trunk_net $clock_net
-set index 0
-set previous {}
-set stop_nets {}
-set stop_positions {}
-foreach {stop repeater position} $stops {
-    dict set stop_positions $stop $position
-    if {!$repeater} {
-        dict set stop_nets $stop $trunk_net
-        continue
-    }
-    lassign $position x1 y1
-    if {[llength $previous]} {
-        lassign $previous x0 y0
-        set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        set pieces [expr {int(ceil($leg / 800.0))}]
-        for {set piece 1} {$piece < $pieces} {incr piece} {
-            set fraction [expr {double($piece) / $pieces}]
-            set x [expr {$x0 + ($x1 - $x0) * $fraction}]
-            set y [expr {$y0 + ($y1 - $y0) * $fraction}]
-            set trunk_net [add_buffer clk_core_trunk_$index sg13g2_buf_16 $x $y $trunk_net]
-            incr index
+# a point at the given length along a leg's path
+proc along_leg {path length} {
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$length <= $piece || $piece == 0} {
+            set fraction [expr {$piece == 0 ? 0.0 : $length / $piece}]
+            return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
         }
+        set length [expr {$length - $piece}]
     }
-    set trunk_net [add_buffer clk_core_trunk_$index sg13g2_buf_16 $x1 $y1 $trunk_net]
-    incr index
-    dict set stop_nets $stop $trunk_net
-    set previous $position
+    return [lrange $path end-1 end]
 }
 
-# spurs
-# the east column's sinks in each channel, and those of the north band east
-# of the gap, hang on a spur buffer at the column's west edge, past the gap,
-# so that no tree spans both columns
-set hi_column_x0 [max_of [dict get $edges x0]]
-foreach channel {a b c} {
-    set position [list [expr {$hi_column_x0 + 30.0}] [set channel_$channel]]
-    dict set stop_positions spur_$channel $position
-    dict set stop_nets spur_$channel [add_buffer clk_core_trunk_spur_$channel sg13g2_buf_16 \
-        {*}$position [dict get $stop_nets mouth_$channel]]
+set root_net [add_buffer clk_core_trunk_root sg13g2_buf_16 $root_x $root_y $clock_net]
+set index 1
+set stop_nets {}
+set leg_offset 0
+foreach {stop position} $stop_positions {
+    lassign $position stop_x stop_y
+    set path [list $root_x $root_y $trunk_x $root_y $trunk_x $stop_y $stop_x $stop_y]
+    if {$stop eq "corner"} {
+        set path [list $root_x $root_y $trunk_x $root_y $trunk_x $stop_y]
+    }
+    set leg_length 0.0
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        set leg_length [expr {$leg_length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set net [add_buffer clk_core_trunk_${stop}_0 sg13g2_buf_16 [expr {$root_x + 15.0 + 6.0 * $leg_offset}] $root_y $root_net]
+    incr leg_offset
     incr index
+    set pieces [expr {int(ceil($leg_length / 800.0))}]
+    for {set piece 1} {$piece <= $pieces} {incr piece} {
+        lassign [along_leg $path [expr {$leg_length * $piece / $pieces}]] x y
+        set net [add_buffer clk_core_trunk_${stop}_$piece sg13g2_buf_16 $x $y $net]
+        incr index
+    }
+    dict set stop_nets $stop $net
+    puts [format "cts: leg to %s, %.0f um, %d repeaters" $stop $leg_length [expr {$pieces + 1}]]
 }
 puts "cts: trunk of $index buffers"
 
@@ -307,7 +354,7 @@ foreach key [lsort [dict keys $sinks]] {
     lappend tap_nets [$tap getName]
     puts "cts: tap $key at $stop drives [llength [dict get $sinks $key]] sinks"
 }
-foreach {stop net} $stop_nets {
+foreach {stop net} [concat [list root $root_net] $stop_nets] {
     set loads [expr {[llength [$net getITerms]] - 1}]
     if {$loads > 8} {
         error "cts: trunk net at $stop drives $loads loads, more than the fanout limit of 8"
@@ -569,6 +616,17 @@ report_taps $tap_pins
 # spread of its register, so delay cells ahead of a tap or a gate bring the
 # latest sink below it up to the latest of the whole clock
 set delay_count 0
+# wires of edited nets
+# an edit leaves the nets that it touches without a wire estimate until the
+# next estimate_parasitics, so arrivals read in between missed 30 to 90 ps
+# a delay cell, and all of the wire that a lifted gate adds to its new net.
+# Each edit below estimates its own nets again.
+proc refresh_wires {args} {
+    foreach net $args {
+        est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
+    }
+}
+
 proc add_delay {iterm master} {
     global block delay_count
     lassign [[$iterm getInst] getLocation] x y
@@ -584,6 +642,7 @@ proc add_delay {iterm master} {
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     $iterm connect $net
+    refresh_wires $input $net
 }
 
 proc remove_delay {iterm} {
@@ -594,6 +653,7 @@ proc remove_delay {iterm} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     $iterm connect $input
+    refresh_wires $input
 }
 
 proc latest_pin {pins} {
@@ -654,15 +714,18 @@ dict for {tap pins} $tap_pins {
 }
 # deepest gates
 # the latest gate's register sets the target for the whole clock. Such a
-# gate is driven from the net one level up, while that net can take a load
-# and the register then arrives earlier.
+# gate is driven from the nearest net above it that can take a load, below
+# the tap's own net, and the lift is kept when the gate's register arrives
+# earlier and no sink of its tap arrives later. With lifts onto the tap's
+# own net (cts 12) the target fell by 0.22 ns, but the balanced sinks still
+# ended at up to 3.04 ns, as late as without them, for a cause not traced.
 set gate_latest {}
 dict for {gate pins} $gate_pins {
     dict set gate_latest $gate [latest $pins]
 }
 set lifted 0
 set settled {}
-for {set round 0} {$round < 40} {incr round} {
+for {set round 0} {$round < 80} {incr round} {
     set order [lsort -real -decreasing -stride 2 -index 1 $gate_latest]
     lassign $order gate gate_arrival
     if {$gate in $settled} {
@@ -670,21 +733,36 @@ for {set round 0} {$round < 40} {incr round} {
     }
     set clock_pin [[$block findInst $gate] findITerm CLK]
     set net [$clock_pin getNet]
-    set driver [driver_of $net]
     set parent ""
-    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] && ![string match clk_core_* [$driver getName]]} {
-        set parent [[$driver findITerm A] getNet]
+    set above $net
+    while {$parent eq ""} {
+        set driver [driver_of $above]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [string match clk_core_* [$driver getName]]} {
+            break
+        }
+        set above [[$driver findITerm A] getNet]
+        if {[string match clk_core_* [[driver_of $above] getName]]} {
+            break
+        }
+        if {[llength [loads_of $above]] < 8} {
+            set parent $above
+        }
     }
-    if {$parent eq "" || [llength [loads_of $parent]] >= 8} {
+    if {$parent eq ""} {
         lappend settled $gate
         continue
     }
+    set tap [tap_of $clock_pin]
+    set tap_before [latest [dict get $tap_pins $tap]]
+    set driver [driver_of $net]
     $clock_pin disconnect
     $clock_pin connect $parent
+    refresh_wires $parent $net
     set lifted_arrival [latest [dict get $gate_pins $gate]]
-    if {$lifted_arrival > $gate_arrival - 0.03} {
+    if {$lifted_arrival > $gate_arrival - 0.03 || [latest [dict get $tap_pins $tap]] > $tap_before + 0.01} {
         $clock_pin disconnect
         $clock_pin connect $net
+        refresh_wires $parent $net
         lappend settled $gate
         continue
     }
@@ -692,11 +770,13 @@ for {set round 0} {$round < 40} {incr round} {
     incr lifted
     # a leaf buffer left without loads goes
     if {![llength [loads_of $net]]} {
+        set upper [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
+        refresh_wires $upper
     }
 }
-puts "cts: $lifted gates lifted by one level"
+puts "cts: $lifted gates lifted towards their tap"
 
 set target 0.0
 foreach tap [dict keys $tap_pins] {
@@ -709,8 +789,8 @@ set tap_delays $delay_count
 
 # gates whose register arrives well before the target
 dict for {gate pins} $gate_pins {
-    if {$target - [latest $pins] > 0.4} {
-        balance [[$block findInst $gate] findITerm CLK] $pins [expr {$target - 0.3}]
+    if {$target - [latest $pins] > 0.2} {
+        balance [[$block findInst $gate] findITerm CLK] $pins [expr {$target - 0.08}]
     }
 }
 puts "cts: [expr {$delay_count - $tap_delays}] delay cells ahead of gates, $tap_delays ahead of taps, target [format %.3f $target] ns"
@@ -919,8 +999,13 @@ proc delay_chain {iterm} {
     }
     return $chain
 }
-# one step on the chain ahead of a tap; returns 1 when a step was taken
-proc trim_step {iterm pins target} {
+proc resize_delay {inst master} {
+    replace_cell [$inst getName] $master
+    refresh_wires [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+}
+# one step on the chain ahead of a tap; returns 1 when a step was taken.
+# A late tap may end up to floor ns before the target.
+proc trim_step {iterm pins target {floor 0.03}} {
     global faster slower
     set arrival [latest $pins]
     set late [expr {$arrival > $target}]
@@ -936,16 +1021,16 @@ proc trim_step {iterm pins target} {
         if {![dict exists $steps $master]} {
             continue
         }
-        replace_cell [$inst getName] [dict get $steps $master]
+        resize_delay $inst [dict get $steps $master]
         set value [latest $pins]
-        replace_cell [$inst getName] $master
-        if {abs($value - $target) < abs($best_arrival - $target) && ($late ? $value >= $target - 0.03 : $value <= $target + 0.03)} {
+        resize_delay $inst $master
+        if {abs($value - $target) < abs($best_arrival - $target) && ($late ? $value >= $target - $floor : $value <= $target + 0.03)} {
             set best $inst
             set best_arrival $value
         }
     }
     if {$best ne ""} {
-        replace_cell [$best getName] [dict get $steps [[$best getMaster] getName]]
+        resize_delay $best [dict get $steps [[$best getMaster] getName]]
         return 1
     }
     # no resize helps: a late tap loses the cell next to it, an early one
@@ -957,7 +1042,7 @@ proc trim_step {iterm pins target} {
         }
         set master [[[lindex $chain 0] getMaster] getName]
         remove_delay $iterm
-        if {[latest $pins] < $target - 0.03 && abs([latest $pins] - $target) >= abs($arrival - $target)} {
+        if {[latest $pins] < $target - $floor && abs([latest $pins] - $target) >= abs($arrival - $target)} {
             add_delay $iterm $master
             return 0
         }
@@ -1001,13 +1086,40 @@ puts "cts: $trimmed trim steps at the sram taps"
 # estimate_parasitics (a test on cts 8 found that a net's own estimate after
 # an edit misses 15 to 20 ps a cell that the full estimate adds), so the pass
 # is repeated after a full estimate until it takes no step.
+# every chain ahead of a tap or a gate is trimmed the same way: on cts 10
+# legalization and repair left taps and gates up to 0.4 ns after the
+# target, which set the insertion delay. A tap is judged by its sinks that
+# no delayed gate follows, and the gates after it. A step may end 0.12 ns
+# early, because the finest cell (buf_2) is worth about 0.17 ns.
 set late_steps 0
 for {set pass 0} {$pass < 4} {incr pass} {
+    set behind_chains {}
+    set gate_groups {}
+    dict for {gate pins} $gate_pins {
+        set iterm [[$block findInst $gate] findITerm CLK]
+        if {[llength [delay_chain $iterm]]} {
+            lappend gate_groups $iterm $pins
+            foreach pin $pins {
+                dict set behind_chains $pin 1
+            }
+        }
+    }
+    set tap_groups {}
+    foreach tap [lsort [dict keys $tap_pins]] {
+        set own {}
+        foreach pin [dict get $tap_pins $tap] {
+            if {![dict exists $behind_chains $pin]} {
+                lappend own $pin
+            }
+        }
+        if {![llength $own]} {
+            set own [dict get $tap_pins $tap]
+        }
+        lappend tap_groups [[$block findInst $tap] findITerm A] $own
+    }
     set pass_steps 0
-    foreach tap $sram_taps {
-        set iterm [[$block findInst $tap] findITerm A]
-        set pins [dict get $tap_pins $tap]
-        while {[latest $pins] > $target + 0.03 && $pass_steps < 100 && [trim_step $iterm $pins $target]} {
+    foreach {iterm pins} [concat $tap_groups $gate_groups] {
+        while {[latest $pins] > $target + 0.03 && $pass_steps < 1000 && [trim_step $iterm $pins $target 0.12]} {
             incr pass_steps
         }
     }
@@ -1017,7 +1129,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
         break
     }
 }
-puts "cts: $late_steps faster steps at late sram taps after the last legalization"
+puts "cts: $late_steps faster steps at late taps and gates after the last legalization"
 foreach tap $sram_taps {
     puts [format "cts: sram tap %-28s %.3f ns, target %.3f ns" $tap [latest [dict get $tap_pins $tap]] $target]
 }
@@ -1032,6 +1144,7 @@ set reports $::env(NFE_BUILD)/reports
 file mkdir $reports
 report_design_area
 report_slack
+report_enable_slew "at the end of the stage"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/4_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
