@@ -10,7 +10,7 @@ ORFS_WORK = $(FLOW_BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/nfe/base
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS)
 OPENROAD_STAGE = openroad -exit -no_init -threads $(THREADS)
-STAGE_COMMON = flow/load.tcl flow/nfe.sdc flow/config.mk
+STAGE_COMMON = flow/load.tcl flow/layer_rc.tcl flow/nfe.sdc flow/config.mk
 # the stages after placement share procedures
 LATE_COMMON = flow/procs.tcl $(STAGE_COMMON)
 

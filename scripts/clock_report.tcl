@@ -41,7 +41,7 @@ proc measure {} {
     set ::clock_tree_built 1
     read_sdc flow/nfe.sdc
     set_propagated_clock [all_clocks]
-    source $platform/setRC.tcl
+    source flow/layer_rc.tcl
 
     # parasitics
     # a routed database is extracted, a placed one estimated
