@@ -147,18 +147,34 @@ if {$overflow > 1000} {
     error "grt: overflow $overflow is more than detailed routing can resolve"
 }
 
-estimate_parasitics -global_routing
+# repair at global-route parasitics
+# the first route's parasitics are written out and read back over
+# placement estimates, so that the nets that repair leaves alone keep their
+# routed RC and only the nets that it changes are estimated from placement.
+# Incremental rerouting during repair did not finish a pass (grt 7: over an
+# hour), and repair at placement estimates alone (grt 8) reached -0.766 ns
+# but read -3.146 ns at global-route parasitics, since a net whose pins lie
+# on both sides of an sram row must run round its end (Metal1 to Metal4 are
+# blocked over the macros), up to five times its placed length.
+# a SPEF names a net's nodes as net:index, which the reader takes for a pin
+# where an instance has the net's name (the tree's own buffers and nets), so
+# nets are renamed apart first
+set renamed [rename_nets_apart $block]
+puts "grt: $renamed nets renamed apart from instances"
+set first_spef $::env(NFE_BUILD)/5_grt_first.spef
+estimate_parasitics -global_routing -spef_file $first_spef
 puts "grt: before repair"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $first_spef]_$corner.spef
+}
+puts "grt: first route's parasitics read back"
+report_worst_slack -max -digits 3
 
-# repair at global-route parasitics
-# in incremental mode repair_design had not finished its first pass over
-# 79,000 nets after 13 minutes, so the repairs use the routes of the first
-# pass, new nets are estimated from placement, and the design is routed
-# again afterwards
 # sign-off scales the slow corner's capacitance by 1.12 over the kit's
 # nominal extraction, and route 1 missed 226 slew and 55 capacitance limits
 # that repair here had met, so repair keeps 20% in hand. Timing repair then

@@ -377,6 +377,70 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,033,959
      - 62%
+   * - cts 11
+     - place 15, parallel trunk legs and repaired gate enables (build ck1,
+       four threads)
+     - tree, repair, trim (``clock_tree.rst``)
+     - -1.799
+     - -156.2
+     - -0.154
+     - not run
+     - not run
+     - 
+     - 
+   * - cts 12
+     - place 15, gates lifted onto their tap's net (build ck2)
+     - stopped with STA-0341 (script edited while read), no database
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - 
+   * - cts 13
+     - place 15, nets estimated again after each balancing edit (build ck3)
+     - tree, repair, trim
+     - -1.919
+     - -169.9
+     - +0.014
+     - not run
+     - not run
+     - 
+     - 
+   * - cts 14
+     - place 15, gate copies per 440 um band of the west region (build ck4,
+       commit 58b164a)
+     - tree, repair, trim
+     - -1.872
+     - -160.5
+     - +0.016
+     - not run
+     - not run
+     - 
+     - 
+   * - grt 8
+     - cts 10, global route stage repairing at placement estimates (build r3,
+       six threads)
+     - global route after repair; route refused (overflow)
+     - -3.386 in a fresh global route (-0.766 at repair)
+     - -997
+     - -0.331
+     - 137 in 117 gcells after repair (79 in the first route)
+     - not run
+     - 3,104,704
+     - 64%
+   * - grt 9
+     - cts 10, global route stage repairing at the first route's parasitics
+       read back (build r3b, six threads)
+     - global route after repair; route refused (overflow)
+     - -2.567 in a fresh global route (-1.853 at repair)
+     - -688.4
+     - -0.559
+     - 86 in 84 gcells after repair
+     - not run
+     - 3,088,661
+     - 63%
 
 Place 15 is the current placed design, at sign-off's layer RC. Only
 ``cmd_exec`` misses (-1.180 ns at ``entry_be_sent``); ``cpl_align`` has

@@ -1,0 +1,134 @@
+Global route at sign-off's layer RC
+===================================
+
+Grt 8 and grt 9 are the global-route stage on cts 10 (build s7, RTL of
+commit 0e616ad), run in copies of that build (``build/r3``, ``build/r3b``)
+at six threads. Cts 10 predates the move of the router's marker count into
+``flow/procs.tcl``, which the tree stage does not call, so its stage hash
+was set to the current one by hand.
+
+Grt 7 had stopped in setup repair after an hour without ending its first
+pass, with the resizer rerouting every changed net globally. Grt 8
+therefore repaired at placement estimates, which took ten minutes::
+
+   grt: overflow 79 in 68 gcells
+   grt: before repair
+   worst slack max -3.664
+   (repair_timing at placement estimate)   final  WNS -0.766 ns
+   grt: overflow 137 in 117 gcells after repair
+
+The stage's own report after that route read -3.146 ns (TNS -856 ns), and a
+global route of grt 8's database in a new session (ten rounds where the
+stage takes thirty) read -3.386 ns, TNS -997 ns. Repair had aimed at delays
+2.4 to 2.6 ns short of those of the route.
+
+Detours round the SRAM rows
+---------------------------
+
+Every net of grt 8 was measured twice, at the placement estimate and after
+a global route, with the same layer RC (``Net_wire_capacitance`` at slow).
+In total the routed wire capacitance is 2% below the estimate (1,904 pF
+against 1,935 pF), and nets that stay within one band of the core come out
+11% below it at the median. The 3,349 nets whose pins lie on both sides of
+a row of macros are the exception. Metal1 to Metal4 are blocked over the
+macros and Metal5 runs east-west, so such a net must turn round the end of
+the row, through the 320 um gap between the columns or past the outer edge.
+Their wire capacitance grows by 112 pF, a ratio of 2.64 at the 90th
+percentile, and 1,145 of the 1,167 nets that gain more than 50 fF are of
+this kind. A two-pin net from channel C to the north band under the hi
+column (driver at x 2098 um, load 197 um north across ``prp_cache_hi``)
+estimated 0.051 pF at placement and 0.250 pF routed, and its
+``sg13g2_a21oi_1`` slewed at 3.2 ns.
+
+.. list-table:: Worst nets of grt 8, wire capacitance in pF
+   :header-rows: 1
+
+   * - net
+     - placement
+     - global route
+     - crosses
+   * - ``tree_u_cmd_exec_issue_chunk_1__0_0_net``
+     - 0.232
+     - 0.568
+     - command store and PRP cache rows, hi column
+   * - ``tree_net2318_0_1220_net``
+     - 0.154
+     - 0.485
+     - bank 0 and bank 1 rows, hi column
+   * - ``al_data[36]``
+     - 0.085
+     - 0.359
+     - bank 0 row, lo column
+   * - ``net13335`` (two pins)
+     - 0.087
+     - 0.357
+     - command store row, hi column
+
+Repair at the first route's parasitics
+--------------------------------------
+
+Grt 9 writes the first route's parasitics to a SPEF and reads them back over
+placement estimates before repair, so that every net that repair does not
+touch keeps its routed RC, and only the nets that repair changes are
+estimated from placement. The repair then runs as fast as at placement::
+
+   grt: first route's parasitics read back
+   worst slack max -3.520
+   (repair_design)                          WNS -2.521 ns, 1,088 endpoints
+   (repair_timing -setup_margin 0.3)        final WNS -1.853 ns, TNS -354.0 ns
+   grt: overflow 86 in 84 gcells after repair
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - repair sees
+     - WNS at repair (ns)
+     - stage report after its route (ns)
+     - new session, ten rounds (ns)
+     - overflow after repair
+   * - grt 8
+     - placement estimate
+     - -0.766
+     - -3.146 (TNS -856)
+     - -3.386 (TNS -997)
+     - 137 in 117 gcells
+   * - grt 9
+     - first route read back
+     - -1.853
+     - -3.149 (TNS -863)
+     - -2.567 (TNS -688)
+     - 86 in 84 gcells
+
+The two routes of one database differ by up to 0.6 ns, because the nets
+that are pushed round the overflowed gcells change from one route to the
+next.
+
+The reader of a SPEF took ``clk_split_16:19`` for pin 19 of the instance
+``clk_split_16``, since the tree's buffers and their nets share names, and
+dropped those nets' parasitics with STA-1652. Grt 9 therefore repaired with
+part of the clock tree at no wire at all: ``issue_state[14]`` was clocked
+at 2.57 ns in the read-back parasitics and at 3.90 ns after a route, so
+repair still missed what the route then showed. Nets are now renamed apart
+from instances before the SPEF is written, as the final stage already did.
+A second round on grt 9 (route again, read back, repair, with the same
+fault) moved the worst slack from -2.579 to -2.422 ns at repair and read
+-2.902 ns after its route. It is not in the flow.
+
+The clock tree itself is slower routed than estimated. At global-route
+parasitics the ``cmd_exec`` flops are clocked at 3.9 to 4.0 ns, where the
+clock report at placement estimates (with the flow's layer RC) gives 3.686
+ns as the latest arrival of cts 10. Until now the clock report estimated
+with the kit's Metal5 capacitance, which is 2.7 times lower than
+sign-off's, and read 3.453 ns on the same database. It now uses the
+flow's layer RC (``flow/layer_rc.tcl``).
+
+What follows
+------------
+
+The placed estimate cannot see these detours, so every repair before global
+route, and the placed bound, misjudge the paths that cross a row. The fix
+belongs in placement: logic that talks to both sides of a row should sit at
+the row's end or on one side, and the channels should hold only what serves
+their macros. Neither run was routed: both leave overflow, and at -2.6 ns
+the route would not be worth its three hours.
