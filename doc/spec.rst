@@ -699,6 +699,51 @@ RTL, that failing test is the reason for a change after the freeze.
        be near both. No cycle changes; 112 flip-flops are added. The bench,
        coverage and mutant checks pass as before (``bench_page_cycles`` 275,
        survivors 1, 6, 15 and 97)
+   * - the valid, op and data bit 0 of the back-end command, and the grants
+       that follow ``ex_bc_ready``, are picked from registered copies of the
+       issue engine's request and lock decode (``cmd_exec``,
+       ``issue_bc_req_copy``, ``issue_bc_lock_copy``), and the decode steers
+       only the wide fields. The issue id is also held decoded
+       (``issue_select``), and the searches for the lowest of 64 entries
+       (``lowest_set``) run in eight groups of eight
+     - after placement with sign-off's layer RC the worst setup path
+       (-1.100 ns) ran from ``issue_state`` through the field select of
+       ``ex_bc_data[0]``, ``ex_bc_ready`` in ``nfe``, the grant and the id
+       decode to ``entry_be_sent[48]``, about 20 gates and the wire buffers
+       of the north band. Once that path was short, the searches behind
+       ``entry_xfer_pending`` and ``abort_id``, chains of about 30 gates, were
+       the next to fail. No cycle changes, and 66 flip-flops are added. An
+       assertion holds the copies to the decode. After placement
+       ``entry_be_sent`` has +0.24 ns, ``entry_xfer_pending`` +0.38 ns and
+       ``abort_id`` +0.27 ns
+   * - the rotate of the realign stage (``cpl_align``) is one AND-OR level
+       behind one-hot lane and source selects, and the lane shift of the held
+       beat is registered with it (``hold_shift_select``)
+     - ``al_data[127]`` had -0.680 ns after placement. Its select passed the
+       hold select, the first-byte arithmetic and the choice between flush,
+       merge and start before it fanned out to 128 bits, and the register is
+       placed about 1.7 mm east of its sources. No cycle changes, and 4
+       flip-flops are added. After placement it has +0.11 ns
+   * - the beat count of the slot read for a memory write (``host_dma``,
+       ``r0_req_count``) is ``wr_piece[8:4]`` plus 0, 1 or 2, as the low
+       nibbles of ``wr_offset`` and ``wr_piece`` decide, in place of two
+       chained subtractions and an increment
+     - ``r0_req_count[4]`` had -0.580 ns after placement, through about 20
+       gates of arithmetic from ``wr_offset``. Both forms give the same count
+       for every offset and piece (all 2^18 pairs). After placement it has
+       +1.43 ns
+   * - the entries waiting in a submission queue (``queue_mgr``) are worked
+       out in every queue, and ``fetch_queue`` selects the result
+     - ``fetch_waiting_seen[8]`` had -0.250 ns after placement, with the
+       queue select ahead of three chained additions. Both forms agree for
+       every size, head and tail. After placement it has +1.29 ns
+
+The figures after placement in the last four rows come from one run of the
+flow's placement with all four changes, at the same layer RC and with two
+threads. In that run the block's worst setup slack is -0.351 ns, on the
+21-bit increment that carries into the middle part of ``event_high`` in
+``cmd_exec``. That path had +0.353 ns in the placement before the changes,
+and it is not changed here.
 
 
 Late changes

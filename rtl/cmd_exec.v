@@ -104,6 +104,38 @@ module cmd_exec (
 
     integer i;
 
+    // lowest set bit of 64, as {found, index}
+    // the search runs in eight groups of eight, each from a one-hot of its
+    // lowest bit, because a loop over all 64 bits synthesizes to a chain of
+    // about 30 gates
+    function automatic [6:0] lowest_set;
+        input [63:0] bits;
+        integer group;
+        integer position;
+        reg [7:0]  first;
+        reg [7:0]  group_any;
+        reg [7:0]  group_first;
+        reg [23:0] group_index;
+        reg [7:0]  index_bit;
+        reg [2:0]  chosen_index;
+        begin
+            for (group = 0; group < 8; group = group + 1) begin
+                group_any[group] = |bits[8*group +: 8];
+                for (position = 0; position < 8; position = position + 1)
+                    first[position] = bits[8*group + position] & ~(|(bits[8*group +: 8] & ((8'd1 << position) - 8'd1)));
+                group_index[3*group +: 3] = {|(first & 8'hf0), |(first & 8'hcc), |(first & 8'haa)};
+            end
+            for (group = 0; group < 8; group = group + 1)
+                group_first[group] = group_any[group] & ~(|(group_any & ((8'd1 << group) - 8'd1)));
+            for (position = 0; position < 3; position = position + 1) begin
+                for (group = 0; group < 8; group = group + 1)
+                    index_bit[group] = group_index[3*group + position];
+                chosen_index[position] = |(group_first & index_bit);
+            end
+            lowest_set = {|bits, |(group_first & 8'hf0), |(group_first & 8'hcc), |(group_first & 8'haa), chosen_index};
+        end
+    endfunction
+
     // command store
     wire        aw_hit = aw_valid & (aw_dest == 2'd1);
     wire [63:0] store_rdata_lo;
@@ -364,9 +396,20 @@ module cmd_exec (
     reg  [1:0]   issue_row_sel;
     reg  [5:0]   abort_id;
 
-    wire event_bc_pick = event_bc_req & ~issue_bc_lock;
-    wire issue_bc_pick = issue_bc_req & (issue_bc_lock | ~event_bc_req);
-    wire abort_bc_pick = abort_bc_req & ~issue_bc_lock & ~event_bc_req & ~issue_bc_req;
+    reg          issue_bc_req_copy;
+    reg          issue_bc_lock_copy;
+
+    // ex_bc_ready depends on ex_bc_op and ex_bc_data[0] in nfe, and every grant
+    // and entry flag waits for it. The picks for valid, op, data[0] and the
+    // grants are therefore taken from registered copies of the issue decode,
+    // and the decode itself only steers the wide fields, so that its select
+    // tree stays off the ready path.
+    wire event_bc_pick = event_bc_req & ~issue_bc_lock_copy;
+    wire issue_bc_pick = issue_bc_req_copy & (issue_bc_lock_copy | ~event_bc_req);
+    wire abort_bc_pick = abort_bc_req & ~issue_bc_lock_copy & ~event_bc_req & ~issue_bc_req_copy;
+    wire event_bc_field = event_bc_req & ~issue_bc_lock;
+    wire issue_bc_field = issue_bc_req & (issue_bc_lock | ~event_bc_req);
+    wire abort_bc_field = abort_bc_req & ~issue_bc_lock & ~event_bc_req & ~issue_bc_req;
     wire event_bc_grant = ex_bc_ready & event_bc_pick;
     wire issue_bc_grant = ex_bc_ready & issue_bc_pick;
     wire abort_bc_grant = ex_bc_ready & abort_bc_pick;
@@ -377,30 +420,30 @@ module cmd_exec (
     assign ex_bc_valid = event_bc_pick | issue_bc_pick | abort_bc_pick;
 
     always @* begin
-        ex_bc_op = 3'd0;
         ex_bc_id = 7'd0;
         ex_bc_slot = 5'd0;
         ex_bc_last = 1'b0;
         ex_bc_data = 128'd0;
         ex_bc_bytes = 10'd0;
-        if (event_bc_pick) begin
-            ex_bc_op = event_bc_op;
+        if (event_bc_field) begin
             ex_bc_id = {1'b0, event_id};
             ex_bc_slot = event_slot;
             ex_bc_last = 1'b1;
             ex_bc_data = event_bc_data;
             ex_bc_bytes = event_bc_bytes;
-        end else if (issue_bc_pick) begin
-            ex_bc_op = issue_bc_op;
+        end else if (issue_bc_field) begin
             ex_bc_id = {1'b0, issue_id};
             ex_bc_slot = (issue_bc_op == OP_READ) ? issue_slot : 5'd0;
             ex_bc_last = (issue_bc_op != OP_FIRMWARE) | (issue_row_sel == 2'd3);
             ex_bc_data = issue_bc_data;
-        end else if (abort_bc_pick) begin
-            ex_bc_op = OP_ABORT;
+        end else if (abort_bc_field) begin
             ex_bc_id = {1'b0, abort_id};
             ex_bc_last = 1'b1;
         end
+
+        // op and data[0] from the fast picks, which never overlap
+        ex_bc_op = ({3{event_bc_pick}} & event_bc_op) | ({3{issue_bc_pick}} & issue_bc_op) | ({3{abort_bc_pick}} & OP_ABORT);
+        ex_bc_data[0] = (event_bc_pick & event_bc_data[0]) | (issue_bc_pick & issue_bc_data[0]);
     end
 
     // job arbitration
@@ -519,6 +562,7 @@ module cmd_exec (
     reg  [3:0]   issue_group;
     reg  [2:0]   issue_count;
     reg  [1:0]   issue_index;
+    reg  [63:0]  issue_select;
     reg          issue_write;
     reg          issue_claim;
     reg          issue_claim_held;
@@ -549,6 +593,12 @@ module cmd_exec (
     assign claim_req[0] = issue_claim & ~issue_write;
     assign claim_req[1] = issue_claim & issue_write;
     assign start_pop = (issue_state == ISSUE_FINISH) & ctrl_run & ({1'b0, issue_index} + 3'd1 >= issue_count);
+
+    // registered copies agree with the decode
+    always @(posedge clk) begin
+        if (rst_n && ((issue_bc_req_copy != issue_bc_req) || (issue_bc_lock_copy != issue_bc_lock) || (issue_select != (64'd1 << issue_id))))
+            assert (1'b0);
+    end
 
     always @* begin
         issue_bc_op = OP_READ;
@@ -679,6 +729,7 @@ module cmd_exec (
             issue_group <= 4'd0;
             issue_count <= 3'd0;
             issue_index <= 2'd0;
+            issue_select <= 64'd1;
             issue_row_sel <= 2'd0;
             issue_write <= 1'b0;
             issue_claim <= 1'b0;
@@ -687,10 +738,14 @@ module cmd_exec (
             issue_pages <= 6'd0;
             issue_note_status <= 11'd0;
             list_valid <= 1'b0;
+            issue_bc_req_copy <= 1'b0;
+            issue_bc_lock_copy <= 1'b0;
         end else if (ctrl_clear) begin
             issue_state <= ISSUE_IDLE;
             issue_claim <= 1'b0;
             list_valid <= 1'b0;
+            issue_bc_req_copy <= 1'b0;
+            issue_bc_lock_copy <= 1'b0;
         end else begin
             case (issue_state)
                 ISSUE_IDLE: begin
@@ -698,6 +753,7 @@ module cmd_exec (
                         issue_group <= start_group;
                         issue_count <= start_count;
                         issue_index <= 2'd0;
+                        issue_select <= 64'd1 << {start_group, 2'd0};
                         issue_row_sel <= 2'd0;
                         issue_state <= ISSUE_READ;
                     end
@@ -724,6 +780,7 @@ module cmd_exec (
                         issue_note_status <= STATUS_INVALID_FIELD;
                         issue_state <= ISSUE_ERROR;
                     end else if (issue_opcode == 8'h00) begin
+                        issue_bc_req_copy <= 1'b1;
                         issue_state <= ISSUE_FLUSH;
                     end else if (issue_nlb[15:8] != 8'd0) begin
                         issue_note_status <= STATUS_INVALID_FIELD;
@@ -745,10 +802,13 @@ module cmd_exec (
                         issue_state <= ISSUE_FW_CAPTURE;
                 end
                 ISSUE_FW_CAPTURE: begin
+                    issue_bc_req_copy <= 1'b1;
                     issue_state <= ISSUE_FW_SEND;
                 end
                 ISSUE_FW_SEND: begin
                     if (issue_bc_grant) begin
+                        issue_bc_req_copy <= 1'b0;
+                        issue_bc_lock_copy <= (issue_row_sel != 2'd3);
                         issue_row_sel <= issue_row_sel + 2'd1;
                         if (issue_row_sel == 2'd3)
                             issue_state <= ISSUE_FINISH;
@@ -757,8 +817,10 @@ module cmd_exec (
                     end
                 end
                 ISSUE_FLUSH: begin
-                    if (issue_bc_grant)
+                    if (issue_bc_grant) begin
+                        issue_bc_req_copy <= 1'b0;
                         issue_state <= ISSUE_FINISH;
+                    end
                 end
                 ISSUE_LIST: begin
                     if (list_ready) begin
@@ -790,10 +852,12 @@ module cmd_exec (
                     if (issue_gnt) begin
                         issue_claim <= 1'b0;
                         issue_slot <= claim_slot;
-                        if (ctrl_run)
+                        if (ctrl_run) begin
+                            issue_bc_req_copy <= ~issue_write;
                             issue_state <= ISSUE_SEND;
-                        else
+                        end else begin
                             issue_state <= ISSUE_FINISH;
+                        end
                     end else if (!issue_claim && !issue_claim_held) begin
                         issue_state <= ISSUE_FINISH;
                     end else if (!ctrl_run) begin
@@ -802,6 +866,7 @@ module cmd_exec (
                 end
                 ISSUE_SEND: begin
                     if (issue_bc_grant || issue_job_grant) begin
+                        issue_bc_req_copy <= 1'b0;
                         issue_chunk <= issue_chunk + 8'd1;
                         if (issue_chunk == issue_nlb[7:0])
                             issue_state <= ISSUE_FINISH;
@@ -815,6 +880,7 @@ module cmd_exec (
                 end
                 default: begin
                     issue_index <= issue_index + 2'd1;
+                    issue_select <= 64'd1 << {issue_group, issue_index + 2'd1};
                     issue_row_sel <= 2'd0;
                     if (!ctrl_run || start_pop)
                         issue_state <= ISSUE_IDLE;
@@ -906,14 +972,7 @@ module cmd_exec (
     // Claiming inside the event engine would block the status link, and with every slot held by
     // chunks the DONEs behind the request could then never free one.
     always @* begin
-        xfer_found = 1'b0;
-        xfer_next = 6'd0;
-        for (i = 63; i >= 0; i = i - 1) begin
-            if (entry_xfer_pending[i]) begin
-                xfer_found = 1'b1;
-                xfer_next = i[5:0];
-            end
-        end
+        {xfer_found, xfer_next} = lowest_set(entry_xfer_pending);
     end
 
     wire xfer_pick = (xfer_state == XFER_IDLE) & xfer_found & ctrl_run;
@@ -1285,20 +1344,8 @@ module cmd_exec (
     end
 
     always @* begin
-        complete_found = 1'b0;
-        complete_next = 6'd0;
-        complete_found_above = 1'b0;
-        complete_next_above = 6'd0;
-        for (i = 63; i >= 0; i = i - 1) begin
-            if (complete_candidates[i]) begin
-                complete_found = 1'b1;
-                complete_next = i[5:0];
-            end
-            if (complete_above[i]) begin
-                complete_found_above = 1'b1;
-                complete_next_above = i[5:0];
-            end
-        end
+        {complete_found, complete_next} = lowest_set(complete_candidates);
+        {complete_found_above, complete_next_above} = lowest_set(complete_above);
     end
 
     reg complete_owned;
@@ -1415,14 +1462,7 @@ module cmd_exec (
     reg  [5:0]  abort_next;
 
     always @* begin
-        abort_found = 1'b0;
-        abort_next = 6'd0;
-        for (i = 63; i >= 0; i = i - 1) begin
-            if (abort_candidates[i]) begin
-                abort_found = 1'b1;
-                abort_next = i[5:0];
-            end
-        end
+        {abort_found, abort_next} = lowest_set(abort_candidates);
     end
 
     assign abort_bc_req = abort_sending;
@@ -1482,7 +1522,9 @@ module cmd_exec (
     assign release_slot = {issue_release_slot, sweep_release_slot, event_release_slot};
 
     // entry flag updates
-    wire [63:0] issue_mask = 64'd1 << issue_id;
+    // issue_select is issue_id decoded a cycle early, so that the late grants
+    // only gate a register on their way to the 64 entries
+    wire [63:0] issue_mask = issue_select;
     wire [63:0] event_mask = 64'd1 << event_id;
     wire [63:0] complete_mask = 64'd1 << complete_id;
     wire [63:0] abort_mask = 64'd1 << abort_id;

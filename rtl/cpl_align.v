@@ -99,6 +99,7 @@ module cpl_align (
     reg  [13:0]  hold_first_byte;
     reg  [13:0]  hold_last_byte;
     reg          hold_single;
+    reg  [3:0]   hold_shift_select;
     wire [13:0]  first_byte = hold_valid ? hold_first_byte : in_first_byte;
     wire [13:0]  last_byte = hold_valid ? hold_last_byte : in_last_byte;
     wire         head_single = hold_valid ? hold_single : in_single;
@@ -122,40 +123,32 @@ module cpl_align (
 
     // case selection
     wire head_silent_sop = head_sop & ((head_writes & (head_shift != 2'd0) & ~head_eop) | (~head_writes & ~head_close));
-    wire merge = ~flush_pending & hold_valid & hold_bundle[53] & hold_bundle[51] & (head_shift != 2'd0) &
+    wire merge = ~flush_pending & hold_valid & hold_bundle[53] & hold_bundle[51] & ~hold_shift_select[0] &
                  ~hold_bundle[52] & cpl_valid;
     wire consume = ~sdw_ready & head_valid & (~flush_pending | head_silent_sop);
     wire start = consume & head_sop;
 
     // output beat source: rotate {upper, lower} right by shift lanes
-    reg  [127:0] rotate_upper;
-    reg  [127:0] rotate_lower;
-    reg  [1:0]   rotate_shift;
-    reg  [127:0] rotated;
-
-    always @(*) begin
-        rotate_shift = shift;
-        rotate_upper = head_data;
-        rotate_lower = prev_data;
-        if (flush_pending) begin
-            rotate_upper = 128'd0;
-            rotate_lower = prev_data;
-        end else if (merge) begin
-            rotate_shift = head_shift;
-            rotate_upper = cpl_data;
-            rotate_lower = hold_bundle[181:54];
-        end else if (head_sop) begin
-            rotate_shift = head_shift;
-            rotate_upper = (head_shift == 2'd0) ? head_data : 128'd0;
-            rotate_lower = head_data;
-        end
-        case (rotate_shift)
-            2'd0:    rotated = rotate_upper;
-            2'd1:    rotated = {rotate_upper[95:0], rotate_lower[127:96]};
-            2'd2:    rotated = {rotate_upper[63:0], rotate_lower[127:64]};
-            default: rotated = {rotate_upper[31:0], rotate_lower[127:32]};
-        endcase
-    end
+    // the sources and the lane count are decoded to one-hot selects ahead of
+    // the 128-bit AND-OR, because al_data sits far east of its sources and
+    // the select arrived last. A merge always starts a TLP, with the held
+    // beat as its lower half.
+    wire [3:0]   in_shift_select = 4'd1 << (in_first_byte[3:2] + 2'd1);
+    wire [3:0]   head_shift_select = hold_valid ? hold_shift_select : in_shift_select;
+    wire         place = ~flush_pending & head_sop;
+    wire [3:0]   rotate_select = place ? head_shift_select : (4'd1 << shift);
+    wire         upper_head = ~flush_pending & (~head_sop | head_shift_select[0]);
+    wire         upper_hold = upper_head & hold_valid;
+    wire         upper_cpl = (upper_head & ~hold_valid) | merge;
+    wire         lower_hold = place & hold_valid;
+    wire         lower_cpl = place & ~hold_valid;
+    wire [127:0] hold_data = hold_bundle[181:54];
+    wire [127:0] rotate_upper = ({128{upper_hold}} & hold_data) | ({128{upper_cpl}} & cpl_data);
+    wire [127:0] rotate_lower = ({128{lower_hold}} & hold_data) | ({128{lower_cpl}} & cpl_data) | ({128{~place}} & prev_data);
+    wire [127:0] rotated = ({128{rotate_select[0]}} & rotate_upper) |
+                           ({128{rotate_select[1]}} & {rotate_upper[95:0], rotate_lower[127:96]}) |
+                           ({128{rotate_select[2]}} & {rotate_upper[63:0], rotate_lower[127:64]}) |
+                           ({128{rotate_select[3]}} & {rotate_upper[31:0], rotate_lower[127:32]});
 
     // output decision
     reg         emit;
@@ -349,10 +342,13 @@ module cpl_align (
             hold_first_byte <= 14'd0;
             hold_last_byte  <= 14'd0;
             hold_single     <= 1'b0;
+            // a shift of one lane, as for a first byte of 0
+            hold_shift_select <= 4'b0010;
         end else begin
             hold_first_byte <= in_first_byte;
             hold_last_byte  <= in_last_byte;
             hold_single     <= in_single;
+            hold_shift_select <= in_shift_select;
         end
     end
 

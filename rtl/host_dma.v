@@ -336,8 +336,16 @@ module host_dma (
     wire        wr_final = (wr_piece == wr_left);
     wire [12:0] wr_low_next = {1'b0, wr_addr[11:0]} + wr_piece;
     wire        wr_page_end = wr_low_next[12];
-    wire [8:0]  piece_last_byte = wr_offset + wr_piece[8:0] - 9'd4;
-    wire [4:0]  piece_beats = piece_last_byte[8:4] - wr_offset[8:4];
+    // the beat count of one memory write is wr_piece[8:4] plus 0, 1 or 2, as the low nibbles of
+    // wr_offset and wr_piece decide, and wraps at 32 beats like the slot. It is picked from
+    // ready-made sums, so that no subtraction waits for another.
+    wire [4:0]  piece_low = wr_offset[3:0] + wr_piece[3:0];
+    wire [4:0]  piece_high = wr_piece[8:4];
+    wire        piece_short = (piece_low < 5'd4);
+    wire        piece_over = (piece_low >= 5'd20);
+    wire [5:0]  piece_count = piece_short ? ((piece_high == 5'd0) ? 6'd32 : {1'b0, piece_high}) :
+                              piece_over ? ((piece_high == 5'd31) ? 6'd1 : {1'b0, piece_high} + 6'd2) :
+                              {1'b0, piece_high} + 6'd1;
     wire        piece_long = (wr_addr[63:32] != 32'd0);
     wire gclk_wr;
 
@@ -424,7 +432,7 @@ module host_dma (
             mwr_dwords   <= wr_piece[11:2];
             r0_req_slot  <= wr_slot;
             r0_req_beat  <= wr_offset[8:4];
-            r0_req_count <= {1'b0, piece_beats} + 6'd1;
+            r0_req_count <= piece_count;
         end
     end
 

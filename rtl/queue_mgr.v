@@ -194,6 +194,7 @@ module queue_mgr (
     wire [39:0] sq_head_flat;
     wire [39:0] cq_head_flat;
     wire [39:0] cq_tail_flat;
+    wire [44:0] sq_waiting_flat;
     reg  [4:0]  cq_phase_bits;
 
     reg         db_seen;
@@ -275,11 +276,10 @@ module queue_mgr (
     end
 
     wire [7:0] fetch_head = sq_head_flat[8*fetch_queue +: 8];
-    wire [7:0] fetch_tail = sq_tail_flat[8*fetch_queue +: 8];
     wire [63:0] fetch_base = sq_base[64*fetch_queue +: 64];
     wire [8:0] fetch_entries = {1'b0, sq_size[8*fetch_queue +: 8]} + 9'd1;
     wire [8:0] fetch_to_end = fetch_entries - {1'b0, fetch_head};
-    wire [8:0] fetch_waiting = (fetch_tail >= fetch_head) ? ({1'b0, fetch_tail} - {1'b0, fetch_head}) : (fetch_to_end + {1'b0, fetch_tail});
+    wire [8:0] fetch_waiting = sq_waiting_flat[9*fetch_queue +: 9];
     reg  [8:0] fetch_waiting_seen;
     reg  [8:0] fetch_to_end_seen;
     wire [8:0] fetch_limit = (fetch_waiting_seen < fetch_to_end_seen) ? fetch_waiting_seen : fetch_to_end_seen;
@@ -370,6 +370,11 @@ module queue_mgr (
             wire cq_head_load = queue_clear | (db_accept & db_seen_is_cq & (db_seen_queue == q));
             wire cq_tail_load = queue_clear | (cq_advance & (cq_queue == q));
             wire [7:0] cq_tail_next = (cq_tail == cq_size[8*q +: 8]) ? 8'd0 : cq_tail + 8'd1;
+
+            // entries waiting, worked out in every queue so that the fetch queue select comes
+            // last. Bit 8 of the difference is set when the tail has wrapped.
+            wire [8:0] sq_entries = {1'b0, sq_size[8*q +: 8]} + 9'd1;
+            wire [8:0] sq_difference = {1'b0, sq_tail} - {1'b0, sq_head};
             wire tail_clk;
             wire head_clk;
             wire cq_head_clk;
@@ -429,6 +434,7 @@ module queue_mgr (
             assign sq_head_flat[8*q +: 8] = sq_head;
             assign cq_head_flat[8*q +: 8] = cq_head;
             assign cq_tail_flat[8*q +: 8] = cq_tail;
+            assign sq_waiting_flat[9*q +: 9] = sq_difference[8] ? (sq_difference + sq_entries) : sq_difference;
         end
     endgenerate
 
