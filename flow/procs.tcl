@@ -47,6 +47,11 @@ proc antenna_rounds {route_arguments antenna_report drc_report} {
     }
     set antenna_nets [check_antennas -report_file $antenna_report]
     # the last detailed route leaves its remaining markers in the report
+    return [list $rounds $antenna_nets [route_markers $drc_report]]
+}
+
+# the markers in a detailed route's violation report
+proc route_markers {drc_report} {
     set markers 0
     set file [open $drc_report]
     foreach line [split [read $file] "\n"] {
@@ -55,7 +60,7 @@ proc antenna_rounds {route_arguments antenna_report drc_report} {
         }
     }
     close $file
-    return [list $rounds $antenna_nets $markers]
+    return $markers
 }
 
 # a database allows a net and an instance of one name, and Verilog does not
@@ -103,4 +108,21 @@ proc tree_timing {} {
     set ::clock_tree_built 1
     uplevel #0 source flow/nfe.sdc
     set_propagated_clock [all_clocks]
+}
+
+# total overflow and overflowed gcells in a congestion report of global_route
+proc overflow_of {report} {
+    set total 0
+    set cells 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {overflow:([0-9]+)} $line -> overflow]} {
+                incr total $overflow
+                incr cells
+            }
+        }
+        close $file
+    }
+    return [list $total $cells]
 }

@@ -325,9 +325,64 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - 1,480 after pass 6
      - 
      - 
+   * - place 14
+     - commit 55efad0 (per-macro controls), layer RC of commit daef54e,
+       channel partial blockages (build s6)
+     - detailed placement
+     - -1.100
+     - -85.3
+     - not run
+     - not run
+     - not run
+     - 2,775,786
+     - 57%
+   * - cts 9
+     - place 14, clock tree stage with the repeated last pass (build s6)
+     - tree, fanout split, repair, SRAM trim (``place_rc.rst``)
+     - -1.712
+     - -972.8
+     - +0.012
+     - not run
+     - not run
+     - 3,040,273
+     - 62%
+   * - grt 7
+     - cts 9, global route stage of commit 1c023ea (six threads)
+     - first global route, electrical repair; stopped in setup repair after
+       an hour
+     - -2.060 after electrical repair (-3.802 before)
+     - -631.9
+     - -0.249 before repair
+     - 358 in the first route
+     - not run
+     - 
+     - 
+   * - place 15
+     - commit 0e616ad (read_port fix, frozen outline), build s7
+     - detailed placement
+     - -1.182
+     - -92.2
+     - not run
+     - not run
+     - not run
+     - 2,775,651
+     - 57% (46.1% at floorplan)
+   * - cts 10
+     - place 15, clock tree stage of commit 1c023ea (build s7, six threads)
+     - tree, fanout split, repair, SRAM trim
+     - -2.156
+     - -781.3
+     - -0.008
+     - not run
+     - not run
+     - 3,033,959
+     - 62%
 
-Place 13 is the current placed design and meets the placed bound of
--0.375 ns with +0.005 ns, and its slot claim has +0.683 ns. Place 9 met
+Place 15 is the current placed design, at sign-off's layer RC. Only
+``cmd_exec`` misses (-1.180 ns at ``entry_be_sent``); ``cpl_align`` has
+-0.100 ns and every other unit is met. Its slot claim has +0.064 ns. Place
+13, at the platform's RC, met the placed bound of -0.375 ns with +0.005 ns,
+and its slot claim had +0.683 ns. Place 9 met
 the bound with -0.238 ns. Its worst endpoints by unit::
 
    u_cmd_exec         -0.240  entry_xfer_pending[34]
