@@ -669,7 +669,7 @@ the synthesis buffers) and macros take 2,243,722 um2, and 46% utilization at
 an aspect of 0.625 gives a core of 2793.60 x 1746.36 um and, with margins of
 21 sites and 3 rows, a die of 2813.76 x 1769.04 um (4,977,654 um2). The floorplan
 keeps this outline through later RTL changes, which move the utilization
-slightly (46.1% with the changes below).
+slightly (46.3% with the changes below).
 
 From the freeze on, a change under ``rtl/`` needs a reason from a report, a
 review finding or a failing test, named in its commit message and listed
@@ -710,23 +710,37 @@ passed the same bench. Its cause was an out-of-range part-select in
        for the wrong bank and the ``disable`` and ``ring`` runs stalled on
        the netlist only. With the change all 48 runs of the synthesized
        netlist pass
-   * - the valid, op and data bit 0 of the back-end command, and the grants
-       that follow ``ex_bc_ready``, are picked from registered copies of the
-       issue engine's request and lock decode (``cmd_exec``,
-       ``issue_bc_req_copy``, ``issue_bc_lock_copy``), and the decode steers
-       only the wide fields. The issue id is also held decoded
-       (``issue_select``), and the searches for the lowest of 64 entries
-       (``lowest_set``) run in eight groups of eight
-     - after placement with sign-off's layer RC the worst setup path
-       (-1.100 ns) ran from ``issue_state`` through the field select of
-       ``ex_bc_data[0]``, ``ex_bc_ready`` in ``nfe``, the grant and the id
-       decode to ``entry_be_sent[48]``, about 20 gates and the wire buffers
-       of the north band. Once that path was short, the searches behind
-       ``entry_xfer_pending`` and ``abort_id``, chains of about 30 gates, were
-       the next to fail. No cycle changes, and 66 flip-flops are added. An
-       assertion holds the copies to the decode. After placement
-       ``entry_be_sent`` has +0.24 ns, ``entry_xfer_pending`` +0.38 ns and
-       ``abort_id`` +0.27 ns
+   * - the back-end command's valid, op and data bit 0, and the grants that
+       follow ``ex_bc_ready``, are picked from registered copies of the issue
+       engine's request and lock (``cmd_exec``, ``issue_bc_req_copy``,
+       ``issue_bc_lock_copy``), and their decode only steers the wide fields.
+       The issue id is also held decoded (``issue_select``) for the entry
+       flags
+     - place 15's worst path (-1.182 ns) ran from ``issue_state`` through the
+       field select of ``ex_bc_data[0]``, ``ex_bc_ready`` in ``nfe``, the
+       grants and the id decode to ``entry_be_sent[51]``, about 20 gates and
+       2.5 ns of wire buffers across the north band. No cycle changes, and 66
+       flip-flops are added. An assertion holds the copies to the decode.
+       After placement ``entry_be_sent`` has +0.576 ns
+   * - the searches for the lowest of 64 entries in ``cmd_exec`` (transfer
+       requests, completions and aborts, ``lowest_set``) run in eight groups
+       of eight
+     - with the issue path shortened, a trial placement failed at -0.90 ns on
+       ``entry_xfer_pending[50]``, behind the transfer search, a chain of 30
+       ``nand3`` cells. After placement ``entry_xfer_pending`` has
+       +0.129 ns and ``abort_id`` +0.184 ns
+   * - the middle and upper parts of ``event_high`` (``cmd_exec``) step from
+       kept ANDs of four bits (``event_high_middle_ones``,
+       ``event_high_upper_ones``), which also give the carry into the upper
+       part
+     - with the two changes above, a trial placement failed at -0.740 ns on
+       ``event_high_carry_high`` and at -0.510 ns on ``event_high[41]``.
+       ABC's area mapping had folded every carry of the 21-bit middle part
+       into one chain of 20 gates, each driving about 43 fF along the
+       register. Without wires, the slack at the floorplan rises from +0.18
+       to +3.56 ns and from +0.21 to +1.41 ns. No cycle changes. After
+       placement ``event_high_carry_high`` has +0.153 ns and ``event_high[41]``
+       +0.610 ns
    * - the rotate of the realign stage (``cpl_align``) is one AND-OR level
        behind one-hot lane and source selects, and the lane shift of the held
        beat is registered with it (``hold_shift_select``)
@@ -749,12 +763,20 @@ passed the same bench. Its cause was an out-of-range part-select in
        queue select ahead of three chained additions. Both forms agree for
        every size, head and tail. After placement it has +1.29 ns
 
-The figures after placement in the last four rows come from one run of the
-flow's placement with all four changes, at the same layer RC and with two
-threads. In that run the block's worst setup slack is -0.351 ns, on the
-21-bit increment that carries into the middle part of ``event_high`` in
-``cmd_exec``. That path had +0.353 ns in the placement before the changes,
-and it is not changed here.
+The figures after placement in the last six rows come from one placement
+of this RTL with the flow of place 15 at sign-off's layer RC, run with one
+thread (place 15 ran with six). The changes add 280 cells (52,709 without
+synthesis buffers) and 70 flip-flops. The worst setup slack is -0.180 ns
+(TNS -0.208 ns, against -1.182 and -92.2 ns in place 15), on three paths from
+the command store's read data, which leaves the macro 5.5 ns after the clock
+at the slow corner, to ``event_low``, ``event_high`` and ``issue_lba``. Paths
+from the command store had at worst -0.060 ns in place 15, and no change here
+touches them. The flow repairs
+setup to zero margin, so a path shown with a few picoseconds of slack was
+repaired to meet, and its margin before repair was not measured. On this
+RTL the bench, coverage and mutant checks pass as before
+(``bench_page_cycles`` 275, survivors 1, 6, 15 and 97), and so does the
+four-state check.
 
 
 Late changes

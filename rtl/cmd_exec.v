@@ -104,10 +104,21 @@ module cmd_exec (
 
     integer i;
 
+    // increment of 24 bits, given the AND of each group of four
+    function automatic [23:0] increment;
+        input [23:0] value;
+        input [5:0]  ones;
+        integer position;
+        begin
+            for (position = 0; position < 24; position = position + 1)
+                increment[position] = value[position] ^ ((&(ones | ~((6'd1 << (position / 4)) - 6'd1))) &
+                    (&(value | ~((24'd1 << position) - 24'd1) | ((24'd1 << (4 * (position / 4))) - 24'd1))));
+        end
+    endfunction
+
     // lowest set bit of 64, as {found, index}
-    // the search runs in eight groups of eight, each from a one-hot of its
-    // lowest bit, because a loop over all 64 bits synthesizes to a chain of
-    // about 30 gates
+    // searched in eight groups of eight, because a loop over all 64 bits maps
+    // to a chain of about 30 gates
     function automatic [6:0] lowest_set;
         input [63:0] bits;
         integer group;
@@ -399,11 +410,10 @@ module cmd_exec (
     reg          issue_bc_req_copy;
     reg          issue_bc_lock_copy;
 
-    // ex_bc_ready depends on ex_bc_op and ex_bc_data[0] in nfe, and every grant
-    // and entry flag waits for it. The picks for valid, op, data[0] and the
-    // grants are therefore taken from registered copies of the issue decode,
-    // and the decode itself only steers the wide fields, so that its select
-    // tree stays off the ready path.
+    // ex_bc_ready in nfe depends on ex_bc_op and ex_bc_data[0], and every grant
+    // and entry flag waits for it. Valid, op, data[0] and the grants are
+    // therefore picked from registered copies of the issue request and lock,
+    // and the decode only steers the wide fields.
     wire event_bc_pick = event_bc_req & ~issue_bc_lock_copy;
     wire issue_bc_pick = issue_bc_req_copy & (issue_bc_lock_copy | ~event_bc_req);
     wire abort_bc_pick = abort_bc_req & ~issue_bc_lock_copy & ~event_bc_req & ~issue_bc_req_copy;
@@ -1153,13 +1163,33 @@ module cmd_exec (
     // no 64-bit carry chain is needed.
     wire [21:0] event_high_sum = {1'b0, event_high[20:0]} + {14'd0, event_offset[14:7]};
 
+    // the middle and upper parts step from kept ANDs of four bits. Without
+    // them ABC's area mapping folds every carry of a part into one chain of
+    // 21 gates, which placement spreads along the register.
+    wire [23:0] event_high_middle = {3'd0, event_high[41:21]};
+    wire [23:0] event_high_upper = {2'd0, event_high[63:42]};
+    (* keep *) wire [5:0] event_high_middle_ones;
+    (* keep *) wire [5:0] event_high_upper_ones;
+
+    genvar group;
+    generate
+        for (group = 0; group < 6; group = group + 1) begin : gen_high_ones
+            assign event_high_middle_ones[group] = &event_high_middle[4*group +: 4];
+            assign event_high_upper_ones[group] = &event_high_upper[4*group +: 4];
+        end
+    endgenerate
+
+    wire [23:0] event_high_middle_next = increment(event_high_middle, event_high_middle_ones);
+    wire [23:0] event_high_upper_next = increment(event_high_upper, event_high_upper_ones);
+    wire        event_high_middle_full = (&event_high_middle_ones[4:0]) & event_high[41];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_high_carry_mid <= 1'b0;
             event_high_carry_high <= 1'b0;
         end else begin
             event_high_carry_mid <= add_lower & event_high_sum[21];
-            event_high_carry_high <= add_lower & event_high_sum[21] & (&event_high[41:21]);
+            event_high_carry_high <= add_lower & event_high_sum[21] & event_high_middle_full;
         end
     end
 
@@ -1178,7 +1208,7 @@ module cmd_exec (
         else if (capture_high)
             event_high[41:21] <= store_rdata[105:85];
         else
-            event_high[41:21] <= event_high[41:21] + 21'd1;
+            event_high[41:21] <= event_high_middle_next[20:0];
     end
 
     always @(posedge high_upper_clk or negedge rst_n) begin
@@ -1187,7 +1217,7 @@ module cmd_exec (
         else if (capture_high)
             event_high[63:42] <= store_rdata[127:106];
         else
-            event_high[63:42] <= event_high[63:42] + 22'd1;
+            event_high[63:42] <= event_high_upper_next[21:0];
     end
 
     always @(posedge low_clk or negedge rst_n) begin
