@@ -743,12 +743,14 @@ passed the same bench. Its cause was an out-of-range part-select in
        +0.610 ns
    * - the rotate of the realign stage (``cpl_align``) is one AND-OR level
        behind one-hot lane and source selects, and the lane shift of the held
-       beat is registered with it (``hold_shift_select``)
-     - ``al_data[127]`` had -0.680 ns after placement. Its select passed the
-       hold select, the first-byte arithmetic and the choice between flush,
-       merge and start before it fanned out to 128 bits, and the register is
-       placed about 1.7 mm east of its sources. No cycle changes, and 4
-       flip-flops are added. After placement it has +0.11 ns
+       beat is registered beside it (``hold_shift_select``)
+     - ``al_data[127]`` had -0.680 ns in place 14 and ``al_data[115]`` -0.100
+       ns in place 15. Its select passed the hold select, the first-byte
+       arithmetic and the choice between flush, merge and start before it
+       fanned out to 128 bits, and the register is placed about 1.7 mm east
+       of its sources. No cycle changes, and 4 flip-flops are added. An
+       assertion holds the registered select to the held first byte. After
+       placement ``al_data`` has +0.023 ns
    * - the beat count of the slot read for a memory write (``host_dma``,
        ``r0_req_count``) is ``wr_piece[8:4]`` plus 0, 1 or 2, as the low
        nibbles of ``wr_offset`` and ``wr_piece`` decide, in place of two

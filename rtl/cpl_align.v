@@ -129,10 +129,9 @@ module cpl_align (
     wire start = consume & head_sop;
 
     // output beat source: rotate {upper, lower} right by shift lanes
-    // the sources and the lane count are decoded to one-hot selects ahead of
-    // the 128-bit AND-OR, because al_data sits far east of its sources and
-    // the select arrived last. A merge always starts a TLP, with the held
-    // beat as its lower half.
+    // the rotate is one AND-OR level behind one-hot source and lane selects,
+    // because al_data is placed far east of its sources. A merge always
+    // starts a TLP, with the held beat as its lower half.
     wire [3:0]   in_shift_select = 4'd1 << (in_first_byte[3:2] + 2'd1);
     wire [3:0]   head_shift_select = hold_valid ? hold_shift_select : in_shift_select;
     wire         place = ~flush_pending & head_sop;
@@ -356,6 +355,12 @@ module cpl_align (
     always @(posedge clk) begin
         if (rst_n && hold_valid && !consume && !merge && cpl_valid)
             assert (1'b0);
+    end
+
+    // registered lane select agrees with the held first byte
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (hold_shift_select == (4'd1 << (hold_first_byte[3:2] + 2'd1)));
     end
 
     // realign register, also loaded by SD write beats
