@@ -755,10 +755,10 @@ passed the same bench. Its cause was an out-of-range part-select in
        ``r0_req_count``) is ``wr_piece[8:4]`` plus 0, 1 or 2, as the low
        nibbles of ``wr_offset`` and ``wr_piece`` decide, in place of two
        chained subtractions and an increment
-     - ``r0_req_count[4]`` had -0.580 ns after placement, through about 20
-       gates of arithmetic from ``wr_offset``. Both forms give the same count
-       for every offset and piece (all 2^18 pairs). After placement it has
-       +1.43 ns
+     - ``r0_req_count[4]`` had -0.580 ns in place 14, through about 20 gates
+       of arithmetic from ``wr_offset``. Both forms give the same count for
+       all 2^18 pairs of offset and piece. After placement ``r0_req_count``
+       has +1.199 ns
    * - the entries waiting in a submission queue (``queue_mgr``) are worked
        out in every queue, and ``fetch_queue`` selects the result
      - ``fetch_waiting_seen[8]`` had -0.250 ns after placement, with the

@@ -336,9 +336,9 @@ module host_dma (
     wire        wr_final = (wr_piece == wr_left);
     wire [12:0] wr_low_next = {1'b0, wr_addr[11:0]} + wr_piece;
     wire        wr_page_end = wr_low_next[12];
-    // the beat count of one memory write is wr_piece[8:4] plus 0, 1 or 2, as the low nibbles of
-    // wr_offset and wr_piece decide, and wraps at 32 beats like the slot. It is picked from
-    // ready-made sums, so that no subtraction waits for another.
+    // beats of one memory write: wr_piece[8:4] plus 0, 1 or 2, as the low
+    // nibbles of wr_offset and wr_piece decide, wrapping at 32 like the slot.
+    // The count is picked from ready-made sums, so no subtraction waits for another.
     wire [4:0]  piece_low = wr_offset[3:0] + wr_piece[3:0];
     wire [4:0]  piece_high = wr_piece[8:4];
     wire        piece_short = (piece_low < 5'd4);
