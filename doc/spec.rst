@@ -761,9 +761,10 @@ passed the same bench. Its cause was an out-of-range part-select in
        has +1.199 ns
    * - the entries waiting in a submission queue (``queue_mgr``) are worked
        out in every queue, and ``fetch_queue`` selects the result
-     - ``fetch_waiting_seen[8]`` had -0.250 ns after placement, with the
-       queue select ahead of three chained additions. Both forms agree for
-       every size, head and tail. After placement it has +1.29 ns
+     - ``fetch_waiting_seen[8]`` had -0.250 ns in place 14, with the queue
+       select ahead of three chained additions. Both forms give the tail
+       minus the head, plus the queue size when the tail has wrapped, in 9
+       bits. After placement ``fetch_waiting_seen`` has +1.580 ns
 
 The figures after placement in the last six rows come from one placement
 of this RTL with the flow of place 15 at sign-off's layer RC, run with one

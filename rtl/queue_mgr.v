@@ -371,8 +371,8 @@ module queue_mgr (
             wire cq_tail_load = queue_clear | (cq_advance & (cq_queue == q));
             wire [7:0] cq_tail_next = (cq_tail == cq_size[8*q +: 8]) ? 8'd0 : cq_tail + 8'd1;
 
-            // entries waiting, worked out in every queue so that the fetch queue select comes
-            // last. Bit 8 of the difference is set when the tail has wrapped.
+            // entries waiting, in every queue so that the fetch queue select comes last.
+            // Bit 8 of the difference is set when the tail has wrapped.
             wire [8:0] sq_entries = {1'b0, sq_size[8*q +: 8]} + 9'd1;
             wire [8:0] sq_difference = {1'b0, sq_tail} - {1'b0, sq_head};
             wire tail_clk;
