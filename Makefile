@@ -10,6 +10,7 @@ all: place
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+-include eco/eco.mk
 include flow/views.mk
 
 function:
