@@ -11,6 +11,7 @@ include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
 -include eco/eco.mk
+-include eco/layout.mk
 include flow/views.mk
 
 function:

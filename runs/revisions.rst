@@ -273,14 +273,91 @@ both fail, since no revision database exists::
    error run: files.odb: there is no file build/reva/final.odb
    error cells_added: this run measured no figure cells_added; it has none
 
+Layout stage on route 1
+-----------------------
+
+``eco/revision.tcl`` (``make reva-layout`` or ``make revb-layout``, with
+``BASE_BUILD`` naming the base's build and ``BASE_COMMIT`` its RTL) makes a
+revision from the base's routed database. It synthesizes the base and the
+patched RTL with the flow's settings, simulates both netlists and the
+database with 1,024 random patterns cut at flops, SRAMs and ports, and
+stops unless the database matches the base RTL at every cut. The register
+inputs whose function changed are found by simulation, and each input
+judged unchanged is proved so by ABC, since the admin reserve shows only
+with 30 of 32 slots busy and simulation alone missed it. Where one or two
+nets of the base, changed in place, cover every changed input (proved by
+ABC), only those are edited. Otherwise the patched cones are copied in,
+reusing nets proved equal, and the gates left dead are removed. New flops
+are scan flops on the nearest free-running ``clk_core`` leaf with at most
+six sinks, stitched into the nearest core chain. New cells go into gaps of
+filler, every other cell is locked, only touched nets lose their wires, and
+the incremental global route and ``detailed_route`` follow.
+
+It ran on route 1 (``BASE_BUILD=build/int5``, ``BASE_COMMIT=b37e6af``, two
+threads), whose ``slot_mgr``, ``prp_walker``, ``cmd_exec`` and ``nfe``
+equal those of commit 0e616ad. Figures at placement estimates are those of
+the flow before its layer RC was set from sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - revision A
+     - revision B
+   * - register inputs changed
+     - 66, all in ``slot_mgr``
+     - 96
+   * - method
+     - ``request[0]`` and ``request[1]`` replaced by ``request & spare`` at
+       five loads each, proved
+     - no one or two nets found; cones copied
+   * - cells added, dead removed
+     - 122, 0
+     - 261, 220 (three new flops)
+   * - base cells moved
+     - 0 of 82,302
+     - 0 of 82,082
+   * - nets rerouted
+     - 162
+     - 662
+   * - router violations
+     - 0 (878 after the first pass, 0 after the fifth)
+     - 0 (5,822 after the first pass)
+   * - antenna nets
+     - 5, those of the base
+     - 11 (6 new)
+   * - setup through the new cells, placement estimate
+     - -0.256 ns (``credit_count[5]``)
+     - -13.28 ns (``entry_error``)
+   * - ``signoff --only equiv``
+     - PASS, 6 of 6
+     - FAIL, 17 of 14,878 registers
+   * - ``signoff --only frozen``
+     - PASS, cells_added 122, cells_moved 0
+     - PASS
+
+Each detailed route took about 63 minutes, 27 of them in pin access, and
+both GDS files streamed without error.
+
+Revision B is not usable yet. Its 17 failing registers are
+``u_cmd_exec.note_xfer[*]``, which the base's tree stage moved onto a copy of
+their clock gate (``u_icg_lo_5``) that the synthesized netlist does not
+have, so the script never updated that copy's enable. Its cones are copied
+without repair, so one unbuffered net drives all 64 ``entry_error`` flops,
+and it adds 261 cells against the limit of 200 and six antenna nets. The
+equivalence runs compared against the patched synthesis with ABC's buffers
+still in. Revision A was made by an earlier copy of the script, and the
+script as committed (search order, two speed changes, comments) has not run
+end to end.
+
 Not run
 -------
 
-- No revision has been synthesized into the routed base, so neither has a
-  ``synth.v``, ``final.odb`` or ``final.gds``, and the equivalence,
-  gate-level simulation, frozen, goals, timing, layout and deck checks of
-  ``nfe_reva`` and ``nfe_revb`` have not run. The ``[frozen]`` table and the
-  goals have been read by ``signoff validate`` only.
+- Both revisions have a layout on route 1 only, which is not the base that
+  is to be signed off. On them only ``equiv`` and ``frozen`` have run.
+  Gate-level simulation, goals, timing with extracted parasitics, DRC, LVS,
+  antenna and the scan shift of the new chain positions have not.
 - The base has no routed database that passes sign-off, so the start of both
   revisions is not fixed yet.
 - ``make reva-claim-path`` was not repeated on the final patch.
