@@ -8,8 +8,7 @@ tree_timing
 # setup repair strings single-load buf_1 and buf_2 cells one after another on
 # a side path (grt 5: twelve in a row, 1.4 ns, on the worst path into a clock
 # gate's enable). Every such cell whose driver or only load is another one
-# goes before routing. Removing them again after setup repair cost grt 6
-# 0.25 ns (-0.540 to -0.788 ns), so the chains that repair makes here stay.
+# goes before routing, here and again after this stage's own setup repair.
 proc chain_cell {inst} {
     if {$inst eq "" || ![string match rebuffer* [$inst getName]]} {
         return 0
@@ -186,6 +185,11 @@ repair_design -slew_margin 20 -cap_margin 20
 # estimate and sign-off, and at a margin of 0.3 ns only 34 that passed the
 # estimate failed sign-off, against 135 at none (runs/correlation.rst)
 repair_timing -setup -setup_margin 0.3
+# grt 11's repair left 33 rebuffer cells in series on its worst path, 4.3 ns
+# at the route's parasitics, so the chains go and setup is repaired again by
+# sizing and pin swaps alone, which adds no buffer
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0.3 -sequence sizeup,swap
 repair_timing -hold -hold_margin 0.06
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement

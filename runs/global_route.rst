@@ -123,6 +123,42 @@ with the kit's Metal5 capacitance, which is 2.7 times lower than
 sign-off's, and read 3.453 ns on the same database. It now uses the
 flow's layer RC (``flow/layer_rc.tcl``).
 
+New tree and restructured RTL
+-----------------------------
+
+Grt 10 repeated grt 9 with the nets renamed apart (no STA-1652) and read
+-3.250 ns after the stage's route. Grt 11 took the tree of cts 14 (parallel
+trunk legs, repaired gate enables) on the same placement: before repair
+-2.684 ns against -3.664 ns on cts 10, but its own setup repair strung 33
+``sg13g2_buf_1`` rebuffer cells in series on the worst path (4.3 ns at the
+route's parasitics), and it read -3.084 ns after its route. The stage now
+removes such chains again after setup repair and repairs setup once more by
+sizing and pin swaps only.
+
+Grt 13 is the stage on cts 15, the new tree on the restructured RTL (place
+16)::
+
+   grt: overflow 372 in 288 gcells
+   grt: before repair
+   worst slack max -1.825
+   grt: first route's parasitics read back
+   worst slack max -1.706
+   (repair_timing -setup_margin 0.3)        final WNS -0.604 ns
+   grt: 89 buffers in rebuffer chains
+   grt: overflow 889 in 784 gcells after repair
+   worst slack max -1.560
+   tns max -346.497
+   worst slack min -0.505
+
+Its worst paths start at the command store's read data (``A_DOUT``, 5.505
+ns after the macro's clock at slow), which then crosses to ``issue_lba``
+and ``event_high`` through a net of 0.53 pF, with the macro clocked 0.65 ns
+after the capturing flops. The first route's overflow rose from 79 (cts 10)
+and 216 (cts 14) to 372, and repair took it to 889. Why it rose with the new
+tree and the new RTL has not been looked at. Grt 12, the same stage without
+the chain removal, stopped with a Tcl error after its second route because
+the script was edited while the run was reading it.
+
 What follows
 ------------
 
@@ -130,5 +166,7 @@ The placed estimate cannot see these detours, so every repair before global
 route, and the placed bound, misjudge the paths that cross a row. The fix
 belongs in placement: logic that talks to both sides of a row should sit at
 the row's end or on one side, and the channels should hold only what serves
-their macros. Neither run was routed: both leave overflow, and at -2.6 ns
-the route would not be worth its three hours.
+their macros. The command store's reads need their capturing registers
+beside the macro, or a cycle after it. None of grt 8 to grt 13 was routed,
+since each left overflow and missed setup by 1.5 ns or more, and a detailed
+route of this design takes about three hours.

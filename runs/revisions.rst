@@ -122,6 +122,14 @@ drops the offset and reads the data of the first command
 Testbench and function checks
 -----------------------------
 
+After the path changes in ``cmd_exec``, ``cpl_align``, ``host_dma`` and
+``queue_mgr`` came into the RTL, ``make reva-bench``, ``make revb-bench``,
+``make reva-base-fails`` and ``make revb-base-fails`` were run again on it.
+Both patched benches pass all twelve runs, with 275 page cycles and mixed
+figures of 329 (A) and 310 (B), and each new case still fails on the base
+RTL with the lines quoted below. The function checks and the figures in the
+rest of this section are from the RTL of commit 0e616ad.
+
 ``make reva-bench`` and ``make revb-bench`` build the patched testbench on
 the patched RTL and run all twelve runs. Their logs are kept in
 ``build/REV/bench_logs``.

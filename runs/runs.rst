@@ -419,12 +419,24 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 
      - 
+   * - place 16
+     - commit cf1cb8f (restructured cmd_exec, cpl_align, host_dma and
+       queue_mgr paths), build p2 of that branch, one thread
+     - detailed placement
+     - -0.180
+     - -0.208
+     - not run
+     - not run
+     - not run
+     - 2,783,045
+     - 57% (46.3% at floorplan)
    * - grt 8
      - cts 10, global route stage repairing at placement estimates (build r3,
        six threads)
      - global route after repair; route refused (overflow)
-     - -3.386 in a fresh global route (-0.766 at repair)
-     - -997
+     - -3.146 in the stage's route, -3.386 in a new session's (-0.766 at
+       repair)
+     - -855.7, -997.6
      - -0.331
      - 137 in 117 gcells after repair (79 in the first route)
      - not run
@@ -434,15 +446,83 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - cts 10, global route stage repairing at the first route's parasitics
        read back (build r3b, six threads)
      - global route after repair; route refused (overflow)
-     - -2.567 in a fresh global route (-1.853 at repair)
-     - -688.4
+     - -3.149 in the stage's route, -2.567 in a new session's (-1.853 at
+       repair)
+     - -863.3, -688.4
      - -0.559
      - 86 in 84 gcells after repair
      - not run
      - 3,088,661
      - 63%
+   * - grt 10
+     - cts 10, as grt 9 with nets renamed apart before the read-back (build
+       r3c, six threads)
+     - global route after repair; route refused (overflow)
+     - -3.250 in the stage's route (-1.758 at repair)
+     - -766.9
+     - -0.297
+     - 94 in 91 gcells after repair
+     - not run
+     - 3,096,931
+     - 63%
+   * - grt 11
+     - cts 14 (new tree), global route stage of grt 10 (build r4, four
+       threads)
+     - global route after repair; route refused (overflow)
+     - -3.084 in the stage's route (-2.684 before repair, -1.786 at repair);
+       33 rebuffer cells in series on the worst path
+     - -609.0
+     - -0.085
+     - 193 in 162 gcells after repair (216 in the first route)
+     - not run
+     - 3,090,588
+     - 63%
+   * - cts 15
+     - place 16 (restructured RTL), tree of cts 14 (build r5, six threads)
+     - tree, repair, trim
+     - -0.400
+     - -5.4
+     - -0.036
+     - not run
+     - not run
+     - 3,034,882
+     - 62%
+   * - grt 12
+     - cts 15, global route stage of grt 11 (build r5, six threads)
+     - stopped with a Tcl error after its second route, because
+       ``flow/grt.tcl`` was edited while the run read it; no database
+     - -0.604 at repair (-1.825 before repair)
+     - -34.1 at repair
+     - 
+     - 372 in 288 gcells in the first route
+     - not run
+     - 
+     - 
+   * - grt 13
+     - cts 15, global route stage with rebuffer chains removed after setup
+       repair (build r5b, six threads)
+     - global route after repair; route refused (overflow)
+     - -1.560 in the stage's route (-0.604 at repair); worst path a command
+       store read, 5.5 ns in the macro
+     - -346.5
+     - -0.505
+     - 889 in 784 gcells after repair (372 in the first route)
+     - not run
+     - 3,100,048
+     - 64%
 
-Place 15 is the current placed design, at sign-off's layer RC. Only
+Place 16 is the current placed design, at sign-off's layer RC, after the
+RTL changes to the ``cmd_exec`` issue path, ``cpl_align``, ``host_dma`` and
+``queue_mgr`` (listed in the specification's table of changes after the
+freeze). Its only misses are three command-store reads in ``cmd_exec``
+(``event_low[24]`` -0.180 ns, ``event_high[22]`` -0.017 ns, ``issue_lba[22]``
+-0.011 ns), whose macro delivers read data 5.5 ns after the clock at the
+slow corner. The issue path to ``entry_be_sent`` went from -1.182 to +0.576
+ns, and the slot claim has +0.069 ns. The same RTL placed with a repair
+margin of 0.3 ns (build p2m) ended at -0.815 ns, so the placed design has
+no margin yet for what routing adds.
+
+Place 15 was the placed design before those changes. Only
 ``cmd_exec`` misses (-1.180 ns at ``entry_be_sent``); ``cpl_align`` has
 -0.100 ns and every other unit is met. Its slot claim has +0.064 ns. Place
 13, at the platform's RC, met the placed bound of -0.375 ns with +0.005 ns,

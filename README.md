@@ -2,46 +2,47 @@
 
 NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controller in IHP SG13G2 at 133 MHz. In NVMe mode it takes PCIe transaction-layer packets on 128-bit streams, fetches commands from the host's admin queue and four I/O queue pairs, moves data between host memory and 32 staging slots of 512 bytes, and exchanges the slots with the flash back end. In SD mode block commands from the SD link layer cross asynchronous FIFOs onto the same slots. The block is one flat level, `nfe`, with 13 SRAM macros.
 
-![Placed units and SRAM macros](runs/place.png)
+![Routed layout of route 1](runs/route1.png)
 
-The picture shows the placed core of place 13 (`runs/runs.rst`). The twelve 256x64 macros (dark grey) form the staging banks, command store and PRP cache on the east side, in two columns 320 um apart with no cells between them, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner. Flip-flops are coloured by unit, and other logic is light grey.
+The picture shows route 1, the only routed database so far (`runs/route.rst`), with the RTL of commit b37e6af. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner.
 
-**The design is not signed off.** The sign-off command ran in full on route 1, the first detailed route (`runs/signoff_route1.rst`): 25 checks pass, DRC, LVS, routing, power and IR drop among them, and gatesim, slack, electrical, antenna and record fail (`SIGNOFF FAIL`). Setup misses by 2.20 ns. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates.
+**The design is not signed off.** The sign-off command ran in full on route 1 (`runs/signoff_route1.rst`): 25 checks pass, DRC, LVS, routing, power and IR drop among them, and gatesim, slack, electrical, antenna and record fail (`SIGNOFF FAIL`, setup -2.20 ns). Since then the RTL paths, the clock tree and the global-route repair have been reworked and judged at placement and global route, but no later database has been routed, because none has left global routing without overflow and with timing near closure. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches with passing benches, and as layouts on route 1 only.
 
-**The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Two changes are listed there: per-macro control registers for the stage macros (route 1's worst sign-off path) and a part-select fix in `read_port` (route 1's gate-level simulation failures). At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
+**The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Six units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), and shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), with no cycle changed at the ports. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | -2.203 ns (TNS -690.9 ns) at sign-off on route 1. With the flow's layer RC set from that extraction (its estimate of route 1 within 18 ps of sign-off's): -1.182 ns after placement (place 15, current RTL; -1.100 ns in place 14), not met; -2.156 ns after the clock tree (cts 10; -1.712 ns in cts 9); -2.060 ns at global route after electrical repair. Earlier figures at the platform's RC (+0.005 ns placed, place 13) read about 1.5 ns optimistic | route 1, place 15, cts 10, place 14, cts 9, grt 7 (`runs/runs.rst`, `runs/correlation.rst`, `runs/place_rc.rst`) |
-| hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.022 ns at sign-off on route 1 (20 endpoints); -0.100 ns at global-route parasitics in grt 6 | route 1, grt 6 |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | after placement -0.180 ns (TNS -0.21 ns), met; after the clock tree -0.400 ns (TNS -5.4 ns); at global-route parasitics -1.560 ns (TNS -346.5 ns), not met, led by nets that must run round the ends of the SRAM rows. Sign-off on route 1 (older RTL): -2.203 ns (TNS -690.9 ns) | place 16, cts 15, grt 13 (`runs/runs.rst`, `runs/global_route.rst`), route 1 |
+| hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.022 ns at sign-off on route 1 (20 endpoints); -0.505 ns at global-route parasitics in grt 13 | route 1, grt 13 |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | slow corner, placement estimate at sign-off's layer RC: 3.453 ns and 0.812 ns on cts 10 (current RTL), 3.368 ns and 0.941 ns on cts 9, failing (typ 2.189 and 0.549 ns, fast 1.576 and 0.432 ns, passing). Cts 8 passed with 2.956 and 0.599 ns at the platform's clock wire estimate, which was 25% low | cts 10, cts 9 (`runs/place_rc.rst`), cts 8 (`runs/clock_tree.rst`) |
-| outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.0% at floorplan, 61% after the clock tree, 61% routed; the floorplan keeps this outline after the RTL changes (46.1%) | frozen RTL, route 1, commit 0e616ad |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | placement estimate with sign-off's layer RC: 2.918 and 0.373 ns at slow, 2.031 and 0.340 ns at typ, 1.536 and 0.354 ns at fast, passing; not yet measured on a routed tree (cts 10, the old tree, failed at slow with 3.686 and 0.734 ns) | cts 15, cts 10 (`runs/clock_tree.rst`) |
+| outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.3% at floorplan with the current RTL, 62% after the clock tree | place 16, cts 15 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
-| global route without overflow | | 298 overflowed gcells after repair (grt 4), which route 1 resolved (0 router violations after its first pass); 813 in grt 6, and route 2 stalled near 930 violations in the SRAM channels; with the channels held to part of the placement density, 358 in the first global route of grt 7 (769 in grt 6), after repair not measured. Detailed routing now starts only without overflow | grt 4, grt 6, grt 7, routes 1 and 2 (`runs/route.rst`, `runs/place_rc.rst`) |
+| global route without overflow | | overflow in 298 gcells after repair in grt 4, which route 1 resolved; overflow 889 in 784 gcells after repair in grt 13 (current RTL), so detailed routing was not started | grt 4, grt 13 (`runs/global_route.rst`) |
 | static IR drop <= 3% per rail | | 0.083% on VDD and 0.072% on VSS at sign-off, from the feed points of `signoff/power_sources.toml` | route 1 |
-| about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | 52,358 without synthesis buffers at NUM_TAGS 16 (112,180 with them); 112 flops more after the RTL changes | synthesis, commits b37e6af and 55efad0 |
-| 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, commit b37e6af |
-| bench, coverage and mutants | every run passes, 90% of lines and branches | all runs pass; coverage passes; mutants 27 of 30 and 19 of 20 caught, survivors 1, 6, 15 and 97 | sign-off function checks, commits b37e6af, 0301d70 and 55efad0 |
+| about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | 52,709 without synthesis buffers at NUM_TAGS 16 (113,029 with them) | synthesis of the current RTL |
+| 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, current RTL |
+| bench, coverage and mutants | every run passes, 90% of lines and branches | all runs pass; coverage passes; mutants pass with survivors 1, 6, 15 and 97 | sign-off function checks on the current RTL and on commit 0e616ad |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
-| slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.085 ns after placement at sign-off's layer RC, not met (+0.683 ns at the platform's RC) | place 14, place 13 |
+| slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.069 ns after placement, not met; revision A's reserve adds 0.168 ns | place 16, `runs/revisions.rst` |
 | scan, ten chains | every chain shifts | all ten chains (14,875 flops) shift unchanged through the final netlist of route 1 (`scripts/scan_shift.py`) | route 1 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on route 1: 25 checks pass (DRC, LVS, routing, power 109.5 mW, IR drop among them); gatesim, slack, electrical, antenna and record fail | route 1 (`runs/signoff_route1.rst`) |
+| revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch, bench and function checks pass, its case fails on the base RTL; on route 1 its layout adds 122 cells, moves none, routes clean and passes equiv and frozen; not signed off | `runs/revisions.rst` |
+| revision B (PRP offset check) | as revision A | patch, bench and function checks pass, its case fails on the base RTL; on route 1 its layout adds 261 cells and fails equiv on 17 registers; not signed off | `runs/revisions.rst` |
 
 ## Open items
 
-- Sign-off has run in full only on route 1 (`SIGNOFF FAIL`: slack, electrical, antenna, gatesim, record). Its misses and their causes are in `runs/signoff_route1.rst` and the `route1_*` rows of `signoff/pending`.
-- The flow's layer RC now follows sign-off's extraction (`runs/correlation.rst`). At those values the placed design misses the placed bound (-1.100 ns in place 14), led by logic depth in `cmd_exec` (issue decode to the entry flags), `cpl_align` and `host_dma`, and the clock tree misses insertion delay and skew at the slow corner (3.368 and 0.941 ns in cts 9). Both need work ahead of any further routing.
-- Global route: the channel partial blockages halved the first route's overflow (358 against 769), but grt 7's setup repair did not finish in an hour and no route after repair exists at the new RC.
-- The enables of the clock-gate copies share one net across the array (cts 9's worst path, a weak gate at 3.7 ns of slew); the tree stage runs no electrical repair.
+- No database after route 1 has been routed. With the current RTL the placed design meets its bound and the tree passes its clock report at placement, but global routing still ends with overflow and setup misses at its parasitics (`grt_setup`, `routing`). The nets that cross an SRAM row are the cause, and the fix belongs in placement (`runs/global_route.rst`).
+- Sign-off has run in full only on route 1 (`SIGNOFF FAIL`). Its misses and their causes are in `runs/signoff_route1.rst` and the `route1_*` rows of `signoff/pending`.
 - Gate-level simulation: the cause of route 1's failures is fixed (`runs/gatesim.rst`), and the synthesized netlist of the fix passes all 48 runs. No final netlist of the fixed RTL exists yet.
-- The repair on the routed database (`make eco`, `runs/eco.rst`) has no converged reroute on record yet.
-- The slot claim has +0.085 ns after placement at the new RC against +2.0 ns.
+- The repair on the routed database (`make eco`, `runs/eco.rst`) reached 45 router violations on route 1 but has not ended a run.
+- The slot claim has +0.069 ns after placement against +2.0 ns, and revision A needs 0.47 ns.
+- Revision B's layout stage does not yet follow clock-gate copies that the tree stage added, and adds more cells than its limit.
 - Mutants 1, 6, 15 and 97 survive. 6, 15 and 97 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
-- `make signoff` has not been run end to end from a clean checkout, and revisions A and B have not been built.
+- `make signoff` has not been run end to end from a clean checkout, and `v1.0` is not tagged.
 
 ## Building and testing
 
@@ -64,6 +65,11 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks (
 | `make scan-shift`, `scan-shift-fault` | shifts patterns through every scan chain of a netlist (`SCAN_NETLIST=`), and its planted faults |
 | `make power-sources` | writes the IR-drop feed points of `signoff/power_sources.toml` from the placed grid |
 | `make fourstate` | four-state reset check in Icarus |
+| `make reva-bench`, `revb-bench` | applies a revision's patch to a copy in `build/REV/src` and runs its testbench there |
+| `make reva-base-fails`, `revb-base-fails` | the revision's new case on the base RTL, which must fail with its own message |
+| `make reva-function`, `revb-function` | the sign-off command's function checks on the patched copy |
+| `make reva-claim-path` | what the admin reserve adds to the slot claim, from synthesis of the base and of revision A |
+| `make reva-layout`, `revb-layout` | the revision's logic copied into the base's routed database (`BASE_BUILD=`, `BASE_COMMIT=`), routed and streamed (`eco/revision.tcl`) |
 
 Outputs go to `build/` (or `FLOW_BUILD=`), which a checkout does not contain. `THREADS=` sets the thread count of every stage.
 
