@@ -154,8 +154,48 @@ Its worst paths start at the command store's read data (``A_DOUT``, 5.505
 ns after the macro's clock at slow), which then crosses to ``issue_lba``
 and ``event_high`` through a net of 0.53 pF, with the macro clocked 0.65 ns
 after the capturing flops. The first route's overflow rose from 79 (cts 10)
-and 216 (cts 14) to 372, and repair took it to 889. Why it rose with the new
-tree and the new RTL has not been looked at. Grt 12, the same stage without
+and 216 (cts 14) to 372, and repair took it to 889. Sorted by the gcell's
+corner, the overflow of the first routes lies in channels C and A, all of
+it horizontal. After grt 13's repair it lies along the pin edges of the
+SRAM rows that face those channels, and a quarter of it is vertical:
+
+.. list-table:: Overflow by place, from the congestion reports
+   :header-rows: 1
+
+   * - place
+     - grt 10, first route
+     - grt 11, first route
+     - grt 13, first route
+     - grt 13, after repair
+   * - channel C
+     - 47
+     - 131
+     - 206
+     - 159
+   * - channel A
+     - 31
+     - 70
+     - 114
+     - 96
+   * - pin edge of the command store and PRP cache rows
+     - 0
+     - 10
+     - 32
+     - 404
+   * - pin edge of the bank 0 and bank 1 rows
+     - 1
+     - 5
+     - 16
+     - 211
+   * - elsewhere
+     - 0
+     - 0
+     - 4
+     - 19
+
+Why the new tree and RTL add overflow in the channels, and what repair
+(318 buffers for slew and capacitance, 219 for setup and 263 for hold in grt 13) puts at
+the pin edges, has not been looked at. Grt 12, the same stage without
 the chain removal, stopped with a Tcl error after its second route because
 the script was edited while the run was reading it.
 
