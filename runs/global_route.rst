@@ -193,9 +193,14 @@ SRAM rows that face those channels, and a quarter of it is vertical:
      - 4
      - 19
 
-Why the new tree and RTL add overflow in the channels, and what repair
-(318 buffers for slew and capacitance, 219 for setup and 263 for hold in grt 13) puts at
-the pin edges, has not been looked at. Grt 12, the same stage without
+Within 15 um of those pin edges the cells hardly change between the tree
+stage and the end of grt 13 (wire buffers 335 and 317, hold buffers 155
+and 154, other cells about the same), apart from 106 antenna diodes that
+the stage places before its first route. Repair (318 buffers for slew and
+capacitance, 219 for setup and 263 for hold) therefore did not crowd the
+pin edges with cells, and the rise is in the wires routed through them.
+Which nets those are, and why the new tree and RTL add overflow in the
+channels, has not been looked at. Grt 12, the same stage without
 the chain removal, stopped with a Tcl error after its second route because
 the script was edited while the run was reading it.
 
