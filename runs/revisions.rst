@@ -11,8 +11,8 @@ unchanged. The runs below were made on the RTL of commit 0e616ad. Both
 patches also apply, without fuzz, to the RTL after the later path changes
 in ``cmd_exec``, ``cpl_align``, ``host_dma`` and ``queue_mgr``.
 
-The runs below are of the patches alone. No revision has been built to
-layout yet.
+The runs below are of the patches alone, up to the last section, which
+builds both revisions to layout on route 1.
 
 Patches
 -------
@@ -292,80 +292,196 @@ database with 1,024 random patterns cut at flops, SRAMs and ports, and
 stops unless the database matches the base RTL at every cut. The register
 inputs whose function changed are found by simulation, and each input
 judged unchanged is proved so by ABC, since the admin reserve shows only
-with 30 of 32 slots busy and simulation alone missed it. Where one or two
-nets of the base, changed in place, cover every changed input (proved by
-ABC), only those are edited. Otherwise the patched cones are copied in,
-reusing nets proved equal, and the gates left dead are removed. New flops
-are scan flops on the nearest free-running ``clk_core`` leaf with at most
-six sinks, stitched into the nearest core chain. New cells go into gaps of
-filler, every other cell is locked, only touched nets lose their wires, and
-the incremental global route and ``detailed_route`` follow.
+with 30 of 32 slots busy and simulation alone missed it.
 
-It ran on route 1 (``BASE_BUILD=build/int5``, ``BASE_COMMIT=b37e6af``, two
-threads), whose ``slot_mgr``, ``prp_walker``, ``cmd_exec`` and ``nfe``
-equal those of commit 0e616ad. Figures at placement estimates are those of
-the flow before its layer RC was set from sign-off's extraction.
+The tree stage gives a clock gate a copy in each further column and band of
+the array that its registers reach (``u_cmd_exec.u_gate_note.u_icg_lo_5``
+is one of ``u_cmd_exec.u_gate_note.u_icg``), and the synthesized netlists
+have only the original. The stage finds every gate of the database that the
+netlist lacks through the registers that it clocks, and takes it as a copy
+of the gate that clocks those registers in the netlist once its enable,
+test enable and clock source are shown to be the original's. A gate that is
+neither stops the stage. A changed input of a gate is changed at all its
+copies, and a new register that the patched netlist clocks through a gate
+is put on a leaf below that gate or one of its copies. Route 1 has 147
+copies of 105 gates.
+
+The changed inputs are taken in groups that share gates of the base. In
+each group a few nets of the base (sites) are given new functions at the
+gates whose every path ends at a changed input, each new function being a
+patched net or the site's old value gated by one. Sites are chosen one at a
+time, each the one that puts right the most inputs. Where few patterns
+decide a site, many unrelated nets fit them, so a function that leaves the
+old value alone on the other patterns is tried first. Each step is proved
+by ABC before the next is searched, and a step that fails its proof gives
+way to the next candidate. The inputs left over get the patched cones,
+copied on nets of the base proved equal, and the gates left dead are
+removed.
+
+New flops are scan flops on the nearest free-running ``clk_core`` leaf with
+at most six sinks, stitched into the nearest core chain. New cells go into
+gaps of filler while every other cell is locked. A new net with more than
+eight loads is then split under buffers, and the driver of a new net over a
+slew, capacitance or fanout limit at placement estimate is sized up, for at
+most three rounds. Buffers and cells that grew take gaps of filler like the
+others and count among the added cells. ``repair_design``, limited to the
+new nets by ``dont_touch`` on all others, was tried first and stopped with
+ORD-2018 (pin not found) in a trial on revision B once it changed a net. Only
+touched nets lose their wires, and the incremental global route and
+``detailed_route`` follow.
+
+Both revisions were made by the committed script, one after the other, on
+route 1 (``BASE_BUILD`` naming the build ``int5``, ``BASE_COMMIT=b37e6af``,
+two threads),
+whose ``slot_mgr``, ``prp_walker``, ``cmd_exec`` and ``nfe`` equal those of
+commit 0e616ad. ``signoff run signoff/nfe_REV.toml --only
+equiv,frozen,goals -D copy=build/REV_layout -D build=BASE_BUILD`` judged
+each. Route 1 is not the base that is to be signed off, so these figures
+show the stage at work and are not the revisions' results. Figures at
+placement estimates are those of the flow before its layer RC was set from
+sign-off's extraction, and they are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - 
+   * -
      - revision A
      - revision B
    * - register inputs changed
      - 66, all in ``slot_mgr``
-     - 96
+     - 96, and the enable of one gate copy
    * - method
      - ``request[0]`` and ``request[1]`` replaced by ``request & spare`` at
        five loads each, proved
-     - no one or two nets found; cones copied
-   * - cells added, dead removed
-     - 122, 0
-     - 261, 220 (three new flops)
+     - five sites in two groups, proved. Cones copied for the three new
+       flops and ``note_status[4]``
+   * - cells added (of them by repair), dead removed
+     - 122 (none), 0
+     - 54 (1 sized up, no buffer), 2. Three flops among them
    * - base cells moved
      - 0 of 82,302
-     - 0 of 82,082
-   * - nets rerouted
-     - 162
-     - 662
+     - 0 of 82,300
+   * - nets rerouted, by the stage and by ``frozen``
+     - 162, 274
+     - 124, 287
    * - router violations
-     - 0 (878 after the first pass, 0 after the fifth)
-     - 0 (5,822 after the first pass)
+     - 0 (878 after the first pass)
+     - 0 (1,606 after the first pass)
    * - antenna nets
      - 5, those of the base
-     - 11 (6 new)
-   * - setup through the new cells, placement estimate
+     - 9, of them 4 new (``scan_en``, ``net8491``, ``net8547``,
+       ``net8557``)
+   * - new nets over a slew, capacitance or fanout limit, placement estimate
+     - 0
+     - 0
+   * - worst setup through the new cells, placement estimate
      - -0.256 ns (``credit_count[5]``)
-     - -13.28 ns (``entry_error``)
+     - -1.121 ns (``list_offset_bad``)
    * - ``signoff --only equiv``
-     - PASS, 6 of 6
-     - FAIL, 17 of 14,878 registers
+     - PASS, 6 of 6 items
+     - PASS, 6 of 6 items
    * - ``signoff --only frozen``
-     - PASS, cells_added 122, cells_moved 0
+     - PASS, 7 of 7 items
+     - PASS, 8 of 8 items
+   * - goal ``cells_added`` (at most 200)
+     - pass, 122
+     - pass, 54
+   * - detailed route
+     - 51 minutes, 24 of them in pin access
+     - 58 minutes, 26 of them in pin access
+
+The goal ``cells_moved_pct`` needs ``placed_cells``, which only a full run
+measures, and the other goals of the locked limits need the bench and the
+layout checks, so ``goals`` itself ends in error in these runs. Both GDS
+files streamed without error.
+
+Revision B: cause and fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On its first run, revision B failed ``equiv`` on 17 registers::
+
+   FAIL  equiv        5 of 6 items passed, 142 s
+           fail registers: 17 of 14878 registers' next states differ from the synthesised netlist: u_cmd_exec.note_xfer[0], ...
+
+The tree stage had moved these registers onto ``u_icg_lo_5``, a copy of
+``u_cmd_exec.u_gate_note.u_icg``, and the stage changed only the
+original's enable. With the copies found, the stage lists the copy's enable
+with the original's and changes both::
+
+   revision: 147 copies of 105 clock gates
+   revision: 1 points of gate copies change with their originals: u_cmd_exec.u_gate_note.u_icg_lo_5/GATE
+
+The first run also added 261 cells. Its 96 changed inputs formed one group,
+joined through flops such as ``list_err`` that feed both units, and the
+search took as its first step a net that matched the offset flag on all
+1,024 patterns but not in function. The proof of the whole substitution
+then failed, and every cone was copied, the 64 ``entry_error`` inputs each
+with gates of its own, 36 inverters for nets found only inverted, and one
+new net that drove all 64 flops (-13.28 ns at placement estimate). Groups now join only through gates, and each step is proved::
+
+   revision: group of 19 points (u_prp_walker.region_busy[6]/D ...), 445 gates, 446 sites, 19 points put right by substitution: _007636_ {net _008169_} _085560_ {or _085317_} _023286_ {and_not _023120_}
+   revision: group of 72 points (u_cmd_exec.note_status[4]/D ...), 1250 gates, 416 sites, 71 points put right by substitution: _032413_ {net _031904_} _091711_ {and_not _091417_}
+   revision: 2 groups searched in 124 s, 2 substituted, 7 points left to copied cones
+
+The first site in ``cmd_exec`` puts right 69 inputs, the 64
+``entry_error`` inputs among them, at two loads of the base, so the base's
+own buffers still drive those flops and no new net has more than two loads
+outside the new cells. The repair then sized one gate whose wire had grown
+in the search for filler::
+
+   revision: revb_cell_20 sized from sg13g2_nor4_1 to sg13g2_nor4_2
+   revision: cells added 54 (0 by repair), cells removed 2, cells moved 0 of 82300, nets rerouted 124, router violations 0, antenna nets 9, new pins over a limit 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - revision B on route 1
+     - first run
+     - committed script
+   * - cells added, dead removed
+     - 261, 220
+     - 54, 2
+   * - nets rerouted by the stage
+     - 662
+     - 124
+   * - new antenna nets
+     - 6
+     - 4
+   * - worst setup through the new cells, placement estimate
+     - -13.28 ns
+     - -1.121 ns
+   * - ``equiv``
+     - FAIL, 17 registers
      - PASS
+   * - detailed route
+     - 81 minutes
+     - 58 minutes
 
-Each detailed route took about 63 minutes, 27 of them in pin access, and
-both GDS files streamed without error.
-
-Revision B is not usable yet. Its 17 failing registers are
-``u_cmd_exec.note_xfer[*]``, which the base's tree stage moved onto a copy of
-their clock gate (``u_icg_lo_5``) that the synthesized netlist does not
-have, so the script never updated that copy's enable. Its cones are copied
-without repair, so one unbuffered net drives all 64 ``entry_error`` flops,
-and it adds 261 cells against the limit of 200 and six antenna nets. The
-equivalence runs compared against the patched synthesis with ABC's buffers
-still in. Revision A was made by an earlier copy of the script, and the
-script as committed (search order, two speed changes, comments) has not run
-end to end.
+The worst path through the new cells starts at ``u_cpl_align.al_data[7]``
+and reaches the offset check through two of the base's hold buffers
+(``hold12442`` and ``hold12443``, 1.85 ns), because the stage takes the
+nearest net proved equal and the nets behind the hold buffers are equal to
+``al_data``. Taking the net ahead of them would be the next change. The
+next three endpoints (``issue_note_status[2:0]``, -0.904 ns and better) lie
+on the new status select of ``cmd_exec``.
 
 Not run
 -------
 
 - Both revisions have a layout on route 1 only, which is not the base that
-  is to be signed off. On them only ``equiv`` and ``frozen`` have run.
-  Gate-level simulation, goals, timing with extracted parasitics, DRC, LVS,
-  antenna and the scan shift of the new chain positions have not.
+  is to be signed off. On them only ``equiv``, ``frozen`` and the goal
+  ``cells_added`` have been judged. Gate-level simulation, the other goals,
+  timing with extracted parasitics, electrical checks at sign-off, DRC, LVS,
+  the antenna check of sign-off and the scan shift of the new chain
+  positions have not run.
+- Revision B's four new antenna nets are not mended, since the stage adds
+  no diodes.
+- The stage's errors for a gate of the database that is no copy, or a copy
+  whose enable differs from its original's, have not been seen to fire: no
+  such gate exists on route 1. The count of new nets over a limit was seen
+  to count a planted pin.
 - The base has no routed database that passes sign-off, so the start of both
   revisions is not fixed yet.
 - ``make reva-claim-path`` was not repeated on the final patch.
