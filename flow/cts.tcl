@@ -341,11 +341,26 @@ set tap_stops {
     north mouth_c
     north_hi spur_c
 }
+# the north band's taps stand in the band itself, fed from channel C's stops
+# up the west side and through the gap between the columns, where the wire
+# is free to run. At channel C itself (cts 15) the trees' first buffers stayed
+# in the channel and their nets to the north band had to run round the PRP
+# cache row: four such clock nets took 63 of grt 13's overflow, routed
+# through gcells over the macros where no track is free.
+set north_y [expr {$array_y1 + $halo_y + 15.0}]
+set gap_x [expr {([min_of [dict get $edges x1]] + $hi_column_x0) / 2}]
 set tap_nets {}
 foreach key [lsort [dict keys $sinks]] {
     regexp {^(.*)_(free|gated|sram)$} $key -> region kind
     set stop [dict get $tap_stops $region]
     lassign [dict get $stop_positions $stop] x y
+    if {$region eq "north"} {
+        set x [expr {$trunk_x + 10.0}]
+        set y $north_y
+    } elseif {$region eq "north_hi"} {
+        set x [expr {$gap_x + 10.0}]
+        set y $north_y
+    }
     set tap [add_buffer clk_core_tap_$key sg13g2_buf_16 [expr {$x - 10.0}] $y [dict get $stop_nets $stop]]
     foreach iterm [dict get $sinks $key] {
         $iterm disconnect
