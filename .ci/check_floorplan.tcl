@@ -76,6 +76,7 @@ proc near {value wanted tolerance} {
 set planned {bank0 MX bank1 R0 bank2 MX bank3 R0 cmd_store MX prp_cache R0}
 set previous_top ""
 set previous_orient ""
+set channel_index 0
 foreach {row orient} $planned {
     if {![dict exists $macros ${row}_lo] || ![dict exists $macros ${row}_hi]} {
         continue
@@ -119,7 +120,11 @@ foreach {row orient} $planned {
     }
     if {$previous_top ne ""} {
         set gap [expr {$lo_y0 - $previous_top}]
-        set wanted [expr {$previous_orient eq "MX" ? 170.0 : 30.0}]
+        set wanted 30.0
+        if {$previous_orient eq "MX"} {
+            set wanted [lindex {200.0 170.0 200.0} $channel_index]
+            incr channel_index
+        }
         if {![near $gap $wanted 5.0]} {
             fail "$row lies [format %.2f $gap] um above the row below, $wanted wanted"
         }

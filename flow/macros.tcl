@@ -45,13 +45,17 @@ set height [expr {[[$bank getMaster] getHeight] / double($dbu)}]
 # from the east strip runs through the gap between the columns or the east
 # strip. At 40 and 160 um, with cells in the gap, these overflowed global
 # routing on Metal4.
+# Channels A and C are 200 um high. At 170 um their east halves overflowed
+# horizontally across their whole height in every global route of the
+# current RTL (grt 13: 262 of 372, each gcell row short by 1 to 3 of its 25
+# tracks), while channel B, at the same height, had almost none.
 set east_strip 240.0
 set column_gap 320.0
-set channel 170.0
+set channels {200.0 170.0 200.0}
 set back_gap 30.0
 set hi_x [snap [expr {$core_x1 - $east_strip - $width}] 0 $site_width]
 set lo_x [snap [expr {$hi_x - $column_gap - $width}] 0 $site_width]
-set stack [expr {6 * $height + 3 * $channel + 2 * $back_gap}]
+set stack [expr {6 * $height + [tcl::mathop::+ {*}$channels] + 2 * $back_gap}]
 set y [expr {$core_y0 + ($core_y1 - $core_y0 - $stack) / 2}]
 
 # the pins are on the bottom edge, so MX faces them north and R0 south
@@ -64,6 +68,7 @@ set rows {
     prp_cache R0
 }
 set row_y {}
+set channel_index 0
 foreach {name orient} $rows {
     set row_bottom [snap $y $core_y0 $row_height]
     lappend row_y $row_bottom
@@ -71,7 +76,12 @@ foreach {name orient} $rows {
         set inst [find_macro $macros ${name}_$half]
         place_macro -exact -macro_name [$inst getName] -location [list $x $row_bottom] -orientation $orient
     }
-    set y [expr {$y + $height + ($orient eq "MX" ? $channel : $back_gap)}]
+    if {$orient eq "MX"} {
+        set y [expr {$y + $height + [lindex $channels $channel_index]}]
+        incr channel_index
+    } else {
+        set y [expr {$y + $height + $back_gap}]
+    }
 }
 
 # cq staging
