@@ -925,6 +925,7 @@ foreach unit {u_slot_mgr u_prp_walker} {
         incr index
     }
 }
+puts "cts: [move_across_rows] cells moved across a macro row"
 detailed_placement
 
 # timing with the tree
@@ -938,6 +939,7 @@ report_worst_slack -min -digits 3
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin 0.03
+puts "cts: [move_across_rows] cells moved across a macro row after repair"
 detailed_placement
 
 # srams after repair

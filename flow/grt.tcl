@@ -192,6 +192,7 @@ remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.3 -sequence sizeup,swap
 repair_timing -hold -hold_margin 0.06
 repair_design -slew_margin 20 -cap_margin 20
+puts "grt: [move_across_rows] cells moved across a macro row"
 detailed_placement
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_grt_congestion_repair.rpt
 lassign [overflow_of $reports/5_grt_congestion_repair.rpt] overflow overflow_cells

@@ -126,3 +126,96 @@ proc overflow_of {report} {
     }
     return [list $total $cells]
 }
+
+# cells across a macro row
+# global placement sees no detour round a macro row, and a cell that lands
+# on a row is legalized on its nearer side, which can be the far side from
+# most of its nets. On k1 the tree stage left four buffers of the north band's
+# gated tree in channel C with every load in the north band, and 160 cells
+# of the routed database had most of their nets across a row. Such a cell
+# moves over the rows between, at the same x, and is legalized after.
+proc move_across_rows {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend rows [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+    set clearance [expr {round(12.0 * $dbu)}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set same 0
+        set across {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set others [$net getITerms]
+            if {[llength $others] > 21} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach other $others {
+                if {[$other getInst] eq $inst} {
+                    continue
+                }
+                set other_box [[$other getInst] getBBox]
+                if {[[[$other getInst] getMaster] isBlock]} {
+                    set other_box [$other getBBox]
+                }
+                incr sum_x [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+                incr sum_y [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+                incr count
+            }
+            if {!$count} {
+                continue
+            }
+            set other_x [expr {$sum_x / $count}]
+            set other_y [expr {$sum_y / $count}]
+            set between {}
+            foreach row $rows {
+                lassign $row x0 x1 y0 y1
+                if {$x > $x0 && $x < $x1 && $other_x > $x0 && $other_x < $x1 &&
+                    $y0 > min($y, $other_y) && $y1 < max($y, $other_y)} {
+                    lappend between $row
+                }
+            }
+            if {[llength $between]} {
+                lappend across [list $other_y $between]
+            } else {
+                incr same
+            }
+        }
+        if {[llength $across] <= $same} {
+            continue
+        }
+        # over every row between the cell and the nearest net across
+        set nearest [lindex [lsort -integer -index 0 [lmap item $across {
+            list [expr {abs([lindex $item 0] - $y)}] [lindex $item 1] [lindex $item 0]}]] 0]
+        lassign $nearest distance between other_y
+        if {$other_y > $y} {
+            set edge [tcl::mathfunc::max {*}[lmap row $between {lindex $row 3}]]
+            set new_y [expr {$edge + $clearance}]
+        } else {
+            set edge [tcl::mathfunc::min {*}[lmap row $between {lindex $row 2}]]
+            set new_y [expr {$edge - $clearance - [$master getHeight]}]
+        }
+        $inst setLocation [$box xMin] $new_y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}
