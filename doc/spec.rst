@@ -510,11 +510,12 @@ pins.
      - pins down
      - C
 
-Each pair of rows faces a horizontal channel of 170 um, and the backs of
-neighbouring pairs are 30 um apart. The array is 3 x (2 x 118.78 + 170) + 2 x
-30 = 1,283 um tall, which leaves 312 um of the core height for a south band
-(``sd_front`` and the clock trunk) and a north band (ring node, register file
-and the CQ staging macro).
+Each pair of rows faces a horizontal channel, 200 um high for channels A and
+C and 170 um for channel B, and the backs of neighbouring pairs are 30 um
+apart. The array is 6 x 118.78 + 200 + 170 + 200 + 2 x 30 = 1,343 um tall,
+which leaves 404 um of the core height for a south band (``sd_front`` and
+the clock trunk) and a north band (ring node, register file and the CQ
+staging macro).
 
 Channel height
 ~~~~~~~~~~~~~~
@@ -531,8 +532,16 @@ layers, of the 354 that a 170 um channel has at the 0.48 um pitch. A channel
 of 170 um (45 rows) leaves the cells at about 40% density and the buses at
 under half of the horizontal tracks, which is the margin for the macro pin
 access and the local crossbar wiring. Channel C holds the capture flops and
-write registers of the command store and PRP cache and keeps the same height
-so that the three channels are alike.
+write registers of the command store and PRP cache.
+
+Global routes of the placed design showed the estimate short for channels A
+and C. Placement also puts in them logic of ``cmd_exec``, the PRP walker and
+the crossbar that serves no macro of the channel, and at 170 um the east
+halves of both overflowed horizontally across their whole height, each gcell
+row one to three tracks short of its 25 (grt 13). At 200 um the global route
+of the same design overflowed in 9 gcells, against 445 at 170 um (grt 17 and
+grt 14, ``runs/channels.rst``). Channel B, with the same load at 170 um, had
+almost no overflow and keeps that height.
 
 Regions and pins
 ~~~~~~~~~~~~~~~~

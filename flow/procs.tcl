@@ -130,10 +130,10 @@ proc overflow_of {report} {
 # cells across a macro row
 # global placement sees no detour round a macro row, and a cell that lands
 # on a row is legalized on its nearer side, which can be the far side from
-# most of its nets. On k1 the tree stage left four buffers of the north band's
-# gated tree in channel C with every load in the north band, and 160 cells
-# of the routed database had most of their nets across a row. Such a cell
-# moves over the rows between, at the same x, and is legalized after.
+# most of its nets. Cts 16 left four buffers of the north band's gated tree
+# in channel C with every load in the north band, and 160 cells of grt 14
+# had most of their nets across a row. Such a cell moves over the rows
+# between, at the same x, and is legalized after.
 proc move_across_rows {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

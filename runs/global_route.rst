@@ -215,3 +215,7 @@ their macros. The command store's reads need their capturing registers
 beside the macro, or a cycle after it. None of grt 8 to grt 13 was routed,
 since each left overflow and missed setup by 1.5 ns or more, and a detailed
 route of this design takes about three hours.
+
+The runs that followed, with taller channels A and C, the north band's taps
+in the band and cells moved across rows, are in ``channels.rst``. Grt 19
+left 7 overflow units after repair and -1.336 ns of setup.

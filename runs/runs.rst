@@ -510,8 +510,239 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,100,048
      - 64%
+   * - place 17
+     - commit cf1cb8f RTL, PRP cache row facing the north band, channel C at
+       80% density (build fp1, six threads)
+     - detailed placement
+     - -0.026
+     - -0.057
+     - not run
+     - not run
+     - not run
+     - 2,780,124
+     - 57% (46.3% at floorplan)
+   * - place 18
+     - as place 17 with the command store as the top row facing the north band
+       and the PRP cache facing channel C (build fp2, four threads)
+     - detailed placement
+     - -0.187
+     - -0.237
+     - not run
+     - not run
+     - not run
+     - 2,783,773
+     - 57%
+   * - place 19
+     - planned rows, channels A and C 200 um (build ch1, four threads)
+     - detailed placement
+     - -0.673
+     - -22.3
+     - not run
+     - not run
+     - not run
+     - 2,784,117
+     - 57%
+   * - place 20
+     - rows of place 18, channel A 200 um (build c2, four threads)
+     - detailed placement
+     - -0.056
+     - -0.150
+     - not run
+     - not run
+     - not run
+     - 2,784,785
+     - 57%
+   * - place 21
+     - rows of place 19, RTL with the ``entry_error`` change (build e1, four
+       threads)
+     - detailed placement
+     - -0.177
+     - -1.139
+     - not run
+     - not run
+     - not run
+     - 2,784,230
+     - 57%
+   * - place 22
+     - rows of place 20 with channel C also 200 um, RTL of place 21 (build e2,
+       four threads)
+     - detailed placement
+     - -0.011
+     - -0.022
+     - not run
+     - not run
+     - not run
+     - 2,787,648
+     - 57%
+   * - cts 16
+     - place 16, north band taps in the band (build k1, four threads)
+     - tree, repair, trim; clock 2.582 to 2.985 ns at slow (stage estimate)
+     - -0.550
+     - -12.2
+     - -0.068
+     - not run
+     - not run
+     - 3,034,603
+     - 62%
+   * - cts 17
+     - place 17 (fp1)
+     - tree, repair, trim
+     - -1.156
+     - -19.4
+     - -0.043
+     - not run
+     - not run
+     - 3,036,831
+     - 62%
+   * - cts 18
+     - place 18 (fp2)
+     - tree, repair, trim
+     - -0.625
+     - -11.7
+     - -0.036
+     - not run
+     - not run
+     - 3,040,463
+     - 62%
+   * - cts 19
+     - place 19 (ch1)
+     - tree, repair, trim
+     - -0.976
+     - -56.6
+     - -0.016
+     - not run
+     - not run
+     - 3,036,914
+     - 62%
+   * - cts 20
+     - place 20, cells moved across rows (c2)
+     - tree, repair, trim; clock 3.017 ns at slow (stage estimate)
+     - -0.511
+     - -188.6
+     - +0.010
+     - not run
+     - not run
+     - 3,044,727
+     - 62%
+   * - cts 21
+     - place 19, cells moved across rows (c3)
+     - tree, repair, trim; clock report slow 2.973/0.390, typ 2.082/0.284, fast
+       1.576/0.312 ns, pass
+     - -0.980
+     - -56.8
+     - -0.016
+     - not run
+     - not run
+     - 3,036,805
+     - 62%
+   * - cts 22
+     - place 21 (e1)
+     - tree, repair, trim
+     - -0.384
+     - -129.2
+     - -0.032
+     - not run
+     - not run
+     - 3,035,905
+     - 62%
+   * - cts 23
+     - place 22 (e2)
+     - tree, repair, trim; clock 3.185 ns at slow (stage estimate)
+     - -0.897
+     - -17.2
+     - -0.066
+     - not run
+     - not run
+     - 3,043,858
+     - 62%
+   * - grt 14
+     - cts 16 (k1)
+     - global route after repair; route refused (overflow)
+     - -2.023
+     - -1432.7
+     - -0.463
+     - 1,541 in 1,441 gcells after repair (445 in the first route)
+     - not run
+     - 3,100,017
+     - 64%
+   * - grt 15
+     - cts 17 (fp1)
+     - global route after repair; route refused (overflow)
+     - -1.706
+     - -156.6
+     - -0.533
+     - 708 in 686 gcells after repair (376 in the first route)
+     - not run
+     - 3,095,211
+     - 63%
+   * - grt 16
+     - cts 18 (fp2)
+     - global route after repair; route refused (overflow)
+     - -3.766 (``slot_mgr`` busy to the SD request)
+     - -173.2
+     - -0.186
+     - 518 in 449 gcells after repair (267 in the first route)
+     - not run
+     - 3,098,246
+     - 64%
+   * - grt 17
+     - cts 19 (ch1)
+     - global route after repair; route refused (overflow)
+     - -1.595
+     - -104.0
+     - -0.013
+     - 9 in 9 gcells after repair (9 in the first route)
+     - not run
+     - 3,093,266
+     - 63%
+   * - grt 18
+     - cts 20 (c2)
+     - global route after repair; route refused (overflow)
+     - -1.343
+     - -48.1
+     - -0.416
+     - 21 in 21 gcells after repair (43 in the first route)
+     - not run
+     - 3,102,561
+     - 64%
+   * - grt 19
+     - cts 21 (c3)
+     - global route after repair; route refused (overflow)
+     - -1.336
+     - -93.2
+     - +0.022
+     - 7 in 7 gcells after repair (7 in the first route)
+     - not run
+     - 3,091,303
+     - 63%
+   * - grt 20
+     - cts 22 (e1)
+     - global route after repair; route refused (overflow)
+     - -2.203
+     - -57.7
+     - -0.032
+     - 11 in 9 gcells after repair (11 in the first route)
+     - not run
+     - 3,094,942
+     - 63%
+   * - grt 21
+     - cts 23 (e2)
+     - global route after repair; route refused (overflow)
+     - -4.541
+     - -122.1
+     - -0.163
+     - 31 in 28 gcells after repair (31 in the first route)
+     - not run
+     - 3,105,827
+     - 64%
 
-Place 16 is the current placed design, at sign-off's layer RC, after the
+Place 17 to grt 21 tried the orientation of the top two rows, taller
+channels and moving cells across macro rows (``channels.rst``). Grt 19, the
+planned rows with channels A and C at 200 um and cells moved across rows,
+left 7 overflow units where grt 13 left 889, and met hold at its route's
+parasitics. The flow now builds that floorplan.
+
+Place 16 is the placed design of the 170 um channels, at sign-off's layer RC, after the
 RTL changes to the ``cmd_exec`` issue path, ``cpl_align``, ``host_dma`` and
 ``queue_mgr`` (listed in the specification's table of changes after the
 freeze). Its only misses are three command-store reads in ``cmd_exec``

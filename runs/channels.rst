@@ -1,0 +1,173 @@
+Channel height, row orientation and cells across rows
+=====================================================
+
+Grt 13 left 372 overflow units in its first route and 889 after repair. The
+first route's overflow lay in the east halves of channels A and C, spread
+over every gcell row of the channel at the same x, each row short by one to
+three of its 25 horizontal tracks. After repair most of it sat in gcells
+over the macros, where no track is free (capacity 0, usage 1): 59 nets
+carried about 650 of the 889 units there. Channel B, built the same way,
+had almost none. Every run below starts from the RTL of place 16 unless
+said otherwise.
+
+Clock taps of the north band
+----------------------------
+
+The taps of the north band stood at channel C's stops, so the tree builder
+placed their first buffers in channel C and ran every branch to the north
+band round the PRP cache row. Four such nets of grt 13's tree took 63 units
+of its overflow. Cts 16 (build k1) puts those taps in the band itself, fed
+up the west side and through the gap between the columns. The tree builder
+still placed four level-3 buffers of the gated tree on the far side of the
+row, where legalization had moved them off the macro, and grt 14 overflowed
+more than grt 13 (445 units before repair, 1,541 after, most of them
+vertical through the command store and PRP cache rows). The two routes of
+one database had already differed by 0.6 ns and by hundreds of units, so a
+single pair of runs does not separate the tap change from that spread.
+
+Taller channels
+---------------
+
+Channels A and C went from 170 to 200 um (``flow/macros.tcl``), taken from
+the south and north bands, which are 15 um lower each. Grt 17 (build ch1,
+the taps of cts 16) overflowed 9 units in its first route and 9 after repair,
+against 445 and 1,541 on the same scripts at 170 um. Its setup at the
+route's parasitics is -1.595 ns (TNS -104.0 ns) against -2.023 ns (TNS
+-1,432.7 ns) in grt 14.
+
+PRP cache facing the north band
+-------------------------------
+
+Global placement put 1,329 of ``cmd_exec``'s flops in the north band, behind
+the PRP cache row from the command store that they read. Two orientations
+were tried with channels at 170 um. In place 17 (build fp1) the PRP cache
+faced the north band, and placement still kept ``cmd_exec`` in the north
+band and the PRP walker in channel C, each now behind a row from its
+macro. In place 18 (build fp2) the command store is the top row and faces
+the north band, and the PRP cache faces channel C, which matches where
+placement puts the two units: ``cmd_exec`` has 1,383 flops in the north
+band and the PRP walker 475 in channel C.
+
+Cells across rows
+-----------------
+
+A cell that global placement leaves on a row is legalized on the row's
+nearer side, which can be the far side from most of its nets. On the
+database of cts 16, 160 cells had the centre of most of their nets across a row
+(with a 21-pin limit per net), and 1,734 net connections crossed a row
+within its x span. ``move_across_rows`` (``flow/procs.tcl``) moves such a
+cell over the rows between, at the same x, before legalization. Applied to
+that database it left 9 such cells and 1,635 crossings. The tree stage
+calls it after the trees and after repair, and the global-route stage after
+repair.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (build)
+     - floorplan and flow
+     - overflow, first route
+     - overflow after repair
+     - WNS at route (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - grt 13 (r5b)
+     - channels 170 um, taps at channel C
+     - 372 in 288
+     - 889 in 784
+     - -1.560
+     - -346.5
+     - -0.505
+   * - grt 14 (k1)
+     - as grt 13, north band taps in the band (cts 16)
+     - 445 in 355
+     - 1,541 in 1,441
+     - -2.023
+     - -1,432.7
+     - -0.463
+   * - grt 15 (fp1)
+     - PRP cache faces the north band, channel C at 80% density (place 17)
+     - 376 in 297
+     - 708 in 686
+     - -1.706
+     - -156.6
+     - -0.533
+   * - grt 16 (fp2)
+     - command store on top facing the north band, PRP cache facing
+       channel C (place 18)
+     - 267 in 208
+     - 518 in 449
+     - -3.766
+     - -173.2
+     - -0.186
+   * - grt 17 (ch1)
+     - channels A and C 200 um, taps of cts 16 (place 19)
+     - 9 in 9
+     - 9 in 9
+     - -1.595
+     - -104.0
+     - -0.013
+   * - grt 18 (c2)
+     - as grt 16, channel A 200 um, cells moved across rows (place 20)
+     - 43 in 38
+     - 21 in 21
+     - -1.343
+     - -48.1
+     - -0.416
+   * - grt 19 (c3)
+     - as grt 17, cells moved across rows (place 19, cts 21)
+     - 7 in 7
+     - 7 in 7
+     - -1.336
+     - -93.2
+     - +0.022
+   * - grt 20 (e1)
+     - as grt 19 on the RTL with the ``entry_error`` change (place 21)
+     - 11 in 9
+     - 11 in 9
+     - -2.203
+     - -57.7
+     - -0.032
+   * - grt 21 (e2)
+     - as grt 18 with channel C also 200 um, on the RTL of grt 20 (place 22)
+     - 31 in 28
+     - 31 in 28
+     - -4.541
+     - -122.1
+     - -0.163
+
+Grt 19 is the best of these: 7 overflow units after repair, hold met at the
+route's parasitics, and setup at -1.336 ns (TNS -93.2 ns). Its clock report
+at the placement estimate passes at every corner (cts 21: slow 2.973 and
+0.390 ns, typ 2.082 and 0.284 ns, fast 1.576 and 0.312 ns), with 27 ps left
+under 3.0 ns at slow. ``runs/grt19.png`` shows its units.
+
+The flipped rows gave lower TNS in grt 16 and grt 18 but more overflow in
+all three runs, and the tree of grt 21 read 3.185 ns of insertion delay at
+the placement estimate. Grt 16's worst path ran from the busy flags of ``slot_mgr`` in the east strip
+to the request flop of the SD claimant in the south band (-3.766 ns, a
+``sg13g2_nor3_2`` at 3.07 ns of slew). The flow keeps the rows as planned.
+
+What is left
+------------
+
+Seven gcells of grt 19 stay one track over after the stage's thirty
+congestion passes, and a global route of its database with a hundred passes
+left the same seven. Four lie in the north band at x 778 to 785 um, where
+the CQ staging macro, 784 um wide, narrows the band between the array and
+the die edge to 130 um, and three at the east column's west edge beside the
+gap. No detailed route was started, since the flow routes only from a global
+route without overflow and setup at -1.3 ns is not near closure.
+
+In a new global route of grt 19's database, with propagated clocks, 134
+endpoints fail: 69 are
+paths inside ``cmd_exec`` (worst -1.548 ns) and 43 start at the command
+store's read data. Grt 20, on the RTL that sets ``entry_error`` without the
+64-way lookup (the specification's table of changes), has 228 failing
+endpoints in the same kind of route and TNS -55.4 ns against -92.6 ns, with a different worst path
+(``entry_xfer_pending`` to ``xfer_id``, -2.236 ns). Two placements of one
+RTL already differ by more than that, so one run each does not measure
+the change.
