@@ -774,6 +774,16 @@ passed the same bench. Its cause was an out-of-range part-select in
        select ahead of three chained additions. Both forms give the tail
        minus the head, plus the queue size when the tail has wrapped, in 9
        bits. After placement ``fetch_waiting_seen`` has +1.580 ns
+   * - a note sets its entry's flag in ``entry_error`` (``cmd_exec``) from
+       its status alone, without the lookup of the flag that decides
+       whether the note is the entry's first
+     - grt 17 ended at -1.595 ns on ``event_id`` to ``entry_error[19]``, and
+       64 of the 73 endpoints that failed at its routed parasitics with
+       ideal clocks were ``entry_error`` bits, through a 64-way select of the
+       flags, the note's first-error test and the 64-bit decode back into
+       them. A flag that is already set could only be set again, so the next
+       value is the same in every state, and an assertion compares the two
+       forms every cycle. No cycle changes
 
 The figures after placement in the last six rows come from one placement
 of this RTL with the flow of place 15 at sign-off's layer RC, run with one

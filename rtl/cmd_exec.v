@@ -1564,8 +1564,18 @@ module cmd_exec (
     wire        issue_final_sent = issue_bc_grant & ((issue_state == ISSUE_FLUSH) | ((issue_state == ISSUE_FW_SEND) & (issue_row_sel == 2'd3)));
     wire        event_final = (event_state == EVENT_NOTE) & ~event_from_move & (event_op == STS_FINAL) & event_note_grant;
     wire        event_aborted = (event_state == EVENT_DISPATCH) & ~event_from_move & (event_op == STS_ABORTED);
-    wire        note_error_event = event_note_grant & note_new_first;
-    wire        note_error_issue = issue_note_grant & note_new_first;
+    // a note sets its entry's error flag from its status alone. Where the
+    // flag is already set, the lookup in note_new_first could only set it
+    // again, and leaving it out takes a 64-way select off the flags' loop.
+    wire        note_error_event = event_note_grant & (event_note_status != 11'd0);
+    wire        note_error_issue = issue_note_grant & (issue_note_status != 11'd0);
+
+    // the flags take the same next value as with the lookup
+    always @(posedge clk) begin
+        if (rst_n && (((note_error_event ? event_mask : 64'd0) | (note_error_issue ? issue_mask : 64'd0) | entry_error) !=
+                      (((event_note_grant & note_new_first) ? event_mask : 64'd0) | ((issue_note_grant & note_new_first) ? issue_mask : 64'd0) | entry_error)))
+            assert (1'b0);
+    end
     wire        complete_taken = (complete_state == COMPLETE_OFFER) & cpl_ready;
     wire [63:0] keep_mask = ~fetch_mask;
 
