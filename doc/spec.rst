@@ -783,7 +783,12 @@ passed the same bench. Its cause was an out-of-range part-select in
        flags, the note's first-error test and the 64-bit decode back into
        them. A flag that is already set could only be set again, so the next
        value is the same in every state, and an assertion compares the two
-       forms every cycle. No cycle changes
+       forms every cycle. No cycle changes. Place 21 has -0.177 ns against
+       -0.673 ns in place 19, and grt 20 -57.7 ns of TNS against -93.2 ns in
+       grt 19, but -2.203 ns on another ``cmd_exec`` path
+       (``entry_xfer_pending`` to ``xfer_id``). The bench, coverage and mutant
+       checks pass on it (``bench_page_cycles`` 275, survivors 1, 6, 15 and
+       97), and so does the four-state check
 
 The figures after placement in the last six rows come from one placement
 of this RTL with the flow of place 15 at sign-off's layer RC, run with one

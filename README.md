@@ -6,22 +6,22 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 The picture shows route 1, the only routed database so far (`runs/route.rst`), with the RTL of commit b37e6af. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner.
 
-**The design is not signed off.** The sign-off command ran in full on route 1 (`runs/signoff_route1.rst`): 25 checks pass, DRC, LVS, routing, power and IR drop among them, and gatesim, slack, electrical, antenna and record fail (`SIGNOFF FAIL`, setup -2.20 ns). Since then the RTL paths, the clock tree and the global-route repair have been reworked and judged at placement and global route, but no later database has been routed, because none has left global routing without overflow and with timing near closure. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches with passing benches, and as layouts on route 1 only.
+**The design is not signed off.** The sign-off command ran in full on route 1 (`runs/signoff_route1.rst`): 25 checks pass, DRC, LVS, routing, power and IR drop among them, and gatesim, slack, electrical, antenna and record fail (`SIGNOFF FAIL`, setup -2.20 ns). Since then the RTL paths, the clock tree, the global-route repair and the channel heights have been reworked and judged at placement and global route. The best global route (grt 19) leaves 7 overflow units where grt 13 left 889, but no later database has been routed, because none has left global routing without overflow and with timing near closure. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches with passing benches, and as layouts on route 1 only.
 
-**The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Six units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), and shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), with no cycle changed at the ports. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
+**The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Six units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), and the `entry_error` flags of `cmd_exec` (grt 17's worst path), with no cycle changed at the ports. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | after placement -0.180 ns (TNS -0.21 ns), met; after the clock tree -0.400 ns (TNS -5.4 ns); at global-route parasitics -1.560 ns (TNS -346.5 ns), not met, led by nets that must run round the ends of the SRAM rows. Sign-off on route 1 (older RTL): -2.203 ns (TNS -690.9 ns) | place 16, cts 15, grt 13 (`runs/runs.rst`, `runs/global_route.rst`), route 1 |
-| hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.022 ns at sign-off on route 1 (20 endpoints); -0.505 ns at global-route parasitics in grt 13 | route 1, grt 13 |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | current RTL: after placement -0.177 ns (TNS -1.1 ns), met; after the clock tree -0.384 ns (TNS -129.2 ns); at global-route parasitics -2.203 ns (TNS -57.7 ns), not met, on paths inside `cmd_exec`. The RTL before the `entry_error` change gave -0.673, -0.980 and -1.336 ns (TNS -93.2 ns) on the same flow. Sign-off on route 1 (older RTL): -2.203 ns (TNS -690.9 ns) | place 21, cts 22, grt 20; place 19, cts 21, grt 19 (`runs/runs.rst`, `runs/channels.rst`), route 1 |
+| hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.022 ns at sign-off on route 1 (20 endpoints); -0.032 ns at global-route parasitics in grt 20, +0.022 ns in grt 19 | route 1, grt 20, grt 19 |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | placement estimate with sign-off's layer RC: 2.918 and 0.373 ns at slow, 2.031 and 0.340 ns at typ, 1.536 and 0.354 ns at fast, passing; not yet measured on a routed tree (cts 10, the old tree, failed at slow with 3.686 and 0.734 ns) | cts 15, cts 10 (`runs/clock_tree.rst`) |
-| outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.3% at floorplan with the current RTL, 62% after the clock tree | place 16, cts 15 |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | placement estimate with sign-off's layer RC: 2.973 and 0.390 ns at slow, 2.082 and 0.284 ns at typ, 1.576 and 0.312 ns at fast, passing with 27 ps to spare at slow; not yet measured on a routed tree (cts 10, the old tree, failed at slow with 3.686 and 0.734 ns) | cts 21, cts 10 (`runs/clock_tree.rst`, `runs/channels.rst`) |
+| outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.3% at floorplan with the current RTL, 62% after the clock tree | place 21, cts 22 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
-| global route without overflow | | overflow in 298 gcells after repair in grt 4, which route 1 resolved; overflow 889 in 784 gcells after repair in grt 13 (current RTL), so detailed routing was not started | grt 4, grt 13 (`runs/global_route.rst`) |
+| global route without overflow | | overflow in 298 gcells after repair in grt 4, which route 1 resolved; with channels A and C at 200 um, 11 units in 9 gcells after repair in grt 20 and 7 in 7 in grt 19 (889 in grt 13 at 170 um), so detailed routing was not started | grt 4, grt 13, grt 19, grt 20 (`runs/global_route.rst`, `runs/channels.rst`) |
 | static IR drop <= 3% per rail | | 0.083% on VDD and 0.072% on VSS at sign-off, from the feed points of `signoff/power_sources.toml` | route 1 |
 | about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | 52,709 without synthesis buffers at NUM_TAGS 16 (113,029 with them) | synthesis of the current RTL |
 | 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, current RTL |
@@ -30,17 +30,17 @@ The picture shows route 1, the only routed database so far (`runs/route.rst`), w
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.069 ns after placement, not met; revision A's reserve adds 0.168 ns | place 16, `runs/revisions.rst` |
 | scan, ten chains | every chain shifts | all ten chains (14,875 flops) shift unchanged through the final netlist of route 1 (`scripts/scan_shift.py`) | route 1 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on route 1: 25 checks pass (DRC, LVS, routing, power 109.5 mW, IR drop among them); gatesim, slack, electrical, antenna and record fail | route 1 (`runs/signoff_route1.rst`) |
-| revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch, bench and function checks pass, its case fails on the base RTL; on route 1 its layout adds 122 cells, moves none, routes clean and passes equiv and frozen; not signed off | `runs/revisions.rst` |
-| revision B (PRP offset check) | as revision A | patch, bench and function checks pass, its case fails on the base RTL; on route 1 its layout adds 261 cells and fails equiv on 17 registers; not signed off | `runs/revisions.rst` |
+| revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch, bench and function checks pass, its case fails on the base RTL; on route 1 its layout, made by the committed stage, adds 122 cells, moves none, routes clean and passes equiv and frozen; not signed off | `runs/revisions.rst` |
+| revision B (PRP offset check) | as revision A | patch, bench and function checks pass, its case fails on the base RTL; on route 1 its layout adds 54 cells, moves none, routes clean and passes equiv and frozen, with -1.121 ns through its new cells at placement estimates; not signed off | `runs/revisions.rst` |
 
 ## Open items
 
-- No database after route 1 has been routed. With the current RTL the placed design meets its bound and the tree passes its clock report at placement, but global routing still ends with overflow and setup misses at its parasitics (`grt_setup`, `routing`). The nets that cross an SRAM row are the cause, and the fix belongs in placement (`runs/global_route.rst`).
+- No database after route 1 has been routed. Grt 19 leaves 7 overflow units, four where the CQ staging macro narrows the north band, and grt 20 (current RTL) 11. Setup misses by 1.3 to 2.2 ns at global-route parasitics, mostly inside `cmd_exec` and on the command store's reads (`grt_setup`, `routing`, `runs/channels.rst`).
 - Sign-off has run in full only on route 1 (`SIGNOFF FAIL`). Its misses and their causes are in `runs/signoff_route1.rst` and the `route1_*` rows of `signoff/pending`.
 - Gate-level simulation: the cause of route 1's failures is fixed (`runs/gatesim.rst`), and the synthesized netlist of the fix passes all 48 runs. No final netlist of the fixed RTL exists yet.
 - The repair on the routed database (`make eco`, `runs/eco.rst`) reached 45 router violations on route 1 but has not ended a run.
 - The slot claim has +0.069 ns after placement against +2.0 ns, and revision A needs 0.47 ns.
-- Revision B's layout stage does not yet follow clock-gate copies that the tree stage added, and adds more cells than its limit.
+- Revision B's new offset check reads a net behind two hold buffers of the base (-1.121 ns at placement estimates on route 1), and its 4 new antenna nets get no diodes.
 - Mutants 1, 6, 15 and 97 survive. 6, 15 and 97 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
 - `make signoff` has not been run end to end from a clean checkout, and `v1.0` is not tagged.
 
