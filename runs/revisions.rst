@@ -463,9 +463,105 @@ The worst path through the new cells starts at ``u_cpl_align.al_data[7]``
 and reaches the offset check through two of the base's hold buffers
 (``hold12442`` and ``hold12443``, 1.85 ns), because the stage takes the
 nearest net proved equal and the nets behind the hold buffers are equal to
-``al_data``. Taking the net ahead of them would be the next change. The
-next three endpoints (``issue_note_status[2:0]``, -0.904 ns and better) lie
-on the new status select of ``cmd_exec``.
+``al_data``. The next three endpoints (``issue_note_status[2:0]``, -0.904
+ns and better) lie on the new status select of ``cmd_exec``.
+
+Revision B with equal nets ranked by arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a trial of the stage, the base nets proved equal to a patched net, or to
+its inverse, were ranked by the latest arrival at their driver at the slow
+corner and placement estimate. One nanosecond counted as 1 mm of distance
+from the new gate, and each load over six still counted as 20 um. A net
+driven from a port took the earliest arrival at its loads. Every choice was
+proved by ABC as before. Revision B was made again end to end on route 1
+with the same arguments and two threads, and judged by ``signoff run
+signoff/nfe_revb.toml --only equiv,frozen -D copy=build/revb_layout -D
+build=BASE_BUILD`` (``build/signoff_revb2``)::
+
+   PASS  equiv        6 of 6 items passed, 109 s
+   PASS  frozen       8 of 8 items passed, 196 s
+
+The offset check now reads ``al_data`` at its flops, ahead of
+``hold12442`` and ``hold12443``, but its worst setup at placement estimate
+fell from -1.121 ns to -4.838 ns, and it became the worst path of the block
+(``build/revb_layout/reports/7_revb_setup.rpt``)::
+
+   0.426    3.655 v u_cpl_align.al_data[5]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+   0.301    3.956 ^ revb_cell_15/Y (sg13g2_inv_1)
+   1.568    5.524 v revb_cell_17/Y (sg13g2_nand4_1)
+   2.257    7.781 ^ revb_cell_19/Y (sg13g2_nor2b_1)
+   1.674    9.455 v revb_cell_21/Y (sg13g2_a21oi_2)
+   2.718   12.173 ^ revb_cell_32/Y (sg13g2_o21ai_1)
+   1.944   14.117 v revb_cell_34/Y (sg13g2_a21oi_1)
+   0.028   14.146 v u_prp_walker.list_offset_bad$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+
+The 2.4 ns saved ahead of the check is lost inside it. The ``al_data``
+flops are placed about 650 um below the PRP walker's logic, and the base
+carries the bits over that distance through its own ``sg13g2_buf_8`` wire
+buffers. New cells are placed at the centre of the cells that they connect,
+so with inputs at the flops the gates of the check are spread along the way
+(``revb_cell_17`` at y = 336 um, ``revb_cell_34`` at y = 1,274 um). The
+cells of the worst path lie about 3 mm apart in all, mostly driven by
+size-1 gates. Four pins of new nets stay over the 2.51 ns slew limit (up to
+3.38 ns) after the sizing rounds. The new flops also moved onto another leaf
+(``clk_core_delay_459_net``), whose clock reaches ``list_offset_bad`` 0.28
+ns earlier.
+
+The rank counts the arrival at a net's driver and not the wire from there
+to the new gates, so it favours a net at the far end of a buffered route.
+It was therefore not kept, and ``eco/revision.tcl`` still takes the nearest
+equal net. ``build/revb_layout`` now holds the trial's layout, with its
+change to the script in ``revision_arrival.diff``. The log and timing
+reports of the committed script's run are in ``build/revb_layout_nearest``. A
+better change would leave the check's gates where the nearest net places
+them and bring the early net there through a buffer of its own, or add the
+wire to that place to the rank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - revision B on route 1
+     - nearest equal net (committed script)
+     - earliest arrival (trial)
+   * - cells added, dead removed
+     - 54 (1 sized up), 2
+     - 54 (2 sized up), 2
+   * - nets rerouted by the stage
+     - 124
+     - 119
+   * - router violations
+     - 0 (1,606 after the first pass)
+     - 0 (1,805 after the first pass)
+   * - antenna nets
+     - 9, of them 4 new
+     - 7, of them 3 new (``scan_en``, ``_029403_``, ``revb_net_7``)
+   * - new pins over a limit, placement estimate
+     - 0
+     - 4, all slew
+   * - worst setup through the new cells, placement estimate
+     - -1.121 ns (``list_offset_bad``)
+     - -4.838 ns (``list_offset_bad``)
+   * - worst setup of the block, placement estimate
+     - -1.586 ns, as the base
+     - -4.838 ns
+   * - worst hold through the new cells, placement estimate
+     - +0.324 ns (``list_offset_err``)
+     - +0.344 ns (``list_err``)
+   * - ``signoff --only equiv``
+     - PASS, 6 of 6 items
+     - PASS, 6 of 6 items
+   * - ``signoff --only frozen``
+     - PASS, 8 of 8 items
+     - PASS, 8 of 8 items
+   * - detailed route
+     - 58 minutes
+     - 52 minutes
+
+The trial's GDS streamed without error. The goal ``cells_added`` was not
+judged on the trial, and revision A was not made again, since the committed
+script is unchanged.
 
 Not run
 -------
