@@ -138,6 +138,14 @@ Runs
      - -4.541
      - -122.1
      - -0.163
+   * - grt 22 (n1)
+     - as grt 19, half density in the north band beside the CQ staging
+       macro (place 23, cts 24)
+     - 11 in 11
+     - 11 in 11
+     - -1.251
+     - -28.6
+     - -0.030
 
 Grt 19 is the best of these: 7 overflow units after repair, hold met at the
 route's parasitics, and setup at -1.336 ns (TNS -93.2 ns). Its clock report
@@ -159,7 +167,12 @@ congestion passes, and a global route of its database with a hundred passes
 left the same seven. Four lie in the north band at x 778 to 785 um, where
 the CQ staging macro, 784 um wide, narrows the band between the array and
 the die edge to 130 um, and three at the east column's west edge beside the
-gap. No detailed route was started, since the flow routes only from a global
+gap. Grt 22 kept half the density in global placement in the north band beside
+the macro. The overflow there went, but 9 units appeared at the mouth of
+channel C's east half beside the column gap (x 1793 to 1800 um), 11 in all,
+and setup was -1.251 ns (TNS -28.6 ns). The flow does not keep that
+blockage, since one run does not show it lowers the overflow. No detailed
+route was started, since the flow routes only from a global
 route without overflow and setup at -1.3 ns is not near closure.
 
 In a new global route of grt 19's database, with propagated clocks, 134

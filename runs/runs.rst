@@ -735,6 +735,18 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,105,827
      - 64%
+   * - grt 22
+     - place 23 and cts 24 (RTL before the ``entry_error`` change, half
+       density beside the CQ staging macro in global placement; build n1,
+       four threads; place 23 -0.923 ns, cts 24 -0.962 ns)
+     - global route after repair; route refused (overflow)
+     - -1.251
+     - -28.6
+     - -0.030
+     - 11 in 11 gcells after repair (11 in the first route)
+     - not run
+     - 3,100,148
+     - 64%
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
