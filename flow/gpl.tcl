@@ -33,6 +33,30 @@ foreach lower_inst $macros {
     }
 }
 
+# north band beside the cq staging macro
+# the macro overhangs the array's west end by 120 um, which narrows the north
+# band to 134 um there, and four gcells of grt 19 beside its east end stayed
+# one horizontal track over after a hundred congestion passes. Cells there
+# keep half the density.
+set array_top 0
+set cq ""
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+        set cq $inst
+    } else {
+        set array_top [expr {max($array_top, [[$inst getBBox] yMax])}]
+    }
+}
+if {$cq eq ""} {
+    error "gpl: no cq staging macro"
+}
+set cq_box [$cq getBBox]
+set array_x0 [tcl::mathfunc::min {*}[lmap inst $macros {expr {$inst eq $cq ? 1e12 : [[$inst getBBox] xMin]}}]]
+set region [list [expr {$array_x0 / double($dbu) - 20.0}] [expr {$array_top / double($dbu) + 10.0}] \
+    [expr {[$cq_box xMax] / double($dbu) + 40.0}] [expr {[$cq_box yMin] / double($dbu) - 10.0}]]
+create_blockage -region $region -max_density 50
+puts "gpl: north band beside the cq macro $region, partial blockage of 50%"
+
 # timing-driven placement is off, because the unstitched scan paths and the
 # unbuffered reset and enable trees make its early timing meaningless
 global_placement -density 0.55 -pad_left 1 -pad_right 1
