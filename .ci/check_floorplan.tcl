@@ -120,9 +120,9 @@ foreach {row orient} $planned {
     }
     if {$previous_top ne ""} {
         set gap [expr {$lo_y0 - $previous_top}]
-        set wanted 22.5
+        set wanted 15.0
         if {$previous_orient eq "MX"} {
-            set wanted [lindex {200.0 170.0 215.0} $channel_index]
+            set wanted [lindex {200.0 170.0 230.0} $channel_index]
             incr channel_index
         }
         if {![near $gap $wanted 5.0]} {

@@ -49,17 +49,19 @@ set height [expr {[[$bank getMaster] getHeight] / double($dbu)}]
 # horizontally across their whole height in every global route of the
 # current RTL (grt 13: 262 of 372, each gcell row short by 1 to 3 of its 25
 # tracks), while channel B, at the same height, had almost none.
-# Channel C is 215 um. At 200 um every gcell left over after repair in grt
+# Channel C is 230 um. At 200 um every gcell left over after repair in grt
 # 20 (11 units in 9) lay in the first gcell column of its east half, where
 # the nets that cross the gap and those that turn into it down or up meet:
 # about 800 gcell rows of horizontal guides cross x = 1796 um there against
-# about 360 in the middle of the gap. The backs of neighbouring pairs hold
-# no pin and no cell, and give up 7.5 um each to it (22.5 um still clears
-# both halos), which keeps the array's height and the north band's.
+# about 360 in the middle of the gap. At 215 um one unit was left there
+# (grt 25). The backs of neighbouring pairs hold no pin and no cell, and
+# give up 15 um each to it (15 um still clears both halos of 10 um with the
+# blockage between them), which keeps the array's height and the north
+# band's.
 set east_strip 240.0
 set column_gap 320.0
-set channels {200.0 170.0 215.0}
-set back_gap 22.5
+set channels {200.0 170.0 230.0}
+set back_gap 15.0
 set hi_x [snap [expr {$core_x1 - $east_strip - $width}] 0 $site_width]
 set lo_x [snap [expr {$hi_x - $column_gap - $width}] 0 $site_width]
 set stack [expr {6 * $height + [tcl::mathop::+ {*}$channels] + 2 * $back_gap}]
