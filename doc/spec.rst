@@ -510,9 +510,10 @@ pins.
      - pins down
      - C
 
-Each pair of rows faces a horizontal channel, 200 um high for channels A and
-C and 170 um for channel B, and the backs of neighbouring pairs are 30 um
-apart. The array is 6 x 118.78 + 200 + 170 + 200 + 2 x 30 = 1,343 um tall,
+Each pair of rows faces a horizontal channel, 200 um high for channel A,
+170 um for channel B and 230 um for channel C, and the backs of neighbouring
+pairs are 15 um apart. The array is 6 x 118.78 + 200 + 170 + 230 + 2 x 15 =
+1,343 um tall,
 which leaves 404 um of the core height for a south band (``sd_front`` and
 the clock trunk) and a north band (ring node, register file and the CQ
 staging macro).
@@ -541,7 +542,12 @@ halves of both overflowed horizontally across their whole height, each gcell
 row one to three tracks short of its 25 (grt 13). At 200 um the global route
 of the same design overflowed in 9 gcells, against 445 at 170 um (grt 17 and
 grt 14, ``runs/channels.rst``). Channel B, with the same load at 170 um, had
-almost no overflow and keeps that height.
+almost no overflow and keeps that height. What overflow remained lay in the
+first gcell column of channel C's east half, where the nets that cross the
+gap within the channel meet those that turn into it from the east half
+(11 units at 200 um in grt 20, 1 at 215 um in grt 25). At 230 um, with the
+height taken from the backs of the pairs, the global route has no overflow
+(grt 26).
 
 Regions and pins
 ~~~~~~~~~~~~~~~~

@@ -159,8 +159,8 @@ the placement estimate. Grt 16's worst path ran from the busy flags of ``slot_mg
 to the request flop of the SD claimant in the south band (-3.766 ns, a
 ``sg13g2_nor3_2`` at 3.07 ns of slew). The flow keeps the rows as planned.
 
-What is left
-------------
+The last gcells of grt 19
+-------------------------
 
 Seven gcells of grt 19 stay one track over after the stage's thirty
 congestion passes, and a global route of its database with a hundred passes
@@ -170,10 +170,10 @@ the die edge to 130 um, and three at the east column's west edge beside the
 gap. Grt 22 kept half the density in global placement in the north band beside
 the macro. The overflow there went, but 9 units appeared at the mouth of
 channel C's east half beside the column gap (x 1793 to 1800 um), 11 in all,
-and setup was -1.251 ns (TNS -28.6 ns). The flow does not keep that
-blockage, since one run does not show it lowers the overflow. No detailed
-route was started, since the flow routes only from a global
-route without overflow and setup at -1.3 ns is not near closure.
+and setup was -1.251 ns (TNS -28.6 ns). One run did not show that the
+blockage lowers the overflow, so the flow took it up only with the taller
+channel C below. No detailed route was started from these runs, since the
+flow routes only from a global route without overflow.
 
 In a new global route of grt 19's database, with propagated clocks, 134
 endpoints fail: 69 are
@@ -184,3 +184,108 @@ endpoints in the same kind of route and TNS -55.4 ns against -92.6 ns, with a di
 (``entry_xfer_pending`` to ``xfer_id``, -2.236 ns). Two placements of one
 RTL already differ by more than that, so one run each does not measure
 the change.
+
+Channel C's east mouth
+----------------------
+
+Every unit of grt 20 lay in one gcell column, x 1792.8 to 1800 um, the first
+column of channel C's east half beside the gap between the columns. A count
+of the horizontal guides on Metal3 and Metal5 that cross a vertical line
+inside channel C (gcell rows summed over the channel's height) shows the
+crowding there and not in the gap:
+
+.. list-table:: Horizontal guides crossing channel C (grt 20)
+   :header-rows: 1
+
+   * - x (um)
+     - 1,550
+     - 1,650
+     - 1,750
+     - 1,785
+     - 1,796
+     - 1,830
+     - 1,900
+     - 2,000
+   * - gcell rows
+     - 377
+     - 376
+     - 518
+     - 750
+     - 836
+     - 816
+     - 723
+     - 609
+
+At x = 1,796 um, 284 of them belong to repair buffers' nets that join the
+west and east halves within the channel, and 190 to nets of the east half
+that also have pins north or south of the channel, which turn into the gap. Grt 19 and grt 22 showed
+the same column. The backs of neighbouring row pairs hold no pin and no
+cell, so they give up height to channel C and the array stays 1,343 um
+tall, with the south and north bands as they were.
+
+.. list-table:: Channel C's height (RTL of place 21)
+   :header-rows: 1
+
+   * - run
+     - floorplan and flow
+     - overflow after repair (units in gcells)
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - grt 20 (e1)
+     - channel C 200 um, backs 30 um
+     - 11 in 9
+     - -2.203
+     - -57.7
+     - -0.032
+   * - grt 23 (m1)
+     - channel C 215 um, backs 22.5 um, half density beside the CQ macro
+     - 1 in 1 (channel A, x 1418 um)
+     - -1.169
+     - -33.0
+     - -0.010
+   * - grt 24 (m2)
+     - as grt 23 without the half density
+     - 8 in 8 (6 at channel C's mouth, 2 in channel A)
+     - -1.092
+     - -56.7
+     - -0.024
+   * - grt 25 (m3)
+     - as grt 23, reset ports at 24 ns in the flow, reset trees left at buf_4
+     - 1 in 1 (channel C's mouth)
+     - -1.167
+     - -10.4
+     - +0.029
+   * - grt 26 (m4)
+     - as grt 25 with channel C 230 um, backs 15 um
+     - none, and none in the first route
+     - -1.125
+     - -15.4
+     - -0.002
+
+The reset trees no longer become buf_8 in grt 25 and grt 26 (see the
+reset bound below), which took 22,000 um2 of buffers out of the design
+(grt 25 against grt 23). Grt 24 without the half density beside the CQ
+macro overflowed at the mouth and in channel A, not in the north band, so
+these runs do not show what that blockage is worth. The flow keeps it, as
+grt 26 was built with it.
+
+The flow now builds grt 26's floorplan, and grt 26 is the first global route
+since route 1 to leave no overflow, so its database went on to detailed
+routing (route 3). Its clock tree read 2.589 to 2.997 ns at slow in the
+tree stage, 3 ps under the 3.0 ns bound.
+
+Reset bound in shift
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints bounded the reset ports to 7.5 ns from the pin in every
+mode. In shift the reset bypass takes them through the reset trees to every
+flop's reset pin, and route 1 missed that bound by 0.741 ns on 187 flops.
+To meet it, global route made 2,139 reset buffers buf_8 (grt 20). The
+tester changes the resets only between shift cycles of 40 ns, so in shift
+and in the flow (which times the bypass too) they are now bounded to 24 ns,
+the shift period less the 16 ns port budget, as ``scan_en`` is. In
+``func`` only the wire to the synchronizers is timed and keeps 7.5 ns. The
+functional recovery through the same trees, from the synchronizers' second
+stage, stays within one core period: +1.676 ns at grt 25 with the trees at
+buf_4, against +2.299 ns at grt 23 with buf_8.

@@ -574,6 +574,51 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 2,787,648
      - 57%
+   * - place 24
+     - rows of place 21 with channel C 215 um and the backs of the pairs
+       22.5 um apart, half density beside the CQ staging macro in global
+       placement, RTL of place 21 (build m1, seven threads)
+     - detailed placement
+     - -0.325
+     - -8.124
+     - not run
+     - not run
+     - not run
+     - 2,784,195
+     - 57%
+   * - place 25
+     - as place 24 without the half density beside the CQ macro (build m2,
+       seven threads)
+     - detailed placement
+     - -0.367
+     - -1.163
+     - not run
+     - not run
+     - not run
+     - 2,784,736
+     - 57%
+   * - place 26
+     - as place 24 with the reset ports bounded to 24 ns in the flow (build
+       m3, five threads)
+     - detailed placement
+     - -0.325
+     - -8.124
+     - not run
+     - not run
+     - not run
+     - 2,784,195
+     - 57%
+   * - place 27
+     - as place 26 with channel C 230 um and the backs 15 um apart (build m4,
+       seven threads)
+     - detailed placement
+     - -0.663
+     - -19.530
+     - not run
+     - not run
+     - not run
+     - 2,782,998
+     - 57%
    * - cts 16
      - place 16, north band taps in the band (build k1, four threads)
      - tree, repair, trim; clock 2.582 to 2.985 ns at slow (stage estimate)
@@ -654,6 +699,46 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - not run
      - 3,043,858
+     - 62%
+   * - cts 25
+     - place 24 (m1)
+     - tree, repair, trim; clock 2.627 to 2.961 ns at slow (stage estimate)
+     - -0.344
+     - -1.8
+     - +0.001
+     - not run
+     - not run
+     - 3,035,760
+     - 62%
+   * - cts 26
+     - place 25 (m2)
+     - tree, repair, trim; clock 2.582 to 2.974 ns at slow (stage estimate)
+     - -0.712
+     - -5.4
+     - +0.029
+     - not run
+     - not run
+     - 3,037,335
+     - 62%
+   * - cts 27
+     - place 26 (m3)
+     - tree, repair, trim; clock 2.627 to 2.961 ns at slow (stage estimate)
+     - -0.344
+     - -1.6
+     - +0.001
+     - not run
+     - not run
+     - 3,035,604
+     - 62%
+   * - cts 28
+     - place 27 (m4)
+     - tree, repair, trim; clock 2.589 to 2.997 ns at slow (stage estimate)
+     - -3.221
+     - -92.2
+     - -0.001
+     - not run
+     - not run
+     - 3,038,745
      - 62%
    * - grt 14
      - cts 16 (k1)
@@ -747,6 +832,46 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,100,148
      - 64%
+   * - grt 23
+     - cts 25 (m1)
+     - global route after repair; route refused (overflow)
+     - -1.169
+     - -33.0
+     - -0.010
+     - 1 in 1 gcell after repair (1 in the first route)
+     - not run
+     - 3,092,010
+     - 63%
+   * - grt 24
+     - cts 26 (m2)
+     - global route after repair; route refused (overflow)
+     - -1.092
+     - -56.7
+     - -0.024
+     - 8 in 8 gcells after repair (8 in the first route)
+     - not run
+     - 3,093,729
+     - 63%
+   * - grt 25
+     - cts 27 (m3)
+     - global route after repair; route refused (overflow)
+     - -1.167
+     - -10.4
+     - +0.029
+     - 1 in 1 gcell after repair (1 in the first route)
+     - not run
+     - 3,070,227
+     - 63%
+   * - grt 26
+     - cts 28 (m4)
+     - global route after repair; detailed route started (route 3)
+     - -1.125
+     - -15.4
+     - -0.002
+     - none after repair (none in the first route)
+     - see route 3
+     - 3,083,802
+     - 63%
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
