@@ -39,6 +39,39 @@ proc remove_rebuffer_chains {} {
 }
 remove_rebuffer_chains
 
+# reset trees
+# the reset trees that repair built are buf_4 cells driving eight reset
+# pins over 0.3 to 0.45 pF, 0.7 to 1.0 ns a level, and in shift the reset
+# port reaches the flops through them (route 1: recovery -0.741 ns in shift,
+# rst_core_n to cache_row RESET_B). Every buffer that leads to reset pins is
+# made at least a buf_8.
+set reset_buffers {}
+foreach net [$block getNets] {
+    set resets 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            set resets 1
+            break
+        }
+    }
+    if {!$resets} {
+        continue
+    }
+    set driver [driver_of $net]
+    while {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] && ![dict exists $reset_buffers [$driver getName]]} {
+        dict set reset_buffers [$driver getName] $driver
+        set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+}
+set upsized 0
+dict for {name inst} $reset_buffers {
+    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        replace_cell $name sg13g2_buf_8
+        incr upsized
+    }
+}
+puts "grt: [dict size $reset_buffers] buffers in the reset trees, $upsized made buf_8"
+
 # layers
 # Metal1 holds the rails and the cell pins, so signal wires start on Metal2.
 # Clock nets stay on Metal3 to Metal5, as the tree was built for them.

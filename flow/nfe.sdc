@@ -120,19 +120,9 @@ set_input_delay {*}$arrival(clk_core) 0.0 [get_ports {rst_core_n mode_nvme}]
 set_input_delay {*}$arrival(clk_sd) 0.0 [get_ports rst_sd_n]
 set_input_delay {*}$arrival(clk_ring) 0.0 [get_ports rst_ring_n]
 set async_in [get_ports {rst_core_n rst_sd_n rst_ring_n mode_nvme}]
-# resets and the mode strap enter two-flop synchronizers, so in func only
-# the wire is bounded, to one core period. In shift the reset bypass takes
-# the reset ports to every flop's reset pin through the reset trees, and the
-# tester moves them only between shift cycles of 40 ns, so they get the 24 ns
-# that the 16 ns port budget leaves, as scan_en does. The flow sees the
-# bypass too and takes the shift bound, since at 7.5 ns its repair upsized
-# 2,139 reset buffers to sg13g2_buf_8 (grt 20) for a test path.
-if {$mode eq "func"} {
-    set async_bound 7.5
-} else {
-    set async_bound 24.0
-}
-set_max_delay -ignore_clock_latency $async_bound -from $async_in
+# resets and the mode strap enter two-flop synchronizers (in shift, the reset
+# bypass too), so only the wire is bounded, to one core period
+set_max_delay -ignore_clock_latency 7.5 -from $async_in
 # no hold relation exists with an unclocked strap or reset
 set_false_path -hold -from $async_in
 
