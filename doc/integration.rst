@@ -402,11 +402,10 @@ clock arrival at the registers, and every minimum delay is 0 ns.
 
 The scan ports get 40% of their chain clock's period in ``func``, which is 16
 ns at the 40 ns shift period. The resets and the strap enter two-flop
-synchronizers, so in ``func`` only their wire inside the block is bounded, to
-7.5 ns from the pin, and they have no hold check. In ``shift`` the reset
-bypass takes the reset pins through the reset trees to every flop, and the
-tester changes them only between shift cycles, so they are bounded to 24 ns,
-the shift period less the 16 ns port budget. ``scan_en`` and ``scan_mode`` are
+synchronizers, so only their wire inside the block is bounded, to 7.5 ns from
+the pin, and they have no hold check. In ``shift`` the reset bypass takes the
+reset pins through the reset trees to every flop, whose delay the same 7.5 ns
+bounds. ``scan_en`` and ``scan_mode`` are
 constant in each sign-off mode, so their switch between shift and capture is
 not timed at sign-off. The flow bounds their paths to 24 ns from the pin.
 
@@ -661,8 +660,7 @@ A full load takes as many shift cycles as the longest chain, 1,755 on route 1.
 The project's shift check (``make scan-shift``) passed on route 1's final
 netlist, with every chain shifting unchanged. The project generates no test
 patterns. Route 1's sign-off run missed recovery in shift by 0.741 ns on 187
-flops, from ``rst_core_n`` through the scan-mode bypass, against the 7.5 ns
-bound that its constraints then set in shift (`Open items`_).
+flops, from ``rst_core_n`` through the scan-mode bypass (`Open items`_).
 
 
 Revisions

@@ -263,29 +263,36 @@ tall, with the south and north bands as they were.
      - -15.4
      - -0.002
 
-The reset trees no longer become buf_8 in grt 25 and grt 26 (see the
-reset bound below), which took 22,000 um2 of buffers out of the design
-(grt 25 against grt 23). Grt 24 without the half density beside the CQ
-macro overflowed at the mouth and in channel A, not in the north band, so
-these runs do not show what that blockage is worth. The flow keeps it, as
-grt 26 was built with it.
+Grt 25 and grt 26 were built with the reset ports bounded to 24 ns in the
+flow and the reset trees left at buf_4 (below), which took 22,000 um2 of
+buffers out of the design (grt 25 against grt 23). Grt 24 without the half
+density beside the CQ macro overflowed at the mouth and in channel A, not in
+the north band, so these runs do not show what that blockage is worth. The
+flow keeps it, as grt 26 was built with it.
 
-The flow now builds grt 26's floorplan, and grt 26 is the first global route
-since route 1 to leave no overflow, so its database went on to detailed
-routing (route 3). Its clock tree read 2.589 to 2.997 ns at slow in the
-tree stage, 3 ps under the 3.0 ns bound.
+Grt 26 is the first global route since route 1 to leave no overflow, so its
+database went on to detailed routing (route 3). Its clock tree read 2.589 to
+2.997 ns at slow in the tree stage, 3 ps under the 3.0 ns bound. The flow
+now builds grt 26's floorplan with the reset bound of grt 23 (grt 27).
 
 Reset bound in shift
 ~~~~~~~~~~~~~~~~~~~~
 
-The constraints bounded the reset ports to 7.5 ns from the pin in every
-mode. In shift the reset bypass takes them through the reset trees to every
-flop's reset pin, and route 1 missed that bound by 0.741 ns on 187 flops.
-To meet it, global route made 2,139 reset buffers buf_8 (grt 20). The
-tester changes the resets only between shift cycles of 40 ns, so in shift
-and in the flow (which times the bypass too) they are now bounded to 24 ns,
-the shift period less the 16 ns port budget, as ``scan_en`` is. In
-``func`` only the wire to the synchronizers is timed and keeps 7.5 ns. The
-functional recovery through the same trees, from the synchronizers' second
-stage, stays within one core period: +1.676 ns at grt 25 with the trees at
-buf_4, against +2.299 ns at grt 23 with buf_8.
+The constraints bound the reset ports to 7.5 ns from the pin in every mode.
+In shift the reset bypass takes them through the reset trees to every flop's
+reset pin, and route 1 missed that bound by 0.741 ns on 187 flops, so global
+route makes the reset trees buf_8 (2,139 buffers in grt 20). Since the tester
+changes the resets only between shift cycles of 40 ns, grt 25 and grt 26 were
+built with them bounded to 24 ns in shift and in the flow and without the
+upsizing. The functional recovery through the same trees, from the
+synchronizers' second stage, kept +1.676 ns at grt 25 with buf_4 trees,
+against +2.299 ns at grt 23 with buf_8.
+
+Sign-off does not accept either form. An early run on place 27 failed
+``sdc`` with the 24 ns bound (``set_max_delay: 24 (at most 7.5)``, the
+specification's limit on every bound), and with the resets given the scan
+ports' 16 ns budget in shift instead it failed ``constrained`` (an
+asynchronous input must be bounded by ``set_max_delay``) and ``sdc`` (no
+port budget exists for them). The constraints and the upsizing went back,
+so route 3, built from grt 26, keeps buf_4 reset trees and is expected to
+miss recovery in shift.
