@@ -752,18 +752,21 @@ are:
 
 * The block is not signed off. Route 1 fails on setup, hold and recovery in
   shift, on slew, capacitance and fanout, on five antenna nets, on
-  gate-level simulation and on the missing run record (``route1_slack``, ``route1_electrical``,
-  ``route1_antenna``, ``route1_gatesim``, ``route1_record``).
-* No clock report exists on a routed database. The tree that passes the
-  clock targets (cts 8) is not routed, and the tree of route 2 (cts 7) fails
-  them (``clock_skew``).
-* Route 2 stalled near 930 violations in the channels between the SRAM rows
-  and has no GDS (``routing``, ``cts_setup``). The repair on the routed
-  database has not given a converged reroute (``eco_stage``).
-* The slot claim keeps +0.683 ns after placement against the 2.0 ns planned
+  gate-level simulation and on the missing run record (``route1_slack``,
+  ``route1_electrical``, ``route1_antenna``, ``route1_gatesim``,
+  ``route1_record``). Route 3, on the current RTL, fails setup by 1.033 ns,
+  hold by 0.036 ns, recovery in shift by 1.624 ns, slew on 23 pins and the
+  antenna rule on one net (``route3_hold``, ``route3_recovery``,
+  ``route3_electrical``, ``route3_antenna``, ``grt_setup``).
+* The routed tree of route 3 has 2.521 ns of insertion delay and 0.940 ns
+  of skew at slow, over the 0.6 ns bound, and passes at typ and fast
+  (``clock_skew``).
+* Main's flow has not been detail-routed, and the repair on the routed
+  database has not given a converged reroute (``routing``, ``eco_stage``).
+* The slot claim keeps +0.069 ns after placement against the 2.0 ns planned
   for revision A (``slot_claim_slack``).
 * ``make signoff`` has not run end to end from a clean checkout
   (``make_signoff``), and neither revision has a sign-off run.
-* The final stage writes the database, DEF, netlist and GDS. LEF and Liberty
-  views of the block are not built yet, so the chip cannot yet place the
-  block as a macro from the repository alone.
+* ``make views`` builds the LEF abstract, Liberty, netlist, SPEF and SDC
+  views of a final database. They were built for route 1 only, not for
+  route 3.

@@ -872,6 +872,77 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - see route 3
      - 3,083,802
      - 63%
+   * - place 28
+     - as place 27 with the reset bound of place 24 (main's flow; build m5,
+       four threads)
+     - detailed placement
+     - -0.663
+     - -19.530
+     - not run
+     - not run
+     - not run
+     - 2,782,998
+     - 57%
+   * - cts 29
+     - place 28 (m5)
+     - tree, repair, trim; clock 2.589 to 2.997 ns at slow (stage estimate)
+     - -3.221
+     - -108.8
+     - -0.001
+     - not run
+     - not run
+     - 3,039,015
+     - 62%
+   * - grt 27
+     - cts 29 (m5), reset trees buf_8
+     - global route after repair; route refused (overflow)
+     - -1.170 (reset bypass in the flow's mode; -0.765 in clk_core)
+     - -118.4
+     - 0.000
+     - 1 in 1 gcell after repair, channel A at x 1418 um (1 in the first route)
+     - not run
+     - 3,103,260
+     - 64%
+   * - route 3
+     - grt 26 (m4), route stage of commit b0db68f, eleven threads
+     - detailed route, three antenna rounds, final (``route3.rst``); sign-off timing, placement, routing and antenna checks
+     - -1.033 at sign-off
+     - -22.3 at sign-off
+     - -0.036 at sign-off
+     - 
+     - 0 router violations; 1 antenna net
+     - 3,087,667
+     - 63%
+   * - place 29
+     - flow of place 21 (channel C 200 um), RTL with the four timing changes of branch r9-s9 (commit b7eb10c; build r9, three threads)
+     - detailed placement
+     - -0.062
+     - -0.068
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - cts 30
+     - place 29 (r9), stage commands of ``flow/flow.mk`` run by hand
+     - tree, repair, trim
+     - -0.373
+     - -6.0
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - grt 28
+     - cts 30 (r9), as cts 30
+     - global route after repair; route refused (overflow)
+     - -1.996 (``event_id`` to the ``note`` clock gate's enable, behind a gated clock 1.15 ns later than in grt 20)
+     - -59.3
+     - -0.105
+     - 7 in 7 gcells after repair
+     - not run
+     - not recorded
+     - not recorded
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the

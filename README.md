@@ -2,11 +2,11 @@
 
 NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controller in IHP SG13G2 at 133 MHz. In NVMe mode it takes PCIe transaction-layer packets on 128-bit streams, fetches commands from the host's admin queue and four I/O queue pairs, moves data between host memory and 32 staging slots of 512 bytes, and exchanges the slots with the flash back end. In SD mode block commands from the SD link layer cross asynchronous FIFOs onto the same slots. The block is one flat level, `nfe`, with 13 SRAM macros.
 
-![Routed layout of route 1](runs/route1.png)
+![Routed layout of route 3](runs/route3.png)
 
-The picture shows route 1, the only routed database so far (`runs/route.rst`), with the RTL of commit b37e6af. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner.
+The picture shows route 3 (`runs/route3.rst`), the latest routed database, with the RTL of commit e9b462c and the flow of commit b0db68f. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner.
 
-**The design is not signed off.** The sign-off command ran in full on route 1 (`runs/signoff_route1.rst`): 25 checks pass, DRC, LVS, routing, power and IR drop among them, and gatesim, slack, electrical, antenna and record fail (`SIGNOFF FAIL`, setup -2.20 ns). Since then the RTL paths, the clock tree, the global-route repair and the channel heights have been reworked and judged at placement and global route. The best global route (grt 19) leaves 7 overflow units where grt 13 left 889, but no later database has been routed, because none has left global routing without overflow and with timing near closure. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches with passing benches, and as layouts on route 1 only.
+**The design is not signed off.** The sign-off command ran in full on route 1 (`runs/signoff_route1.rst`): 25 checks pass, DRC, LVS, routing, power and IR drop among them, and gatesim, slack, electrical, antenna and record fail (`SIGNOFF FAIL`, setup -2.20 ns). Since then the RTL paths, the clock tree, the global-route repair and the channel heights have been reworked. With channel C at 230 um, grt 26 left no overflow, and route 3 routed it with no router violation. On route 3 sign-off's timing checks read setup -1.033 ns (127 endpoints), hold -0.036 ns and recovery in shift -1.624 ns, and the clock report fails skew at slow (0.940 ns); DRC, LVS and gatesim were not run on it. Main's flow differs from route 3's in the reset trees (buf_8 again, since sign-off refuses a looser reset bound), and its global route (grt 27) leaves one overflow unit, so it has not been detail-routed. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches with passing benches, and as layouts on route 1 only.
 
 **The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Six units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), and the `entry_error` flags of `cmd_exec` (grt 17's worst path), with no cycle changed at the ports. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
@@ -14,30 +14,36 @@ The picture shows route 1, the only routed database so far (`runs/route.rst`), w
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | current RTL: after placement -0.177 ns (TNS -1.1 ns), met; after the clock tree -0.384 ns (TNS -129.2 ns); at global-route parasitics -2.203 ns (TNS -57.7 ns), not met, on paths inside `cmd_exec`. The RTL before the `entry_error` change gave -0.673, -0.980 and -1.336 ns (TNS -93.2 ns) on the same flow. Sign-off on route 1 (older RTL): -2.203 ns (TNS -690.9 ns) | place 21, cts 22, grt 20; place 19, cts 21, grt 19 (`runs/runs.rst`, `runs/channels.rst`), route 1 |
-| hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.022 ns at sign-off on route 1 (20 endpoints); -0.032 ns at global-route parasitics in grt 20, +0.022 ns in grt 19 | route 1, grt 20, grt 19 |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | current RTL: sign-off on route 3 -1.033 ns (127 of 32,343 endpoints, TNS -22.3 ns), not met, on `prp_walker.move_end_slot` to `cmd_exec.event_id`; the same path read -1.125 ns at global route (grt 26). After placement -0.663 ns (place 27), not met. Sign-off on route 1 (older RTL): -2.203 ns (TNS -690.9 ns) | route 3, grt 26, place 27 (`runs/route3.rst`, `runs/runs.rst`), route 1 |
+| hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.036 ns at fast at sign-off on route 3 (15 endpoints, into SRAM data pins), -0.024 ns at slow and -0.023 ns at typ; -0.022 ns on route 1 | route 3, route 1 |
+| recovery and removal in both modes | slack >= 0 | recovery in shift -1.624 ns on route 3 (2,006 reset pins through buf_4 reset trees, against the 7.5 ns bound on the reset ports); main's flow with buf_8 trees reads -1.170 ns at global route | route 3, grt 27 |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | placement estimate with sign-off's layer RC: 2.973 and 0.390 ns at slow, 2.082 and 0.284 ns at typ, 1.576 and 0.312 ns at fast, passing with 27 ps to spare at slow; not yet measured on a routed tree (cts 10, the old tree, failed at slow with 3.686 and 0.734 ns) | cts 21, cts 10 (`runs/clock_tree.rst`, `runs/channels.rst`) |
-| outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.3% at floorplan with the current RTL, 62% after the clock tree | place 21, cts 22 |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | routed and extracted (route 3): 2.521 and 0.940 ns at slow, not met (the SRAM taps arrive late); 1.596 and 0.586 ns at typ and 1.095 and 0.405 ns at fast, met. The tree stage's estimate was 2.997 and 0.409 ns at slow (cts 28) | route 3, cts 28 (`runs/route3.rst`) |
+| outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.3% at floorplan with the current RTL, 63% routed | place 27, route 3 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
-| global route without overflow | | overflow in 298 gcells after repair in grt 4, which route 1 resolved; with channels A and C at 200 um, 11 units in 9 gcells after repair in grt 20 and 7 in 7 in grt 19 (889 in grt 13 at 170 um), so detailed routing was not started | grt 4, grt 13, grt 19, grt 20 (`runs/global_route.rst`, `runs/channels.rst`) |
+| global route without overflow | | none with channel C at 230 um (grt 26, route 3's base); 1 unit in channel A with main's flow (grt 27); 11 units at channel C 200 um (grt 20) and 889 at 170 um (grt 13) | grt 26, grt 27, grt 20, grt 13 (`runs/channels.rst`) |
+| detailed route | no violation, no antenna | route 3: no router violation, one antenna net (ratio 209.8 against 200) after three rounds of diodes; route 1: no violation, five antenna nets | route 3, route 1 |
 | static IR drop <= 3% per rail | | 0.083% on VDD and 0.072% on VSS at sign-off, from the feed points of `signoff/power_sources.toml` | route 1 |
 | about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | 52,709 without synthesis buffers at NUM_TAGS 16 (113,029 with them) | synthesis of the current RTL |
 | 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, current RTL |
 | bench, coverage and mutants | every run passes, 90% of lines and branches | all runs pass; coverage passes; mutants pass with survivors 1, 6, 15 and 97 | sign-off function checks on the current RTL and on commit 0e616ad |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.069 ns after placement, not met; revision A's reserve adds 0.168 ns | place 16, `runs/revisions.rst` |
-| scan, ten chains | every chain shifts | all ten chains (14,875 flops) shift unchanged through the final netlist of route 1 (`scripts/scan_shift.py`) | route 1 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on route 1: 25 checks pass (DRC, LVS, routing, power 109.5 mW, IR drop among them); gatesim, slack, electrical, antenna and record fail | route 1 (`runs/signoff_route1.rst`) |
+| scan, ten chains | every chain shifts | all ten chains (15,059 flops, 3,652 shift cycles) shift unchanged through the final netlist of route 3 (`scripts/scan_shift.py`) | route 3 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on route 1: 25 checks pass (DRC, LVS, routing, power 109.5 mW, IR drop among them); gatesim, slack, electrical, antenna and record fail. On route 3 only timing, placement and antenna were run: parasitics, corners and placement pass; slack, electrical and antenna fail | route 1 (`runs/signoff_route1.rst`), route 3 |
 | revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch, bench and function checks pass, its case fails on the base RTL; on route 1 its layout, made by the committed stage, adds 122 cells, moves none, routes clean and passes equiv and frozen; not signed off | `runs/revisions.rst` |
 | revision B (PRP offset check) | as revision A | patch, bench and function checks pass, its case fails on the base RTL; on route 1 its layout adds 54 cells, moves none, routes clean and passes equiv and frozen, with -1.121 ns through its new cells at placement estimates; not signed off | `runs/revisions.rst` |
 
 ## Open items
 
-- No database after route 1 has been routed. Grt 19 leaves 7 overflow units, four where the CQ staging macro narrows the north band, and grt 20 (current RTL) 11. Setup misses by 1.3 to 2.2 ns at global-route parasitics, mostly inside `cmd_exec` and on the command store's reads (`grt_setup`, `routing`, `runs/channels.rst`).
+- Route 3 misses setup by 1.033 ns and hold by 0.036 ns at sign-off, recovery in shift by 1.624 ns, slew on 23 pins and the antenna rule on one net, and its clock skew at slow is 0.940 ns (`route3_*`, `grt_setup`, `clock_skew`). No repair on its routed database was run, and DRC, LVS, gatesim, power and IR drop were not run on it.
+- The reset ports must reach every flop within 7.5 ns in shift (sign-off's limit on every bound), and the flow's load-split reset trees miss that by 1.2 to 1.6 ns (`route3_recovery`).
+- The flow's estimate of the clock wires reads them slower than extraction, so the tree stage delays the SRAM taps too much (`clock_skew`).
+- Main's flow (buf_8 reset trees) leaves one overflow unit in grt 27 and has not been detail-routed (`routing`).
+- RTL changes for the failing `cmd_exec` and `prp_walker` paths are on branch `r9-s9` with their bench, coverage, mutant and review results, and are not in main, because no layout has yet shown their worth (`grt_setup`).
 - Sign-off has run in full only on route 1 (`SIGNOFF FAIL`). Its misses and their causes are in `runs/signoff_route1.rst` and the `route1_*` rows of `signoff/pending`.
-- Gate-level simulation: the cause of route 1's failures is fixed (`runs/gatesim.rst`), and the synthesized netlist of the fix passes all 48 runs. No final netlist of the fixed RTL exists yet.
+- Gate-level simulation: the cause of route 1's failures is fixed (`runs/gatesim.rst`), and the synthesized netlist of the fix passes all 48 runs. Route 3's final netlist of the current RTL has not been simulated.
 - The repair on the routed database (`make eco`, `runs/eco.rst`) reached 45 router violations on route 1 but has not ended a run.
 - The slot claim has +0.069 ns after placement against +2.0 ns, and revision A needs 0.47 ns.
 - Revision B's new offset check reads a net behind two hold buffers of the base (-1.121 ns at placement estimates on route 1), and its 4 new antenna nets get no diodes.
