@@ -52,6 +52,11 @@ The sign-off command judged the final database with main's constraints
    signoff run signoff/nfe.toml -D build=build/m4 --only timing -j 4
    signoff run signoff/nfe.toml -D build=build/m4 --only placement,routing,antenna -j 2
 
+The timing run ended with::
+
+   SIGNOFF FAIL nfe (not signed off): 6 passed; failed: slack, electrical;
+   not run: lock, design, bench, ... (every check outside the timing group)
+
 .. list-table::
    :header-rows: 1
 
@@ -62,6 +67,10 @@ The sign-off command judged the final database with main's constraints
      - PASS
      - extracted at every corner; max and min RC are the nominal
        capacitance times 1.12 and 0.88
+   * - clocks, sdc, constrained, exceptions
+     - PASS
+     - 22, 24, 19 and 3 items; 95,776 timed endpoints, 6 exceptions, every
+       bound at most 7.5 ns
    * - slack, setup in func at slow
      - FAIL
      - -1.033 ns, ``prp_walker.move_end_slot[0]`` to ``cmd_exec.event_id[5]``,
