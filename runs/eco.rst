@@ -106,3 +106,38 @@ at 10 when the run was ended by the end of the session. Giving the 207
 cells back their size cost 0.05 ns at the estimate (-0.366 to -0.412 ns)
 and took the last passes from 76 to 45 violations. The routed result, its
 antenna rounds, its GDS and sign-off's timing of it are still not known.
+
+Eco 3, on route 3
+-----------------
+
+``make eco FLOW_BUILD=build/m4 THREADS=3`` ran the same stage on route 3's
+final database, with sign-off's SPEFs of it (build m4, flow of commit
+b0db68f). Route 3 starts far closer than route 1: 127 failing endpoints and
+23 pins over the slew limit against 1,297 and 226. It gave::
+
+   eco: before repair, sign-off parasitics
+   worst slack max -1.033
+   tns max -22.338
+   worst slack min -0.036
+   eco: pins over the limit: slew 23 capacitance 0 fanout 75
+   eco: after timing and design repair, changed nets at placement estimate
+   worst slack max -2.029
+   tns max -64.097
+   worst slack min 0.050
+   eco: 268 new or resized cells, 4262 fillers removed for them, 20 resized cells given back their old size
+   eco: after repair, changed nets at placement estimate
+   worst slack max -0.504
+   tns max -7.005
+   worst slack min -0.021
+   eco: 268 cells new, resized or moved, 521 nets lose their wires
+   eco: 59 more nets rerouted by the global router
+
+The first setup pass, hold repair (22 buffers) and electrical repair (109
+buffers on 101 nets, most for the 75 fanout misses) left -2.029 ns at the
+placement estimate of the changed nets, and the second setup pass brought
+that to -0.504 ns. Fanout misses went from 75 to none, slew misses from 23
+to 17. The 17 left are nets that run round a macro row, where repair at a
+placement estimate does not see the wire. Its detailed route of the 580
+changed nets started from 4,494 violations in the first pass and had not
+ended when this record was written, so no sign-off timing of the repaired
+database exists.

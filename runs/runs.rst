@@ -943,6 +943,17 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - not recorded
      - not recorded
+   * - eco 3
+     - route 3 (m4), repair stage of commit b0db68f, three threads
+     - repair with sign-off's parasitics, incremental route (``eco.rst``);
+       route not ended
+     - -0.504 at placement estimate for changed nets
+     - -7.0
+     - -0.021
+     -
+     - 4,494 in the first pass
+     - not recorded
+     - not recorded
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
