@@ -157,7 +157,8 @@ before the taps are trimmed again.
 Not run
 -------
 
-DRC, LVS, gatesim, equiv, rtl, power and IR drop were not run on route 3,
-and no repair on the routed database was made. The recovery miss in shift is
+DRC, LVS, gatesim, equiv, rtl, power and IR drop were not run on route 3.
+The repair on the routed database (eco 3, ``eco.rst``) had not ended its
+route when this record was written. The recovery miss in shift is
 expected with buf_4 reset trees; main's flow builds them as buf_8 again, and
 grt 27 (main's flow) still misses that bound by 1.170 ns at global route.

@@ -37,14 +37,14 @@ The picture shows route 3 (`runs/route3.rst`), the latest routed database, with 
 
 ## Open items
 
-- Route 3 misses setup by 1.033 ns and hold by 0.036 ns at sign-off, recovery in shift by 1.624 ns, slew on 23 pins and the antenna rule on one net, and its clock skew at slow is 0.940 ns (`route3_*`, `grt_setup`, `clock_skew`). No repair on its routed database was run, and DRC, LVS, gatesim, power and IR drop were not run on it.
+- Route 3 misses setup by 1.033 ns and hold by 0.036 ns at sign-off, recovery in shift by 1.624 ns, slew on 23 pins and the antenna rule on one net, and its clock skew at slow is 0.940 ns (`route3_*`, `grt_setup`, `clock_skew`). The repair on its routed database (eco 3) reached -0.504 ns at the estimate of its changed nets, but its incremental route had not ended at the close of the session, and DRC, LVS, gatesim, power and IR drop were not run on route 3.
 - The reset ports must reach every flop within 7.5 ns in shift (sign-off's limit on every bound), and the flow's load-split reset trees miss that by 1.2 to 1.6 ns (`route3_recovery`).
 - The flow's estimate of the clock wires reads them slower than extraction, so the tree stage delays the SRAM taps too much (`clock_skew`).
 - Main's flow (buf_8 reset trees) leaves one overflow unit in grt 27 and has not been detail-routed (`routing`).
 - RTL changes for the failing `cmd_exec` and `prp_walker` paths are on branch `r9-s9` with their bench, coverage, mutant and review results, and are not in main, because no layout has yet shown their worth (`grt_setup`).
 - Sign-off has run in full only on route 1 (`SIGNOFF FAIL`). Its misses and their causes are in `runs/signoff_route1.rst` and the `route1_*` rows of `signoff/pending`.
 - Gate-level simulation: the cause of route 1's failures is fixed (`runs/gatesim.rst`), and the synthesized netlist of the fix passes all 48 runs. Route 3's final netlist of the current RTL has not been simulated.
-- The repair on the routed database (`make eco`, `runs/eco.rst`) reached 45 router violations on route 1 but has not ended a run.
+- The repair on the routed database (`make eco`, `runs/eco.rst`) has not ended a run: on route 1 it stopped at 45 router violations, and on route 3 its route had not ended at the close of the session.
 - The slot claim has +0.069 ns after placement against +2.0 ns, and revision A needs 0.47 ns.
 - Revision B's new offset check reads a net behind two hold buffers of the base (-1.121 ns at placement estimates on route 1), and its 4 new antenna nets get no diodes.
 - Mutants 1, 6, 15 and 97 survive. 6, 15 and 97 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
