@@ -57,6 +57,10 @@ The timing run ended with::
    SIGNOFF FAIL nfe (not signed off): 6 passed; failed: slack, electrical;
    not run: lock, design, bench, ... (every check outside the timing group)
 
+and the layout run with::
+
+   SIGNOFF FAIL nfe (not signed off): 2 passed; failed: antenna; not run: ...
+
 .. list-table::
    :header-rows: 1
 
@@ -102,9 +106,9 @@ The timing run ended with::
      - 1 net, ``net11243`` on Metal2 at ``prp_cache_lo`` A_DIN[8], ratio
        209.82 against 200
    * - routing
-     - not ended
-     - the check runs tile by tile and had not ended when this record was
-       written
+     - PASS
+     - 6 of 6 items; wire length 9,222,100 um; the router's checker skips
+       some LEF58_ENCLOSURE rules of the LEF
 
 The project's clock report on the extracted database (``make clock-report
 CLOCK_STAGE=6_final``):

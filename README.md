@@ -31,7 +31,7 @@ The picture shows route 3 (`runs/route3.rst`), the latest routed database, with 
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.069 ns after placement, not met; revision A's reserve adds 0.168 ns | place 16, `runs/revisions.rst` |
 | scan, ten chains | every chain shifts | all ten chains (15,059 flops, 3,652 shift cycles) shift unchanged through the final netlist of route 3 (`scripts/scan_shift.py`) | route 3 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on route 1: 25 checks pass (DRC, LVS, routing, power 109.5 mW, IR drop among them); gatesim, slack, electrical, antenna and record fail. On route 3 only timing, placement and antenna were run: parasitics, corners and placement pass; slack, electrical and antenna fail | route 1 (`runs/signoff_route1.rst`), route 3 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on route 1: 25 checks pass (DRC, LVS, routing, power 109.5 mW, IR drop among them); gatesim, slack, electrical, antenna and record fail. On route 3 only the timing checks and placement, routing and antenna were run: parasitics, corners, clocks, sdc, constrained, exceptions, placement and routing pass; slack, electrical and antenna fail | route 1 (`runs/signoff_route1.rst`), route 3 |
 | revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch, bench and function checks pass, its case fails on the base RTL; on route 1 its layout, made by the committed stage, adds 122 cells, moves none, routes clean and passes equiv and frozen; not signed off | `runs/revisions.rst` |
 | revision B (PRP offset check) | as revision A | patch, bench and function checks pass, its case fails on the base RTL; on route 1 its layout adds 54 cells, moves none, routes clean and passes equiv and frozen, with -1.121 ns through its new cells at placement estimates; not signed off | `runs/revisions.rst` |
 
