@@ -28,7 +28,7 @@ Detailed route
    * - first route, 0th to 6th iteration
      - 51,001, 13,928, 12,096, 201, 2, 0
      - 36 min
-   * - antenna round 1: 333 nets, 660 diodes and 8 jumpers
+   * - antenna round 1: 333 nets, 663 diodes and 8 jumpers
      - 0
      - about 20 min
    * - antenna round 2: 24 nets, 44 diodes
