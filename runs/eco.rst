@@ -138,6 +138,8 @@ placement estimate of the changed nets, and the second setup pass brought
 that to -0.504 ns. Fanout misses went from 75 to none, slew misses from 23
 to 17. The 17 left are nets that run round a macro row, where repair at a
 placement estimate does not see the wire. Its detailed route of the 580
-changed nets started from 4,494 violations in the first pass and had not
-ended when this record was written, so no sign-off timing of the repaired
-database exists.
+changed nets went 6,833, 633, 548, 27, 10, 9, 9 and 0 violations
+(``eco: detailed route 3675 s, 0 drc markers, 291 unchanged nets
+rerouted``). The stage then found 19 more cells to change and 14 nets to
+reroute, and that pass had not ended at the close of the session, so no
+sign-off timing of the repaired database exists.

@@ -954,6 +954,36 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - 4,494 in the first pass
      - not recorded
      - not recorded
+   * - place 30
+     - main's flow (commit c1f920e) with the RTL of branch r9-s9 (build r9m, branch r9m-s9, four threads)
+     - detailed placement
+     - -0.345
+     - -1.700
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - cts 31
+     - place 30 (r9m)
+     - tree, repair, trim
+     - -0.399
+     - -56.5
+     - -0.126
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - grt 29
+     - cts 31 (r9m)
+     - global route after repair; not detail-routed
+     - -0.742 in clk_core (reset bypass -0.258)
+     - -60.3
+     - +0.023
+     - none after repair (none in the first route)
+     - not run
+     - 3,102,155
+     - 64%
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
