@@ -678,7 +678,7 @@ the synthesis buffers) and macros take 2,243,722 um2, and 46% utilization at
 an aspect of 0.625 gives a core of 2793.60 x 1746.36 um and, with margins of
 21 sites and 3 rows, a die of 2813.76 x 1769.04 um (4,977,654 um2). The floorplan
 keeps this outline through later RTL changes, which move the utilization
-slightly (46.3% with the changes below).
+slightly (46.4% with the changes below).
 
 From the freeze on, a change under ``rtl/`` needs a reason from a report, a
 review finding or a failing test, named in its commit message and listed
@@ -789,8 +789,67 @@ passed the same bench. Its cause was an out-of-range part-select in
        (``entry_xfer_pending`` to ``xfer_id``). The bench, coverage and mutant
        checks pass on it (``bench_page_cycles`` 275, survivors 1, 6, 15 and
        97), and so does the four-state check
+   * - the transfer search of ``cmd_exec`` runs a cycle ahead on
+       ``entry_xfer_pending`` (``xfer_early_found``, ``xfer_early_next``),
+       and a request noted in that cycle is merged by one compare of its
+       registered id. A picked flag is cleared in the next cycle, from
+       ``xfer_id`` (``xfer_picked``)
+     - grt 20 ended at -2.203 ns on ``entry_xfer_pending[3]`` to
+       ``xfer_id[3]``. The search and the pick took 13 gates (3.0 ns), and
+       the pick then fanned out to the 64 flags and to ``xfer_id``, the last
+       cell an ``o21ai_1`` driving 0.30 pF for 3.4 ns. The engine picks only
+       in ``XFER_IDLE``, which it never holds in the cycle after a pick, so
+       the early search sees the flags that a search in the cycle of the
+       pick would see. An assertion compares the pick with a search of the
+       current flags in every idle cycle. No cycle changes, and 15
+       flip-flops are added. After placement ``xfer_id`` has +1.664 ns
+       against +0.190 ns, and ``entry_xfer_pending`` +0.928 ns against
+       +0.027 ns
+   * - the middle and upper parts of ``event_high`` (``cmd_exec``) step from
+       registered ANDs of four bits (``event_high_middle_ones``,
+       ``event_high_upper_ones``). The kept ANDs
+       (``event_high_middle_groups``, ``event_high_upper_groups``) feed only
+       those registers and the carry into the upper part
+     - grt 20 had -1.992 ns on ``event_high[23]`` to ``event_high[41]`` and
+       -1.120 ns to ``event_high_carry_high``, through a chain of 20
+       ``nor2`` and inverter cells that ABC had built behind the kept ANDs.
+       Neither part loads in ``EVENT_CAPTURE_B``, and only ``EVENT_ADD``
+       steps them, so the registered ANDs equal the current ones whenever
+       they are used. An assertion compares both steps with those from the
+       current ANDs in every ``EVENT_ADD`` cycle. No cycle changes, and 12
+       flip-flops are added. After placement ``event_high`` has +0.802 ns
+       against +0.295 ns
+   * - issue rows 1 and 2 and the first row of an event's store read are
+       captured at the pins of the hi macro of the command store
+       (``store_hi_held``), and ``issue_prp1``, ``issue_lba`` and
+       ``event_high`` load from that register one cycle later
+       (``issue_prp1_load``, ``issue_lba_load``, ``event_high_load``)
+     - in grt 20, 37 failing endpoints were fed by the hi macro, at worst
+       -0.715 ns on ``issue_lba[21]`` and -0.703 ns on ``event_high[21]``.
+       After the read, which leaves the macro 5.5 ns after the clock, each
+       bit passed the select between a load and a step and wires of up to
+       0.37 pF to about five registers. These fields are first read in
+       ``ISSUE_DECODE`` or ``EVENT_CAPTURE_B``, at least a cycle after
+       their load, and an assertion holds every load cycle to the states in
+       which the engine waits for its next store row or is idle after a
+       clear. No cycle changes, and 67 flip-flops are added. The lo half
+       stays as it is, because ``issue_nlb``, ``issue_beat``, ``event_low``
+       and the completion fields are read in the cycle after their capture.
+       After placement ``issue_lba`` has +1.760 ns against +0.025 ns, and
+       ``store_hi_held`` +0.607 ns
+   * - the valid of a finished slot (``prp_walker``, ``move_end_valid``) is
+       ``move_ready_flag`` alone, without the 32-way select of
+       ``slot_finished``
+     - grt 20 had -0.519 ns on ``move_end_slot[1]`` to ``event_slot[1]``,
+       through that select, the take decision in ``cmd_exec`` and its
+       fanout to the event registers, 12 gates and 1.4 ns of wire. The flag
+       is raised only for a finished slot, which stays finished until it is
+       taken, so the select gave 1 whenever the flag was set. An assertion
+       checks this every cycle. No cycle changes. After placement
+       ``event_slot`` has +1.046 ns against +0.083 ns, and ``event_id``
+       +0.543 ns against +0.076 ns
 
-The figures after placement in the last six rows come from one placement
+The figures after placement in rows three to eight come from one placement
 of this RTL with the flow of place 15 at sign-off's layer RC, run with one
 thread (place 15 ran with six). The changes add 280 cells (52,709 without
 synthesis buffers) and 70 flip-flops. The worst setup slack is -0.180 ns
@@ -804,6 +863,69 @@ repaired to meet, and its margin before repair was not measured. On this
 RTL the bench, coverage and mutant checks pass as before
 (``bench_page_cycles`` 275, survivors 1, 6, 15 and 97), and so does the
 four-state check.
+
+The figures after placement in the last four rows of the table of changes
+compare a placement of this RTL, run with three threads, with place 21, run with four, both with
+the flow of place 21 at sign-off's layer RC and ideal clocks. The four
+changes add 76 cells (52,776 without synthesis buffers) and 94 flip-flops,
+and the utilization at the floorplan goes from 46.3% to 46.4%. The clock
+tree and global route of that placement were made with the stages of the
+current flow.
+
+.. list-table:: Setup at the slow corner before and after the last four changes
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - before (place 21, cts 22, grt 20)
+     - after
+   * - placement, ideal clocks
+     - -0.177 ns, TNS -1.1 ns
+     - -0.062 ns, TNS -0.07 ns
+   * - clock tree, placement parasitics
+     - -0.384 ns, TNS -129.2 ns
+     - -0.373 ns, TNS -6.0 ns
+   * - global route, its parasitics
+     - -2.203 ns, TNS -57.7 ns
+     - -1.996 ns, TNS -59.3 ns
+   * - ``xfer_id`` at global route
+     - -2.203 ns
+     - +1.673 ns
+   * - ``event_high`` at global route
+     - -1.992 ns
+     - +0.405 ns
+   * - ``issue_lba`` at global route
+     - -0.715 ns
+     - +1.607 ns
+   * - ``event_slot`` at global route
+     - -0.519 ns
+     - +1.194 ns
+   * - hold at global route, fast corner
+     - -0.032 ns
+     - -0.105 ns
+   * - overflow after global-route repair
+     - 11 units in 9 gcells
+     - 7 units in 7 gcells
+
+None of the endpoints named in the last four changes fails at global route,
+and the worst paths there are others. The first runs from ``event_id`` through the
+lookup of ``entry_error`` to the enable of the ``note_*`` clock gate, and its
+launching flop is clocked at 4.57 ns, 1.15 ns later than in grt 20, so that
+miss comes from the gated clock of the event registers. The grants that
+follow ``ex_bc_ready`` into ``entry_be_sent`` and ``entry_abort_sent`` fail
+at about 140 endpoints (at worst -0.437 ns), and ``ctrl_run`` reaches the
+clock gates of the slot table at 81 endpoints (at worst -0.480 ns), through
+a ``nand3_1`` driving 0.26 pF. Reads of the lo half into ``issue_beat`` fail
+at 11 endpoints (at worst -0.257 ns).
+
+The bench, coverage and mutant checks pass on this RTL
+(``bench_page_cycles`` 275 and ``bench_mixed_page_cycles`` 310 as before,
+survivors 1, 6, 15 and 97), and so does the four-state check. Each of the
+four new assertions stopped a bench run when a fault was planted in a copy
+of the RTL for it: the noted request left out of the early pick, the
+registered ANDs of ``event_high`` held at all ones, the load of
+``issue_lba`` moved to the capture of row 3, and ``move_ready_flag`` raised
+without a finished slot.
 
 
 Late changes

@@ -152,6 +152,7 @@ module cmd_exec (
     wire [63:0] store_rdata_lo;
     wire [63:0] store_rdata_hi;
     wire [127:0] store_rdata = {store_rdata_hi, store_rdata_lo};
+    reg  [63:0]  store_hi_held;
 
     wire        note_store_req;
     wire        event_store_req;
@@ -628,6 +629,8 @@ module cmd_exec (
     wire capture_row3 = (issue_state == ISSUE_CAPTURE) & (issue_row_sel == 2'd3);
     wire capture_beat = (issue_state == ISSUE_FW_CAPTURE);
     wire step_lba = (issue_state == ISSUE_SEND) & issue_bc_grant;
+    reg  issue_prp1_load;
+    reg  issue_lba_load;
     wire row0_clk;
     wire row1_clk;
     wire row2_clk;
@@ -638,13 +641,13 @@ module cmd_exec (
     wire lba_high_clk;
 
     clock_gate u_gate_row0 (.clk(clk), .enable(capture_row0), .test_enable(scan_en), .gated_clk(row0_clk));
-    clock_gate u_gate_row1 (.clk(clk), .enable(capture_row1), .test_enable(scan_en), .gated_clk(row1_clk));
+    clock_gate u_gate_row1 (.clk(clk), .enable(issue_prp1_load), .test_enable(scan_en), .gated_clk(row1_clk));
     clock_gate u_gate_row2 (.clk(clk), .enable(capture_row2), .test_enable(scan_en), .gated_clk(row2_clk));
     clock_gate u_gate_row3 (.clk(clk), .enable(capture_row3), .test_enable(scan_en), .gated_clk(row3_clk));
     clock_gate u_gate_beat (.clk(clk), .enable(capture_beat), .test_enable(scan_en), .gated_clk(beat_clk));
-    clock_gate u_gate_lba_low (.clk(clk), .enable(capture_row2 | step_lba), .test_enable(scan_en), .gated_clk(lba_low_clk));
-    clock_gate u_gate_lba_mid (.clk(clk), .enable(capture_row2 | issue_lba_carry_mid), .test_enable(scan_en), .gated_clk(lba_mid_clk));
-    clock_gate u_gate_lba_high (.clk(clk), .enable(capture_row2 | issue_lba_carry_high), .test_enable(scan_en), .gated_clk(lba_high_clk));
+    clock_gate u_gate_lba_low (.clk(clk), .enable(issue_lba_load | step_lba), .test_enable(scan_en), .gated_clk(lba_low_clk));
+    clock_gate u_gate_lba_mid (.clk(clk), .enable(issue_lba_load | issue_lba_carry_mid), .test_enable(scan_en), .gated_clk(lba_mid_clk));
+    clock_gate u_gate_lba_high (.clk(clk), .enable(issue_lba_load | issue_lba_carry_high), .test_enable(scan_en), .gated_clk(lba_high_clk));
 
     always @(posedge row0_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -658,11 +661,24 @@ module cmd_exec (
         end
     end
 
+    // prp1 and the lba are taken from the held hi half one cycle after their
+    // capture state, while the engine waits for its next row. Neither is read
+    // before ISSUE_DECODE.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_prp1_load <= 1'b0;
+            issue_lba_load <= 1'b0;
+        end else begin
+            issue_prp1_load <= capture_row1;
+            issue_lba_load <= capture_row2;
+        end
+    end
+
     always @(posedge row1_clk or negedge rst_n) begin
         if (!rst_n)
             issue_prp1 <= 64'd0;
         else
-            issue_prp1 <= store_rdata[127:64];
+            issue_prp1 <= store_hi_held;
     end
 
     always @(posedge row2_clk or negedge rst_n) begin
@@ -672,7 +688,7 @@ module cmd_exec (
             issue_prp2 <= store_rdata[63:0];
     end
 
-    // the running lba is loaded straight from the macro, then stepped per read
+    // the running lba is loaded from the held hi half, then stepped per read
     // chunk. Its middle and upper parts take their carries one cycle after the
     // lower part, which is safe because every chunk passes ISSUE_CHUNK and
     // ISSUE_CLAIM before the next ISSUE_SEND reads the lba.
@@ -681,16 +697,16 @@ module cmd_exec (
             issue_lba_carry_mid <= 1'b0;
             issue_lba_carry_high <= 1'b0;
         end else begin
-            issue_lba_carry_mid <= step_lba & ~capture_row2 & (&issue_lba[20:0]);
-            issue_lba_carry_high <= step_lba & ~capture_row2 & (&issue_lba[41:0]);
+            issue_lba_carry_mid <= step_lba & ~issue_lba_load & (&issue_lba[20:0]);
+            issue_lba_carry_high <= step_lba & ~issue_lba_load & (&issue_lba[41:0]);
         end
     end
 
     always @(posedge lba_low_clk or negedge rst_n) begin
         if (!rst_n)
             issue_lba[20:0] <= 21'd0;
-        else if (capture_row2)
-            issue_lba[20:0] <= store_rdata[84:64];
+        else if (issue_lba_load)
+            issue_lba[20:0] <= store_hi_held[20:0];
         else
             issue_lba[20:0] <= issue_lba[20:0] + 21'd1;
     end
@@ -698,8 +714,8 @@ module cmd_exec (
     always @(posedge lba_mid_clk or negedge rst_n) begin
         if (!rst_n)
             issue_lba[41:21] <= 21'd0;
-        else if (capture_row2)
-            issue_lba[41:21] <= store_rdata[105:85];
+        else if (issue_lba_load)
+            issue_lba[41:21] <= store_hi_held[41:21];
         else
             issue_lba[41:21] <= issue_lba[41:21] + 21'd1;
     end
@@ -707,8 +723,8 @@ module cmd_exec (
     always @(posedge lba_high_clk or negedge rst_n) begin
         if (!rst_n)
             issue_lba[63:42] <= 22'd0;
-        else if (capture_row2)
-            issue_lba[63:42] <= store_rdata[127:106];
+        else if (issue_lba_load)
+            issue_lba[63:42] <= store_hi_held[63:42];
         else
             issue_lba[63:42] <= issue_lba[63:42] + 22'd1;
     end
@@ -981,22 +997,58 @@ module cmd_exec (
     // a transfer request waits in the command store (row 3, low half) until it holds a slot.
     // Claiming inside the event engine would block the status link, and with every slot held by
     // chunks the DONEs behind the request could then never free one.
+
+    // the search runs on the flags a cycle before the pick, and a request noted
+    // in that cycle is merged by one compare with its registered id. A picked
+    // flag is cleared one cycle late, from xfer_id, while the engine is in
+    // XFER_READ and cannot pick.
+    reg         xfer_early_found;
+    reg  [5:0]  xfer_early_next;
+    reg         xfer_noted_last;
+    reg  [5:0]  xfer_noted_id;
+    reg         xfer_picked;
+    wire        xfer_noted = note_store_grant & note_xfer_write;
+    wire [63:0] xfer_clear = xfer_picked ? (64'd1 << xfer_id) : 64'd0;
+    wire        xfer_note_first = xfer_noted_last & (~xfer_early_found | (xfer_noted_id < xfer_early_next));
+
     always @* begin
-        {xfer_found, xfer_next} = lowest_set(entry_xfer_pending);
+        xfer_found = xfer_early_found | xfer_noted_last;
+        xfer_next = xfer_note_first ? xfer_noted_id : xfer_early_next;
     end
 
     wire xfer_pick = (xfer_state == XFER_IDLE) & xfer_found & ctrl_run;
-    wire xfer_noted = note_store_grant & note_xfer_write;
     wire xfer_fields_clk;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             entry_xfer_pending <= 64'd0;
-        else if (ctrl_clear)
+            xfer_early_found <= 1'b0;
+            xfer_early_next <= 6'd0;
+            xfer_noted_last <= 1'b0;
+            xfer_noted_id <= 6'd0;
+            xfer_picked <= 1'b0;
+        end else if (ctrl_clear) begin
             entry_xfer_pending <= 64'd0;
-        else
-            entry_xfer_pending <= (entry_xfer_pending | (xfer_noted ? (64'd1 << note_id) : 64'd0)) &
-                                  ~(xfer_pick ? (64'd1 << xfer_next) : 64'd0);
+            xfer_early_found <= 1'b0;
+            xfer_early_next <= 6'd0;
+            xfer_noted_last <= 1'b0;
+            xfer_picked <= 1'b0;
+        end else begin
+            entry_xfer_pending <= (entry_xfer_pending & ~xfer_clear) | (xfer_noted ? (64'd1 << note_id) : 64'd0);
+            {xfer_early_found, xfer_early_next} <= lowest_set(entry_xfer_pending);
+            xfer_noted_last <= xfer_noted;
+            xfer_noted_id <= note_id;
+            xfer_picked <= xfer_pick;
+        end
+    end
+
+    // the flags without the late clear are those of a search in the same
+    // cycle, which picks the same request
+    wire [63:0] xfer_pending_now = entry_xfer_pending & ~xfer_clear;
+
+    always @(posedge clk) begin
+        if (rst_n && (xfer_state == XFER_IDLE) && (xfer_picked || ({xfer_found, xfer_next} != lowest_set(xfer_pending_now))))
+            assert (1'b0);
     end
 
     clock_gate u_gate_xfer_fields (.clk(clk), .enable(xfer_state == XFER_CAPTURE), .test_enable(scan_en), .gated_clk(xfer_fields_clk));
@@ -1083,6 +1135,7 @@ module cmd_exec (
     wire capture_event = take_move | take_status | take_xfer;
     wire capture_lookup = (event_state == EVENT_LOOKUP) | take_xfer;
     wire capture_high = (event_state == EVENT_CAPTURE_A);
+    reg  event_high_load;
     wire add_lower = (event_state == EVENT_CAPTURE_B) & (event_action == ACT_WRITE);
     wire add_middle = (event_state == EVENT_ADD) & event_high_carry_mid;
     wire add_upper = (event_state == EVENT_ADD) & event_high_carry_high;
@@ -1096,10 +1149,41 @@ module cmd_exec (
 
     clock_gate u_gate_event (.clk(clk), .enable(capture_event), .test_enable(scan_en), .gated_clk(event_clk));
     clock_gate u_gate_lookup (.clk(clk), .enable(capture_lookup), .test_enable(scan_en), .gated_clk(lookup_clk));
-    clock_gate u_gate_high_lower (.clk(clk), .enable(capture_high | add_lower), .test_enable(scan_en), .gated_clk(high_lower_clk));
-    clock_gate u_gate_high_middle (.clk(clk), .enable(capture_high | add_middle), .test_enable(scan_en), .gated_clk(high_middle_clk));
-    clock_gate u_gate_high_upper (.clk(clk), .enable(capture_high | add_upper), .test_enable(scan_en), .gated_clk(high_upper_clk));
+    clock_gate u_gate_high_lower (.clk(clk), .enable(event_high_load | add_lower), .test_enable(scan_en), .gated_clk(high_lower_clk));
+    clock_gate u_gate_high_middle (.clk(clk), .enable(event_high_load | add_middle), .test_enable(scan_en), .gated_clk(high_middle_clk));
+    clock_gate u_gate_high_upper (.clk(clk), .enable(event_high_load | add_upper), .test_enable(scan_en), .gated_clk(high_upper_clk));
     clock_gate u_gate_low (.clk(clk), .enable(capture_low), .test_enable(scan_en), .gated_clk(low_clk));
+
+    // hi half capture
+    // issue rows 1 and 2 and the first row of an event read are registered at
+    // the hi macro's pins, so that no mux or long wire follows the macro's
+    // 5.5 ns read. Their fields load from here a cycle later.
+    wire store_hi_clk;
+
+    clock_gate u_gate_store_hi (.clk(clk), .enable(capture_row1 | capture_row2 | capture_high), .test_enable(scan_en), .gated_clk(store_hi_clk));
+
+    always @(posedge store_hi_clk or negedge rst_n) begin
+        if (!rst_n)
+            store_hi_held <= 64'd0;
+        else
+            store_hi_held <= store_rdata_hi;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            event_high_load <= 1'b0;
+        else
+            event_high_load <= capture_high;
+    end
+
+    // a field loads from the held half only while its engine still waits for
+    // its next store row, or is idle after a clear, so no state that reads the
+    // field sees it a cycle later than a load from the macro
+    always @(posedge clk) begin
+        if (rst_n && (((issue_prp1_load || issue_lba_load) && (issue_state != ISSUE_READ) && (issue_state != ISSUE_IDLE)) ||
+                      (event_high_load && (event_state != EVENT_READ_B) && (event_state != EVENT_IDLE))))
+            assert (1'b0);
+    end
 
     always @(posedge event_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1163,25 +1247,46 @@ module cmd_exec (
     // no 64-bit carry chain is needed.
     wire [21:0] event_high_sum = {1'b0, event_high[20:0]} + {14'd0, event_offset[14:7]};
 
-    // the middle and upper parts step from kept ANDs of four bits. Without
-    // them ABC's area mapping folds every carry of a part into one chain of
-    // 21 gates, which placement spreads along the register.
+    // the middle and upper parts step from registered ANDs of four bits.
+    // Neither part loads in EVENT_CAPTURE_B, so the ANDs are current in
+    // EVENT_ADD, the only state that steps them. As kept wires they still
+    // let ABC's area mapping fold the carries into a chain of 20 gates.
     wire [23:0] event_high_middle = {3'd0, event_high[41:21]};
     wire [23:0] event_high_upper = {2'd0, event_high[63:42]};
-    (* keep *) wire [5:0] event_high_middle_ones;
-    (* keep *) wire [5:0] event_high_upper_ones;
+    (* keep *) wire [5:0] event_high_middle_groups;
+    (* keep *) wire [5:0] event_high_upper_groups;
+    reg  [5:0]  event_high_middle_ones;
+    reg  [5:0]  event_high_upper_ones;
 
     genvar group;
     generate
         for (group = 0; group < 6; group = group + 1) begin : gen_high_ones
-            assign event_high_middle_ones[group] = &event_high_middle[4*group +: 4];
-            assign event_high_upper_ones[group] = &event_high_upper[4*group +: 4];
+            assign event_high_middle_groups[group] = &event_high_middle[4*group +: 4];
+            assign event_high_upper_groups[group] = &event_high_upper[4*group +: 4];
         end
     endgenerate
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_high_middle_ones <= 6'd0;
+            event_high_upper_ones <= 6'd0;
+        end else begin
+            event_high_middle_ones <= event_high_middle_groups;
+            event_high_upper_ones <= event_high_upper_groups;
+        end
+    end
+
     wire [23:0] event_high_middle_next = increment(event_high_middle, event_high_middle_ones);
     wire [23:0] event_high_upper_next = increment(event_high_upper, event_high_upper_ones);
-    wire        event_high_middle_full = (&event_high_middle_ones[4:0]) & event_high[41];
+    wire        event_high_middle_full = (&event_high_middle_groups[4:0]) & event_high[41];
+
+    // the registered ANDs step both parts as the current ones would
+    always @(posedge clk) begin
+        if (rst_n && (event_state == EVENT_ADD) &&
+            ((event_high_middle_next != increment(event_high_middle, event_high_middle_groups)) ||
+             (event_high_upper_next != increment(event_high_upper, event_high_upper_groups))))
+            assert (1'b0);
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1196,8 +1301,8 @@ module cmd_exec (
     always @(posedge high_lower_clk or negedge rst_n) begin
         if (!rst_n)
             event_high[20:0] <= 21'd0;
-        else if (capture_high)
-            event_high[20:0] <= store_rdata[84:64];
+        else if (event_high_load)
+            event_high[20:0] <= store_hi_held[20:0];
         else
             event_high[20:0] <= event_high_sum[20:0];
     end
@@ -1205,8 +1310,8 @@ module cmd_exec (
     always @(posedge high_middle_clk or negedge rst_n) begin
         if (!rst_n)
             event_high[41:21] <= 21'd0;
-        else if (capture_high)
-            event_high[41:21] <= store_rdata[105:85];
+        else if (event_high_load)
+            event_high[41:21] <= store_hi_held[41:21];
         else
             event_high[41:21] <= event_high_middle_next[20:0];
     end
@@ -1214,8 +1319,8 @@ module cmd_exec (
     always @(posedge high_upper_clk or negedge rst_n) begin
         if (!rst_n)
             event_high[63:42] <= 22'd0;
-        else if (capture_high)
-            event_high[63:42] <= store_rdata[127:106];
+        else if (event_high_load)
+            event_high[63:42] <= store_hi_held[63:42];
         else
             event_high[63:42] <= event_high_upper_next[21:0];
     end

@@ -628,7 +628,16 @@ module prp_walker (
             move_ready_flag <= move_found;
     end
 
-    assign move_end_valid = move_ready_flag & slot_finished[move_end_slot];
+    // the flag is only raised for a finished slot, and that slot stays
+    // finished until it is taken, so the flag alone is the valid. The
+    // 32-way select of slot_finished left the take path in cmd_exec.
+    assign move_end_valid = move_ready_flag;
+
+    always @(posedge clk) begin
+        if (rst_n && (move_ready_flag != (move_ready_flag & slot_finished[move_end_slot])))
+            assert (1'b0);
+    end
+
     assign move_end_err = slot_failed[move_end_slot];
 
 endmodule
