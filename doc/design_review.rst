@@ -253,6 +253,89 @@ Bench runs are named as in the testbench: ``workload``, ``nvme_random``,
        next TLP boundary.
      - ``bar0``
 
+Timing changes after grt 20
+---------------------------
+
+The four changes of commit b7eb10c in ``cmd_exec`` and ``prp_walker`` (the
+last four rows of the table of RTL changes in *NFE specification*, section
+RTL freeze) were read against the RTL of commit 0c968a3. The reading took in
+the issue, event, transfer and completion engines of ``cmd_exec`` and the
+slot ends of ``prp_walker``, but not the rest of ``nfe``. It covered reset,
+``ctrl_clear``, disable with its abort and sweep, back-to-back requests and a
+note in the cycle of a pick.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - The assertion on the transfer pick compares it with a search of
+       ``entry_xfer_pending & ~xfer_clear``, which depends on the same late
+       clear as the pick, not with flags kept by the old rule. With
+       ``xfer_picked`` held at 0 in a copy of the RTL, a picked request is
+       never cleared. The engine picks the same id again after
+       ``XFER_HANDOFF`` and claims a second slot for it, and the assertion
+       still holds in every cycle (k-induction proves it on that copy).
+     - low
+     - Keep a copy of the flags by the old rule beside the assertion and out
+       of synthesis (set by a note, cleared in the cycle of the pick). Assert
+       in every cycle that it equals ``entry_xfer_pending & ~xfer_clear``,
+       and compare the pick with its lowest set bit. Not yet made, because
+       this reading leaves the RTL unchanged.
+     - a bench run with ``xfer_picked`` held at 0, which must then stop on
+       the new check
+
+Apart from T1, the transfer pick is the one that the old search makes in
+every reachable state. After a pick the picked entry still shows in the
+registered search for two cycles, where the specification names one. The
+engine is idle in neither of them, because ``XFER_READ`` lasts at least one
+cycle and ``XFER_CAPTURE`` exactly one.
+
+No failing case was found for the stepping of ``event_high``. The registered
+ANDs are used only in ``EVENT_ADD``, which always follows
+``EVENT_CAPTURE_B``. The capture register moves the load of the middle and
+upper parts to ``EVENT_READ_B``, so those parts hold through
+``EVENT_CAPTURE_B`` and the registered ANDs equal the current ones.
+
+No failing case was found for ``store_hi_held``. Store grants are exclusive,
+so two of its capture cycles never meet. Each field loads from it in the next
+cycle, in ``ISSUE_READ``, ``EVENT_READ_B`` or an idle state after
+``ctrl_clear``, and is first read in ``ISSUE_DECODE``, ``ISSUE_SEND`` or
+``EVENT_CAPTURE_B``. At the ports of ``cmd_exec`` only ``job_prp1`` differs,
+and only while ``job_valid`` is low, when ``prp_walker`` does not take it.
+The assertion checks the load cycles and not the data, so a copy with row 2
+left out of the enable of ``store_hi_held`` passes it. Note that
+``issue_beat``, ``complete_status`` and ``complete_dw0`` still take bits of
+the hi macro directly, although the specification's row for this change
+lists them with the lo half.
+
+No failing case was found for ``move_end_valid``. A finished slot is cleared
+only by its take or by ``ctrl_clear``, and both clear ``move_ready_flag`` at
+the same edge, so the select gave 1 whenever the flag was set.
+
+Old and new modules were simulated side by side with Verilator from one
+random stream at every input, not limited to what the rest of ``nfe`` sends.
+For ``cmd_exec`` this was 38 million cycles, with the command store's output
+valid only in the cycle after a read in 32 million of them. Those 32 million
+held 295,456 picks, 280 of them with a note in the cycle of the pick, and
+about 490,000 loads of each held field. No port differed apart from
+``job_prp1`` as above, and the old flags equalled
+``entry_xfer_pending & ~xfer_clear`` in every cycle. ``prp_walker`` ran 18
+million cycles without a difference. The five assertions of the new
+``cmd_exec``, the check proposed for T1 and the new assertion of
+``prp_walker`` were proved by k-induction (SymbiYosys with yices, clock gates
+as latches, store and cache data free). Every new assertion failed on a copy
+with a planted fault, except as in T1. A bounded check of the old and new
+``cmd_exec`` together found no difference in 25 half-cycle steps and was
+stopped there. The testbench, coverage, mutant and four-state checks, the
+netlists and the timing figures were not run or checked for this reading.
+The simulations and proofs are not kept in the repository.
+
 Surviving mutants
 -----------------
 
