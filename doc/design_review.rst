@@ -282,13 +282,26 @@ note in the cycle of a pick.
        ``XFER_HANDOFF`` and claims a second slot for it, and the assertion
        still holds in every cycle (k-induction proves it on that copy).
      - low
-     - Keep a copy of the flags by the old rule beside the assertion and out
-       of synthesis (set by a note, cleared in the cycle of the pick). Assert
-       in every cycle that it equals ``entry_xfer_pending & ~xfer_clear``,
-       and compare the pick with its lowest set bit. Not yet made, because
-       this reading leaves the RTL unchanged.
-     - a bench run with ``xfer_picked`` held at 0, which must then stop on
-       the new check
+     - Reference flags (``xfer_pending_reference``) are kept by the old
+       rule beside the assertions, set by a note and cleared in the cycle of
+       the pick. One assertion holds them equal to
+       ``entry_xfer_pending & ~xfer_clear`` in every cycle, and the pick is
+       compared with their lowest set flag. They feed nothing else, so
+       synthesis removes them with the assertions. After that removal the
+       coarse netlist of ``nfe`` has the same 11,071 cells as before, and
+       ``cmd_exec`` is proven equivalent to its previous form by Yosys
+       (clock gates as AND gates, store outputs free). The count after
+       mapping moves from 113,097 to 113,259 cells, because ABC's result
+       depends on cell names, and 18 comment lines at the same place move
+       it to 112,919.
+     - With ``xfer_picked`` held at 0 in a copy of the RTL, ``firmware``
+       stops on the new assertion at 2,892 ns (rising edge 386 of
+       ``clk_core``), the cycle after the first pick. ``nvme_random``,
+       ``reset_each``, ``reset_min``, ``ready_drops``, ``disable`` and
+       ``edge_cases`` stop on it too. Without it the bench still fails in
+       the same seven runs, but later and at the ports (``firmware`` at
+       3,867 ns on an MWr written twice, the others on an XFER with no
+       transfer request)
 
 Apart from T1, the transfer pick is the one that the old search makes in
 every reachable state. After a pick the picked entry still shows in the

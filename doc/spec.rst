@@ -800,11 +800,15 @@ passed the same bench. Its cause was an out-of-range part-select in
        cell an ``o21ai_1`` driving 0.30 pF for 3.4 ns. The engine picks only
        in ``XFER_IDLE``, which it never holds in the cycle after a pick, so
        the early search sees the flags that a search in the cycle of the
-       pick would see. An assertion compares the pick with a search of the
-       current flags in every idle cycle. No cycle changes, and 15
-       flip-flops are added. After placement ``xfer_id`` has +1.664 ns
-       against +0.190 ns, and ``entry_xfer_pending`` +0.928 ns against
-       +0.027 ns
+       pick would see. Beside the assertions, reference flags
+       (``xfer_pending_reference``) are kept by the rule of a search in the
+       cycle of the pick, set by a note and cleared as the request is picked.
+       They feed nothing else and are not synthesized. One assertion holds
+       them equal to ``entry_xfer_pending & ~xfer_clear`` in every cycle, and
+       another compares the pick with their lowest set flag in every idle
+       cycle. No cycle changes, and 15 flip-flops are added. After
+       placement ``xfer_id`` has +1.664 ns against +0.190 ns, and
+       ``entry_xfer_pending`` +0.928 ns against +0.027 ns
    * - the middle and upper parts of ``event_high`` (``cmd_exec``) step from
        registered ANDs of four bits (``event_high_middle_ones``,
        ``event_high_upper_ones``). The kept ANDs

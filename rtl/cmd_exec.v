@@ -1042,12 +1042,30 @@ module cmd_exec (
         end
     end
 
-    // the flags without the late clear are those of a search in the same
-    // cycle, which picks the same request
-    wire [63:0] xfer_pending_now = entry_xfer_pending & ~xfer_clear;
+    // reference flags kept by the rule of a search in the cycle of the pick,
+    // set by a note and cleared as the request is picked. They feed only the
+    // assertions below, so synthesis removes them with the assertions.
+    reg  [63:0] xfer_pending_reference;
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            xfer_pending_reference <= 64'd0;
+        else if (ctrl_clear)
+            xfer_pending_reference <= 64'd0;
+        else
+            xfer_pending_reference <= (xfer_pending_reference | (xfer_noted ? (64'd1 << note_id) : 64'd0)) &
+                                      ~(xfer_pick ? (64'd1 << xfer_next) : 64'd0);
+    end
+
+    // late clear matches the reference
     always @(posedge clk) begin
-        if (rst_n && (xfer_state == XFER_IDLE) && (xfer_picked || ({xfer_found, xfer_next} != lowest_set(xfer_pending_now))))
+        if (rst_n && ((entry_xfer_pending & ~xfer_clear) != xfer_pending_reference))
+            assert (1'b0);
+    end
+
+    // pick is the lowest reference flag
+    always @(posedge clk) begin
+        if (rst_n && (xfer_state == XFER_IDLE) && (xfer_picked || ({xfer_found, xfer_next} != lowest_set(xfer_pending_reference))))
             assert (1'b0);
     end
 
