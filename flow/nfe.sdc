@@ -115,10 +115,14 @@ for {set chain 0} {$chain < 10} {incr chain} {
 }
 
 # asynchronous inputs
-# each takes its own domain's clock only to become a timed start point
-set_input_delay {*}$arrival(clk_core) 0.0 [get_ports {rst_core_n mode_nvme}]
-set_input_delay {*}$arrival(clk_sd) 0.0 [get_ports rst_sd_n]
-set_input_delay {*}$arrival(clk_ring) 0.0 [get_ports rst_ring_n]
+# each takes its own domain's clock only to become a timed start point, at
+# the clock's ideal edge. They have no port budget, so they do not count from
+# the mean clock arrival: with that reference the bound below also took the
+# reference register's clock latency (2.78 ns on route 3) out of the 7.5 ns,
+# and the reset trees had 4.3 ns to reach 15,059 reset pins in shift.
+set_input_delay -clock clk_core 0.0 [get_ports {rst_core_n mode_nvme}]
+set_input_delay -clock clk_sd 0.0 [get_ports rst_sd_n]
+set_input_delay -clock clk_ring 0.0 [get_ports rst_ring_n]
 set async_in [get_ports {rst_core_n rst_sd_n rst_ring_n mode_nvme}]
 # resets and the mode strap enter two-flop synchronizers (in shift, the reset
 # bypass too), so only the wire is bounded, to one core period
