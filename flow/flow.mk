@@ -77,7 +77,7 @@ check-floorplan-fault: gpl
 # each log ends with the stage's peak memory
 STAGE_MEMORY = /usr/bin/time -f "peak memory %M kB"
 
-.PHONY: cts grt route final clock-report clock-report-fault picture-final
+.PHONY: cts grt route final clock-parasitics clock-report clock-report-fault picture-final
 
 cts: place
 	$(call run_stage,$(FLOW_BUILD)/4_cts.odb,$(FLOW_BUILD)/3_place.odb flow/cts.tcl $(LATE_COMMON),$(STAGE_MEMORY) $(OPENROAD_STAGE) flow/cts.tcl)
@@ -107,15 +107,27 @@ eco: final
 		ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(STAGE_MEMORY) $(OPENROAD_STAGE) flow/eco.tcl)
 	$(call run_stage,$(FLOW_BUILD)/7_eco.gds,$(FLOW_BUILD)/7_eco.def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/7_eco.def -rd gds=$(FLOW_BUILD)/7_eco.gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
 
-# clock report of one stage's database at every corner, one corner a session
+# clock report of one stage's database at every corner, one corner a session.
+# A routed database is timed with sign-off's SPEF of it, which its
+# parasitics check writes into a folder of the stage's own.
 CLOCK_STAGE ?= 6_final
 CLOCK_REPORT = openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
+CLOCK_PARASITICS = $(FLOW_BUILD)/parasitics_$(CLOCK_STAGE)
+ROUTED_STAGES = 6_final 7_eco
 
-clock-report:
+clock-parasitics:
+ifneq ($(filter $(CLOCK_STAGE),$(ROUTED_STAGES)),)
+	$(call run_stage,$(CLOCK_PARASITICS)/parasitics/slow_1p08V_125C.spef,$(FLOW_BUILD)/$(CLOCK_STAGE).odb signoff/nfe.toml,\
+		signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -D final=$(CLOCK_STAGE) --only parasitics -j $(THREADS) --out $(CLOCK_PARASITICS))
+endif
+
+clock-report: clock-parasitics
 	@mkdir -p $(FLOW_BUILD)/reports
 	@status=0; \
 	for corner in slow typ fast; do \
 		report=$(FLOW_BUILD)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt; \
+		view=$$(case $$corner in slow) echo slow_1p08V_125C;; typ) echo typ_1p20V_25C;; fast) echo fast_1p32V_m40C;; esac); \
+		CLOCK_SPEF=$(CLOCK_PARASITICS)/parasitics/$$view.spef \
 		CLOCK_DATABASE=$(FLOW_BUILD)/$(CLOCK_STAGE).odb CLOCK_CORNER=$$corner $(CLOCK_REPORT) > $$report 2>&1; \
 		grep -E "^(clock report|  |FAIL)" $$report; \
 		grep -q "^clock report: PASS" $$report || status=1; \
@@ -123,24 +135,39 @@ clock-report:
 	exit $$status
 
 # the report must fail on a database with an open sram clock pin, and on a
-# skew limit below the measured skew
-clock-report-fault:
+# skew limit below the measured skew; on a routed database also without its
+# SPEF and with one clock net left out of the SPEF
+clock-report-fault: clock-parasitics
 	@mkdir -p $(FLOW_BUILD)/faults
 	@CLOCK_DATABASE=$(FLOW_BUILD)/$(CLOCK_STAGE).odb FAULT_DATABASE=$(FLOW_BUILD)/faults/open_sram_clock.odb \
 		openroad -exit -no_init tests/faults/clock_report/open_sram_clock.tcl > $(FLOW_BUILD)/faults/open_sram_clock.log 2>&1 \
 		|| { echo "open_sram_clock: fault input did not build"; exit 1; }
-	@if CLOCK_DATABASE=$(FLOW_BUILD)/faults/open_sram_clock.odb CLOCK_CORNER=slow $(CLOCK_REPORT) > $(FLOW_BUILD)/faults/open_sram_clock.check 2>&1; then \
+	@if CLOCK_SPEF=$(CLOCK_PARASITICS)/parasitics/slow_1p08V_125C.spef CLOCK_DATABASE=$(FLOW_BUILD)/faults/open_sram_clock.odb CLOCK_CORNER=slow $(CLOCK_REPORT) > $(FLOW_BUILD)/faults/open_sram_clock.check 2>&1; then \
 		echo "open_sram_clock: clock report passed a faulty database"; exit 1; \
 	fi
 	@grep "^FAIL" $(FLOW_BUILD)/faults/open_sram_clock.check
 	@grep -q "^FAIL: .*A_CLK has no clock" $(FLOW_BUILD)/faults/open_sram_clock.check || { echo "open_sram_clock: not caught by the clock check"; exit 1; }
 	@echo "open_sram_clock: caught"
-	@if CLOCK_SKEW_LIMIT=0.05 CLOCK_DATABASE=$(FLOW_BUILD)/$(CLOCK_STAGE).odb CLOCK_CORNER=slow $(CLOCK_REPORT) > $(FLOW_BUILD)/faults/skew_limit.check 2>&1; then \
+	@if CLOCK_SKEW_LIMIT=0.05 CLOCK_SPEF=$(CLOCK_PARASITICS)/parasitics/slow_1p08V_125C.spef CLOCK_DATABASE=$(FLOW_BUILD)/$(CLOCK_STAGE).odb CLOCK_CORNER=slow $(CLOCK_REPORT) > $(FLOW_BUILD)/faults/skew_limit.check 2>&1; then \
 		echo "skew_limit: clock report passed a skew over its limit"; exit 1; \
 	fi
 	@grep "^FAIL" $(FLOW_BUILD)/faults/skew_limit.check
 	@grep -q "^FAIL: skew" $(FLOW_BUILD)/faults/skew_limit.check || { echo "skew_limit: not caught by the skew check"; exit 1; }
 	@echo "skew_limit: caught"
+ifneq ($(filter $(CLOCK_STAGE),$(ROUTED_STAGES)),)
+	@if CLOCK_SPEF=$(FLOW_BUILD)/faults/no_such.spef CLOCK_DATABASE=$(FLOW_BUILD)/$(CLOCK_STAGE).odb CLOCK_CORNER=slow $(CLOCK_REPORT) > $(FLOW_BUILD)/faults/no_spef.check 2>&1; then \
+		echo "no_spef: clock report passed a routed database without parasitics"; exit 1; \
+	fi
+	@grep -q "^FAIL: could not measure: a routed database needs" $(FLOW_BUILD)/faults/no_spef.check || { echo "no_spef: not caught by the parasitics check"; exit 1; }
+	@echo "no_spef: caught"
+	@python3 tests/faults/clock_report/drop_clock_net.py $(CLOCK_PARASITICS)/parasitics/slow_1p08V_125C.spef $(FLOW_BUILD)/faults/dropped_clock_net.spef
+	@if CLOCK_SPEF=$(FLOW_BUILD)/faults/dropped_clock_net.spef CLOCK_DATABASE=$(FLOW_BUILD)/$(CLOCK_STAGE).odb CLOCK_CORNER=slow $(CLOCK_REPORT) > $(FLOW_BUILD)/faults/dropped_clock_net.check 2>&1; then \
+		echo "dropped_clock_net: clock report passed a clock net without parasitics"; exit 1; \
+	fi
+	@grep "^FAIL" $(FLOW_BUILD)/faults/dropped_clock_net.check
+	@grep -q "^FAIL: clock net .* has no parasitics" $(FLOW_BUILD)/faults/dropped_clock_net.check || { echo "dropped_clock_net: not caught by the annotation check"; exit 1; }
+	@echo "dropped_clock_net: caught"
+endif
 
 # routed layout as a picture, for the records
 picture-final: final

@@ -44,7 +44,14 @@ proc measure {} {
     source flow/layer_rc.tcl
 
     # parasitics
-    # a routed database is extracted, a placed one estimated
+    # a routed database is timed with sign-off's own SPEF of it for this
+    # corner (its parasitics check: extraction with sign-off's via
+    # resistances and the corner's capacitance scale), a placed one with the
+    # flow's placement estimate. Extraction in this session
+    # (extract_parasitics) annotates nothing for the timer: on route 3 every
+    # one of its 84,163 drivers stayed unannotated, and the report read the
+    # clock without wires (earliest pin 1.581 ns at slow, against 2.505 ns
+    # with sign-off's SPEF).
     set routed 0
     foreach net [$block getNets] {
         if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -53,14 +60,60 @@ proc measure {} {
         }
     }
     if {$routed} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-        set parasitics extracted
+        if {![info exists ::env(CLOCK_SPEF)] || ![file isfile $::env(CLOCK_SPEF)] || [file size $::env(CLOCK_SPEF)] == 0} {
+            error "a routed database needs sign-off's SPEF of it for $corner (CLOCK_SPEF)"
+        }
+        read_spef $::env(CLOCK_SPEF)
+        set parasitics "sign-off's SPEF [file tail $::env(CLOCK_SPEF)]"
     } else {
         set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
         estimate_parasitics -placement
         set parasitics "placement estimate"
     }
+
+    # every net of the clock network must carry parasitics: the drivers of
+    # its nets, from the port through buffers, delay cells and clock gates,
+    # are looked up among the timer's unannotated drivers
+    set drivers {}
+    set seen {}
+    set queue [list [[$block findBTerm clk_core] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm isOutputSignal]} {
+                dict set drivers $name [$net getName]
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|dlygate|inv|slgcp|lgcp)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    if {[dict size $drivers] < 100} {
+        error "only [dict size $drivers] drivers found in the clock network of clk_core"
+    }
+    set text [sta::with_output_to_variable output { report_parasitic_annotation -report_unannotated }]
+    set unannotated 0
+    foreach line [split $output "\n"] {
+        set pin [string trim $line]
+        if {[dict exists $drivers $pin]} {
+            fail "clock net [dict get $drivers $pin] (driver $pin) has no parasitics"
+            incr unannotated
+        }
+    }
+    puts "clock report: [dict size $drivers] clock network drivers, $unannotated without parasitics"
 
     # every register must be clocked
     set clocked {}
