@@ -264,6 +264,132 @@ odb::dbWire_destroy [[$block findNet $spare] getWire]
 # removal is left out, because the global router cannot join the routes of
 # the two nets that it merges (GRT-0703 on route 1).
 global_route -start_incremental
+
+# clock balance at slow
+# the tree stage trims its delay cells against the placement estimate, and
+# a net that routes longer than its estimate makes its sinks late: on route 3
+# the gate of u_cmd_exec.u_gate_event fed a tree whose first net detoured,
+# and its registers came 0.2 ns after the estimate, at 3.115 ns, over the
+# 3.0 ns insertion limit and 0.610 ns from the earliest register. With
+# sign-off's parasitics, the delay cell nearest to the latest register is
+# made one step faster (a resize in place, so no net is split or joined)
+# while that register is later than clock_latest, unless the step would take
+# a register below it earlier than clock_earliest. Figures at slow, with
+# the SDC's derate, as the clock report reads them.
+set clock_latest 2.95
+set clock_skew_aim 0.55
+set clock_faster {
+    sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_buf_2
+    sg13g2_buf_2 sg13g2_buf_4
+}
+proc clock_sinks {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    return [lsort -real -index 0 $arrivals]
+}
+# the delay cells on a pin's clock path, nearest first
+proc clock_delay_cells {pin} {
+    set cells {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        if {[string match clk_core_delay_* [$driver getName]]} {
+            lappend cells $driver
+        }
+        # a buffer's or delay cell's input, or a clock gate's clock
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL" || [[$driver getMaster] isSequential] && [[$driver getMaster] getName] ne "sg13g2_slgcp_1"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $cells
+}
+proc sinks_below {inst} {
+    set pins {}
+    set queue [list [[$inst findITerm X] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [loads_of $net] {
+            set output ""
+            foreach candidate [[$iterm getInst] getITerms] {
+                if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+                    set output [$candidate getNet]
+                }
+            }
+            if {[regexp {^sg13g2_(buf|dlygate|inv|slgcp)} [[[$iterm getInst] getMaster] getName]] && $output ne ""} {
+                lappend queue $output
+            } else {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+proc earliest_of {pins} {
+    set earliest 1e9
+    foreach pin $pins {
+        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+    }
+    return $earliest
+}
+set sinks [clock_sinks]
+puts [format "eco: clk_core at slow %.3f .. %.3f ns, skew %.3f ns, before the clock balance" \
+    [lindex $sinks 0 0] [lindex $sinks end 0] [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]]
+set clock_steps 0
+set settled {}
+while {$clock_steps < 200} {
+    set sinks [clock_sinks]
+    set clock_earliest [expr {min([lindex $sinks 0 0], $clock_latest - $clock_skew_aim)}]
+    set stepped 0
+    foreach item [lreverse $sinks] {
+        lassign $item sink_arrival pin
+        if {$sink_arrival <= $clock_latest} {
+            break
+        }
+        foreach cell [clock_delay_cells $pin] {
+            set master [[$cell getMaster] getName]
+            if {[dict exists $settled [$cell getName]] || ![dict exists $clock_faster $master]} {
+                continue
+            }
+            set below [sinks_below $cell]
+            replace_cell [$cell getName] [dict get $clock_faster $master]
+            if {[get_property $pin arrival_max_rise] > $sink_arrival - 0.001} {
+                error "eco: [$cell getName] made [dict get $clock_faster $master] left [get_full_name $pin] at $sink_arrival ns"
+            }
+            if {[earliest_of $below] < $clock_earliest} {
+                replace_cell [$cell getName] $master
+                dict set settled [$cell getName] 1
+                continue
+            }
+            incr clock_steps
+            set stepped 1
+            break
+        }
+        if {$stepped} {
+            break
+        }
+    }
+    if {!$stepped} {
+        break
+    }
+}
+set sinks [clock_sinks]
+puts [format "eco: clk_core at slow %.3f .. %.3f ns, skew %.3f ns, after %d faster steps at delay cells" \
+    [lindex $sinks 0 0] [lindex $sinks end 0] [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}] $clock_steps]
+report_state "after the clock balance, sign-off parasitics"
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 10 -cap_margin 10
