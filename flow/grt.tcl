@@ -40,37 +40,11 @@ proc remove_rebuffer_chains {} {
 remove_rebuffer_chains
 
 # reset trees
-# the reset trees that repair built are buf_4 cells driving eight reset
-# pins over 0.3 to 0.45 pF, 0.7 to 1.0 ns a level, and in shift the reset
-# port reaches the flops through them (route 1: recovery -0.741 ns in shift,
-# rst_core_n to cache_row RESET_B). Every buffer that leads to reset pins is
-# made at least a buf_8.
-set reset_buffers {}
-foreach net [$block getNets] {
-    set resets 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-            set resets 1
-            break
-        }
-    }
-    if {!$resets} {
-        continue
-    }
-    set driver [driver_of $net]
-    while {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] && ![dict exists $reset_buffers [$driver getName]]} {
-        dict set reset_buffers [$driver getName] $driver
-        set driver [driver_of [[$driver findITerm A] getNet]]
-    }
-}
-set upsized 0
-dict for {name inst} $reset_buffers {
-    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
-        replace_cell $name sg13g2_buf_8
-        incr upsized
-    }
-}
-puts "grt: [dict size $reset_buffers] buffers in the reset trees, $upsized made buf_8"
+# repair builds the reset trees of sg13g2_buf_4, and they stay so. With the
+# reset ports bounded from their clock's ideal edge, route 3's buf_4 trees
+# reach every reset pin in shift with 1.155 ns of recovery slack at slow
+# (sign-off). Grt 20 to 29 made up to 2,139 of them buf_8 for the bound as
+# it was timed before, and that crowded channel A (1 overflow unit in grt 27).
 
 # layers
 # Metal1 holds the rails and the cell pins, so signal wires start on Metal2.
