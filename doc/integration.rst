@@ -403,9 +403,12 @@ clock arrival at the registers, and every minimum delay is 0 ns.
 The scan ports get 40% of their chain clock's period in ``func``, which is 16
 ns at the 40 ns shift period. The resets and the strap enter two-flop
 synchronizers, so only their wire inside the block is bounded, to 7.5 ns from
-the pin, and they have no hold check. In ``shift`` the reset bypass takes the
-reset pins through the reset trees to every flop, whose delay the same 7.5 ns
-bounds. ``scan_en`` and ``scan_mode`` are
+the pin, and they have no hold check. Their input delay of 0 counts from
+their clock's ideal edge, not from the mean clock arrival, since they have no
+port budget: the bound holds only the block's own path from the pin. In
+``shift`` the reset bypass takes the reset pins through the reset trees to
+every flop, whose delay the same 7.5 ns bounds (route 3 at sign-off, slow:
+1.155 ns of recovery slack). ``scan_en`` and ``scan_mode`` are
 constant in each sign-off mode, so their switch between shift and capture is
 not timed at sign-off. The flow bounds their paths to 24 ns from the pin.
 

@@ -143,3 +143,31 @@ changed nets went 6,833, 633, 548, 27, 10, 9, 9 and 0 violations
 rerouted``). The stage then found 19 more cells to change and 14 nets to
 reroute, and that pass had not ended at the close of the session, so no
 sign-off timing of the repaired database exists.
+
+The "further pass" was the stage's first antenna round: the 19 cells were
+diodes beside the gates of the nets over the antenna limit.
+
+Clock balance
+-------------
+
+With sign-off's SPEF, route 3's clk_core spans 2.505 to 3.115 ns at slow
+(``route3.rst``): over the 3.0 ns insertion limit and the 0.6 ns skew limit.
+The latest registers are those behind one clock gate whose first tree net
+routed longer than estimated. The stage now starts, before the timing
+repair, by making the delay cell nearest to the latest register one step
+faster (dlygate4sd3 to sd2 to sd1 to buf_2 to buf_4, a resize in place)
+while that register is after 2.95 ns, unless a register below the cell would
+then fall below the latest minus 0.55 ns. A step that leaves the register's
+arrival unchanged stops the stage. Run on route 3 up to that point (stage
+of commit 0f51d58, a copy cut after the balance, build m4)::
+
+   eco: clk_core at slow 2.505 .. 3.115 ns, skew 0.610 ns, before the clock balance
+   eco: clk_core at slow 2.505 .. 2.952 ns, skew 0.447 ns, after 7 faster steps at delay cells
+   eco: after the clock balance, sign-off parasitics
+   worst slack max -1.033
+   tns max -11.870
+   worst slack min -0.036
+
+Setup TNS went from -22.3 to -11.9 ns; the worst path (into
+``cmd_exec.event_id``) and hold were not changed by it. The cells stay in
+their place, so their nets are routed again with the repair's.

@@ -88,11 +88,12 @@ and the layout run with::
    * - slack, recovery in shift at slow
      - FAIL
      - -1.624 ns, ``rst_core_n`` to 2,006 of 15,059 reset pins, through
-       reset trees of buf_4
+       reset trees of buf_4 (see below: +1.155 ns with the reset ports timed
+       from the ideal edge)
    * - slack, setup in shift at slow
      - FAIL
      - -1.221 ns on 7 endpoints, ``rst_core_n`` to antenna diodes on the
-       reset nets, under the same 7.5 ns bound
+       reset nets, under the same 7.5 ns bound (+1.558 ns, as above)
    * - electrical
      - FAIL
      - slow: 23 pins over the slew limit (worst ``wire4658/A``, 3.839 ns
@@ -110,8 +111,9 @@ and the layout run with::
      - 6 of 6 items; wire length 9,222,100 um; the router's checker skips
        some LEF58_ENCLOSURE rules of the LEF
 
-The project's clock report on the extracted database (``make clock-report
-CLOCK_STAGE=6_final``):
+The project's clock report on the routed database, with sign-off's SPEF of
+each corner (``make clock-report CLOCK_STAGE=6_final``, commit 9a4ce65 and
+later):
 
 .. list-table::
    :header-rows: 1
@@ -123,23 +125,31 @@ CLOCK_STAGE=6_final``):
      - SRAM clock pins (ns)
      - result
    * - slow
-     - 1.581
-     - 2.521
-     - 0.940
-     - 2.064 to 2.521
-     - FAIL (skew over 0.6 ns)
+     - 2.505
+     - 3.115
+     - 0.610
+     - 2.864 to 2.954
+     - FAIL (insertion over 3.0 ns, skew over 0.6 ns)
    * - typ
-     - 1.011
-     - 1.596
-     - 0.586
-     - 1.306 to 1.596
+     - 1.604
+     - 2.074
+     - 0.470
+     - 1.843 to 1.894
      - PASS
    * - fast
-     - 0.690
-     - 1.095
-     - 0.405
-     - 0.895 to 1.095
+     - 1.100
+     - 1.453
+     - 0.353
+     - 1.258 to 1.299
      - PASS
+
+An earlier form of the report ran its own extraction in the same session
+and read 2.521 ns and 0.940 ns at slow (flops from 1.581 ns). That
+extraction annotated none of the timer's 84,163 drivers
+(``report_parasitic_annotation``), so those figures were of a clock without
+wires; the same extraction written to a SPEF and read back gives the flop
+that read 1.581 ns at 2.465 ns. The report now reads sign-off's SPEF and
+fails when a net of the clock network has no parasitics.
 
 Estimate against sign-off
 -------------------------
@@ -149,20 +159,40 @@ reads at -1.033 ns (TNS -22.3 ns), so the global-route estimate of setup,
 with the flow's layer RC, is within 0.1 ns of sign-off on this run. Hold
 read -0.002 ns at global route and -0.036 ns at sign-off.
 
-The clock tree is the exception. The tree stage estimated clk_core at
-2.589 to 2.997 ns at slow, with the flow's layer RC on the clock nets, and
-delayed the SRAM taps to meet its latest flops. Extracted, the flops arrive
-from 1.581 ns and the SRAM pins up to 2.521 ns: the clock wires are faster
-than the estimate, the delay cells of the taps are not, and the SRAMs end
-up 0.94 ns after the earliest flop. The estimate of the clock wires needs
-the same correlation that the signal wires had (``correlation.rst``)
-before the taps are trimmed again.
+The clock tree's placement estimate, with the flow's clock layer RC, agrees
+with sign-off's SPEF to within 0.11 ns at each tap's input (the estimate
+later, mostly on the long trunk legs). The estimate put clk_core at 2.585 to
+3.026 ns at slow and sign-off's SPEF at 2.505 to 3.115 ns. The latest
+registers sit behind the clock gate ``u_cmd_exec.u_gate_event.u_icg_hi_6``,
+whose first tree net routed longer than its estimate: the slew at the next
+buffer is 0.186 ns against 0.070 ns estimated, and its registers arrive
+0.2 ns later than estimated. The repair stage now balances such groups with
+sign-off's parasitics (``eco.rst``).
+
+Recovery in shift with the reset ports at the ideal edge
+---------------------------------------------------------
+
+The worst recovery path in shift above starts at ``rst_core_n`` 2.779 ns
+after the clock edge: the port's input delay counted from the mean clock
+arrival at the registers, like a port budget, and the bound of
+``set_max_delay -ignore_clock_latency 7.5`` did not take that latency back
+out. The reset trees thus had 7.5 - 2.779 - 0.405 (recovery time) = 4.3 ns
+from the pin. The resets have no port budget, so the constraints now start
+them at their clock's ideal edge (commit a716e76). Sign-off's slack check
+on route 3 with those constraints (``--only slack``, same database)::
+
+   recovery/shift/slow_1p08V_125C pass 1.1547 ns, rst_core_n to
+     u_stage_xbar.gen_bank[2].gen_macro[1].w0_mask_copy[1]$_DFF_PN0_/RESET_B
+   setup/shift/slow_1p08V_125C pass 1.5581 ns, rst_core_n to ANTENNA_708/A
+   recovery/func/slow_1p08V_125C pass 0.96918 ns (from the synchronizer)
+
+and every other shift item as before: only setup in func (-1.033 ns) and
+hold (into SRAM data pins, every corner and mode) fail. An early run with
+the new constraints passes sdc, constrained and exceptions.
 
 Not run
 -------
 
 DRC, LVS, gatesim, equiv, rtl, power and IR drop were not run on route 3.
 The repair on the routed database (eco 3, ``eco.rst``) had not ended its
-route when this record was written. The recovery miss in shift is
-expected with buf_4 reset trees; main's flow builds them as buf_8 again, and
-grt 27 (main's flow) still misses that bound by 1.170 ns at global route.
+route when this record was written.
