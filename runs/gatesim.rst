@@ -160,3 +160,17 @@ netlist and cell models of route 1's sign-off run. Coverage and mutants
 were not run again with the new power-up. The fixed netlist has 111,517 cells with synthesis buffers
 (112,180 before), and 2,242,212 um2 of cells and macros, against 2,243,722
 um2 at the freeze.
+
+Route 3
+-------
+
+The sign-off command's ``gatesim`` ran in full on route 3 (RTL of commit
+e9b462c, flow of commit b0db68f, build m4)::
+
+   signoff run signoff/nfe.toml --only gatesim -D build=build/m4 -j 2 --out build/signoff/r3_gatesim
+   PASS  gatesim      24 of 24 items passed, 2810 s
+
+So the bench passes on the synthesized netlist and on route 3's final
+netlist, from three random starts and from all ones. The RTL since then
+differs in ``cmd_exec`` and ``prp_walker`` (the four timing changes); its
+final netlist has not been simulated.
