@@ -363,12 +363,11 @@ while {$clock_steps < 200} {
             if {[dict exists $settled [$cell getName]] || ![dict exists $clock_faster $master]} {
                 continue
             }
+            # a step that does not make the register earlier, or that takes
+            # another one below the cell too early, is undone
             set below [sinks_below $cell]
             replace_cell [$cell getName] [dict get $clock_faster $master]
-            if {[get_property $pin arrival_max_rise] > $sink_arrival - 0.001} {
-                error "eco: [$cell getName] made [dict get $clock_faster $master] left [get_full_name $pin] at $sink_arrival ns"
-            }
-            if {[earliest_of $below] < $clock_earliest} {
+            if {[get_property $pin arrival_max_rise] > $sink_arrival - 0.001 || [earliest_of $below] < $clock_earliest} {
                 replace_cell [$cell getName] $master
                 dict set settled [$cell getName] 1
                 continue
