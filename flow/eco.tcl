@@ -270,14 +270,18 @@ global_route -start_incremental
 # a net that routes longer than its estimate makes its sinks late: on route 3
 # the gate of u_cmd_exec.u_gate_event fed a tree whose first net detoured,
 # and its registers came 0.2 ns after the estimate, at 3.115 ns, over the
-# 3.0 ns insertion limit and 0.610 ns from the earliest register. With
-# sign-off's parasitics, the delay cell nearest to the latest register is
-# made one step faster (a resize in place, so no net is split or joined)
-# while that register is later than clock_latest, unless the step would take
-# a register below it earlier than clock_earliest. Figures at slow, with
-# the SDC's derate, as the clock report reads them.
-set clock_latest 2.95
-set clock_skew_aim 0.55
+# 3.0 ns insertion limit. With sign-off's parasitics, the delay cell nearest
+# to the latest register is made one step faster (a master swap in place, so
+# no net is split or joined and the nets keep sign-off's parasitics; the
+# resizer's replace_cell left its parasitics inconsistent, EST-0104 in the
+# repair after it) while that register is after clock_latest. A step
+# is undone where it does not make that register earlier, or where it takes
+# a register below the cell before the earliest register of the tree as it
+# was, so the spread never grows. Only the late groups move: on route 4 a
+# balance that let every register after 2.95 ns move took 82 steps, left the
+# latest at 3.051 ns and spread the clock from 0.581 to 0.625 ns. Figures
+# at slow, with the SDC's derate, as the clock report reads them.
+set clock_latest 2.96
 set clock_faster {
     sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
@@ -347,11 +351,12 @@ proc earliest_of {pins} {
 set sinks [clock_sinks]
 puts [format "eco: clk_core at slow %.3f .. %.3f ns, skew %.3f ns, before the clock balance" \
     [lindex $sinks 0 0] [lindex $sinks end 0] [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]]
+set clock_earliest [lindex $sinks 0 0]
+set clock_tries 0
 set clock_steps 0
 set settled {}
 while {$clock_steps < 200} {
     set sinks [clock_sinks]
-    set clock_earliest [expr {min([lindex $sinks 0 0], $clock_latest - $clock_skew_aim)}]
     set stepped 0
     foreach item [lreverse $sinks] {
         lassign $item sink_arrival pin
@@ -366,9 +371,10 @@ while {$clock_steps < 200} {
             # a step that does not make the register earlier, or that takes
             # another one below the cell too early, is undone
             set below [sinks_below $cell]
-            replace_cell [$cell getName] [dict get $clock_faster $master]
+            $cell swapMaster [[ord::get_db] findMaster [dict get $clock_faster $master]]
+            incr clock_tries
             if {[get_property $pin arrival_max_rise] > $sink_arrival - 0.001 || [earliest_of $below] < $clock_earliest} {
-                replace_cell [$cell getName] $master
+                $cell swapMaster [[ord::get_db] findMaster $master]
                 dict set settled [$cell getName] 1
                 continue
             }
@@ -384,9 +390,13 @@ while {$clock_steps < 200} {
         break
     }
 }
+if {$clock_tries >= 3 && !$clock_steps} {
+    error "eco: none of $clock_tries faster delay cells made a register earlier"
+}
 set sinks [clock_sinks]
 puts [format "eco: clk_core at slow %.3f .. %.3f ns, skew %.3f ns, after %d faster steps at delay cells" \
     [lindex $sinks 0 0] [lindex $sinks end 0] [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}] $clock_steps]
+puts "eco: latest register [get_full_name [lindex $sinks end 1]], delay cells on its path: [llength [clock_delay_cells [lindex $sinks end 1]]]"
 report_state "after the clock balance, sign-off parasitics"
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
