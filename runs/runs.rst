@@ -976,7 +976,7 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not recorded
    * - grt 29
      - cts 31 (r9m)
-     - global route after repair; not detail-routed
+     - global route after repair; detail-routed as route 4
      - -0.742 in clk_core (reset bypass -0.258)
      - -60.3
      - +0.023
@@ -984,6 +984,50 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,102,155
      - 64%
+   * - route 4
+     - grt 29 (r9m), route stage of commit 1bd8acc, eight threads
+     - detailed route (6 passes to 0 violations), three antenna rounds (687,
+       29 and 5 diodes, 9 jumpers), final; 122 min
+     - see eco 4 and ``route4.rst``
+     -
+     -
+     -
+     - 0 router violations; 5 antenna nets at the flow's check
+     - 3,106,079
+     - 64%
+   * - place 31
+     - main's flow of commit 5708122 (RTL of branch r9-s9 merged, reset ports
+       at the ideal edge, buf_4 reset trees; build r5, four threads)
+     - detailed placement
+     - -0.322
+     - -1.359
+     - not run
+     - not run
+     - not run
+     - 2,787,153
+     - 57%
+   * - cts 32
+     - place 31 (r5)
+     - tree, repair, trim
+     - -0.273
+     - -3.3
+     - +0.028
+     - not run
+     - not run
+     - 3,045,464
+     - 62%
+   * - grt 30
+     - cts 32 (r5)
+     - global route after repair; route refused (overflow)
+     - -1.094 (``event_slot`` to ``event_kind``, a nand3_1 driving 0.226 pF
+       at 3.05 ns of slew)
+     - -19.3
+     - -0.077
+     - 6 in 6 gcells after repair, at the mouths: channel A at x 1418 um
+       and channel C at x 1796 um (6 in the first route)
+     - not run
+     - 3,083,922
+     - 63%
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
