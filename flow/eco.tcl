@@ -276,12 +276,15 @@ global_route -start_incremental
 # resizer's replace_cell left its parasitics inconsistent, EST-0104 in the
 # repair after it) while that register is after clock_latest. A step
 # is undone where it does not make that register earlier, or where it takes
-# a register below the cell before the earliest register of the tree as it
-# was, so the spread never grows. Only the late groups move: on route 4 a
-# balance that let every register after 2.95 ns move took 82 steps, left the
-# latest at 3.051 ns and spread the clock from 0.581 to 0.625 ns. Figures
-# at slow, with the SDC's derate, as the clock report reads them.
+# a register below the cell earlier than the tree's earliest register as it
+# was, or than the latest register less clock_spread. Only the late groups
+# move: on route 4 a balance that let every register after 2.95 ns move took
+# 82 steps, left the latest at 3.051 ns and spread the clock from 0.581 to
+# 0.625 ns, and one held to the earliest register alone stopped at 3.051 ns
+# with 0.502 ns. Figures at slow, with the SDC's derate, as the clock report
+# reads them.
 set clock_latest 2.96
+set clock_spread 0.55
 set clock_faster {
     sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
@@ -363,6 +366,7 @@ while {$clock_steps < 200} {
         if {$sink_arrival <= $clock_latest} {
             break
         }
+        set floor [expr {min($clock_earliest, [lindex $sinks end 0] - $clock_spread)}]
         foreach cell [clock_delay_cells $pin] {
             set master [[$cell getMaster] getName]
             if {[dict exists $settled [$cell getName]] || ![dict exists $clock_faster $master]} {
@@ -373,7 +377,7 @@ while {$clock_steps < 200} {
             set below [sinks_below $cell]
             $cell swapMaster [[ord::get_db] findMaster [dict get $clock_faster $master]]
             incr clock_tries
-            if {[get_property $pin arrival_max_rise] > $sink_arrival - 0.001 || [earliest_of $below] < $clock_earliest} {
+            if {[get_property $pin arrival_max_rise] > $sink_arrival - 0.001 || [earliest_of $below] < $floor} {
                 $cell swapMaster [[ord::get_db] findMaster $master]
                 dict set settled [$cell getName] 1
                 continue
