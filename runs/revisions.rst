@@ -9,7 +9,9 @@ documents. ``make reva-copy`` or ``make revb-copy`` applies it with
 and ``design.json`` in ``build/REV/src``, so the repository's RTL stays as it is and the base's database is rebuilt
 unchanged. The runs below were made on the RTL of commit 0e616ad. Both
 patches also apply, without fuzz, to the RTL after the later path changes
-in ``cmd_exec``, ``cpl_align``, ``host_dma`` and ``queue_mgr``.
+in ``cmd_exec``, ``cpl_align``, ``host_dma`` and ``queue_mgr``, and to that
+of commit b342ab1, on which the benches, the base-fails runs and the claim
+path were run again.
 
 The runs below are of the patches alone, up to the last section, which
 builds both revisions to layout on route 1.
@@ -232,6 +234,139 @@ specification, Data paths) is not there yet (signoff/pending,
 ``slot_claim_slack``), and revision A's timing rests on it, or on repair of
 the claim by the revision's own stage. All these figures are estimates,
 with no wires in the synthesis and placement estimates in the base.
+
+Patches on the RTL of commit b342ab1
+------------------------------------
+
+The RTL of commit b342ab1 carries four timing changes in ``cmd_exec`` and
+``prp_walker``: the transfer pick a cycle early, ``event_high`` stepped from
+registered ANDs, a capture register at the hi command store and
+``move_end_valid`` taken from its flag. Neither patch touches their lines.
+Both apply to it as committed with ``--fuzz=0``. Revision B's hunk at
+``ISSUE_LIST_WAIT`` in ``cmd_exec.v`` lands 88 lines below its place in the
+patch and the specification hunks of both patches 226 lines below, which
+``patch`` allows without fuzz, so neither patch was made again.
+
+The bench, base-fails and claim-path targets were run on this RTL, one after
+the other with ``THREADS=2``. Their logs are in ``build/REV/src/build/bench``,
+``build/REV/base/build/bench`` and ``build/reva``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - command
+     - result
+     - time
+   * - ``make reva-bench``
+     - 12 of 12 runs pass
+     - 21 minutes
+   * - ``make revb-bench``
+     - 12 of 12 runs pass
+     - 23 minutes
+   * - ``make reva-base-fails``
+     - ``edge_cases`` fails on the base RTL with the case's message
+     - 26 minutes
+   * - ``make revb-base-fails``
+     - ``errors`` fails on the base RTL with the case's message
+     - 24 minutes
+   * - ``make reva-claim-path``
+     - ``slot_mgr`` alone +0.168 ns, whole block +0.166 ns
+     - 6 minutes
+
+The workload run of each patched bench prints the same figures as on commit
+0e616ad:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - revision
+     - ``page_cycles``
+     - ``mixed_page_cycles``
+   * - A
+     - 275
+     - 329
+   * - B
+     - 275
+     - 310
+
+On the base RTL the two new cases fail as before
+(``build/reva/base/build/bench/edge_cases.log`` and
+``build/revb/base/build/bench/errors.log``)::
+
+   BENCH FAIL 32 Read chunks hold slots at the back end, expected 30 with two slots kept
+   BENCH FAIL an admin transfer found no slot while Read chunks held the others
+   BENCH FAIL 32 Write chunks hold slots at the back end, expected 30 with two slots kept
+   BENCH FAIL an admin transfer found no slot while Write chunks held the others
+   BENCH FAIL 4 rules missed
+   reva-base-fails: the new case fails on the base RTL
+
+   BENCH FAIL MRd 000000020001f088 of cid 0018 after its PRP offset error
+   [56052000] %Fatal: nfe_ref.sv:42: Assertion failed in nfe_ref_pkg.fail
+   revb-base-fails: the new case fails on the base RTL
+
+``make reva-claim-path`` printed::
+
+   base: worst start u_slot_mgr.busy[9]$_DFF_PN0_ end u_slot_mgr.credit_count[5]$_DFF_PN0_ arrival 5.531 slack 1.519
+   reva: worst start u_slot_mgr.busy[0]$_DFF_PN0_ end u_slot_mgr.credit_count[5]$_DFF_PN0_ arrival 5.697 slack 1.365 same start u_slot_mgr.busy[9]$_DFF_PN0_ end u_slot_mgr.credit_count[5]$_DFF_PN0_ arrival 5.529 slack 1.520
+   unit_base: worst start credit_seen$_DFF_PN0_ end credit_count[5]$_DFF_PN0_ arrival 2.134 slack 4.906
+   unit_reva: worst start busy[0]$_DFF_PN0_ end _1388_ arrival 2.302 slack 4.755 same start credit_seen$_DFF_PN0_ end credit_count[5]$_DFF_PN0_ arrival 2.155 slack 4.903
+   slot_mgr cells: 722 base, 822 revision A
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - worst path through the claim, no wires (ns)
+     - 0e616ad base
+     - 0e616ad A
+     - difference
+     - b342ab1 base
+     - b342ab1 A
+     - difference
+   * - ``slot_mgr`` alone
+     - 2.134
+     - 2.302
+     - +0.168
+     - 2.134
+     - 2.302
+     - +0.168
+   * - whole block
+     - 4.609
+     - 4.650
+     - +0.041
+     - 5.531
+     - 5.697
+     - +0.166
+
+``slot_mgr.v`` is the same in both commits, and so is the figure taken as
+the reserve's delay. The 0.47 ns of setup slack that revision A needs on the
+claim in the base is unchanged. Like those of commit 0e616ad, these figures
+are estimates without wires.
+
+The whole block's base path grew by 0.92 ns although ``slot_mgr`` did not
+change. To tell a change of tools from one of mapping, the RTL of commits
+0e616ad and e9b462c (the one before the four changes) was synthesized by hand
+with the same flow command and timed by ``eco/claim_path.tcl``
+(``build/reva/check_COMMIT``). 0e616ad gives 4.609 ns again, as recorded, and
+e9b462c 4.975 ns. The figure therefore follows ABC's mapping of the flat
+block as other units change. Much of it is the buffers of ABC's ``buffer -c``
+step, which the floorplan removes (``REMOVE_ABC_BUFFERS``). They are 24 of
+the 50 cells of the path on 0e616ad (2.72 ns) and 27 of 54 on b342ab1 (3.54
+ns). The whole block's slack of +1.519 ns without wires is thus no measure of
+the placed claim, and it is not compared with the 2.0 ns asked of the routed
+base.
+
+The specification text of revision A still quotes the whole-block figures of
+commit 0e616ad (4.609, 4.650 and 4.435 ns). Its conclusion rests on the
+``slot_mgr`` figures, which hold. The patch was left as it is, since a patch
+is made again only where its context lines change.
+
+Not run on this RTL: the function checks of the sign-off command (``make
+reva-function`` and ``make revb-function``, about two hours each), the layout
+stage of either revision, and the synthesis of ``prp_walker`` and
+``cmd_exec`` alone for revision B's cell counts.
 
 Make without the revisions, and a patch that does not apply
 -----------------------------------------------------------
@@ -580,7 +715,9 @@ Not run
   to count a planted pin.
 - The base has no routed database that passes sign-off, so the start of both
   revisions is not fixed yet.
-- ``make reva-claim-path`` was not repeated on the final patch.
-- The base-fails runs of both revisions and ``make revb-bench`` ran before
-  the specification text of the patches was last corrected. Their RTL,
-  testbench and model hunks are those of the final patches.
+- On commit 0e616ad, ``make reva-claim-path`` was not repeated on the final
+  patch, and the base-fails runs of both revisions and ``make revb-bench``
+  ran before the specification text of the patches was last corrected.
+  Their RTL, testbench and model hunks are those of the final patches. On
+  commit b342ab1 all five ran on the final patches.
+- The function checks have not run on the RTL of commit b342ab1.
