@@ -21,15 +21,17 @@ set_global_routing_layer_adjustment Metal5 0.1
 # resizer then estimates only the nets that it changes, from placement,
 # where without a source it falls back on rebuilding trees from the global
 # routes and stops with RSZ-0074 on route 1.
-estimate_parasitics -placement
-set spef_dir $::env(ECO_SPEF_DIR)
-foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-    set spef $spef_dir/$view.spef
-    if {![file exists $spef]} {
-        error "eco: $spef is missing"
+proc read_sign_off_spefs {} {
+    foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        set spef $::env(ECO_SPEF_DIR)/$view.spef
+        if {![file exists $spef]} {
+            error "eco: $spef is missing"
+        }
+        read_spef -corner $corner $spef
     }
-    read_spef -corner $corner $spef
 }
+estimate_parasitics -placement
+read_sign_off_spefs
 
 set reports $::env(NFE_BUILD)/reports
 file mkdir $reports
@@ -241,30 +243,6 @@ proc unlock {locked} {
 # larger cells and buffers change the loads that the last step sees
 set before [snapshot]
 
-# repair_timing times a fully routed design from its detailed routes and
-# falls back on trees from the global routes, which stop it on route 1 with
-# RSZ-0074 (grant_r1, _144757_). The wire of the shortest two-pin net is
-# removed first, so that the resizer estimates the nets it changes from
-# placement. That net is routed again with the changed ones.
-set spare ""
-foreach net [signal_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
-        if {$spare eq "" || [$wire length] < $spare_length} {
-            set spare $net
-            set spare_length [$wire length]
-        }
-    }
-}
-set spare [$spare getName]
-odb::dbWire_destroy [[$block findNet $spare] getWire]
-
-# the global router follows every change from here, so that it routes
-# again each net whose pins changed or moved to another gcell. Buffer
-# removal is left out, because the global router cannot join the routes of
-# the two nets that it merges (GRT-0703 on route 1).
-global_route -start_incremental
-
 # clock balance at slow
 # the tree stage trims its delay cells against the placement estimate, and
 # a net that routes longer than its estimate makes its sinks late: on route 3
@@ -401,7 +379,38 @@ set sinks [clock_sinks]
 puts [format "eco: clk_core at slow %.3f .. %.3f ns, skew %.3f ns, after %d faster steps at delay cells" \
     [lindex $sinks 0 0] [lindex $sinks end 0] [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}] $clock_steps]
 puts "eco: latest register [get_full_name [lindex $sinks end 1]], delay cells on its path: [llength [clock_delay_cells [lindex $sinks end 1]]]"
+
+# a master swapped outside the resizer leaves its nets marked for a new
+# estimate, which the repair below refused (EST-0104, inconsistent
+# parasitics state), so the estimate and sign-off's parasitics are read
+# again as at the start
+estimate_parasitics -placement
+read_sign_off_spefs
 report_state "after the clock balance, sign-off parasitics"
+
+# repair_timing times a fully routed design from its detailed routes and
+# falls back on trees from the global routes, which stop it on route 1 with
+# RSZ-0074 (grant_r1, _144757_). The wire of the shortest two-pin net is
+# removed first, so that the resizer estimates the nets it changes from
+# placement. That net is routed again with the changed ones.
+set spare ""
+foreach net [signal_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+        if {$spare eq "" || [$wire length] < $spare_length} {
+            set spare $net
+            set spare_length [$wire length]
+        }
+    }
+}
+set spare [$spare getName]
+odb::dbWire_destroy [[$block findNet $spare] getWire]
+
+# the global router follows every change from here, so that it routes
+# again each net whose pins changed or moved to another gcell. Buffer
+# removal is left out, because the global router cannot join the routes of
+# the two nets that it merges (GRT-0703 on route 1).
+global_route -start_incremental
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
