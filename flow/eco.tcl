@@ -335,6 +335,7 @@ puts [format "eco: clk_core at slow %.3f .. %.3f ns, skew %.3f ns, before the cl
 set clock_earliest [lindex $sinks 0 0]
 set clock_tries 0
 set clock_steps 0
+set clock_undo {}
 set settled {}
 while {$clock_steps < 200} {
     set sinks [clock_sinks]
@@ -361,6 +362,7 @@ while {$clock_steps < 200} {
                 continue
             }
             incr clock_steps
+            lappend clock_undo $cell $master
             set stepped 1
             break
         }
@@ -379,6 +381,18 @@ set sinks [clock_sinks]
 puts [format "eco: clk_core at slow %.3f .. %.3f ns, skew %.3f ns, after %d faster steps at delay cells" \
     [lindex $sinks 0 0] [lindex $sinks end 0] [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}] $clock_steps]
 puts "eco: latest register [get_full_name [lindex $sinks end 1]], delay cells on its path: [llength [clock_delay_cells [lindex $sinks end 1]]]"
+# a balance that leaves the latest register over the 3.0 ns limit is
+# undone, since its earlier registers cost hold: on route 4 it stopped at
+# 3.051 ns and the repair after it left hold at -0.022 ns, against +0.051 ns
+# without it
+if {[lindex $sinks end 0] > 3.0} {
+    for {set index [expr {[llength $clock_undo] - 2}]} {$index >= 0} {incr index -2} {
+        lassign [lrange $clock_undo $index [expr {$index + 1}]] cell master
+        $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+    set sinks [clock_sinks]
+    puts [format "eco: clock balance undone, clk_core at slow %.3f .. %.3f ns" [lindex $sinks 0 0] [lindex $sinks end 0]]
+}
 
 # a master swapped outside the resizer leaves its nets marked for a new
 # estimate, which the repair below refused (EST-0104, inconsistent
