@@ -59,5 +59,6 @@ The repair stage reads sign-off's SPEF of the final database first
 The worst path runs from ``cmd_exec.event_id[0]`` to the enable of the
 ``note`` clock gate. Its register is clocked at 3.078 ns and the gate at
 2.233 ns, and a nand3_1 on it (``_153298_``) drives 0.218 pF at 2.93 ns of
-slew. Its load, a buffer that the global-route repair put 150 um away across
-the top macro row, is reached round the row's end.
+slew. Its load, a repair buffer 150 um away on the other side of the PRP
+cache row (the driver at y 1568.7 um, the buffer at 1421.3 um, the macro
+from 1436.4 to 1555.2 um), is reached round the row's end.
