@@ -171,3 +171,64 @@ of commit 0f51d58, a copy cut after the balance, build m4)::
 Setup TNS went from -22.3 to -11.9 ns; the worst path (into
 ``cmd_exec.event_id``) and hold were not changed by it. The cells stay in
 their place, so their nets are routed again with the repair's.
+
+Eco 4, on route 4
+-----------------
+
+Route 4's final database (``route4.rst``) was repaired by the stage of
+branch r4-s10 (main's stage of the commit named), built in the folder r9m,
+with four threads. Its first three starts stopped early, and each stop
+changed the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of commit
+     - what happened
+   * - 0f51d58
+     - the clock balance stopped the stage where a delay cell made buf_4
+       left its register at 3.130 ns; such a step is now undone
+   * - c4cfecc
+     - the balance took 82 steps, left the latest register at 3.051 ns and
+       spread the clock from 0.581 to 0.625 ns; the repair after it then
+       stopped with EST-0104 (inconsistent parasitics state), after
+       ``replace_cell`` outside the resizer
+   * - 607d021, masters swapped in the database
+     - the balance (96 steps, 2.550 to 3.051 ns, skew 0.502 ns) ended as
+       before, and the repair stopped with EST-0104 again: a master swapped
+       outside the resizer leaves its nets marked for a new estimate
+
+The balance now runs before the incremental global route and is followed
+by the stage's estimate and sign-off's parasitics again. Two repairs then
+ran side by side on copies of route 4:
+
+* eco 4a (folder r9m, stage of commit 74adb4f): the balance as above, kept,
+  then the repair;
+* eco 4c (folder r9m_nb, stage of commit 48a27a9): the balance is undone
+  where it leaves the latest register over 3.0 ns, as on route 4, and each
+  net still over the slew limit after the repair gets a sg13g2_buf_8 beside
+  its driver (13 nets).
+
+A third copy with the stage of commit 1bd8acc (no balance) was stopped
+after its repair to make room for eco 4c; its repair had read -1.157 ns and
+hold +0.051 ns at the placement estimate of its changed nets, against
+-1.171 ns and -0.022 ns for eco 4a.
+
+Sign-off's timing of eco 4a's first route (``7_eco_first``, before the
+stage's antenna rounds; main's constraints of commit d71b9ad)::
+
+   signoff run signoff/nfe.toml -D build=build/r9m -D final=7_eco_first --only timing -j 4
+   FAIL  slack  36 of 39 items passed
+     fail setup/func/slow_1p08V_125C: -1.113 ns, u_cmd_exec.event_id[0]$_DFF_PN0_/Q
+       to u_cmd_exec.u_gate_note.u_icg_lo_6/GATE; 247 of 32490 endpoints miss, by 69.9 ns in all
+     fail hold/func/fast_1p32V_m40C: -0.022034 ns, u_prp_walker.work_prp2[43]$_DFF_PN0_/Q
+       to u_prp_walker.list_rd_dest_addr[4]$_DFFE_PN0P_/SCD; 10 of 31939 endpoints miss
+   FAIL  electrical  9 of 19 items passed
+     slow: 19 pins over the slew limit (worst bank0_lo A_DIN[33], 2.173 ns against 0.595),
+     5 over capacitance (worst fanout22100/X, 364.5 fF against 300)
+
+Recovery and removal pass in both modes, and hold passes at slow and typ.
+The repair did not mend the worst path: the nand3_1 ``_153298_`` still
+drives 0.212 pF round the PRP cache row at 2.85 ns of slew (2.33 ns of
+delay), since the repair sees that net at its placement estimate once it
+has touched it. That net is what eco 4c's driver buffers are for.
