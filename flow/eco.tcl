@@ -437,69 +437,6 @@ report_state "after timing and design repair, changed nets at placement estimate
 # cell.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap
 
-# long wires round a macro row
-# a net that the router took round a macro row keeps its detour however the
-# repair buffers it at placement estimates: route 3 kept 17 slew misses and
-# route 4 19, one of them a nand3_1 driving 0.218 pF at 2.93 ns of slew on
-# the worst setup path. Each net still over the slew limit gets a
-# sg13g2_buf_8 beside its driver, which then drives that buffer alone.
-set slew_text [sta::with_output_to_variable output {
-    report_check_types -max_slew -violators
-}]
-set slew_nets {}
-foreach line [split $output "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-        continue
-    }
-    # ports are buffered at placement
-    if {[string first / $pin_name] < 0 && [get_ports -quiet $pin_name] ne ""} {
-        continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        error "eco: slew report names $pin_name, which the timer does not find"
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $slew_nets [$net getName]]} {
-        continue
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-            set driver $candidate
-        }
-    }
-    if {$driver eq "" || [[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
-        continue
-    }
-    dict set slew_nets [$net getName] $driver
-}
-set slew_buffers 0
-dict for {name driver} $slew_nets {
-    set net [$block findNet $name]
-    lassign [$driver getAvgXY] found x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_slew_$slew_buffers]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block eco_slew_$slew_buffers]
-    $output setSigType SIGNAL
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $output
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        $bterm disconnect
-        $bterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    incr slew_buffers
-}
-puts "eco: $slew_buffers buffers at the drivers of nets over the slew limit"
-
 # legalization
 # the fillers stay where no new or resized cell goes, every unchanged cell
 # is locked, and the movers are placed into the cleared room next to them.
