@@ -232,3 +232,40 @@ The repair did not mend the worst path: the nand3_1 ``_153298_`` still
 drives 0.212 pF round the PRP cache row at 2.85 ns of slew (2.33 ns of
 delay), since the repair sees that net at its placement estimate once it
 has touched it. That net is what eco 4c's driver buffers are for.
+
+Eco 4a's antenna rounds did not end it. Round 1 put 56 diodes on 25 nets
+(route 1,551 s, 0 markers) and round 2 six on 5 nets (1,126 s, 0 markers).
+In round 3 two nets were left, and the placer could not put their three
+diodes into the room cleared for them with every other cell locked::
+
+   [INFO DPL-0034] Detailed placement failed on the following 3 instances:
+   [INFO DPL-0035]  ANTENNA_786
+   [ERROR DPL-0036] Detailed placement failed.
+
+So no ``7_eco`` database exists for eco 4a. Its ``7_eco_first`` (above)
+is the latest routed form of route 4 with sign-off timing.
+
+Eco 4c (stage of commit 48a27a9) undid its balance as intended::
+
+   eco: clk_core at slow 2.550 .. 3.051 ns, skew 0.502 ns, after 96 faster steps at delay cells
+   eco: clock balance undone, clk_core at slow 2.550 .. 3.130 ns
+   eco: 13 buffers at the drivers of nets over the slew limit
+   eco: after repair, changed nets at placement estimate
+   worst slack max -1.172
+   worst slack min 0.045
+   eco: pins over the limit: slew 10 capacitance 1 fanout 0
+
+Its first route ended with 0 markers in 3,417 s, but sign-off's parasitics
+check on it (``--only timing``, ``7_eco_first``) failed: the 13 new output
+nets ``eco_slew_*`` have no or partial parasitics. The buffers were made
+with database calls after ``global_route -start_incremental``, and the
+incremental global route gave those new nets no guides, so the detailed
+router left them open. Its timing (-0.776 ns setup, hold -0.184 ns at slow
+into ``bank0_lo`` A_DIN[33]) is therefore not a figure of a connected
+layout. The driver buffers went out of the stage again (commit 3a873c4);
+made through the resizer, or before the incremental route starts, they are
+still the fix for the long nets round the macro rows.
+
+Eco 4 thus ends with the worst path as routed: the repair at placement
+estimates does not see the detour of a net that it touches, and the stage
+as it stands can lose a run in a late antenna round.
