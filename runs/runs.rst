@@ -1028,6 +1028,28 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,083,922
      - 63%
+   * - eco 4a
+     - route 4 (r9m), repair stage of commit 74adb4f (clock balance kept), four threads
+     - repair with sign-off's parasitics, incremental route (0 markers, 2,392 s),
+       two antenna rounds; stopped in the third (DPL-0036)
+     - -1.113 at sign-off (``7_eco_first``)
+     - -69.9 at sign-off
+     - -0.022 at sign-off (fast only)
+     -
+     - 0 router violations; antenna rounds not ended
+     - not recorded
+     - not recorded
+   * - eco 4c
+     - route 4 (copy r9m_nb), repair stage of commit 48a27a9 (balance undone,
+       driver buffers), four threads
+     - repair, incremental route (0 markers, 3,417 s); 13 new nets unrouted
+     - not a connected layout
+     -
+     -
+     -
+     - 13 open nets
+     - not recorded
+     - not recorded
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
