@@ -721,3 +721,20 @@ Not run
   Their RTL, testbench and model hunks are those of the final patches. On
   commit b342ab1 all five ran on the final patches.
 - The function checks have not run on the RTL of commit b342ab1.
+
+Revision A on route 4
+---------------------
+
+``make reva-layout BASE_BUILD=build/r9m BASE_COMMIT=1bd8acc THREADS=3`` ran
+the committed stage on route 4's final database (``route4.rst``, before its
+repair). It gave::
+
+   revision: 133 cells added (0 flops), 0 dead cells removed
+   revision: 143 fillers removed, 0 of 85982 placed cells of the base moved
+   revision: 173 touched nets lose their wires, 173 nets without a wire before detailed routing
+   revision: detailed route 2877 s, 0 violations
+   revision: 0 violations, 8 nets with antenna violations after routing
+
+The run was stopped after that line, to free the machine for the repair of
+route 4, so it has no antenna repair, GDS or sign-off. Revision B was not
+run on route 4.
