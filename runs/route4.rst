@@ -62,3 +62,65 @@ The worst path runs from ``cmd_exec.event_id[0]`` to the enable of the
 slew. Its load, a repair buffer 150 um away on the other side of the PRP
 cache row (the driver at y 1568.7 um, the buffer at 1421.3 um, the macro
 from 1436.4 to 1555.2 um), is reached round the row's end.
+
+Clock report
+------------
+
+``scripts/clock_report.tcl`` on the final database with sign-off's SPEF of
+each corner (the repair stage's copy, ``eco_parasitics``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest pin (ns)
+     - insertion delay (ns)
+     - skew (ns)
+     - result
+   * - slow
+     - 2.550
+     - 3.130
+     - 0.581
+     - FAIL (insertion over 3.0 ns)
+   * - typ
+     - 1.636
+     - 2.065
+     - 0.429
+     - PASS
+   * - fast
+     - 1.113
+     - 1.439
+     - 0.326
+     - PASS
+
+The latest register is ``cmd_exec.slot_entry[31].offset[10]``, behind its
+slot's clock gate.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/nfe.toml -D build=build/r9m -j 4`` (main's
+configuration of commit 3a873c4's parent line, started on the final
+database before any repair). At the time of writing it had given::
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed, 3238 s
+   FAIL  crossings    8 of 10 items passed, 8748 s
+     fail unlisted/func: 1 crossings with no [[crossing]] entry:
+       u_sd_front.u_cmd_fifo.rd_bin[2] (clk_core) to
+       u_sd_front.u_cmd_fifo.u_sync_read_pointer.stage1[2] (clk_sd)
+     fail synchroniser/u_reg_file.ring_ack: u_sd_front.u_rdata_fifo.wr_bin[3],
+       u_sd_front.u_resp_fifo.wr_bin[2]: matches no crossing that an earlier
+       entry has not taken
+   PASS  lvs          11 of 11 items passed, 9276 s
+
+The top bit of a binary count and of its Gray code are the same register,
+and synthesis keeps one of the two names. This synthesis kept
+``cmd_fifo.rd_bin[2]`` and dropped ``rdata_fifo.wr_bin[3]`` and
+``resp_fifo.wr_bin[2]``, which the list names as route 1's synthesis kept
+them. The crossings are the same; the list is not (``crossings`` in
+``signoff/pending``). The rest of the run (DRC, routing, antenna, power,
+IR drop, gatesim, mutants, rtl and timing) had not ended.
