@@ -100,8 +100,7 @@ Full sign-off run
 -----------------
 
 ``signoff run signoff/nfe.toml -D build=build/r9m -j 4`` (main's
-configuration of commit 3a873c4's parent line, started on the final
-database before any repair). At the time of writing it had given::
+configuration of commit fa05bda, on the final database before any repair). At the time of writing it had given::
 
    PASS  lock         2 of 2 items passed
    PASS  design       14 of 14 items passed
