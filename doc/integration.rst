@@ -754,22 +754,29 @@ the README lists the same under Open items. Those that bear on integration
 are:
 
 * The block is not signed off. Route 1 fails on setup, hold and recovery in
-  shift, on slew, capacitance and fanout, on five antenna nets, on
-  gate-level simulation and on the missing run record (``route1_slack``,
-  ``route1_electrical``, ``route1_antenna``, ``route1_gatesim``,
-  ``route1_record``). Route 3, on the current RTL, fails setup by 1.033 ns,
-  hold by 0.036 ns, recovery in shift by 1.624 ns, slew on 23 pins and the
-  antenna rule on one net (``route3_hold``, ``route3_recovery``,
-  ``route3_electrical``, ``route3_antenna``, ``grt_setup``).
-* The routed tree of route 3 has 2.521 ns of insertion delay and 0.940 ns
-  of skew at slow, over the 0.6 ns bound, and passes at typ and fast
-  (``clock_skew``).
-* Main's flow has not been detail-routed, and the repair on the routed
-  database has not given a converged reroute (``routing``, ``eco_stage``).
+  shift, on slew, capacitance and fanout, on five antenna nets and on the
+  missing run record (``route1_slack``, ``route1_electrical``,
+  ``route1_antenna``, ``route1_record``). Route 4, on the current RTL,
+  misses setup by 1.113 ns and hold by 0.022 ns at fast after the repair on
+  its routed database, with 19 pins over the slew limit and five nets over
+  the antenna ratio at the flow's check (``grt_setup``, ``route4_hold``,
+  ``route4_electrical``, ``route4_antenna``). Recovery and removal pass in
+  both modes.
+* The routed tree of route 4 has 3.130 ns of insertion delay at slow, over
+  the 3.0 ns limit, and 0.581 ns of skew; typ and fast pass
+  (``clock_skew``). A top that balances its own clock against the block
+  should take the figures of the block that is finally delivered, not
+  these.
+* Crossings fails on register names that synthesis chose differently for
+  the FIFO pointers (``crossings``); the crossings themselves are those of
+  route 1, which passed.
+* The repair on the routed database has not given a finished database
+  (``eco_stage``), and main's flow as it now stands has not been
+  detail-routed (``routing``).
 * The slot claim keeps +0.069 ns after placement against the 2.0 ns planned
   for revision A (``slot_claim_slack``).
 * ``make signoff`` has not run end to end from a clean checkout
   (``make_signoff``), and neither revision has a sign-off run.
 * ``make views`` builds the LEF abstract, Liberty, netlist, SPEF and SDC
   views of a final database. They were built for route 1 only, not for
-  route 3.
+  route 3 or route 4.
