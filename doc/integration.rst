@@ -233,9 +233,9 @@ as groups. In scan shift every clock runs at 40 ns from its own pin.
 ``clk_core`` has a target of at most 3.0 ns of insertion delay and 0.6 ns of
 skew at every corner, so that it can be balanced with the PHY-side blocks.
 Both are measured by the project's clock report from the ``clk_core`` pin to
-the clock pins of its flops and SRAMs, with the late 5% derate. ``clk_sd`` and
-``clk_ring`` drive small trees in their bands and have no target. No clock
-report exists yet on a routed database.
+the clock pins of its flops and SRAMs, with the late 5% derate, and on a
+routed database with the sign-off command's SPEF of it. ``clk_sd`` and
+``clk_ring`` drive small trees in their bands and have no target.
 
 .. list-table:: ``clk_core`` clock report (``make clock-report``)
    :header-rows: 1
@@ -265,6 +265,24 @@ report exists yet on a routed database.
      - 1.394
      - 0.331
      - 1.240 to 1.364
+   * - route 4, routed, sign-off's SPEF
+     - slow
+     - 2.550
+     - 3.130
+     - 0.581
+     - not recorded
+   * - route 4, as above
+     - typ
+     - 1.636
+     - 2.065
+     - 0.429
+     - not recorded
+   * - route 4, as above
+     - fast
+     - 1.113
+     - 1.439
+     - 0.326
+     - not recorded
    * - signed-off database
      - every corner
      - to be measured on the signed-off database
@@ -276,6 +294,8 @@ Cts 8 passes both targets at every corner, with 1 ps of skew to spare at the
 slow corner (*Clock tree*, section Fanout split and SRAM trim). Cts 7, the
 tree that route 2 was built on, ends at 3.039 ns and 0.682 ns at the slow
 corner and fails both. Neither tree has been taken to a delivered layout.
+Route 4's routed tree misses the insertion target at slow by 0.130 ns and
+meets the rest (``runs/route4.rst``).
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin (`Port budgets`_). The mean arrival is
@@ -312,6 +332,24 @@ clock report above.
      - 1.213
      - 0.672
      - 0.602
+   * - route 4, routed, sign-off's SPEF
+     - slow
+     - 2.550
+     - 3.130
+     - 0.581
+     - not recorded
+   * - route 4, as above
+     - typ
+     - 1.636
+     - 2.065
+     - 0.429
+     - not recorded
+   * - route 4, as above
+     - fast
+     - 1.113
+     - 1.439
+     - 0.326
+     - not recorded
    * - signed-off database
      - every corner
      - to be measured on the signed-off database
