@@ -269,3 +269,18 @@ still the fix for the long nets round the macro rows.
 Eco 4 thus ends with the worst path as routed: the repair at placement
 estimates does not see the detour of a net that it touches, and the stage
 as it stands can lose a run in a late antenna round.
+
+Where the balance stops on route 4: the clock path of the latest register
+left (``cpl_align.al_data[59]``, 3.051 ns) in eco 4a's database runs::
+
+   clk_core_trunk_root, mouth_a_0..2       sg13g2_buf_16
+   clk_core_delay_33                       sg13g2_dlygate4sd3_1
+   clk_core_delay_35                       sg13g2_dlygate4sd2_1
+   clk_core_tap_channel_a_gated and tree   sg13g2_buf_16
+   clk_core_delay_726, clk_core_delay_727  sg13g2_buf_2 (stepped down)
+   u_cpl_align.u_gate_out_lo.u_icg_lo_1    sg13g2_slgcp_1, then two buf_16
+
+The two cells nearest the register are at buf_2, and buf_4 does not make it
+earlier. The two ahead of the tap also clock the tap's other registers,
+which a faster step would bring before the earliest allowed. Going lower
+needs that gate's branch moved up the tap's tree rather than a faster cell.
