@@ -805,9 +805,6 @@ are:
   (``clock_skew``). A top that balances its own clock against the block
   should take the figures of the block that is finally delivered, not
   these.
-* Crossings fails on register names that synthesis chose differently for
-  the FIFO pointers (``crossings``); the crossings themselves are those of
-  route 1, which passed.
 * The repair on the routed database has not given a finished database
   (``eco_stage``), and main's flow as it now stands has not been
   detail-routed (``routing``).

@@ -119,7 +119,14 @@ configuration of commit fa05bda, on the final database before any repair). At th
 The top bit of a binary count and of its Gray code are the same register,
 and synthesis keeps one of the two names. This synthesis kept
 ``cmd_fifo.rd_bin[2]`` and dropped ``rdata_fifo.wr_bin[3]`` and
-``resp_fifo.wr_bin[2]``, which the list names as route 1's synthesis kept
-them. The crossings are the same; the list is not (``crossings`` in
-``signoff/pending``). The rest of the run (DRC, routing, antenna, power,
+``resp_fifo.wr_bin[2]``, which the list named as route 1's synthesis kept
+them. The crossings are the same; the list was not. The list now names each
+FIFO's top pointer bits by a pattern that takes either name (for example
+``u_sd_front.u_cmd_fifo.rd_*[2]``), ahead of the Gray pointers, and
+crossings alone on the same database then passes::
+
+   signoff run signoff/nfe.toml --only crossings -D build=build/r9m -j 4
+   PASS  crossings    10 of 10 items passed, 87 s
+
+The rest of the full run (DRC, routing, antenna, power,
 IR drop, gatesim, mutants, rtl and timing) had not ended.

@@ -6,7 +6,7 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 The picture shows route 4 (`runs/route4.rst`), the latest routed database: main's flow of commit c1f920e with the current RTL, built from branch r9m-s9. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner.
 
-**The design is not signed off.** The sign-off command ran in full on route 1 (`runs/signoff_route1.rst`, `SIGNOFF FAIL`, setup -2.20 ns). Route 4 routes with no router violation, and a full run on it was still going at the time of writing: lock, design, size, structure, equiv and LVS pass, and crossings fails on register names that synthesis chose differently (`crossings`). Its sign-off timing after the repair on the routed database (eco 4a, first route) misses setup by 1.113 ns, on a net that routes round the PRP cache row, and hold by 0.022 ns at fast; recovery and removal pass in both modes since the reset ports are timed from their clock's ideal edge. The clock report, which now reads sign-off's SPEF, puts route 4's insertion delay at 3.130 ns at slow, over the 3.0 ns limit. Gatesim passes on route 3. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches whose benches pass on the current RTL, and as layouts on route 1 (and revision A's, without antenna repair, on route 4).
+**The design is not signed off.** The sign-off command ran in full on route 1 (`runs/signoff_route1.rst`, `SIGNOFF FAIL`, setup -2.20 ns). Route 4 routes with no router violation, and a full run on it was still going at the time of writing: lock, design, size, structure, equiv and LVS pass, and crossings failed on register names that synthesis chose differently for the FIFO pointers; with the names given by pattern, crossings alone passes on route 4. Its sign-off timing after the repair on the routed database (eco 4a, first route) misses setup by 1.113 ns, on a net that routes round the PRP cache row, and hold by 0.022 ns at fast; recovery and removal pass in both modes since the reset ports are timed from their clock's ideal edge. The clock report, which now reads sign-off's SPEF, puts route 4's insertion delay at 3.130 ns at slow, over the 3.0 ns limit. Gatesim passes on route 3. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches whose benches pass on the current RTL, and as layouts on route 1 (and revision A's, without antenna repair, on route 4).
 
 **The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Seven units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), the `entry_error` flags of `cmd_exec` (grt 17's worst path), and four changes in `cmd_exec` and `prp_walker` (grt 20's worst paths), with no cycle changed at the ports. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
@@ -31,7 +31,7 @@ The picture shows route 4 (`runs/route4.rst`), the latest routed database: main'
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.069 ns after placement, not met; revision A's reserve adds 0.168 ns | place 16, `runs/revisions.rst` |
 | scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlist of route 4 (`scripts/scan_shift.py`) | route 4 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on route 1: 25 checks pass (DRC, LVS, routing, power 109.5 mW, IR drop among them). Route 4: a full run was still going at the time of writing; lock, design, size, structure, equiv and LVS pass, crossings fails on register names. Eco 4a's timing run: parasitics and corners pass, slack and electrical fail. Route 3: gatesim passes 24 of 24, placement and routing pass | route 1 (`runs/signoff_route1.rst`), route 4, eco 4a, route 3 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on route 1: 25 checks pass (DRC, LVS, routing, power 109.5 mW, IR drop among them). Route 4: a full run was still going at the time of writing; lock, design, size, structure, equiv and LVS pass; crossings failed on register names and passes alone with the corrected list. Eco 4a's timing run: parasitics and corners pass, slack and electrical fail. Route 3: gatesim passes 24 of 24, placement and routing pass | route 1 (`runs/signoff_route1.rst`), route 4, eco 4a, route 3 |
 | revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch and bench pass on the current RTL and its case fails on the base RTL; function checks passed on commit 0e616ad; on route 1 its layout adds 122 cells, moves none, routes clean and passes equiv and frozen; on route 4 it adds 133 cells, moves none and routes with 0 violations (8 antenna nets, no antenna repair); not signed off | `runs/revisions.rst` |
 | revision B (PRP offset check) | as revision A | patch and bench pass on the current RTL and its case fails on the base RTL; function checks passed on commit 0e616ad; on route 1 its layout adds 54 cells, moves none, routes clean and passes equiv and frozen, with -1.121 ns through its new cells at placement estimates; not signed off | `runs/revisions.rst` |
 
@@ -41,9 +41,8 @@ The picture shows route 4 (`runs/route4.rst`), the latest routed database: main'
 - The repair stage has not ended a run on route 4: its third antenna round could not place three diodes with the other cells locked (DPL-0036), so no `7_eco` database exists (`eco_stage`).
 - Hold misses by 0.022 ns at fast on 10 scan data pins, and 19 pins at slow exceed the slew limit, most of them SRAM data inputs on long nets (`route4_hold`, `route4_electrical`). Five nets of route 4 remain over the antenna ratio at the flow's check (`route4_antenna`).
 - The routed tree's insertion delay at slow is 3.130 ns on route 4, over the 3.0 ns limit; skew (0.581 ns) and the other corners pass (`clock_skew`).
-- Crossings fails on route 4 because synthesis kept other names for the merged top bits of the FIFOs' binary and Gray pointers than the `[[crossing]]` list gives (`crossings`).
 - Main's flow as it now stands (reset trees left buf_4, reset ports at the ideal edge) left 6 overflow units at the channel mouths in grt 30 and has not been detail-routed; route 4 was built from main's flow of commit c1f920e (`routing`).
-- Sign-off has run in full only on route 1 (`SIGNOFF FAIL`, `route1_*` rows). A full run on route 4 had passed lock, design, size, structure, equiv and LVS and failed crossings when this was written; DRC, gatesim, power and IR drop on it had not ended.
+- Sign-off has run in full only on route 1 (`SIGNOFF FAIL`, `route1_*` rows). A full run on route 4 had passed lock, design, size, structure, equiv and LVS and failed crossings (since corrected and passed alone) when this was written; DRC, gatesim, power and IR drop on it had not ended.
 - The slot claim has +0.069 ns after placement against +2.0 ns, and revision A needs 0.47 ns (`slot_claim_slack`).
 - Revision B's new offset check reads a net behind two hold buffers of the base (-1.121 ns at placement estimates on route 1), and its 4 new antenna nets get no diodes. Neither revision has a layout on a signed-off base (`revisions`).
 - Mutants 1, 6 and 15 survive. 6 and 15 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
