@@ -63,6 +63,33 @@ slew. Its load, a repair buffer 150 um away on the other side of the PRP
 cache row (the driver at y 1568.7 um, the buffer at 1421.3 um, the macro
 from 1436.4 to 1555.2 um), is reached round the row's end.
 
+Sign-off timing
+---------------
+
+``signoff run signoff/nfe.toml -D build=build/r9m --only timing -j 4`` on
+the final database, with main's constraints (commit 315d59d), before any
+repair::
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      12 of 12 items passed
+   FAIL  slack        32 of 39 items passed
+     fail setup/func/slow_1p08V_125C: -1.1333 ns, u_cmd_exec.event_id[0]$_DFF_PN0_/Q
+       to u_cmd_exec.u_gate_note.u_icg_hi_6/GATE; 184 of 32490 endpoints miss, by 39.25 ns in all
+     fail hold/func/slow_1p08V_125C: -0.074008 ns, u_cq_writer.input_word1[1]$_DFF_PN0_/Q
+       to u_cq_writer.cq_stage.u_macro/A_DIN[1]; 20 endpoints
+     fail hold/func/fast_1p32V_m40C: -0.056563 ns, pcie_rx_data[103]
+       to u_pcie_rx.port_data[103]$_DFF_PN0_/D; 66 endpoints
+   FAIL  electrical   11 of 19 items passed
+     slow: 23 pins over the slew limit (worst bank0_lo A_DIN[33], 2.173 ns against 0.595),
+     2 over capacitance (_142178_/X 327.4 fF, cmd_store_hi A_DOUT[27] 65.72 fF)
+
+Recovery and removal pass in both modes, and so do setup and hold in shift
+apart from the hold misses above, which are the same paths. The rest of the
+timing group (clocks, sdc, constrained, exceptions) had not printed when
+this was written. After the repair (eco 4a, ``eco.rst``) setup is -1.113 ns
+on 247 endpoints, hold -0.022 ns at fast only, and 19 slew and 5
+capacitance misses remain: the repair mended hold and not setup.
+
 Clock report
 ------------
 

@@ -15,7 +15,7 @@ The picture shows route 4 (`runs/route4.rst`), the latest routed database: main'
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | current RTL: sign-off on route 4 after repair (eco 4a, first route) -1.113 ns (247 of 32,490 endpoints, TNS -69.9 ns), not met, on `cmd_exec.event_id` to the `note` clock gate through a net round the PRP cache row; route 3 (older RTL) -1.033 ns. After placement -0.322 ns (place 31) and -0.345 ns (place 30, route 4's), met. Route 1: -2.203 ns | eco 4a, place 31, place 30 (`runs/eco.rst`, `runs/runs.rst`), route 3, route 1 |
-| hold, 50 ps uncertainty, fast corner | hold >= 0 | -0.022 ns at fast at sign-off on route 4 after repair (10 scan data pins in `prp_walker`), met at slow and typ; route 3 -0.036 ns at fast | eco 4a, route 3 |
+| hold, 50 ps uncertainty, fast corner | hold >= 0 | route 4 at sign-off: -0.074 ns at slow (20 endpoints, into the CQ staging macro) and -0.057 ns at fast (66, among them `pcie_rx` port inputs); after the repair (eco 4a) -0.022 ns at fast on 10 scan data pins, met at slow and typ. Route 3: -0.036 ns at fast | route 4, eco 4a, route 3 |
 | recovery and removal in both modes | slack >= 0 | met at sign-off on route 4 after repair and on route 3 (recovery in shift +1.155 ns at slow, through buf_4 reset trees), with the reset ports timed from their clock's ideal edge within the 7.5 ns bound | eco 4a, route 3 (`runs/route3.rst`) |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
