@@ -156,4 +156,6 @@ crossings alone on the same database then passes::
    PASS  crossings    10 of 10 items passed, 87 s
 
 The rest of the full run (DRC, routing, antenna, power,
-IR drop, gatesim, mutants, rtl and timing) had not ended.
+IR drop, gatesim, mutants, rtl and timing) had not ended. Of the DRC decks,
+five of the extra ones had finished with empty marker databases, and the
+main front-end and back-end decks were still running.
