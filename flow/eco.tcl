@@ -426,6 +426,17 @@ odb::dbWire_destroy [[$block findNet $spare] getWire]
 # the two nets that it merges (GRT-0703 on route 1).
 global_route -start_incremental
 
+# buffers at the drivers of long nets
+# on route 4 an a22oi_1 drove 0.254 pF at 3.23 ns of slew into bank3_hi's
+# address, a nand2_2 0.298 pF on the paths into cmd_exec.entry_wait_final,
+# and the nand3_1 on the worst path 0.212 pF round the PRP cache row, each
+# to a repair buffer on the far side of a macro row; the repair below sees
+# such a net at its placement estimate once it touches it. With sign-off's
+# parasitics in force, each gets a buffer at its driver first
+# (buffer_long_nets).
+buffer_long_nets eco_long 0.6
+report_state "after the driver buffers, their nets at placement estimate"
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 10 -cap_margin 10
@@ -459,7 +470,9 @@ foreach inst $changed {
     set name [$inst getName]
     lassign [$inst getLocation] x y
     if {![dict exists $before_cells $name]} {
-        incr cleared [clear_filler $x $y [[$inst getMaster] getWidth]]
+        # three times the width: cleared filler is seldom in one piece, and
+        # on route 4 a buf_8 with room for one width was left unplaced
+        incr cleared [clear_filler $x $y [expr {3 * [[$inst getMaster] getWidth]}]]
         lappend movers $inst
         continue
     }
@@ -476,7 +489,15 @@ foreach inst $changed {
 puts "eco: [llength $movers] new or resized cells, $cleared fillers removed for them, $restored resized cells given back their old size"
 report_state "after repair, changed nets at placement estimate"
 set locked [lock_others $movers]
-detailed_placement
+# where a mover finds no room, the room round every mover is widened once
+if {[catch {detailed_placement} message]} {
+    puts "eco: legalization failed ($message); the room round each mover is widened"
+    foreach inst $movers {
+        lassign [$inst getLocation] x y
+        incr cleared [clear_filler $x $y [expr {6 * [[$inst getMaster] getWidth]}]]
+    }
+    detailed_placement
+}
 unlock $locked
 
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -531,16 +552,34 @@ while {[check_antennas -report_file $reports/6_eco_antennas.rpt] && $rounds < 3}
     close $file
     set round_before [snapshot]
     index_fillers
+    # room for three diodes a gate: on route 4 (eco 4a) the third round
+    # could not place three diodes with room for one (DPL-0036)
     foreach name [dict keys $gates] {
         set gate [$block findInst $name]
         if {$gate ne "NULL"} {
             lassign [$gate getLocation] x y
-            clear_filler $x $y $diode_width
+            clear_filler $x $y [expr {3 * $diode_width}]
         }
     }
     set locked [lock_others {}]
-    repair_antennas $diode -diode_only -allow_congestion
+    set failed [catch {repair_antennas $diode -diode_only -allow_congestion} message]
     unlock $locked
+    # diodes that could not be placed are taken out again with the rest of
+    # the round's, and the nets left over the limit are reported below
+    if {$failed} {
+        set removed 0
+        set round_cells [lindex $round_before 0]
+        foreach inst [$block getInsts] {
+            if {![dict exists $round_cells [$inst getName]] && [[$inst getMaster] getName] eq $diode} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        puts "eco: antenna round [expr {$rounds + 1}] could not place its diodes ($message); its $removed diodes were taken out and the rounds end"
+        filler_placement $fillers
+        check_placement -verbose
+        break
+    }
     filler_placement $fillers
     check_placement -verbose
 

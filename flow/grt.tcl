@@ -148,6 +148,18 @@ foreach corner {slow fast} {
 puts "grt: first route's parasitics read back"
 report_worst_slack -max -digits 3
 
+# buffers at the drivers of long nets, with the first route's parasitics in
+# force (buffer_long_nets): grt 30 read -1.094 ns on a nand3_1 driving
+# 0.226 pF at 3.05 ns of slew round a macro row, which the repair below
+# leaves as it is, since it sees a net that it touches at its placement
+# estimate. The buffers are kept from removal and resizing until the
+# repair has ended.
+set long_buffers [buffer_long_nets grt_long 0.6]
+foreach inst $long_buffers {
+    set_dont_touch [get_cells [$inst getName]]
+}
+report_worst_slack -max -digits 3
+
 # sign-off scales the slow corner's capacitance by 1.12 over the kit's
 # nominal extraction, and route 1 missed 226 slew and 55 capacitance limits
 # that repair here had met, so repair keeps 20% in hand. Timing repair then
@@ -166,6 +178,9 @@ remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.3 -sequence sizeup,swap
 repair_timing -hold -hold_margin 0.06
 repair_design -slew_margin 20 -cap_margin 20
+foreach inst $long_buffers {
+    unset_dont_touch [get_cells [$inst getName]]
+}
 puts "grt: [move_across_rows] cells moved across a macro row"
 detailed_placement
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_grt_congestion_repair.rpt

@@ -219,3 +219,112 @@ proc move_across_rows {} {
     }
     return $moved
 }
+
+# buffers at the drivers of long nets
+# a net that the router takes round a macro row keeps its detour however
+# repair buffers it at placement estimates, since the resizer estimates a
+# net that it has touched from placement. Each net whose driver is over
+# driver_slew ns of slew at slow, on a path that misses setup or at a pin
+# over the slew limit, gets a sg13g2_buf_8 beside its driver, which then
+# drives that buffer alone. The parasitics in force (a route's or sign-off's)
+# decide. The buffer and its net are named apart (prefix_N, prefix_net_N):
+# where a net and an instance share a name, the SPEF reader takes the net's
+# nodes for that instance's pins. Returns the new buffers.
+proc long_net_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+        return ""
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+        return ""
+    }
+    # clock networks are the tree stage's
+    if {[string match clk_* [[$iterm getInst] getName]]} {
+        return ""
+    }
+    foreach load [$net getITerms] {
+        if {[[$load getMTerm] getSigType] eq "CLOCK"} {
+            return ""
+        }
+    }
+    return $net
+}
+
+proc buffer_long_nets {prefix driver_slew} {
+    set long_nets {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0 -scenes slow] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $driver_slew} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            set net [long_net_driver $iterm]
+            if {$net ne ""} {
+                dict set long_nets [$net getName] $iterm
+            }
+        }
+    }
+    set setup_nets [dict size $long_nets]
+    set text [sta::with_output_to_variable output {
+        report_check_types -max_slew -violators -scenes slow
+    }]
+    foreach line [split $output "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        if {[string first / $pin_name] < 0} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            error "slew report names $pin_name, which the timer does not find"
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set net [long_net_driver $driver]
+        if {$net ne ""} {
+            dict set long_nets [$net getName] $driver
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set buffers {}
+    set index 0
+    dict for {name iterm} $long_nets {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+        incr index
+    }
+    # the resizer appends a number to the names given
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${prefix}_* [$inst getName]]} {
+            lappend buffers $inst
+        }
+    }
+    if {[llength $buffers] != $index} {
+        error "$index driver buffers asked for, [llength $buffers] named ${prefix}_* found"
+    }
+    puts "$index buffers at the drivers of long nets ($setup_nets on paths that miss setup, the rest over the slew limit)"
+    return $buffers
+}

@@ -257,14 +257,25 @@ Eco 4c (stage of commit 48a27a9) undid its balance as intended::
 
 Its first route ended with 0 markers in 3,417 s, but sign-off's parasitics
 check on it (``--only timing``, ``7_eco_first``) failed: the 13 new output
-nets ``eco_slew_*`` have no or partial parasitics. The buffers were made
-with database calls after ``global_route -start_incremental``, and the
-incremental global route gave those new nets no guides, so the detailed
-router left them open. Its timing (-0.776 ns setup, hold -0.184 ns at slow
-into ``bank0_lo`` A_DIN[33]) is therefore not a figure of a connected
-layout. The driver buffers went out of the stage again (commit 3a873c4);
-made through the resizer, or before the incremental route starts, they are
-still the fix for the long nets round the macro rows.
+nets ``eco_slew_*`` have no or partial parasitics. This record first put
+that down to the incremental global route leaving the new nets without
+guides. Reading the database and the SPEF afterwards showed otherwise:
+
+* in ``7_eco_first`` every ``eco_slew_*`` net has guides (10 to 36) and a
+  routed wire (122 to 604 um), from its buffer to its loads;
+* sign-off's slow SPEF holds each of them in full (``eco_slew_12``:
+  0.240 pF, from its buf_8 to ``bank0_hi`` A_ADDR[5] and two diodes);
+* each buffer had the same name as its output net. A SPEF names a net's
+  nodes ``net:index``, and where an instance has the net's name the reader
+  takes such a node for a pin of that instance, so it annotated those nets
+  in part. The flow renames nets apart from instances for this reason
+  (``rename_nets_apart``), but the stage did so only after its first route.
+
+So the layout was connected, and its timing (-0.776 ns setup, 169
+endpoints; hold -0.184 ns at slow into ``bank0_lo`` A_DIN[33]) was read with
+13 nets partly annotated. The driver buffers went out of the stage on the
+wrong cause (commit 3a873c4); they come back made by the resizer's
+``insert_buffer``, with a net name of their own (eco 5, below).
 
 Eco 4 thus ends with the worst path as routed: the repair at placement
 estimates does not see the detour of a net that it touches, and the stage

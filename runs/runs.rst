@@ -1042,12 +1042,14 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
    * - eco 4c
      - route 4 (copy r9m_nb), repair stage of commit 48a27a9 (balance undone,
        driver buffers), four threads
-     - repair, incremental route (0 markers, 3,417 s); 13 new nets unrouted
-     - not a connected layout
+     - repair, incremental route (0 markers, 3,417 s); the 13 new nets are
+       routed, but named as their buffers, so sign-off's SPEF reader
+       annotated them in part
+     - -0.776 at sign-off, 13 nets partly annotated
      -
      -
      -
-     - 13 open nets
+     - 0 router violations; parasitics check failed on the 13 nets
      - not recorded
      - not recorded
 
