@@ -254,8 +254,8 @@ set before [snapshot]
 # resizer's replace_cell left its parasitics inconsistent, EST-0104 in the
 # repair after it) while that register is after clock_latest. A step
 # is undone where it does not make that register earlier, or where it takes
-# a register below the cell earlier than the tree's earliest register as it
-# was, or than the latest register less clock_spread. Only the late groups
+# a register below the cell earlier than clock_latest less clock_spread.
+# Only the late groups
 # move: on route 4 a balance that let every register after 2.95 ns move took
 # 82 steps, left the latest at 3.051 ns and spread the clock from 0.581 to
 # 0.625 ns, and one held to the earliest register alone stopped at 3.051 ns
@@ -345,7 +345,13 @@ while {$clock_steps < 200} {
         if {$sink_arrival <= $clock_latest} {
             break
         }
-        set floor [expr {min($clock_earliest, [lindex $sinks end 0] - $clock_spread)}]
+        # a register may come as early as clock_spread before the latest
+        # allowed: the requirement bounds the spread (0.6 ns), not the
+        # earliest register, and on route 4 a floor at the tree's earliest
+        # register (2.550 ns) stopped the balance at 3.051 ns, where the
+        # delay cells ahead of the latest register's tap also clock that
+        # tap's early registers
+        set floor [expr {$clock_latest - $clock_spread}]
         foreach cell [clock_delay_cells $pin] {
             set master [[$cell getMaster] getName]
             if {[dict exists $settled [$cell getName]] || ![dict exists $clock_faster $master]} {
