@@ -25,12 +25,25 @@ early: gpl
 
 ci: function fourstate fourstate-fault gpl check-floorplan check-floorplan-fault early
 
-# the sign-off command on the final database, then the project's own checks of it
-# (FINAL=7_eco takes the database repaired after routing, and builds it with eco)
+# the sign-off command on the final database, then the project's own checks of it,
+# then revisions A and B made on that database and signed off the same way
+# (FINAL=7_eco takes the database repaired after routing, and builds it with eco).
+# Every part runs, and the target fails if any part failed.
 FINAL ?= 6_final
 signoff: final $(if $(filter 7_eco,$(FINAL)),eco)
-	signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -D final=$(FINAL) -j $(THREADS) --record --out $(SIGNOFF_OUT)/nfe
-	$(MAKE) clock-report scan-shift FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) CLOCK_STAGE=$(FINAL) SCAN_NETLIST=$(FLOW_BUILD)/$(FINAL).v
+	@status=0; \
+	signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -D final=$(FINAL) -j $(THREADS) --record --out $(SIGNOFF_OUT)/nfe || status=1; \
+	$(MAKE) clock-report scan-shift FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) CLOCK_STAGE=$(FINAL) SCAN_NETLIST=$(FLOW_BUILD)/$(FINAL).v || status=1; \
+	for revision in reva revb; do \
+		if $(MAKE) $$revision-layout BASE_BUILD=$(FLOW_BUILD) BASE_STAGE=$(FINAL) THREADS=$(THREADS); then \
+			signoff run signoff/nfe_$$revision.toml -D build=$(FLOW_BUILD) -D final=$(FINAL) -D copy=build/$${revision}_layout \
+				-j $(THREADS) --record --out $(SIGNOFF_OUT)/nfe_$$revision || status=1; \
+			$(MAKE) scan-shift SCAN_NETLIST=build/$${revision}_layout/7_$$revision.v || status=1; \
+		else \
+			echo "signoff: the layout of $$revision was not made"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # the four-state check must fail on a design whose reset never reaches its flops
 fourstate-fault:

@@ -1,6 +1,8 @@
 # layout of revisions A and B, made from the base's routed database by
 # eco/revision.tcl, which copies the patched logic into it
 BASE_BUILD ?= build/nfe
+# the base's routed stage: 6_final, or 7_eco after the repair on it
+BASE_STAGE ?= 6_final
 
 # the base's RTL, from the working tree or from the commit that BASE_BUILD
 # was built from (route 1: BASE_COMMIT=b37e6af)
@@ -43,8 +45,8 @@ build/%_layout/synth_patched.v: build/%_layout/patched/.patched flow/config.mk f
 # the names that the revision's sign-off configuration reads when given
 # -D copy=build/REV_layout
 define revision_layout
-build/$(1)_layout/7_$(1).odb: build/$(1)_layout/synth_base.v build/$(1)_layout/synth_patched.v $(BASE_BUILD)/6_final.odb eco/revision.tcl $(LATE_COMMON)
-	REVISION=$(1) BASE_BUILD=$(BASE_BUILD) NFE_BUILD=build/$(1)_layout NFE_THREADS=$(THREADS) \
+build/$(1)_layout/7_$(1).odb: build/$(1)_layout/synth_base.v build/$(1)_layout/synth_patched.v $(BASE_BUILD)/$(BASE_STAGE).odb eco/revision.tcl $(LATE_COMMON)
+	REVISION=$(1) BASE_BUILD=$(BASE_BUILD) BASE_STAGE=$(BASE_STAGE) NFE_BUILD=build/$(1)_layout NFE_THREADS=$(THREADS) \
 		$(STAGE_MEMORY) $(OPENROAD_STAGE) eco/revision.tcl > build/$(1)_layout/revision.log 2>&1 \
 		|| { tail -n 30 build/$(1)_layout/revision.log; echo "$$@: failed, see build/$(1)_layout/revision.log"; exit 1; }
 	@grep "^revision:" build/$(1)_layout/revision.log | cut -c1-300
