@@ -1,4 +1,8 @@
-set input $::env(NFE_BUILD)/6_final.odb
+# the routed stage that is repaired (6_final, or a repaired one for a
+# second pass) and the stage written
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
+set input $::env(NFE_BUILD)/$eco_from.odb
 source flow/load.tcl
 source flow/procs.tcl
 
@@ -56,8 +60,8 @@ proc report_state {label} {
     puts "eco: pins over the limit: $counts"
 }
 report_state "before repair, sign-off parasitics"
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/6_eco_setup_before.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical_before.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/${eco_to}_setup_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_to}_electrical_before.rpt
 
 # cells and nets before a change
 # each cell's master and place, each signal net's pins and the shape of its
@@ -440,7 +444,9 @@ global_route -start_incremental
 # such a net at its placement estimate once it touches it. With sign-off's
 # parasitics in force, each gets a buffer at its driver first
 # (buffer_long_nets).
-buffer_long_nets eco_long 0.6
+# (buffer_long_nets). Each pass names its buffers apart: eco_long_*,
+# eco2_long_* and so on.
+buffer_long_nets [string map {7_ ""} $eco_to]_long 0.6
 report_state "after the driver buffers, their nets at placement estimate"
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
@@ -518,7 +524,7 @@ check_placement -verbose
 # nets that the repair tried and gave back (206 on route 1, all within
 # 110 um of a changed cell), and removes their wires. The other changed nets
 # lose theirs afterwards and keep their guides.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_to}_congestion.rpt
 set rerouted [remove_changed_wires $before]
 set tried [changed_kept_wires $before $rerouted]
 puts "eco: [llength $tried] more nets rerouted by the global router"
@@ -530,13 +536,13 @@ if {$spare ni $rerouted} {
 # detailed route
 # the router leaves every net that still has its wire out of its first
 # passes, and later passes reroute only nets at a violation
-set route_arguments [list -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set route_arguments [list -output_drc $reports/${eco_to}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 set start [clock seconds]
 detailed_route {*}$route_arguments
-set markers [route_markers $reports/6_eco_drc.rpt]
+set markers [route_markers $reports/${eco_to}_drc.rpt]
 # the routed database is kept before the antenna rounds, as in the route
 # stage
-write_db $::env(NFE_BUILD)/7_eco_first.odb
+write_db $::env(NFE_BUILD)/${eco_to}_first.odb
 puts "eco: detailed route [expr {[clock seconds] - $start}] s, $markers drc markers, [llength [changed_kept_wires $before $rerouted]] unchanged nets rerouted"
 
 # antennas
@@ -547,9 +553,9 @@ puts "eco: detailed route [expr {[clock seconds] - $start}] s, $markers drc mark
 set diode sg13g2_antennanp
 set diode_width [[[ord::get_db] findMaster $diode] getWidth]
 set rounds 0
-while {[check_antennas -report_file $reports/6_eco_antennas.rpt] && $rounds < 3} {
+while {[check_antennas -report_file $reports/${eco_to}_antennas.rpt] && $rounds < 3} {
     set gates {}
-    set file [open $reports/6_eco_antennas.rpt]
+    set file [open $reports/${eco_to}_antennas.rpt]
     foreach line [split [read $file] "\n"] {
         if {[regexp {^\s+Pin:\s+(\S+)/\S+ } $line -> name]} {
             dict set gates $name 1
@@ -592,10 +598,10 @@ while {[check_antennas -report_file $reports/6_eco_antennas.rpt] && $rounds < 3}
     set round_rerouted [remove_changed_wires $round_before]
     set start [clock seconds]
     detailed_route {*}$route_arguments -no_pin_access
-    set markers [route_markers $reports/6_eco_drc.rpt]
+    set markers [route_markers $reports/${eco_to}_drc.rpt]
     puts "eco: antenna round [incr rounds], detailed route [expr {[clock seconds] - $start}] s, $markers drc markers, [llength [changed_kept_wires $round_before $round_rerouted]] unchanged nets rerouted"
 }
-set antenna_nets [check_antennas -report_file $reports/6_eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $reports/${eco_to}_antennas.rpt]
 puts "eco: $rounds rounds of antenna repair, $markers drc markers, $antenna_nets nets with antenna violations"
 
 # names, as in the final stage
@@ -609,6 +615,6 @@ report_design_area
 estimate_parasitics -global_routing
 report_state "after repair, new nets at global-route estimate"
 
-write_db $::env(NFE_BUILD)/7_eco.odb
-write_def $::env(NFE_BUILD)/7_eco.def
-write_verilog -remove_cells $fillers $::env(NFE_BUILD)/7_eco.v
+write_db $::env(NFE_BUILD)/$eco_to.odb
+write_def $::env(NFE_BUILD)/$eco_to.def
+write_verilog -remove_cells $fillers $::env(NFE_BUILD)/$eco_to.v

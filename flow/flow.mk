@@ -93,19 +93,27 @@ final: route
 	$(call run_stage,$(FLOW_BUILD)/6_final.gds,$(FLOW_BUILD)/6_final.def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/6_final.def -rd gds=$(FLOW_BUILD)/6_final.gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
 
 # repair on the routed database
-# the final database is timed with the sign-off command's own parasitics of
-# it, repaired, and the changed nets routed again (7_eco); its GDS is
-# streamed like the final one. Sign-off then takes -D final=7_eco.
-ECO_PARASITICS = $(FLOW_BUILD)/eco_parasitics
+# a routed stage is timed with the sign-off command's own parasitics of it,
+# which its parasitics check writes into a folder of the stage's own,
+# repaired, and the changed nets routed again; the new stage's GDS is
+# streamed like the final one. eco repairs 6_final into 7_eco, and eco2
+# repairs 7_eco again into 7_eco2, with the parasitics of 7_eco's routes.
+# Sign-off then takes -D final=7_eco or 7_eco2.
+define eco_pass
+	$(call run_stage,$(FLOW_BUILD)/parasitics_$(1)/parasitics/slow_1p08V_125C.spef,$(FLOW_BUILD)/$(1).odb signoff/nfe.toml,\
+		signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -D final=$(1) --only parasitics -j $(THREADS) --out $(FLOW_BUILD)/parasitics_$(1))
+	$(call run_stage,$(FLOW_BUILD)/$(2).odb,$(FLOW_BUILD)/$(1).odb $(FLOW_BUILD)/parasitics_$(1)/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(LATE_COMMON),\
+		ECO_FROM=$(1) ECO_TO=$(2) ECO_SPEF_DIR=$(FLOW_BUILD)/parasitics_$(1)/parasitics $(STAGE_MEMORY) $(OPENROAD_STAGE) flow/eco.tcl)
+	$(call run_stage,$(FLOW_BUILD)/$(2).gds,$(FLOW_BUILD)/$(2).def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/$(2).def -rd gds=$(FLOW_BUILD)/$(2).gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
+endef
 
-.PHONY: eco
+.PHONY: eco eco2
 
 eco: final
-	$(call run_stage,$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef,$(FLOW_BUILD)/6_final.odb signoff/nfe.toml,\
-		signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) --only parasitics -j $(THREADS) --out $(ECO_PARASITICS))
-	$(call run_stage,$(FLOW_BUILD)/7_eco.odb,$(FLOW_BUILD)/6_final.odb $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(LATE_COMMON),\
-		ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(STAGE_MEMORY) $(OPENROAD_STAGE) flow/eco.tcl)
-	$(call run_stage,$(FLOW_BUILD)/7_eco.gds,$(FLOW_BUILD)/7_eco.def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/7_eco.def -rd gds=$(FLOW_BUILD)/7_eco.gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
+	$(call eco_pass,6_final,7_eco)
+
+eco2: eco
+	$(call eco_pass,7_eco,7_eco2)
 
 # clock report of one stage's database at every corner, one corner a session.
 # A routed database is timed with sign-off's SPEF of it, which its

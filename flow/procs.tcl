@@ -224,9 +224,9 @@ proc move_across_rows {} {
 # a net that the router takes round a macro row keeps its detour however
 # repair buffers it at placement estimates, since the resizer estimates a
 # net that it has touched from placement. Each net whose driver is over
-# driver_slew ns of slew at slow, on a path that misses setup or at a pin
-# over the slew limit, gets a sg13g2_buf_8 beside its driver, which then
-# drives that buffer alone. The parasitics in force (a route's or sign-off's)
+# driver_slew ns of slew at slow on a path that misses setup, or that has a
+# pin over the slew or capacitance limit, gets a sg13g2_buf_8 beside its
+# driver, which then drives that buffer alone. The parasitics in force (a route's or sign-off's)
 # decide. The buffer and its net are named apart (prefix_N, prefix_net_N):
 # where a net and an instance share a name, the SPEF reader takes the net's
 # nodes for that instance's pins. Returns the new buffers.
@@ -271,7 +271,7 @@ proc buffer_long_nets {prefix driver_slew} {
     }
     set setup_nets [dict size $long_nets]
     set text [sta::with_output_to_variable output {
-        report_check_types -max_slew -violators -scenes slow
+        report_check_types -max_slew -max_capacitance -violators -scenes slow
     }]
     foreach line [split $output "\n"] {
         if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
@@ -325,6 +325,6 @@ proc buffer_long_nets {prefix driver_slew} {
     if {[llength $buffers] != $index} {
         error "$index driver buffers asked for, [llength $buffers] named ${prefix}_* found"
     }
-    puts "$index buffers at the drivers of long nets ($setup_nets on paths that miss setup, the rest over the slew limit)"
+    puts "$index buffers at the drivers of long nets ($setup_nets on paths that miss setup, the rest over the slew or capacitance limit)"
     return $buffers
 }
