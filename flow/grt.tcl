@@ -152,8 +152,8 @@ report_worst_slack -max -digits 3
 # force (buffer_long_nets): grt 30 read -1.094 ns on a nand3_1 driving
 # 0.226 pF at 3.05 ns of slew round a macro row, which the repair below
 # leaves as it is, since it sees a net that it touches at its placement
-# estimate. The buffers are kept from removal and resizing until the
-# repair has ended.
+# estimate. The buffers are kept from removal and resizing through the
+# setup repair.
 set long_buffers [buffer_long_nets grt_long 0.6]
 foreach inst $long_buffers {
     set_dont_touch [get_cells [$inst getName]]
@@ -176,11 +176,13 @@ repair_timing -setup -setup_margin 0.3
 # sizing and pin swaps alone, which adds no buffer
 remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.3 -sequence sizeup,swap
-repair_timing -hold -hold_margin 0.06
-repair_design -slew_margin 20 -cap_margin 20
+# hold repair inserts ahead of a buffer's loads, and stopped with RSZ-3009
+# at a driver whose only load was a buffer kept from change
 foreach inst $long_buffers {
     unset_dont_touch [get_cells [$inst getName]]
 }
+repair_timing -hold -hold_margin 0.06
+repair_design -slew_margin 20 -cap_margin 20
 puts "grt: [move_across_rows] cells moved across a macro row"
 detailed_placement
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_grt_congestion_repair.rpt
