@@ -15,7 +15,10 @@ STAGE_COMMON = flow/load.tcl flow/layer_rc.tcl flow/nfe.sdc flow/config.mk
 LATE_COMMON = flow/procs.tcl $(STAGE_COMMON)
 
 # a stage reruns only when the content of its inputs changes, whose hash is
-# kept in OUTPUT.sha
+# kept in OUTPUT.sha. Its log is named by its output, with the folders
+# below the build folder in the name and _gds for a GDS, so that a stream
+# does not overwrite the log of the stage that it streams (7_eco.log lost
+# eco 5's antenna rounds so) and each SPEF folder keeps its own
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs
 	@sum=$$(cat $(2) | sha1sum | cut -c1-40); \
@@ -25,7 +28,7 @@ define run_stage
 		echo "$(1): running"; \
 		rm -f $(1).sha; \
 		start=$$(date +%s); \
-		log=$(FLOW_BUILD)/logs/$(notdir $(basename $(1))).log; \
+		log=$(FLOW_BUILD)/logs/$(subst /,_,$(patsubst $(FLOW_BUILD)/%,%,$(basename $(1))))$(if $(filter %.gds,$(1)),_gds).log; \
 		if ! ( $(3) ) > $$log 2>&1; then tail -30 $$log; echo "$(1): failed, see $$log"; exit 1; fi; \
 		echo "$(notdir $(1)) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/logs/runtimes.txt; \
 		echo $$sum > $(1).sha; \
