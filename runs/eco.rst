@@ -295,3 +295,93 @@ The two cells nearest the register are at buf_2, and buf_4 does not make it
 earlier. The two ahead of the tap also clock the tap's other registers,
 which a faster step would bring before the earliest allowed. Going lower
 needs that gate's branch moved up the tap's tree rather than a faster cell.
+
+Eco 5, on route 4
+-----------------
+
+Route 4's final database was repaired again (folder r11, a copy of r9m),
+by the stage of branch r4-s11 (route 4's flow of commit 1bd8acc with the
+repair stage of commit ced619c, whose driver buffers are the steps of
+``buffer_long_nets`` written in the stage), four threads::
+
+   make eco FLOW_BUILD=build/r11 THREADS=4
+
+What changed from eco 4:
+
+* buffers at the drivers of long nets, made by the resizer's
+  ``insert_buffer`` with net names of their own (``buffer_long_nets`` in
+  ``flow/procs.tcl`` now): each net whose driver is over 0.6 ns of slew at
+  slow with sign-off's parasitics, on a path that misses setup or at a pin
+  over the slew limit, gets a sg13g2_buf_8 beside its driver before the
+  repair;
+* new cells get room for three times their width (a buf_8 with room for
+  one was left unplaced in a trial), and a legalization that fails widens
+  the room once;
+* an antenna round whose diodes cannot be placed takes them out again and
+  ends the rounds, instead of stopping the stage;
+* the clock balance may bring a register down to the latest allowed less
+  the spread (2.96 - 0.55 ns), not only to the tree's earliest register.
+
+The stage's own lines (the log of the rounds after the first was lost: the
+GDS stream wrote its log under the same name, which the flow now keeps
+apart)::
+
+   eco: before repair, sign-off parasitics
+   worst slack max -1.133
+   eco: clk_core at slow 2.426 .. 3.051 ns, skew 0.625 ns, after 77 faster steps at delay cells
+   eco: latest register u_cpl_align.al_data[59]$_DFF_PN0_/CLK, delay cells on its path: 4
+   eco: clock balance undone, clk_core at slow 2.550 .. 3.130 ns
+   eco: 31 buffers at the drivers of long nets (21 on paths that miss setup, the rest over the slew limit)
+   eco: after the driver buffers, their nets at placement estimate
+   worst slack max -0.287
+   worst slack min -0.278
+   eco: after repair, changed nets at placement estimate
+   worst slack max -0.325
+   worst slack min 0.051
+   eco: 326 cells new, resized or moved, 638 nets lose their wires
+   eco: 27 more nets rerouted by the global router
+   eco: detailed route 2862 s, 0 drc markers, 387 unchanged nets rerouted
+   eco: 45 cells new, resized or moved, 28 nets lose their wires    (antenna round 1)
+
+The clock balance with the lower floor took 77 steps and still left
+``cpl_align.al_data[59]`` at 3.051 ns, with the spread at 0.625 ns, so it
+was undone: the four delay cells on that register's path are at their
+fastest size either way, and the clock's insertion at slow stays 3.130 ns.
+
+The driver buffers took the worst setup path from -1.133 to -0.287 ns
+before the repair. Sign-off's timing of the first route
+(``7_eco_first``, main's constraints)::
+
+   signoff run signoff/nfe.toml -D build=build/r11 -D final=7_eco_first --only timing -j 4
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      12 of 12 items passed
+   FAIL  slack        38 of 39 items passed
+     fail setup/func/slow_1p08V_125C: -0.40283 ns, u_be_if.u_bs.out_data[69]$_DFF_PN0_/Q
+       to u_cmd_exec.event_id[0]$_DFF_PN0_/D; 43 of 32490 endpoints miss, by 5.413 ns in all
+   FAIL  electrical   15 of 19 items passed
+     capacitance at slow: 4 pins over (worst fanout19838/X 342.6 fF against 300), at typ 1
+
+Hold passes at every corner in both modes, recovery and removal pass, and
+no pin is over the slew limit any more. Against route 4 before repair,
+the endpoints that miss setup fell from 184 to 43 and TNS from -39.3 to
+-5.4 ns. The misses left, by endpoint group::
+
+   u_cmd_exec.event_id           3   -0.403   from u_be_if.u_bs.out_data[69]
+   u_prp_walker.slot_finished    9   -0.344   from u_be_if.u_bs.out_data[69]
+   u_be_if.u_cmd.out_data        4   -0.343   from u_cmd_exec.issue_state[1]
+   u_cmd_exec.slot_waiting       1   -0.296   from u_cmd_exec.issue_write
+   u_cmd_exec.issue_beat        18   -0.237   from cmd_store_lo A_DOUT[17]
+   u_be_if.u_cmd.skid_data       1   -0.171
+   u_cpl_align.al_data           1   -0.109
+   u_cmd_exec.slot_entry         2   -0.106
+   u_prp_walker.work_position    2   -0.063
+   bank3_lo A_ADDR               1   -0.057
+   u_cmd_exec.event_low          1   -0.040
+
+The worst now runs through repair buffers that drive long wires
+(``wire5186`` and ``wire5184``, buf_4 cells driving 208 and 215 fF, 0.43
+and 0.39 ns) and a gate-enable fanout tree, and ``issue_beat`` is the
+command store's read (5.47 ns from the macro's clock) carried about 1 mm
+to its flops. The stage repairs nets that it touches at their placement
+estimate, so a second pass with sign-off's parasitics of this result
+(``make eco2``, ``7_eco`` into ``7_eco2``) is the next step.

@@ -1052,6 +1052,29 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - 0 router violations; parasitics check failed on the 13 nets
      - not recorded
      - not recorded
+   * - eco 5
+     - route 4 (copy r11), repair stage of commit ced619c (driver buffers for
+       long nets, balance undone), four threads
+     - repair with sign-off's parasitics, incremental route (0 markers,
+       2,862 s), antenna rounds, GDS (``eco.rst``)
+     - -0.403 at sign-off (first route, 43 endpoints)
+     - -5.4 at sign-off
+     - met at every corner at sign-off (first route)
+     -
+     - 0 router violations; 4 antenna nets at the flow's check
+     - not recorded
+     - not recorded
+   * - grt 31
+     - cts 32 (r5, copy r11g), global-route stage of commit c5f56dd (driver
+       buffers for long nets with the first route's parasitics), four threads
+     - global route after repair; not detail-routed (overflow)
+     - -0.736 (``issue_state`` to a ``be_if`` gate enable; grt 30: -1.094)
+     - -17.8
+     - -0.025
+     - 6 in 6 gcells after repair, at the mouths as in grt 30
+     - not run
+     - 3,085,224
+     - 63%
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
