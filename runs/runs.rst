@@ -1075,6 +1075,17 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,085,224
      - 63%
+   * - grt 32
+     - cts 32 (r5, copy r11h), grt 31's stage with the buf_8 reset trees of
+       route 4's flow (commit 1bd8acc) put back, four threads
+     - global route after repair; not detail-routed (overflow)
+     - -0.690
+     - -18.3
+     - -0.090
+     - 4 in 4 gcells after repair, at the mouth of channel A (x 1418 um)
+     - not run
+     - 3,104,856
+     - 64%
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
