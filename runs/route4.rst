@@ -126,36 +126,32 @@ slot's clock gate.
 Full sign-off run
 -----------------
 
-``signoff run signoff/nfe.toml -D build=build/r9m -j 4`` (main's
-configuration of commit fa05bda, on the final database before any repair). At the time of writing it had given::
+``signoff run signoff/nfe.toml -D build=build/r9m -j 8 --record`` (main's
+configuration of commit 47e82ab, with the FIFO top bits named by pattern),
+on route 4's final database before any repair, ran to its end in 7,882 s::
 
-   PASS  lock         2 of 2 items passed
-   PASS  design       14 of 14 items passed
-   PASS  size         2 of 2 items passed
-   PASS  structure    7 of 7 items passed
-   PASS  equiv        6 of 6 items passed, 3238 s
-   FAIL  crossings    8 of 10 items passed, 8748 s
-     fail unlisted/func: 1 crossings with no [[crossing]] entry:
-       u_sd_front.u_cmd_fifo.rd_bin[2] (clk_core) to
-       u_sd_front.u_cmd_fifo.u_sync_read_pointer.stage1[2] (clk_sd)
-     fail synchroniser/u_reg_file.ring_ack: u_sd_front.u_rdata_fifo.wr_bin[3],
-       u_sd_front.u_resp_fifo.wr_bin[2]: matches no crossing that an earlier
-       entry has not taken
-   PASS  lvs          11 of 11 items passed, 9276 s
+   SIGNOFF FAIL nfe (not signed off): 26 passed; failed: antenna, slack, electrical;
+     not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_page_cycles=275 bench_mixed_page_cycles=310 synth_cells=52763
+     die_area_um2=4.9777e+06 core_area_um2=4.8786e+06 cell_area_um2=1.9374e+06
+     wire_length_um=9.119e+06 power_mw=113.99 period_ns=7.5 setup_slack_ns=-1.1333
+     hold_slack_ns=-0.074032 timed_endpoints=96193 exceptions=6
+     excepted_endpoints=33862 max_delays_ns=7.5
 
-The top bit of a binary count and of its Gray code are the same register,
-and synthesis keeps one of the two names. This synthesis kept
-``cmd_fifo.rd_bin[2]`` and dropped ``rdata_fifo.wr_bin[3]`` and
-``resp_fifo.wr_bin[2]``, which the list named as route 1's synthesis kept
-them. The crossings are the same; the list was not. The list now names each
-FIFO's top pointer bits by a pattern that takes either name (for example
-``u_sd_front.u_cmd_fifo.rd_*[2]``), ahead of the Gray pointers, and
-crossings alone on the same database then passes::
+It is the first complete run on the current RTL. Passed: lock, design,
+size, structure, equiv, crossings (10 of 10), placement, bench (17 of 17),
+grid, LVS (11 of 11), coverage, routing (6 of 6), macros, power (114 mW on
+the workload at typ), parasitics, corners, gatesim (24 of 24: synthesized
+and final netlists, three random starts and all ones), exceptions, clocks,
+constrained, sdc, IR drop (0.152%, 1.83 mV), rtl, mutants (survivors 1, 6
+and 15, mutant 95 set aside by the command's rule), DRC (3 of 3; the kit's
+SRAMs are black boxes and density was not checked) and goals. Failed:
 
-   signoff run signoff/nfe.toml --only crossings -D build=build/r9m -j 4
-   PASS  crossings    10 of 10 items passed, 87 s
+* antenna: 5 nets, the flow's five (net3498 on Metal3 at wire3501/A, ratio
+  261.82 against 200; net3145 at wire3148/A, 366.94; net11628 at
+  ``lane_data[277]``, 237.59; two more);
+* slack and electrical: as in the timing run above (setup -1.133 ns, hold
+  -0.074 ns at slow, 23 slew and 2 capacitance misses).
 
-The rest of the full run (DRC, routing, antenna, power,
-IR drop, gatesim, mutants, rtl and timing) had not ended. Of the DRC decks,
-five of the extra ones had finished with empty marker databases, and the
-main front-end and back-end decks were still running.
+The run's figures went to ``runs/signoff.csv``, which the run on eco 5
+(``eco.rst``) then overwrote with its own.
