@@ -451,11 +451,22 @@ report_state "after the driver buffers, their nets at placement estimate"
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
-repair_design -slew_margin 10 -cap_margin 10
-report_state "after timing and design repair, changed nets at placement estimate"
+# no repair_design here: the resizer counts an antenna diode as a fanout,
+# and sign-off counts it as capacitance and not as fanout (it passed every
+# fanout of route 4). On route 4 the resizer saw 67 fanout misses where
+# sign-off saw none, and eco 5's repair_design put 91 buffers on 78 nets
+# for them and for 8 capacitance and 3 slew misses at placement estimate.
+# On their routed wires three of those buffers drove 307 to 342 fF, over
+# the 300 fF limit (three of eco 5's four capacitance misses at sign-off),
+# and a second pass on eco 5 left two sg13g2_buf_1 fanout buffers in series
+# on its worst path, 2.2 ns (-1.005 ns at sign-off). Slew and capacitance
+# over the limit are left to the driver buffers above, which read
+# sign-off's parasitics, and to the timing repair, which buffers within the
+# limits.
+report_state "after timing repair, changed nets at placement estimate"
 
-# repair_design sizes its fanout buffers for slew alone, and on route 1 a
-# sg13g2_buf_1 driving 0.155 pF on the reset tree took 1.1 ns from setup.
+# the hold buffers load setup paths too, and on route 1 a sg13g2_buf_1 of
+# repair_design driving 0.155 pF on the reset tree took 1.1 ns from setup.
 # Setup is repaired once more by sizing and pin swaps only, which adds no
 # cell.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap
