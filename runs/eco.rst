@@ -385,3 +385,46 @@ command store's read (5.47 ns from the macro's clock) carried about 1 mm
 to its flops. The stage repairs nets that it touches at their placement
 estimate, so a second pass with sign-off's parasitics of this result
 (``make eco2``, ``7_eco`` into ``7_eco2``) is the next step.
+
+Eco 5's final database and a second pass on it
+-----------------------------------------------
+
+The full sign-off run on eco 5's final database (``7_eco``, after its
+antenna rounds) is in ``signoff_eco5.rst``. Its timing matches the first
+route's: setup -0.398 ns on the same path (43 endpoints, TNS -5.5 ns), hold
+met at every corner in both modes, four pins over the capacitance limit.
+
+A second pass of the stage (commit f6abf6e, ``7_eco`` into ``7_eco2``
+with sign-off's SPEF of ``7_eco``, four threads, started by hand as
+``make eco2`` would) found the worst path as sign-off did and 13 more
+nets for driver buffers (5 on paths that miss setup), repaired, and routed
+its changed nets with 0 markers in 2,538 s::
+
+   eco: before repair, sign-off parasitics
+   worst slack max -0.398
+   worst slack min 0.034
+   eco: pins over the limit: slew 0 capacitance 8 fanout 7
+   eco: 13 buffers at the drivers of long nets (5 on paths that miss setup, the rest over the slew or capacitance limit)
+   eco: 38 cells new, resized or moved, 74 nets lose their wires
+   eco: detailed route 2538 s, 0 drc markers, 53 unchanged nets rerouted
+
+Sign-off's timing of its first route was worse at the worst endpoint::
+
+   signoff run signoff/nfe.toml -D build=build/r11 -D final=7_eco2_first --only timing -j 3
+   FAIL  slack  38 of 39 items passed
+     fail setup/func/slow_1p08V_125C: -1.0051 ns, u_sd_front.u_sd_engine.sdw_valid$_DFFE_PN0P_/Q
+       to u_cpl_align.al_data[93]$_DFF_PN0_/D; 30 of 32490 endpoints miss, by 3.41 ns in all
+   FAIL  electrical  17 of 19 items passed
+     slew at slow: 2 pins over (wire11867/A 2.558 ns, _152766_/Y 2.556 ns, at most 2.507)
+
+Fewer endpoints miss (30 against 43, TNS -3.4 against -5.5 ns), but the
+new worst path runs through two sg13g2_buf_1 fanout buffers in series
+(``fanout19811``, 0.90 ns into 162 fF, and ``fanout19930``, 1.30 ns into
+220 fF). The resizer's repair_design made them for fanout limits that
+only it sees: it counts antenna diodes as fanout, and before this pass it
+reported 7 fanout misses where sign-off reported none (67 on route 4,
+where eco 5's repair_design put 91 buffers on 78 nets). Three of eco 5's
+four capacitance misses at sign-off are such buffers too. The stage
+therefore no longer runs repair_design (commit d172a94); the pass was
+stopped in its antenna rounds, and the repair was made again from route 4
+without it (eco 6).
