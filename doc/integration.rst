@@ -283,6 +283,24 @@ routed database with the sign-off command's SPEF of it. ``clk_sd`` and
      - 1.439
      - 0.326
      - not recorded
+   * - eco 5 (route 4 repaired), routed, sign-off's SPEF
+     - slow
+     - 2.551
+     - 3.128
+     - 0.577
+     - 2.920 to 3.082
+   * - eco 5, as above
+     - typ
+     - 1.635
+     - 2.046
+     - 0.411
+     - 1.874 to 1.999
+   * - eco 5, as above
+     - fast
+     - 1.112
+     - 1.425
+     - 0.313
+     - 1.292 to 1.392
    * - signed-off database
      - every corner
      - to be measured on the signed-off database
@@ -295,7 +313,8 @@ slow corner (*Clock tree*, section Fanout split and SRAM trim). Cts 7, the
 tree that route 2 was built on, ends at 3.039 ns and 0.682 ns at the slow
 corner and fails both. Neither tree has been taken to a delivered layout.
 Route 4's routed tree misses the insertion target at slow by 0.130 ns and
-meets the rest (``runs/route4.rst``).
+meets the rest (``runs/route4.rst``); after the repair on its routed
+database (eco 5) it misses by 0.128 ns (``runs/eco.rst``).
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin (`Port budgets`_). The mean arrival is
@@ -791,27 +810,25 @@ Every open sign-off item stands in ``signoff/pending`` with its figure, and
 the README lists the same under Open items. Those that bear on integration
 are:
 
-* The block is not signed off. Route 1 fails on setup, hold and recovery in
-  shift, on slew, capacitance and fanout, on five antenna nets and on the
-  missing run record (``route1_slack``, ``route1_electrical``,
-  ``route1_antenna``, ``route1_record``). Route 4, on the current RTL,
-  misses setup by 1.113 ns and hold by 0.022 ns at fast after the repair on
-  its routed database, with 19 pins over the slew limit and five nets over
-  the antenna ratio at the flow's check (``grt_setup``, ``route4_hold``,
-  ``route4_electrical``, ``route4_antenna``). Recovery and removal pass in
-  both modes.
-* The routed tree of route 4 has 3.130 ns of insertion delay at slow, over
-  the 3.0 ns limit, and 0.581 ns of skew; typ and fast pass
+* The block is not signed off. The full sign-off run on route 4 fails on
+  setup, hold, slew, capacitance and five antenna nets, with DRC, LVS,
+  routing, gatesim and IR drop passing (``runs/route4.rst``). Eco 5, route 4
+  repaired on its routed database, misses setup by 0.398 ns and meets hold
+  at every corner, with four pins over the capacitance limit and four nets
+  over the antenna ratio (``grt_setup``, ``route4_electrical``,
+  ``route4_antenna``; ``runs/signoff_eco5.rst``). Recovery and removal pass
+  in both modes.
+* The routed tree of eco 5 has 3.128 ns of insertion delay at slow, over
+  the 3.0 ns limit, and 0.577 ns of skew; typ and fast pass
   (``clock_skew``). A top that balances its own clock against the block
   should take the figures of the block that is finally delivered, not
   these.
-* The repair on the routed database has not given a finished database
-  (``eco_stage``), and main's flow as it now stands has not been
-  detail-routed (``routing``).
-* The slot claim keeps +0.069 ns after placement against the 2.0 ns planned
-  for revision A (``slot_claim_slack``).
+* Main's flow as it now stands has not been detail-routed, since its global
+  route leaves overflow at two channel mouths (``routing``).
+* The slot claim keeps +0.258 ns at sign-off on eco 5's first route against
+  the 2.0 ns planned for revision A (``slot_claim_slack``).
 * ``make signoff`` has not run end to end from a clean checkout
   (``make_signoff``), and neither revision has a sign-off run.
 * ``make views`` builds the LEF abstract, Liberty, netlist, SPEF and SDC
   views of a final database. They were built for route 1 only, not for
-  route 3 or route 4.
+  route 3, route 4 or eco 5.

@@ -4,9 +4,9 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 ![Routed layout of route 4](runs/route4.png)
 
-The picture shows route 4 (`runs/route4.rst`), the latest routed database: main's flow of commit c1f920e with the current RTL, built from branch r9m-s9. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner.
+The picture shows route 4 (`runs/route4.rst`): main's flow of commit c1f920e with the current RTL, built from branch r9m-s9. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner. Eco 5, the best routed database, is route 4 repaired on its routed database, with its cells and wires as shown apart from 31 driver buffers and the repair's changes.
 
-**The design is not signed off.** The sign-off command ran in full on route 1 (`runs/signoff_route1.rst`, `SIGNOFF FAIL`, setup -2.20 ns). Route 4 routes with no router violation, and a full run on it was still going at the time of writing: lock, design, size, structure, equiv and LVS pass, and crossings failed on register names that synthesis chose differently for the FIFO pointers; with the names given by pattern, crossings alone passes on route 4. Its sign-off timing after the repair on the routed database (eco 4a, first route) misses setup by 1.113 ns, on a net that routes round the PRP cache row, and hold by 0.022 ns at fast; recovery and removal pass in both modes since the reset ports are timed from their clock's ideal edge. The clock report, which now reads sign-off's SPEF, puts route 4's insertion delay at 3.130 ns at slow, over the 3.0 ns limit. Gatesim passes on route 3. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches whose benches pass on the current RTL, and as layouts on route 1 (and revision A's, without antenna repair, on route 4).
+**The design is not signed off.** The sign-off command ran in full on route 4 (`runs/route4.rst`): SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing, gatesim (24 of 24), crossings, equiv, power (114 mW) and IR drop (0.152%) among them, and antenna (5 nets), slack (setup -1.133 ns, hold -0.074 ns) and electrical failed. The repair on the routed database then put a buffer at the driver of each net that routes round a macro row, and eco 5 (`runs/eco.rst`, `runs/signoff_eco5.rst`) ECO5VERDICT Setup misses by 0.398 ns on 43 endpoints, hold is met at every corner, and four nets break the antenna rule. The clock report puts eco 5's insertion delay at 3.128 ns at slow, over the 3.0 ns limit; skew and the other corners pass. Main's flow as it now stands leaves 4 to 6 overflow units at two channel mouths in global routing, so `make signoff` from a clean checkout does not yet reach a routed database. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches whose benches pass on the current RTL; revision A has a layout on eco 5 and revision B on route 1, and neither is signed off.
 
 **The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Seven units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), the `entry_error` flags of `cmd_exec` (grt 17's worst path), and four changes in `cmd_exec` and `prp_walker` (grt 20's worst paths), with no cycle changed at the ports. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
@@ -14,39 +14,37 @@ The picture shows route 4 (`runs/route4.rst`), the latest routed database: main'
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | current RTL: sign-off on route 4 after repair (eco 4a, first route) -1.113 ns (247 of 32,490 endpoints, TNS -69.9 ns), not met, on `cmd_exec.event_id` to the `note` clock gate through a net round the PRP cache row; route 3 (older RTL) -1.033 ns. After placement -0.322 ns (place 31) and -0.345 ns (place 30, route 4's), met. Route 1: -2.203 ns | eco 4a, place 31, place 30 (`runs/eco.rst`, `runs/runs.rst`), route 3, route 1 |
-| hold, 50 ps uncertainty, fast corner | hold >= 0 | route 4 at sign-off: -0.074 ns at slow (20 endpoints, into the CQ staging macro) and -0.057 ns at fast (66, among them `pcie_rx` port inputs); after the repair (eco 4a) -0.022 ns at fast on 10 scan data pins, met at slow and typ. Route 3: -0.036 ns at fast | route 4, eco 4a, route 3 |
-| recovery and removal in both modes | slack >= 0 | met at sign-off on route 4 after repair and on route 3 (recovery in shift +1.155 ns at slow, through buf_4 reset trees), with the reset ports timed from their clock's ideal edge within the 7.5 ns bound | eco 4a, route 3 (`runs/route3.rst`) |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | eco 5 at sign-off: -0.398 ns (43 of 32,490 endpoints, TNS -5.5 ns), not met, on `be_if.u_bs.out_data[69]` to `cmd_exec.event_id` through repair buffers that drive long routed wires; route 4 before repair -1.133 ns (184 endpoints). After placement -0.322 ns (place 31) and -0.345 ns (place 30, route 4's), met | eco 5 (`runs/eco.rst`, `runs/signoff_eco5.rst`), route 4, place 31, place 30 |
+| hold, 50 ps uncertainty, fast corner | hold >= 0 | met at sign-off on eco 5 at every corner in both modes; route 4 before repair -0.074 ns at slow and -0.057 ns at fast | eco 5, route 4 |
+| recovery and removal in both modes | slack >= 0 | met at sign-off on eco 5 and route 4, with the reset ports timed from their clock's ideal edge within the 7.5 ns bound | eco 5, route 4, route 3 (`runs/route3.rst`) |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | project's clock report with sign-off's SPEF, route 4: 3.130 and 0.581 ns at slow, insertion not met; 2.065 and 0.429 ns at typ and 1.439 and 0.326 ns at fast, met. Route 3: 3.115 and 0.610 ns at slow. The repair stage's clock balance reaches 3.051 and 0.502 ns on route 4 and is undone there, as it costs hold | route 4, route 3 (`runs/route4.rst`, `runs/route3.rst`, `runs/eco.rst`) |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | project's clock report with sign-off's SPEF, eco 5: 3.128 and 0.577 ns at slow, insertion not met; 2.046 and 0.411 ns at typ and 1.425 and 0.313 ns at fast, met. Route 4: 3.130 and 0.581 ns at slow. The repair stage's clock balance stops at 3.051 ns and is undone | eco 5, route 4 (`runs/eco.rst`, `runs/route4.rst`) |
 | outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.3% at floorplan, 64% routed | route 4 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
-| global route without overflow | | none in grt 29 (route 4's base, main's flow of commit c1f920e with the current RTL) and grt 26 (route 3's); 6 units at the channel mouths with main's flow as it now stands (grt 30, buf_4 reset trees), 1 in grt 27; 889 at channel C 170 um (grt 13) | grt 29, grt 30, grt 26 (`runs/runs.rst`, `runs/channels.rst`) |
-| detailed route | no violation, no antenna | route 4: no router violation, five antenna nets at the flow's check after three rounds of diodes; route 3: one antenna net (ratio 209.8 against 200); route 1: five | route 4, route 3, route 1 |
-| static IR drop <= 3% per rail | | 0.083% on VDD and 0.072% on VSS at sign-off, from the feed points of `signoff/power_sources.toml` | route 1 |
+| global route without overflow | | none in grt 29 (route 4's base, main's flow of commit c1f920e with the current RTL); with main's flow as it now stands 6 units at the channel mouths in grt 30 and grt 31 and 4 in grt 32 (buf_8 reset trees put back), so it has not been detail-routed | grt 29 to grt 32 (`runs/runs.rst`) |
+| detailed route | no violation, no antenna | route 4 and eco 5: no router violation, sign-off's routing and DRC checks pass; antenna: 5 nets on route 4 and 4 on eco 5 at sign-off | route 4, eco 5 |
+| static IR drop <= 3% per rail | | 0.152% (1.83 mV) at sign-off on route 4, from the feed points of `signoff/power_sources.toml`; ECO5IR | route 4, eco 5 |
 | about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | 52,709 without synthesis buffers at NUM_TAGS 16 (113,029 with them) | synthesis of the current RTL |
 | 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, current RTL |
 | bench, coverage and mutants | every run passes, 90% of lines and branches | all runs pass; coverage passes; mutants pass with survivors 1, 6 and 15 (mutant 95 set aside by the command's rule) | sign-off function checks on the current RTL (commit b342ab1) |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
-| slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.069 ns after placement, not met; revision A's reserve adds 0.168 ns | place 16, `runs/revisions.rst` |
-| scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlist of route 4 (`scripts/scan_shift.py`) | route 4 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on route 1: 25 checks pass (DRC, LVS, routing, power 109.5 mW, IR drop among them). Route 4: a full run was still going at the time of writing; lock, design, size, structure, equiv and LVS pass; crossings failed on register names and passes alone with the corrected list. Eco 4a's timing run: parasitics and corners pass, slack and electrical fail. Route 3: gatesim passes 24 of 24, placement and routing pass | route 1 (`runs/signoff_route1.rst`), route 4, eco 4a, route 3 |
-| revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch and bench pass on the current RTL and its case fails on the base RTL; function checks passed on commit 0e616ad; on route 1 its layout adds 122 cells, moves none, routes clean and passes equiv and frozen; on route 4 it adds 133 cells, moves none and routes with 0 violations (8 antenna nets, no antenna repair); not signed off | `runs/revisions.rst` |
+| slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.258 ns at sign-off on eco 5's first route, not met; revision A's reserve adds 0.168 ns | eco 5, `runs/revisions.rst` |
+| scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4 and eco 5 (`scripts/scan_shift.py`) | route 4, eco 5 |
+| sign-off | SIGNOFF PASS | route 4: SIGNOFF FAIL, 26 checks passed, antenna, slack and electrical failed. Eco 5: ECO5SIGNOFF | route 4 (`runs/route4.rst`), eco 5 (`runs/signoff_eco5.rst`) |
+| revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 5 its layout adds 135 cells, moves none of 86,297 and routes with 0 violations, with 8 antenna nets (the stage has no antenna repair); on route 1 it passed equiv and frozen; not signed off | `runs/revisions.rst` |
 | revision B (PRP offset check) | as revision A | patch and bench pass on the current RTL and its case fails on the base RTL; function checks passed on commit 0e616ad; on route 1 its layout adds 54 cells, moves none, routes clean and passes equiv and frozen, with -1.121 ns through its new cells at placement estimates; not signed off | `runs/revisions.rst` |
 
 ## Open items
 
-- Setup at sign-off misses by 1.113 ns on route 4 after the repair on its routed database (`grt_setup`). The worst path crosses the PRP cache row on a net that the router takes round the row's end, driven by a nand3_1. The repair at placement estimates does not see that detour once it touches the net. Buffers at the drivers of such nets were tried (eco 4c), but made in the database after the incremental global route had started they stayed unrouted, so the step went out again (`runs/eco.rst`).
-- The repair stage has not ended a run on route 4: its third antenna round could not place three diodes with the other cells locked (DPL-0036), so no `7_eco` database exists (`eco_stage`).
-- Hold misses by 0.022 ns at fast on 10 scan data pins, and 19 pins at slow exceed the slew limit, most of them SRAM data inputs on long nets (`route4_hold`, `route4_electrical`). Five nets of route 4 remain over the antenna ratio at the flow's check (`route4_antenna`).
-- The routed tree's insertion delay at slow is 3.130 ns on route 4, over the 3.0 ns limit; skew (0.581 ns) and the other corners pass (`clock_skew`).
-- Main's flow as it now stands (reset trees left buf_4, reset ports at the ideal edge) left 6 overflow units at the channel mouths in grt 30 and has not been detail-routed; route 4 was built from main's flow of commit c1f920e (`routing`).
-- Sign-off has run in full only on route 1 (`SIGNOFF FAIL`, `route1_*` rows). A full run on route 4 had passed lock, design, size, structure, equiv and LVS and failed crossings (since corrected and passed alone) when this was written; DRC, gatesim, power and IR drop on it had not ended.
-- The slot claim has +0.069 ns after placement against +2.0 ns, and revision A needs 0.47 ns (`slot_claim_slack`).
-- Revision B's new offset check reads a net behind two hold buffers of the base (-1.121 ns at placement estimates on route 1), and its 4 new antenna nets get no diodes. Neither revision has a layout on a signed-off base (`revisions`).
+- Setup at sign-off misses by 0.398 ns on eco 5 (43 endpoints, `grt_setup`). The worst paths run through repair buffers that drive about 0.2 pF of routed wire each and a gate-enable fanout tree, and the command store's read is carried about 1 mm to `cmd_exec.issue_beat`. Buffers at the drivers of nets routed round a macro row took route 4 from -1.133 to -0.398 ns. A second pass on eco 5 read -1.005 ns, through fanout buffers that the resizer made for antenna diodes that it counts as fanout and sign-off does not; the repair no longer runs repair_design, and that repair from route 4 (eco 6) ECO6STATE (`runs/eco.rst`).
+- Four nets of eco 5 break the antenna rule at sign-off (ratios 212.67 to 261.81 against 200), and four pins are over the 300 fF capacitance limit at slow, three of them such fanout buffers (`route4_antenna`, `route4_electrical`).
+- The routed tree's insertion delay at slow is 3.128 ns on eco 5, over the 3.0 ns limit; skew (0.577 ns) and the other corners pass. The repair stage's clock balance stops at 3.051 ns, since the delay cells on the latest register's path are at their fastest; the tree stage has not yet been aimed with margin below the limit (`clock_skew`).
+- Main's flow as it now stands leaves 4 to 6 overflow units at the mouths of channels A and C in global routing (grt 30 to 32), so it has not been detail-routed, and `make signoff` has not been run end to end from a clean checkout; route 4 was built from main's flow of commit c1f920e (`routing`, `make_signoff`).
+- The slot claim has +0.258 ns at sign-off on eco 5's first route, against +2.0 ns; revision A needs 0.47 ns (`slot_claim_slack`).
+- Neither revision has a layout on a signed-off base or a full sign-off run. Revision A's layout on eco 5 leaves 8 antenna nets, since the revision stage has no antenna repair. Revision B's offset check read -1.121 ns at placement estimates on route 1 (`revisions`).
 - Mutants 1, 6 and 15 survive. 6 and 15 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
-- `make signoff` has not been run end to end from a clean checkout, and `v1.0` is not tagged (`make_signoff`).
+- `v1.0` is not tagged.
 
 ## Building and testing
 
@@ -63,8 +61,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks (
 | `make synth`, `floorplan`, `gpl`, `place` | the flow stages; each reruns only when the content of its inputs changed |
 | `make picture` | the placed layout picture |
 | `make cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, and the final database and GDS |
-| `make eco` | sign-off's parasitics of the final database, the repair on the routed database and its GDS (`7_eco`) |
-| `make signoff` | the flow to GDS, the sign-off command on it with `--record`, then the clock report and scan shift of the final database (`FINAL=7_eco` for the repaired one; not yet run end to end) |
+| `make eco`, `eco2` | sign-off's parasitics of the final database, the repair on the routed database and its GDS (`7_eco`); `eco2` repairs `7_eco` again into `7_eco2` |
+| `make signoff` | the flow to GDS, the sign-off command on it with `--record`, the clock report and scan shift of the final database, then revisions A and B made on it and signed off (`FINAL=7_eco` or `7_eco2` for a repaired one; not yet run end to end) |
 | `make clock-report`, `clock-report-fault` | insertion delay and skew at every corner (`CLOCK_STAGE=4_cts` for the clock-tree database), and its planted faults |
 | `make scan-shift`, `scan-shift-fault` | shifts patterns through every scan chain of a netlist (`SCAN_NETLIST=`), and its planted faults |
 | `make power-sources` | writes the IR-drop feed points of `signoff/power_sources.toml` from the placed grid |
@@ -73,7 +71,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks (
 | `make reva-base-fails`, `revb-base-fails` | the revision's new case on the base RTL, which must fail with its own message |
 | `make reva-function`, `revb-function` | the sign-off command's function checks on the patched copy |
 | `make reva-claim-path` | what the admin reserve adds to the slot claim, from synthesis of the base and of revision A |
-| `make reva-layout`, `revb-layout` | the revision's logic copied into the base's routed database (`BASE_BUILD=`, `BASE_COMMIT=`), routed and streamed (`eco/revision.tcl`) |
+| `make reva-layout`, `revb-layout` | the revision's logic copied into the base's routed database (`BASE_BUILD=`, `BASE_STAGE=` 6_final or 7_eco, `BASE_COMMIT=`), routed and streamed (`eco/revision.tcl`) |
 
 Outputs go to `build/` (or `FLOW_BUILD=`), which a checkout does not contain. `THREADS=` sets the thread count of every stage.
 
