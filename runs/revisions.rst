@@ -738,3 +738,31 @@ repair). It gave::
 The run was stopped after that line, to free the machine for the repair of
 route 4, so it has no antenna repair, GDS or sign-off. Revision B was not
 run on route 4.
+
+Revision A on eco 5
+-------------------
+
+``make reva-layout BASE_BUILD=build/r11 BASE_STAGE=7_eco THREADS=4`` (stage
+of commit f95b568, the base's RTL from the working tree) ran the committed
+stage on eco 5, route 4 repaired on its routed database (``eco.rst``), to
+its GDS::
+
+   revision: 66 points changed: {u_slot_mgr.claim_gnt[2]/D} {u_slot_mgr.claim_gnt[1]/D} ...
+   revision: 135 cells added (0 flops), 0 dead cells removed
+   revision: 145 fillers removed, 0 of 86297 placed cells of the base moved
+   revision: 173 touched nets lose their wires, 173 nets without a wire before detailed routing
+   revision: detailed route 2015 s, 0 violations
+   revision: 0 violations, 8 nets with antenna violations after routing
+   revision: 357 pins on new nets, 0 over a slew, capacitance or fanout limit at placement estimate
+
+The revision stage has no antenna repair, so its 8 nets over the ratio
+stand. Sign-off's frozen check of it against eco 5::
+
+   signoff run signoff/nfe_reva.toml -D build=build/r11 -D final=7_eco -D copy=build/reva_layout --only frozen,goals -j 2
+   PASS  frozen       7 of 7 items passed
+   figures: cells_added 135, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 330
+
+Ports, pins, pin order, outline, the clock tree and the TopVia1 and
+TopMetal1 layers are unchanged. The goals check needs the figures of the
+checks that this run left out (bench, size, placement) and could not be
+judged in it. Revision B was not run on eco 5.
