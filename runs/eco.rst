@@ -428,3 +428,50 @@ four capacitance misses at sign-off are such buffers too. The stage
 therefore no longer runs repair_design (commit d172a94); the pass was
 stopped in its antenna rounds, and the repair was made again from route 4
 without it (eco 6).
+
+Eco 6, on route 4
+-----------------
+
+The stage without repair_design (commit d172a94), run on route 4's final
+database again (folder r12, a copy of r9m; started by hand as ``make eco``
+would, four threads, main's constraints), with route 4's sign-off SPEF::
+
+   eco: 31 buffers at the drivers of long nets (21 on paths that miss setup, the rest over the slew limit)
+   eco: after the driver buffers, their nets at placement estimate
+   worst slack max -0.287
+   eco: after timing repair, changed nets at placement estimate
+   worst slack max -0.325
+   worst slack min 0.051
+   eco: 233 new or resized cells, 6975 fillers removed for them, 5 resized cells given back their old size
+   eco: 233 cells new, resized or moved, 467 nets lose their wires
+   eco: 25 more nets rerouted by the global router
+   eco: detailed route 2263 s, 0 drc markers, 183 unchanged nets rerouted
+   eco: 20 cells new, resized or moved, 14 nets lose their wires    (antenna round 1)
+
+It changed 233 cells where eco 5 changed 326; the 93 fewer are the fanout
+buffers of repair_design. Sign-off's timing of its first route::
+
+   signoff run signoff/nfe.toml -D build=build/r12 -D final=7_eco_first --only timing -j 4
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      12 of 12 items passed
+   FAIL  slack        38 of 39 items passed
+     fail setup/func/slow_1p08V_125C: -0.19601 ns, u_cmd_exec.cmd_store_lo.u_macro/A_DOUT[18]
+       to u_cmd_exec.issue_beat[18]$_DFF_PN0_/D; 22 of 32490 endpoints miss, by 1.581 ns in all
+   FAIL  electrical  17 of 19 items passed
+     capacitance at slow: 1 pin over, u_stage_xbar.bank0_hi.u_macro/A_DOUT[24] 65.04 fF (at most 64)
+
+Hold passes at every corner in both modes, and no pin is over the slew
+limit. Against eco 5 the worst setup goes from -0.403 to -0.196 ns, the
+endpoints that miss from 43 to 22 and TNS from -5.4 to -1.6 ns; the
+capacitance misses of the fanout buffers are gone. What misses::
+
+   u_cmd_exec.issue_beat        18   -0.196   from cmd_store_lo A_DOUT
+   u_cpl_align.al_data           1   -0.126   from u_cpl_align.hold_valid
+   bank3_lo A_ADDR               1   -0.069   from u_stage_xbar.grant_r0[1]
+   u_cmd_exec.event_low          1   -0.052   from cmd_store_lo A_DOUT[37]
+   u_cmd_exec.event_id           1   -0.034   from u_be_if.u_bs.out_data[69]
+
+Most of what is left is the command store's read: 5.47 ns from the macro's
+clock at slow, then about 1 mm of wire to the ``issue_beat`` flops, which
+the repair buffers but cannot shorten. The one capacitance miss is an SRAM
+output on a long net; ``buffer_long_nets`` leaves macro drivers alone.
