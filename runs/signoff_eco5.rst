@@ -38,7 +38,7 @@ are black boxes and density was not checked) and goals. Failed:
 * antenna: four nets, all on Metal3 (net3498 at wire3501/A, ratio 261.81
   against 200, the one of route 4's five that eco 5 did not change;
   net19834 at ``lane_data[281]``/D, 212.67; ``_068314_`` at wire4655/A,
-  218.27; and one more).
+  218.27; net5054).
 
 Against route 4's full run (``route4.rst``): setup -1.133 to -0.398 ns and
 184 to 43 endpoints, hold -0.074 to +0.034 ns, 23 slew and 2 capacitance
