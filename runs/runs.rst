@@ -1057,11 +1057,36 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
        long nets, balance undone), four threads
      - repair with sign-off's parasitics, incremental route (0 markers,
        2,862 s), antenna rounds, GDS (``eco.rst``)
-     - -0.403 at sign-off (first route, 43 endpoints)
-     - -5.4 at sign-off
+     - -0.403 at sign-off (first route, 43 endpoints); -0.398 at sign-off
+       on 7_eco, full run SIGNOFF FAIL with 26 checks passed
+       (``signoff_eco5.rst``)
+     - -5.4 at sign-off (first route), -5.5 (7_eco)
+     - met at every corner at sign-off
+     -
+     - 0 router violations; 4 antenna nets at sign-off; DRC passes
+     - not recorded
+     - not recorded
+   * - eco 5, second pass
+     - eco 5's 7_eco (r11), stage of commit f6abf6e (``make eco2`` by hand), four threads
+     - repair with sign-off's parasitics of 7_eco, incremental route (0 markers,
+       2,538 s); stopped in its antenna rounds
+     - -1.005 at sign-off (first route, 30 endpoints; fanout buffers)
+     - -3.4 at sign-off
+     - met at sign-off (first route)
+     -
+     - 0 router violations; 2 slew pins at sign-off
+     - not recorded
+     - not recorded
+   * - eco 6
+     - route 4 (copy r12), stage of commit d172a94 (no repair_design), four
+       threads, started by hand
+     - repair with sign-off's parasitics, incremental route (0 markers,
+       2,263 s), antenna rounds
+     - -0.196 at sign-off (first route, 22 endpoints)
+     - -1.6 at sign-off
      - met at every corner at sign-off (first route)
      -
-     - 0 router violations; 4 antenna nets at the flow's check
+     - 0 router violations; 1 capacitance pin at sign-off
      - not recorded
      - not recorded
    * - grt 31
