@@ -988,11 +988,12 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - grt 29 (r9m), route stage of commit 1bd8acc, eight threads
      - detailed route (6 passes to 0 violations), three antenna rounds (687,
        29 and 5 diodes, 9 jumpers), final; 122 min
-     - see eco 4 and ``route4.rst``
+     - -1.133 at sign-off; full run SIGNOFF FAIL with 26 checks passed
+       (``route4.rst``)
+     - -39.3 at sign-off
+     - -0.074 at sign-off (slow)
      -
-     -
-     -
-     - 0 router violations; 5 antenna nets at the flow's check
+     - 0 router violations; 5 antenna nets at sign-off; DRC passes
      - 3,106,079
      - 64%
    * - place 31
