@@ -475,3 +475,43 @@ Most of what is left is the command store's read: 5.47 ns from the macro's
 clock at slow, then about 1 mm of wire to the ``issue_beat`` flops, which
 the repair buffers but cannot shorten. The one capacitance miss is an SRAM
 output on a long net; ``buffer_long_nets`` leaves macro drivers alone.
+
+Eco 6's final database: its antenna rounds put diodes on 14 nets (round 1)
+and 7 (round 2), each routed with 0 markers (1,476 s and 912 s). Round 3
+could not place its three diodes with the other cells locked, and the
+stage took them out again and ended the rounds, as it now does::
+
+   eco: antenna round 3 could not place its diodes (DPL-0036); its 3 diodes were taken out and the rounds end
+   eco: 2 rounds of antenna repair, 0 drc markers, 3 nets with antenna violations
+   Design area 3110285 um^2 64% utilization.
+
+Its GDS was streamed by hand with the flow's ``flow/stream.py`` (0 errors).
+Sign-off on ``7_eco``::
+
+   signoff run signoff/nfe.toml -D build=build/r12 -D final=7_eco --only timing,antenna,routing -j 6
+   FAIL  antenna      3 nets: net3145 at wire3148/A (ratio 265.13 against 200),
+                      _067087_ at wire4717/A (274.61), net11628 at lane_data[277]/D (234.50), all on Metal3
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  corners      12 of 12 items passed
+   FAIL  slack        38 of 39 items passed
+     fail setup/func/slow_1p08V_125C: -0.21718 ns, u_cmd_exec.cmd_store_lo.u_macro/A_DOUT[17]
+       to u_cmd_exec.issue_beat[17]$_DFF_PN0_/D; 22 of 32490 endpoints miss, by 1.638 ns in all
+   PASS  routing      6 of 6 items passed
+
+Hold, recovery and removal pass at every corner in both modes, and no pin
+is over a slew or capacitance limit. Scan shift on its netlist::
+
+   python3 scripts/scan_shift.py build/r12/7_eco.v
+   SCAN SHIFT PASS: 10 chains, 15130 flops, 3670 shift cycles, 341 s
+
+The clock report with the SPEF of that run (``scripts/clock_report.tcl``,
+one corner a session)::
+
+   slow  2.551 .. 3.128 ns, skew 0.577 ns   FAIL: insertion delay over 3.000 ns
+   typ   1.634 .. 2.042 ns, skew 0.408 ns   PASS
+   fast  1.112 .. 1.418 ns, skew 0.306 ns   PASS
+
+Against eco 5's full run: setup -0.398 to -0.217 ns, 43 to 22 endpoints,
+TNS -5.5 to -1.6 ns; capacitance misses 4 to none; antenna nets 4 to 3.
+DRC, LVS, gatesim and the other checks of a full run were not run on eco 6.
