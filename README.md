@@ -6,7 +6,7 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 The picture shows route 4 (`runs/route4.rst`): main's flow of commit c1f920e with the current RTL, built from branch r9m-s9. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner. Eco 5, the best routed database, is route 4 repaired on its routed database, with its cells and wires as shown apart from 31 driver buffers and the repair's changes.
 
-**The design is not signed off.** The sign-off command ran in full on route 4 (`runs/route4.rst`): SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing, gatesim (24 of 24), crossings, equiv, power (114 mW) and IR drop (0.152%) among them, and antenna (5 nets), slack (setup -1.133 ns, hold -0.074 ns) and electrical failed. The repair on the routed database then put a buffer at the driver of each net that routes round a macro row, its full sign-off run on eco 5 (`runs/eco.rst`, `runs/signoff_eco5.rst`) gives SIGNOFF FAIL with the same 26 checks passed and antenna (4 nets), slack and electrical (4 pins over the capacitance limit) failed. Setup misses by 0.398 ns on 43 endpoints, hold is met at every corner, and no pin is over the slew limit. Eco 6, the same repair without the resizer's design repair, reads -0.196 ns on 22 endpoints at sign-off's timing on its first route, with hold met and one SRAM output 1 fF over its capacitance limit; it has no full run. The clock report puts eco 5's insertion delay at 3.128 ns at slow, over the 3.0 ns limit; skew and the other corners pass. Main's flow as it now stands leaves 4 to 6 overflow units at two channel mouths in global routing, so `make signoff` from a clean checkout does not yet reach a routed database. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches whose benches pass on the current RTL; revision A has a layout on eco 5 and revision B on route 1, and neither is signed off.
+**The design is not signed off.** The sign-off command ran in full on route 4 (`runs/route4.rst`): SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing, gatesim (24 of 24), crossings, equiv, power (114 mW) and IR drop (0.152%) among them, and antenna (5 nets), slack (setup -1.133 ns, hold -0.074 ns) and electrical failed. The repair on the routed database then put a buffer at the driver of each net that routes round a macro row, its full sign-off run on eco 5 (`runs/eco.rst`, `runs/signoff_eco5.rst`) gives SIGNOFF FAIL with the same 26 checks passed and antenna (4 nets), slack and electrical (4 pins over the capacitance limit) failed. Setup misses by 0.398 ns on 43 endpoints, hold is met at every corner, and no pin is over the slew limit. Eco 6, the same repair without the resizer's design repair, is the best database: at sign-off's timing, antenna and routing checks its final database misses setup by 0.217 ns on 22 endpoints, meets hold and every slew and capacitance limit, routes clean and leaves 3 antenna nets; it has no full run. The clock report puts the insertion delay of eco 5 and eco 6 at 3.128 ns at slow, over the 3.0 ns limit; skew and the other corners pass. Main's flow as it now stands leaves 4 to 6 overflow units at two channel mouths in global routing, so `make signoff` from a clean checkout does not yet reach a routed database. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches whose benches pass on the current RTL; revision A has a layout on eco 5 and revision B on route 1, and neither is signed off.
 
 **The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Seven units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), the `entry_error` flags of `cmd_exec` (grt 17's worst path), and four changes in `cmd_exec` and `prp_walker` (grt 20's worst paths), with no cycle changed at the ports. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
@@ -14,8 +14,8 @@ The picture shows route 4 (`runs/route4.rst`): main's flow of commit c1f920e wit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | eco 6 at sign-off's timing on its first route: -0.196 ns (22 endpoints, TNS -1.6 ns), on the command store's read to `cmd_exec.issue_beat`; eco 5 at sign-off: -0.398 ns (43 of 32,490 endpoints, TNS -5.5 ns), not met, on `be_if.u_bs.out_data[69]` to `cmd_exec.event_id` through repair buffers that drive long routed wires; route 4 before repair -1.133 ns (184 endpoints). After placement -0.322 ns (place 31) and -0.345 ns (place 30, route 4's), met | eco 6, eco 5 (`runs/eco.rst`, `runs/signoff_eco5.rst`), route 4, place 31, place 30 |
-| hold, 50 ps uncertainty, fast corner | hold >= 0 | met at sign-off on eco 5 at every corner in both modes; route 4 before repair -0.074 ns at slow and -0.057 ns at fast | eco 5, route 4 |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | eco 6 at sign-off (timing, antenna and routing checks): -0.217 ns (22 endpoints, TNS -1.6 ns), not met, on the command store's read to `cmd_exec.issue_beat`; eco 5 at sign-off: -0.398 ns (43 of 32,490 endpoints, TNS -5.5 ns), not met, on `be_if.u_bs.out_data[69]` to `cmd_exec.event_id` through repair buffers that drive long routed wires; route 4 before repair -1.133 ns (184 endpoints). After placement -0.322 ns (place 31) and -0.345 ns (place 30, route 4's), met | eco 6, eco 5 (`runs/eco.rst`, `runs/signoff_eco5.rst`), route 4, place 31, place 30 |
+| hold, 50 ps uncertainty, fast corner | hold >= 0 | met at sign-off on eco 6 and eco 5 at every corner in both modes; route 4 before repair -0.074 ns at slow and -0.057 ns at fast | eco 6, eco 5, route 4 |
 | recovery and removal in both modes | slack >= 0 | met at sign-off on eco 5 and route 4, with the reset ports timed from their clock's ideal edge within the 7.5 ns bound | eco 5, route 4, route 3 (`runs/route3.rst`) |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
@@ -23,22 +23,22 @@ The picture shows route 4 (`runs/route4.rst`): main's flow of commit c1f920e wit
 | outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.3% at floorplan, 64% routed | route 4 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
 | global route without overflow | | none in grt 29 (route 4's base, main's flow of commit c1f920e with the current RTL); with main's flow as it now stands 6 units at the channel mouths in grt 30 and grt 31 and 4 in grt 32 (buf_8 reset trees put back), so it has not been detail-routed | grt 29 to grt 32 (`runs/runs.rst`) |
-| detailed route | no violation, no antenna | route 4 and eco 5: no router violation, sign-off's routing and DRC checks pass; antenna: 5 nets on route 4 and 4 on eco 5 at sign-off | route 4, eco 5 |
+| detailed route | no violation, no antenna | route 4, eco 5 and eco 6: no router violation, sign-off's routing check passes, and DRC on route 4 and eco 5; antenna: 5 nets on route 4, 4 on eco 5 and 3 on eco 6 at sign-off | route 4, eco 5, eco 6 |
 | static IR drop <= 3% per rail | | 0.152% (1.83 mV) at sign-off on route 4 and on eco 5, from the feed points of `signoff/power_sources.toml` | route 4, eco 5 |
 | about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | 52,709 without synthesis buffers at NUM_TAGS 16 (113,029 with them) | synthesis of the current RTL |
 | 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, current RTL |
 | bench, coverage and mutants | every run passes, 90% of lines and branches | all runs pass; coverage passes; mutants pass with survivors 1, 6 and 15 (mutant 95 set aside by the command's rule) | sign-off function checks on the current RTL (commit b342ab1) |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.258 ns at sign-off on eco 5's first route, not met; revision A's reserve adds 0.168 ns | eco 5, `runs/revisions.rst` |
-| scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4 and eco 5 (`scripts/scan_shift.py`) | route 4, eco 5 |
-| sign-off | SIGNOFF PASS | route 4: SIGNOFF FAIL, 26 checks passed, antenna, slack and electrical failed. Eco 5: SIGNOFF FAIL, 26 checks passed (DRC, LVS, routing, gatesim, IR drop, power 114 mW among them), antenna (4 nets), slack (setup -0.398 ns) and electrical (4 capacitance pins) failed, figures in `runs/signoff.csv`. Eco 6: timing only, setup -0.196 ns on its first route | route 4 (`runs/route4.rst`), eco 5 (`runs/signoff_eco5.rst`) |
+| scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4, eco 5 and eco 6 (`scripts/scan_shift.py`) | route 4, eco 5, eco 6 |
+| sign-off | SIGNOFF PASS | route 4: SIGNOFF FAIL, 26 checks passed, antenna, slack and electrical failed. Eco 5: SIGNOFF FAIL, 26 checks passed (DRC, LVS, routing, gatesim, IR drop, power 114 mW among them), antenna (4 nets), slack (setup -0.398 ns) and electrical (4 capacitance pins) failed, figures in `runs/signoff.csv`. Eco 6: timing, antenna and routing only; setup -0.217 ns, hold and electrical met, 3 antenna nets, routing passes | route 4 (`runs/route4.rst`), eco 5 (`runs/signoff_eco5.rst`) |
 | revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 5 its layout adds 135 cells, moves none of 86,297 and routes with 0 violations, with 8 antenna nets (the stage has no antenna repair); on route 1 it passed equiv and frozen; not signed off | `runs/revisions.rst` |
 | revision B (PRP offset check) | as revision A | patch and bench pass on the current RTL and its case fails on the base RTL; function checks passed on commit 0e616ad; on route 1 its layout adds 54 cells, moves none, routes clean and passes equiv and frozen, with -1.121 ns through its new cells at placement estimates; not signed off | `runs/revisions.rst` |
 
 ## Open items
 
-- Setup at sign-off misses by 0.398 ns on eco 5 (43 endpoints, `grt_setup`). The worst paths run through repair buffers that drive about 0.2 pF of routed wire each and a gate-enable fanout tree, and the command store's read is carried about 1 mm to `cmd_exec.issue_beat`. Buffers at the drivers of nets routed round a macro row took route 4 from -1.133 to -0.398 ns. A second pass on eco 5 read -1.005 ns, through fanout buffers that the resizer made for antenna diodes that it counts as fanout and sign-off does not; the repair no longer runs repair_design, and that repair from route 4 (eco 6) reads -0.196 ns on 22 endpoints on its first route, most of them the command store's read carried about 1 mm to `cmd_exec.issue_beat` (`runs/eco.rst`).
-- Four nets of eco 5 break the antenna rule at sign-off (ratios 212.67 to 261.81 against 200), and four pins are over the 300 fF capacitance limit at slow, three of them such fanout buffers (`route4_antenna`, `route4_electrical`).
+- Setup at sign-off misses by 0.398 ns on eco 5 (43 endpoints, `grt_setup`). The worst paths run through repair buffers that drive about 0.2 pF of routed wire each and a gate-enable fanout tree, and the command store's read is carried about 1 mm to `cmd_exec.issue_beat`. Buffers at the drivers of nets routed round a macro row took route 4 from -1.133 to -0.398 ns. A second pass on eco 5 read -1.005 ns, through fanout buffers that the resizer made for antenna diodes that it counts as fanout and sign-off does not; the repair no longer runs repair_design, and that repair from route 4 (eco 6) reads -0.217 ns on 22 endpoints at sign-off, most of them the command store's read carried about 1 mm to `cmd_exec.issue_beat` (`runs/eco.rst`).
+- Three nets of eco 6 and four of eco 5 break the antenna rule at sign-off (ratios 212.67 to 274.61 against 200), all on Metal3; the repair's diode rounds end where the placer finds no room for a diode with the other cells locked. Eco 6 meets every slew and capacitance limit; eco 5 has four pins over the 300 fF capacitance limit, three of them such fanout buffers (`route4_antenna`, `route4_electrical`).
 - The routed tree's insertion delay at slow is 3.128 ns on eco 5, over the 3.0 ns limit; skew (0.577 ns) and the other corners pass. The repair stage's clock balance stops at 3.051 ns, since the delay cells on the latest register's path are at their fastest; the tree stage has not yet been aimed with margin below the limit (`clock_skew`).
 - Main's flow as it now stands leaves 4 to 6 overflow units at the mouths of channels A and C in global routing (grt 30 to 32), so it has not been detail-routed, and `make signoff` has not been run end to end from a clean checkout; route 4 was built from main's flow of commit c1f920e (`routing`, `make_signoff`).
 - The slot claim has +0.258 ns at sign-off on eco 5's first route, against +2.0 ns; revision A needs 0.47 ns (`slot_claim_slack`).
