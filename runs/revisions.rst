@@ -766,3 +766,31 @@ Ports, pins, pin order, outline, the clock tree and the TopVia1 and
 TopMetal1 layers are unchanged. The goals check needs the figures of the
 checks that this run left out (bench, size, placement) and could not be
 judged in it. Revision B was not run on eco 5.
+
+Revision B on eco 5
+-------------------
+
+``make revb-layout BASE_BUILD=build/r11 BASE_STAGE=7_eco THREADS=3`` (stage
+of commit f95b568) ran the committed stage on eco 5 to its GDS::
+
+   revision: 96 points changed: {u_prp_walker.region_busy[6]/D} ... {u_cmd_exec.note_status[4]/D} ...
+   revision: 2 points of gate copies change with their originals: u_cmd_exec.u_gate_note.u_icg_hi_6/GATE u_cmd_exec.u_gate_note.u_icg_lo_6/GATE
+   revision: group of 19 points (u_prp_walker.region_busy[6]/D ...), 434 gates, 429 sites, 19 points put right by substitution
+   revision: group of 73 points (u_cmd_exec.note_status[4]/D ...), 1277 gates, 480 sites, 0 points put right by substitution: none
+   revision: 2 groups searched in 57 s, 1 substituted, 79 points left to copied cones
+   revision: cells added 226 (8 by repair), cells removed 164, cells moved 0 of 86133, nets rerouted 574, router violations 0, antenna nets 8, new pins over a limit 10
+
+On route 1 the same patch added 54 cells. On the current RTL the 73 points
+of ``cmd_exec``'s note status (whose issue path changed after the freeze)
+found no substitution, so their cones were copied: 226 cells added, over
+the 200-cell goal of its configuration, and 164 removed. Sign-off's
+frozen check against eco 5::
+
+   signoff run signoff/nfe_revb.toml -D build=build/r11 -D final=7_eco -D copy=build/revb_layout --only frozen -j 2
+   PASS  frozen       8 of 8 items passed
+   figures: cells_added 226, cells_removed 164, cells_resized 0, cells_moved 0, nets_rerouted 1152
+
+Ports, pins, pin order, outline, the clock tree and the top layers are
+unchanged and no base cell moved, but the cells_added goal (at most 200)
+would fail. Its 8 antenna nets stand, and 10 new pins are over a limit at
+placement estimate. No other check was run on it.

@@ -6,7 +6,7 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 The picture shows route 4 (`runs/route4.rst`): main's flow of commit c1f920e with the current RTL, built from branch r9m-s9. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner. Eco 5, the best routed database, is route 4 repaired on its routed database, with its cells and wires as shown apart from 31 driver buffers and the repair's changes.
 
-**The design is not signed off.** The sign-off command ran in full on route 4 (`runs/route4.rst`): SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing, gatesim (24 of 24), crossings, equiv, power (114 mW) and IR drop (0.152%) among them, and antenna (5 nets), slack (setup -1.133 ns, hold -0.074 ns) and electrical failed. The repair on the routed database then put a buffer at the driver of each net that routes round a macro row, its full sign-off run on eco 5 (`runs/eco.rst`, `runs/signoff_eco5.rst`) gives SIGNOFF FAIL with the same 26 checks passed and antenna (4 nets), slack and electrical (4 pins over the capacitance limit) failed. Setup misses by 0.398 ns on 43 endpoints, hold is met at every corner, and no pin is over the slew limit. Eco 6, the same repair without the resizer's design repair, is the best database: at sign-off's timing, antenna and routing checks its final database misses setup by 0.217 ns on 22 endpoints, meets hold and every slew and capacitance limit, routes clean and leaves 3 antenna nets; it has no full run. The clock report puts the insertion delay of eco 5 and eco 6 at 3.128 ns at slow, over the 3.0 ns limit; skew and the other corners pass. Main's flow as it now stands leaves 4 to 6 overflow units at two channel mouths in global routing, so `make signoff` from a clean checkout does not yet reach a routed database. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches whose benches pass on the current RTL; revision A has a layout on eco 5 and revision B on route 1, and neither is signed off.
+**The design is not signed off.** The sign-off command ran in full on route 4 (`runs/route4.rst`): SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing, gatesim (24 of 24), crossings, equiv, power (114 mW) and IR drop (0.152%) among them, and antenna (5 nets), slack (setup -1.133 ns, hold -0.074 ns) and electrical failed. The repair on the routed database then put a buffer at the driver of each net that routes round a macro row, its full sign-off run on eco 5 (`runs/eco.rst`, `runs/signoff_eco5.rst`) gives SIGNOFF FAIL with the same 26 checks passed and antenna (4 nets), slack and electrical (4 pins over the capacitance limit) failed. Setup misses by 0.398 ns on 43 endpoints, hold is met at every corner, and no pin is over the slew limit. Eco 6, the same repair without the resizer's design repair, is the best database: at sign-off's timing, antenna and routing checks its final database misses setup by 0.217 ns on 22 endpoints, meets hold and every slew and capacitance limit, routes clean and leaves 3 antenna nets; it has no full run. The clock report puts the insertion delay of eco 5 and eco 6 at 3.128 ns at slow, over the 3.0 ns limit; skew and the other corners pass. Main's flow as it now stands leaves 4 to 6 overflow units at two channel mouths in global routing, so `make signoff` from a clean checkout does not yet reach a routed database. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches whose benches pass on the current RTL; both have layouts on eco 5 (revision B's over its 200-cell goal), and neither is signed off.
 
 **The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Seven units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), the `entry_error` flags of `cmd_exec` (grt 17's worst path), and four changes in `cmd_exec` and `prp_walker` (grt 20's worst paths), with no cycle changed at the ports. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
@@ -33,7 +33,7 @@ The picture shows route 4 (`runs/route4.rst`): main's flow of commit c1f920e wit
 | scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4, eco 5 and eco 6 (`scripts/scan_shift.py`) | route 4, eco 5, eco 6 |
 | sign-off | SIGNOFF PASS | route 4: SIGNOFF FAIL, 26 checks passed, antenna, slack and electrical failed. Eco 5: SIGNOFF FAIL, 26 checks passed (DRC, LVS, routing, gatesim, IR drop, power 114 mW among them), antenna (4 nets), slack (setup -0.398 ns) and electrical (4 capacitance pins) failed, figures in `runs/signoff.csv`. Eco 6: timing, antenna and routing only; setup -0.217 ns, hold and electrical met, 3 antenna nets, routing passes | route 4 (`runs/route4.rst`), eco 5 (`runs/signoff_eco5.rst`) |
 | revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 5 its layout adds 135 cells, moves none of 86,297 and routes with 0 violations, with 8 antenna nets (the stage has no antenna repair); on route 1 it passed equiv and frozen; not signed off | `runs/revisions.rst` |
-| revision B (PRP offset check) | as revision A | patch and bench pass on the current RTL and its case fails on the base RTL; function checks passed on commit 0e616ad; on route 1 its layout adds 54 cells, moves none, routes clean and passes equiv and frozen, with -1.121 ns through its new cells at placement estimates; not signed off | `runs/revisions.rst` |
+| revision B (PRP offset check) | as revision A | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 5 its layout adds 226 cells, over the 200-cell goal (the note-status cones of `cmd_exec` found no substitution and were copied), removes 164, moves none and routes with 0 violations and 8 antenna nets; sign-off's frozen check passes; not signed off | `runs/revisions.rst` |
 
 ## Open items
 
@@ -42,7 +42,7 @@ The picture shows route 4 (`runs/route4.rst`): main's flow of commit c1f920e wit
 - The routed tree's insertion delay at slow is 3.128 ns on eco 5, over the 3.0 ns limit; skew (0.577 ns) and the other corners pass. The repair stage's clock balance stops at 3.051 ns, since the delay cells on the latest register's path are at their fastest; the tree stage has not yet been aimed with margin below the limit (`clock_skew`).
 - Main's flow as it now stands leaves 4 to 6 overflow units at the mouths of channels A and C in global routing (grt 30 to 32), so it has not been detail-routed, and `make signoff` has not been run end to end from a clean checkout; route 4 was built from main's flow of commit c1f920e (`routing`, `make_signoff`).
 - The slot claim has +0.258 ns at sign-off on eco 5's first route, against +2.0 ns; revision A needs 0.47 ns (`slot_claim_slack`).
-- Neither revision has a layout on a signed-off base or a full sign-off run. Revision A's layout on eco 5 leaves 8 antenna nets, since the revision stage has no antenna repair. Revision B's offset check read -1.121 ns at placement estimates on route 1 (`revisions`).
+- Neither revision has a layout on a signed-off base or a full sign-off run. Both layouts on eco 5 leave 8 antenna nets, since the revision stage has no antenna repair, and revision B's adds 226 cells against a goal of 200 (`revisions`).
 - Mutants 1, 6 and 15 survive. 6 and 15 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
 - `v1.0` is not tagged.
 
