@@ -498,6 +498,8 @@ Sign-off on ``7_eco``::
      fail setup/func/slow_1p08V_125C: -0.21718 ns, u_cmd_exec.cmd_store_lo.u_macro/A_DOUT[17]
        to u_cmd_exec.issue_beat[17]$_DFF_PN0_/D; 22 of 32490 endpoints miss, by 1.638 ns in all
    PASS  routing      6 of 6 items passed
+   PASS  exceptions, clocks, constrained, sdc
+   figures: setup_slack_ns=-0.21718 hold_slack_ns=0.03534 wire_length_um=9.1236e+06
 
 Hold, recovery and removal pass at every corner in both modes, and no pin
 is over a slew or capacitance limit. Scan shift on its netlist::

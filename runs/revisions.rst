@@ -781,7 +781,7 @@ of commit f95b568) ran the committed stage on eco 5 to its GDS::
    revision: cells added 226 (8 by repair), cells removed 164, cells moved 0 of 86133, nets rerouted 574, router violations 0, antenna nets 8, new pins over a limit 10
 
 On route 1 the same patch added 54 cells. On the current RTL the 73 points
-of ``cmd_exec``'s note status (whose issue path changed after the freeze)
+of ``cmd_exec``'s note status
 found no substitution, so their cones were copied: 226 cells added, over
 the 200-cell goal of its configuration, and 164 removed. Sign-off's
 frozen check against eco 5::
