@@ -1083,11 +1083,13 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
        threads, started by hand
      - repair with sign-off's parasitics, incremental route (0 markers,
        2,263 s), antenna rounds
-     - -0.196 at sign-off (first route, 22 endpoints)
+     - -0.196 at sign-off (first route, 22 endpoints); -0.217 on 7_eco
+       (timing, antenna and routing checks)
      - -1.6 at sign-off
-     - met at every corner at sign-off (first route)
+     - met at every corner at sign-off (+0.035 on 7_eco)
      -
-     - 0 router violations; 1 capacitance pin at sign-off
+     - 0 router violations; routing passes; 3 antenna nets; electrical
+       passes on 7_eco
      - not recorded
      - not recorded
    * - grt 31
