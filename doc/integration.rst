@@ -301,6 +301,24 @@ routed database with the sign-off command's SPEF of it. ``clk_sd`` and
      - 1.425
      - 0.313
      - 1.292 to 1.392
+   * - eco 6 (route 4 repaired), routed, sign-off's SPEF
+     - slow
+     - 2.551
+     - 3.128
+     - 0.577
+     - 2.920 to 3.082
+   * - eco 6, as above
+     - typ
+     - 1.634
+     - 2.042
+     - 0.408
+     - 1.874 to 1.990
+   * - eco 6, as above
+     - fast
+     - 1.112
+     - 1.418
+     - 0.306
+     - 1.292 to 1.384
    * - signed-off database
      - every corner
      - to be measured on the signed-off database
@@ -816,8 +834,11 @@ are:
   repaired on its routed database, misses setup by 0.398 ns and meets hold
   at every corner, with four pins over the capacitance limit and four nets
   over the antenna ratio (``grt_setup``, ``route4_electrical``,
-  ``route4_antenna``; ``runs/signoff_eco5.rst``). Recovery and removal pass
-  in both modes.
+  ``route4_antenna``; ``runs/signoff_eco5.rst``). Eco 6, the same repair
+  without the resizer's design repair, misses setup by 0.217 ns, meets hold
+  and every slew and capacitance limit and leaves three antenna nets, at
+  sign-off's timing, antenna and routing checks only. Recovery and removal
+  pass in both modes.
 * The routed tree of eco 5 has 3.128 ns of insertion delay at slow, over
   the 3.0 ns limit, and 0.577 ns of skew; typ and fast pass
   (``clock_skew``). A top that balances its own clock against the block
