@@ -28,10 +28,11 @@ ci: function fourstate fourstate-fault gpl check-floorplan check-floorplan-fault
 # the sign-off command on the final database, then the project's own checks of it,
 # then revisions A and B made on that database and signed off the same way
 # (FINAL=7_eco takes the database repaired after routing, and builds it with eco;
-# FINAL=7_eco2 that database repaired a second time, with eco2).
+# FINAL=7_eco2 that database repaired a second time, with eco2; FINAL=7_antenna
+# that one with its last antenna violations lifted, with antenna).
 # Every part runs, and the target fails if any part failed.
 FINAL ?= 6_final
-signoff: final $(if $(filter 7_eco,$(FINAL)),eco) $(if $(filter 7_eco2,$(FINAL)),eco2)
+signoff: final $(if $(filter 7_eco,$(FINAL)),eco) $(if $(filter 7_eco2,$(FINAL)),eco2) $(if $(filter 7_antenna,$(FINAL)),antenna)
 	@status=0; \
 	signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -D final=$(FINAL) -j $(THREADS) --record --out $(SIGNOFF_OUT)/nfe || status=1; \
 	$(MAKE) clock-report scan-shift FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) CLOCK_STAGE=$(FINAL) SCAN_NETLIST=$(FLOW_BUILD)/$(FINAL).v || status=1; \
@@ -39,7 +40,7 @@ signoff: final $(if $(filter 7_eco,$(FINAL)),eco) $(if $(filter 7_eco2,$(FINAL))
 		if $(MAKE) $$revision-layout BASE_BUILD=$(FLOW_BUILD) BASE_STAGE=$(FINAL) THREADS=$(THREADS); then \
 			signoff run signoff/nfe_$$revision.toml -D build=$(FLOW_BUILD) -D final=$(FINAL) -D copy=build/$${revision}_layout \
 				-j $(THREADS) --record --out $(SIGNOFF_OUT)/nfe_$$revision || status=1; \
-			$(MAKE) scan-shift SCAN_NETLIST=build/$${revision}_layout/7_$$revision.v || status=1; \
+			$(MAKE) scan-shift SCAN_NETLIST=build/$${revision}_layout/7_$${revision}_antenna.v || status=1; \
 		else \
 			echo "signoff: the layout of $$revision was not made"; status=1; \
 		fi; \

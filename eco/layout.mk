@@ -41,7 +41,8 @@ build/%_layout/synth_patched.v: build/%_layout/patched/.patched flow/config.mk f
 		> build/$*_layout/synth_patched.log 2>&1 || { tail -n 20 build/$*_layout/synth_patched.log; exit 1; }
 	cp build/$*_layout/synth_patched/$(LAYOUT_NETLIST) $@
 
-# the patch on the routed database, then its GDS as in the final stage, and
+# the patch on the routed database, its last antenna violations lifted, then
+# its GDS as in the final stage, and
 # the names that the revision's sign-off configuration reads when given
 # -D copy=build/REV_layout
 define revision_layout
@@ -51,14 +52,22 @@ build/$(1)_layout/7_$(1).odb: build/$(1)_layout/synth_base.v build/$(1)_layout/s
 		|| { tail -n 30 build/$(1)_layout/revision.log; echo "$$@: failed, see build/$(1)_layout/revision.log"; exit 1; }
 	@grep "^revision:" build/$(1)_layout/revision.log | cut -c1-300
 
-build/$(1)_layout/7_$(1).gds: build/$(1)_layout/7_$(1).odb flow/stream.py
-	klayout -zz -rd def_file=build/$(1)_layout/7_$(1).def -rd gds=$$@ -rd platform=$(PLATFORM_DIR) -r flow/stream.py \
+# the nets that the stage's diode rounds leave over the antenna limit are
+# lifted as in the base's antenna stage, in a session of its own
+build/$(1)_layout/7_$(1)_antenna.odb: build/$(1)_layout/7_$(1).odb flow/antenna.tcl $(LATE_COMMON)
+	NFE_BUILD=build/$(1)_layout NFE_THREADS=$(THREADS) ANTENNA_FROM=7_$(1) ANTENNA_TO=7_$(1)_antenna \
+		$(STAGE_MEMORY) $(OPENROAD_STAGE) flow/antenna.tcl > build/$(1)_layout/antenna.log 2>&1 \
+		|| { tail -n 30 build/$(1)_layout/antenna.log; echo "$$@: failed, see build/$(1)_layout/antenna.log"; exit 1; }
+	@grep "^antenna:" build/$(1)_layout/antenna.log | cut -c1-300
+
+build/$(1)_layout/7_$(1)_antenna.gds: build/$(1)_layout/7_$(1)_antenna.odb flow/stream.py
+	klayout -zz -rd def_file=build/$(1)_layout/7_$(1)_antenna.def -rd gds=$$@ -rd platform=$(PLATFORM_DIR) -r flow/stream.py \
 		> build/$(1)_layout/stream.log 2>&1 || { tail -n 20 build/$(1)_layout/stream.log; exit 1; }
 
-$(1)-layout: build/$(1)_layout/7_$(1).gds
+$(1)-layout: build/$(1)_layout/7_$(1)_antenna.gds
 	sed -E 's#"rtl/#"build/$(1)_layout/patched/rtl/#' design.json > build/$(1)_layout/design.json
-	ln -sf 7_$(1).odb build/$(1)_layout/final.odb
-	ln -sf 7_$(1).gds build/$(1)_layout/final.gds
+	ln -sf 7_$(1)_antenna.odb build/$(1)_layout/final.odb
+	ln -sf 7_$(1)_antenna.gds build/$(1)_layout/final.gds
 	ln -sf synth_patched.v build/$(1)_layout/synth.v
 endef
 $(foreach revision,reva revb,$(eval $(call revision_layout,$(revision))))

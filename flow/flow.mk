@@ -110,7 +110,7 @@ define eco_pass
 	$(call run_stage,$(FLOW_BUILD)/$(2).gds,$(FLOW_BUILD)/$(2).def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/$(2).def -rd gds=$(FLOW_BUILD)/$(2).gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
 endef
 
-.PHONY: eco eco2
+.PHONY: eco eco2 antenna
 
 eco: final
 	$(call eco_pass,6_final,7_eco)
@@ -118,13 +118,21 @@ eco: final
 eco2: eco
 	$(call eco_pass,7_eco,7_eco2)
 
+# the antenna violations that the repairs leave, lifted as jumpers on the
+# second repair's database into 7_antenna (flow/antenna.tcl); sign-off then
+# takes -D final=7_antenna
+antenna: eco2
+	$(call run_stage,$(FLOW_BUILD)/7_antenna.odb,$(FLOW_BUILD)/7_eco2.odb flow/antenna.tcl $(LATE_COMMON),\
+		ANTENNA_FROM=7_eco2 ANTENNA_TO=7_antenna $(STAGE_MEMORY) $(OPENROAD_STAGE) flow/antenna.tcl)
+	$(call run_stage,$(FLOW_BUILD)/7_antenna.gds,$(FLOW_BUILD)/7_antenna.def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/7_antenna.def -rd gds=$(FLOW_BUILD)/7_antenna.gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
+
 # clock report of one stage's database at every corner, one corner a session.
 # A routed database is timed with sign-off's SPEF of it, which its
 # parasitics check writes into a folder of the stage's own.
 CLOCK_STAGE ?= 6_final
 CLOCK_REPORT = openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
 CLOCK_PARASITICS = $(FLOW_BUILD)/parasitics_$(CLOCK_STAGE)
-ROUTED_STAGES = 6_final 7_eco 7_eco2
+ROUTED_STAGES = 6_final 7_eco 7_eco2 7_antenna
 
 clock-parasitics:
 ifneq ($(filter $(CLOCK_STAGE),$(ROUTED_STAGES)),)
