@@ -653,40 +653,180 @@ odb::dbWire_destroy [[$block findNet $spare] getWire]
 # the two nets that it merges (GRT-0703 on route 1).
 global_route -start_incremental
 
-# buffers at the drivers of long nets
-# on route 4 an a22oi_1 drove 0.254 pF at 3.23 ns of slew into bank3_hi's
-# address, a nand2_2 0.298 pF on the paths into cmd_exec.entry_wait_final,
-# and the nand3_1 on the worst path 0.212 pF round the PRP cache row, each
-# to a repair buffer on the far side of a macro row; the repair below sees
-# such a net at its placement estimate once it touches it. With sign-off's
-# parasitics in force, each gets a buffer at its driver first
-# (buffer_long_nets).
-# (buffer_long_nets). Each pass names its buffers apart: eco_long_*,
-# eco2_long_* and so on.
-buffer_long_nets [string map {7_ ""} $eco_to]_long 0.6
-report_state "after the driver buffers, their nets at placement estimate"
+# sizing at sign-off's parasitics
+# The resizer sees each net that it changes at its placement estimate: in
+# eco 7c's pass its repair took the worst slack from -0.129 to -0.277 ns at
+# that estimate, and sign-off then measured -0.164 ns on the repeater chain
+# of buf_2 into bank3_lo's address, which the repair had left. A cell
+# swapped for a larger one of its family keeps its nets and their SPEF, so
+# with ECO_REPAIR=sizing each swap is judged at sign-off's parasitics
+# instead (on eco 7c, wire4678 from buf_2 to buf_4 alone takes that path
+# from -0.164 to -0.010 ns). For the worst endpoint under the margin
+# (ECO_SIZING_MARGIN, 0.05 ns unless given), every cell of its worst path
+# but the endpoint's own, the macros and the clock network is tried at each
+# larger drive of its family. Of the swaps that bring that endpoint to the
+# margin the one that grows its cell least is kept, or else the one that
+# gains it most, provided the worst setup and hold slacks and the setup and
+# hold totals get no worse. An endpoint that no swap improves by 5 ps is
+# left.
+proc family_masters {} {
+    set families {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] eq "CORE" && [regexp {^(sg13g2_.*)_([0-9]+)$} [$master getName] -> family drive]} {
+                dict lappend families $family [list $drive [$master getName]]
+            }
+        }
+    }
+    return $families
+}
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
-# no repair_design here: the resizer counts an antenna diode as a fanout,
-# and sign-off counts it as capacitance and not as fanout (it passed every
-# fanout of route 4). On route 4 the resizer saw 67 fanout misses where
-# sign-off saw none, and eco 5's repair_design put 91 buffers on 78 nets
-# for them and for 8 capacitance and 3 slew misses at placement estimate.
-# On their routed wires three of those buffers drove 307 to 342 fF, over
-# the 300 fF limit (three of eco 5's four capacitance misses at sign-off),
-# and a second pass on eco 5 left two sg13g2_buf_1 fanout buffers in series
-# on its worst path, 2.2 ns (-1.005 ns at sign-off). Slew and capacitance
-# over the limit are left to the driver buffers above, which read
-# sign-off's parasitics, and to the timing repair, which buffers within the
-# limits.
-report_state "after timing repair, changed nets at placement estimate"
+# the worst slack to an endpoint and the cells of that path that sizing may
+# change; the path's points are read before any other timing query, which
+# leaves a path object invalid
+proc path_cells {endpoint} {
+    set path_end [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -group_path_count 1] 0]
+    set slack [get_property $path_end slack]
+    set pins {}
+    foreach point [get_property $path_end points] {
+        lappend pins [get_property $point pin]
+    }
+    set end_cell [get_cells -of_objects [get_pins $endpoint]]
+    set cells {}
+    foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst in $cells || $inst eq [sta::sta_to_db_inst $end_cell] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clocked 1
+            }
+        }
+        if {!$clocked} {
+            lappend cells $inst
+        }
+    }
+    return [list $slack $cells]
+}
 
-# the hold buffers load setup paths too, and on route 1 a sg13g2_buf_1 of
-# repair_design driving 0.155 pF on the reset tree took 1.1 ns from setup.
-# Setup is repaired once more by sizing and pin swaps only, which adds no
-# cell.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap
+proc timing_totals {} {
+    return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+}
+
+proc size_paths {margin} {
+    set families [family_masters]
+    set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+    set left {}
+    set swaps 0
+    while {$swaps < 100} {
+        set endpoint ""
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+            set name [get_full_name [get_property $path_end endpoint]]
+            if {![dict exists $left $name]} {
+                set endpoint $name
+                break
+            }
+        }
+        if {$endpoint eq ""} {
+            break
+        }
+        lassign [path_cells $endpoint] slack cells
+        set before [timing_totals]
+        set need [expr {$margin - $slack}]
+        set best_gain 0.005
+        set best ""
+        set best_area 0
+        foreach inst $cells {
+            set old [[$inst getMaster] getName]
+            if {![regexp {^(sg13g2_.*)_([0-9]+)$} $old -> family drive] || ![dict exists $families $family]} {
+                continue
+            }
+            foreach item [dict get $families $family] {
+                lassign $item other_drive other
+                if {$other_drive <= $drive || $other in $dont_use} {
+                    continue
+                }
+                if {![$inst swapMaster [[ord::get_db] findMaster $other]]} {
+                    continue
+                }
+                set gain [expr {[get_property [get_pins $endpoint] slack_max] - $slack}]
+                set ok 1
+                foreach now [timing_totals] was $before {
+                    if {$now < $was - 1e-13} {
+                        set ok 0
+                    }
+                }
+                $inst swapMaster [[ord::get_db] findMaster $old]
+                # of the swaps that reach the margin the smallest is kept,
+                # since a larger cell needs more room next to it; otherwise
+                # the one that gains most
+                set area [expr {[[[ord::get_db] findMaster $other] getWidth] - [[[ord::get_db] findMaster $old] getWidth]}]
+                if {!$ok || $gain <= 0.005} {
+                    continue
+                }
+                if {$best eq "" || ($gain >= $need && ($best_gain < $need || $area < $best_area)) || ($best_gain < $need && $gain > $best_gain)} {
+                    set best_gain $gain
+                    set best_area $area
+                    set best [list $inst $other $old]
+                }
+            }
+        }
+        if {$best eq ""} {
+            dict set left $endpoint $slack
+            puts [format "eco: sizing leaves %s at %.3f ns" $endpoint $slack]
+            continue
+        }
+        lassign $best inst other old
+        $inst swapMaster [[ord::get_db] findMaster $other]
+        incr swaps
+        puts [format "eco: sizing %s from %s to %s, %s %.3f to %.3f ns" [$inst getName] $old $other $endpoint $slack [expr {$slack + $best_gain}]]
+    }
+    puts "eco: sizing made $swaps swaps, [dict size $left] endpoints left under the $margin ns margin"
+}
+
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "resizer"}]
+if {$eco_repair eq "sizing"} {
+    size_paths [expr {[info exists ::env(ECO_SIZING_MARGIN)] ? $::env(ECO_SIZING_MARGIN) : 0.05}]
+    report_state "after sizing, sign-off parasitics"
+} elseif {$eco_repair eq "resizer"} {
+    # buffers at the drivers of long nets
+    # on route 4 an a22oi_1 drove 0.254 pF at 3.23 ns of slew into bank3_hi's
+    # address, a nand2_2 0.298 pF on the paths into cmd_exec.entry_wait_final,
+    # and the nand3_1 on the worst path 0.212 pF round the PRP cache row, each
+    # to a repair buffer on the far side of a macro row; the repair below sees
+    # such a net at its placement estimate once it touches it. With sign-off's
+    # parasitics in force, each gets a buffer at its driver first
+    # (buffer_long_nets). Each pass names its buffers apart: eco_long_*,
+    # eco2_long_* and so on.
+    buffer_long_nets [string map {7_ ""} $eco_to]_long 0.6
+    report_state "after the driver buffers, their nets at placement estimate"
+
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.05
+    # no repair_design here: the resizer counts an antenna diode as a fanout,
+    # and sign-off counts it as capacitance and not as fanout (it passed every
+    # fanout of route 4). On route 4 the resizer saw 67 fanout misses where
+    # sign-off saw none, and eco 5's repair_design put 91 buffers on 78 nets
+    # for them and for 8 capacitance and 3 slew misses at placement estimate.
+    # On their routed wires three of those buffers drove 307 to 342 fF, over
+    # the 300 fF limit (three of eco 5's four capacitance misses at sign-off),
+    # and a second pass on eco 5 left two sg13g2_buf_1 fanout buffers in series
+    # on its worst path, 2.2 ns (-1.005 ns at sign-off). Slew and capacitance
+    # over the limit are left to the driver buffers above, which read
+    # sign-off's parasitics, and to the timing repair, which buffers within the
+    # limits.
+    report_state "after timing repair, changed nets at placement estimate"
+
+    # the hold buffers load setup paths too, and on route 1 a sg13g2_buf_1 of
+    # repair_design driving 0.155 pF on the reset tree took 1.1 ns from setup.
+    # Setup is repaired once more by sizing and pin swaps only, which adds no
+    # cell.
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap
+} else {
+    error "eco: ECO_REPAIR is resizer or sizing, not $eco_repair"
+}
 
 # legalization
 # the fillers stay where no new or resized cell goes, every unchanged cell

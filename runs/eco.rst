@@ -711,3 +711,44 @@ Against eco 6's full run: setup -0.217 to -0.164 ns and 22 to 3 endpoints,
 insertion delay at slow 3.128 to 3.020 ns, hold +0.035 to +0.010 ns, one
 more antenna net (four). The figures in ``runs/signoff.csv`` are eco 6's,
 from its ``--record``; this run did not record.
+
+Antenna stage on eco 7c (folder r16)
+------------------------------------
+
+The four nets that eco 7c leaves over the antenna rule all break it on
+Metal3, and each island (the wire that reaches the gate through Metal3 and
+the layers below it) is a Metal3 run of 129 to 438 um. Reading the routed
+wire of ``net3145`` shows why no diode round helped: its gate
+``wire3148/A`` sits at x = 1818 um, the island runs west from it on Metal3
+for about 420 um, and the six diodes of the earlier rounds, near x = 1850
+um, join the net only through Metal4, above the island. Most of each run
+crosses rows that hold no cells at all (the channels and the macros'
+halos; along ``net11628``'s 204 um run in the row at y = 786.24 um there is
+no instance and no row), so a diode cannot be put under the wire either.
+
+``flow/antenna.tcl`` (commit 0daf8f7) therefore moves the run two layers
+up, as a jumper: each global-route guide of the island on the violated
+layer that spans more than three gcells goes to Metal5 (the same
+direction), the gcells where the run meets the rest of the net keep their
+Metal3 guide and gain the vias to Metal5, the net loses its wire, and the
+detailed router routes it again inside the new guides. The run then joins
+the gate only on Metal5, when the whole net, and the driver's diffusion
+with it, is connected. (``repair_antennas -jumper_only`` was tried first,
+on the same database: it inserts jumpers only on nets without detailed
+routes, and with the four wires removed its global-route model saw one
+violation and changed no guide.) The stage's lines, from 7_eco2 of eco 7c
+(four threads)::
+
+   antenna: 7_eco2 has 4 nets over the antenna limit
+   antenna: round 1, net3145 at wire3148/A: Metal3 island 419.3 um in 17 boxes, 2 guides, 424.8 um of guide lifted two layers
+   antenna: round 1, _067087_ at wire4717/A: Metal3 island 437.8 um in 40 boxes, 6 guides, 388.8 um of guide lifted two layers
+   antenna: round 1, net11628 at u_stage_xbar.lane_data\[277\]$_DFF_PN0_/D: Metal3 island 246.3 um in 10 boxes, 4 guides, 244.8 um of guide lifted two layers
+   antenna: round 1, u_cq_writer.input_word0\[1\] at hold19815/A: Metal3 island 128.9 um in 3 boxes, 2 guides, 115.2 um of guide lifted two layers
+   antenna: round 1, 4 nets routed again in 1984 s, 0 drc markers, 0 nets over the antenna limit
+   antenna: 1 rounds, 0 drc markers, 0 nets with antenna violations
+
+The router's first pass left 197 markers round the rerouted nets, its
+second 1 (a Metal3 short) and its third none; total wire length went from
+9,124,670 to 9,124,590 um. No cell was added or moved. The GDS was
+streamed with ``flow/stream.py`` (0 errors) and ``runs/antenna.png`` is its
+picture.

@@ -1132,6 +1132,20 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - 0 router violations; 4 antenna nets; clock 3.020 ns at slow
      - not recorded
      - not recorded
+   * - antenna 1
+     - eco 7c's 7_eco2 (copy r16), antenna stage of commit 0daf8f7 (the
+       runs over the limit lifted to Metal5 through their guides), four
+       threads
+     - the four nets over the antenna limit routed again (0 markers after
+       three router passes, 1,984 s)
+     - see ``runs/eco.rst``
+     - see ``runs/eco.rst``
+     - see ``runs/eco.rst``
+     -
+     - 0 router violations; 0 antenna nets in the stage's check; no cell
+       added or moved
+     - not recorded
+     - not recorded
    * - grt 31
      - cts 32 (r5, copy r11g), global-route stage of commit c5f56dd (driver
        buffers for long nets with the first route's parasitics), four threads
