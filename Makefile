@@ -30,7 +30,9 @@ ci: function fourstate fourstate-fault gpl check-floorplan check-floorplan-fault
 # (FINAL=7_eco takes the database repaired after routing, and builds it with eco;
 # FINAL=7_eco2 that database repaired a second time, with eco2; FINAL=7_antenna
 # that one with its last antenna violations lifted, with antenna).
-# Every part runs, and the target fails if any part failed.
+# Every part runs, and the target fails if any part failed. Only the base's
+# run records: a revision's level is nfe too, and its --record would write
+# its figures over the base's in runs/signoff.csv.
 FINAL ?= 6_final
 signoff: final $(if $(filter 7_eco,$(FINAL)),eco) $(if $(filter 7_eco2,$(FINAL)),eco2) $(if $(filter 7_antenna,$(FINAL)),antenna)
 	@status=0; \
@@ -39,7 +41,7 @@ signoff: final $(if $(filter 7_eco,$(FINAL)),eco) $(if $(filter 7_eco2,$(FINAL))
 	for revision in reva revb; do \
 		if $(MAKE) $$revision-layout BASE_BUILD=$(FLOW_BUILD) BASE_STAGE=$(FINAL) THREADS=$(THREADS); then \
 			signoff run signoff/nfe_$$revision.toml -D build=$(FLOW_BUILD) -D final=$(FINAL) -D copy=build/$${revision}_layout \
-				-j $(THREADS) --record --out $(SIGNOFF_OUT)/nfe_$$revision || status=1; \
+				-j $(THREADS) --out $(SIGNOFF_OUT)/nfe_$$revision || status=1; \
 			$(MAKE) scan-shift SCAN_NETLIST=build/$${revision}_layout/7_$${revision}_antenna.v || status=1; \
 		else \
 			echo "signoff: the layout of $$revision was not made"; status=1; \

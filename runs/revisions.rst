@@ -841,3 +841,46 @@ repair on the routed base, and a kept diode must lie within 10 um of a cell
 of its net. That version has not been run. Neither revision has a layout
 on eco 7c, and neither has a sign-off run on any base of the current RTL
 beyond the frozen checks on eco 5.
+
+The same stage (commit 4896d1e, kept diodes within 10 um) was run again on
+eco 7c, by hand from a copy of the stage's script, side by side::
+
+   revision A: detailed route 1604 s, 0 violations
+   revision A: antenna round 1 could not place its diodes (DPL-0036); tried again with more room
+   revision A: antenna round 1 could not place all its diodes (DPL-0036); 4 of 7 taken out
+   revision B: detailed route 1671 s, 0 violations
+   revision B: antenna round 1 could not place all its diodes (DPL-0036); 9 of 15 taken out
+
+Both stopped again in ``GuideProcessor::coverPins`` (signal 6, an index
+out of range in a pin's access points), this time with no cell moved: the
+diodes kept from a round whose ``repair_antennas`` had failed never had
+their nets' guides made again, so their pins lay outside them. A failed
+round now takes all its diodes out and ends the rounds (commit 0daf8f7),
+and the nets left over the limit go to the antenna stage
+(``flow/antenna.tcl``, ``runs/eco.rst``), which each revision's layout now
+runs after the revision stage, in a session of its own.
+
+Revisions A and B on eco 7c's antenna stage
+-------------------------------------------
+
+``make reva-layout BASE_BUILD=build/r16 BASE_STAGE=7_antenna THREADS=4``
+and the same for revision B (stages of commit 0daf8f7), side by side::
+
+   revision A: 135 cells added (0 flops), 0 dead cells removed
+   revision A: 145 fillers removed, 0 of 86189 placed cells of the base moved
+   revision A: detailed route 1771 s, 0 violations
+   revision A: antenna round 1, 3 diodes on 2 nets, detailed route 837 s, 0 violations
+   revision A: cells added 138 (0 by repair), cells removed 0, cells moved 0 of 86189, nets rerouted 173, router violations 0, antenna nets 0, new pins over a limit 0
+   antenna: 7_reva has 0 nets over the antenna limit
+   revision B: 284 fillers removed, 0 of 86025 placed cells of the base moved
+   revision B: detailed route 1929 s, 0 violations
+   revision B: antenna round 1, 13 diodes on 6 nets, detailed route 912 s, 0 violations
+   revision B: antenna round 2, 1 diodes on 1 nets, detailed route 929 s, 0 violations
+   revision B: cells added 240 (8 by repair), cells removed 164, cells moved 0 of 86025, nets rerouted 574, router violations 0, antenna nets 0, new pins over a limit 10
+   antenna: 7_revb has 0 nets over the antenna limit
+
+Both revisions route with no violation and no antenna net, and move no
+cell of the base. Revision A adds 138 cells (135 and three diodes), within
+its goal of 200; revision B adds 240 (the copied cones, 8 repair buffers
+and 14 diodes), over it. Revision B's 10 pins over a limit are its own
+count at the placement estimate.
