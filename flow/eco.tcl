@@ -167,7 +167,8 @@ proc changed_kept_wires {before rerouted} {
 # fillers are indexed by row and by 10 um of x. The filler in a window
 # around a point is removed, the window growing up to the given reach (um)
 # until the filler in it is three times the width asked for. Returns the
-# fillers removed, or -1 where the largest window holds too little.
+# fillers removed, or -1 where the largest window holds too little; with
+# look_only set nothing is removed.
 proc index_fillers {} {
     set ::fillers_at {}
     foreach inst [$::block getInsts] {
@@ -178,7 +179,7 @@ proc index_fillers {} {
     }
 }
 
-proc clear_filler {x y width {limit 96}} {
+proc clear_filler {x y width {limit 96} {look_only 0}} {
     set first_row [[lindex [$::block getRows] 0] getBBox]
     set row_height [$first_row dy]
     set row_y [expr {[$first_row yMin] + ($y - [$first_row yMin]) / $row_height * $row_height}]
@@ -211,6 +212,9 @@ proc clear_filler {x y width {limit 96}} {
     }
     if {$free < 3 * $width && $reach < 96000} {
         return -1
+    }
+    if {$look_only} {
+        return [expr {[llength $found] / 2}]
     }
     foreach {key inst} $found {
         dict set ::fillers_at $key [lsearch -all -inline -not -exact [dict get $::fillers_at $key] $inst]
@@ -663,7 +667,7 @@ global_route -start_incremental
 # instead (on eco 7c, wire4678 from buf_2 to buf_4 alone takes that path
 # from -0.164 to -0.010 ns). For the worst endpoint under the margin
 # (ECO_SIZING_MARGIN, 0.05 ns unless given), every cell of its worst path
-# but the endpoint's own, the macros and the clock network is tried at each
+# but the macros and the clock network is tried at each
 # larger drive of its family. Of the swaps that bring that endpoint to the
 # margin the one that grows its cell least is kept, or else the one that
 # gains it most, provided the worst setup and hold slacks and the setup and
@@ -691,11 +695,10 @@ proc path_cells {endpoint} {
     foreach point [get_property $path_end points] {
         lappend pins [get_property $point pin]
     }
-    set end_cell [get_cells -of_objects [get_pins $endpoint]]
     set cells {}
     foreach pin $pins {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {$inst in $cells || $inst eq [sta::sta_to_db_inst $end_cell] || [[$inst getMaster] getType] ne "CORE"} {
+        if {$inst in $cells || [[$inst getMaster] getType] ne "CORE"} {
             continue
         }
         set clocked 0
@@ -716,6 +719,7 @@ proc timing_totals {} {
 }
 
 proc size_paths {margin} {
+    index_fillers
     set families [family_masters]
     set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
     set left {}
@@ -747,6 +751,16 @@ proc size_paths {margin} {
                 lassign $item other_drive other
                 if {$other_drive <= $drive || $other in $dont_use} {
                     continue
+                }
+                # a cell that grows needs the room that the legalization
+                # below gives it (within 24 um), or it gets its old size
+                # back: eco 7c's wire4671 to buf_8 found none there
+                set other_width [[[ord::get_db] findMaster $other] getWidth]
+                if {$other_width > [[$inst getMaster] getWidth]} {
+                    lassign [$inst getLocation] x y
+                    if {[clear_filler $x $y $other_width 24 1] < 0} {
+                        continue
+                    }
                 }
                 if {![$inst swapMaster [[ord::get_db] findMaster $other]]} {
                     continue

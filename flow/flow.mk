@@ -106,11 +106,11 @@ define eco_pass
 	$(call run_stage,$(FLOW_BUILD)/parasitics_$(1)/parasitics/slow_1p08V_125C.spef,$(FLOW_BUILD)/$(1).odb signoff/nfe.toml,\
 		signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -D final=$(1) --only parasitics -j $(THREADS) --out $(FLOW_BUILD)/parasitics_$(1))
 	$(call run_stage,$(FLOW_BUILD)/$(2).odb,$(FLOW_BUILD)/$(1).odb $(FLOW_BUILD)/parasitics_$(1)/parasitics/slow_1p08V_125C.spef flow/eco.tcl $(LATE_COMMON),\
-		ECO_FROM=$(1) ECO_TO=$(2) ECO_SPEF_DIR=$(FLOW_BUILD)/parasitics_$(1)/parasitics $(STAGE_MEMORY) $(OPENROAD_STAGE) flow/eco.tcl)
+		$(3) ECO_FROM=$(1) ECO_TO=$(2) ECO_SPEF_DIR=$(FLOW_BUILD)/parasitics_$(1)/parasitics $(STAGE_MEMORY) $(OPENROAD_STAGE) flow/eco.tcl)
 	$(call run_stage,$(FLOW_BUILD)/$(2).gds,$(FLOW_BUILD)/$(2).def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/$(2).def -rd gds=$(FLOW_BUILD)/$(2).gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
 endef
 
-.PHONY: eco eco2 antenna
+.PHONY: eco eco2 antenna eco3 antenna3
 
 eco: final
 	$(call eco_pass,6_final,7_eco)
@@ -118,13 +118,25 @@ eco: final
 eco2: eco
 	$(call eco_pass,7_eco,7_eco2)
 
-# the antenna violations that the repairs leave, lifted as jumpers on the
-# second repair's database into 7_antenna (flow/antenna.tcl); sign-off then
-# takes -D final=7_antenna
+# the antenna violations that a repair leaves, lifted as jumpers
+# (flow/antenna.tcl): 7_eco2 into 7_antenna, and 7_eco3 into 7_antenna3
+define antenna_pass
+	$(call run_stage,$(FLOW_BUILD)/$(2).odb,$(FLOW_BUILD)/$(1).odb flow/antenna.tcl $(LATE_COMMON),\
+		ANTENNA_FROM=$(1) ANTENNA_TO=$(2) $(STAGE_MEMORY) $(OPENROAD_STAGE) flow/antenna.tcl)
+	$(call run_stage,$(FLOW_BUILD)/$(2).gds,$(FLOW_BUILD)/$(2).def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/$(2).def -rd gds=$(FLOW_BUILD)/$(2).gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
+endef
+
 antenna: eco2
-	$(call run_stage,$(FLOW_BUILD)/7_antenna.odb,$(FLOW_BUILD)/7_eco2.odb flow/antenna.tcl $(LATE_COMMON),\
-		ANTENNA_FROM=7_eco2 ANTENNA_TO=7_antenna $(STAGE_MEMORY) $(OPENROAD_STAGE) flow/antenna.tcl)
-	$(call run_stage,$(FLOW_BUILD)/7_antenna.gds,$(FLOW_BUILD)/7_antenna.def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/7_antenna.def -rd gds=$(FLOW_BUILD)/7_antenna.gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
+	$(call antenna_pass,7_eco2,7_antenna)
+
+# a third repair, by sizing alone at sign-off's parasitics (ECO_REPAIR=sizing
+# in flow/eco.tcl), on 7_antenna, and its antenna violations lifted in turn;
+# sign-off then takes -D final=7_antenna3
+eco3: antenna
+	$(call eco_pass,7_antenna,7_eco3,ECO_REPAIR=sizing)
+
+antenna3: eco3
+	$(call antenna_pass,7_eco3,7_antenna3)
 
 # clock report of one stage's database at every corner, one corner a session.
 # A routed database is timed with sign-off's SPEF of it, which its
@@ -132,7 +144,7 @@ antenna: eco2
 CLOCK_STAGE ?= 6_final
 CLOCK_REPORT = openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
 CLOCK_PARASITICS = $(FLOW_BUILD)/parasitics_$(CLOCK_STAGE)
-ROUTED_STAGES = 6_final 7_eco 7_eco2 7_antenna
+ROUTED_STAGES = 6_final 7_eco 7_eco2 7_antenna 7_eco3 7_antenna3
 
 clock-parasitics:
 ifneq ($(filter $(CLOCK_STAGE),$(ROUTED_STAGES)),)
