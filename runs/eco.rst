@@ -752,3 +752,107 @@ second 1 (a Metal3 short) and its third none; total wire length went from
 9,124,670 to 9,124,590 um. No cell was added or moved. The GDS was
 streamed with ``flow/stream.py`` (0 errors) and ``runs/antenna.png`` is its
 picture.
+
+Eco 8: sizing at sign-off's parasitics (folder r17)
+----------------------------------------------------
+
+Eco 7c's antenna stage (7_antenna, folder r16) keeps eco 7c's setup misses:
+its full run gives -0.164 ns on bank3_lo's address, -0.115 ns on
+``cpl_align.al_data[95]`` and -0.009 ns on ``cmd_exec.event_low[30]``. The
+first path crosses the die through thirteen ``buf_2`` repeaters
+(``wire4666`` to ``wire4678``, two of them driving 107 and 125 fF); the
+second has ``wire3110``, a ``buf_4``, driving 257 fF at 0.41 ns of slew
+into ``wire3109`` (0.556 ns). The resizer's repair in eco 7c's pass had
+these paths in hand, but it sees each net that it changes at its placement
+estimate, and its own figure went from -0.129 to -0.277 ns while it worked.
+
+The repair stage's sizing mode (``ECO_REPAIR=sizing``, commits 96130fc and
+c9203a9) swaps a cell for a larger one of its family and judges each swap
+in the same session at sign-off's parasitics, which a swap leaves in place.
+Its timing of 7_antenna matches sign-off to the picosecond (-0.1638 ns on
+bank3_lo ``A_ADDR[4]``). Its first try took ``wire4671`` from ``buf_2`` to
+``buf_8`` (+0.050 ns), and the legalization found no room for it within
+24 um and gave it its old size, so after routing the path would have
+missed as before; it was stopped before its route and the sizing now takes
+only swaps that the legalization's room rule can place. The run,
+``ECO_REPAIR=sizing ... ECO_FROM=7_antenna ECO_TO=7_eco3``, four threads::
+
+   eco: u_cmd_exec.cmd_store_lo.u_macro clock earlier by 0.000 ns (needs 0.059, room 0.128)
+   eco: clock balance undone, clk_core at slow 2.551 .. 3.020 ns
+   eco: sizing _095479_ from sg13g2_inv_2 to sg13g2_inv_8, u_stage_xbar.bank3_lo.u_macro/A_ADDR[4] -0.164 to -0.008 ns
+   eco: sizing wire3110 from sg13g2_buf_4 to sg13g2_buf_8, u_cpl_align.al_data[95]$_DFF_PN0_/D -0.115 to 0.090 ns
+   eco: sizing leaves u_cmd_exec.event_low[30]$_DFF_PN0_/D at -0.009 ns
+   eco: sizing _143297_ from sg13g2_a21oi_1 to sg13g2_a21oi_2, u_stage_xbar.bank3_lo.u_macro/A_ADDR[4] -0.008 to 0.141 ns
+   eco: sizing made 8 swaps, 3 endpoints left under the 0.05 ns margin
+   eco: after sizing, sign-off parasitics  (worst slack max -0.009, hold unchanged)
+   eco: 8 new or resized cells, 129 fillers removed for them, 0 resized cells given back their old size
+   eco: 8 cells new, resized or moved, 22 nets lose their wires
+   eco: 129 more nets rerouted by the global router
+   eco: detailed route 2197 s, 0 drc markers, 7 unchanged nets rerouted
+   eco: antenna round 1, detailed route 1091 s, 0 drc markers, 3 unchanged nets rerouted
+   eco: 1 rounds of antenna repair, 0 drc markers, 0 nets with antenna violations
+
+The other five swaps raise endpoints between 0 and the margin (for
+example ``cmd_exec.xfer_id[1]`` from ``sdfrbpq_1`` to ``sdfrbpq_2``). No
+swap gains ``event_low[30]`` 5 ps: its path is the command store's read
+(5.49 ns from the macro's clock at slow) through two ``buf_16``, a
+``mux2_2`` (the largest of its family) and a ``buf_16``, and the macro's
+clock can be made earlier only in steps larger than its input paths'
+room. The antenna stage after it (7_eco3 to 7_antenna3) found no net over
+the limit; the GDS was streamed with 0 errors.
+
+Sign-off of the antenna stage and of eco 8
+------------------------------------------
+
+A full run on 7_antenna (``signoff run signoff/nfe.toml -D build=build/r16
+-D final=7_antenna -j 6 --record --out build/signoff/r16_full``) ran beside
+the two revisions' full runs and eco 8's repair. The machine's memory (47
+GB) ended it and revision A's run after 2 h (kernel: out of memory, two
+``python3`` of about 8.5 GB each), so it has no verdict and recorded
+nothing. What it had reported::
+
+   PASS  lock, design, size, structure, placement, equiv
+   PASS  antenna      1 of 1 items passed, 1404 s
+   PASS  grid, parasitics, electrical (19 of 19), corners
+   FAIL  slack        38 of 39 items passed, 1720 s
+         fail setup/func/slow_1p08V_125C: -0.1637 ns, u_stage_xbar.grant_r0[1]$_DFF_PN1_/Q to
+         u_stage_xbar.bank3_lo.u_macro/A_ADDR[4]; 3 of 32490 endpoints miss, by 0.2874 ns in all
+   PASS  crossings, lvs (11 of 11), macros, power, bench, coverage, exceptions,
+         clocks, constrained, sdc, routing (6 of 6, 7285 s)
+   not run: drc, gatesim, ir, mutants, rtl, goals
+
+Antenna passes, and the setup miss is eco 7c's, to the tenth of a
+picosecond. Hold passes at every corner in both modes. The clock report
+with this run's SPEF gives 3.020 ns and 0.469 ns at slow (FAIL, insertion
+over 3.0 ns), 1.998 and 0.364 ns at typ and 1.417 and 0.305 ns at fast,
+as on eco 7c. Scan shift passes through all ten chains of its netlist
+(15,130 flops, 3,670 shift cycles).
+
+Eco 8's full run (``-D build=build/r17 -D final=7_antenna3 -j 6
+--record``) started after that; its antenna check passes (1935 s). The
+project's timing of 7_antenna3, read with that run's SPEF in an OpenROAD
+session as the repair stage reads it::
+
+   wns -0.004 ns: u_prp_walker.slot_finished[30] (-0.004) and
+   u_cmd_exec.issue_beat[18] (-0.004); event_low[30] +0.002 ns,
+   event_id[0] +0.005 ns
+
+The sizing had left ``slot_finished[30]`` at +0.040 ns and ``issue_beat[18]``
+at +0.013 ns; the global router's reroute of 129 nets round the changed
+cells, and the antenna round, moved them by 44 and 17 ps. ``issue_beat[18]``
+is the command store's read: 5.527 ns from the macro's clock to
+``A_DOUT[18]`` at slow, then five ``buf_16`` and a 286 fF net to the flop.
+
+Eco 9 (folder r18) runs the same sizing on 7_antenna3 with eco 8's SPEF::
+
+   eco: u_cmd_exec.cmd_store_lo.u_macro clock earlier by 0.000 ns (needs 0.054, room 0.129)
+   eco: sizing fanout5182 from sg13g2_buf_2 to sg13g2_buf_4, u_prp_walker.slot_finished[30]$_DFFE_PN0P_/D -0.004 to 0.168 ns
+   eco: sizing leaves u_cmd_exec.issue_beat[18]$_DFF_PN0_/D at -0.004 ns
+   eco: sizing made 4 swaps, 3 endpoints left under the 0.05 ns margin
+   eco: 4 new or resized cells, 70 fillers removed for them, 0 resized cells given back their old size
+
+No swap gains ``issue_beat[18]`` 5 ps, and the macro's clock has no single
+step between 0.054 and 0.129 ns on its tap's path (two ``dlygate4sd3_1``,
+whose next size is 0.3 ns faster, a ``buf_2`` and a ``buf_4``). A step of
+two swaps (one delay cell faster, another slower) would fit, and the
+balance does not try it yet.

@@ -1146,6 +1146,33 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
        added or moved
      - not recorded
      - not recorded
+   * - eco 8
+     - antenna 1's 7_antenna (copy r17), repair stage of commit c9203a9 in
+       its sizing mode (ECO_REPAIR=sizing), four threads; a first try of
+       commit 96130fc was stopped before its route (its largest swap got
+       its old size back for want of room)
+     - 8 cells resized at sign-off's parasitics, incremental route (0
+       markers, 2,197 s), one antenna round (0 markers), then the antenna
+       stage (no net over the limit)
+     - -0.004 (2 endpoints) in the project's timing with its sign-off SPEF;
+       sign-off's own check not finished
+     - -0.008
+     - see ``runs/eco.rst``
+     -
+     - 0 router violations; antenna passes at sign-off
+     - not recorded
+     - not recorded
+   * - eco 9
+     - eco 8's 7_antenna3 (copy r18), the same stage and mode, four threads
+     - 4 cells resized at sign-off's parasitics; route running when this
+       was written
+     - not timed after routing
+     - not timed
+     - not timed
+     -
+     - see ``runs/eco.rst``
+     - not recorded
+     - not recorded
    * - grt 31
      - cts 32 (r5, copy r11g), global-route stage of commit c5f56dd (driver
        buffers for long nets with the first route's parasitics), four threads

@@ -2,11 +2,11 @@
 
 NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controller in IHP SG13G2 at 133 MHz. In NVMe mode it takes PCIe transaction-layer packets on 128-bit streams, fetches commands from the host's admin queue and four I/O queue pairs, moves data between host memory and 32 staging slots of 512 bytes, and exchanges the slots with the flash back end. In SD mode block commands from the SD link layer cross asynchronous FIFOs onto the same slots. The block is one flat level, `nfe`, with 13 SRAM macros.
 
-![Routed layout of eco 7](runs/eco7.png)
+![Routed layout of eco 7c after its antenna stage](runs/antenna.png)
 
-The picture shows eco 7 (`runs/eco.rst`): route 4, main's flow of commit c1f920e with the current RTL built from branch r9m-s9 (`runs/route4.rst`), repaired twice on its routed database by the repair stage of this repository (eco 6, then eco 7). The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner. Eco 7c, the best routed database, is the same pass as eco 7 with the repair stage's room rules mended, and looks the same at this scale.
+The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`): route 4, main's flow of commit c1f920e with the current RTL built from branch r9m-s9 (`runs/route4.rst`), repaired twice on its routed database by the repair stage of this repository (eco 6, then eco 7c), with the four nets left over the antenna rule lifted to Metal5. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner. Eco 8, which resizes cells on that database, looks the same at this scale.
 
-**The design is not signed off.** Full sign-off runs: route 4 (SIGNOFF FAIL, 26 checks passed), eco 5 (26 passed) and eco 6 (`runs/signoff_eco6.rst`, `--record`): SIGNOFF FAIL with 27 checks passed, DRC, LVS, routing, gatesim (24 of 24), crossings, equiv, electrical, power (114 mW) and IR drop (0.152%) among them, and antenna (3 nets) and slack (setup -0.217 ns on 22 endpoints) failed. Eco 7 repaired eco 6 once more, with a clock balance at the tap roots and the command store's clock moved for its read path: setup -0.164 ns on 3 endpoints at sign-off, 5 antenna nets, insertion delay 3.105 ns at slow; its full run was ended by the machine's memory after its slack check. Eco 7c, the same pass with the room rules mended, is the best database: its full run (without `--record`) gives SIGNOFF FAIL with 28 checks passed, DRC, LVS, routing, electrical, gatesim (24 of 24), equiv, power (114 mW) and IR drop (0.152%) among them, and antenna (4 nets) and slack (setup -0.164 ns on 3 endpoints; hold met, +0.010 ns at fast) failed. The clock report puts its insertion delay at 3.020 ns at slow, over the 3.0 ns limit (eco 6: 3.128 ns); skew (0.469 ns) and the other corners pass. Main's flow as it now stands leaves 4 to 6 overflow units at two channel mouths in global routing, so `make signoff` from a clean checkout does not yet reach a routed database. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B exist as patches whose benches pass on the current RTL; both have layouts on eco 5 (revision B's over its 200-cell goal); on eco 7c both routed with 0 violations and then stopped in the router during their new diode rounds (`runs/revisions.rst`), and neither is signed off.
+**The design is not signed off.** The antenna stage (`flow/antenna.tcl`) lifts the wires that break the antenna rule to Metal5 as jumpers, through their global-route guides, where no diode has room: on eco 7c it took the four nets over the limit to none, with 0 router markers. Its full sign-off run (`7_antenna`, `-j 6`, `--record`) was ended by the machine's memory, together with revision A's, after 24 of its checks had run: 23 passed (antenna, LVS, routing, electrical 19 of 19, equiv, bench, coverage, power, crossings and clocks among them) and only slack failed, with eco 7c's setup miss of -0.164 ns on 3 endpoints; DRC, gatesim, IR drop, mutants, rtl and goals did not run on it (eco 7c's own full run passed them). Nothing was recorded, so `runs/signoff.csv` still holds eco 6's figures. Eco 8 (`7_antenna3`) resizes cells on those paths, judging each swap at sign-off's parasitics: with its own sign-off extraction the project's timing of it gives -0.004 ns on two endpoints, which its reroute moved, and its full sign-off run was still going when this was written (`runs/eco.rst`). The clock report puts the insertion delay at 3.020 ns at slow on both, over the 3.0 ns limit; skew (0.469 ns) and the other corners pass. Main's flow as it now stands leaves 4 to 6 overflow units at two channel mouths in global routing, so `make signoff` from a clean checkout does not yet reach a routed database. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B both route on `7_antenna` with 0 violations and 0 antenna nets; revision B adds 240 cells against its goal of 200 and its full run fails electrical, parasitics, crossings and slack; revision A's full run was ended by the machine's memory after its frozen check passed; neither is signed off (`runs/revisions.rst`).
 
 **The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Seven units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), the `entry_error` flags of `cmd_exec` (grt 17's worst path), and four changes in `cmd_exec` and `prp_walker` (grt 20's worst paths), with no cycle changed at the ports. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
@@ -14,35 +14,35 @@ The picture shows eco 7 (`runs/eco.rst`): route 4, main's flow of commit c1f920e
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | eco 7c and eco 7 at sign-off: -0.164 ns (3 of 32,490 endpoints, TNS -0.29 ns), not met, on `stage_xbar.grant_r0[1]` to bank3_lo `A_ADDR[4]`, `cpl_align.hold_valid` to `al_data[95]` and the command store's read to `cmd_exec.event_low[30]`; eco 6 (full run): -0.217 ns (22 endpoints), not met, mostly the command store's read to `cmd_exec.issue_beat`; eco 5: -0.398 ns; route 4 before repair -1.133 ns. After placement -0.322 ns (place 31) and -0.345 ns (place 30, route 4's), met | eco 7c, eco 7, eco 6 (`runs/eco.rst`, `runs/signoff_eco6.rst`), eco 5, route 4, place 31, place 30 |
-| hold, 50 ps uncertainty, fast corner | hold >= 0 | met at sign-off on eco 7 (+0.016 ns), eco 6 (+0.035 ns) and eco 5 at every corner in both modes; met on eco 7c at every corner in both modes (+0.010 ns at fast); route 4 before repair -0.074 ns at slow and -0.057 ns at fast | eco 7c, eco 7, eco 6, eco 5, route 4 |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | eco 7c and its antenna stage at sign-off: -0.164 ns (3 of 32,490 endpoints, TNS -0.29 ns), not met, on `stage_xbar.grant_r0[1]` to bank3_lo `A_ADDR[4]`, `cpl_align.hold_valid` to `al_data[95]` and the command store's read to `cmd_exec.event_low[30]`. Eco 8, sized at sign-off's parasitics: -0.004 ns on two endpoints in the project's timing with its sign-off extraction (`prp_walker.slot_finished[30]`, `cmd_exec.issue_beat[18]`), not met; sign-off's slack check of it not finished. Eco 6 (full run): -0.217 ns (22 endpoints); eco 5: -0.398 ns; route 4 before repair -1.133 ns. After placement -0.322 ns (place 31) and -0.345 ns (place 30, route 4's), met | eco 8, antenna stage, eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5, route 4, place 31, place 30 |
+| hold, 50 ps uncertainty, fast corner | hold >= 0 | met at sign-off at every corner in both modes on eco 7c (+0.010 ns at fast) and its antenna stage, eco 7 (+0.016 ns), eco 6 (+0.035 ns) and eco 5; route 4 before repair -0.074 ns at slow and -0.057 ns at fast | antenna stage, eco 7c, eco 7, eco 6, eco 5, route 4 |
 | recovery and removal in both modes | slack >= 0 | met at sign-off on eco 5 and route 4, with the reset ports timed from their clock's ideal edge within the 7.5 ns bound | eco 5, route 4, route 3 (`runs/route3.rst`) |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | project's clock report with sign-off's SPEF, eco 7c: 3.020 and 0.469 ns at slow, insertion not met; 1.998 and 0.364 ns at typ and 1.417 and 0.305 ns at fast, met. Eco 7: 3.105 ns at slow; eco 6 and eco 5: 3.128 and 0.577 ns; route 4: 3.130 ns. Three attempts in the repair stage; what is left is channel C's high tap, whose path from the trunk's spur C has no delay cell (`clock_skew`) | eco 7c, eco 7, eco 6, route 4 (`runs/eco.rst`) |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | project's clock report with sign-off's SPEF, eco 7c and its antenna stage: 3.020 and 0.469 ns at slow, insertion not met; 1.998 and 0.364 ns at typ and 1.417 and 0.305 ns at fast, met. Eco 7: 3.105 ns at slow; eco 6 and eco 5: 3.128 and 0.577 ns; route 4: 3.130 ns. Three attempts in the repair stage; 184 registers of many taps lie between 3.000 and 3.020 ns, and channel C's high tap, whose path from the trunk's spur C has no delay cell, sets the latest (`clock_skew`) | antenna stage, eco 7c, eco 7, eco 6, route 4 (`runs/eco.rst`) |
 | outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.3% at floorplan, 64% routed | route 4 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
 | global route without overflow | | none in grt 29 (route 4's base, main's flow of commit c1f920e with the current RTL); with main's flow as it now stands 6 units at the channel mouths in grt 30 and grt 31 and 4 in grt 32 (buf_8 reset trees put back), so it has not been detail-routed | grt 29 to grt 32 (`runs/runs.rst`) |
-| detailed route | no violation, no antenna | route 4, eco 5, eco 6, eco 7 and eco 7c: no router violation, sign-off's routing check passes, and DRC on route 4, eco 5, eco 6 and eco 7c; antenna at sign-off: 5 nets on route 4, 4 on eco 5, 3 on eco 6, 5 on eco 7 and 4 on eco 7c, where the diodes found no room in rows full to one- and two-site fillers | route 4, eco 5, eco 6, eco 7, eco 7c |
+| detailed route | no violation, no antenna | route 4, eco 5, eco 6, eco 7, eco 7c, its antenna stage and eco 8: no router violation; sign-off's routing check passes on all of them and DRC on route 4, eco 5, eco 6 and eco 7c; antenna at sign-off: met on eco 7c's antenna stage and on eco 8 (the stage lifts the wires over the limit to Metal5), 4 nets on eco 7c, 5 on eco 7, 3 on eco 6, 4 on eco 5 and 5 on route 4 | antenna stage, eco 8, eco 7c, eco 7, eco 6, eco 5, route 4 |
 | static IR drop <= 3% per rail | | 0.152% (1.83 mV) at sign-off on route 4 and on eco 5, from the feed points of `signoff/power_sources.toml` | route 4, eco 5 |
 | about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | 52,709 without synthesis buffers at NUM_TAGS 16 (113,029 with them) | synthesis of the current RTL |
 | 4 KB page in at most 280 cycles | `bench_page_cycles` <= 280 | 275 (host write 274, host read 275), mixed 310 | workload run, current RTL |
 | bench, coverage and mutants | every run passes, 90% of lines and branches | all runs pass; coverage passes; mutants pass with survivors 1, 6 and 15 (mutant 95 set aside by the command's rule) | sign-off function checks on the current RTL (commit b342ab1) |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.258 ns at sign-off on eco 5's first route, not met; revision A's reserve adds 0.168 ns | eco 5, `runs/revisions.rst` |
-| scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4, eco 5, eco 6, eco 7 and eco 7c (`scripts/scan_shift.py`) | route 4, eco 5, eco 6, eco 7, eco 7c |
-| sign-off | SIGNOFF PASS | eco 7c: SIGNOFF FAIL, 28 checks passed (DRC, LVS, routing, electrical, gatesim, IR drop and power among them), antenna (4 nets) and slack (setup -0.164 ns) failed; run without `--record`. Eco 6: SIGNOFF FAIL, 27 checks passed (DRC, LVS, routing, gatesim, electrical, IR drop, power 114 mW among them), antenna (3 nets) and slack (setup -0.217 ns) failed, figures in `runs/signoff.csv`. Eco 7: stopped by the machine's memory after 13 checks passed, with antenna and slack failed. Eco 5 and route 4: 26 checks passed | eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5 (`runs/signoff_eco5.rst`), route 4 (`runs/route4.rst`) |
-| revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 5 its layout adds 135 cells, moves none of 86,297 and routes with 0 violations, with 8 antenna nets (the stage has no antenna repair); on route 1 it passed equiv and frozen; not signed off; on eco 6 it added 135 cells, moved none and left 7 antenna nets when its first diode round found no room for one diode; on eco 7c it routed with 0 violations and stopped in the router during its diode round | `runs/revisions.rst` |
-| revision B (PRP offset check) | as revision A | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 5 its layout adds 226 cells, over the 200-cell goal (the note-status cones of `cmd_exec` found no substitution and were copied), removes 164, moves none and routes with 0 violations and 8 antenna nets; sign-off's frozen check passes; not signed off; on eco 7c it routed with 0 violations and stopped in the router during its diode round | `runs/revisions.rst` |
+| scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4, eco 5, eco 6, eco 7, eco 7c and its antenna stage (`scripts/scan_shift.py`) | route 4, eco 5, eco 6, eco 7, eco 7c, antenna stage |
+| sign-off | SIGNOFF PASS | eco 7c's antenna stage: 23 checks passed (antenna, LVS, routing, electrical, equiv, power, bench, coverage among them) and slack failed (setup -0.164 ns) before the machine's memory ended the run; DRC, gatesim, IR drop, mutants, rtl and goals did not run. Eco 7c: SIGNOFF FAIL, 28 checks passed (DRC, LVS, routing, electrical, gatesim, IR drop and power among them), antenna (4 nets) and slack (setup -0.164 ns) failed; run without `--record`. Eco 6: SIGNOFF FAIL, 27 checks passed, antenna (3 nets) and slack (setup -0.217 ns) failed, figures in `runs/signoff.csv`. Eco 8: full run not finished | antenna stage, eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5 (`runs/signoff_eco5.rst`), route 4 (`runs/route4.rst`) |
+| revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 7c's antenna stage its layout adds 138 cells (three of them diodes), moves none of 86,189 and routes with 0 violations and 0 antenna nets; its full run passed lock, design, size, structure and frozen and was then ended by the machine's memory; not signed off | `runs/revisions.rst` |
+| revision B (PRP offset check) | as revision A | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 7c's antenna stage its layout adds 240 cells, over the 200-cell goal (copied note-status cones of `cmd_exec`, 8 repair buffers, 14 diodes), removes 164, moves none and routes with 0 violations and 0 antenna nets; its full run (stopped after 14 checks to free memory) passes equiv, LVS and frozen and fails electrical (12 pins, the worst on its own cells), parasitics (6 nets with no or partial parasitics), crossings (one unlisted crossing) and slack (setup -2.484 ns into `prp_walker.list_offset_bad`, hold -0.123 ns); not signed off | `runs/revisions.rst` |
 
 ## Open items
 
-- Setup at sign-off misses by 0.164 ns on eco 7c and on eco 7 (3 endpoints, TNS -0.29 ns, `grt_setup`): the address of bank3_lo from `stage_xbar.grant_r0[1]`, `cpl_align.al_data[95]` and one command-store read. Eco 7's second repair met the command store's read to `cmd_exec.issue_beat`, eco 6's worst (-0.217 ns on 22 endpoints), by moving that macro's clock 0.124 ns earlier. Buffers at the drivers of nets routed round a macro row took route 4 from -1.133 to -0.398 ns (eco 5), and leaving out the resizer's design repair, which counts antenna diodes as fanout, gave eco 6 (`runs/eco.rst`).
-- Four nets of eco 7c, five of eco 7 and three of eco 6 break the antenna rule at sign-off (ratios 234.50 to 274.61 against 200 on eco 6's three, all on Metal3). The diodes for wire3148 and wire4717 find no room: their rows hold only one- and two-site fillers within 30 um, and a retry with the logic cells within 20 um free to move did not place them either. A diode placed along the net's wire away from the gate has not been tried. Eco 6, eco 7 and eco 7c meet every slew and capacitance limit (`route4_antenna`, `route4_electrical`).
-- The routed tree's insertion delay at slow is 3.020 ns on eco 7c, over the 3.0 ns limit; skew (0.469 ns) and the other corners pass. The third attempt, a balance at the tap roots, took it from 3.128 ns; the earlier two had counted an antenna diode on a clock net as a sink. What is left is channel C's high tap, whose path has no delay cell: the trunk's spur C of five `buf_16` and a gated tree, which the tree stage has to shorten (`clock_skew`).
+- Setup at sign-off misses by 0.164 ns on eco 7c and its antenna stage (3 endpoints, TNS -0.29 ns, `grt_setup`). Eco 8 sized those paths with each swap judged at sign-off's parasitics, which took them to +0.141, +0.090 and +0.002 ns in the stage's timing; its reroute of 151 nets then moved two other endpoints to -0.004 ns. Eco 9, the same sizing once more, fixes one of them; the other, `cmd_exec.issue_beat[18]`, is the command store's read through five `buf_16`, and the macro's clock cannot be made earlier in one step within its input paths' room. Neither eco 8 nor eco 9 has a finished sign-off run (`runs/eco.rst`).
+- Antenna is met at sign-off on eco 7c's antenna stage and on eco 8: the stage lifts each wire over the limit two layers up as a jumper, since the rows under those wires hold no cells and the rows at their gates had no room for a diode. Eco 6, eco 7, eco 7c and its antenna stage meet every slew and capacitance limit at sign-off.
+- The routed tree's insertion delay at slow is 3.020 ns on eco 7c and its antenna stage, over the 3.0 ns limit; skew (0.469 ns) and the other corners pass. The third attempt, a balance at the tap roots, took it from 3.128 ns. 184 registers across many taps lie between 3.000 and 3.020 ns, and the latest is on channel C's high tap, whose path has no delay cell: the trunk's spur C of five `buf_16` and a gated tree, which the tree stage has to shorten (`clock_skew`).
 - Main's flow as it now stands leaves 4 to 6 overflow units at the mouths of channels A and C in global routing (grt 30 to 32), so it has not been detail-routed, and `make signoff` has not been run end to end from a clean checkout; route 4 was built from main's flow of commit c1f920e (`routing`, `make_signoff`).
 - The slot claim has +0.258 ns at sign-off on eco 5's first route, against +2.0 ns; revision A needs 0.47 ns (`slot_claim_slack`).
-- Neither revision has a layout on a signed-off base or a full sign-off run. Both layouts on eco 5 left 8 antenna nets; the revision stage now has diode rounds, but both revisions on eco 7c stopped in the router during them (the retry moved cells whose pins then lay outside their guides; taken out, not yet rerun), and revision B's layout on eco 5 adds 226 cells against a goal of 200 (`revisions`).
+- Neither revision is signed off. Both route on eco 7c's antenna stage with 0 violations and 0 antenna nets and move no base cell. Revision A's full run was ended by the machine's memory after its frozen check. Revision B adds 240 cells against a goal of 200, and its full run fails electrical, parasitics (6 nets that sign-off's extraction finds open or partial, though LVS passes), an unlisted crossing and slack, setup -2.484 ns on its new `list_offset_bad` flop (`revisions`).
 - Mutants 1, 6 and 15 survive. 6 and 15 cannot be told apart at the ports (the reasoning is in `doc/design_review.rst`). Mutant 1 only delays a TLP by a cycle after an MRd and raises `mixed_page_cycles` from 310 to 352, which no limit holds.
 - `v1.0` is not tagged.
 
@@ -62,7 +62,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks (
 | `make picture` | the placed layout picture |
 | `make cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, and the final database and GDS |
 | `make eco`, `eco2` | sign-off's parasitics of the final database, the repair on the routed database and its GDS (`7_eco`); `eco2` repairs `7_eco` again into `7_eco2` |
-| `make signoff` | the flow to GDS, the sign-off command on it with `--record`, the clock report and scan shift of the final database, then revisions A and B made on it and signed off (`FINAL=7_eco` or `7_eco2` for a repaired one; not yet run end to end) |
+| `make antenna`, `eco3`, `antenna3` | `antenna` lifts the wires over the antenna limit in `7_eco2` to Metal5 (`7_antenna`, `flow/antenna.tcl`); `eco3` sizes cells on the worst paths of `7_antenna` at sign-off's parasitics (`ECO_REPAIR=sizing`, `7_eco3`), and `antenna3` lifts what that leaves (`7_antenna3`) |
+| `make signoff` | the flow to GDS, the sign-off command on it with `--record`, the clock report and scan shift of the final database, then revisions A and B made on it and signed off (`FINAL=7_eco`, `7_eco2`, `7_antenna` or `7_antenna3` for a repaired one; not yet run end to end) |
 | `make clock-report`, `clock-report-fault` | insertion delay and skew at every corner (`CLOCK_STAGE=4_cts` for the clock-tree database), and its planted faults |
 | `make scan-shift`, `scan-shift-fault` | shifts patterns through every scan chain of a netlist (`SCAN_NETLIST=`), and its planted faults |
 | `make power-sources` | writes the IR-drop feed points of `signoff/power_sources.toml` from the placed grid |
@@ -71,7 +72,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks (
 | `make reva-base-fails`, `revb-base-fails` | the revision's new case on the base RTL, which must fail with its own message |
 | `make reva-function`, `revb-function` | the sign-off command's function checks on the patched copy |
 | `make reva-claim-path` | what the admin reserve adds to the slot claim, from synthesis of the base and of revision A |
-| `make reva-layout`, `revb-layout` | the revision's logic copied into the base's routed database (`BASE_BUILD=`, `BASE_STAGE=` 6_final, 7_eco or 7_eco2, `BASE_COMMIT=`), routed and streamed (`eco/revision.tcl`) |
+| `make reva-layout`, `revb-layout` | the revision's logic copied into the base's routed database (`BASE_BUILD=`, `BASE_STAGE=` 6_final, 7_eco, 7_eco2, 7_antenna or 7_antenna3, `BASE_COMMIT=`), routed, its antenna violations lifted and streamed (`eco/revision.tcl`, `flow/antenna.tcl`) |
 
 Outputs go to `build/` (or `FLOW_BUILD=`), which a checkout does not contain. `THREADS=` sets the thread count of every stage.
 
