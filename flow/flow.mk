@@ -110,7 +110,7 @@ define eco_pass
 	$(call run_stage,$(FLOW_BUILD)/$(2).gds,$(FLOW_BUILD)/$(2).def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/$(2).def -rd gds=$(FLOW_BUILD)/$(2).gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
 endef
 
-.PHONY: eco eco2 antenna eco3 antenna3
+.PHONY: eco eco2 antenna eco3 antenna3 eco4
 
 eco: final
 	$(call eco_pass,6_final,7_eco)
@@ -138,13 +138,19 @@ eco3: antenna
 antenna3: eco3
 	$(call antenna_pass,7_eco3,7_antenna3)
 
+# the same sizing once more, on 7_antenna3 with its own sign-off parasitics,
+# since the reroute after a sizing moves other endpoints by some tens of
+# picoseconds (eco 8); sign-off then takes -D final=7_eco4
+eco4: antenna3
+	$(call eco_pass,7_antenna3,7_eco4,ECO_REPAIR=sizing)
+
 # clock report of one stage's database at every corner, one corner a session.
 # A routed database is timed with sign-off's SPEF of it, which its
 # parasitics check writes into a folder of the stage's own.
 CLOCK_STAGE ?= 6_final
 CLOCK_REPORT = openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
 CLOCK_PARASITICS = $(FLOW_BUILD)/parasitics_$(CLOCK_STAGE)
-ROUTED_STAGES = 6_final 7_eco 7_eco2 7_antenna 7_eco3 7_antenna3
+ROUTED_STAGES = 6_final 7_eco 7_eco2 7_antenna 7_eco3 7_antenna3 7_eco4
 
 clock-parasitics:
 ifneq ($(filter $(CLOCK_STAGE),$(ROUTED_STAGES)),)
