@@ -829,9 +829,19 @@ as on eco 7c. Scan shift passes through all ten chains of its netlist
 (15,130 flops, 3,670 shift cycles).
 
 Eco 8's full run (``-D build=build/r17 -D final=7_antenna3 -j 6
---record``) started after that; its antenna check passes (1935 s). The
-project's timing of 7_antenna3, read with that run's SPEF in an OpenROAD
-session as the repair stage reads it::
+--record``) started after that. What it had reported when this was
+written::
+
+   PASS  lock, design, size, structure, equiv, placement
+   PASS  antenna      1 of 1 items passed, 1935 s
+   PASS  crossings, bench, grid, electrical (19 of 19), parasitics
+   FAIL  slack        38 of 39 items passed, 6814 s
+         fail setup/func/slow_1p08V_125C: -0.004359 ns, u_be_if.u_bs.out_data[69]$_DFF_PN0_/Q to
+         u_prp_walker.slot_finished[30]$_DFFE_PN0P_/D; 2 of 32490 endpoints miss, by 0.00823 ns in all
+   PASS  corners, macros
+
+The project's timing of 7_antenna3, read with that run's SPEF in an
+OpenROAD session as the repair stage reads it, agrees::
 
    wns -0.004 ns: u_prp_walker.slot_finished[30] (-0.004) and
    u_cmd_exec.issue_beat[18] (-0.004); event_low[30] +0.002 ns,
@@ -855,4 +865,25 @@ No swap gains ``issue_beat[18]`` 5 ps, and the macro's clock has no single
 step between 0.054 and 0.129 ns on its tap's path (two ``dlygate4sd3_1``,
 whose next size is 0.3 ns faster, a ``buf_2`` and a ``buf_4``). A step of
 two swaps (one delay cell faster, another slower) would fit, and the
-balance does not try it yet.
+balance does not try it yet. The rest of the pass::
+
+   eco: 4 cells new, resized or moved, 8 nets lose their wires
+   eco: 75 more nets rerouted by the global router
+   eco: detailed route 2418 s, 0 drc markers, 3 unchanged nets rerouted
+   eco: 0 rounds of antenna repair, 0 drc markers, 0 nets with antenna violations
+
+Its GDS was streamed (0 errors), and sign-off's parasitics and slack checks
+were run on it alone (``signoff run signoff/nfe.toml -D build=build/r18 -D
+final=7_eco4 --only parasitics,slack -j 4``)::
+
+   PASS  parasitics   3 of 3 items passed, 692 s
+   PASS  slack        39 of 39 items passed, 695 s
+   figures: period_ns=7.5 setup_slack_ns=0.002347 hold_slack_ns=0.010163
+   SIGNOFF PARTIAL nfe (not signed off): 2 passed
+
+The reroute moved ``issue_beat[18]`` from -0.004 to a met slack, so setup
+and hold are met at every corner in both modes, with 2 ps of setup to
+spare. Eco 9 is the first database of this design that meets setup at
+sign-off. Its full run has not been made, so DRC, LVS, gatesim, antenna
+and the other checks are not yet known for it; eco 8's run had passed
+antenna, electrical and equiv on the database before it.

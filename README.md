@@ -6,7 +6,7 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`): route 4, main's flow of commit c1f920e with the current RTL built from branch r9m-s9 (`runs/route4.rst`), repaired twice on its routed database by the repair stage of this repository (eco 6, then eco 7c), with the four nets left over the antenna rule lifted to Metal5. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner. Eco 8, which resizes cells on that database, looks the same at this scale.
 
-**The design is not signed off.** The antenna stage (`flow/antenna.tcl`) lifts the wires that break the antenna rule to Metal5 as jumpers, through their global-route guides, where no diode has room: on eco 7c it took the four nets over the limit to none, with 0 router markers. Its full sign-off run (`7_antenna`, `-j 6`, `--record`) was ended by the machine's memory, together with revision A's, after 24 of its checks had run: 23 passed (antenna, LVS, routing, electrical 19 of 19, equiv, bench, coverage, power, crossings and clocks among them) and only slack failed, with eco 7c's setup miss of -0.164 ns on 3 endpoints; DRC, gatesim, IR drop, mutants, rtl and goals did not run on it (eco 7c's own full run passed them). Nothing was recorded, so `runs/signoff.csv` still holds eco 6's figures. Eco 8 (`7_antenna3`) resizes cells on those paths, judging each swap at sign-off's parasitics: with its own sign-off extraction the project's timing of it gives -0.004 ns on two endpoints, which its reroute moved, and its full sign-off run was still going when this was written (`runs/eco.rst`). The clock report puts the insertion delay at 3.020 ns at slow on both, over the 3.0 ns limit; skew (0.469 ns) and the other corners pass. Main's flow as it now stands leaves 4 to 6 overflow units at two channel mouths in global routing, so `make signoff` from a clean checkout does not yet reach a routed database. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B both route on `7_antenna` with 0 violations and 0 antenna nets; revision B adds 240 cells against its goal of 200 and its full run fails electrical, parasitics, crossings and slack; revision A's full run was ended by the machine's memory after its frozen check passed; neither is signed off (`runs/revisions.rst`).
+**The design is not signed off.** The antenna stage (`flow/antenna.tcl`) lifts the wires that break the antenna rule to Metal5 as jumpers, through their global-route guides, where no diode has room: on eco 7c it took the four nets over the limit to none, with 0 router markers. Its full sign-off run (`7_antenna`, `-j 6`, `--record`) was ended by the machine's memory, together with revision A's, after 24 of its checks had run: 23 passed (antenna, LVS, routing, electrical 19 of 19, equiv, bench, coverage, power, crossings and clocks among them) and only slack failed, with eco 7c's setup miss of -0.164 ns on 3 endpoints; DRC, gatesim, IR drop, mutants, rtl and goals did not run on it (eco 7c's own full run passed them). Nothing was recorded, so `runs/signoff.csv` still holds eco 6's figures. Eco 8 (`7_antenna3`) resizes cells on those paths, judging each swap at sign-off's parasitics: its full run (`--record`) gives setup -0.004 ns on two endpoints (TNS -0.008 ns), which the reroute after the sizing moved, with hold, electrical (19 of 19), antenna, equiv and the other checks reported so far passing; it was still running when this was written. Eco 9 (`7_eco4`) runs the same sizing once more on eco 8 with eco 8's sign-off parasitics: sign-off's parasitics and slack checks pass on it (`--only parasitics,slack`: setup +0.002 ns, hold +0.010 ns, 39 of 39 items), the first database of this design to meet setup at sign-off; its full run has not been made (`runs/eco.rst`). The clock report puts the insertion delay at 3.020 ns at slow on both, over the 3.0 ns limit; skew (0.469 ns) and the other corners pass. Main's flow as it now stands leaves 4 to 6 overflow units at two channel mouths in global routing, so `make signoff` from a clean checkout does not yet reach a routed database. What is met and what is open is listed below and in `signoff/pending`. Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. Revisions A and B both route on `7_antenna` with 0 violations and 0 antenna nets; revision B adds 240 cells against its goal of 200 and its full run fails electrical, parasitics, crossings and slack; revision A's full run was ended by the machine's memory after its frozen check passed; neither is signed off (`runs/revisions.rst`).
 
 **The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Seven units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), the `entry_error` flags of `cmd_exec` (grt 17's worst path), and four changes in `cmd_exec` and `prp_walker` (grt 20's worst paths), with no cycle changed at the ports. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
@@ -14,8 +14,8 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`): route 4,
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | eco 7c and its antenna stage at sign-off: -0.164 ns (3 of 32,490 endpoints, TNS -0.29 ns), not met, on `stage_xbar.grant_r0[1]` to bank3_lo `A_ADDR[4]`, `cpl_align.hold_valid` to `al_data[95]` and the command store's read to `cmd_exec.event_low[30]`. Eco 8, sized at sign-off's parasitics: -0.004 ns on two endpoints in the project's timing with its sign-off extraction (`prp_walker.slot_finished[30]`, `cmd_exec.issue_beat[18]`), not met; sign-off's slack check of it not finished. Eco 6 (full run): -0.217 ns (22 endpoints); eco 5: -0.398 ns; route 4 before repair -1.133 ns. After placement -0.322 ns (place 31) and -0.345 ns (place 30, route 4's), met | eco 8, antenna stage, eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5, route 4, place 31, place 30 |
-| hold, 50 ps uncertainty, fast corner | hold >= 0 | met at sign-off at every corner in both modes on eco 7c (+0.010 ns at fast) and its antenna stage, eco 7 (+0.016 ns), eco 6 (+0.035 ns) and eco 5; route 4 before repair -0.074 ns at slow and -0.057 ns at fast | antenna stage, eco 7c, eco 7, eco 6, eco 5, route 4 |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | eco 7c and its antenna stage at sign-off: -0.164 ns (3 of 32,490 endpoints, TNS -0.29 ns), not met, on `stage_xbar.grant_r0[1]` to bank3_lo `A_ADDR[4]`, `cpl_align.hold_valid` to `al_data[95]` and the command store's read to `cmd_exec.event_low[30]`. Eco 9, sized twice at sign-off's parasitics: +0.002 ns at sign-off (parasitics and slack checks only), met. Eco 8, sized once: -0.004 ns at sign-off on two endpoints (`prp_walker.slot_finished[30]`, `cmd_exec.issue_beat[18]`; TNS -0.008 ns), not met. Eco 6 (full run): -0.217 ns (22 endpoints); eco 5: -0.398 ns; route 4 before repair -1.133 ns. After placement -0.322 ns (place 31) and -0.345 ns (place 30, route 4's), met | eco 9, eco 8, antenna stage, eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5, route 4, place 31, place 30 |
+| hold, 50 ps uncertainty, fast corner | hold >= 0 | met at sign-off at every corner in both modes on eco 9 (+0.010 ns), eco 8, eco 7c (+0.010 ns at fast) and its antenna stage, eco 7 (+0.016 ns), eco 6 (+0.035 ns) and eco 5; route 4 before repair -0.074 ns at slow and -0.057 ns at fast | antenna stage, eco 7c, eco 7, eco 6, eco 5, route 4 |
 | recovery and removal in both modes | slack >= 0 | met at sign-off on eco 5 and route 4, with the reset ports timed from their clock's ideal edge within the 7.5 ns bound | eco 5, route 4, route 3 (`runs/route3.rst`) |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
@@ -31,13 +31,13 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`): route 4,
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.258 ns at sign-off on eco 5's first route, not met; revision A's reserve adds 0.168 ns | eco 5, `runs/revisions.rst` |
 | scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4, eco 5, eco 6, eco 7, eco 7c and its antenna stage (`scripts/scan_shift.py`) | route 4, eco 5, eco 6, eco 7, eco 7c, antenna stage |
-| sign-off | SIGNOFF PASS | eco 7c's antenna stage: 23 checks passed (antenna, LVS, routing, electrical, equiv, power, bench, coverage among them) and slack failed (setup -0.164 ns) before the machine's memory ended the run; DRC, gatesim, IR drop, mutants, rtl and goals did not run. Eco 7c: SIGNOFF FAIL, 28 checks passed (DRC, LVS, routing, electrical, gatesim, IR drop and power among them), antenna (4 nets) and slack (setup -0.164 ns) failed; run without `--record`. Eco 6: SIGNOFF FAIL, 27 checks passed, antenna (3 nets) and slack (setup -0.217 ns) failed, figures in `runs/signoff.csv`. Eco 8: full run not finished | antenna stage, eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5 (`runs/signoff_eco5.rst`), route 4 (`runs/route4.rst`) |
+| sign-off | SIGNOFF PASS | eco 7c's antenna stage: 23 checks passed (antenna, LVS, routing, electrical, equiv, power, bench, coverage among them) and slack failed (setup -0.164 ns) before the machine's memory ended the run; DRC, gatesim, IR drop, mutants, rtl and goals did not run. Eco 7c: SIGNOFF FAIL, 28 checks passed (DRC, LVS, routing, electrical, gatesim, IR drop and power among them), antenna (4 nets) and slack (setup -0.164 ns) failed; run without `--record`. Eco 6: SIGNOFF FAIL, 27 checks passed, antenna (3 nets) and slack (setup -0.217 ns) failed, figures in `runs/signoff.csv`. Eco 8: slack failed (setup -0.004 ns on 2 endpoints) and 15 checks passed when this was written, its run still going. Eco 9: parasitics and slack pass (`--only`), full run not made | antenna stage, eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5 (`runs/signoff_eco5.rst`), route 4 (`runs/route4.rst`) |
 | revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 7c's antenna stage its layout adds 138 cells (three of them diodes), moves none of 86,189 and routes with 0 violations and 0 antenna nets; its full run passed lock, design, size, structure and frozen and was then ended by the machine's memory; not signed off | `runs/revisions.rst` |
 | revision B (PRP offset check) | as revision A | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 7c's antenna stage its layout adds 240 cells, over the 200-cell goal (copied note-status cones of `cmd_exec`, 8 repair buffers, 14 diodes), removes 164, moves none and routes with 0 violations and 0 antenna nets; its full run (stopped after 14 checks to free memory) passes equiv, LVS and frozen and fails electrical (12 pins, the worst on its own cells), parasitics (6 nets with no or partial parasitics), crossings (one unlisted crossing) and slack (setup -2.484 ns into `prp_walker.list_offset_bad`, hold -0.123 ns); not signed off | `runs/revisions.rst` |
 
 ## Open items
 
-- Setup at sign-off misses by 0.164 ns on eco 7c and its antenna stage (3 endpoints, TNS -0.29 ns, `grt_setup`). Eco 8 sized those paths with each swap judged at sign-off's parasitics, which took them to +0.141, +0.090 and +0.002 ns in the stage's timing; its reroute of 151 nets then moved two other endpoints to -0.004 ns. Eco 9, the same sizing once more, fixes one of them; the other, `cmd_exec.issue_beat[18]`, is the command store's read through five `buf_16`, and the macro's clock cannot be made earlier in one step within its input paths' room. Neither eco 8 nor eco 9 has a finished sign-off run (`runs/eco.rst`).
+- Setup at sign-off is met on eco 9 (+0.002 ns, with sign-off's parasitics and slack checks only), and missed by 0.164 ns on eco 7c and its antenna stage (3 endpoints) and by 0.004 ns on eco 8 (2 endpoints, `grt_setup`). Eco 8 sized those paths with each swap judged at sign-off's parasitics, which took them to +0.141, +0.090 and +0.002 ns in the stage's timing; its reroute of 151 nets then moved two other endpoints to -0.004 ns. Eco 9, the same sizing once more with eco 8's parasitics, swapped four cells and its reroute left every endpoint met. Eco 9 has no full sign-off run, so DRC, LVS, gatesim and the rest are not yet known for it (`runs/eco.rst`).
 - Antenna is met at sign-off on eco 7c's antenna stage and on eco 8: the stage lifts each wire over the limit two layers up as a jumper, since the rows under those wires hold no cells and the rows at their gates had no room for a diode. Eco 6, eco 7, eco 7c and its antenna stage meet every slew and capacitance limit at sign-off.
 - The routed tree's insertion delay at slow is 3.020 ns on eco 7c and its antenna stage, over the 3.0 ns limit; skew (0.469 ns) and the other corners pass. The third attempt, a balance at the tap roots, took it from 3.128 ns. 184 registers across many taps lie between 3.000 and 3.020 ns, and the latest is on channel C's high tap, whose path has no delay cell: the trunk's spur C of five `buf_16` and a gated tree, which the tree stage has to shorten (`clock_skew`).
 - Main's flow as it now stands leaves 4 to 6 overflow units at the mouths of channels A and C in global routing (grt 30 to 32), so it has not been detail-routed, and `make signoff` has not been run end to end from a clean checkout; route 4 was built from main's flow of commit c1f920e (`routing`, `make_signoff`).
