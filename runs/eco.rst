@@ -838,7 +838,7 @@ written::
    FAIL  slack        38 of 39 items passed, 6814 s
          fail setup/func/slow_1p08V_125C: -0.004359 ns, u_be_if.u_bs.out_data[69]$_DFF_PN0_/Q to
          u_prp_walker.slot_finished[30]$_DFFE_PN0P_/D; 2 of 32490 endpoints miss, by 0.00823 ns in all
-   PASS  corners, macros
+   PASS  corners, macros, routing (6 of 6), coverage, lvs (11 of 11, 7529 s)
 
 The project's timing of 7_antenna3, read with that run's SPEF in an
 OpenROAD session as the repair stage reads it, agrees::
@@ -886,4 +886,8 @@ and hold are met at every corner in both modes, with 2 ps of setup to
 spare. Eco 9 is the first database of this design that meets setup at
 sign-off. Its full run has not been made, so DRC, LVS, gatesim, antenna
 and the other checks are not yet known for it; eco 8's run had passed
-antenna, electrical and equiv on the database before it.
+antenna, electrical, equiv, routing and LVS on the database before it. The
+clock report with this SPEF gives 3.020 and 0.469 ns at slow (FAIL,
+insertion), 1.998 and 0.364 ns at typ and 1.417 and 0.305 ns at fast, as
+before, since no clock cell changed. Scan shift passes through all ten
+chains of its netlist (15,130 flops, 3,670 shift cycles).

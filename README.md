@@ -19,7 +19,7 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`): route 4,
 | recovery and removal in both modes | slack >= 0 | met at sign-off on eco 5 and route 4, with the reset ports timed from their clock's ideal edge within the 7.5 ns bound | eco 5, route 4, route 3 (`runs/route3.rst`) |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
 | port budgets (PCIe 2.6, back end 3.4, SD 4.0, ring 16 ns) | from the mean clock arrival | written with `at_mean_arrival` in both modes, early `sdc` item passes | CI |
-| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | project's clock report with sign-off's SPEF, eco 7c and its antenna stage: 3.020 and 0.469 ns at slow, insertion not met; 1.998 and 0.364 ns at typ and 1.417 and 0.305 ns at fast, met. Eco 7: 3.105 ns at slow; eco 6 and eco 5: 3.128 and 0.577 ns; route 4: 3.130 ns. Three attempts in the repair stage; 184 registers of many taps lie between 3.000 and 3.020 ns, and channel C's high tap, whose path from the trunk's spur C has no delay cell, sets the latest (`clock_skew`) | antenna stage, eco 7c, eco 7, eco 6, route 4 (`runs/eco.rst`) |
+| insertion delay <= 3.0 ns, skew <= 0.6 ns | every corner | project's clock report with sign-off's SPEF, eco 7c, its antenna stage and eco 9: 3.020 and 0.469 ns at slow, insertion not met; 1.998 and 0.364 ns at typ and 1.417 and 0.305 ns at fast, met. Eco 7: 3.105 ns at slow; eco 6 and eco 5: 3.128 and 0.577 ns; route 4: 3.130 ns. Three attempts in the repair stage; 184 registers of many taps lie between 3.000 and 3.020 ns, and channel C's high tap, whose path from the trunk's spur C has no delay cell, sets the latest (`clock_skew`) | antenna stage, eco 7c, eco 7, eco 6, route 4 (`runs/eco.rst`) |
 | outline 1.6:1, 46% starting utilization | die area at most 4,977,654 um² (fixed at the RTL freeze) | core 2793.60 x 1746.36 um (1.600), die 2813.76 x 1769.04 um, 46.3% at floorplan, 64% routed | route 4 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | held by `.ci/check_floorplan.tcl` | CI |
 | global route without overflow | | none in grt 29 (route 4's base, main's flow of commit c1f920e with the current RTL); with main's flow as it now stands 6 units at the channel mouths in grt 30 and grt 31 and 4 in grt 32 (buf_8 reset trees put back), so it has not been detail-routed | grt 29 to grt 32 (`runs/runs.rst`) |
@@ -30,8 +30,8 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`): route 4,
 | bench, coverage and mutants | every run passes, 90% of lines and branches | all runs pass; coverage passes; mutants pass with survivors 1, 6 and 15 (mutant 95 set aside by the command's rule) | sign-off function checks on the current RTL (commit b342ab1) |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.258 ns at sign-off on eco 5's first route, not met; revision A's reserve adds 0.168 ns | eco 5, `runs/revisions.rst` |
-| scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4, eco 5, eco 6, eco 7, eco 7c and its antenna stage (`scripts/scan_shift.py`) | route 4, eco 5, eco 6, eco 7, eco 7c, antenna stage |
-| sign-off | SIGNOFF PASS | eco 7c's antenna stage: 23 checks passed (antenna, LVS, routing, electrical, equiv, power, bench, coverage among them) and slack failed (setup -0.164 ns) before the machine's memory ended the run; DRC, gatesim, IR drop, mutants, rtl and goals did not run. Eco 7c: SIGNOFF FAIL, 28 checks passed (DRC, LVS, routing, electrical, gatesim, IR drop and power among them), antenna (4 nets) and slack (setup -0.164 ns) failed; run without `--record`. Eco 6: SIGNOFF FAIL, 27 checks passed, antenna (3 nets) and slack (setup -0.217 ns) failed, figures in `runs/signoff.csv`. Eco 8: slack failed (setup -0.004 ns on 2 endpoints) and 15 checks passed when this was written, its run still going. Eco 9: parasitics and slack pass (`--only`), full run not made | antenna stage, eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5 (`runs/signoff_eco5.rst`), route 4 (`runs/route4.rst`) |
+| scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4, eco 5, eco 6, eco 7, eco 7c, its antenna stage and eco 9 (`scripts/scan_shift.py`) | route 4, eco 5, eco 6, eco 7, eco 7c, antenna stage, eco 9 |
+| sign-off | SIGNOFF PASS | eco 7c's antenna stage: 23 checks passed (antenna, LVS, routing, electrical, equiv, power, bench, coverage among them) and slack failed (setup -0.164 ns) before the machine's memory ended the run; DRC, gatesim, IR drop, mutants, rtl and goals did not run. Eco 7c: SIGNOFF FAIL, 28 checks passed (DRC, LVS, routing, electrical, gatesim, IR drop and power among them), antenna (4 nets) and slack (setup -0.164 ns) failed; run without `--record`. Eco 6: SIGNOFF FAIL, 27 checks passed, antenna (3 nets) and slack (setup -0.217 ns) failed, figures in `runs/signoff.csv`. Eco 8: slack failed (setup -0.004 ns on 2 endpoints) and 18 checks passed (LVS, routing, antenna, electrical among them) when this was written, its run still going. Eco 9: parasitics and slack pass (`--only`), full run not made | antenna stage, eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5 (`runs/signoff_eco5.rst`), route 4 (`runs/route4.rst`) |
 | revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 7c's antenna stage its layout adds 138 cells (three of them diodes), moves none of 86,189 and routes with 0 violations and 0 antenna nets; its full run passed lock, design, size, structure and frozen and was then ended by the machine's memory; not signed off | `runs/revisions.rst` |
 | revision B (PRP offset check) | as revision A | patch and bench pass on the current RTL and its case fails on the base RTL; on eco 7c's antenna stage its layout adds 240 cells, over the 200-cell goal (copied note-status cones of `cmd_exec`, 8 repair buffers, 14 diodes), removes 164, moves none and routes with 0 violations and 0 antenna nets; its full run (stopped after 14 checks to free memory) passes equiv, LVS and frozen and fails electrical (12 pins, the worst on its own cells), parasitics (6 nets with no or partial parasitics), crossings (one unlisted crossing) and slack (setup -2.484 ns into `prp_walker.list_offset_bad`, hold -0.123 ns); not signed off | `runs/revisions.rst` |
 
