@@ -10,14 +10,19 @@ left to the chip. Every signal pin lies on the die edge. The block is placed
 with PCIe to the west against the PCIe controller, the flash back end to the
 east, the SD link layer to the south and the register ring to the north.
 
-The block is not signed off. The last full sign-off run was made on route 1,
-the first detailed route, and it fails on slack, electrical, antenna,
-gate-level simulation and record (*Sign-off checks on route 1*). Figures
-below name the run that produced them. Those from route 1 come from a layout
-that is not signed off, and those from a clock-tree run are placement
-estimates. Two functional revisions, ``nfe_reva`` and ``nfe_revb``, are built
-on the same routed base and keep its ports, pins, outline, SRAMs, the top of
-the supply grid and the clock tree (`Revisions`_).
+The block is not signed off. The last full sign-off run to reach a verdict
+was made on eco 7c, route 4 repaired twice on its routed database, and it
+fails antenna and slack with 28 checks passing. The figures that sign-off has
+recorded are those of eco 6, the repair before it. Eco 9, eco 7c after the
+antenna stage and two sizing passes, passes sign-off's parasitics and slack
+checks and has had no full run (*Repair on the routed database (eco 1)*).
+The open items stand in ``signoff/pending`` under ``slot_claim_slack``,
+``clock_skew``, ``routing``, ``grt_setup``, ``make_signoff`` and
+``revisions`` (`Open items`_). Figures below name the run that produced them.
+They all come from layouts that are not signed off, and those from a
+clock-tree run are placement estimates. Two functional revisions, ``nfe_reva``
+and ``nfe_revb``, are built on the same routed base and keep its ports, pins,
+outline, SRAMs, the top of the supply grid and the clock tree (`Revisions`_).
 
 Coordinates are in um from the southwest corner of the die. Port behaviour,
 formats and registers are specified in *Ports and registers*.
@@ -718,7 +723,7 @@ applied alone or together, in any order. The core logic leaves reset two
 ``clk_core`` edges after ``rst_core_n`` rises. Every ``ready`` output is 0
 while its reset, or the synchronized reset of the domain behind it, is
 active, and it rises within 16 cycles of its own clock after the last such
-reset ends, unless an SD abort is still waiting for ABORTED.
+reset ends.
 
 The chip must meet three conditions around the resets:
 
@@ -909,13 +914,11 @@ Every open sign-off item stands in ``signoff/pending`` with its figure, and
 the README lists the same under Open items. Those that bear on integration
 are:
 
-* The block is not signed off. The full sign-off run on eco 6 (route 4
-  repaired on its routed database) fails on setup (-0.217 ns) and three
-  antenna nets, with DRC, LVS, routing, electrical, gatesim and IR drop
-  passing (``runs/signoff_eco6.rst``). Eco 7c, eco 6 repaired once more,
-  misses setup by 0.164 ns on three endpoints, meets hold (+0.010 ns at
-  fast) and every slew and capacitance limit, and leaves four antenna nets
-  (``grt_setup``, ``route4_antenna``; ``runs/eco.rst``). Recovery and
+* The block is not signed off. The full sign-off run on eco 7c fails on
+  setup (-0.164 ns on three endpoints) and four antenna nets, with DRC, LVS,
+  routing, electrical, gatesim and IR drop passing. Eco 9 meets setup
+  (+0.002 ns) and hold (+0.010 ns) in sign-off's parasitics and slack checks,
+  and its other checks have not been run (``grt_setup``). Recovery and
   removal pass in both modes.
 * The routed tree of eco 7c has 3.020 ns of insertion delay at slow, over
   the 3.0 ns limit, and 0.469 ns of skew; typ and fast pass
@@ -927,7 +930,9 @@ are:
 * The slot claim keeps +0.258 ns at sign-off on eco 5's first route against
   the 2.0 ns planned for revision A (``slot_claim_slack``).
 * ``make signoff`` has not run end to end from a clean checkout
-  (``make_signoff``), and neither revision has a sign-off run.
+  (``make_signoff``).
+* Neither revision is signed off, and neither has a full sign-off run that
+  reached a verdict (``revisions``).
 * ``make views`` builds the LEF abstract, Liberty, netlist, SPEF and SDC
   views of a final database. They were built for route 1 and for eco 6
   (``FLOW_BUILD=build/r12 FINAL=7_eco``, each view file made by name, since

@@ -39,7 +39,9 @@ meet them on the inputs.
 
 Every output is driven directly by a flop (at layout, through at most the scan
 multiplexer of that flop). Every input goes into a register before any logic,
-except the skid register of a handshake. ``ready`` outputs are registered too.
+except the skid register of a handshake and ``pcie_irq_ack``, which clears
+``pcie_irq_req`` at the edge that samples it. ``ready`` outputs are registered
+too.
 
 A multi-beat unit (a TLP, a firmware command, a slot of data) is sent with
 ``valid`` high on every beat once it has started, whenever ``ready`` is high.
@@ -609,7 +611,8 @@ The NVMe controller registers are in BAR0 and are reached only through
      - new CQ head ``[15:0]``, q = 0 to 4, reads 0
 
 CC.MPS must be 0 (4 KB pages). The other CC fields are stored as written.
-Vectors 5 to 7 have no mask bit and cannot be masked.
+Vectors 5 to 7 have no mask bit and cannot be masked. A BAR0 write takes effect
+within 32 ``clk_core`` cycles after the last beat of its TLP.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
@@ -619,9 +622,20 @@ AQA, ASQ and ACQ, and CSTS.RDY rises in the next cycle. The admin queues start
 with head and tail at 0 and phase 1.
 
 When CC.EN goes from 1 to 0 the block starts no fetch, no chunk and no transfer
-any more. Read requests already sent run to their end (completion, failure or
-timeout), and memory writes already started are finished. For every command id
-that is still active the block sends ``be_cmd`` ABORT. Once every tag has timed
+any more. What had already begun may still go out:
+
+* the MRds of a submission fetch, whose entries are then not executed, of a
+  PRP list, and of the data of a chunk or transfer that had been granted its
+  slot,
+* a FIRMWARE, FLUSH, READ or XFER command that was being issued on
+  ``be_cmd``, and a WRITE whose slot fill had begun, each before the ABORT of
+  its id,
+* the MWrs of a READ chunk or transfer to the host whose DONE came before the
+  disable.
+
+Read requests already sent run to their end (completion, failure or timeout),
+and memory writes already started are finished. For every command id that is
+still active the block sends ``be_cmd`` ABORT. Once every tag has timed
 out, a read request that still waits for a tag is ended as failed without being
 sent, because no tag is freed before RDY falls. A READ chunk whose DONE
 arrives after CC.EN was cleared releases its slot without writing the host.
@@ -650,11 +664,12 @@ Doorbells
 ~~~~~~~~~
 
 A doorbell takes bits ``[15:0]`` of the written dword, and its byte enables are
-not checked. A Length 2 write that covers both doorbells of a queue pair
-applies the SQ tail first. A doorbell is ignored when CC.EN or CSTS.RDY is 0,
-when its queue is not enabled, or when its value is not below the queue size.
-The last case is an invalid doorbell and is counted in ERRORS (the NVMe
-asynchronous event is not implemented).
+not checked, except that a dword written with byte enables 0000 is not written.
+A Length 2 write that covers both doorbells of a queue pair applies the SQ
+tail first. A doorbell is ignored when CC.EN or CSTS.RDY is 0, when its queue
+is not enabled, or when its value is not below the queue size. The last case
+is an invalid doorbell and is counted in ERRORS (the NVMe asynchronous event
+is not implemented).
 
 
 NVMe command handling
@@ -665,12 +680,14 @@ Queues
 
 The admin queue pair is 0 and the I/O queue pairs are 1 to 4. SQ q posts to
 CQ q. Queue arbitration is round robin over the SQs that have entries pending.
-One fetch reads up to 4 entries of one queue with one MRd and stops at the
-end of the queue. The entries go into the 64-entry command store.
+One fetch reads up to 4 entries of one queue and stops at the end of the
+queue. It takes one MRd unless a maximum read request size of 128 bytes or a
+host page boundary splits it. The entries go into the 64-entry command store.
 
 A CQ is full when tail + 1 equals head (modulo its size). The completion
-writer then waits for a CQ head doorbell. The phase bit starts at 1 and
-inverts each time the tail wraps.
+writer then waits for a CQ head doorbell. Entries are posted in completion
+order, so an entry for a full CQ also holds back the entries behind it for
+other CQs. The phase bit starts at 1 and inverts each time the tail wraps.
 
 .. list-table:: Submission entry fields used
    :header-rows: 1
@@ -729,22 +746,27 @@ inverts each time the tail wraps.
    * - DW3
      - ``[24:17]``, ``[27:25]``
      - status code (SC), status code type (SCT)
+   * - DW3
+     - ``[31:28]``
+     - 0
 
 Commands
 ~~~~~~~~
 
 Read (02h), Write (01h) and Flush (00h) on an I/O queue are executed by
 hardware. Every admin command and every other I/O opcode is a firmware
-command, handed to the back end with its 64-byte entry.
+command, handed to the back end with its 64-byte entry. Commands are handed to
+the back end in fetch order. A command is issued once every chunk of the
+commands fetched before it has been granted a slot.
 
 A Read or Write of NLB + 1 blocks is split into NLB + 1 chunks of 512 bytes,
 one slot each, with LBA = SLBA + k for chunk k. Only 512-byte LBA formats
 exist. The maximum transfer is 128 KB (NLB at most 255). A larger Read or
 Write, or a hardware command with a non-zero PSDT, completes with Invalid
 Field without moving data. PRP1 may have any dword offset. PRP2 is the second
-page or a pointer to a PRP list, which may start at any dword offset in its
-page. The last entry of a list page points to the next list page when more
-entries remain.
+page or a pointer to a PRP list, which starts at a qword offset in its page.
+The last entry of a list page points to the next list page when more entries
+remain.
 
 A Read or Write completes after every chunk has answered DONE and, for a
 Read, its data has been accepted on ``pcie_tx``. Its status is the first
@@ -759,8 +781,10 @@ slot has ended and every beat accepted for it has been written into its bank.
 The error is held in the status collection until then.
 
 The command table has 64 entries, and command store row ``4 * index + beat``
-holds the entry of command ``index``. A command leaves the table when its CQ
-entry has been accepted by ``pcie_tx``.
+holds the entry of command ``index``. Each fetch takes a group of four
+entries, so fewer than 64 commands are held when fetches bring fewer than
+four. A command leaves the table when its CQ entry has been accepted by
+``pcie_tx``.
 
 .. list-table:: Status codes (SCT 0 unless passed through)
    :header-rows: 1
@@ -841,11 +865,12 @@ applies. SD commands use id 64 and NSID 1.
    * - 0
      - DONE
      - chunk or transfer done for (id, slot). ``[15:0]`` status without
-       phase, SC in ``[7:0]`` and SCT in ``[10:8]``, 0 for success
+       phase, SC in ``[7:0]`` and SCT in ``[10:8]``, 0 for success.
+       ``[15:11]`` are ignored
    * - 1
      - FINAL
-     - final status of a firmware command or FLUSH. ``[15:0]`` status,
-       ``[63:32]`` completion DW0
+     - final status of a firmware command or FLUSH. ``[15:0]`` status as in
+       DONE, ``[63:32]`` completion DW0
    * - 2
      - XFER
      - transfer request. ``[0]`` direction (1 to host), ``[15:1]`` 0,
@@ -885,8 +910,6 @@ READ chunk
    The block claims a slot and sends READ. The back end sends 32 beats of
    that slot on ``be_rd`` and then DONE for (id, slot). The block writes the
    slot to the host and releases it when its last MWr has been accepted.
-   Whether the data of a chunk whose DONE has a non-zero status is written to
-   the host is free.
 
 WRITE chunk
    The block claims a slot, fills it from the host, sends WRITE and then the
@@ -911,7 +934,11 @@ Firmware command
    read fails, XFER and its beats are still sent. The back end ends the
    command with FINAL, which gives the CQ entry's DW0 and its status. The
    status is FINAL's when that is non-zero, and otherwise the first error that
-   the block found.
+   the block found. Where a transfer from the host reads bytes that an earlier
+   transfer to the host of the same command writes, which data it reads is
+   free. The data of a firmware command must end within PRP2's page, which the
+   block uses as a page and never as a list pointer. The back end must not
+   request a transfer of a longer command.
 
 Abort
    ABORT is sent for an active id when CC.EN is cleared, and for id 64 on an
@@ -921,7 +948,9 @@ Abort
    ABORTED, and each is released once no host read is aimed at it and no
    memory write is still reading it.
 
-A status for an id that has no active command is accepted and dropped.
+Once a command has an error or a non-zero DONE, whether its further data is
+written to the host is free. A status for an id that has no active command is
+accepted and dropped.
 
 
 SD link
@@ -1132,8 +1161,9 @@ The resets may be applied alone or together, in any order and at any time.
        its partial block, sends ``be_cmd`` ABORT for id 64 and keeps its
        slots and credits until ``be_sts`` ABORTED, accepting the DONEs of
        chunks already in flight before it. It then releases them. No
-       ``sd_resp`` is given for the aborted command. In NVMe mode nothing
-       else changes.
+       ``sd_resp`` is given for the aborted command. A command accepted while
+       the abort waits is started after ABORTED. In NVMe mode nothing else
+       changes.
    * - ``rst_ring_n``
      - The ring node pipeline is cleared and frames in flight are lost.
        ``ring_out_frame`` is 0 until new frames have passed the pipeline. The
@@ -1159,13 +1189,11 @@ and ``pcie_irq_req`` are 0.
    * - ``pcie_rx_ready``, ``be_sts_ready``, ``be_rd_ready``
      - ``rst_core_n``
    * - ``sd_cmd_ready``, ``sd_wdata_ready``
-     - ``rst_sd_n``, synchronized ``rst_core_n``, and an SD abort still
-       waiting for ABORTED
+     - ``rst_sd_n`` and synchronized ``rst_core_n``
 
 A ready output rises within 16 cycles of its own clock after the last reset
-that holds it has been released, when no abort is waiting. A transfer offered
-in the first cycle after a reset ends waits for that ``ready`` and is then
-taken normally.
+that holds it has been released. A transfer offered in the first cycle after a
+reset ends waits for that ``ready`` and is then taken normally.
 
 
 Meeting requests

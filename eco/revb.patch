@@ -18,14 +18,14 @@ model/nfe_ref.sv, doc/spec.rst, doc/interface.rst.
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -744,7 +744,9 @@
+@@ -765,7 +765,9 @@
  Field without moving data. PRP1 may have any dword offset. PRP2 is the second
- page or a pointer to a PRP list, which may start at any dword offset in its
- page. The last entry of a list page points to the next list page when more
--entries remain.
-+entries remain. In revision B every entry read from a list, the pointer to
-+the next list page included, must have bits ``[11:0]`` at zero. Otherwise the
-+command completes with PRP Offset Invalid (13h) without moving data.
+ page or a pointer to a PRP list, which starts at a qword offset in its page.
+ The last entry of a list page points to the next list page when more entries
+-remain.
++remain. In revision B every entry read from a list, the pointer to the next
++list page included, must have bits ``[11:0]`` at zero. Otherwise the command
++completes with PRP Offset Invalid (13h) without moving data.
  
  A Read or Write completes after every chunk has answered DONE and, for a
  Read, its data has been accepted on ``pcie_tx``. Its status is the first
@@ -61,7 +61,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
 +   * - PRP2 as the second page of a two-page transfer
 +     - not read from a list, and its offset bits are ignored as in the base
 +   * - PRP2 as the pointer to a list
-+     - any dword offset, not checked
++     - any qword offset, not checked
 +   * - first entry of a list, a later one, an entry in a chained list page
 +     - must be zero
 +   * - pointer to the next list page
