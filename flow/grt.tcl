@@ -112,9 +112,7 @@ check_placement -verbose
 # routing starts only if it leaves no overflow (route.tcl).
 set reports $::env(NFE_BUILD)/reports
 file mkdir $reports
-file delete -force $reports/5_grt_congestion.rpt $reports/5_grt_congestion_repair.rpt
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/5_grt_congestion.rpt -verbose
-lassign [overflow_of $reports/5_grt_congestion.rpt] overflow overflow_cells
+lassign [global_route_overflow $reports/5_grt_congestion.rpt -congestion_iterations 10 -verbose] overflow overflow_cells
 puts "grt: overflow $overflow in $overflow_cells gcells"
 if {$overflow > 1000} {
     error "grt: overflow $overflow is more than detailed routing can resolve"
@@ -185,8 +183,7 @@ repair_timing -hold -hold_margin 0.06
 repair_design -slew_margin 20 -cap_margin 20
 puts "grt: [move_across_rows] cells moved across a macro row"
 detailed_placement
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_grt_congestion_repair.rpt
-lassign [overflow_of $reports/5_grt_congestion_repair.rpt] overflow overflow_cells
+lassign [global_route_overflow $reports/5_grt_congestion_repair.rpt -congestion_iterations 30 -verbose] overflow overflow_cells
 puts "grt: overflow $overflow in $overflow_cells gcells after repair"
 set file [open $reports/5_grt_overflow.txt w]
 puts $file "$overflow $overflow_cells"

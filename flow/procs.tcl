@@ -111,6 +111,33 @@ proc tree_timing {} {
 }
 
 # total overflow and overflowed gcells in a congestion report of global_route
+# global route with a congestion report of its own
+# the global router writes the block's marker category of an earlier route
+# into the report when its own route has no congestion (grt 31 reported the
+# first route's six gcells again after repair), so that category goes first
+# and a route without congestion leaves none
+proc global_route_overflow {report args} {
+    set block [ord::get_db_block]
+    set category [$block findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    file delete -force $report
+    global_route -allow_congestion -congestion_report_file $report {*}$args
+    set category [$block findMarkerCategory "Global route"]
+    if {$category eq "NULL"} {
+        if {[file exists $report]} {
+            error "global route: $report written without congestion markers"
+        }
+        return {0 0}
+    }
+    lassign [overflow_of $report] overflow cells
+    if {$cells != [$category getMarkerCount] || $overflow == 0} {
+        error "global route: $report gives $cells gcells and overflow $overflow for [$category getMarkerCount] markers"
+    }
+    return [list $overflow $cells]
+}
+
 proc overflow_of {report} {
     set total 0
     set cells 0

@@ -1025,7 +1025,9 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - -19.3
      - -0.077
      - 6 in 6 gcells after repair, at the mouths: channel A at x 1418 um
-       and channel C at x 1796 um (6 in the first route)
+       and channel C at x 1796 um (6 in the first route); the figure after
+       repair is the first route's report written again
+       (``congestion_report.rst``)
      - not run
      - 3,083,922
      - 63%
@@ -1195,6 +1197,19 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,104,856
      - 64%
+   * - grt 33
+     - place 31 and cts again on this machine (main's flow of commit 3e59526,
+       current RTL), eight threads; then with the stale congestion report
+       removed (``congestion_report.rst``)
+     - global route after repair; detail-routed as route 5
+     - -0.736 (as grt 31)
+     - -17.8
+     - -0.025
+     - 6 in 6 gcells in the first route; after repair the stage first read the
+       first route's report again (6), then none
+     - not run
+     - 3,085,224
+     - 63%
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
