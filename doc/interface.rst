@@ -748,7 +748,8 @@ entries remain.
 
 A Read or Write completes after every chunk has answered DONE and, for a
 Read, its data has been accepted on ``pcie_tx``. Its status is the first
-non-zero chunk status, or else the first error found by the block.
+non-zero status of a DONE, in the order of arrival on ``be_sts``, or else the
+first error found by the block.
 
 Every error (a failed PRP list read, a failed or timed-out data read, and in
 revision B a non-zero offset in a PRP list entry) is recorded in the command's

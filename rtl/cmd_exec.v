@@ -232,6 +232,7 @@ module cmd_exec (
     reg  [63:0] entry_firmware;
     reg  [63:0] entry_wait_final;
     reg  [63:0] entry_error;
+    reg  [63:0] entry_chunk_failed;
     reg  [63:0] entry_be_sent;
     reg  [63:0] entry_abort_sent;
     reg  [63:0] entry_aborted;
@@ -495,19 +496,22 @@ module cmd_exec (
     wire        issue_note_req;
     reg  [10:0] event_note_status;
     reg         event_note_final;
+    reg         event_note_chunk;
     reg  [10:0] issue_note_status;
     wire        event_note_grant = ~note_valid & event_note_req;
     wire        issue_note_grant = ~note_valid & issue_note_req & ~event_note_req;
     wire [5:0]  note_new_id = event_note_grant ? event_id : issue_id;
     wire [10:0] note_new_status = event_note_grant ? event_note_status : issue_note_status;
-    // a non-zero final status replaces any error found by the block
+    // a non-zero final status replaces any error found by the block, and so
+    // does the first non-zero DONE status of a hardware command
     wire        note_new_final = event_note_grant & event_note_final;
+    wire        note_new_replace = event_note_grant & (event_note_final | event_note_chunk);
     // both entries are looked up from their own ids, so the late grant only
     // picks between two results instead of steering a 64-way select
     wire        event_entry_failed = entry_error[event_id];
     wire        issue_entry_failed = entry_error[issue_id];
     wire        note_new_failed = event_note_grant ? event_entry_failed : issue_entry_failed;
-    wire        note_new_first = (note_new_status != 11'd0) & (~note_new_failed | note_new_final);
+    wire        note_new_first = (note_new_status != 11'd0) & (~note_new_failed | note_new_replace);
     wire        note_new_dw0 = note_new_final & entry_firmware[event_id];
     wire        note_new_xfer = event_note_grant & event_note_xfer;
     wire        note_load = (event_note_grant | issue_note_grant) & (note_new_first | note_new_dw0 | note_new_xfer);
@@ -557,8 +561,6 @@ module cmd_exec (
     localparam [3:0] ISSUE_CAPTURE    = 4'd2;
     localparam [3:0] ISSUE_DECODE     = 4'd3;
     localparam [3:0] ISSUE_PAGES      = 4'd4;
-    localparam [3:0] ISSUE_FW_READ    = 4'd5;
-    localparam [3:0] ISSUE_FW_CAPTURE = 4'd6;
     localparam [3:0] ISSUE_FW_SEND    = 4'd7;
     localparam [3:0] ISSUE_FLUSH      = 4'd8;
     localparam [3:0] ISSUE_LIST       = 4'd9;
@@ -585,6 +587,7 @@ module cmd_exec (
     reg          issue_lba_carry_high;
     reg  [15:0]  issue_nlb;
     reg  [127:0] issue_beat;
+    reg  [383:0] issue_beat_held;
     reg  [5:0]   issue_pages;
 
     assign issue_id = {issue_group, issue_index};
@@ -592,10 +595,10 @@ module cmd_exec (
     wire issue_is_firmware = (issue_queue == 3'd0) | (issue_opcode > 8'h02);
     wire issue_gnt = issue_write ? claim_gnt[1] : claim_gnt[0];
 
-    assign issue_store_req = (issue_state == ISSUE_READ) | (issue_state == ISSUE_FW_READ);
+    assign issue_store_req = (issue_state == ISSUE_READ);
     assign issue_store_row = {issue_id, issue_row_sel};
     assign issue_bc_req = ((issue_state == ISSUE_FW_SEND) | (issue_state == ISSUE_FLUSH) | ((issue_state == ISSUE_SEND) & ~issue_write));
-    assign issue_bc_lock = ((issue_state == ISSUE_FW_READ) | (issue_state == ISSUE_FW_CAPTURE) | (issue_state == ISSUE_FW_SEND)) & (issue_row_sel != 2'd0);
+    assign issue_bc_lock = (issue_state == ISSUE_FW_SEND) & (issue_row_sel != 2'd0);
     assign issue_job_req = (issue_state == ISSUE_SEND) & issue_write;
     assign issue_note_req = (issue_state == ISSUE_ERROR);
     assign issue_slot_set = (issue_state == ISSUE_CLAIM) & issue_gnt & ctrl_run;
@@ -616,7 +619,7 @@ module cmd_exec (
         issue_bc_data = {32'd0, issue_nsid, issue_lba};
         if (issue_state == ISSUE_FW_SEND) begin
             issue_bc_op = OP_FIRMWARE;
-            issue_bc_data = issue_beat;
+            issue_bc_data = issue_beat_held[127:0];
         end else if (issue_state == ISSUE_FLUSH) begin
             issue_bc_op = OP_FLUSH;
             issue_bc_data = {32'd0, issue_nsid, 64'd0};
@@ -627,8 +630,10 @@ module cmd_exec (
     wire capture_row1 = (issue_state == ISSUE_CAPTURE) & (issue_row_sel == 2'd1);
     wire capture_row2 = (issue_state == ISSUE_CAPTURE) & (issue_row_sel == 2'd2);
     wire capture_row3 = (issue_state == ISSUE_CAPTURE) & (issue_row_sel == 2'd3);
-    wire capture_beat = (issue_state == ISSUE_FW_CAPTURE);
+    wire capture_beat = (issue_state == ISSUE_CAPTURE);
     wire step_lba = (issue_state == ISSUE_SEND) & issue_bc_grant;
+    reg  issue_beat_shift;
+    wire shift_beats = issue_beat_shift | ((issue_state == ISSUE_FW_SEND) & issue_bc_grant);
     reg  issue_prp1_load;
     reg  issue_lba_load;
     wire row0_clk;
@@ -636,6 +641,7 @@ module cmd_exec (
     wire row2_clk;
     wire row3_clk;
     wire beat_clk;
+    wire beat_held_clk;
     wire lba_low_clk;
     wire lba_mid_clk;
     wire lba_high_clk;
@@ -645,6 +651,7 @@ module cmd_exec (
     clock_gate u_gate_row2 (.clk(clk), .enable(capture_row2), .test_enable(scan_en), .gated_clk(row2_clk));
     clock_gate u_gate_row3 (.clk(clk), .enable(capture_row3), .test_enable(scan_en), .gated_clk(row3_clk));
     clock_gate u_gate_beat (.clk(clk), .enable(capture_beat), .test_enable(scan_en), .gated_clk(beat_clk));
+    clock_gate u_gate_beat_held (.clk(clk), .enable(shift_beats), .test_enable(scan_en), .gated_clk(beat_held_clk));
     clock_gate u_gate_lba_low (.clk(clk), .enable(issue_lba_load | step_lba), .test_enable(scan_en), .gated_clk(lba_low_clk));
     clock_gate u_gate_lba_mid (.clk(clk), .enable(issue_lba_load | issue_lba_carry_mid), .test_enable(scan_en), .gated_clk(lba_mid_clk));
     clock_gate u_gate_lba_high (.clk(clk), .enable(issue_lba_load | issue_lba_carry_high), .test_enable(scan_en), .gated_clk(lba_high_clk));
@@ -736,11 +743,29 @@ module cmd_exec (
             issue_nlb <= store_rdata[15:0];
     end
 
+    // firmware beats
+    // rows 0 to 2 move up one place in the cycle after their capture, and all
+    // rows move up with each beat sent, so that the four beats leave back to
+    // back and no row passes a select on its way from the store
     always @(posedge beat_clk or negedge rst_n) begin
         if (!rst_n)
             issue_beat <= 128'd0;
         else
             issue_beat <= store_rdata;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            issue_beat_shift <= 1'b0;
+        else
+            issue_beat_shift <= capture_beat & (issue_row_sel != 2'd3);
+    end
+
+    always @(posedge beat_held_clk or negedge rst_n) begin
+        if (!rst_n)
+            issue_beat_held <= 384'd0;
+        else
+            issue_beat_held <= {issue_beat, issue_beat_held[383:128]};
     end
 
     wire [17:0] issue_data_last = {1'b0, issue_nlb[7:0], 9'h1ff} + {6'd0, issue_prp1[11:0]};
@@ -801,7 +826,8 @@ module cmd_exec (
                     issue_row_sel <= 2'd0;
                     issue_pages <= issue_data_last[17:12];
                     if (issue_is_firmware) begin
-                        issue_state <= ISSUE_FW_READ;
+                        issue_bc_req_copy <= 1'b1;
+                        issue_state <= ISSUE_FW_SEND;
                     end else if (issue_psdt != 2'd0) begin
                         issue_note_status <= STATUS_INVALID_FIELD;
                         issue_state <= ISSUE_ERROR;
@@ -823,23 +849,14 @@ module cmd_exec (
                         issue_state <= ISSUE_CHUNK;
                     end
                 end
-                ISSUE_FW_READ: begin
-                    if (issue_store_grant)
-                        issue_state <= ISSUE_FW_CAPTURE;
-                end
-                ISSUE_FW_CAPTURE: begin
-                    issue_bc_req_copy <= 1'b1;
-                    issue_state <= ISSUE_FW_SEND;
-                end
                 ISSUE_FW_SEND: begin
                     if (issue_bc_grant) begin
-                        issue_bc_req_copy <= 1'b0;
                         issue_bc_lock_copy <= (issue_row_sel != 2'd3);
                         issue_row_sel <= issue_row_sel + 2'd1;
-                        if (issue_row_sel == 2'd3)
+                        if (issue_row_sel == 2'd3) begin
+                            issue_bc_req_copy <= 1'b0;
                             issue_state <= ISSUE_FINISH;
-                        else
-                            issue_state <= ISSUE_FW_READ;
+                        end
                     end
                 end
                 ISSUE_FLUSH: begin
@@ -948,6 +965,9 @@ module cmd_exec (
     reg  [2:0]  event_action;
     reg         event_note;
     reg         event_entry_error;
+    reg         event_id_high;
+    reg         event_owned;
+    reg         event_chunk_first;
 
     // transfer claims
     localparam [2:0] XFER_IDLE    = 3'd0;
@@ -1144,9 +1164,11 @@ module cmd_exec (
     always @* begin
         event_note_status = event_err ? STATUS_TRANSFER_ERROR : 11'd0;
         event_note_final = 1'b0;
+        event_note_chunk = 1'b0;
         if (!event_from_move && !event_note_xfer) begin
             event_note_status = event_data[10:0];
             event_note_final = (event_op == STS_FINAL);
+            event_note_chunk = (event_op == STS_DONE) & event_chunk_first;
         end
     end
 
@@ -1211,6 +1233,7 @@ module cmd_exec (
             event_err <= 1'b0;
             event_slot <= 5'd0;
             event_id <= 6'd0;
+            event_id_high <= 1'b0;
         end else if (take_xfer) begin
             event_from_move <= 1'b0;
             event_op <= STS_XFER;
@@ -1218,6 +1241,7 @@ module cmd_exec (
             event_err <= 1'b0;
             event_slot <= xfer_slot;
             event_id <= xfer_id;
+            event_id_high <= 1'b0;
         end else if (take_move) begin
             event_from_move <= 1'b1;
             event_op <= STS_DONE;
@@ -1225,6 +1249,7 @@ module cmd_exec (
             event_err <= move_end_err;
             event_slot <= move_end_slot;
             event_id <= slot_id_flat[6*move_end_slot +: 6];
+            event_id_high <= 1'b0;
         end else begin
             event_from_move <= 1'b0;
             event_op <= bs_op;
@@ -1232,7 +1257,23 @@ module cmd_exec (
             event_err <= 1'b0;
             event_slot <= bs_slot;
             event_id <= bs_id[5:0];
+            event_id_high <= bs_id[6];
         end
+    end
+
+    // a status is taken only for an id whose command can send it: a DONE
+    // once the command has gone to the back end and until it completes, a
+    // FINAL after the last beat of FIRMWARE or FLUSH, an XFER request between
+    // that beat and FINAL, ABORTED after ABORT
+    reg  [63:0] event_owners;
+
+    always @* begin
+        case (event_op)
+            STS_DONE: event_owners = entry_valid & entry_be_sent;
+            STS_FINAL: event_owners = entry_wait_final;
+            STS_XFER: event_owners = entry_wait_final & entry_firmware;
+            default: event_owners = entry_abort_sent;
+        endcase
     end
 
     // an xfer request takes its fields from the status, everything else from the slot table
@@ -1242,21 +1283,29 @@ module cmd_exec (
             event_offset <= 15'd0;
             event_size <= 7'd0;
             event_entry_error <= 1'b0;
+            event_owned <= 1'b0;
+            event_chunk_first <= 1'b0;
         end else if (take_xfer) begin
             event_kind <= xfer_to_host ? KIND_TO_HOST : KIND_FROM_HOST;
             event_offset <= xfer_offset;
             event_size <= xfer_size;
             event_entry_error <= entry_error[xfer_id];
+            event_owned <= 1'b0;
+            event_chunk_first <= 1'b0;
         end else if (!event_from_move && event_op == STS_XFER) begin
             event_kind <= event_data[0] ? KIND_TO_HOST : KIND_FROM_HOST;
             event_offset <= event_data[48:34];
             event_size <= event_data[24:18] - 7'd1;
             event_entry_error <= entry_error[event_id];
+            event_owned <= ~event_id_high & event_owners[event_id];
+            event_chunk_first <= 1'b0;
         end else begin
             event_kind <= slot_kind_flat[2*event_slot +: 2];
             event_offset <= slot_offset_flat[15*event_slot +: 15];
             event_size <= slot_size_flat[7*event_slot +: 7];
             event_entry_error <= entry_error[event_id];
+            event_owned <= ~event_id_high & event_owners[event_id];
+            event_chunk_first <= ~(entry_firmware[event_id] | entry_chunk_failed[event_id]);
         end
     end
 
@@ -1398,18 +1447,20 @@ module cmd_exec (
                     end else begin
                         case (event_op)
                             STS_DONE: begin
-                                event_note <= event_status_bad;
-                                if (event_to_host && !event_status_bad && !event_entry_error && ctrl_run)
+                                event_note <= event_owned & event_status_bad;
+                                if (!event_owned)
+                                    event_action <= ACT_NONE;
+                                else if (event_to_host && !event_status_bad && !event_entry_error && ctrl_run)
                                     event_action <= ACT_TO_HOST;
                                 else
                                     event_action <= ACT_RELEASE;
                             end
                             STS_FINAL: begin
-                                event_note <= 1'b1;
+                                event_note <= event_owned;
                             end
                             STS_XFER: begin
-                                event_note <= ctrl_run;
-                                event_note_xfer <= ctrl_run;
+                                event_note <= ctrl_run & event_owned;
+                                event_note_xfer <= ctrl_run & event_owned;
                             end
                             default: begin
                                 event_action <= ACT_NONE;
@@ -1686,12 +1737,13 @@ module cmd_exec (
     wire        issue_decoded = (issue_state == ISSUE_DECODE);
     wire        issue_final_sent = issue_bc_grant & ((issue_state == ISSUE_FLUSH) | ((issue_state == ISSUE_FW_SEND) & (issue_row_sel == 2'd3)));
     wire        event_final = (event_state == EVENT_NOTE) & ~event_from_move & (event_op == STS_FINAL) & event_note_grant;
-    wire        event_aborted = (event_state == EVENT_DISPATCH) & ~event_from_move & (event_op == STS_ABORTED);
+    wire        event_aborted = (event_state == EVENT_DISPATCH) & ~event_from_move & (event_op == STS_ABORTED) & event_owned;
     // a note sets its entry's error flag from its status alone. Where the
     // flag is already set, the lookup in note_new_first could only set it
     // again, and leaving it out takes a 64-way select off the flags' loop.
     wire        note_error_event = event_note_grant & (event_note_status != 11'd0);
     wire        note_error_issue = issue_note_grant & (issue_note_status != 11'd0);
+    wire        note_chunk_event = event_note_grant & event_note_chunk & (event_note_status != 11'd0);
 
     // the flags take the same next value as with the lookup
     always @(posedge clk) begin
@@ -1709,6 +1761,7 @@ module cmd_exec (
             entry_firmware <= 64'd0;
             entry_wait_final <= 64'd0;
             entry_error <= 64'd0;
+            entry_chunk_failed <= 64'd0;
             entry_be_sent <= 64'd0;
             entry_abort_sent <= 64'd0;
             entry_aborted <= 64'd0;
@@ -1719,6 +1772,7 @@ module cmd_exec (
             entry_firmware <= 64'd0;
             entry_wait_final <= 64'd0;
             entry_error <= 64'd0;
+            entry_chunk_failed <= 64'd0;
             entry_be_sent <= 64'd0;
             entry_abort_sent <= 64'd0;
             entry_aborted <= 64'd0;
@@ -1729,6 +1783,7 @@ module cmd_exec (
             entry_firmware <= (entry_firmware | ((issue_decoded & issue_is_firmware) ? issue_mask : 64'd0)) & keep_mask;
             entry_wait_final <= ((entry_wait_final | (issue_final_sent ? issue_mask : 64'd0)) & ~(event_final ? event_mask : 64'd0)) & keep_mask;
             entry_error <= (entry_error | (note_error_event ? event_mask : 64'd0) | (note_error_issue ? issue_mask : 64'd0)) & keep_mask;
+            entry_chunk_failed <= (entry_chunk_failed | (note_chunk_event ? event_mask : 64'd0)) & keep_mask;
             entry_be_sent <= (entry_be_sent | ((issue_final_sent | issue_slot_set) ? issue_mask : 64'd0)) & keep_mask;
             entry_abort_sent <= (entry_abort_sent | (abort_bc_grant ? abort_mask : 64'd0)) & keep_mask;
             entry_aborted <= (entry_aborted | (event_aborted ? event_mask : 64'd0)) & keep_mask;
