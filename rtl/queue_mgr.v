@@ -31,6 +31,9 @@ module queue_mgr (
     output reg  [63:0]  fetch_addr,
     output reg  [2:0]   fetch_count,
     input  wire         fetch_fail,
+    input  wire         fetched_valid,
+    input  wire [2:0]   fetched_queue,
+    input  wire [2:0]   fetched_count,
 
     input  wire [2:0]   cq_queue,
     output reg  [63:0]  cq_addr,
@@ -186,11 +189,37 @@ module queue_mgr (
     wire [39:0] cq_size = {io_cq_size, admin_cq_size};
     wire [319:0] sq_base = {io_sq_base, asq[63:12], 12'd0};
     wire [319:0] cq_base = {io_cq_base, acq[63:12], 12'd0};
-    wire [4:0]  sq_enable = {io_sq_enable, 1'b1};
-    wire [4:0]  cq_enable = {io_cq_enable, 1'b1};
+
+    // queue enables
+    // a queue counts as enabled from the second copy, so that no doorbell or
+    // fetch uses it in the cycle that clears its pointers
+    reg  [3:0]  io_sq_enable_seen;
+    reg  [3:0]  io_cq_enable_seen;
+    reg  [3:0]  io_sq_enable_held;
+    reg  [3:0]  io_cq_enable_held;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            io_sq_enable_seen <= 4'd0;
+            io_cq_enable_seen <= 4'd0;
+            io_sq_enable_held <= 4'd0;
+            io_cq_enable_held <= 4'd0;
+        end else begin
+            io_sq_enable_seen <= io_sq_enable;
+            io_cq_enable_seen <= io_cq_enable;
+            io_sq_enable_held <= io_sq_enable_seen;
+            io_cq_enable_held <= io_cq_enable_seen;
+        end
+    end
+
+    wire [4:0]  sq_enable = {io_sq_enable_held, 1'b1};
+    wire [4:0]  cq_enable = {io_cq_enable_held, 1'b1};
+    wire [4:0]  sq_start = {io_sq_enable_seen & ~io_sq_enable_held, 1'b0};
+    wire [4:0]  cq_start = {io_cq_enable_seen & ~io_cq_enable_held, 1'b0};
 
     // pointers
     wire [39:0] sq_tail_flat;
+    wire [39:0] sq_fetch_head_flat;
     wire [39:0] sq_head_flat;
     wire [39:0] cq_head_flat;
     wire [39:0] cq_tail_flat;
@@ -250,7 +279,7 @@ module queue_mgr (
 
     always @* begin
         for (i = 0; i < 5; i = i + 1)
-            sq_pending[i] = sq_enable[i] & (sq_tail_flat[8*i +: 8] != sq_head_flat[8*i +: 8]);
+            sq_pending[i] = sq_enable[i] & (sq_tail_flat[8*i +: 8] != sq_fetch_head_flat[8*i +: 8]);
     end
 
     reg       pick_found;
@@ -275,22 +304,28 @@ module queue_mgr (
         end
     end
 
-    wire [7:0] fetch_head = sq_head_flat[8*fetch_queue +: 8];
+    wire [7:0] fetch_head = sq_fetch_head_flat[8*fetch_queue +: 8];
     wire [63:0] fetch_base = sq_base[64*fetch_queue +: 64];
     wire [8:0] fetch_entries = {1'b0, sq_size[8*fetch_queue +: 8]} + 9'd1;
     wire [8:0] fetch_to_end = fetch_entries - {1'b0, fetch_head};
     wire [8:0] fetch_waiting = sq_waiting_flat[9*fetch_queue +: 9];
     reg  [8:0] fetch_waiting_seen;
     reg  [8:0] fetch_to_end_seen;
-    wire [8:0] fetch_limit = (fetch_waiting_seen < fetch_to_end_seen) ? fetch_waiting_seen : fetch_to_end_seen;
+    wire       fetch_waiting_less = fetch_waiting_seen < fetch_to_end_seen;
+    wire [8:0] fetch_limit = fetch_waiting_less ? fetch_waiting_seen : fetch_to_end_seen;
     wire [2:0] fetch_size = (fetch_limit > 9'd4) ? 3'd4 : fetch_limit[2:0];
+    wire       fetch_size_wraps = ~fetch_waiting_less & (fetch_to_end_seen <= 9'd4);
     wire       fetch_taken = fetch_valid & fetch_ready;
-    wire [8:0] fetch_head_sum = {1'b0, fetch_head} + {6'd0, fetch_count};
-    wire [7:0] fetch_head_next = (fetch_head_sum == fetch_entries) ? 8'd0 : fetch_head_sum[7:0];
     wire [12:0] fetch_page_low = {1'b0, fetch_base[23:12]} + {11'd0, fetch_head[7:6]};
     reg        fetch_carry;
     reg        fetch_middle_ones;
+    reg  [7:0] fetch_head_seen;
+    reg        fetch_wrap;
     wire       fetch_clk;
+
+    // the next fetch head comes from registers of the request, so the queue
+    // select stays off the pointer loads
+    wire [7:0] fetch_head_next = fetch_wrap ? 8'd0 : fetch_head_seen + {5'd0, fetch_count};
 
     clock_gate u_gate_fetch (.clk(clk), .enable((fetch_state == FETCH_SIZE) | (fetch_state == FETCH_CARRY)), .test_enable(scan_en), .gated_clk(fetch_clk));
 
@@ -304,17 +339,27 @@ module queue_mgr (
             fetch_middle_ones <= 1'b0;
             fetch_waiting_seen <= 9'd0;
             fetch_to_end_seen <= 9'd0;
+            fetch_head_seen <= 8'd0;
+            fetch_wrap <= 1'b0;
         end else if (fetch_state == FETCH_SIZE) begin
             fetch_addr <= {fetch_base[63:24], fetch_page_low[11:0], fetch_head[5:0], 6'd0};
             fetch_carry <= fetch_page_low[12];
             fetch_middle_ones <= &fetch_base[43:24];
             fetch_waiting_seen <= fetch_waiting;
             fetch_to_end_seen <= fetch_to_end;
+            fetch_head_seen <= fetch_head;
         end else begin
             fetch_addr[43:24] <= fetch_addr[43:24] + {19'd0, fetch_carry};
             fetch_addr[63:44] <= fetch_addr[63:44] + {19'd0, fetch_carry & fetch_middle_ones};
             fetch_count <= fetch_size;
+            fetch_wrap <= fetch_size_wraps;
         end
+    end
+
+    // registered head and wrap agree with the queue while the request is offered
+    always @(posedge clk) begin
+        if (rst_n && fetch_valid && ((fetch_head_seen != fetch_head) || (fetch_wrap != ({1'b0, fetch_head} + {6'd0, fetch_count} == fetch_entries))))
+            assert (1'b0);
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -361,26 +406,34 @@ module queue_mgr (
     generate
         for (q = 0; q < 5; q = q + 1) begin : queue
             reg  [7:0] sq_tail;
+            reg  [7:0] sq_fetch_head;
             reg  [7:0] sq_head;
             reg  [7:0] cq_head;
             reg  [7:0] cq_tail;
 
-            wire tail_load = queue_clear | (db_accept & ~db_seen_is_cq & (db_seen_queue == q));
-            wire head_load = queue_clear | (fetch_taken & (fetch_queue == q));
-            wire cq_head_load = queue_clear | (db_accept & db_seen_is_cq & (db_seen_queue == q));
-            wire cq_tail_load = queue_clear | (cq_advance & (cq_queue == q));
+            // sq_fetch_head is the next entry to request, sq_head the first
+            // entry whose data has not arrived, which CQ entries report
+            wire sq_restart = queue_clear | sq_start[q];
+            wire cq_restart = queue_clear | cq_start[q];
+            wire tail_load = sq_restart | (db_accept & ~db_seen_is_cq & (db_seen_queue == q));
+            wire fetch_head_load = sq_restart | (fetch_taken & (fetch_queue == q));
+            wire head_load = sq_restart | (fetched_valid & (fetched_queue == q));
+            wire cq_head_load = cq_restart | (db_accept & db_seen_is_cq & (db_seen_queue == q));
+            wire cq_tail_load = cq_restart | (cq_advance & (cq_queue == q));
             wire [7:0] cq_tail_next = (cq_tail == cq_size[8*q +: 8]) ? 8'd0 : cq_tail + 8'd1;
 
             // entries waiting, in every queue so that the fetch queue select comes last.
             // Bit 8 of the difference is set when the tail has wrapped.
             wire [8:0] sq_entries = {1'b0, sq_size[8*q +: 8]} + 9'd1;
-            wire [8:0] sq_difference = {1'b0, sq_tail} - {1'b0, sq_head};
+            wire [8:0] sq_difference = {1'b0, sq_tail} - {1'b0, sq_fetch_head};
             wire tail_clk;
+            wire fetch_head_clk;
             wire head_clk;
             wire cq_head_clk;
             wire cq_tail_clk;
 
             clock_gate u_gate_sq_tail (.clk(clk), .enable(tail_load), .test_enable(scan_en), .gated_clk(tail_clk));
+            clock_gate u_gate_sq_fetch_head (.clk(clk), .enable(fetch_head_load), .test_enable(scan_en), .gated_clk(fetch_head_clk));
             clock_gate u_gate_sq_head (.clk(clk), .enable(head_load), .test_enable(scan_en), .gated_clk(head_clk));
             clock_gate u_gate_cq_head (.clk(clk), .enable(cq_head_load), .test_enable(scan_en), .gated_clk(cq_head_clk));
             clock_gate u_gate_cq_tail (.clk(clk), .enable(cq_tail_load), .test_enable(scan_en), .gated_clk(cq_tail_clk));
@@ -388,25 +441,37 @@ module queue_mgr (
             always @(posedge tail_clk or negedge rst_n) begin
                 if (!rst_n)
                     sq_tail <= 8'd0;
-                else if (queue_clear)
+                else if (sq_restart)
                     sq_tail <= 8'd0;
                 else
                     sq_tail <= db_seen_value[7:0];
             end
 
+            always @(posedge fetch_head_clk or negedge rst_n) begin
+                if (!rst_n)
+                    sq_fetch_head <= 8'd0;
+                else if (sq_restart)
+                    sq_fetch_head <= 8'd0;
+                else
+                    sq_fetch_head <= fetch_head_next;
+            end
+
+            // sq_fetch takes one request at a time, so the fetch head is the
+            // end of the entries that have just arrived. A failed fetch leaves
+            // the head where it was, as CSTS.CFS stops every later fetch.
             always @(posedge head_clk or negedge rst_n) begin
                 if (!rst_n)
                     sq_head <= 8'd0;
-                else if (queue_clear)
+                else if (sq_restart)
                     sq_head <= 8'd0;
                 else
-                    sq_head <= fetch_head_next;
+                    sq_head <= sq_fetch_head;
             end
 
             always @(posedge cq_head_clk or negedge rst_n) begin
                 if (!rst_n)
                     cq_head <= 8'd0;
-                else if (queue_clear)
+                else if (cq_restart)
                     cq_head <= 8'd0;
                 else
                     cq_head <= db_seen_value[7:0];
@@ -415,7 +480,7 @@ module queue_mgr (
             always @(posedge cq_tail_clk or negedge rst_n) begin
                 if (!rst_n)
                     cq_tail <= 8'd0;
-                else if (queue_clear)
+                else if (cq_restart)
                     cq_tail <= 8'd0;
                 else
                     cq_tail <= cq_tail_next;
@@ -424,13 +489,23 @@ module queue_mgr (
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     cq_phase_bits[q] <= 1'b1;
-                else if (queue_clear)
+                else if (cq_restart)
                     cq_phase_bits[q] <= 1'b1;
                 else if (cq_tail_load && cq_tail_next == 8'd0)
                     cq_phase_bits[q] <= ~cq_phase_bits[q];
             end
 
+            // arrived entries end at the fetch head
+            wire [8:0] arrived_sum = {1'b0, sq_head} + {6'd0, fetched_count};
+            wire [8:0] arrived_end = (arrived_sum >= sq_entries) ? arrived_sum - sq_entries : arrived_sum;
+
+            always @(posedge clk) begin
+                if (rst_n && fetched_valid && (fetched_queue == q) && !sq_restart && (arrived_end[7:0] != sq_fetch_head))
+                    assert (1'b0);
+            end
+
             assign sq_tail_flat[8*q +: 8] = sq_tail;
+            assign sq_fetch_head_flat[8*q +: 8] = sq_fetch_head;
             assign sq_head_flat[8*q +: 8] = sq_head;
             assign cq_head_flat[8*q +: 8] = cq_head;
             assign cq_tail_flat[8*q +: 8] = cq_tail;
