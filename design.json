@@ -86,7 +86,12 @@
       "+test=ready_drops",
       "+test=bar0",
       "+test=disable",
-      "+test=edge_cases"
+      "+test=edge_cases",
+      "+test=doorbells",
+      "+test=queue_recreate",
+      "+test=sq_head",
+      "+test=bus_master",
+      "+test=bar0_enables"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,7 +14,9 @@ package nfe_ref_pkg;
   localparam bit [7:0] OP_WRITE    = 8'h01;
   localparam bit [7:0] OP_READ     = 8'h02;
   localparam bit [7:0] OP_GET_LOG  = 8'h02;
+  localparam bit [7:0] OP_DELETE_SQ = 8'h00;
   localparam bit [7:0] OP_CREATE_SQ = 8'h01;
+  localparam bit [7:0] OP_DELETE_CQ = 8'h04;
   localparam bit [7:0] OP_CREATE_CQ = 8'h05;
   localparam bit [7:0] OP_IDENTIFY = 8'h06;
   localparam bit [7:0] OP_GET_FEAT = 8'h0A;
@@ -33,6 +35,9 @@ package nfe_ref_pkg;
   localparam int FAULT_CA   = 2;
   localparam int FAULT_EP   = 3;
   localparam int FAULT_DROP = 4;
+
+  // clk_core cycles from the fall of bus master enable to the last memory request start
+  localparam int BME_BOUND = 16;
 
   // stop with $fatal, because after $finish the caller runs on with bad state
   // until the end of the time step
@@ -133,12 +138,15 @@ package nfe_ref_pkg;
     int        sq_tail;
     int        sq_tail_rung;
     int        sq_head_seen;
+    int        sq_head_free;
     int        cq_tail;
     bit        phase;
     int        cq_head_rung;
     int        cq_consumed;
     nfe_cmd    slot_cmd[int];
     int        outstanding;
+    int        fetch_next;
+    int        arrived_bytes[int];
   endclass
 
   class nfe_ref;
@@ -166,6 +174,11 @@ package nfe_ref_pkg;
     int        irq_vector_active;
     bit        disabled;
     int        host_writes;
+    bit        bme_low;
+    int        bme_fall_cycle;
+    bit        bme_bound_passed;
+    bit        bme_one_behind;
+    string     sq_head_early;
 
     function new();
       next_low_page = 64'h0000_0000_1000_0000 >> 12;
@@ -280,15 +293,25 @@ package nfe_ref_pkg;
       entry.sq_tail = 0;
       entry.sq_tail_rung = 0;
       entry.sq_head_seen = 0;
+      entry.sq_head_free = 0;
       entry.cq_tail = 0;
       entry.phase = 1;
       entry.cq_head_rung = 0;
       entry.cq_consumed = 0;
       entry.outstanding = 0;
       entry.slot_cmd.delete();
+      entry.fetch_next = 0;
+      entry.arrived_bytes.delete();
       for (int d = 0; d < entry.cq_size * 4; d++)
         write_dword(entry.cq_base + 4 * d, 32'h0);
       entry.enabled = 1;
+    endfunction
+
+    // the host reuses an entry only once the block has reported it consumed and its
+    // fetch data has arrived, so a head reported too early cannot make it lose commands
+    function automatic void sq_free_entries(nfe_queue entry);
+      while (entry.sq_head_free != entry.sq_head_seen && sq_entry_arrived(entry.id, entry.sq_head_free))
+        entry.sq_head_free = (entry.sq_head_free + 1) % entry.sq_size;
     endfunction
 
     function automatic bit sq_has_room(int q);
@@ -296,7 +319,8 @@ package nfe_ref_pkg;
       entry = queue[q];
       if (!entry.enabled)
         return 0;
-      if ((entry.sq_tail + 1) % entry.sq_size == entry.sq_head_seen)
+      sq_free_entries(entry);
+      if ((entry.sq_tail + 1) % entry.sq_size == entry.sq_head_free)
         return 0;
       return (entry.outstanding < entry.cq_size - 1);
     endfunction
@@ -433,6 +457,7 @@ package nfe_ref_pkg;
         write_dword(address + d * 4, dw[d]);
       cmd.sq_slot = entry.sq_tail;
       entry.slot_cmd[entry.sq_tail] = cmd;
+      entry.arrived_bytes[entry.sq_tail] = 0;
       entry.sq_tail = (entry.sq_tail + 1) % entry.sq_size;
       entry.outstanding++;
       by_cid[cmd.cid] = cmd;
@@ -441,6 +466,50 @@ package nfe_ref_pkg;
 
     function automatic bit [31:0] entry_dword(nfe_cmd cmd, int d);
       return read_dword(queue[cmd.sqid].sq_base + cmd.sq_slot * 64 + d * 4);
+    endfunction
+
+    // submission fetches run in queue order, and only over entries that the host has rung
+    function automatic string sq_fetch(int q, bit [63:0] address, int bytes);
+      nfe_queue entry;
+      int first;
+      int count;
+      int rung;
+      entry = queue[q];
+      first = (address - entry.sq_base) / 64;
+      count = bytes / 64;
+      if (address[5:0] != 0 || bytes % 64 != 0 || count < 1 || count > 4)
+        return $sformatf("SQ %0d fetch MRd %h of %0d bytes is not 1 to 4 whole entries", q, address, bytes);
+      if (first >= entry.sq_size || first + count > entry.sq_size)
+        return $sformatf("SQ %0d fetch MRd of entries %0d to %0d runs past the queue end (%0d entries)", q, first,
+                         first + count - 1, entry.sq_size);
+      if (first != entry.fetch_next)
+        return $sformatf("SQ %0d fetch MRd of entry %0d, expected entry %0d", q, first, entry.fetch_next);
+      rung = (entry.sq_tail_rung - entry.fetch_next + entry.sq_size) % entry.sq_size;
+      if (count > rung)
+        return $sformatf("SQ %0d fetch MRd of entries %0d to %0d past the rung tail %0d", q, first, first + count - 1,
+                         entry.sq_tail_rung);
+      entry.fetch_next = (first + count) % entry.sq_size;
+      return "";
+    endfunction
+
+    // bytes of submission entries delivered to the block in successful completions
+    function automatic void sq_arrived(bit [63:0] address, int bytes);
+      nfe_page page;
+      nfe_queue entry;
+      int slot;
+      page = page_of(address);
+      if (page == null || page.kind != PG_SQ)
+        return;
+      entry = queue[page.queue];
+      for (int offset = 0; offset < bytes; offset += 4) begin
+        slot = (address + offset - entry.sq_base) / 64;
+        if (entry.arrived_bytes.exists(slot))
+          entry.arrived_bytes[slot] += 4;
+      end
+    endfunction
+
+    function automatic bit sq_entry_arrived(int q, int slot);
+      return queue[q].arrived_bytes.exists(slot) && queue[q].arrived_bytes[slot] >= 64;
     endfunction
 
     // host side checks
@@ -547,7 +616,15 @@ package nfe_ref_pkg;
       if ((head - sq.sq_head_seen + sq.sq_size) % sq.sq_size >
           (sq.sq_tail_rung - sq.sq_head_seen + sq.sq_size) % sq.sq_size)
         return $sformatf("cid %h SQ head %0d outside [%0d, %0d]", cmd.cid, head, sq.sq_head_seen, sq.sq_tail_rung);
+
+      // reported apart in sq_head_early, so that a run goes on and its other checks still count
+      for (int slot = sq.sq_head_seen; slot != head; slot = (slot + 1) % sq.sq_size)
+        if (!sq_entry_arrived(sq.id, slot) && sq_head_early == "") begin
+          sq_head_early = $sformatf("cid %h reports SQ %0d head %0d, past entry %0d whose fetch data has not arrived",
+                                    cmd.cid, sq.id, head, slot);
+        end
       sq.sq_head_seen = head;
+      sq_free_entries(sq);
 
       entry.cq_tail = (entry.cq_tail + 1) % entry.cq_size;
       if (entry.cq_tail == 0)
@@ -624,6 +701,73 @@ package nfe_ref_pkg;
         if (vector_uncovered[v] && (v >= 5 || !irq_mask[v]) && cycle - vector_uncovered_cycle[v] > limit)
           return $sformatf("CQ entry on vector %0d at cycle %0d got no interrupt", v, vector_uncovered_cycle[v]);
       return "";
+    endfunction
+
+    // bus master enable
+
+    // sampled every clk_core cycle after tlp_start; on_port is valid (or a TLP open) on pcie_tx
+    // in that cycle
+    function automatic void bme_sample(int now, bit enable, bit on_port);
+      if (enable) begin
+        bme_low = 0;
+        return;
+      end
+      if (!bme_low) begin
+        bme_low = 1;
+        bme_fall_cycle = now;
+        bme_bound_passed = 0;
+        bme_one_behind = 0;
+      end else if (!bme_bound_passed && now - bme_fall_cycle >= BME_BOUND) begin
+        bme_bound_passed = 1;
+        bme_one_behind = on_port;
+      end
+    endfunction
+
+    // a TLP whose first beat is offered on pcie_tx in this cycle; the first one after the
+    // bound may be the TLP already started behind the one on the port
+    function automatic string tlp_start(int now, bit [31:0] dw0);
+      if (!bme_low || !bme_bound_passed)
+        return "";
+      if (bme_one_behind) begin
+        bme_one_behind = 0;
+        return "";
+      end
+      if (dw0[28:24] != 5'b00000)
+        return "";
+      return $sformatf("memory request started with bus master enable low (DW0 %h, %0d cycles after it fell)", dw0,
+                       now - bme_fall_cycle);
+    endfunction
+
+    // completions of BAR0 reads
+
+    function automatic int lowest_enable(bit [3:0] enables);
+      for (int b = 0; b < 4; b++)
+        if (enables[b])
+          return b;
+      return 0;
+    endfunction
+
+    function automatic int highest_enable(bit [3:0] enables);
+      for (int b = 3; b >= 0; b--)
+        if (enables[b])
+          return b;
+      return 0;
+    endfunction
+
+    // byte count of a memory read completion from Length and the byte enables; a Length 1
+    // read with no byte enabled still counts one byte
+    function automatic int read_byte_count(int length, bit [3:0] first_enables, bit [3:0] last_enables);
+      if (length == 1) begin
+        if (first_enables == 0)
+          return 1;
+        return highest_enable(first_enables) - lowest_enable(first_enables) + 1;
+      end
+      return 4 * length - lowest_enable(first_enables) - (3 - highest_enable(last_enables));
+    endfunction
+
+    // lower address is the address of the first enabled byte
+    function automatic bit [6:0] read_lower_address(bit [6:0] address, bit [3:0] first_enables);
+      return {address[6:2], 2'(lowest_enable(first_enables))};
     endfunction
 
     // back end checks

@@ -136,6 +136,16 @@ module nfe_tb;
   bit drop_data_reads;
   bit [15:0] drop_tags;
   bit cc_disabling = 0;
+  int fetch_latency_min = 0;
+  int fetch_latency_max = 0;
+
+  // rules reported one by one in runs that go on after a miss
+  int misses;
+
+  function automatic void miss(string message);
+    $display("BENCH FAIL %s", message);
+    misses++;
+  endfunction
 
   always @(posedge clk_core) begin
     cycle++;
@@ -150,6 +160,10 @@ module nfe_tb;
     int        data_bytes;
     int        doorbell_queue = -1;
     int        doorbell_value;
+    bit [63:0] cpl_address;
+    int        cpl_bytes;
+    int        first_cycle = -1;
+    int        last_cycle = -1;
   endclass
 
   tlp_item rx_queue[$];
@@ -160,6 +174,9 @@ module nfe_tb;
   bit cq_doorbell_busy[5];
 
   task automatic rx_finished(tlp_item item);
+    item.last_cycle = cycle;
+    if (item.cpl_bytes > 0)
+      model.sq_arrived(item.cpl_address, item.cpl_bytes);
     if (item.data_bytes > 0) begin
       if ((rx_data_bytes + item.data_bytes) / 4096 != rx_data_bytes / 4096)
         rx_page_cycle.push_back(cycle);
@@ -180,6 +197,8 @@ module nfe_tb;
         cq_doorbell_busy[q] = 0;
     end else begin
       if (pcie_rx_valid && pcie_rx_ready) begin
+        if (rx_pos == 0)
+          rx_item.first_cycle = cycle;
         rx_pos += 4;
         if (rx_pos >= rx_item.dw.size()) begin
           rx_finished(rx_item);
@@ -221,6 +240,8 @@ module nfe_tb;
   bit bar_done[4];
   int bar_offset[4];
   int bar_length[4];
+  bit [3:0] bar_first_enables[4];
+  bit [3:0] bar_last_enables[4];
   bit [31:0] bar_data[4][2];
 
   function automatic void push_tlp(bit [31:0] dw0, bit [31:0] dw1, bit [31:0] dw2, bit [31:0] payload[$]);
@@ -263,6 +284,8 @@ module nfe_tb;
     bar_done[tag] = 0;
     bar_offset[tag] = offset;
     bar_length[tag] = length;
+    bar_first_enables[tag] = 4'hF;
+    bar_last_enables[tag] = length == 1 ? 4'h0 : 4'hF;
     push_tlp({22'h0, length[9:0]}, {HOST_ID, tag[7:0], length == 1 ? 8'h0F : 8'hFF}, BAR0 + offset, none);
     waited = 0;
     while (!bar_done[tag]) begin
@@ -287,17 +310,21 @@ module nfe_tb;
   int bar_done_others[4];
   bit cpld_unasked_ok;
   int cpld_unasked;
+  bit cpld_fields_miss;
 
-  function automatic void bar_post(int tag, int offset, int length, bit long_header);
+  function automatic void bar_post(int tag, int offset, int length, bit long_header, bit [3:0] first_enables = 4'hF,
+                                   bit [3:0] last_enables = 4'hF);
     bit [31:0] address[$];
     bit [7:0] enables;
+    enables = {length == 1 ? 4'h0 : last_enables, first_enables};
     if (tag < 4) begin
       bar_busy[tag] = 1;
       bar_done[tag] = 0;
       bar_offset[tag] = offset;
       bar_length[tag] = length;
+      bar_first_enables[tag] = enables[3:0];
+      bar_last_enables[tag] = enables[7:4];
     end
-    enables = length == 1 ? 8'h0F : 8'hFF;
     if (long_header) begin
       address.push_back(BAR0 + offset);
       push_tlp({3'b001, 19'h0, length[9:0]}, {HOST_ID, tag[7:0], enables}, BAR0_HIGH, address);
@@ -356,6 +383,11 @@ module nfe_tb;
   int tx_data_bytes;
   int tx_page_cycle[$];
   int tx_mwr_count;
+  int sq_head_early_count;
+  bit bme_miss;
+  bit bme_shown;
+  int bme_missed_fall = -1;
+  int bme_late_windows;
 
   class host_req;
     bit [63:0] address;
@@ -400,6 +432,11 @@ module nfe_tb;
     request.due = cycle + $urandom_range(host_latency_max, host_latency_min);
     case (page.kind)
       PG_SQ: begin
+        message = model.sq_fetch(page.queue, address, bytes);
+        if (message != "")
+          fail(message);
+        if (fetch_latency_max > 0)
+          request.due = cycle + $urandom_range(fetch_latency_max, fetch_latency_min);
         if (fetch_fault[page.queue] != FAULT_NONE) begin
           request.fault = fetch_fault[page.queue];
           fetch_fault[page.queue] = FAULT_NONE;
@@ -455,6 +492,12 @@ module nfe_tb;
       message = model.cq_entry(address, entry, cmd);
       if (message != "")
         fail(message);
+      if (model.sq_head_early != "") begin
+        if (sq_head_early_count == 0)
+          miss(model.sq_head_early);
+        sq_head_early_count++;
+        model.sq_head_early = "";
+      end
       return;
     end
     foreach (payload[i]) begin
@@ -470,6 +513,9 @@ module nfe_tb;
   function automatic void host_cpld(bit [31:0] dw[$]);
     int tag;
     int length;
+    int byte_count;
+    bit [6:0] lower_address;
+    string message;
     length = dw[0][9:0];
     tag = dw[2][15:8];
     if (tag > 3 || !bar_busy[tag] || bar_done[tag]) begin
@@ -479,10 +525,25 @@ module nfe_tb;
       end
       fail($sformatf("CplD with tag %0d that the host did not ask for", tag));
     end
-    if (dw[1][31:16] != pcie_cfg_requester_id || dw[1][15:13] != 0 || dw[1][11:0] != 4 * bar_length[tag])
+    if (dw[1][31:16] != pcie_cfg_requester_id || dw[1][15:13] != 0 || dw[1][12] != 0)
       fail($sformatf("CplD DW1 %h for BAR0 read of %h", dw[1], bar_offset[tag]));
-    if (dw[2][31:16] != HOST_ID || dw[2][6:0] != bar_offset[tag][6:0])
+    if (dw[2][31:16] != HOST_ID || dw[2][7] != 0)
       fail($sformatf("CplD DW2 %h for BAR0 read of %h", dw[2], bar_offset[tag]));
+
+    // byte count and lower address follow the byte enables of the read
+    byte_count = model.read_byte_count(bar_length[tag], bar_first_enables[tag], bar_last_enables[tag]);
+    lower_address = model.read_lower_address(bar_offset[tag][6:0], bar_first_enables[tag]);
+    message = "";
+    if (dw[1][11:0] != byte_count || dw[2][6:0] != lower_address)
+      message = $sformatf({"CplD byte count %0d and lower address %h for BAR0 read of %h (Length %0d, last and first ",
+                           "byte enables %b %b), expected %0d and %h"}, dw[1][11:0], dw[2][6:0], bar_offset[tag],
+                          bar_length[tag], bar_last_enables[tag], bar_first_enables[tag], byte_count, lower_address);
+    if (message != "") begin
+      if (cpld_fields_miss)
+        miss(message);
+      else
+        fail(message);
+    end
     if (length != bar_length[tag] || dw.size() != 3 + length)
       fail($sformatf("CplD length %0d for BAR0 read of %h", length, bar_offset[tag]));
     bar_data[tag][0] = dw[3];
@@ -563,6 +624,24 @@ module nfe_tb;
         fail("pcie_tx valid dropped inside a TLP");
       if (pcie_tx_valid && !nvme_latched)
         fail("pcie_tx active in SD mode");
+
+      // memory requests against bus master enable
+      if (pcie_tx_valid && pcie_tx_sop && !tx_in_tlp && !tx_hold) begin
+        string message;
+        message = model.tlp_start(cycle, pcie_tx_data[31:0]);
+        if (message != "" && !bme_miss)
+          fail(message);
+
+        // runs that go on report one late start a part and count the periods
+        if (message != "" && bme_missed_fall != model.bme_fall_cycle) begin
+          bme_missed_fall = model.bme_fall_cycle;
+          bme_late_windows++;
+          if (!bme_shown)
+            miss(message);
+          bme_shown = 1;
+        end
+      end
+      model.bme_sample(cycle, pcie_cfg_bus_master_enable, pcie_tx_valid || tx_in_tlp);
       if (pcie_tx_valid && pcie_tx_ready) begin
         if (pcie_tx_sop == tx_in_tlp)
           fail($sformatf("pcie_tx sop %0d inside=%0d", pcie_tx_sop, tx_in_tlp));
@@ -631,6 +710,10 @@ module nfe_tb;
     for (int d = 0; d < piece / 4; d++)
       item.dw.push_back(model.read_dword(at + 4 * d));
     item.data_bytes = request.data ? piece : 0;
+    if (!poison && !request.poisoned) begin
+      item.cpl_address = at;
+      item.cpl_bytes = piece;
+    end
     rx_queue.push_back(item);
     if (poison)
       request.poisoned = 1;
@@ -804,6 +887,8 @@ module nfe_tb;
   bit [133:0] be_wr_held;
   int be_done_count;
   int be_aborts;
+  bit be_done_hold;
+  be_work be_done_held[$];
 
   function automatic int be_latency();
     return $urandom_range(be_latency_max, be_latency_min);
@@ -842,6 +927,10 @@ module nfe_tb;
       return;
     end
     be_free_slot(work.slot);
+    if (be_done_hold && work.op == 1) begin
+      be_done_held.push_back(work);
+      return;
+    end
     be_post(0, work.id, work.slot, {53'h0, work.status}, $urandom_range(4, 1), 1);
     be_done_count++;
     if (work.op == 5 && fw_table.exists(work.id)) begin
@@ -851,8 +940,18 @@ module nfe_tb;
     end
   endfunction
 
+  function automatic void be_release_done();
+    be_done_hold = 0;
+    foreach (be_done_held[i]) begin
+      be_post(0, be_done_held[i].id, be_done_held[i].slot, {53'h0, be_done_held[i].status}, $urandom_range(4, 1), 1);
+      be_done_count++;
+    end
+    be_done_held.delete();
+  endfunction
+
   function automatic void be_reset();
     be_rd_list.delete();
+    be_done_held.delete();
     be_rd_current = null;
     be_wr_list.delete();
     be_wr_words.delete();
@@ -1176,7 +1275,7 @@ module nfe_tb;
     if (be_rd_current != null)
       return 0;
     return be_rd_list.size() == 0 && be_wr_list.size() == 0 && fw_table.size() == 0 && be_abort_wait.size() == 0 &&
-           be_in_use == 0 && be_sts_list.size() == 0;
+           be_in_use == 0 && be_sts_list.size() == 0 && be_done_held.size() == 0;
   endfunction
 
   // SD link
@@ -2010,7 +2109,17 @@ module nfe_tb;
     if (value[4:0] != 0)
       fail($sformatf("INTMS reads %h after INTMC", value));
 
-    random_traffic(15, 1);
+    // bus master enable low for a while
+    fork
+      random_traffic(15, 1);
+      begin
+        repeat (300) @(posedge clk_core);
+        @(negedge clk_core);
+        pcie_cfg_bus_master_enable = 0;
+        repeat (400) @(negedge clk_core);
+        pcie_cfg_bus_master_enable = 1;
+      end
+    join
     wait_idle(60000);
 
     // shutdown notification when idle
@@ -2839,14 +2948,6 @@ module nfe_tb;
     check_counters();
   endtask
 
-  // interface rules that the other runs do not reach, each reported on its own
-  int misses;
-
-  function automatic void miss(string message);
-    $display("BENCH FAIL %s", message);
-    misses++;
-  endfunction
-
   task automatic run_edge_cases();
     bit [31:0] value;
     nfe_cmd cmd;
@@ -3005,6 +3106,451 @@ module nfe_tb;
       fail($sformatf("%0d rules missed", misses));
   endtask
 
+  // doorbell TLPs on pcie_rx right behind a Length 2 doorbell write
+
+  function automatic tlp_item doorbell_item(int offset, bit [31:0] values[$]);
+    tlp_item item;
+    item = new();
+    item.dw.push_back(32'h4000_0000 | values.size());
+    item.dw.push_back({HOST_ID, 8'h00, values.size() == 1 ? 8'h0F : 8'hFF});
+    item.dw.push_back(BAR0 + offset);
+    foreach (values[i])
+      item.dw.push_back(values[i]);
+    return item;
+  endfunction
+
+  function automatic void place_some(int q, ref nfe_cmd placed[$]);
+    nfe_cmd cmd;
+    for (int i = $urandom_range(2, 1); i > 0; i--) begin
+      cmd = $urandom_range(1) ? make_io(q, OP_FLUSH, 0, 0, 0) : make_io(q, OP_READ, $urandom_range(1), pick_offset(), 0);
+      model.place_entry(cmd);
+      placed.push_back(cmd);
+    end
+  endfunction
+
+  task automatic wait_heads_rung();
+    bit pending;
+    int waited;
+    waited = 0;
+    do begin
+      pending = 0;
+      for (int q = 0; q < 5; q++)
+        if (model.queue[q].enabled && (model.queue[q].cq_consumed > 0 || cq_doorbell_busy[q]))
+          pending = 1;
+      if (pending)
+        @(posedge clk_core);
+      waited++;
+      if (waited > 20000)
+        fail("CQ head doorbells still pending");
+    end while (pending);
+  endtask
+
+  // kinds: the pair is SQ q tail and CQ q head (0 to 2) or CQ q head and SQ q+1 tail (3, 4),
+  // and the TLP behind it rings SQ q tail (0), SQ r tail (1), CQ r head of a full CQ (2),
+  // SQ q+1 tail (3) or SQ q tail (4)
+  task automatic doorbell_case(int kind, int q, int r);
+    nfe_cmd placed[$];
+    nfe_cmd waiting;
+    bit [31:0] values[$];
+    tlp_item pair;
+    tlp_item next;
+    int pair_sq;
+    int next_sq;
+    string pair_name;
+    string next_name;
+    string lost;
+    bit done;
+
+    wait_idle(20000);
+    wait_heads_rung();
+    cq_doorbells_off = 1;
+
+    // CQ r full, with one more entry waiting for its head doorbell
+    if (kind == 2) begin
+      for (int i = 0; i < model.queue[r].cq_size - 1; i++)
+        submit(make_io(r, OP_FLUSH, 0, 0, 0));
+      wait_idle(20000);
+      waiting = make_io(r, OP_FLUSH, 0, 0, 0);
+      submit(waiting);
+      repeat (1500) @(posedge clk_core);
+      placed.push_back(waiting);
+    end
+
+    // the pair
+    pair_sq = kind < 3 ? q : q + 1;
+    place_some(pair_sq, placed);
+    model.queue[pair_sq].sq_tail_rung = model.queue[pair_sq].sq_tail;
+    if (kind < 3) begin
+      values = '{model.queue[q].sq_tail, model.queue[q].cq_tail};
+      pair = doorbell_item('h1000 + 8 * q, values);
+      pair_name = $sformatf("SQ %0d tail %0d and CQ %0d head %0d", q, values[0], q, values[1]);
+    end else begin
+      values = '{model.queue[q].cq_tail, model.queue[q + 1].sq_tail};
+      pair = doorbell_item('h1004 + 8 * q, values);
+      pair_name = $sformatf("CQ %0d head %0d and SQ %0d tail %0d", q, values[0], q + 1, values[1]);
+    end
+    pair.doorbell_queue = q;
+    pair.doorbell_value = model.queue[q].cq_tail;
+    model.queue[q].cq_consumed = 0;
+    cq_doorbell_busy[q] = 1;
+
+    // the doorbell behind it
+    next_sq = kind == 0 ? q : kind == 1 ? r : kind == 3 ? q + 1 : kind == 4 ? q : -1;
+    if (next_sq >= 0) begin
+      place_some(next_sq, placed);
+      model.queue[next_sq].sq_tail_rung = model.queue[next_sq].sq_tail;
+      values = '{model.queue[next_sq].sq_tail};
+      next = doorbell_item('h1000 + 8 * next_sq, values);
+      next_name = $sformatf("SQ %0d tail %0d", next_sq, values[0]);
+    end else begin
+      values = '{model.queue[r].cq_tail};
+      next = doorbell_item('h1004 + 8 * r, values);
+      next.doorbell_queue = r;
+      next.doorbell_value = values[0];
+      model.queue[r].cq_consumed = 0;
+      cq_doorbell_busy[r] = 1;
+      next_name = $sformatf("CQ %0d head %0d", r, values[0]);
+    end
+    rx_queue.push_back(pair);
+    rx_queue.push_back(next);
+
+    // every entry rung is fetched and every command completes
+    done = 0;
+    for (int waited = 0; waited < 8000 && !done; waited++) begin
+      @(posedge clk_core);
+      done = 1;
+      foreach (placed[i])
+        if (!placed[i].done)
+          done = 0;
+    end
+    if (next.first_cycle != pair.last_cycle + 1)
+      fail($sformatf("doorbell TLP accepted at cycle %0d, not right behind the Length 2 write that ended at %0d",
+                     next.first_cycle, pair.last_cycle));
+    if (!done) begin
+      lost = "";
+      for (int s = 0; s < 5; s++)
+        if (model.queue[s].fetch_next != model.queue[s].sq_tail_rung)
+          lost = {lost, $sformatf(", SQ %0d entries %0d up to tail %0d never fetched", s, model.queue[s].fetch_next,
+                                  model.queue[s].sq_tail_rung)};
+      if (kind == 2 && !waiting.done)
+        lost = {lost, $sformatf(", CQ %0d stays full with cid %h waiting", r, waiting.cid)};
+      miss($sformatf("doorbell %s on the cycle after a Length 2 doorbell write of %s was not applied%s", next_name,
+                     pair_name, lost));
+
+      // ringing once more recovers
+      if (next_sq >= 0)
+        reg_write('h1000 + 8 * next_sq, model.queue[next_sq].sq_tail);
+      else begin
+        next = doorbell_item('h1004 + 8 * r, values);
+        next.doorbell_queue = r;
+        next.doorbell_value = values[0];
+        cq_doorbell_busy[r] = 1;
+        rx_queue.push_back(next);
+      end
+    end
+    cq_doorbells_off = 0;
+    wait_idle(20000);
+  endtask
+
+  task automatic run_doorbells();
+    int lost;
+    power_up(1);
+    nvme_start(8, 0);
+    setup_io_queue(1, 16, 16, 1, 1);
+    setup_io_queue(2, 16, 16, 2, 1);
+    setup_io_queue(3, 16, 4, 3, 1);
+    setup_io_queue(4, 16, 16, 4, 1);
+    for (int i = 0; i < 8; i++)
+      submit(make_io(1 + i % 4, OP_FLUSH, 0, 0, 0));
+    wait_idle(20000);
+
+    lost = misses;
+    doorbell_case(0, 1, 0);
+    doorbell_case(0, 2, 0);
+    doorbell_case(0, 4, 0);
+    doorbell_case(1, 1, 2);
+    doorbell_case(1, 2, 4);
+    doorbell_case(1, 4, 1);
+    doorbell_case(2, 1, 3);
+    doorbell_case(2, 4, 3);
+    doorbell_case(3, 1, 0);
+    doorbell_case(3, 3, 0);
+    doorbell_case(4, 1, 0);
+    doorbell_case(4, 2, 0);
+    lost = misses - lost;
+
+    random_traffic(10, 0);
+    wait_idle(60000);
+    check_counters();
+    if (lost > 0)
+      fail($sformatf("%0d doorbells lost", lost));
+  endtask
+
+  // I/O queue deleted and created again with CC.EN at 1
+
+  task automatic queue_control(int q, bit [1:0] enables);
+    ring_write(8'h10 + 8 * (q - 1) + 5, {22'h0, enables, 3'h0, 1'b1, 1'b0, 3'(model.queue[q].vector)});
+  endtask
+
+  task automatic admin_with_ring(bit [7:0] opcode, int q, output nfe_cmd cmd);
+    cmd = make_firmware(0, opcode, 0, 0, 0, 0);
+    cmd.cdw10 = {16'(model.queue[q].sq_size - 1), 16'(q)};
+    cmd.cdw11 = {16'(q), 16'h0003};
+    cmd.final_hold = 1;
+    submit(cmd);
+    while (cmd.be_id < 0)
+      @(posedge clk_core);
+  endtask
+
+  task automatic recreate_queue(int q, int sq_size, int cq_size, int commands, bit admin);
+    nfe_cmd cmd;
+    bit [7:0] base;
+    base = 8'h10 + 8 * (q - 1);
+
+    // commands run, every CQ entry consumed and its head rung
+    for (int i = 0; i < commands; i++)
+      submit(make_io(q, OP_FLUSH, 0, 0, 0));
+    wait_idle(20000);
+    wait_heads_rung();
+    $display("- queue %0d after %0d commands: SQ tail %0d, CQ tail %0d, phase %0d", q, commands, model.queue[q].sq_tail,
+             model.queue[q].cq_tail, model.queue[q].phase);
+
+    if (admin) begin
+      // as firmware does it: Delete I/O SQ and CQ, then Create I/O CQ and SQ on new memory
+      admin_with_ring(OP_DELETE_SQ, q, cmd);
+      queue_control(q, 2'b10);
+      cmd.final_hold = 0;
+      wait_idle(20000);
+      admin_with_ring(OP_DELETE_CQ, q, cmd);
+      queue_control(q, 2'b00);
+      model.queue[q].enabled = 0;
+      cmd.final_hold = 0;
+      wait_idle(20000);
+      model.set_queue(q, sq_size, cq_size, q, 1, $urandom_range(1));
+      model.queue[q].enabled = 0;
+      admin_with_ring(OP_CREATE_CQ, q, cmd);
+      ring_write(base + 2, model.queue[q].cq_base[31:0]);
+      ring_write(base + 3, model.queue[q].cq_base[63:32]);
+      ring_write(base + 4, {16'(cq_size - 1), 16'(sq_size - 1)});
+      queue_control(q, 2'b10);
+      cmd.final_hold = 0;
+      wait_idle(20000);
+      admin_with_ring(OP_CREATE_SQ, q, cmd);
+      ring_write(base + 0, model.queue[q].sq_base[31:0]);
+      ring_write(base + 1, model.queue[q].sq_base[63:32]);
+      queue_control(q, 2'b11);
+      cmd.final_hold = 0;
+      wait_idle(20000);
+    end else begin
+      // over the ring alone, on the same memory
+      queue_control(q, 2'b00);
+      model.queue[q].enabled = 0;
+      ring_write(base + 0, model.queue[q].sq_base[31:0]);
+      ring_write(base + 1, model.queue[q].sq_base[63:32]);
+      ring_write(base + 2, model.queue[q].cq_base[31:0]);
+      ring_write(base + 3, model.queue[q].cq_base[63:32]);
+      ring_write(base + 4, {16'(cq_size - 1), 16'(sq_size - 1)});
+      queue_control(q, 2'b11);
+    end
+    model.restart_queue(q);
+
+    // entry 0 is fetched and completes at CQ position 0 with phase 1
+    cmd = make_io(q, OP_FLUSH, 0, 0, 0);
+    submit(cmd);
+    wait_idle(20000);
+    for (int i = 0; i < 2 * cq_size + 2; i++)
+      submit(random_io(q));
+    wait_idle(60000);
+  endtask
+
+  task automatic run_queue_recreate();
+    power_up(1);
+    nvme_start(8, 0);
+    for (int q = 1; q <= 4; q++)
+      setup_io_queue(q, 8, q == 2 ? 3 : 8, q, 1);
+    recreate_queue(1, 8, 8, 4, 0);
+    recreate_queue(2, 8, 3, 4, 1);
+    recreate_queue(3, 8, 8, 11, 0);
+    random_traffic(12, 1);
+    wait_idle(60000);
+    check_counters();
+  endtask
+
+  // slow submission fetches against fast data reads on one SQ of 8 entries
+  task automatic run_sq_head();
+    fetch_latency_min = 200;
+    fetch_latency_max = 900;
+    host_latency_min = 1;
+    host_latency_max = 4;
+    be_latency_min = 4;
+    be_latency_max = 20;
+    power_up(1);
+    nvme_start(8, 0);
+    setup_io_queue(1, 8, 8, 1, 1);
+    for (int i = 0; i < 60; i++) begin
+      nfe_cmd cmd;
+      case ($urandom_range(2))
+        0: cmd = make_io(1, OP_FLUSH, 0, 0, 0);
+        1: cmd = make_io(1, OP_READ, $urandom_range(1), pick_offset(), 0);
+        default: cmd = make_io(1, OP_WRITE, $urandom_range(1), pick_offset(), 0);
+      endcase
+      submit(cmd, 0);
+      if ($urandom_range(2) != 0 || model.queue[1].outstanding > 3 || i == 59)
+        ring_doorbell(1);
+    end
+    wait_idle(100000);
+    check_counters();
+  endtask
+
+  // bus master enable dropped during traffic
+
+  task automatic bme_set(bit level);
+    @(negedge clk_core);
+    pcie_cfg_bus_master_enable = level;
+  endtask
+
+  task automatic bme_part_done(string part);
+    if (bme_late_windows > 0)
+      $display("- %s: memory requests started late in %0d periods of bus master enable low", part, bme_late_windows);
+    bme_late_windows = 0;
+    bme_shown = 0;
+  endtask
+
+  task automatic run_bus_master();
+    nfe_cmd cmd;
+    int chunks;
+    int waited;
+    bit toggling;
+    bme_miss = 1;
+    power_up(1);
+    nvme_start(16, 0);
+    for (int q = 1; q <= 4; q++)
+      setup_io_queue(q, 32, 32, q, 1);
+
+    // writes whose DONEs are released with bus master enable low, and reads rung meanwhile
+    for (int round = 0; round < 3; round++) begin
+      be_done_hold = 1;
+      chunks = 0;
+      for (int i = 0; i < 8; i++) begin
+        cmd = make_io(1 + i % 4, OP_WRITE, $urandom_range(3), pick_offset(), pick_list_offset());
+        chunks += cmd.nlb + 1;
+        submit(cmd);
+      end
+      waited = 0;
+      while (be_done_held.size() < chunks) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 30000)
+          fail($sformatf("%0d of %0d write chunks reached the back end", be_done_held.size(), chunks));
+      end
+      repeat ($urandom_range(40)) @(posedge clk_core);
+      bme_set(0);
+      repeat ($urandom_range(30, 17)) @(posedge clk_core);
+      be_release_done();
+      for (int i = 0; i < 4; i++)
+        submit(make_io(1 + i, OP_READ, $urandom_range(3), pick_offset(), 0));
+      repeat (1500) @(posedge clk_core);
+      bme_set(1);
+      wait_idle(30000);
+    end
+    bme_part_done("writes");
+
+    // random toggling during reads
+    toggling = 1;
+    fork
+      while (toggling) begin
+        bme_set(0);
+        repeat ($urandom_range(300, 8)) @(negedge clk_core);
+        bme_set(1);
+        repeat ($urandom_range(300, 20)) @(negedge clk_core);
+      end
+      begin
+        for (int i = 0; i < 40; i++)
+          submit(make_io(1 + i % 4, OP_READ, $urandom_range(7), pick_offset(), pick_list_offset()));
+        wait_idle(200000);
+        toggling = 0;
+      end
+    join
+    bme_set(1);
+    bme_part_done("reads");
+    random_traffic(10, 1);
+    wait_idle(60000);
+    check_counters();
+    if (misses > 0)
+      fail($sformatf("%0d rules missed", misses));
+  endtask
+
+  // BAR0 reads with partial byte enables
+
+  task automatic bar_expect_enabled(int tag, bit [31:0] expected, bit [31:0] expected_hi);
+    bit [31:0] value;
+    bit [31:0] value_hi;
+    bit [31:0] mask;
+    bit [31:0] mask_hi;
+    int offset;
+    int length;
+    offset = bar_offset[tag];
+    length = bar_length[tag];
+    for (int b = 0; b < 4; b++) begin
+      mask[8 * b +: 8] = {8{bar_first_enables[tag][b]}};
+      mask_hi[8 * b +: 8] = {8{bar_last_enables[tag][b]}};
+    end
+    bar_wait(tag, value, value_hi);
+    if ((value & mask) != (expected & mask) || (length == 2 && (value_hi & mask_hi) != (expected_hi & mask_hi)))
+      fail($sformatf("BAR0 read of %h (Length %0d, byte enables %b %b) returned %h_%h, expected %h_%h", offset, length,
+                     bar_last_enables[tag], bar_first_enables[tag], value_hi, value, expected_hi, expected));
+  endtask
+
+  task automatic run_bar0_enables();
+    bit [3:0] firsts[$];
+    bit [3:0] lasts[$];
+    int wrong;
+    firsts = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0110, 4'b1100, 4'b0111, 4'b1110, 4'b1001, 4'b1111,
+               4'b0000};
+    lasts = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0110, 4'b1100, 4'b0111, 4'b1110, 4'b1001, 4'b1111};
+    cpld_fields_miss = 1;
+    wrong = misses;
+    power_up(1);
+    reg_write('h0C, 32'h0000_0015);
+    reg_write64('h30, 64'h0000_0007_1234_5000);
+
+    // Length 1 at VS with each first byte enable pattern
+    foreach (firsts[i]) begin
+      bar_post(0, 'h08, 1, i % 2, firsts[i]);
+      bar_expect_enabled(0, 32'h0001_0400, 0);
+    end
+
+    // Length 2 at VS and INTMS with each last byte enable pattern, then with partial first ones
+    foreach (lasts[i]) begin
+      bar_post(0, 'h08, 2, i % 2, 4'b1111, lasts[i]);
+      bar_expect_enabled(0, 32'h0001_0400, 32'h0000_0015);
+    end
+    foreach (firsts[i])
+      if (firsts[i] != 0) begin
+        bar_post(0, 'h08, 2, i % 2, firsts[i], lasts[$urandom_range(lasts.size() - 1)]);
+        bar_expect_enabled(0, 32'h0001_0400, 32'h0000_0015);
+      end
+
+    // other bits of the lower address
+    bar_post(0, 'h34, 1, 0, 4'b1100);
+    bar_expect_enabled(0, 32'h0000_0007, 0);
+    bar_post(0, 'h30, 2, 1, 4'b1110, 4'b0011);
+    bar_expect_enabled(0, 32'h1234_5000, 32'h0000_0007);
+    bar_post(0, 'h28, 2, 0, 4'b1000, 4'b0001);
+    bar_expect_enabled(0, 32'h0, 32'h0);
+
+    wrong = misses - wrong;
+
+    // full enables as every other run uses them
+    reg_write('h10, 32'h0000_0015);
+    nvme_start(8, 1, 8, 16);
+    random_traffic(10, 1);
+    wait_idle(60000);
+    check_counters();
+    if (wrong > 0)
+      fail($sformatf("%0d BAR0 completions with a wrong byte count or lower address", wrong));
+  endtask
+
   // watchdog and test selection
 
   initial begin
@@ -3042,11 +3588,21 @@ module nfe_tb;
       "bar0": run_bar0();
       "disable": run_disable();
       "edge_cases": run_edge_cases();
+      "doorbells": run_doorbells();
+      "queue_recreate": run_queue_recreate();
+      "sq_head": run_sq_head();
+      "bus_master": run_bus_master();
+      "bar0_enables": run_bar0_enables();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk_core);
     if (model.irq_overdue(0) != "")
       fail(model.irq_overdue(0));
+    if (sq_head_early_count > 0)
+      $display("- %0d CQ entries reported an SQ head past entries whose fetch data had not arrived",
+               sq_head_early_count);
+    if (misses > 0)
+      fail($sformatf("%0d rules missed", misses));
     $display("%0d commands, %0d MWr with %0d data dwords, %0d back-end transfers, %0d aborts at %0t", model.serial,
              tx_mwr_count, model.host_writes, be_done_count, be_aborts, $time);
     $display("BENCH PASS");
