@@ -160,7 +160,10 @@ PCIe (west edge, ``clk_core``)
    * - ``pcie_cfg_bus_master_enable``
      - in
      - 1
-     - at 0 the block issues no MRd or MWr, and fetches and data wait
+     - at 0 the block issues no MRd or MWr, and fetches and data wait. No MRd
+       or MWr starts on ``pcie_tx`` later than 16 ``clk_core`` cycles after
+       ``pcie_cfg_bus_master_enable`` falls, except one already started
+       behind the TLP on the port.
    * - ``pcie_irq_req``
      - out
      - 1
@@ -471,9 +474,10 @@ each with its byte enables. A longer write updates the first two dwords only.
 
 Every MRd received is a read of BAR0. Length 1 or 2 is answered by one CplD
 with status SC, completer ID ``pcie_cfg_requester_id``, the request's requester
-ID and tag, byte count Length times 4, lower address ``address[6:0]`` and the
-register values as payload. An MRd with a Length above 2 is dropped and counted
-in ERRORS. Unmapped offsets read 0 and ignore writes.
+ID and tag, byte count and lower address as the PCI Express Base Specification
+derives them from Length and the byte enables, and the register values as
+payload. An MRd with a Length above 2 is dropped and counted in ERRORS.
+Unmapped offsets read 0 and ignore writes.
 
 ``pcie_rx`` never waits for ``pcie_tx``. It holds up to 4 BAR0 reads, which is
 the non-posted credit that the PCIe controller advertises for this function. A

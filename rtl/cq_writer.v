@@ -22,6 +22,7 @@ module cq_writer (
 
     output reg          cq_tlp_valid,
     input  wire         cq_tlp_ready,
+    input  wire         cq_tlp_start,
     output reg  [63:0]  cq_tlp_addr,
     output reg  [127:0] cq_tlp_data,
     input  wire         cq_tlp_done,
@@ -133,6 +134,7 @@ module cq_writer (
     reg  [58:0] post_word0;
     reg  [8:0]  post_word1;
     reg         post_view_wait;
+    reg         post_started;
     wire        word0_clk;
     wire        word1_clk;
 
@@ -186,6 +188,7 @@ module cq_writer (
         if (!rst_n) begin
             post_state <= POST_IDLE;
             post_view_wait <= 1'b0;
+            post_started <= 1'b0;
             cq_queue <= 3'd0;
             cq_advance <= 1'b0;
             cq_tlp_valid <= 1'b0;
@@ -194,6 +197,7 @@ module cq_writer (
             cq_posted_pulse <= 1'b0;
         end else if (ctrl_clear) begin
             post_state <= POST_IDLE;
+            post_started <= 1'b0;
             cq_advance <= 1'b0;
             cq_tlp_valid <= 1'b0;
             cpl_posted_valid <= 1'b0;
@@ -233,16 +237,25 @@ module cq_writer (
                         post_state <= POST_DROP;
                     end else if (post_view_wait && !cq_full) begin
                         cq_tlp_valid <= 1'b1;
+                        post_started <= 1'b0;
                         post_state <= POST_OFFER;
                     end
                 end
                 POST_OFFER: begin
+                    if (cq_tlp_start)
+                        post_started <= 1'b1;
                     if (cq_tlp_ready) begin
                         cq_tlp_valid <= 1'b0;
                         cq_advance <= 1'b1;
                     end
-                    if (cq_tlp_done)
+                    // an entry that pcie_tx has not started is dropped once CC.EN is cleared,
+                    // because bus master enable at 0 would hold it there and the disable with it
+                    if (cq_tlp_done) begin
                         post_state <= POST_DONE;
+                    end else if (!ctrl_run && !post_started && !cq_tlp_start) begin
+                        cq_tlp_valid <= 1'b0;
+                        post_state <= POST_DROP;
+                    end
                 end
                 POST_DONE: begin
                     cpl_posted_valid <= 1'b1;

@@ -36,6 +36,7 @@ module host_dma (
     input  wire         free_valid,
     input  wire [5:0]   free_tag,
     input  wire         tags_dead,
+    input  wire         tags_clear,
     input  wire         ctrl_stop,
     output wire         alloc_valid,
     output wire [1:0]   alloc_dest,
@@ -200,6 +201,8 @@ module host_dma (
     assign alloc_request  = rd_entry;
 
     // memory read request to pcie_tx
+    // a request that pcie_tx holds at bus master enable 0 is withdrawn when the tags are cleared,
+    // because its tag has timed out and can be handed out again
     wire gclk_mrd;
 
     always @(posedge clk or negedge rst_n) begin
@@ -207,7 +210,7 @@ module host_dma (
             mrd_valid <= 1'b0;
         else if (rd_issue)
             mrd_valid <= 1'b1;
-        else if (mrd_ready)
+        else if (mrd_ready | tags_clear)
             mrd_valid <= 1'b0;
     end
 

@@ -233,6 +233,7 @@ module nfe #(
     wire [15:0]  bar_cpl_requester;
     wire [7:0]   bar_cpl_tag;
     wire [6:0]   bar_cpl_lower_addr;
+    wire [3:0]   bar_cpl_byte_count;
     wire         bar_cpl_two;
     wire [63:0]  bar_cpl_data;
     wire         bar_cpl_sent;
@@ -318,6 +319,7 @@ module nfe #(
     wire         mwr_done;
     wire         cq_tlp_valid;
     wire         cq_tlp_ready;
+    wire         cq_tlp_start;
     wire [63:0]  cq_tlp_addr;
     wire [127:0] cq_tlp_data;
     wire         cq_tlp_done;
@@ -441,6 +443,7 @@ module nfe #(
         .bar_cpl_requester (bar_cpl_requester),
         .bar_cpl_tag       (bar_cpl_tag),
         .bar_cpl_lower_addr(bar_cpl_lower_addr),
+        .bar_cpl_byte_count(bar_cpl_byte_count),
         .bar_cpl_two       (bar_cpl_two),
         .bar_cpl_data      (bar_cpl_data),
         .bar_cpl_sent      (bar_cpl_sent)
@@ -621,6 +624,7 @@ module nfe #(
         .free_valid                (free_valid),
         .free_tag                  (free_tag),
         .tags_dead                 (tags_dead),
+        .tags_clear                (tags_clear),
         .ctrl_stop                 (ctrl_stop),
         .alloc_valid               (alloc_valid),
         .alloc_dest                (alloc_dest),
@@ -662,6 +666,7 @@ module nfe #(
         .rst_n                (core_rst_n),
         .scan_en              (scan_en),
         .pcie_cfg_requester_id(pcie_cfg_requester_id),
+        .pcie_cfg_bus_master_enable(pcie_cfg_bus_master_enable),
         .pcie_tx_valid        (pcie_tx_valid),
         .pcie_tx_ready        (pcie_tx_ready),
         .pcie_tx_sop          (pcie_tx_sop),
@@ -673,6 +678,7 @@ module nfe #(
         .bar_cpl_requester    (bar_cpl_requester),
         .bar_cpl_tag          (bar_cpl_tag),
         .bar_cpl_lower_addr   (bar_cpl_lower_addr),
+        .bar_cpl_byte_count   (bar_cpl_byte_count),
         .bar_cpl_two          (bar_cpl_two),
         .bar_cpl_data         (bar_cpl_data),
         .bar_cpl_sent         (bar_cpl_sent),
@@ -693,6 +699,7 @@ module nfe #(
         .mwr_done             (mwr_done),
         .cq_tlp_valid         (cq_tlp_valid),
         .cq_tlp_ready         (cq_tlp_ready),
+        .cq_tlp_start         (cq_tlp_start),
         .cq_tlp_addr          (cq_tlp_addr),
         .cq_tlp_data          (cq_tlp_data),
         .cq_tlp_done          (cq_tlp_done)
@@ -1122,6 +1129,7 @@ module nfe #(
         .cq_sq_head      (cq_sq_head),
         .cq_tlp_valid    (cq_tlp_valid),
         .cq_tlp_ready    (cq_tlp_ready),
+        .cq_tlp_start    (cq_tlp_start),
         .cq_tlp_addr     (cq_tlp_addr),
         .cq_tlp_data     (cq_tlp_data),
         .cq_tlp_done     (cq_tlp_done),

@@ -49,6 +49,7 @@ module pcie_rx (
     output wire [15:0]  bar_cpl_requester,
     output wire [7:0]   bar_cpl_tag,
     output wire [6:0]   bar_cpl_lower_addr,
+    output wire [3:0]   bar_cpl_byte_count,
     output wire         bar_cpl_two,
     output wire [63:0]  bar_cpl_data,
     input  wire         bar_cpl_sent
@@ -385,13 +386,17 @@ module pcie_rx (
     assign asq    = {asq_reg, 12'd0};
     assign acq    = {acq_reg, 12'd0};
 
-    // doorbells, a second one of a two-dword write follows a cycle later
+    // doorbells, one a cycle in arrival order
+    // a doorbell that cannot go out at once waits in bell_pending. One entry is enough, because a write
+    // that rings two doorbells takes two beats, so the cycle before it rings none and empties the entry.
     wire        bell0 = write0 & (write_offset[13:6] == 8'h40) & (write_offset[5:3] <= 3'd4);
     wire        bell1 = write1 & (write_offset1[13:6] == 8'h40) & (write_offset1[5:3] <= 3'd4);
     reg         bell_pending;
     reg  [2:0]  bell_queue;
     reg         bell_is_cq;
     reg  [15:0] bell_value;
+    wire        bell_hold0 = bell_pending & bell0;
+    wire        bell_hold1 = bell1 & (bell0 | bell_pending);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -405,7 +410,7 @@ module pcie_rx (
             bell_value   <= 16'd0;
         end else begin
             db_valid     <= bell0 | bell1 | bell_pending;
-            bell_pending <= (bell0 | bell_pending) & bell1;
+            bell_pending <= bell_hold0 | bell_hold1;
             if (bell_pending) begin
                 db_queue <= bell_queue;
                 db_is_cq <= bell_is_cq;
@@ -419,7 +424,11 @@ module pcie_rx (
                 db_is_cq <= write_offset1[2];
                 db_value <= write_data1[15:0];
             end
-            if (bell1 & (bell0 | bell_pending)) begin
+            if (bell_hold0) begin
+                bell_queue <= write_offset[5:3];
+                bell_is_cq <= write_offset[2];
+                bell_value <= write_data0[15:0];
+            end else if (bell_hold1) begin
                 bell_queue <= write_offset1[5:3];
                 bell_is_cq <= write_offset1[2];
                 bell_value <= write_data1[15:0];
@@ -432,10 +441,22 @@ module pcie_rx (
     reg  [13:0] read_offset;
     reg  [15:0] read_requester;
     reg  [7:0]  read_tag;
+    reg  [1:0]  read_lower;
+    reg  [3:0]  read_bytes;
     reg         read_two;
     reg         read_long;
     wire        mrd_head = head & is_mrd;
     wire gclk_read;
+
+    // completion byte count and lower address
+    // a Length 1 read with no byte enabled counts one byte at the dword address, as PCIe requires
+    wire [3:0]  first_be = port_data[35:32];
+    wire [3:0]  last_be = port_data[39:36];
+    wire [3:0]  end_be = (length == 10'd2) ? last_be : first_be;
+    wire [1:0]  low_skip = first_be[0] ? 2'd0 : first_be[1] ? 2'd1 : first_be[2] ? 2'd2 : first_be[3] ? 2'd3 : 2'd0;
+    wire [1:0]  high_skip = end_be[3] ? 2'd0 : end_be[2] ? 2'd1 : end_be[1] ? 2'd2 : end_be[0] ? 2'd3 : 2'd0;
+    wire [3:0]  span_bytes = ((length == 10'd2) ? 4'd8 : 4'd4) - {2'd0, low_skip} - {2'd0, high_skip};
+    wire        no_bytes = (length != 10'd2) & (first_be == 4'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -451,12 +472,16 @@ module pcie_rx (
             read_offset    <= 14'd0;
             read_requester <= 16'd0;
             read_tag       <= 8'd0;
+            read_lower     <= 2'd0;
+            read_bytes     <= 4'd0;
             read_two       <= 1'b0;
             read_long      <= 1'b0;
         end else begin
             read_offset    <= {offset[13:2], 2'b00};
             read_requester <= port_data[63:48];
             read_tag       <= port_data[47:40];
+            read_lower     <= low_skip;
+            read_bytes     <= no_bytes ? 4'd1 : span_bytes;
             read_two       <= (length == 10'd2);
             read_long      <= (length != 10'd1) & (length != 10'd2);
         end
@@ -500,7 +525,7 @@ module pcie_rx (
 
     // read queue of four. a read stays outstanding until pcie_tx_ready takes the last beat
     // of its CplD, so the count covers the CplDs already in the pcie_tx output and skid registers.
-    reg  [383:0] queue_store;
+    reg  [399:0] queue_store;
     reg  [3:0]   queue_valid;
     reg  [1:0]   queue_wr;
     reg  [1:0]   queue_rd;
@@ -509,8 +534,9 @@ module pcie_rx (
     wire         read_drop = read_go & (queue_full | read_long);
     wire         queue_push = read_go & ~queue_full & ~read_long;
     wire         queue_pop = bar_cpl_valid & bar_cpl_ready;
-    wire [95:0]  queue_in = {read_requester, read_tag, read_offset[6:0], read_two, read_value1, read_value0};
-    wire [95:0]  queue_head = queue_store[96*queue_rd +: 96];
+    wire [99:0]  queue_in = {read_requester, read_tag, read_offset[6:2], read_lower, read_bytes, read_two,
+                             read_value1, read_value0};
+    wire [99:0]  queue_head = queue_store[100*queue_rd +: 100];
 
     genvar q;
     generate
@@ -531,9 +557,9 @@ module pcie_rx (
 
             always @(posedge gclk_entry or negedge rst_n) begin
                 if (!rst_n)
-                    queue_store[96*q +: 96] <= 96'd0;
+                    queue_store[100*q +: 100] <= 100'd0;
                 else
-                    queue_store[96*q +: 96] <= queue_in;
+                    queue_store[100*q +: 100] <= queue_in;
             end
         end
     endgenerate
@@ -556,9 +582,10 @@ module pcie_rx (
     end
 
     assign bar_cpl_valid      = queue_valid[queue_rd];
-    assign bar_cpl_requester  = queue_head[95:80];
-    assign bar_cpl_tag        = queue_head[79:72];
-    assign bar_cpl_lower_addr = queue_head[71:65];
+    assign bar_cpl_requester  = queue_head[99:84];
+    assign bar_cpl_tag        = queue_head[83:76];
+    assign bar_cpl_lower_addr = queue_head[75:69];
+    assign bar_cpl_byte_count = queue_head[68:65];
     assign bar_cpl_two        = queue_head[64];
     assign bar_cpl_data       = queue_head[63:0];
 

@@ -3,6 +3,7 @@ module pcie_tx (
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire [15:0]  pcie_cfg_requester_id,
+    input  wire         pcie_cfg_bus_master_enable,
 
     output wire         pcie_tx_valid,
     input  wire         pcie_tx_ready,
@@ -16,6 +17,7 @@ module pcie_tx (
     input  wire [15:0]  bar_cpl_requester,
     input  wire [7:0]   bar_cpl_tag,
     input  wire [6:0]   bar_cpl_lower_addr,
+    input  wire [3:0]   bar_cpl_byte_count,
     input  wire         bar_cpl_two,
     input  wire [63:0]  bar_cpl_data,
     output reg          bar_cpl_sent,
@@ -39,6 +41,7 @@ module pcie_tx (
 
     input  wire         cq_tlp_valid,
     output wire         cq_tlp_ready,
+    output wire         cq_tlp_start,
     input  wire [63:0]  cq_tlp_addr,
     input  wire [127:0] cq_tlp_data,
     output reg          cq_tlp_done
@@ -56,12 +59,16 @@ module pcie_tx (
     localparam SEL_CQ   = 3'd4;
 
     reg [15:0] requester_id;
+    reg        bus_master;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             requester_id <= 16'd0;
-        else
+            bus_master   <= 1'b0;
+        end else begin
             requester_id <= pcie_cfg_requester_id;
+            bus_master   <= pcie_cfg_bus_master_enable;
+        end
     end
 
     // output register with a skid entry, so pcie_tx_ready only reaches flops
@@ -182,6 +189,8 @@ module pcie_tx (
     // first beat, whose mwr_valid already belongs to the next MWr.
     // a finishing CplD picks nothing, so the next queued read, whose valid shows one cycle later,
     // still goes ahead of the other sources.
+    // with bus master enable at 0 no MRd or MWr is picked. The pick repeats until the first beat
+    // leaves, so a source picked just before the enable fell gives way too.
     reg  [2:0] select;
     reg  [2:0] last_pick;
     reg        second;
@@ -191,9 +200,9 @@ module pcie_tx (
     wire       ending_mwr = beat_end & (select == SEL_MWR) & ~second;
     wire       ending_cq  = beat_end & (select == SEL_CQ);
     wire       offer_cpl = bar_cpl_valid & ~ending_cpl;
-    wire       offer_mrd = mrd_valid & ~ending_mrd;
-    wire       offer_mwr = mwr_valid & ~ending_mwr;
-    wire       offer_cq  = cq_tlp_valid & ~ending_cq;
+    wire       offer_mrd = mrd_valid & ~ending_mrd & bus_master;
+    wire       offer_mwr = mwr_valid & ~ending_mwr & bus_master;
+    wire       offer_cq  = cq_tlp_valid & ~ending_cq & bus_master;
     reg  [2:0] pick;
 
     always @(*) begin
@@ -241,7 +250,7 @@ module pcie_tx (
     wire [31:0] cq_dw0 = {2'b01, cq_long, 5'b00000, 14'd0, 10'd4};
     wire [31:0] cq_dw1 = {requester_id, 8'd0, 4'hf, 4'hf};
     wire [31:0] cpl_dw0 = {3'b010, 5'b01010, 14'd0, bar_cpl_two ? 10'd2 : 10'd1};
-    wire [31:0] cpl_dw1 = {requester_id, 3'b000, 1'b0, bar_cpl_two ? 12'd8 : 12'd4};
+    wire [31:0] cpl_dw1 = {requester_id, 3'b000, 1'b0, 8'd0, bar_cpl_byte_count};
     wire [31:0] cpl_dw2 = {bar_cpl_requester, bar_cpl_tag, 1'b0, bar_cpl_lower_addr};
 
     always @(*) begin
@@ -342,5 +351,6 @@ module pcie_tx (
     assign mwr_ready     = push & ~second & (select == SEL_MWR);
     assign mwd_ready     = push & (select == SEL_MWR) & mwr_needs_data;
     assign cq_tlp_ready  = beat_end & (select == SEL_CQ);
+    assign cq_tlp_start  = (select == SEL_CQ) & ~second & cq_tlp_valid & room;
 
 endmodule
