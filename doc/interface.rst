@@ -1117,23 +1117,28 @@ The resets may be applied alone or together, in any order and at any time.
    * - ``rst_core_n``
      - Every ``clk_core`` flop returns to reset: BAR0 and ring registers,
        counters, queues, tags, slots, the command table and the SD command
-       engine. Credits return to 0 and the mode strap is captured anew. The
-       SD side is cleared through the synchronized core reset and answers
-       nothing until the core reset has ended and the mode is latched, so an
-       SD command in flight gets no response. The ring node keeps passing
-       frames, and accesses to its own address return status 0x02. The back
-       end is reset with the core. It must not present status or data from
+       engine. The exceptions are the strap synchronizer and the data that
+       another domain may still be taking (the words of the SD FIFOs written in
+       ``clk_core`` and the ring read data), which have no reset and keep their
+       values. Credits return to 0 and the mode strap is captured anew. The SD
+       side is cleared through the synchronized core reset and answers nothing
+       from then until the core reset has ended and the mode is latched. An SD
+       command in flight therefore gets no response, unless its response had
+       already been passed to the SD side, which can then still give it with
+       its status before the synchronized reset arrives. The ring node keeps
+       passing frames, and accesses to its own address return status 0x02. The
+       back end is reset with the core. It must not present status or data from
        before the reset, and it returns its credits anew.
    * - ``rst_sd_n``
-     - The SD-side registers return to reset and both halves of the SD FIFOs
-       are cleared. In ``clk_core`` the synchronized reset is an abort request
-       for the SD command engine, which is itself reset only by
-       ``rst_core_n``. The engine issues no more blocks, drops the words of
-       its partial block, sends ``be_cmd`` ABORT for id 64 and keeps its
-       slots and credits until ``be_sts`` ABORTED, accepting the DONEs of
-       chunks already in flight before it. It then releases them. No
-       ``sd_resp`` is given for the aborted command. In NVMe mode nothing
-       else changes.
+     - The SD-side registers other than the words of the SD FIFOs return to
+       reset, and both halves of the SD FIFOs are emptied. In ``clk_core`` the
+       synchronized reset is an abort request for the SD command engine, which
+       is itself reset only by ``rst_core_n``. The engine issues no more
+       blocks, drops the words of its partial block, sends ``be_cmd`` ABORT for
+       id 64 and keeps its slots and credits until ``be_sts`` ABORTED,
+       accepting the DONEs of chunks already in flight before it. It then
+       releases them. No ``sd_resp`` is given for the aborted command. In NVMe
+       mode nothing else changes.
    * - ``rst_ring_n``
      - The ring node pipeline is cleared and frames in flight are lost.
        ``ring_out_frame`` is 0 until new frames have passed the pipeline. The

@@ -45,7 +45,8 @@ module async_fifo #(
         end
     end
 
-    // storage
+    // storage, without reset: a word that the reader may still take before the
+    // synchronized clear reaches it must keep its value through a writer's reset
     wire [WIDTH*DEPTH-1:0] words;
 
     genvar w;
@@ -61,12 +62,8 @@ module async_fifo #(
                 .gated_clk  (word_clk)
             );
 
-            always @(posedge word_clk or negedge wr_rst_n) begin
-                if (!wr_rst_n)
-                    value <= {WIDTH{1'b0}};
-                else
-                    value <= wr_data;
-            end
+            always @(posedge word_clk)
+                value <= wr_data;
 
             assign words[WIDTH*w +: WIDTH] = value;
         end

@@ -113,10 +113,11 @@ module nfe #(
     wire mode_synced;
     reg  mode_captured;
 
-    // the strap synchronizer runs from the port reset, so it is settled when core_rst_n releases
+    // the strap is stable from the assertion of rst_core_n, so its synchronizer
+    // needs no reset and holds the strap long before core_rst_n releases
     sync_ff u_mode_sync (
         .clk  (clk_core),
-        .rst_n(rst_core_n),
+        .rst_n(1'b1),
         .d    (mode_nvme),
         .q    (mode_synced)
     );

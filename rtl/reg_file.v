@@ -246,11 +246,9 @@ module reg_file (
 
     clock_gate u_gate_read (.clk(clk), .enable(read_load), .test_enable(scan_en), .gated_clk(read_clk));
 
-    always @(posedge read_clk or negedge rst_n) begin
-        if (!rst_n)
-            ring_rdata <= 32'd0;
-        else
-            ring_rdata <= read_value;
-    end
+    // no reset, because the ring node may still be copying an acknowledged
+    // value into its frame when the core reset arrives
+    always @(posedge read_clk)
+        ring_rdata <= read_value;
 
 endmodule

@@ -93,17 +93,12 @@ module ring_node #(
             frame_index <= stage_data[0];
     end
 
-    // request fields stay still until the acknowledge returns
-    always @(posedge request_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ring_write <= 1'b0;
-            ring_index <= 8'd0;
-            ring_wdata <= 32'd0;
-        end else begin
-            ring_write <= launch_write;
-            ring_index <= frame_index;
-            ring_wdata <= {stage_data[0], stage_data[1], stage_data[2], stage_data[3]};
-        end
+    // request fields stay still until the acknowledge returns. They have no
+    // reset, because the core may be decoding them when the ring reset arrives.
+    always @(posedge request_clk) begin
+        ring_write <= launch_write;
+        ring_index <= frame_index;
+        ring_wdata <= {stage_data[0], stage_data[1], stage_data[2], stage_data[3]};
     end
 
     always @(posedge clk or negedge rst_n) begin

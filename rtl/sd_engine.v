@@ -85,7 +85,7 @@ module sd_engine (
     reg         job_failed;
     reg  [4:0]  slot;
     reg  [1:0]  word_index;
-    reg         block_answered;
+    reg         block_sent;
     reg         claim_held;
 
     assign sdw_slot = slot;
@@ -243,14 +243,12 @@ module sd_engine (
             claim_req_sd <= 1'b0;
             release_valid_sd <= 1'b0;
             release_refund_sd <= 1'b0;
-            block_answered <= 1'b0;
+            block_sent <= 1'b0;
             sd_bc_valid <= 1'b0;
             sd_bc_op <= OP_READ;
         end else begin
             release_valid_sd <= 1'b0;
             release_refund_sd <= 1'b0;
-            if (status_here)
-                block_answered <= 1'b1;
             if (abort_request && state != ENGINE_IDLE)
                 abort_pending <= 1'b1;
             case (state)
@@ -265,7 +263,7 @@ module sd_engine (
                 ENGINE_CLAIM: begin
                     if (claim_gnt_sd) begin
                         claim_req_sd <= 1'b0;
-                        block_answered <= 1'b0;
+                        block_sent <= 1'b0;
                         slot <= claim_slot;
                         word_index <= 2'd0;
                         sdw_beat <= 5'd0;
@@ -314,6 +312,7 @@ module sd_engine (
                 ENGINE_SEND: begin
                     if (sd_bc_ready) begin
                         sd_bc_valid <= 1'b0;
+                        block_sent <= 1'b1;
                         state <= ENGINE_WAIT_DONE;
                     end
                 end
@@ -355,11 +354,13 @@ module sd_engine (
                     end
                 end
                 ENGINE_RELEASE: begin
-                    // the last beat of a slot may still be split into words
+                    // the last beat of a slot may still be split into words. Only a
+                    // block that never reached the back end is refunded here, because
+                    // the back end returns the credit of every block sent to it.
                     if (release_now) begin
                         read_full <= 1'b0;
                         release_valid_sd <= 1'b1;
-                        release_refund_sd <= stopping & ~block_answered;
+                        release_refund_sd <= ~block_sent;
                         if (stopping)
                             state <= ENGINE_IDLE;
                         else if (job_block == job_count)
