@@ -143,12 +143,12 @@ reason = "pcie_rx takes a TLP's length from its header, so pcie_rx_keep is not r
 scheme = "synchroniser"
 from = ["mode_nvme"]
 to = ["u_mode_sync.stage1"]
-reason = "the mode strap is sampled by a two-flop synchronizer of clk_core and captured after the core reset is released"
+reason = "the mode strap is stable from the assertion of rst_core_n until 4 clk_core cycles after its release; it is sampled by a two-flop synchronizer of clk_core that has no reset, so both stages hold the strap long before the mode is captured on the first clk_core edge after the core reset is released"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_file.ring_ack", "u_ring_node.ring_req", "u_sd_front.sd_mode", "u_sd_front.u_cmd_fifo.rd_gray", "u_sd_front.u_cmd_fifo.wr_bin[2]", "u_sd_front.u_cmd_fifo.wr_gray", "u_sd_front.u_rdata_fifo.rd_bin[3]", "u_sd_front.u_rdata_fifo.rd_gray", "u_sd_front.u_rdata_fifo.wr_bin[3]", "u_sd_front.u_rdata_fifo.wr_gray", "u_sd_front.u_resp_fifo.rd_bin[2]", "u_sd_front.u_resp_fifo.rd_gray", "u_sd_front.u_resp_fifo.wr_bin[2]", "u_sd_front.u_resp_fifo.wr_gray", "u_sd_front.u_wdata_fifo.rd_bin[3]", "u_sd_front.u_wdata_fifo.rd_gray", "u_sd_front.u_wdata_fifo.wr_gray"]
-reason = "ring request and acknowledge levels of the four-phase handshake, the SD mode level, and the Gray pointers of the four SD FIFOs (the top pointer bit equals the Gray top bit), each into a two-flop synchronizer of the receiving clock"
+reason = "ring request and acknowledge levels of the two-phase toggle handshake, the SD mode level, and the Gray pointers of the four SD FIFOs (the top pointer bit equals the Gray top bit), each into a two-flop synchronizer of the receiving clock"
 
 [[crossing]]
 scheme = "reset"
@@ -167,9 +167,9 @@ reason = "rst_ring_n is asserted asynchronously and released through the two-flo
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_mode_sync.stage1", "u_mode_sync.stage2", "u_reset_sync_core.stage1", "u_reset_sync_core.stage2"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2"]
 modes = ["func"]
-reason = "rst_core_n is asserted asynchronously and released through the two-flop reset synchronizer of clk_core; it also clears the mode synchronizer"
+reason = "rst_core_n is asserted asynchronously and released through the two-flop reset synchronizer of clk_core"
 
 [[crossing]]
 scheme = "reset"
@@ -180,9 +180,9 @@ reason = "a synchronized reset reaches another domain only to clear its crossing
 [[crossing]]
 scheme = "qualified"
 from = ["u_sd_front.u_resp_fifo.word[*].value", "u_sd_front.u_wdata_fifo.word[*].value", "u_sd_front.u_cmd_fifo.word[*].value", "u_sd_front.u_rdata_fifo.word[*].value"]
-reason = "words of the asynchronous SD FIFOs, read only once the synchronized Gray write pointer shows them written"
+reason = "words of the asynchronous SD FIFOs, read only once the synchronized Gray write pointer shows them written; the words have no reset, so a reset of the writer, which reaches the reader only as its synchronized clear, never changes a word that the reader may still take"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file.ring_rdata", "u_ring_node.ring_index", "u_ring_node.ring_wdata", "u_ring_node.ring_write"]
-reason = "ring request fields and read data, held stable while the four-phase handshake's synchronized request or acknowledge is raised, and taken only after it"
+reason = "ring request fields and read data of the two-phase toggle handshake: the ring node loads the request fields when it toggles the request and changes them only with its next request, which waits for the acknowledge; the register file loads the read data when it toggles the acknowledge and changes it only for the next request. Each is taken only after the synchronized toggle, and none has a reset, so a reset of either side never changes a value that the other side is taking"
