@@ -86,7 +86,9 @@
       "+test=ready_drops",
       "+test=bar0",
       "+test=disable",
-      "+test=edge_cases"
+      "+test=edge_cases",
+      "+test=write_stream",
+      "+test=admin_stream"
     ],
     "timescale": "1ns/1ps"
   },

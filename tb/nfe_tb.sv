@@ -560,7 +560,8 @@ module nfe_tb;
       if (tx_hold && (!pcie_tx_valid || tx_held != {pcie_tx_sop, pcie_tx_eop, pcie_tx_keep, pcie_tx_data}))
         fail("pcie_tx changed while it waited for ready");
       if (tx_in_tlp && !pcie_tx_valid)
-        fail("pcie_tx valid dropped inside a TLP");
+        fail($sformatf("pcie_tx_valid low inside a TLP after %0d dwords (DW0 %h), pcie_tx_ready %b", tx_dw.size(), tx_dw[0],
+                       pcie_tx_ready));
       if (pcie_tx_valid && !nvme_latched)
         fail("pcie_tx active in SD mode");
       if (pcie_tx_valid && pcie_tx_ready) begin
@@ -985,6 +986,9 @@ module nfe_tb;
       be_reset();
       be_cmd_ready <= 0;
     end else begin
+      if (be_cmd_beats.size() > 0 && be_cmd_ready && !be_cmd_valid)
+        fail($sformatf("be_cmd_valid low with be_cmd_ready high after beat %0d of op %0d for id %0d", be_cmd_beats.size(),
+                       be_cmd_first_op, be_cmd_first_id));
       if (be_cmd_hold && (!be_cmd_valid || be_cmd_held != {be_cmd_op, be_cmd_id, be_cmd_slot, be_cmd_last, be_cmd_data}))
         fail($sformatf("be_cmd changed while it waited for ready (valid %b, op/id/slot/last %h, was %h)", be_cmd_valid,
                        {be_cmd_op, be_cmd_id, be_cmd_slot, be_cmd_last}, be_cmd_held[143:128]));
@@ -1051,6 +1055,9 @@ module nfe_tb;
     end else begin
       if (be_wr_hold && (!be_wr_valid || be_wr_held != {be_wr_slot, be_wr_last, be_wr_data}))
         fail("be_wr changed while it waited for ready");
+      if (be_wr_words.size() > 0 && be_wr_ready && !be_wr_valid)
+        fail($sformatf("be_wr_valid low with be_wr_ready high after beat %0d of %0d of the transfer of slot %0d",
+                       be_wr_words.size() / 4, be_wr_list[0].beats, be_wr_list[0].slot));
       if (be_wr_valid && be_wr_ready) begin
         be_work work;
         int found;
@@ -3005,6 +3012,27 @@ module nfe_tb;
       fail($sformatf("%0d rules missed", misses));
   endtask
 
+  // slot data to the back end, with the host answering every read at once
+  task automatic run_write_stream();
+    host_latency_min = 1;
+    host_latency_max = 4;
+    power_up(1);
+    nvme_start(16, 1, 16, 32);
+    for (int i = 0; i < 12; i++)
+      submit(make_io(1 + i % 4, OP_WRITE, 7, pick_offset(), pick_list_offset()));
+    wait_idle(60000);
+    check_counters();
+  endtask
+
+  task automatic run_admin_stream();
+    power_up(1);
+    nvme_start(16, 0);
+    for (int i = 0; i < 8; i++)
+      submit(i % 2 ? random_admin() : make_firmware(0, OP_GET_FEAT, 0, 0, 0, 0));
+    wait_idle(60000);
+    check_counters();
+  endtask
+
   // watchdog and test selection
 
   initial begin
@@ -3042,6 +3070,8 @@ module nfe_tb;
       "bar0": run_bar0();
       "disable": run_disable();
       "edge_cases": run_edge_cases();
+      "write_stream": run_write_stream();
+      "admin_stream": run_admin_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk_core);
