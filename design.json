@@ -87,6 +87,7 @@
       "+test=bar0",
       "+test=disable",
       "+test=edge_cases",
+      "+test=tx_stream",
       "+test=write_stream",
       "+test=admin_stream"
     ],

@@ -608,6 +608,8 @@ module nfe_tb;
       stop = (at & ~64'hFF) + 256;
     else if (split_mode == 2)
       stop = at + remaining;
+    else if (split_mode == 3)
+      stop = (at & ~64'h3F) + 64;
     else
       stop = (at & ~64'h3F) + 64 * $urandom_range(4, 1);
     if (stop > request.address + request.bytes)
@@ -3012,6 +3014,28 @@ module nfe_tb;
       fail($sformatf("%0d rules missed", misses));
   endtask
 
+  // 512-byte MWr of read data while write data comes back in 64-byte
+  // completions into write buffers at any dword offset
+  task automatic run_tx_stream();
+    pcie_cfg_max_payload = 2;
+    pcie_cfg_max_read_request = 0;
+    split_mode = 3;
+    host_latency_min = 1;
+    host_latency_max = 133;
+    power_up(1);
+    nvme_start(16, 0);
+    for (int q = 1; q <= 4; q++)
+      setup_io_queue(q, 64, 64, q, 1);
+    for (int round = 0; round < 10; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        submit(make_io(1 + i % 2, OP_READ, 7, 0, 0));
+        submit(make_io(3 + i % 2, OP_WRITE, 7, pick_offset(), pick_list_offset()));
+      end
+      wait_idle(60000);
+    end
+    check_counters();
+  endtask
+
   // slot data to the back end, with the host answering every read at once
   task automatic run_write_stream();
     host_latency_min = 1;
@@ -3070,6 +3094,7 @@ module nfe_tb;
       "bar0": run_bar0();
       "disable": run_disable();
       "edge_cases": run_edge_cases();
+      "tx_stream": run_tx_stream();
       "write_stream": run_write_stream();
       "admin_stream": run_admin_stream();
       default: fail($sformatf("unknown test %s", test_name));
