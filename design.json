@@ -89,7 +89,8 @@
       "+test=edge_cases",
       "+test=tx_stream",
       "+test=write_stream",
-      "+test=admin_stream"
+      "+test=admin_stream",
+      "+test=done_status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -90,6 +90,8 @@ package nfe_ref_pkg;
     int        late_cycles;
     int        chunk_error;
     bit [10:0] chunk_error_status;
+    bit [10:0] chunk_status;
+    int        done_after;
     bit        done;
     bit        dropped;
     int        be_id;
@@ -504,6 +506,7 @@ package nfe_ref_pkg;
       int slot;
       int head;
       bit [10:0] status;
+      bit [10:0] expected;
       cmd = null;
       page = page_of(address);
       if (disabled)
@@ -528,8 +531,9 @@ package nfe_ref_pkg;
       if (cmd.sqid != entry.id)
         return $sformatf("cid %h of SQ %0d completed on CQ %0d", cmd.cid, cmd.sqid, entry.id);
       status = {dw[3][27:25], dw[3][24:17]};
-      if (!cmd.status_free && status != cmd.expect_status)
-        return $sformatf("cid %h status %h, expected %h (DW3 %h)", cmd.cid, status, cmd.expect_status, dw[3]);
+      expected = cmd.chunk_status != 0 ? cmd.chunk_status : cmd.expect_status;
+      if (!cmd.status_free && status != expected)
+        return $sformatf("cid %h status %h, expected %h (DW3 %h)", cmd.cid, status, expected, dw[3]);
       if (dw[1] != 0)
         return $sformatf("cid %h DW1 %h", cmd.cid, dw[1]);
       if (!cmd.status_free && dw[0] != cmd.expect_dw0)
@@ -660,6 +664,13 @@ package nfe_ref_pkg;
         flash[lba * 128 + w] = words[w];
       flash_unknown.delete(lba);
       return "";
+    endfunction
+
+    // a non-zero DONE status outranks any error of the block, and the first one
+    // accepted on be_sts counts
+    function automatic void chunk_done(nfe_cmd cmd, bit [10:0] status);
+      if (cmd.hardware && status != 0 && cmd.chunk_status == 0)
+        cmd.chunk_status = status;
     endfunction
 
     function automatic nfe_cmd firmware_lookup(bit [31:0] dw[16]);

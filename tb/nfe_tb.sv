@@ -766,6 +766,7 @@ module nfe_tb;
     bit [10:0] status;
     bit [31:0] words[$];
     bit        aborted;
+    int        accepted;
   endclass
 
   class be_status;
@@ -775,6 +776,7 @@ module nfe_tb;
     bit [63:0] data;
     int        due;
     bit        credit;
+    nfe_cmd    cmd;
   endclass
 
   class fw_state;
@@ -805,6 +807,8 @@ module nfe_tb;
   bit [143:0] be_cmd_held;
   bit be_wr_hold;
   bit [133:0] be_wr_held;
+  int be_sts_done_taken;
+  realtime be_sts_done_time;
   int be_done_count;
   int be_aborts;
 
@@ -839,13 +843,18 @@ module nfe_tb;
   endfunction
 
   function automatic void be_transfer_done(be_work work);
+    int delay;
     if (work.aborted) begin
       be_free_slot(work.slot);
       be_credit_due++;
       return;
     end
     be_free_slot(work.slot);
-    be_post(0, work.id, work.slot, {53'h0, work.status}, $urandom_range(4, 1), 1);
+    delay = $urandom_range(4, 1);
+    if (work.cmd != null && work.accepted + work.cmd.done_after - cycle > delay)
+      delay = work.accepted + work.cmd.done_after - cycle;
+    be_post(0, work.id, work.slot, {53'h0, work.status}, delay, 1);
+    be_sts_list[be_sts_list.size() - 1].cmd = work.cmd;
     be_done_count++;
     if (work.op == 5 && fw_table.exists(work.id)) begin
       fw_table[work.id].step++;
@@ -904,6 +913,7 @@ module nfe_tb;
     work.op = op;
     work.id = id;
     work.slot = slot;
+    work.accepted = cycle;
     if (op inside {2, 3, 4} && slot != 0)
       fail($sformatf("be_cmd op %0d for id %0d with slot %0d", op, id, slot));
     case (op)
@@ -1122,6 +1132,12 @@ module nfe_tb;
         status = be_sts_list.pop_front();
         if (status.credit)
           be_credit_due++;
+        if (status.op == 0) begin
+          be_sts_done_taken++;
+          be_sts_done_time = $realtime;
+          if (status.cmd != null)
+            model.chunk_done(status.cmd, status.data[10:0]);
+        end
       end
       if (!be_sts_valid || be_sts_ready) begin
         if (be_sts_list.size() > 0 && be_sts_list[0].due <= cycle && !(be_gaps && $urandom_range(2) == 0)) begin
@@ -3057,6 +3073,34 @@ module nfe_tb;
     check_counters();
   endtask
 
+  // a Write whose chunk 0 read fails late, after chunk 1 was sent, and whose
+  // chunk 1 DONE carries a status after that failure
+  task automatic run_done_status();
+    nfe_cmd cmd;
+    host_latency_min = 2;
+    host_latency_max = 6;
+    power_up(1);
+    nvme_start(16, 1, 16, 32);
+    for (int i = 0; i < 5; i++) begin
+      cmd = make_io(1 + i % 4, OP_WRITE, 1, 0, 0);
+      cmd.fault = FAULT_CA;
+      cmd.fault_offset = 4 * $urandom_range(127);
+      cmd.late_offset = cmd.fault_offset;
+      cmd.late_cycles = 150 + 50 * i;
+      cmd.chunk_error = 1;
+      cmd.chunk_error_status = 11'h1B6;
+      cmd.done_after = 700;
+      cmd.expect_status = SC_TRANSFER;
+      $display("Write of two chunks: chunk 0 read answered CA %0d cycles late, chunk 1 DONE with status 1b6h %0d cycles after its WRITE",
+               cmd.late_cycles, cmd.done_after);
+      submit(cmd);
+      wait_idle(20000);
+      if (cmd.chunk_status != 11'h1B6)
+        fail($sformatf("cid %h: chunk 1 never answered DONE with status 1b6h", cmd.cid));
+    end
+    check_counters();
+  endtask
+
   // watchdog and test selection
 
   initial begin
@@ -3097,6 +3141,7 @@ module nfe_tb;
       "tx_stream": run_tx_stream();
       "write_stream": run_write_stream();
       "admin_stream": run_admin_stream();
+      "done_status": run_done_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk_core);
