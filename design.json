@@ -87,6 +87,7 @@
       "+test=bar0",
       "+test=disable",
       "+test=edge_cases",
+      "+test=sd_abort_credits",
       "+test=tx_stream",
       "+test=write_stream",
       "+test=admin_stream",

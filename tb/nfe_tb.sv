@@ -807,6 +807,8 @@ module nfe_tb;
   bit [143:0] be_cmd_held;
   bit be_wr_hold;
   bit [133:0] be_wr_held;
+  int be_write_count;
+  int be_aborted_writes;
   int be_sts_done_taken;
   realtime be_sts_done_time;
   int be_done_count;
@@ -847,6 +849,8 @@ module nfe_tb;
     if (work.aborted) begin
       be_free_slot(work.slot);
       be_credit_due++;
+      if (work.op == 1)
+        be_aborted_writes++;
       return;
     end
     be_free_slot(work.slot);
@@ -914,6 +918,8 @@ module nfe_tb;
     work.id = id;
     work.slot = slot;
     work.accepted = cycle;
+    if (op == 1)
+      be_write_count++;
     if (op inside {2, 3, 4} && slot != 0)
       fail($sformatf("be_cmd op %0d for id %0d with slot %0d", op, id, slot));
     case (op)
@@ -3030,6 +3036,63 @@ module nfe_tb;
       fail($sformatf("%0d rules missed", misses));
   endtask
 
+  // settled credit count, read over the ring once the back end holds no work
+  task automatic settled_credits(output int credits);
+    bit [31:0] value;
+    int waited;
+    waited = 0;
+    while (!be_idle() || be_credit_due > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000)
+        fail("back end never went idle");
+    end
+    repeat (16) @(posedge clk_core);
+    ring_read(8'h01, value);
+    credits = value[13:8];
+  endtask
+
+  // rst_sd_n right after the first WRITE of an SD write, which the back end then aborts
+  task automatic run_sd_abort_credits();
+    int status;
+    bit aborted;
+    int credits;
+    be_capacity = 40;
+    power_up(0);
+    sd_command(1, model.alloc_lba(4), 3, status, aborted);
+    if (status != 0)
+      fail($sformatf("SD write status %0d", status));
+    settled_credits(credits);
+    if (credits != be_capacity)
+      fail($sformatf("STATUS credits %0d after an SD write, expected %0d", credits, be_capacity));
+    for (int round = 1; round <= 6; round++) begin
+      int writes;
+      int aborted_writes;
+      writes = be_write_count;
+      aborted_writes = be_aborted_writes;
+      fork
+        sd_command(1, model.alloc_lba(4), 3, status, aborted);
+        begin
+          while (be_write_count == writes)
+            @(posedge clk_core);
+          #($urandom_range(5) + 0.37);
+          sd_abort = 1;
+          rst_sd_n = 0;
+          #(40 + $urandom_range(40));
+          rst_sd_n = 1;
+        end
+      join
+      if (!aborted)
+        fail("SD write not aborted by rst_sd_n");
+      settled_credits(credits);
+      if (be_aborted_writes == aborted_writes)
+        fail($sformatf("abort %0d came after the DONE of the first WRITE", round));
+      if (credits != be_capacity)
+        fail($sformatf("STATUS credits %0d after SD abort %0d of a WRITE already at the back end, expected %0d", credits,
+                       round, be_capacity));
+    end
+  endtask
+
   // 512-byte MWr of read data while write data comes back in 64-byte
   // completions into write buffers at any dword offset
   task automatic run_tx_stream();
@@ -3138,6 +3201,7 @@ module nfe_tb;
       "bar0": run_bar0();
       "disable": run_disable();
       "edge_cases": run_edge_cases();
+      "sd_abort_credits": run_sd_abort_credits();
       "tx_stream": run_tx_stream();
       "write_stream": run_write_stream();
       "admin_stream": run_admin_stream();
