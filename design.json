@@ -91,6 +91,7 @@
       "+test=tx_stream",
       "+test=write_stream",
       "+test=admin_stream",
+      "+test=stray_status",
       "+test=done_status"
     ],
     "timescale": "1ns/1ps"

@@ -136,6 +136,7 @@ module nfe_tb;
   bit drop_data_reads;
   bit [15:0] drop_tags;
   bit cc_disabling = 0;
+  string stray_status;
 
   always @(posedge clk_core) begin
     cycle++;
@@ -562,6 +563,8 @@ module nfe_tb;
       if (tx_in_tlp && !pcie_tx_valid)
         fail($sformatf("pcie_tx_valid low inside a TLP after %0d dwords (DW0 %h), pcie_tx_ready %b", tx_dw.size(), tx_dw[0],
                        pcie_tx_ready));
+      if (pcie_tx_valid && stray_status != "")
+        fail($sformatf("pcie_tx TLP after %s", stray_status));
       if (pcie_tx_valid && !nvme_latched)
         fail("pcie_tx active in SD mode");
       if (pcie_tx_valid && pcie_tx_ready) begin
@@ -808,6 +811,7 @@ module nfe_tb;
   bit be_wr_hold;
   bit [133:0] be_wr_held;
   int be_write_count;
+  int be_chunk_id;
   int be_aborted_writes;
   int be_sts_done_taken;
   realtime be_sts_done_time;
@@ -920,6 +924,8 @@ module nfe_tb;
     work.accepted = cycle;
     if (op == 1)
       be_write_count++;
+    if (op <= 1)
+      be_chunk_id = id;
     if (op inside {2, 3, 4} && slot != 0)
       fail($sformatf("be_cmd op %0d for id %0d with slot %0d", op, id, slot));
     case (op)
@@ -1004,6 +1010,8 @@ module nfe_tb;
       be_reset();
       be_cmd_ready <= 0;
     end else begin
+      if (be_cmd_valid && stray_status != "")
+        fail($sformatf("be_cmd op %0d for id %0d slot %0d after %s", be_cmd_op, be_cmd_id, be_cmd_slot, stray_status));
       if (be_cmd_beats.size() > 0 && be_cmd_ready && !be_cmd_valid)
         fail($sformatf("be_cmd_valid low with be_cmd_ready high after beat %0d of op %0d for id %0d", be_cmd_beats.size(),
                        be_cmd_first_op, be_cmd_first_id));
@@ -3136,6 +3144,43 @@ module nfe_tb;
     check_counters();
   endtask
 
+  // every status op for ids that hold no command, with the controller enabled
+  // and idle. Reads only, so that the ids last held PRPs of data to the host.
+  task automatic run_stray_status();
+    string names[4] = '{"DONE", "FINAL", "XFER", "ABORTED"};
+    int ids[$];
+    power_up(1);
+    nvme_start(16, 1, 8, 32);
+    for (int i = 0; i < 8; i++)
+      submit(make_io(1 + i % 4, OP_READ, $urandom_range(7), pick_offset(), pick_list_offset()));
+    wait_idle(60000);
+    check_counters();
+    ids = '{28, be_chunk_id, 0, 63, 65, 127};
+    foreach (ids[i])
+      for (int kind = 0; kind < 5; kind++) begin
+        bit [1:0] op;
+        bit [63:0] data;
+        case (kind)
+          0: begin op = 2; data = {32'h0, 16'd512, 15'h0, 1'b1}; end
+          1: begin op = 2; data = {32'd64, 16'd4, 15'h0, 1'b0}; end
+          2: begin op = 0; data = 64'h0; end
+          3: begin op = 1; data = {32'h1234_5678, 32'h0}; end
+          default: begin op = 3; data = 64'h0; end
+        endcase
+        stray_status = $sformatf("be_sts %s (data %h) for id %0d, which holds no command", names[op], data, ids[i]);
+        be_post(op, ids[i], 0, data, 0, 0);
+        repeat (300) @(posedge clk_core);
+        if (be_sts_list.size() > 0)
+          fail($sformatf("%s never accepted", stray_status));
+        stray_status = "";
+      end
+    check_counters();
+    for (int i = 0; i < 8; i++)
+      submit(make_io(1 + i % 4, OP_READ, $urandom_range(7), pick_offset(), pick_list_offset()));
+    wait_idle(60000);
+    check_counters();
+  endtask
+
   // a Write whose chunk 0 read fails late, after chunk 1 was sent, and whose
   // chunk 1 DONE carries a status after that failure
   task automatic run_done_status();
@@ -3205,6 +3250,7 @@ module nfe_tb;
       "tx_stream": run_tx_stream();
       "write_stream": run_write_stream();
       "admin_stream": run_admin_stream();
+      "stray_status": run_stray_status();
       "done_status": run_done_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
