@@ -92,7 +92,8 @@
       "+test=write_stream",
       "+test=admin_stream",
       "+test=stray_status",
-      "+test=done_status"
+      "+test=done_status",
+      "+test=strap_release"
     ],
     "timescale": "1ns/1ps"
   },

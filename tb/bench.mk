@@ -1,6 +1,6 @@
 BENCH_DIR ?= build/bench
 BENCH_RUNS ?= workload nvme_random sd_mode ring errors firmware reset_each reset_min ready_drops bar0 disable edge_cases \
-              sd_abort_credits tx_stream write_stream admin_stream stray_status done_status
+              sd_abort_credits tx_stream write_stream admin_stream stray_status done_status strap_release
 
 PDK_ROOT ?= /opt/pdk
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

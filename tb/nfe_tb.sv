@@ -1240,7 +1240,8 @@ module nfe_tb;
       sd_resp_hold = 0;
     end else if (rst_core_n) begin
       if (nvme_latched && (sd_cmd_ready || sd_wdata_ready || sd_rdata_valid || sd_resp_valid))
-        fail("SD port active in NVMe mode");
+        fail($sformatf("SD port active in NVMe mode (cmd_ready %b wdata_ready %b rdata_valid %b resp_valid %b)", sd_cmd_ready,
+                       sd_wdata_ready, sd_rdata_valid, sd_resp_valid));
       if (sd_rdata_hold && (!sd_rdata_valid || sd_rdata_data != sd_rdata_held))
         fail("sd_rdata changed while it waited for ready");
       if (sd_resp_hold && (!sd_resp_valid || sd_resp_status != sd_resp_held))
@@ -1602,6 +1603,10 @@ module nfe_tb;
     #(length_ns);
     @(negedge clk_core);
     rst_core_n = 1;
+    core_state_reset(nvme);
+  endtask
+
+  function automatic void core_state_reset(bit nvme);
     nvme_latched = nvme;
     model.drop_all();
     model.disabled = 1;
@@ -1613,7 +1618,7 @@ module nfe_tb;
     errors_expected = 0;
     timeouts_expected = 0;
     cc_disabling = 0;
-  endtask
+  endfunction
 
   task automatic power_up(bit nvme);
     mode_nvme = nvme;
@@ -3209,6 +3214,50 @@ module nfe_tb;
     check_counters();
   endtask
 
+  // core reset released 50 ps before a clk_core edge, with the strap
+  // synchronizer's reset later than the core reset synchronizer's by the given
+  // skew. The skew is made by holding that instance's reset input at its value
+  // from before the release, because at zero delay both see the port at once.
+  task automatic run_strap_release();
+    real skews[$];
+    bit [31:0] value;
+    skews = '{0.0, 0.04, 0.1, 0.2, 0.5, 1.0};
+    power_up(1);
+    foreach (skews[i]) begin
+      bit held;
+      #0.37;
+      rst_core_n = 0;
+      #200;
+      @(posedge clk_core);
+      #(2.0 * core_half - 0.05);
+      $display("rst_core_n released 0.05 ns before a clk_core edge, the strap synchronizer's reset %0.2f ns later", skews[i]);
+      held = dut.u_mode_sync.rst_n;
+      rst_core_n = 1;
+      if (skews[i] > 0) begin
+        force dut.u_mode_sync.rst_n = held;
+        #(skews[i] / 2);
+        if (dut.u_reset_sync_core.rst_in_n !== 1'b1)
+          fail("holding the strap synchronizer's reset also held the core reset synchronizer");
+        #(skews[i] / 2);
+        release dut.u_mode_sync.rst_n;
+      end
+      core_state_reset(1);
+      repeat (30) @(posedge clk_core);
+      ring_read(8'h01, value);
+      if (!value[0])
+        fail($sformatf("STATUS %h reads SD mode with mode_nvme at 1, strap synchronizer reset %0.2f ns behind the core's",
+                       value, skews[i]));
+      reg_read('h08, value);
+      if (value != 32'h0001_0400)
+        fail($sformatf("VS reads %h after a core reset with the strap synchronizer reset %0.2f ns behind", value, skews[i]));
+    end
+    nvme_start(16, 1, 8, 32);
+    for (int i = 0; i < 8; i++)
+      submit(make_io(1 + i % 4, OP_READ, $urandom_range(7), pick_offset(), pick_list_offset()));
+    wait_idle(60000);
+    check_counters();
+  endtask
+
   // watchdog and test selection
 
   initial begin
@@ -3252,6 +3301,7 @@ module nfe_tb;
       "admin_stream": run_admin_stream();
       "stray_status": run_stray_status();
       "done_status": run_done_status();
+      "strap_release": run_strap_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk_core);
