@@ -93,7 +93,11 @@
       "+test=admin_stream",
       "+test=stray_status",
       "+test=done_status",
-      "+test=strap_release"
+      "+test=strap_release",
+      "+test=core_reset_ring",
+      "+test=core_reset_sd_response",
+      "+test=core_reset_sd_data",
+      "+test=ring_reset_write"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1323,8 +1323,8 @@ module nfe_tb;
         if (write || got >= total)
           fail("sd_rdata word beyond the command");
         if (sd_rdata_data != cmd.data[got] && !model.flash_unknown.exists(address + got / 128))
-          fail($sformatf("sd_rdata LBA %0d word %0d is %h, expected %h", address + got / 128, got % 128, sd_rdata_data,
-                         cmd.data[got]));
+          fail($sformatf("sd_rdata LBA %0d word %0d is %h, expected %h%s", address + got / 128, got % 128, sd_rdata_data,
+                         cmd.data[got], rst_core_n ? "" : ", during rst_core_n"));
       end
       if (response)
         status = sd_resp_status;
@@ -1363,6 +1363,7 @@ module nfe_tb;
     int        length = 8;
     bit        done;
     bit        lost;
+    realtime   start = -1;
   endclass
 
   ring_req ring_queue[$];
@@ -1495,6 +1496,7 @@ module nfe_tb;
       idle = ring_current == null;
       if (idle && ring_gap == 0 && ring_queue.size() > 0) begin
         ring_current = ring_queue.pop_front();
+        ring_current.start = $realtime;
         ring_pos = 0;
       end
       if (ring_current != null) begin
@@ -3258,6 +3260,204 @@ module nfe_tb;
     check_counters();
   endtask
 
+  // rst_core_n at every moment of a ring read of ID
+  task automatic run_core_reset_ring();
+    ring_req request;
+    power_up(1);
+    ring_other(2);
+    ring_expect(8'h00, 32'h4E46_4531);
+    for (int step = 0; step < 240; step++) begin
+      real after;
+      real wait_ns;
+      after = 2.5 * step + 0.37;
+      request = ring_post(0, 8'h00, 0);
+      while (request.start < 0)
+        #0.25;
+      wait_ns = request.start + after - $realtime;
+      if (wait_ns > 0)
+        #(wait_ns);
+      rst_core_n = 0;
+      #(160.37);
+      rst_core_n = 1;
+      ring_wait(request);
+      if (request.lost || !(request.status == 8'h02 || (request.status == 8'h01 && request.rdata == 32'h4E46_4531)))
+        fail($sformatf("ring read of ID returned status %h with %h, rst_core_n asserted %0.2f ns after its first byte (expected 02, or 01 with 4E464531)",
+                       request.status, request.rdata, after));
+      repeat (30) @(posedge clk_core);
+    end
+    ring_expect(8'h00, 32'h4E46_4531);
+  endtask
+
+  // rst_core_n close behind the DONE of a failed SD write block
+  task automatic run_core_reset_sd_response();
+    int status;
+    bit aborted;
+    power_up(0);
+    for (int step = 0; step < 40; step++) begin
+      longint address;
+      int dones;
+      real after;
+      after = 30.37 + 1.5 * step;
+      address = model.alloc_lba(1);
+      dones = be_sts_done_taken;
+      fork
+        sd_command(1, address, 0, status, aborted);
+        begin
+          real wait_ns;
+          while (!model.lba_owner.exists(address))
+            @(posedge clk_core);
+          model.lba_owner[address].chunk_error = 0;
+          model.lba_owner[address].chunk_error_status = SC_MEDIA;
+          while (be_sts_done_taken == dones)
+            @(posedge clk_core);
+          wait_ns = be_sts_done_time + after - $realtime;
+          if (wait_ns > 0)
+            #(wait_ns);
+          rst_core_n = 0;
+          #(160.37);
+          rst_core_n = 1;
+          core_state_reset(0);
+          #300;
+          sd_abort = 1;
+        end
+      join
+      if (status != -1 && status != 1)
+        fail($sformatf("sd_resp status %0d for an SD write whose block answered DONE with status %h, rst_core_n asserted %0.2f ns after that DONE",
+                       status, SC_MEDIA, after));
+      repeat (20) @(posedge clk_sd);
+    end
+    address_check_sd();
+  endtask
+
+  // rst_core_n during SD read data. Words that leave on sd_rdata around the
+  // reset are still checked against the flash.
+  task automatic run_core_reset_sd_data();
+    int status;
+    bit aborted;
+    power_up(0);
+    for (int step = 0; step < 24; step++) begin
+      longint address;
+      int position;
+      address = model.alloc_lba(1);
+      position = 2 + 5 * step;
+      fork
+        sd_command(0, address, 0, status, aborted);
+        begin
+          int words;
+          words = 0;
+          while (words < position) begin
+            @(posedge clk_sd);
+            if (sd_rdata_valid && sd_rdata_ready)
+              words++;
+          end
+          #(0.37 + 3.3 * (step % 3));
+          rst_core_n = 0;
+          #40;
+          sd_abort = 1;
+          #(120.37);
+          rst_core_n = 1;
+          core_state_reset(0);
+        end
+      join
+      repeat (40) @(posedge clk_sd);
+    end
+    address_check_sd();
+  endtask
+
+  // rst_ring_n just after the clk_core edge at which a ring write is taken,
+  // with the reset reaching one request flop earlier than the others. That skew
+  // is made by forcing the flop to the value that the reset gives it, and only
+  // for a bit that the reset is seen to clear.
+  task automatic run_ring_reset_write();
+    bit [7:0] index_cleared;
+    bit [7:0] index_reset;
+    bit [31:0] data_cleared;
+    bit [31:0] data_reset;
+    bit [7:0] index_before;
+    bit [31:0] data_before;
+    power_up(1);
+    ring_other(2);
+    ring_write(8'h24, 32'h0011_0022);
+    ring_write(8'h28, 32'h1234_5000);
+    ring_write(8'h2C, 32'h00AB_00CD);
+
+    // request bits that the ring reset clears, and their values after it
+    repeat (4) @(posedge clk_ring);
+    index_before = dut.ring_index;
+    data_before = dut.ring_wdata;
+    #0.37;
+    rst_ring_n = 0;
+    #0.1;
+    index_cleared = index_before ^ dut.ring_index;
+    index_reset = dut.ring_index;
+    data_cleared = data_before ^ dut.ring_wdata;
+    data_reset = dut.ring_wdata;
+    #160.37;
+    rst_ring_n = 1;
+    repeat (8) @(posedge clk_ring);
+    $display("rst_ring_n clears request index bits %b and data bits %h", index_cleared, data_cleared);
+
+    for (int pick = 0; pick < 5; pick++)
+      for (int core_edge = 2; core_edge <= 5; core_edge++)
+        for (int late = 0; late < 2; late++) begin
+          ring_req request;
+          bit [7:0] index_early;
+          bit [31:0] data_early;
+          bit [31:0] value;
+          bit toggle;
+          bit on_index;
+          int position;
+          int waited;
+          real after;
+          string skew;
+          on_index = pick < 3;
+          position = pick == 0 ? 3 : pick == 1 ? 2 : pick == 2 ? 5 : pick == 3 ? 0 : 16;
+          after = late ? 0.7 : 0.2;
+          skew = $sformatf("rst_ring_n %0.1f ns after clk_core edge %0d of its request, %s bit %0d cleared %0.1f ns before that edge",
+                           after, core_edge, on_index ? "index" : "data", position, 1.2 - after);
+          ring_write(8'h2C, 32'h0033_0044);
+          request = ring_post(1, 8'h2C, 32'h00AB_00CD);
+          toggle = dut.ring_req;
+          waited = 0;
+          while (dut.ring_req == toggle) begin
+            @(posedge clk_core);
+            waited++;
+            if (waited > 2000)
+              fail("ring write to 2C never reached the core");
+          end
+          repeat (core_edge - 2) @(posedge clk_core);
+          #(2.0 * core_half - 1.2 + after);
+          if (on_index && index_cleared[position]) begin
+            index_early = dut.ring_index;
+            index_early[position] = index_reset[position];
+            force dut.ring_index = index_early;
+          end
+          if (!on_index && data_cleared[position]) begin
+            data_early = dut.ring_wdata;
+            data_early[position] = data_reset[position];
+            force dut.ring_wdata = data_early;
+          end
+          #1.2;
+          rst_ring_n = 0;
+          #0.1;
+          release dut.ring_index;
+          release dut.ring_wdata;
+          #160.37;
+          rst_ring_n = 1;
+          ring_wait(request);
+          repeat (8) @(posedge clk_ring);
+          ring_read(8'h2C, value);
+          if (value != 32'h0033_0044 && value != 32'h00AB_00CD)
+            fail($sformatf("queue 4 sizes (2C) read %h after a write of 00AB00CD over 00330044 with %s", value, skew));
+          ring_read(8'h24, value);
+          if (value != 32'h0011_0022)
+            fail($sformatf("queue 3 sizes (24) read %h, not 00110022, after a write of 00AB00CD to 2C with %s", value, skew));
+          ring_read(8'h28, value);
+          if (value != 32'h1234_5000)
+            fail($sformatf("SQ 4 base low (28) read %h, not 12345000, after a write of 00AB00CD to 2C with %s", value, skew));
+        end
+  endtask
+
   // watchdog and test selection
 
   initial begin
@@ -3302,6 +3502,10 @@ module nfe_tb;
       "stray_status": run_stray_status();
       "done_status": run_done_status();
       "strap_release": run_strap_release();
+      "core_reset_ring": run_core_reset_ring();
+      "core_reset_sd_response": run_core_reset_sd_response();
+      "core_reset_sd_data": run_core_reset_sd_data();
+      "ring_reset_write": run_ring_reset_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk_core);
