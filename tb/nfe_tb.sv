@@ -146,6 +146,7 @@ module nfe_tb;
     $display("BENCH FAIL %s", message);
     misses++;
   endfunction
+  string stray_status;
 
   always @(posedge clk_core) begin
     cycle++;
@@ -621,7 +622,10 @@ module nfe_tb;
       if (tx_hold && (!pcie_tx_valid || tx_held != {pcie_tx_sop, pcie_tx_eop, pcie_tx_keep, pcie_tx_data}))
         fail("pcie_tx changed while it waited for ready");
       if (tx_in_tlp && !pcie_tx_valid)
-        fail("pcie_tx valid dropped inside a TLP");
+        fail($sformatf("pcie_tx_valid low inside a TLP after %0d dwords (DW0 %h), pcie_tx_ready %b", tx_dw.size(), tx_dw[0],
+                       pcie_tx_ready));
+      if (pcie_tx_valid && stray_status != "")
+        fail($sformatf("pcie_tx TLP after %s", stray_status));
       if (pcie_tx_valid && !nvme_latched)
         fail("pcie_tx active in SD mode");
 
@@ -686,6 +690,8 @@ module nfe_tb;
       stop = (at & ~64'hFF) + 256;
     else if (split_mode == 2)
       stop = at + remaining;
+    else if (split_mode == 3)
+      stop = (at & ~64'h3F) + 64;
     else
       stop = (at & ~64'h3F) + 64 * $urandom_range(4, 1);
     if (stop > request.address + request.bytes)
@@ -846,6 +852,7 @@ module nfe_tb;
     bit [10:0] status;
     bit [31:0] words[$];
     bit        aborted;
+    int        accepted;
   endclass
 
   class be_status;
@@ -855,6 +862,7 @@ module nfe_tb;
     bit [63:0] data;
     int        due;
     bit        credit;
+    nfe_cmd    cmd;
   endclass
 
   class fw_state;
@@ -885,6 +893,11 @@ module nfe_tb;
   bit [143:0] be_cmd_held;
   bit be_wr_hold;
   bit [133:0] be_wr_held;
+  int be_write_count;
+  int be_chunk_id;
+  int be_aborted_writes;
+  int be_sts_done_taken;
+  realtime be_sts_done_time;
   int be_done_count;
   int be_aborts;
   bit be_done_hold;
@@ -921,9 +934,12 @@ module nfe_tb;
   endfunction
 
   function automatic void be_transfer_done(be_work work);
+    int delay;
     if (work.aborted) begin
       be_free_slot(work.slot);
       be_credit_due++;
+      if (work.op == 1)
+        be_aborted_writes++;
       return;
     end
     be_free_slot(work.slot);
@@ -931,7 +947,11 @@ module nfe_tb;
       be_done_held.push_back(work);
       return;
     end
-    be_post(0, work.id, work.slot, {53'h0, work.status}, $urandom_range(4, 1), 1);
+    delay = $urandom_range(4, 1);
+    if (work.cmd != null && work.accepted + work.cmd.done_after - cycle > delay)
+      delay = work.accepted + work.cmd.done_after - cycle;
+    be_post(0, work.id, work.slot, {53'h0, work.status}, delay, 1);
+    be_sts_list[be_sts_list.size() - 1].cmd = work.cmd;
     be_done_count++;
     if (work.op == 5 && fw_table.exists(work.id)) begin
       fw_table[work.id].step++;
@@ -944,6 +964,7 @@ module nfe_tb;
     be_done_hold = 0;
     foreach (be_done_held[i]) begin
       be_post(0, be_done_held[i].id, be_done_held[i].slot, {53'h0, be_done_held[i].status}, $urandom_range(4, 1), 1);
+      be_sts_list[be_sts_list.size() - 1].cmd = be_done_held[i].cmd;
       be_done_count++;
     end
     be_done_held.delete();
@@ -1000,6 +1021,11 @@ module nfe_tb;
     work.op = op;
     work.id = id;
     work.slot = slot;
+    work.accepted = cycle;
+    if (op == 1)
+      be_write_count++;
+    if (op <= 1)
+      be_chunk_id = id;
     if (op inside {2, 3, 4} && slot != 0)
       fail($sformatf("be_cmd op %0d for id %0d with slot %0d", op, id, slot));
     case (op)
@@ -1084,6 +1110,11 @@ module nfe_tb;
       be_reset();
       be_cmd_ready <= 0;
     end else begin
+      if (be_cmd_valid && stray_status != "")
+        fail($sformatf("be_cmd op %0d for id %0d slot %0d after %s", be_cmd_op, be_cmd_id, be_cmd_slot, stray_status));
+      if (be_cmd_beats.size() > 0 && be_cmd_ready && !be_cmd_valid)
+        fail($sformatf("be_cmd_valid low with be_cmd_ready high after beat %0d of op %0d for id %0d", be_cmd_beats.size(),
+                       be_cmd_first_op, be_cmd_first_id));
       if (be_cmd_hold && (!be_cmd_valid || be_cmd_held != {be_cmd_op, be_cmd_id, be_cmd_slot, be_cmd_last, be_cmd_data}))
         fail($sformatf("be_cmd changed while it waited for ready (valid %b, op/id/slot/last %h, was %h)", be_cmd_valid,
                        {be_cmd_op, be_cmd_id, be_cmd_slot, be_cmd_last}, be_cmd_held[143:128]));
@@ -1150,6 +1181,9 @@ module nfe_tb;
     end else begin
       if (be_wr_hold && (!be_wr_valid || be_wr_held != {be_wr_slot, be_wr_last, be_wr_data}))
         fail("be_wr changed while it waited for ready");
+      if (be_wr_words.size() > 0 && be_wr_ready && !be_wr_valid)
+        fail($sformatf("be_wr_valid low with be_wr_ready high after beat %0d of %0d of the transfer of slot %0d",
+                       be_wr_words.size() / 4, be_wr_list[0].beats, be_wr_list[0].slot));
       if (be_wr_valid && be_wr_ready) begin
         be_work work;
         int found;
@@ -1212,6 +1246,12 @@ module nfe_tb;
         status = be_sts_list.pop_front();
         if (status.credit)
           be_credit_due++;
+        if (status.op == 0) begin
+          be_sts_done_taken++;
+          be_sts_done_time = $realtime;
+          if (status.cmd != null)
+            model.chunk_done(status.cmd, status.data[10:0]);
+        end
       end
       if (!be_sts_valid || be_sts_ready) begin
         if (be_sts_list.size() > 0 && be_sts_list[0].due <= cycle && !(be_gaps && $urandom_range(2) == 0)) begin
@@ -1300,7 +1340,8 @@ module nfe_tb;
       sd_resp_hold = 0;
     end else if (rst_core_n) begin
       if (nvme_latched && (sd_cmd_ready || sd_wdata_ready || sd_rdata_valid || sd_resp_valid))
-        fail("SD port active in NVMe mode");
+        fail($sformatf("SD port active in NVMe mode (cmd_ready %b wdata_ready %b rdata_valid %b resp_valid %b)", sd_cmd_ready,
+                       sd_wdata_ready, sd_rdata_valid, sd_resp_valid));
       if (sd_rdata_hold && (!sd_rdata_valid || sd_rdata_data != sd_rdata_held))
         fail("sd_rdata changed while it waited for ready");
       if (sd_resp_hold && (!sd_resp_valid || sd_resp_status != sd_resp_held))
@@ -1382,8 +1423,8 @@ module nfe_tb;
         if (write || got >= total)
           fail("sd_rdata word beyond the command");
         if (sd_rdata_data != cmd.data[got] && !model.flash_unknown.exists(address + got / 128))
-          fail($sformatf("sd_rdata LBA %0d word %0d is %h, expected %h", address + got / 128, got % 128, sd_rdata_data,
-                         cmd.data[got]));
+          fail($sformatf("sd_rdata LBA %0d word %0d is %h, expected %h%s", address + got / 128, got % 128, sd_rdata_data,
+                         cmd.data[got], rst_core_n ? "" : ", during rst_core_n"));
       end
       if (response)
         status = sd_resp_status;
@@ -1422,6 +1463,7 @@ module nfe_tb;
     int        length = 8;
     bit        done;
     bit        lost;
+    realtime   start = -1;
   endclass
 
   ring_req ring_queue[$];
@@ -1554,6 +1596,7 @@ module nfe_tb;
       idle = ring_current == null;
       if (idle && ring_gap == 0 && ring_queue.size() > 0) begin
         ring_current = ring_queue.pop_front();
+        ring_current.start = $realtime;
         ring_pos = 0;
       end
       if (ring_current != null) begin
@@ -1662,6 +1705,10 @@ module nfe_tb;
     #(length_ns);
     @(negedge clk_core);
     rst_core_n = 1;
+    core_state_reset(nvme);
+  endtask
+
+  function automatic void core_state_reset(bit nvme);
     nvme_latched = nvme;
     model.drop_all();
     model.disabled = 1;
@@ -1673,7 +1720,7 @@ module nfe_tb;
     errors_expected = 0;
     timeouts_expected = 0;
     cc_disabling = 0;
-  endtask
+  endfunction
 
   task automatic power_up(bit nvme);
     mode_nvme = nvme;
@@ -3549,6 +3596,411 @@ module nfe_tb;
     check_counters();
     if (wrong > 0)
       fail($sformatf("%0d BAR0 completions with a wrong byte count or lower address", wrong));
+  // settled credit count, read over the ring once the back end holds no work
+  task automatic settled_credits(output int credits);
+    bit [31:0] value;
+    int waited;
+    waited = 0;
+    while (!be_idle() || be_credit_due > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000)
+        fail("back end never went idle");
+    end
+    repeat (16) @(posedge clk_core);
+    ring_read(8'h01, value);
+    credits = value[13:8];
+  endtask
+
+  // rst_sd_n right after the first WRITE of an SD write, which the back end then aborts
+  task automatic run_sd_abort_credits();
+    int status;
+    bit aborted;
+    int credits;
+    be_capacity = 40;
+    power_up(0);
+    sd_command(1, model.alloc_lba(4), 3, status, aborted);
+    if (status != 0)
+      fail($sformatf("SD write status %0d", status));
+    settled_credits(credits);
+    if (credits != be_capacity)
+      fail($sformatf("STATUS credits %0d after an SD write, expected %0d", credits, be_capacity));
+    for (int round = 1; round <= 6; round++) begin
+      int writes;
+      int aborted_writes;
+      writes = be_write_count;
+      aborted_writes = be_aborted_writes;
+      fork
+        sd_command(1, model.alloc_lba(4), 3, status, aborted);
+        begin
+          while (be_write_count == writes)
+            @(posedge clk_core);
+          #($urandom_range(5) + 0.37);
+          sd_abort = 1;
+          rst_sd_n = 0;
+          #(40 + $urandom_range(40));
+          rst_sd_n = 1;
+        end
+      join
+      if (!aborted)
+        fail("SD write not aborted by rst_sd_n");
+      settled_credits(credits);
+      if (be_aborted_writes == aborted_writes)
+        fail($sformatf("abort %0d came after the DONE of the first WRITE", round));
+      if (credits != be_capacity)
+        fail($sformatf("STATUS credits %0d after SD abort %0d of a WRITE already at the back end, expected %0d", credits,
+                       round, be_capacity));
+    end
+  endtask
+
+  // 512-byte MWr of read data while write data comes back in 64-byte
+  // completions into write buffers at any dword offset
+  task automatic run_tx_stream();
+    pcie_cfg_max_payload = 2;
+    pcie_cfg_max_read_request = 0;
+    split_mode = 3;
+    host_latency_min = 1;
+    host_latency_max = 133;
+    power_up(1);
+    nvme_start(16, 0);
+    for (int q = 1; q <= 4; q++)
+      setup_io_queue(q, 64, 64, q, 1);
+    for (int round = 0; round < 10; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        submit(make_io(1 + i % 2, OP_READ, 7, 0, 0));
+        submit(make_io(3 + i % 2, OP_WRITE, 7, pick_offset(), pick_list_offset()));
+      end
+      wait_idle(60000);
+    end
+    check_counters();
+  endtask
+
+  // slot data to the back end, with the host answering every read at once
+  task automatic run_write_stream();
+    host_latency_min = 1;
+    host_latency_max = 4;
+    power_up(1);
+    nvme_start(16, 1, 16, 32);
+    for (int i = 0; i < 12; i++)
+      submit(make_io(1 + i % 4, OP_WRITE, 7, pick_offset(), pick_list_offset()));
+    wait_idle(60000);
+    check_counters();
+  endtask
+
+  task automatic run_admin_stream();
+    power_up(1);
+    nvme_start(16, 0);
+    for (int i = 0; i < 8; i++)
+      submit(i % 2 ? random_admin() : make_firmware(0, OP_GET_FEAT, 0, 0, 0, 0));
+    wait_idle(60000);
+    check_counters();
+  endtask
+
+  // every status op for ids that hold no command, with the controller enabled
+  // and idle. Reads only, so that the ids last held PRPs of data to the host.
+  task automatic run_stray_status();
+    string names[4] = '{"DONE", "FINAL", "XFER", "ABORTED"};
+    int ids[$];
+    power_up(1);
+    nvme_start(16, 1, 8, 32);
+    for (int i = 0; i < 8; i++)
+      submit(make_io(1 + i % 4, OP_READ, $urandom_range(7), pick_offset(), pick_list_offset()));
+    wait_idle(60000);
+    check_counters();
+    ids = '{28, be_chunk_id, 0, 63, 65, 127};
+    foreach (ids[i])
+      for (int kind = 0; kind < 5; kind++) begin
+        bit [1:0] op;
+        bit [63:0] data;
+        case (kind)
+          0: begin op = 2; data = {32'h0, 16'd512, 15'h0, 1'b1}; end
+          1: begin op = 2; data = {32'd64, 16'd4, 15'h0, 1'b0}; end
+          2: begin op = 0; data = 64'h0; end
+          3: begin op = 1; data = {32'h1234_5678, 32'h0}; end
+          default: begin op = 3; data = 64'h0; end
+        endcase
+        stray_status = $sformatf("be_sts %s (data %h) for id %0d, which holds no command", names[op], data, ids[i]);
+        be_post(op, ids[i], 0, data, 0, 0);
+        repeat (300) @(posedge clk_core);
+        if (be_sts_list.size() > 0)
+          fail($sformatf("%s never accepted", stray_status));
+        stray_status = "";
+      end
+    check_counters();
+    for (int i = 0; i < 8; i++)
+      submit(make_io(1 + i % 4, OP_READ, $urandom_range(7), pick_offset(), pick_list_offset()));
+    wait_idle(60000);
+    check_counters();
+  endtask
+
+  // a Write whose chunk 0 read fails late, after chunk 1 was sent, and whose
+  // chunk 1 DONE carries a status after that failure
+  task automatic run_done_status();
+    nfe_cmd cmd;
+    host_latency_min = 2;
+    host_latency_max = 6;
+    power_up(1);
+    nvme_start(16, 1, 16, 32);
+    for (int i = 0; i < 5; i++) begin
+      cmd = make_io(1 + i % 4, OP_WRITE, 1, 0, 0);
+      cmd.fault = FAULT_CA;
+      cmd.fault_offset = 4 * $urandom_range(127);
+      cmd.late_offset = cmd.fault_offset;
+      cmd.late_cycles = 150 + 50 * i;
+      cmd.chunk_error = 1;
+      cmd.chunk_error_status = 11'h1B6;
+      cmd.done_after = 700;
+      cmd.expect_status = SC_TRANSFER;
+      $display("Write of two chunks: chunk 0 read answered CA %0d cycles late, chunk 1 DONE with status 1b6h %0d cycles after its WRITE",
+               cmd.late_cycles, cmd.done_after);
+      submit(cmd);
+      wait_idle(20000);
+      if (cmd.chunk_status != 11'h1B6)
+        fail($sformatf("cid %h: chunk 1 never answered DONE with status 1b6h", cmd.cid));
+    end
+    check_counters();
+  endtask
+
+  // core reset released 50 ps before a clk_core edge, with the strap
+  // synchronizer's reset later than the core reset synchronizer's by the given
+  // skew. The skew is made by holding that instance's reset input at its value
+  // from before the release, because at zero delay both see the port at once.
+  task automatic run_strap_release();
+    real skews[$];
+    bit [31:0] value;
+    skews = '{0.0, 0.04, 0.1, 0.2, 0.5, 1.0};
+    power_up(1);
+    foreach (skews[i]) begin
+      bit held;
+      #0.37;
+      rst_core_n = 0;
+      #200;
+      @(posedge clk_core);
+      #(2.0 * core_half - 0.05);
+      $display("rst_core_n released 0.05 ns before a clk_core edge, the strap synchronizer's reset %0.2f ns later", skews[i]);
+      held = dut.u_mode_sync.rst_n;
+      rst_core_n = 1;
+      if (skews[i] > 0) begin
+        force dut.u_mode_sync.rst_n = held;
+        #(skews[i] / 2);
+        if (dut.u_reset_sync_core.rst_in_n !== 1'b1)
+          fail("holding the strap synchronizer's reset also held the core reset synchronizer");
+        #(skews[i] / 2);
+        release dut.u_mode_sync.rst_n;
+      end
+      core_state_reset(1);
+      repeat (30) @(posedge clk_core);
+      ring_read(8'h01, value);
+      if (!value[0])
+        fail($sformatf("STATUS %h reads SD mode with mode_nvme at 1, strap synchronizer reset %0.2f ns behind the core's",
+                       value, skews[i]));
+      reg_read('h08, value);
+      if (value != 32'h0001_0400)
+        fail($sformatf("VS reads %h after a core reset with the strap synchronizer reset %0.2f ns behind", value, skews[i]));
+    end
+    nvme_start(16, 1, 8, 32);
+    for (int i = 0; i < 8; i++)
+      submit(make_io(1 + i % 4, OP_READ, $urandom_range(7), pick_offset(), pick_list_offset()));
+    wait_idle(60000);
+    check_counters();
+  endtask
+
+  // rst_core_n at every moment of a ring read of ID
+  task automatic run_core_reset_ring();
+    ring_req request;
+    power_up(1);
+    ring_other(2);
+    ring_expect(8'h00, 32'h4E46_4531);
+    for (int step = 0; step < 240; step++) begin
+      real after;
+      real wait_ns;
+      after = 2.5 * step + 0.37;
+      request = ring_post(0, 8'h00, 0);
+      while (request.start < 0)
+        #0.25;
+      wait_ns = request.start + after - $realtime;
+      if (wait_ns > 0)
+        #(wait_ns);
+      rst_core_n = 0;
+      #(160.37);
+      rst_core_n = 1;
+      ring_wait(request);
+      if (request.lost || !(request.status == 8'h02 || (request.status == 8'h01 && request.rdata == 32'h4E46_4531)))
+        fail($sformatf("ring read of ID returned status %h with %h, rst_core_n asserted %0.2f ns after its first byte (expected 02, or 01 with 4E464531)",
+                       request.status, request.rdata, after));
+      repeat (30) @(posedge clk_core);
+    end
+    ring_expect(8'h00, 32'h4E46_4531);
+  endtask
+
+  // rst_core_n close behind the DONE of a failed SD write block
+  task automatic run_core_reset_sd_response();
+    int status;
+    bit aborted;
+    power_up(0);
+    for (int step = 0; step < 40; step++) begin
+      longint address;
+      int dones;
+      real after;
+      after = 30.37 + 1.5 * step;
+      address = model.alloc_lba(1);
+      dones = be_sts_done_taken;
+      fork
+        sd_command(1, address, 0, status, aborted);
+        begin
+          real wait_ns;
+          while (!model.lba_owner.exists(address))
+            @(posedge clk_core);
+          model.lba_owner[address].chunk_error = 0;
+          model.lba_owner[address].chunk_error_status = SC_MEDIA;
+          while (be_sts_done_taken == dones)
+            @(posedge clk_core);
+          wait_ns = be_sts_done_time + after - $realtime;
+          if (wait_ns > 0)
+            #(wait_ns);
+          rst_core_n = 0;
+          #(160.37);
+          rst_core_n = 1;
+          core_state_reset(0);
+          #300;
+          sd_abort = 1;
+        end
+      join
+      if (status != -1 && status != 1)
+        fail($sformatf("sd_resp status %0d for an SD write whose block answered DONE with status %h, rst_core_n asserted %0.2f ns after that DONE",
+                       status, SC_MEDIA, after));
+      repeat (20) @(posedge clk_sd);
+    end
+    address_check_sd();
+  endtask
+
+  // rst_core_n during SD read data. Words that leave on sd_rdata around the
+  // reset are still checked against the flash.
+  task automatic run_core_reset_sd_data();
+    int status;
+    bit aborted;
+    power_up(0);
+    for (int step = 0; step < 24; step++) begin
+      longint address;
+      int position;
+      address = model.alloc_lba(1);
+      position = 2 + 5 * step;
+      fork
+        sd_command(0, address, 0, status, aborted);
+        begin
+          int words;
+          words = 0;
+          while (words < position) begin
+            @(posedge clk_sd);
+            if (sd_rdata_valid && sd_rdata_ready)
+              words++;
+          end
+          #(0.37 + 3.3 * (step % 3));
+          rst_core_n = 0;
+          #40;
+          sd_abort = 1;
+          #(120.37);
+          rst_core_n = 1;
+          core_state_reset(0);
+        end
+      join
+      repeat (40) @(posedge clk_sd);
+    end
+    address_check_sd();
+  endtask
+
+  // rst_ring_n just after the clk_core edge at which a ring write is taken,
+  // with the reset reaching one request flop earlier than the others. That skew
+  // is made by forcing the flop to the value that the reset gives it, and only
+  // for a bit that the reset is seen to clear.
+  task automatic run_ring_reset_write();
+    bit [7:0] index_cleared;
+    bit [7:0] index_reset;
+    bit [31:0] data_cleared;
+    bit [31:0] data_reset;
+    bit [7:0] index_before;
+    bit [31:0] data_before;
+    power_up(1);
+    ring_other(2);
+    ring_write(8'h24, 32'h0011_0022);
+    ring_write(8'h28, 32'h1234_5000);
+    ring_write(8'h2C, 32'h00AB_00CD);
+
+    // request bits that the ring reset clears, and their values after it
+    repeat (4) @(posedge clk_ring);
+    index_before = dut.ring_index;
+    data_before = dut.ring_wdata;
+    #0.37;
+    rst_ring_n = 0;
+    #0.1;
+    index_cleared = index_before ^ dut.ring_index;
+    index_reset = dut.ring_index;
+    data_cleared = data_before ^ dut.ring_wdata;
+    data_reset = dut.ring_wdata;
+    #160.37;
+    rst_ring_n = 1;
+    repeat (8) @(posedge clk_ring);
+    $display("rst_ring_n clears request index bits %b and data bits %h", index_cleared, data_cleared);
+
+    for (int pick = 0; pick < 5; pick++)
+      for (int core_edge = 2; core_edge <= 5; core_edge++)
+        for (int late = 0; late < 2; late++) begin
+          ring_req request;
+          bit [7:0] index_early;
+          bit [31:0] data_early;
+          bit [31:0] value;
+          bit toggle;
+          bit on_index;
+          int position;
+          int waited;
+          real after;
+          string skew;
+          on_index = pick < 3;
+          position = pick == 0 ? 3 : pick == 1 ? 2 : pick == 2 ? 5 : pick == 3 ? 0 : 16;
+          after = late ? 0.7 : 0.2;
+          skew = $sformatf("rst_ring_n %0.1f ns after clk_core edge %0d of its request, %s bit %0d cleared %0.1f ns before that edge",
+                           after, core_edge, on_index ? "index" : "data", position, 1.2 - after);
+          ring_write(8'h2C, 32'h0033_0044);
+          request = ring_post(1, 8'h2C, 32'h00AB_00CD);
+          toggle = dut.ring_req;
+          waited = 0;
+          while (dut.ring_req == toggle) begin
+            @(posedge clk_core);
+            waited++;
+            if (waited > 2000)
+              fail("ring write to 2C never reached the core");
+          end
+          repeat (core_edge - 2) @(posedge clk_core);
+          #(2.0 * core_half - 1.2 + after);
+          if (on_index && index_cleared[position]) begin
+            index_early = dut.ring_index;
+            index_early[position] = index_reset[position];
+            force dut.ring_index = index_early;
+          end
+          if (!on_index && data_cleared[position]) begin
+            data_early = dut.ring_wdata;
+            data_early[position] = data_reset[position];
+            force dut.ring_wdata = data_early;
+          end
+          #1.2;
+          rst_ring_n = 0;
+          #0.1;
+          release dut.ring_index;
+          release dut.ring_wdata;
+          #160.37;
+          rst_ring_n = 1;
+          ring_wait(request);
+          repeat (8) @(posedge clk_ring);
+          ring_read(8'h2C, value);
+          if (value != 32'h0033_0044 && value != 32'h00AB_00CD)
+            fail($sformatf("queue 4 sizes (2C) read %h after a write of 00AB00CD over 00330044 with %s", value, skew));
+          ring_read(8'h24, value);
+          if (value != 32'h0011_0022)
+            fail($sformatf("queue 3 sizes (24) read %h, not 00110022, after a write of 00AB00CD to 2C with %s", value, skew));
+          ring_read(8'h28, value);
+          if (value != 32'h1234_5000)
+            fail($sformatf("SQ 4 base low (28) read %h, not 12345000, after a write of 00AB00CD to 2C with %s", value, skew));
+        end
   endtask
 
   // watchdog and test selection
@@ -3593,6 +4045,17 @@ module nfe_tb;
       "sq_head": run_sq_head();
       "bus_master": run_bus_master();
       "bar0_enables": run_bar0_enables();
+      "sd_abort_credits": run_sd_abort_credits();
+      "tx_stream": run_tx_stream();
+      "write_stream": run_write_stream();
+      "admin_stream": run_admin_stream();
+      "stray_status": run_stray_status();
+      "done_status": run_done_status();
+      "strap_release": run_strap_release();
+      "core_reset_ring": run_core_reset_ring();
+      "core_reset_sd_response": run_core_reset_sd_response();
+      "core_reset_sd_data": run_core_reset_sd_data();
+      "ring_reset_write": run_ring_reset_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk_core);
