@@ -1525,12 +1525,14 @@ module cmd_exec (
     localparam [2:0] COMPLETE_READ3    = 3'd4;
     localparam [2:0] COMPLETE_CAPTURE3 = 3'd5;
     localparam [2:0] COMPLETE_OFFER    = 3'd6;
+    localparam [2:0] COMPLETE_DECIDE   = 3'd7;
 
     reg  [2:0]  complete_state;
     reg  [5:0]  complete_pointer;
     reg  [5:0]  complete_id;
     reg         complete_error;
     reg         complete_firmware;
+    reg         complete_skip;
     reg  [15:0] complete_cid;
     reg  [10:0] complete_status;
     reg  [31:0] complete_dw0;
@@ -1599,6 +1601,7 @@ module cmd_exec (
             complete_id <= 6'd0;
             complete_error <= 1'b0;
             complete_firmware <= 1'b0;
+            complete_skip <= 1'b0;
             cpl_valid <= 1'b0;
             list_free_valid <= 1'b0;
             list_free_id <= 6'd0;
@@ -1615,10 +1618,16 @@ module cmd_exec (
                         complete_state <= COMPLETE_CHECK;
                     end
                 end
+                // the check is registered before it steers the pointer, since
+                // complete_id fans out to the 64 flags and the 32 slot ids
                 COMPLETE_CHECK: begin
                     complete_error <= entry_error[complete_id];
                     complete_firmware <= entry_firmware[complete_id];
-                    if (complete_owned || !complete_candidates[complete_id]) begin
+                    complete_skip <= complete_owned | ~complete_candidates[complete_id];
+                    complete_state <= COMPLETE_DECIDE;
+                end
+                COMPLETE_DECIDE: begin
+                    if (complete_skip) begin
                         complete_pointer <= complete_id + 6'd1;
                         complete_state <= COMPLETE_PICK;
                     end else begin

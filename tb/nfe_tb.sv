@@ -3596,6 +3596,8 @@ module nfe_tb;
     check_counters();
     if (wrong > 0)
       fail($sformatf("%0d BAR0 completions with a wrong byte count or lower address", wrong));
+  endtask
+
   // settled credit count, read over the ring once the back end holds no work
   task automatic settled_credits(output int credits);
     bit [31:0] value;
