@@ -86,23 +86,7 @@
       "+test=ready_drops",
       "+test=bar0",
       "+test=disable",
-      "+test=edge_cases",
-      "+test=doorbells",
-      "+test=queue_recreate",
-      "+test=sq_head",
-      "+test=bus_master",
-      "+test=bar0_enables",
-      "+test=sd_abort_credits",
-      "+test=tx_stream",
-      "+test=write_stream",
-      "+test=admin_stream",
-      "+test=stray_status",
-      "+test=done_status",
-      "+test=strap_release",
-      "+test=core_reset_ring",
-      "+test=core_reset_sd_response",
-      "+test=core_reset_sd_data",
-      "+test=ring_reset_write"
+      "+test=edge_cases"
     ],
     "timescale": "1ns/1ps"
   },

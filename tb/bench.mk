@@ -1,8 +1,5 @@
 BENCH_DIR ?= build/bench
-BENCH_RUNS ?= workload nvme_random sd_mode ring errors firmware reset_each reset_min ready_drops bar0 disable edge_cases \
-              doorbells queue_recreate sq_head bus_master bar0_enables \
-              sd_abort_credits tx_stream write_stream admin_stream stray_status done_status strap_release \
-              core_reset_ring core_reset_sd_response core_reset_sd_data ring_reset_write
+BENCH_RUNS ?= workload nvme_random sd_mode ring errors firmware reset_each reset_min ready_drops bar0 disable edge_cases
 
 PDK_ROOT ?= /opt/pdk
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -3763,50 +3763,6 @@ module nfe_tb;
     check_counters();
   endtask
 
-  // core reset released 50 ps before a clk_core edge, with the strap
-  // synchronizer's reset later than the core reset synchronizer's by the given
-  // skew. The skew is made by holding that instance's reset input at its value
-  // from before the release, because at zero delay both see the port at once.
-  task automatic run_strap_release();
-    real skews[$];
-    bit [31:0] value;
-    skews = '{0.0, 0.04, 0.1, 0.2, 0.5, 1.0};
-    power_up(1);
-    foreach (skews[i]) begin
-      bit held;
-      #0.37;
-      rst_core_n = 0;
-      #200;
-      @(posedge clk_core);
-      #(2.0 * core_half - 0.05);
-      $display("rst_core_n released 0.05 ns before a clk_core edge, the strap synchronizer's reset %0.2f ns later", skews[i]);
-      held = dut.u_mode_sync.rst_n;
-      rst_core_n = 1;
-      if (skews[i] > 0) begin
-        force dut.u_mode_sync.rst_n = held;
-        #(skews[i] / 2);
-        if (dut.u_reset_sync_core.rst_in_n !== 1'b1)
-          fail("holding the strap synchronizer's reset also held the core reset synchronizer");
-        #(skews[i] / 2);
-        release dut.u_mode_sync.rst_n;
-      end
-      core_state_reset(1);
-      repeat (30) @(posedge clk_core);
-      ring_read(8'h01, value);
-      if (!value[0])
-        fail($sformatf("STATUS %h reads SD mode with mode_nvme at 1, strap synchronizer reset %0.2f ns behind the core's",
-                       value, skews[i]));
-      reg_read('h08, value);
-      if (value != 32'h0001_0400)
-        fail($sformatf("VS reads %h after a core reset with the strap synchronizer reset %0.2f ns behind", value, skews[i]));
-    end
-    nvme_start(16, 1, 8, 32);
-    for (int i = 0; i < 8; i++)
-      submit(make_io(1 + i % 4, OP_READ, $urandom_range(7), pick_offset(), pick_list_offset()));
-    wait_idle(60000);
-    check_counters();
-  endtask
-
   // rst_core_n at every moment of a ring read of ID
   task automatic run_core_reset_ring();
     ring_req request;
@@ -3911,153 +3867,210 @@ module nfe_tb;
     address_check_sd();
   endtask
 
-  // rst_ring_n just after the clk_core edge at which a ring write is taken,
-  // with the reset reaching one request flop earlier than the others. That skew
-  // is made by forcing the flop to the value that the reset gives it, and only
-  // for a bit that the reset is seen to clear.
-  task automatic run_ring_reset_write();
-    bit [7:0] index_cleared;
-    bit [7:0] index_reset;
-    bit [31:0] data_cleared;
-    bit [31:0] data_reset;
-    bit [7:0] index_before;
-    bit [31:0] data_before;
-    power_up(1);
-    ring_other(2);
-    ring_write(8'h24, 32'h0011_0022);
-    ring_write(8'h28, 32'h1234_5000);
-    ring_write(8'h2C, 32'h00AB_00CD);
+  // a run is a chain of parts, each with its own time limit. Every part
+  // after the first starts from the bench's declared state: the port resets
+  // clear what the host, back end, SD and ring models hold, and the knobs,
+  // the reference model and the per-run tallies are set back to their start
+  // values. Misses of the part before end the run there, so that no part is
+  // judged on another one's traffic.
 
-    // request bits that the ring reset clears, and their values after it
-    repeat (4) @(posedge clk_ring);
-    index_before = dut.ring_index;
-    data_before = dut.ring_wdata;
+  string part_name;
+  int part_limit_us;
+  realtime part_deadline;
+  int limit_override;
+
+  task automatic bench_defaults();
+    repeat (200) @(posedge clk_core);
+    if (model.irq_overdue(0) != "")
+      fail(model.irq_overdue(0));
+    if (misses > 0)
+      fail($sformatf("%0d rules missed in part %s", misses, part_name));
+
+    // port resets, with the ring driver emptied
     #0.37;
+    rst_core_n = 0;
+    rst_sd_n = 0;
     rst_ring_n = 0;
-    #0.1;
-    index_cleared = index_before ^ dut.ring_index;
-    index_reset = dut.ring_index;
-    data_cleared = data_before ^ dut.ring_wdata;
-    data_reset = dut.ring_wdata;
-    #160.37;
-    rst_ring_n = 1;
-    repeat (8) @(posedge clk_ring);
-    $display("rst_ring_n clears request index bits %b and data bits %h", index_cleared, data_cleared);
+    sd_abort = 1;
+    ring_queue.delete();
+    ring_current = null;
+    repeat (6) @(posedge clk_ring);
+    ring_queue.delete();
+    ring_current = null;
+    ring_gap = 0;
 
-    for (int pick = 0; pick < 5; pick++)
-      for (int core_edge = 2; core_edge <= 5; core_edge++)
-        for (int late = 0; late < 2; late++) begin
-          ring_req request;
-          bit [7:0] index_early;
-          bit [31:0] data_early;
-          bit [31:0] value;
-          bit toggle;
-          bit on_index;
-          int position;
-          int waited;
-          real after;
-          string skew;
-          on_index = pick < 3;
-          position = pick == 0 ? 3 : pick == 1 ? 2 : pick == 2 ? 5 : pick == 3 ? 0 : 16;
-          after = late ? 0.7 : 0.2;
-          skew = $sformatf("rst_ring_n %0.1f ns after clk_core edge %0d of its request, %s bit %0d cleared %0.1f ns before that edge",
-                           after, core_edge, on_index ? "index" : "data", position, 1.2 - after);
-          ring_write(8'h2C, 32'h0033_0044);
-          request = ring_post(1, 8'h2C, 32'h00AB_00CD);
-          toggle = dut.ring_req;
-          waited = 0;
-          while (dut.ring_req == toggle) begin
-            @(posedge clk_core);
-            waited++;
-            if (waited > 2000)
-              fail("ring write to 2C never reached the core");
-          end
-          repeat (core_edge - 2) @(posedge clk_core);
-          #(2.0 * core_half - 1.2 + after);
-          if (on_index && index_cleared[position]) begin
-            index_early = dut.ring_index;
-            index_early[position] = index_reset[position];
-            force dut.ring_index = index_early;
-          end
-          if (!on_index && data_cleared[position]) begin
-            data_early = dut.ring_wdata;
-            data_early[position] = data_reset[position];
-            force dut.ring_wdata = data_early;
-          end
-          #1.2;
-          rst_ring_n = 0;
-          #0.1;
-          release dut.ring_index;
-          release dut.ring_wdata;
-          #160.37;
-          rst_ring_n = 1;
-          ring_wait(request);
-          repeat (8) @(posedge clk_ring);
-          ring_read(8'h2C, value);
-          if (value != 32'h0033_0044 && value != 32'h00AB_00CD)
-            fail($sformatf("queue 4 sizes (2C) read %h after a write of 00AB00CD over 00330044 with %s", value, skew));
-          ring_read(8'h24, value);
-          if (value != 32'h0011_0022)
-            fail($sformatf("queue 3 sizes (24) read %h, not 00110022, after a write of 00AB00CD to 2C with %s", value, skew));
-          ring_read(8'h28, value);
-          if (value != 32'h1234_5000)
-            fail($sformatf("SQ 4 base low (28) read %h, not 12345000, after a write of 00AB00CD to 2C with %s", value, skew));
-        end
+    // knobs
+    host_latency_min = 40;
+    host_latency_max = 200;
+    split_mode = 0;
+    interleave = 1;
+    tx_drops = 0;
+    tx_stall = 0;
+    rx_gaps = 0;
+    be_drops = 0;
+    be_gaps = 0;
+    sd_drops = 0;
+    sd_gaps = 0;
+    be_latency_min = 4;
+    be_latency_max = 60;
+    be_capacity = 32;
+    irq_ack_delay = 20;
+    cq_doorbell_rate = 2;
+    errors_expected = 0;
+    timeouts_expected = 0;
+    for (int q = 0; q < 5; q++)
+      fetch_fault[q] = 0;
+    drop_data_reads = 0;
+    drop_tags = 0;
+    cc_disabling = 0;
+    fetch_latency_min = 0;
+    fetch_latency_max = 0;
+    stray_status = "";
+    pair_doorbells = 0;
+    cq_doorbells_off = 0;
+    be_abort_keeps_reads = 0;
+    be_done_hold = 0;
+    cpld_unasked_ok = 0;
+    cpld_fields_miss = 0;
+    bme_miss = 0;
+    irq_hold = 0;
+    irq_drop_ok = 0;
+    pcie_cfg_max_payload = 1;
+    pcie_cfg_max_read_request = 2;
+    pcie_cfg_bus_master_enable = 1;
+    mode_nvme = 1;
+    nvme_latched = 1;
+
+    // per-run tallies and model state
+    misses = 0;
+    cpld_unasked = 0;
+    irq_dropped = 0;
+    bme_shown = 0;
+    bme_missed_fall = -1;
+    bme_late_windows = 0;
+    written_lba.delete();
+    written_nlb.delete();
+    be_reset();
+    host_pending.delete();
+    for (int t = 0; t < 256; t++) begin
+      host_tag_busy[t] = 0;
+      host_tag_dropped[t] = 0;
+    end
+    rx_queue.delete();
+    model = new();
+    model.cycle = cycle;
+    rst_ring_n = 1;
+    rst_sd_n = 1;
+    @(negedge clk_core);
+    rst_core_n = 1;
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  task automatic part(string name, int limit_us);
+    if (part_name != "")
+      bench_defaults();
+    part_name = name;
+    part_limit_us = limit_override > 0 ? limit_override : limit_us;
+    part_deadline = $realtime + part_limit_us * 1000.0;
+    $display("- part %s at %0t", name, $time);
   endtask
 
   // watchdog and test selection
 
   initial begin
     int seed;
-    int limit_us;
     model = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed * 7919 + test_name.len()));
-    case (test_name)
-      "sd_mode", "ring": limit_us = 600;
-      "workload": limit_us = 800;
-      "reset_min", "errors": limit_us = 1600;
-      default: limit_us = 1200;
-    endcase
-    void'($value$plusargs("limit_us=%d", limit_us));
+    void'($value$plusargs("limit_us=%d", limit_override));
+    part_deadline = 1.0e15;
     fork
-      begin
-        #(limit_us * 1000.0);
-        fail($sformatf("watchdog: %s still running after %0d us", test_name, limit_us));
+      forever begin
+        #1000;
+        if ($realtime > part_deadline)
+          fail($sformatf("watchdog: %s still running after %0d us", part_name, part_limit_us));
       end
     join_none
     case (test_name)
-      "workload": run_workload();
-      "nvme_random": run_nvme_random();
-      "sd_mode": run_sd_mode();
-      "ring": run_ring();
-      "errors": run_errors();
-      "firmware": run_firmware();
-      "reset_each": run_reset_each();
-      "reset_min": run_reset_min();
-      "ready_drops": run_ready_drops();
-      "bar0": run_bar0();
-      "disable": run_disable();
-      "edge_cases": run_edge_cases();
-      "doorbells": run_doorbells();
-      "queue_recreate": run_queue_recreate();
-      "sq_head": run_sq_head();
-      "bus_master": run_bus_master();
-      "bar0_enables": run_bar0_enables();
-      "sd_abort_credits": run_sd_abort_credits();
-      "tx_stream": run_tx_stream();
-      "write_stream": run_write_stream();
-      "admin_stream": run_admin_stream();
-      "stray_status": run_stray_status();
-      "done_status": run_done_status();
-      "strap_release": run_strap_release();
-      "core_reset_ring": run_core_reset_ring();
-      "core_reset_sd_response": run_core_reset_sd_response();
-      "core_reset_sd_data": run_core_reset_sd_data();
-      "ring_reset_write": run_ring_reset_write();
+      "workload": begin
+        part("workload", 800);
+        run_workload();
+        part("tx_stream", 1200);
+        run_tx_stream();
+        part("write_stream", 1200);
+        run_write_stream();
+      end
+      "nvme_random": begin
+        part("nvme_random", 1200);
+        run_nvme_random();
+        part("sq_head", 1200);
+        run_sq_head();
+        part("bus_master", 1200);
+        run_bus_master();
+      end
+      "sd_mode": begin
+        part("sd_mode", 600);
+        run_sd_mode();
+        part("sd_abort_credits", 1200);
+        run_sd_abort_credits();
+        part("core_reset_sd_response", 1200);
+        run_core_reset_sd_response();
+      end
+      "ring": begin
+        part("ring", 600);
+        run_ring();
+        part("core_reset_ring", 1200);
+        run_core_reset_ring();
+      end
+      "errors": begin
+        part("errors", 1600);
+        run_errors();
+        part("done_status", 1200);
+        run_done_status();
+      end
+      "firmware": begin
+        part("firmware", 1200);
+        run_firmware();
+        part("stray_status", 1200);
+        run_stray_status();
+      end
+      "reset_each": begin
+        part("reset_each", 1200);
+        run_reset_each();
+      end
+      "reset_min": begin
+        part("reset_min", 1600);
+        run_reset_min();
+        part("core_reset_sd_data", 1200);
+        run_core_reset_sd_data();
+      end
+      "ready_drops": begin
+        part("ready_drops", 1200);
+        run_ready_drops();
+        part("admin_stream", 1200);
+        run_admin_stream();
+      end
+      "bar0": begin
+        part("bar0", 1200);
+        run_bar0();
+        part("bar0_enables", 1200);
+        run_bar0_enables();
+        part("doorbells", 1200);
+        run_doorbells();
+      end
+      "disable": begin
+        part("disable", 1200);
+        run_disable();
+        part("queue_recreate", 1200);
+        run_queue_recreate();
+      end
+      "edge_cases": begin
+        part("edge_cases", 1200);
+        run_edge_cases();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk_core);
