@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all ci function fourstate fourstate-fault early signoff
+.PHONY: all ci function fourstate fourstate-fault reset-skew early signoff
 
 all: place
 
@@ -20,10 +20,14 @@ function:
 fourstate:
 	tclsh scripts/fourstate.tcl
 
+# strap and ring request flops against resets that reach them apart
+reset-skew:
+	tclsh scripts/reset_skew.tcl
+
 early: gpl
 	signoff run signoff/nfe.toml --early $(FLOW_BUILD)/3_gpl.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
-ci: function fourstate fourstate-fault gpl check-floorplan check-floorplan-fault early
+ci: function fourstate fourstate-fault reset-skew gpl check-floorplan check-floorplan-fault early
 
 # the sign-off command on the final database, then the project's own checks of it,
 # then revisions A and B made on that database and signed off the same way
