@@ -3874,10 +3874,10 @@ module nfe_tb;
   // values. Misses of the part before end the run there, so that no part is
   // judged on another one's traffic.
 
-  string part_name;
-  int part_limit_us;
+  string part_name = "";
+  int part_limit_us = 0;
   realtime part_deadline;
-  int limit_override;
+  int limit_override = 0;
 
   task automatic bench_defaults();
     repeat (200) @(posedge clk_core);
@@ -3919,7 +3919,7 @@ module nfe_tb;
     errors_expected = 0;
     timeouts_expected = 0;
     for (int q = 0; q < 5; q++)
-      fetch_fault[q] = 0;
+      fetch_fault[q] = FAULT_NONE;
     drop_data_reads = 0;
     drop_tags = 0;
     cc_disabling = 0;
