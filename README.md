@@ -52,7 +52,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks (open items are listed in `signoff/pending`), the four-state reset check and its planted fault, synthesis and the flow through global placement, the floorplan and scan check with its planted faults, and the early constraint check on the placed database. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant checks (open items are listed in `signoff/pending`), the four-state reset check and its planted fault, the reset skew check, synthesis and the flow through global placement, the floorplan and scan check with its planted faults, and the early constraint check on the placed database. Other targets:
 
 | target | what it does |
 |---|---|
@@ -68,6 +68,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks (
 | `make scan-shift`, `scan-shift-fault` | shifts patterns through every scan chain of a netlist (`SCAN_NETLIST=`), and its planted faults |
 | `make power-sources` | writes the IR-drop feed points of `signoff/power_sources.toml` from the placed grid |
 | `make fourstate` | four-state reset check in Icarus |
+| `make reset-skew` | the mode strap and the ring request fields against resets that reach their flops at different times, in Icarus |
 | `make reva-bench`, `revb-bench` | applies a revision's patch to a copy in `build/REV/src` and runs its testbench there |
 | `make reva-base-fails`, `revb-base-fails` | the revision's new case on the base RTL, which must fail with its own message |
 | `make reva-function`, `revb-function` | the sign-off command's function checks on the patched copy |
