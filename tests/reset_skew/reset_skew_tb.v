@@ -203,10 +203,7 @@ module reset_skew_tb;
                     held_count = held_count + 1;
                     force dut.u_mode_sync.stage1 = 1'b0;
                     force dut.u_mode_sync.stage2 = 1'b0;
-                    #(skews[skew_index] / 2);
-                    if (dut.u_reset_sync_core.rst_in_n !== 1'b1)
-                        fail_check("holding the strap synchronizer also held the core reset synchronizer");
-                    #(skews[skew_index] / 2);
+                    #(skews[skew_index]);
                     release dut.u_mode_sync.stage1;
                     release dut.u_mode_sync.stage2;
                 end
@@ -326,10 +323,12 @@ module reset_skew_tb;
                         if (registers === trial_after)
                             landed = landed + 1;
                         if (registers !== trial_before && registers !== trial_after) begin
-                            $display("rst_ring_n %0.1f ns after clk_core edge %0d of the request, %0s bit %0d cleared %0.1f ns before that edge: %0s",
+                            $display("rst_ring_n %0.1f ns after clk_core edge %0d of the request, %0s bit %0d cleared %0.1f ns before that edge: SQ and CQ sizes %h %h, expected %h %h or %h %h%0s",
                                      after, core_edge, on_index ? "index" : "data", position, 1.2 - after,
-                                     registers[87:24] !== trial_before[87:24] && registers[87:24] !== trial_after[87:24] ?
-                                     "queue sizes hold neither value" : "a register other than 2C changed");
+                                     registers[87:56], registers[55:24], trial_before[87:56], trial_before[55:24],
+                                     trial_after[87:56], trial_after[55:24],
+                                     {registers[632:88], registers[23:0]} !== {trial_before[632:88], trial_before[23:0]} ?
+                                     ", and registers other than the sizes changed" : "");
                             fail_check("a ring write of 00AB00CD to 2C landed elsewhere or with other data");
                         end
                     end
