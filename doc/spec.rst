@@ -858,6 +858,101 @@ passed the same bench. Its cause was an out-of-range part-select in
        checks this every cycle. No cycle changes. After placement
        ``event_slot`` has +1.046 ns against +0.083 ns, and ``event_id``
        +0.543 ns against +0.076 ns
+   * - doorbells leave ``pcie_rx`` one a cycle in arrival order, and the one
+       that cannot go out at once waits in ``bell_pending`` whichever dword of
+       its write it came from (``bell_hold0``, ``bell_hold1``)
+     - the bench's doorbell test: a doorbell TLP in the cycle right behind a
+       Length 2 doorbell write (SQ tail and CQ head of one pair, or CQ head q
+       and SQ tail q+1) was never applied, in all 12 cases. No flip-flops are
+       added
+   * - ``pcie_tx`` starts no MRd or MWr while its registered copy of bus master
+       enable (``bus_master``) is 0. The CQ writer drops an entry that
+       ``pcie_tx`` has not started once CC.EN is cleared (``cq_tlp_start``,
+       ``post_started``), and ``host_dma`` withdraws an MRd still held when
+       the tags are cleared
+     - the bench's bus master enable test (held Write DONEs released with the
+       enable at 0, and random toggling under Reads, also in ``nvme_random``):
+       a memory request started 62 cycles after the enable fell, where at
+       most 16 are allowed. 2 flip-flops are added
+   * - the BAR0 CplD byte count and lower address come from Length and the
+       byte enables, worked out in ``pcie_rx`` as the read is taken
+       (``read_bytes``, ``read_lower``) and queued with it
+       (``bar_cpl_byte_count``)
+     - the bench's BAR0 byte enable test: every CplD had byte count 4 or 8
+       and lower address ``address[6:0]``, against the PCI Express Base
+       Specification's rules for read completions. 22 flip-flops are added
+   * - an I/O queue's SQ pointers (tail, fetch head, head) and CQ pointers
+       (head, tail, phase 1) restart when its SQ or CQ enable bit rises, each
+       from its own bit. The enables are registered twice
+       (``io_sq_enable_seen``, ``io_sq_enable_held`` and their CQ copies), the
+       edge between the copies clears the pointers, and a queue counts as
+       enabled only from the second copy (``queue_mgr``)
+     - the bench's queue re-creation test: after Delete and Create I/O Queue
+       over the register ring with CC.EN at 1, the block fetched SQ entry 4
+       instead of entry 0 and wrote the CQ entry at the old tail. 16
+       flip-flops are added
+   * - ``queue_mgr`` keeps the next entry to fetch (``sq_fetch_head``), which
+       the fetch arbitration and the entries waiting use, apart from the SQ
+       head that CQ entries report (``sq_head``). The head takes the fetch
+       head when the fetch's entries are in the command store
+       (``fetched_valid`` from ``sq_fetch``), and a failed fetch leaves it
+     - the bench's SQ head rule, checked on every CQ entry of every run and
+       with slow fetch completions in a test of its own: a CQ entry reported
+       SQ 1 head 7 while entry 3's fetch data had not arrived. 43 flip-flops
+       and 5 clock gates are added, and ``bench_page_cycles`` stays 275
+   * - the issue engine of ``cmd_exec`` captures each row of an entry in its
+       decode reads (``issue_beat``), moves rows 0 to 2 into a shift register
+       of three rows (``issue_beat_held``) and sends the four FIRMWARE beats
+       from it on consecutive cycles. ``ISSUE_FW_READ`` and
+       ``ISSUE_FW_CAPTURE`` go
+     - the bench's ``be_cmd`` monitor, in every run and in a stream of admin
+       commands: ``be_cmd_valid`` was low for two cycles between each pair of
+       FIRMWARE beats with ``be_cmd_ready`` high. 383 flip-flops are added
+   * - a back-end status is taken only for an id whose command can send it
+       (``event_owned``, looked up in ``EVENT_LOOKUP``: DONE needs
+       ``entry_valid`` and ``entry_be_sent``, FINAL ``entry_wait_final``, XFER
+       that and ``entry_firmware``, ABORTED ``entry_abort_sent``, and an id
+       from 64 up never has one, ``event_id_high``). Any other status is
+       dropped
+     - the bench's stray status test: an XFER for id 28, which held no
+       command, claimed a slot and sent ``be_cmd`` XFER, and a DONE on a slot
+       last used by a READ chunk wrote that slot to the host
+   * - the first non-zero DONE status of a Read or Write replaces an error
+       found by the block in the status collection (``entry_chunk_failed``,
+       ``event_chunk_first``, ``note_new_replace``)
+     - the bench's DONE status test: a Write whose chunk 0 read ended with CA
+       and whose chunk 1 answered DONE 1b6h completed with 004h. The
+       reference model takes the first non-zero DONE in order of arrival in
+       every run
+   * - the SD engine refunds a released slot's credit only when its block was
+       never sent to the back end (``sd_engine``, ``block_sent``, set when
+       ``be_cmd`` READ or WRITE is accepted)
+     - the bench's SD abort credit test: after six SD writes aborted by
+       ``rst_sd_n`` with their first WRITE at the back end, ring STATUS
+       [13:8] read 41 to 46 against 40 granted
+   * - the mode strap synchronizer (``u_mode_sync``) has no reset
+     - the project's reset skew test: with ``rst_core_n`` released 50 ps
+       before a ``clk_core`` edge and 0.1 ns more delay on the strap
+       synchronizer's reset, the block latched SD mode with the strap at NVMe
+   * - the words of every SD FIFO (``async_fifo``), the ring read data
+       (``reg_file``, ``ring_rdata``) and the ring request fields
+       (``ring_node``: ``ring_write``, ``ring_index``, ``ring_wdata``) have no
+       reset
+     - three tests: a ring read of ID with ``rst_core_n`` asserted across the
+       frame returned status 01 with 00000000 (bench); a failed SD write with
+       ``rst_core_n`` asserted 53 ns after its DONE gave ``sd_resp`` status 0,
+       and ``sd_rdata`` words taken during a core reset read 0 (bench); a ring
+       write of 00AB00CD to 2C under ``rst_ring_n``, with the clear reaching
+       ``ring_index[3]`` before the core edge that took it, landed in 24
+       (reset skew test)
+   * - the completion writer's skip test (``complete_owned`` and the entry's
+       candidate flag) is registered in ``COMPLETE_CHECK`` (``complete_skip``)
+       and steers the pointer a cycle later (``COMPLETE_DECIDE``)
+     - place 32, the first placement with the changes above, ended at
+       -1.326 ns on ``complete_id`` to ``complete_pointer[4]``:
+       ``complete_id`` fans out through six ``buf_16`` to the 64-way select
+       of the candidate flags and the 32 slot-id compares. Each completion
+       takes one cycle more
 
 The figures after placement in rows three to eight come from one placement
 of this RTL with the flow of place 15 at sign-off's layer RC, run with one
@@ -873,6 +968,15 @@ repaired to meet, and its margin before repair was not measured. On this
 RTL the bench, coverage and mutant checks pass as before
 (``bench_page_cycles`` 275, survivors 1, 6, 15 and 97), and so does the
 four-state check.
+
+The last twelve rows repair defects seen at the ports, each with the test
+that failed on the RTL before it, and the completion writer's change is the
+timing fix that their first placement called for. Two defects of the same
+kind have no repair yet: ``pcie_tx_valid`` drops inside the payload of an
+MWr, and ``be_wr_valid`` inside a slot transfer, with their ready high,
+because R0 and R1 lose bank turns to W0 that their read-ahead does not cover
+(``stage_xbar``, ``read_port``). The bench's checks of both fail, so the
+bench, mutant and coverage checks of the current RTL are open.
 
 The figures after placement in the last four rows of the table of changes
 compare a placement of this RTL, run with three threads, with place 21, run with four, both with

@@ -141,6 +141,10 @@ module nfe_tb;
 
   // rules reported one by one in runs that go on after a miss
   int misses;
+  // cycles with valid low inside a unit whose ready was high, each stream
+  // reported once and counted, so that a run goes on with its other checks
+  int tx_gap_count;
+  int be_wr_gap_count;
 
   function automatic void miss(string message);
     $display("BENCH FAIL %s", message);
@@ -621,9 +625,12 @@ module nfe_tb;
     end else begin
       if (tx_hold && (!pcie_tx_valid || tx_held != {pcie_tx_sop, pcie_tx_eop, pcie_tx_keep, pcie_tx_data}))
         fail("pcie_tx changed while it waited for ready");
-      if (tx_in_tlp && !pcie_tx_valid)
-        fail($sformatf("pcie_tx_valid low inside a TLP after %0d dwords (DW0 %h), pcie_tx_ready %b", tx_dw.size(), tx_dw[0],
-                       pcie_tx_ready));
+      if (tx_in_tlp && !pcie_tx_valid) begin
+        if (tx_gap_count == 0)
+          miss($sformatf("pcie_tx_valid low inside a TLP after %0d dwords (DW0 %h), pcie_tx_ready %b", tx_dw.size(),
+                         tx_dw[0], pcie_tx_ready));
+        tx_gap_count++;
+      end
       if (pcie_tx_valid && stray_status != "")
         fail($sformatf("pcie_tx TLP after %s", stray_status));
       if (pcie_tx_valid && !nvme_latched)
@@ -1181,9 +1188,12 @@ module nfe_tb;
     end else begin
       if (be_wr_hold && (!be_wr_valid || be_wr_held != {be_wr_slot, be_wr_last, be_wr_data}))
         fail("be_wr changed while it waited for ready");
-      if (be_wr_words.size() > 0 && be_wr_ready && !be_wr_valid)
-        fail($sformatf("be_wr_valid low with be_wr_ready high after beat %0d of %0d of the transfer of slot %0d",
-                       be_wr_words.size() / 4, be_wr_list[0].beats, be_wr_list[0].slot));
+      if (be_wr_words.size() > 0 && be_wr_ready && !be_wr_valid) begin
+        if (be_wr_gap_count == 0)
+          miss($sformatf("be_wr_valid low with be_wr_ready high after beat %0d of %0d of the transfer of slot %0d",
+                         be_wr_words.size() / 4, be_wr_list[0].beats, be_wr_list[0].slot));
+        be_wr_gap_count++;
+      end
       if (be_wr_valid && be_wr_ready) begin
         be_work work;
         int found;
@@ -3883,8 +3893,9 @@ module nfe_tb;
     repeat (200) @(posedge clk_core);
     if (model.irq_overdue(0) != "")
       fail(model.irq_overdue(0));
+    // a missed rule is counted over the whole run, which ends on BENCH FAIL
     if (misses > 0)
-      fail($sformatf("%0d rules missed in part %s", misses, part_name));
+      $display("- %0d rules missed up to the end of part %s", misses, part_name);
 
     // port resets, with the ring driver emptied
     #0.37;
@@ -3942,7 +3953,6 @@ module nfe_tb;
     nvme_latched = 1;
 
     // per-run tallies and model state
-    misses = 0;
     cpld_unasked = 0;
     irq_dropped = 0;
     bme_shown = 0;
@@ -3975,6 +3985,11 @@ module nfe_tb;
     $display("- part %s at %0t", name, $time);
   endtask
 
+  // each run starts from a block of its own, so that Verilator builds a
+  // function for each run instead of one for all of them, which took the
+  // C++ compiler most of an hour
+  bit bench_started;
+
   // watchdog and test selection
 
   initial begin
@@ -3986,6 +4001,10 @@ module nfe_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed * 7919 + test_name.len()));
     void'($value$plusargs("limit_us=%d", limit_override));
+    misses = 0;
+    tx_gap_count = 0;
+    be_wr_gap_count = 0;
+    sq_head_early_count = 0;
     part_deadline = 1.0e15;
     fork
       forever begin
@@ -3994,97 +4013,163 @@ module nfe_tb;
           fail($sformatf("watchdog: %s still running after %0d us", part_name, part_limit_us));
       end
     join_none
-    case (test_name)
-      "workload": begin
-        part("workload", 800);
-        run_workload();
-        part("tx_stream", 1200);
-        run_tx_stream();
-        part("write_stream", 1200);
-        run_write_stream();
-      end
-      "nvme_random": begin
-        part("nvme_random", 1200);
-        run_nvme_random();
-        part("sq_head", 1200);
-        run_sq_head();
-        part("bus_master", 1200);
-        run_bus_master();
-      end
-      "sd_mode": begin
-        part("sd_mode", 600);
-        run_sd_mode();
-        part("sd_abort_credits", 1200);
-        run_sd_abort_credits();
-        part("core_reset_sd_response", 1200);
-        run_core_reset_sd_response();
-      end
-      "ring": begin
-        part("ring", 600);
-        run_ring();
-        part("core_reset_ring", 1200);
-        run_core_reset_ring();
-      end
-      "errors": begin
-        part("errors", 1600);
-        run_errors();
-        part("done_status", 1200);
-        run_done_status();
-      end
-      "firmware": begin
-        part("firmware", 1200);
-        run_firmware();
-        part("stray_status", 1200);
-        run_stray_status();
-      end
-      "reset_each": begin
-        part("reset_each", 1200);
-        run_reset_each();
-      end
-      "reset_min": begin
-        part("reset_min", 1600);
-        run_reset_min();
-        part("core_reset_sd_data", 1200);
-        run_core_reset_sd_data();
-      end
-      "ready_drops": begin
-        part("ready_drops", 1200);
-        run_ready_drops();
-        part("admin_stream", 1200);
-        run_admin_stream();
-      end
-      "bar0": begin
-        part("bar0", 1200);
-        run_bar0();
-        part("bar0_enables", 1200);
-        run_bar0_enables();
-        part("doorbells", 1200);
-        run_doorbells();
-      end
-      "disable": begin
-        part("disable", 1200);
-        run_disable();
-        part("queue_recreate", 1200);
-        run_queue_recreate();
-      end
-      "edge_cases": begin
-        part("edge_cases", 1200);
-        run_edge_cases();
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name == "workload" || test_name == "nvme_random" || test_name == "sd_mode" || test_name == "ring" || test_name == "errors" || test_name == "firmware" || test_name == "reset_each" || test_name == "reset_min" || test_name == "ready_drops" || test_name == "bar0" || test_name == "disable" || test_name == "edge_cases"))
+      fail($sformatf("unknown test %s", test_name));
+    bench_started = 1;
+  end
+
+  task automatic bench_end();
     repeat (200) @(posedge clk_core);
     if (model.irq_overdue(0) != "")
       fail(model.irq_overdue(0));
     if (sq_head_early_count > 0)
       $display("- %0d CQ entries reported an SQ head past entries whose fetch data had not arrived",
                sq_head_early_count);
+    if (tx_gap_count > 0 || be_wr_gap_count > 0)
+      $display("- %0d cycles with pcie_tx_valid low inside a TLP, %0d with be_wr_valid low inside a slot transfer",
+               tx_gap_count, be_wr_gap_count);
     if (misses > 0)
       fail($sformatf("%0d rules missed", misses));
     $display("%0d commands, %0d MWr with %0d data dwords, %0d back-end transfers, %0d aborts at %0t", model.serial,
              tx_mwr_count, model.host_writes, be_done_count, be_aborts, $time);
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "workload") begin
+      part("workload", 800);
+      run_workload();
+      part("tx_stream", 1200);
+      run_tx_stream();
+      part("write_stream", 1200);
+      run_write_stream();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "nvme_random") begin
+      part("nvme_random", 1200);
+      run_nvme_random();
+      part("sq_head", 1200);
+      run_sq_head();
+      part("bus_master", 1200);
+      run_bus_master();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "sd_mode") begin
+      part("sd_mode", 600);
+      run_sd_mode();
+      part("sd_abort_credits", 1200);
+      run_sd_abort_credits();
+      part("core_reset_sd_response", 1200);
+      run_core_reset_sd_response();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "ring") begin
+      part("ring", 600);
+      run_ring();
+      part("core_reset_ring", 1200);
+      run_core_reset_ring();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "errors") begin
+      part("errors", 1600);
+      run_errors();
+      part("done_status", 1200);
+      run_done_status();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "firmware") begin
+      part("firmware", 1200);
+      run_firmware();
+      part("stray_status", 1200);
+      run_stray_status();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "reset_each") begin
+      part("reset_each", 1200);
+      run_reset_each();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "reset_min") begin
+      part("reset_min", 1600);
+      run_reset_min();
+      part("core_reset_sd_data", 1200);
+      run_core_reset_sd_data();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "ready_drops") begin
+      part("ready_drops", 1200);
+      run_ready_drops();
+      part("admin_stream", 1200);
+      run_admin_stream();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "bar0") begin
+      part("bar0", 1200);
+      run_bar0();
+      part("bar0_enables", 1200);
+      run_bar0_enables();
+      part("doorbells", 1200);
+      run_doorbells();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "disable") begin
+      part("disable", 1200);
+      run_disable();
+      part("queue_recreate", 1200);
+      run_queue_recreate();
+      bench_end();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "edge_cases") begin
+      part("edge_cases", 1200);
+      run_edge_cases();
+      bench_end();
+    end
   end
 
 endmodule
