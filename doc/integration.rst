@@ -10,15 +10,18 @@ left to the chip. Every signal pin lies on the die edge. The block is placed
 with PCIe to the west against the PCIe controller, the flash back end to the
 east, the SD link layer to the south and the register ring to the north.
 
-The block is not signed off. The last full sign-off run to reach a verdict
-was made on eco 7c, route 4 repaired twice on its routed database, and it
+The block is not signed off, and its current RTL, which carries repairs of
+defects seen at the ports (*Specification*, RTL freeze), has been placed but
+not routed. Every layout figure below belongs to the RTL before those
+repairs. The last full sign-off run to reach a verdict was made on eco 7c, route 4 repaired twice on its routed database, and it
 fails antenna and slack with 28 checks passing. The figures that sign-off has
 recorded are those of eco 6, the repair before it. Eco 9, eco 7c after the
 antenna stage and two sizing passes, passes sign-off's parasitics and slack
 checks and has had no full run (*Repair on the routed database (eco 1)*).
 The open items stand in ``signoff/pending`` under ``slot_claim_slack``,
-``clock_skew``, ``routing``, ``grt_setup``, ``make_signoff`` and
-``revisions`` (`Open items`_). Figures below name the run that produced them.
+``clock_skew``, ``routing``, ``grt_setup``, ``make_signoff``, ``revisions``,
+``mixed_page_rate`` and the bench's keys ``nfe:bench``, ``nfe:coverage``
+and ``nfe:mutants`` (`Open items`_). Figures below name the run that produced them.
 They all come from layouts that are not signed off, and those from a
 clock-tree run are placement estimates. Two functional revisions, ``nfe_reva``
 and ``nfe_revb``, are built on the same routed base and keep its ports, pins,
@@ -419,60 +422,6 @@ clock report above.
      - 1.213
      - 0.672
      - 0.602
-   * - route 4, routed, sign-off's SPEF
-     - slow
-     - 2.550
-     - 3.130
-     - 0.581
-     - not recorded
-   * - route 4, as above
-     - typ
-     - 1.636
-     - 2.065
-     - 0.429
-     - not recorded
-   * - route 4, as above
-     - fast
-     - 1.113
-     - 1.439
-     - 0.326
-     - not recorded
-   * - eco 7 (eco 6 repaired again, clock balance at the tap roots), routed, sign-off's SPEF
-     - slow
-     - 2.551
-     - 3.105
-     - 0.554
-     - 2.744 to 3.013
-   * - eco 7, as above
-     - typ
-     - 1.634
-     - 2.044
-     - 0.410
-     - 1.745 to 1.938
-   * - eco 7, as above
-     - fast
-     - 1.112
-     - 1.424
-     - 0.312
-     - 1.191 to 1.334
-   * - eco 7c (eco 7 with the repair stage's room rules mended), routed, sign-off's SPEF
-     - slow
-     - 2.551
-     - 3.020
-     - 0.469
-     - 2.744 to 3.013
-   * - eco 7c, as above
-     - typ
-     - 1.634
-     - 1.998
-     - 0.364
-     - 1.745 to 1.938
-   * - eco 7c, as above
-     - fast
-     - 1.112
-     - 1.417
-     - 0.305
-     - 1.191 to 1.334
    * - signed-off database
      - every corner
      - to be measured on the signed-off database
@@ -925,8 +874,15 @@ are:
   (``clock_skew``). A top that balances its own clock against the block
   should take the figures of the block that is finally delivered, not
   these.
-* Main's flow as it now stands has not been detail-routed, since its global
-  route leaves overflow at two channel mouths (``routing``).
+* The current RTL has not been routed. On the RTL before the repairs main's
+  flow routes with 0 router violations and 3 antenna nets (route 5), and its
+  sign-off checks have not been run (``routing``).
+* ``pcie_tx_valid`` can drop inside an MWr payload and ``be_wr_valid``
+  inside a slot transfer while ready is high (``nfe:bench``). Until that is
+  repaired, the PCIe controller and the back end must delimit a TLP or a
+  slot transfer by its sop, eop and last flags, not by valid.
+* Reads and writes mixed one to one take 324 cycles a page in the workload
+  run, over the 285 that the link sets (``mixed_page_rate``).
 * The slot claim keeps +0.258 ns at sign-off on eco 5's first route against
   the 2.0 ns planned for revision A (``slot_claim_slack``).
 * ``make signoff`` has not run end to end from a clean checkout

@@ -410,8 +410,12 @@ Submission fetches take up to four entries a request to fit.
 With reads and writes mixed one to one, the transmit stream carries for each
 pair of 4 KB commands the read's 272 MWr beats, the write's 8 MRd beats
 (512 bytes each), two CQ entries of 2 beats and half a fetch request. That is
-284.5 beats, so about 285 cycles a page are set by the link. This figure is
-reported beside the target rather than held to 280.
+284.5 beats, so about 285 cycles a page are set by the link. The
+requirement's rate of one beat a cycle each way is not met in mixed traffic:
+the workload run gives 324 cycles a page mixed one to one on the current RTL
+(310 before the port-level repairs), and under the conditions above (256-byte
+completions after 133 cycles, 63 credits) no project run has measured it. It
+is an open item.
 
 Read tags must cover the round trip at full rate. At 16 bytes a cycle and 133
 cycles, 2,128 bytes are in flight, which is 5 tags at a 512-byte read request
@@ -1384,5 +1388,5 @@ module name, and the reset synchronizers are ``u_reset_sync_core``,
 The sustained workload prints ``FIGURE page_cycles N``, the larger of the
 host-read and host-write cycles per 4 KB page, each measured over at least 16
 pages of traffic in one direction. It also prints ``FIGURE mixed_page_cycles
-N`` for reads and writes mixed one to one. The first is held to 280, and the
-second is reported beside it.
+N`` for reads and writes mixed one to one. The first is held to 280. The
+second is over the 285 cycles that the link allows, an open miss.

@@ -122,7 +122,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
 +
 +With the reserve, Read and Write chunks share 30 slots. In the sustained
 +workload run each direction still takes 275 cycles a page, and the mixed
-+figure rises from 310 to 329 cycles a page.
++figure rose from 310 to 329 cycles a page before the port-level repairs.
 +
 +The issue engine of ``cmd_exec`` takes commands in the order in which they
 +were fetched. The reserve therefore serves the transfers of admin commands
@@ -304,8 +304,8 @@ diff -ruN a/tb/nfe_tb.sv b/tb/nfe_tb.sv
 --- a/tb/nfe_tb.sv
 +++ b/tb/nfe_tb.sv
 @@ -805,6 +805,11 @@
-   int be_done_count;
-   int be_aborts;
+   bit be_done_hold;
+   be_work be_done_held[$];
  
 +  // chunks wait at the back end while this is set, a READ chunk before its
 +  // data and a WRITE chunk before its DONE. Other transfers go on.

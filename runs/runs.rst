@@ -1210,6 +1210,51 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,085,224
      - 63%
+   * - route 5
+     - grt 33, route stage of commit a7820e4, eight threads
+     - detailed route (8 passes to 0 violations), three antenna rounds,
+       61 min; final and repair not run
+     - not measured
+     - not measured
+     - not measured
+     -
+     - 0 router violations; 3 nets with antenna violations after the stage's
+       rounds; sign-off's checks not run
+     - not measured
+     - not measured
+   * - place 32
+     - RTL with the port-level repairs except the completion writer's
+       (``place_repairs.rst``), main's flow of commit a7820e4, six threads
+     - detailed placement
+     - -1.326 (``complete_id`` to ``complete_pointer[4]``)
+     - -10.3
+     - not run
+     - not run
+     - not run
+     - 2,294,355 at floorplan
+     - 47.0% at floorplan
+   * - place 33
+     - place 34's RTL with a trial repair of R0 and R1's read-ahead
+       (``stage_xbar``, ``read_port``), not merged, eight threads
+     - detailed placement
+     - -1.088 (``read_r0`` ``guess_blocked``; ``host_dma`` -0.900)
+     - -43.5
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - place 34
+     - current RTL (port-level repairs and the completion writer's registered
+       skip test), six threads
+     - detailed placement
+     - -0.186 (``cmd_exec.sweep_slot[1]``)
+     - -0.413
+     - not run
+     - not run
+     - not run
+     - 2,838,733
+     - 47.1% at floorplan, 58% placed
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
