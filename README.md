@@ -38,7 +38,7 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout
 ## Open items
 
 - The current RTL is to be laid out and signed off for `nfe`, `nfe_reva` and `nfe_revb`. It has been placed once (place 34, -0.186 ns). The stages after detailed routing (`flow/eco.tcl`, `flow/antenna.tcl`, `eco/revision.tcl`) were last run on route 4's database of the RTL before the repairs, and the flow is meant to carry the new layout through them unchanged (`make_signoff`, `routing`).
-- `pcie_tx_valid` drops inside MWr payloads and `be_wr_valid` inside slot transfers while ready is high, which the port rules forbid. The bench's continuity checks fail in 11 of 12 runs, so coverage and mutants are not judged (`nfe:bench`). A deeper read-ahead in `read_port` was tried and not merged (place 33: -1.088 ns, and one run of the queue re-creation test did not end).
+- `pcie_tx_valid` drops inside MWr payloads and `be_wr_valid` inside slot transfers while ready is high, which the port rules forbid. The bench's continuity checks fail in 11 of 12 runs, so coverage and mutants are not judged (`nfe:bench`). A deeper read-ahead in `read_port` was tried and not merged (place 33: -1.088 ns, and one run of the queue re-creation test did not end). Run `disable` also stops on its watchdog at seed 1 in its queue re-creation part: after queue 3, whose SQ had wrapped, is created again over the ring, no CQ entry follows. That part passes on its own at seeds 1 to 8, and its cause has not been found.
 - Reads and writes mixed one to one take 324 cycles a page in the workload run, over the 285 that the link sets (`mixed_page_rate`). No project run has measured it under the conditions of the specification's throughput section.
 - On the RTL before the repairs setup at sign-off is met on eco 9 (+0.002 ns, with sign-off's parasitics and slack checks only) and missed by 0.004 ns on eco 8 (`grt_setup`). The routed tree's insertion delay at slow is 3.020 ns, over the 3.0 ns limit, with skew 0.469 ns; the latest registers are on channel C's high tap, whose path from the trunk's spur C has no delay cell (`clock_skew`). The slot claim has +0.258 ns at sign-off on eco 5's first route, against +2.0 ns (`slot_claim_slack`).
 - Neither revision is signed off. On eco 7c's antenna stage both routed with 0 violations and 0 antenna nets and moved no base cell; revision B added 240 cells against a goal of 200 and its full run failed electrical, parasitics, crossings and slack (`revisions`).
