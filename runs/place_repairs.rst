@@ -56,5 +56,9 @@ re-creation test with it did not end.
      - -0.413
      - ``cmd_exec.sweep_slot[1]``
 
-The current RTL has not been through the clock tree, global route or
-detailed route.
+Grt 34 takes place 34 through the clock tree and global route. Its route
+after repair has no overflow (16 units in 14 gcells in the first route), and
+it ends at -0.543 ns of setup (TNS -13.2 ns) on ``cmd_exec.issue_state[0]``
+to ``be_if.u_cmd.out_data[7]`` and -0.125 ns of hold at fast (TNS -0.89 ns)
+on ``be_if.u_cmd.skid_data[48]``. Grt 33, the RTL before the repairs, had
+-0.736 ns and -0.025 ns. The current RTL has not been detail-routed.

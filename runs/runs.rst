@@ -1255,6 +1255,17 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 2,838,733
      - 47.1% at floorplan, 58% placed
+   * - grt 34
+     - place 34 with the clock tree stage (-0.202 ns, hold -0.005 ns after
+       it) and the global-route stage of commit a7820e4, six threads
+     - global route after repair; not detail-routed
+     - -0.543 (``cmd_exec.issue_state[0]`` to ``be_if.u_cmd.out_data[7]``)
+     - -13.2
+     - -0.125 (``be_if.u_cmd.skid_data[48]``)
+     - 16 in 14 gcells in the first route, none after repair
+     - not run
+     - 3,137,408
+     - 64%
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the

@@ -6,7 +6,7 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout of the RTL as it stood before the port-level repairs below: route 4, main's flow of commit c1f920e with that RTL built from branch r9m-s9 (`runs/route4.rst`), repaired twice on its routed database by the repair stage of this repository (eco 6, then eco 7c), with the four nets left over the antenna rule lifted to Metal5. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner.
 
-**The design is not signed off, and its current RTL has no routed layout.** The RTL now carries repairs for twelve defects seen at the ports (doorbells behind a paired write, queues created again, the reported SQ head, the SD credit refund, bus master enable, `be_cmd_valid` inside a FIRMWARE command, statuses for ids without a command, the precedence of a failing DONE, BAR0 completion fields, the mode strap and handshake data under reset) and one timing change of the completion writer, each listed with its failing test in `doc/spec.rst`. Two defects of the same kind are still open: `pcie_tx_valid` drops inside an MWr payload and `be_wr_valid` inside a slot transfer while ready is high, so the bench's checks of them fail in 11 of its 12 runs, and the bench and mutant checks are open (`stream_continuity`). Every layout and sign-off figure in the table below belongs to the RTL before the repairs, and `nfe`, `nfe_reva` and `nfe_revb` are to be laid out and signed off again on the current RTL. Its first placement is place 34 (-0.186 ns of setup after placement, TNS -0.413 ns, within the -0.375 ns bound; `runs/place_repairs.rst`). On the earlier RTL main's flow now routes from a clean checkout on this machine: the global-route stage no longer reads the first route's congestion markers again after repair (`runs/congestion_report.rst`), which had kept grt 30 to grt 32 from detailed routing, and route 5 ends with 0 router violations and 3 antenna nets in 61 minutes at eight threads. The best database of the earlier RTL is eco 9 (`7_eco4`): sign-off's parasitics and slack checks pass on it (setup +0.002 ns, hold +0.010 ns), its full run was not made, and its insertion delay at slow is 3.020 ns, over the 3.0 ns limit (`runs/eco.rst`). Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. What is met and what is open is listed below and in `signoff/pending`.
+**The design is not signed off, and its current RTL has no routed layout.** The RTL now carries repairs for twelve defects seen at the ports (doorbells behind a paired write, queues created again, the reported SQ head, the SD credit refund, bus master enable, `be_cmd_valid` inside a FIRMWARE command, statuses for ids without a command, the precedence of a failing DONE, BAR0 completion fields, the mode strap and handshake data under reset) and one timing change of the completion writer, each listed with its failing test in `doc/spec.rst`. Two defects of the same kind are still open: `pcie_tx_valid` drops inside an MWr payload and `be_wr_valid` inside a slot transfer while ready is high, so the bench's checks of them fail in 11 of its 12 runs, and the bench and mutant checks are open (`stream_continuity`). Every layout and sign-off figure in the table below belongs to the RTL before the repairs, and `nfe`, `nfe_reva` and `nfe_revb` are to be laid out and signed off again on the current RTL. Its first placement is place 34 (-0.186 ns of setup after placement, TNS -0.413 ns, within the -0.375 ns bound), and its global route after repair (grt 34) has no overflow, -0.543 ns of setup and -0.125 ns of hold (`runs/place_repairs.rst`). On the earlier RTL main's flow now routes from a clean checkout on this machine: the global-route stage no longer reads the first route's congestion markers again after repair (`runs/congestion_report.rst`), which had kept grt 30 to grt 32 from detailed routing, and route 5 ends with 0 router violations and 3 antenna nets in 61 minutes at eight threads. The best database of the earlier RTL is eco 9 (`7_eco4`): sign-off's parasitics and slack checks pass on it (setup +0.002 ns, hold +0.010 ns), its full run was not made, and its insertion delay at slow is 3.020 ns, over the 3.0 ns limit (`runs/eco.rst`). Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. What is met and what is open is listed below and in `signoff/pending`.
 
 **The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Seven units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), the `entry_error` flags of `cmd_exec` (grt 17's worst path), and four changes in `cmd_exec` and `prp_walker` (grt 20's worst paths), with no cycle changed at the ports. Twelve repairs of defects seen at the ports and one timing change of the completion writer followed, each with its failing test. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
