@@ -27,7 +27,7 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout
 | static IR drop <= 3% per rail | | 0.152% (1.83 mV) at sign-off on route 4 and on eco 5, from the feed points of `signoff/power_sources.toml` | route 4, eco 5 |
 | about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | current RTL: 54,275 instances in the netlist after the floorplan at NUM_TAGS 16 (52,864 by the same count before the port-level repairs; 52,709 recorded at the freeze) | place 34 |
 | 4 KB page in at most 280 cycles, one beat a cycle each way | `bench_page_cycles` <= 280 | 275 each direction on the current RTL; mixed one to one 324 cycles a page (310 before the port-level repairs), over the 285 that the link sets, a miss (`mixed_page_rate`) | workload run, current RTL |
-| bench, coverage and mutants | every run passes, 90% of lines and branches | current RTL: 11 of 12 runs fail the continuity checks of `pcie_tx` and `be_wr` (`nfe:bench`), so coverage and mutants are not judged; every other check of the bench passes in all 12 runs. Before the repairs: all runs passed, coverage passed, mutants passed with survivors 1, 6 and 15 | sign-off function checks on the current RTL and on commit b342ab1 |
+| bench, coverage and mutants | every run passes, 90% of lines and branches | current RTL: 11 of 12 runs fail the continuity checks of `pcie_tx` and `be_wr` (`nfe:bench`), so coverage and mutants are not judged; the other checks pass, apart from the queue re-creation part of run `disable`, which stops on its watchdog at seed 1. Before the repairs: all runs passed, coverage passed, mutants passed with survivors 1, 6 and 15 | sign-off function checks on the current RTL and on commit b342ab1 |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.258 ns at sign-off on eco 5's first route, not met; revision A's reserve adds 0.168 ns | eco 5, `runs/revisions.rst` |
 | scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4, eco 5, eco 6, eco 7, eco 7c, its antenna stage and eco 9 (`scripts/scan_shift.py`) | route 4, eco 5, eco 6, eco 7, eco 7c, antenna stage, eco 9 |
