@@ -28,9 +28,9 @@ Bench runs are named as in the testbench: ``workload``, ``nvme_random``,
        completions meet on one bank, and the one-deep lane either waits a
        whole turn (9 cycles) or is overwritten and loses 12 bytes.
      - high
-     - W0 has priority and writes in the cycle after its bank register. The
-       displaced port takes W0's turn, and partial beats are written with
-       dword masks. The worst case is 5 cycles.
+     - W0 has priority and writes in the cycle after its bank register, and
+       partial beats are written with dword masks. The worst case is 5
+       cycles.
      - ``nvme_random`` with an assertion on every W0 beat, PRP1 offsets
        0x004, 0x008, 0x104 and 0xFF0, split and interleaved completions
    * - R2
@@ -38,10 +38,11 @@ Bench runs are named as in the testbench: ``workload``, ``nvme_random``,
        cycle makes R0 miss its bank turn by 4 cycles, so a page took 16 x 20
        = 320 cycles. A dropped ``ready`` on R1 cost the same.
      - high
-     - R0 and R1 read up to four beats ahead into reorder buffers, and W1
-       has a lane register per bank.
+     - R0 and R1 read up to eight beats ahead into reorder buffers and can
+       take several banks in one cycle, and W1 has a lane register per bank.
      - ``workload`` (page_cycles), ``ready_drops`` on ``pcie_tx`` and
-       ``be_wr``
+       ``be_wr``, the continuity checks of ``pcie_tx`` and ``be_wr`` in
+       every run
    * - R3
      - A data read answered with UR or CA, or never answered, held its tag,
        slot and credit for good. Four such commands took all 32 slots, the

@@ -318,16 +318,25 @@ Data paths
 The crossbar connects four ports to the four banks. W0 carries realigned
 completion data (NVMe) or SD write data (SD mode), W1 carries back-end read
 data, R0 feeds host writes on ``pcie_tx`` (NVMe) or SD read data (SD mode),
-and R1 feeds back-end write data. In cycle ``t`` port ``p`` owns bank
-``(t + p) mod 4``.
+and R1 feeds back-end write data. Every bank is granted for the next cycle by
+need, in this order: W0 when its beat is for the bank, R1 when its next beat
+in the bank leaves within four cycles, R0, R1, and last W1. A read port can
+be granted several banks in one cycle, so a bank lost to W0 is made up later
+and does not delay the beats behind it.
 
-W0 has priority. Its beat is written into the bank that it needs in the cycle
-after it enters the W0 bank register, and the port that owned that bank in
-that cycle takes W0's turn instead. Partial beats are written with their
-dword masks, so two completions that meet on one row need no merge. W1 has a
-lane register for each bank, and R0 and R1 each read up to four beats ahead
-(one a bank) into a reorder buffer. A displaced turn, a TLP header cycle or a
-dropped ``ready`` therefore does not show as a gap in a stream.
+W0's beat is written into its bank in the cycle after it enters the W0 bank
+register. Partial beats are written with their dword masks, so two
+completions that meet on one row need no merge. W1 has a lane register for
+each bank, where a beat waits for a bank that no read port needs. R0 and R1
+each read up to eight beats ahead (two a bank) into a reorder buffer. R1
+starts a slot on ``be_wr`` only when the three beats behind its first one
+have been read, and R0 passes its beats to ``host_dma`` and the SD path
+through a skid register. A TLP header cycle, a dropped ``ready`` or W0
+holding one bank for a few cycles therefore does not show as a gap in a
+stream. Each beat of R1 has a window of seven cycles in which it can be read,
+so W0 writing one bank for longer than that, which 1-dword completions of
+eight tags in a row can cause, can still leave ``be_wr_valid`` low inside a
+slot.
 
 A completion beat is written into its bank at most 6 cycles after the west
 port register captures the last source dword that it needs.
@@ -957,6 +966,21 @@ passed the same bench. Its cause was an out-of-range part-select in
        ``complete_id`` fans out through six ``buf_16`` to the 64-way select
        of the candidate flags and the 32 slot-id compares. Each completion
        takes one cycle more
+   * - ``stage_xbar`` grants each bank for the next cycle by need (W0, then
+       R1 when its beat there leaves within four cycles, R0, R1, W1) in
+       place of the rotating turns, and a read port can take several banks
+       in a cycle. ``read_port`` keeps two entries a bank and the row of the
+       next beat of each bank, R1 starts a slot only when the three beats
+       behind its first have been read, and R0's output passes through a
+       skid register (``u_port0_out``) with a copy of the head bank for the
+       data select
+     - the bench's continuity checks of ``pcie_tx`` and ``be_wr``, in every
+       run: an MWr of 128 dwords had ``pcie_tx_valid`` low after 124 dwords
+       with ``pcie_tx_ready`` high (MPS 512, MRRS 128, 64-byte completions,
+       Reads and Writes on two queues each), and ``be_wr_valid`` fell inside
+       slot transfers in 11 of the 12 runs. The skid register and the copy
+       answer place 35, whose worst path (-0.544 ns) ran from R0's head bank
+       through ``host_dma``'s ready back to the read port's bank requests
 
 The figures after placement in rows three to eight come from one placement
 of this RTL with the flow of place 15 at sign-off's layer RC, run with one
@@ -973,14 +997,11 @@ RTL the bench, coverage and mutant checks pass as before
 (``bench_page_cycles`` 275, survivors 1, 6, 15 and 97), and so does the
 four-state check.
 
-The last twelve rows repair defects seen at the ports, each with the test
-that failed on the RTL before it, and the completion writer's change is the
-timing fix that their first placement called for. Two defects of the same
-kind have no repair yet: ``pcie_tx_valid`` drops inside the payload of an
-MWr, and ``be_wr_valid`` inside a slot transfer, with their ready high,
-because R0 and R1 lose bank turns to W0 that their read-ahead does not cover
-(``stage_xbar``, ``read_port``). The bench's checks of both fail, so the
-bench, mutant and coverage checks of the current RTL are open.
+Twelve rows from the one for ``pcie_rx`` doorbells repair defects seen at
+the ports, each with the test that failed on the RTL before it, and the
+completion writer's change is the timing fix that their first placement
+called for. The last row repairs two more defects of the same kind, with the
+bench's continuity checks of ``pcie_tx`` and ``be_wr`` as its reason.
 
 The figures after placement in the last four rows of the table of changes
 compare a placement of this RTL, run with three threads, with place 21, run with four, both with

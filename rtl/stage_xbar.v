@@ -62,36 +62,36 @@ module stage_xbar (
     input  wire [4:0]   claim_slot
 );
 
-    // rotation and next-cycle grants
-    reg  [1:0]  phase;
-    reg  [1:0]  grant_r0;
-    reg  [1:0]  grant_r1;
+    // next-cycle grants, bank by bank: W0, then R1 when its next beat in the
+    // bank has four cycles or fewer left, then R0, then R1, then W1. W0 must
+    // write in the cycle after its bank register. R1 feeds be_wr through
+    // registers only, so it reads up to two beats a bank ahead and lets R0 go
+    // first while it has time. R0 has the payload queue of host_dma behind
+    // it, and W1 only waits in its lane. A read port may get several banks in
+    // one cycle.
+    wire        w0_access = w0_valid & w0_write;
+    wire [3:0]  w0_need;
+    wire [3:0]  w1_want;
+    wire [3:0]  r0_want;
+    wire [3:0]  r1_want;
+    wire [3:0]  r1_urgent;
+    wire [3:0]  next_w1;
+    wire [3:0]  next_r0;
+    wire [3:0]  next_r1;
+    reg  [3:0]  grant_r0;
+    reg  [3:0]  grant_r1;
 
-    wire [1:0] phase_next = phase + 2'd1;
-    wire [1:0] own_w1 = phase_next + 2'd1;
-    wire [1:0] own_r0 = phase_next + 2'd2;
-    wire [1:0] own_r1 = phase_next + 2'd3;
-    wire       w0_access = w0_valid & w0_write;
-    wire [1:0] turn_w1 = (w0_access & (w0_bank == own_w1)) ? phase_next : own_w1;
-    wire [1:0] turn_r0 = (w0_access & (w0_bank == own_r0)) ? phase_next : own_r0;
-    wire [1:0] turn_r1 = (w0_access & (w0_bank == own_r1)) ? phase_next : own_r1;
-
-    // R0 then takes the bank of its oldest unread beat and gives its turn to the port that had it.
-    // pcie_tx must not drop valid inside a TLP, and a lost turn would otherwise delay that beat by four cycles.
-    wire       r0_want_valid;
-    wire [1:0] r0_want_bank;
-    wire       r0_steal = r0_want_valid & (r0_want_bank != turn_r0) & ~(w0_access & (w0_bank == r0_want_bank));
-    wire [1:0] next_r0 = r0_steal ? r0_want_bank : turn_r0;
-    wire [1:0] next_w1 = (r0_steal & (turn_w1 == r0_want_bank)) ? turn_r0 : turn_w1;
-    wire [1:0] next_r1 = (r0_steal & (turn_r1 == r0_want_bank)) ? turn_r0 : turn_r1;
+    assign w0_need = {w0_access & (w0_bank == 2'd3), w0_access & (w0_bank == 2'd2),
+                      w0_access & (w0_bank == 2'd1), w0_access & (w0_bank == 2'd0)};
+    assign next_r1 = r1_want & ~w0_need & (r1_urgent | ~r0_want);
+    assign next_r0 = r0_want & ~w0_need & ~next_r1;
+    assign next_w1 = w1_want & ~w0_need & ~r1_want & ~r0_want;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase    <= 2'd0;
-            grant_r0 <= 2'd2;
-            grant_r1 <= 2'd3;
+            grant_r0 <= 4'd0;
+            grant_r1 <= 4'd0;
         end else begin
-            phase    <= phase_next;
             grant_r0 <= next_r0;
             grant_r1 <= next_r1;
         end
@@ -169,6 +169,7 @@ module stage_xbar (
     wire       last_in_lanes = |(lane_valid & lane_last);
 
     assign w1_ready = ~lane_valid[w1_bank] & ~(w1_last & (last_in_lanes | w1_wait));
+    assign w1_want  = (lane_valid & ~w1_write_bank) | ({3'd0, w1_take} << w1_bank);
 
     wire [63:0]  bank0_lo_rdata;
     wire [63:0]  bank0_hi_rdata;
@@ -188,10 +189,8 @@ module stage_xbar (
 
 
     // read ports
-    wire         r0_read_en;
-    wire [7:0]   r0_read_row;
-    wire         r1_read_en;
-    wire [7:0]   r1_read_row;
+    wire [31:0]  r0_read_row;
+    wire [31:0]  r1_read_row;
 
     // the R0 port muxes take a local copy of the mode to keep the global net off the read path
     reg          port0_nvme;
@@ -224,8 +223,12 @@ module stage_xbar (
     wire         port0_ready = port0_nvme ? r0_ready : sdr_ready;
     wire [127:0] port0_data;
     wire         port0_last;
+    wire         port0_read_valid;
+    wire         port0_read_ready;
+    wire [127:0] port0_read_data;
+    wire         port0_read_last;
 
-    read_port u_read_r0 (
+    read_port #(.DEPTH(2)) u_read_r0 (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
@@ -234,16 +237,30 @@ module stage_xbar (
         .req_slot   (port0_req_slot),
         .req_beat   (port0_req_beat),
         .req_count  (port0_req_count),
-        .grant_bank (grant_r0),
-        .want_valid (r0_want_valid),
-        .want_bank  (r0_want_bank),
-        .read_en    (r0_read_en),
+        .grant      (grant_r0),
+        .want       (r0_want),
+        .urgent     (),
         .read_row   (r0_read_row),
         .sram_rdata (sram_rdata),
-        .out_valid  (port0_valid),
-        .out_ready  (port0_ready),
-        .out_data   (port0_data),
-        .out_last   (port0_last)
+        .out_valid  (port0_read_valid),
+        .out_ready  (port0_read_ready),
+        .out_data   (port0_read_data),
+        .out_last   (port0_read_last)
+    );
+
+    // R0 output register
+    // host_dma's ready follows R0's valid, so without this register the round
+    // trip through host_dma reached the read port's pop and bank requests
+    skid_buffer #(.WIDTH(129)) u_port0_out (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .in_valid  (port0_read_valid),
+        .in_ready  (port0_read_ready),
+        .in_data   ({port0_read_last, port0_read_data}),
+        .out_valid (port0_valid),
+        .out_ready (port0_ready),
+        .out_data  ({port0_last, port0_data})
     );
 
     assign r0_req_ready  = port0_nvme & port0_req_ready;
@@ -255,7 +272,7 @@ module stage_xbar (
     assign r0_last       = port0_last;
     assign sdr_last      = port0_last;
 
-    read_port u_read_r1 (
+    read_port #(.DIRECT_OUTPUT(1), .DEPTH(2)) u_read_r1 (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
@@ -264,10 +281,9 @@ module stage_xbar (
         .req_slot   (r1_req_slot),
         .req_beat   (5'd0),
         .req_count  (r1_req_count),
-        .grant_bank (grant_r1),
-        .want_valid (),
-        .want_bank  (),
-        .read_en    (r1_read_en),
+        .grant      (grant_r1),
+        .want       (r1_want),
+        .urgent     (r1_urgent),
         .read_row   (r1_read_row),
         .sram_rdata (sram_rdata),
         .out_valid  (r1_valid),
@@ -281,8 +297,7 @@ module stage_xbar (
         for (b = 0; b < 4; b = b + 1) begin : gen_bank
             wire       w0_load = w0_access & (w0_bank == b);
             wire       lane_load = w1_take & (w1_bank == b);
-            wire [3:0] select_next = {(next_r1 == b) & ~w0_load, (next_r0 == b) & ~w0_load,
-                                      (next_w1 == b) & ~w0_load, w0_load};
+            wire [3:0] select_next = {next_r1[b], next_r0[b], next_w1[b], w0_load};
             reg        lane_select;
             wire       w1_write = lane_select & lane_valid[b];
             wire [1:0] gclk_w0;
@@ -404,11 +419,11 @@ module stage_xbar (
                         lane_row_copy <= {w1_slot, w1_beat[4:2]};
                 end
 
-                assign sram_enable[2*b+h] = write | (select[2] & r0_read_en) | (select[3] & r1_read_en);
+                assign sram_enable[2*b+h] = write | select[2] | select[3];
                 assign sram_write[2*b+h]  = write;
                 assign sram_addr[8*(2*b+h) +: 8] = select[0] ? w0_row_copy :
                                                    select[1] ? lane_row_copy :
-                                                   select[2] ? r0_read_row : r1_read_row;
+                                                   select[2] ? r0_read_row[8*b +: 8] : r1_read_row[8*b +: 8];
                 assign sram_wdata[64*(2*b+h) +: 64] = select[0] ? w0_bank_data[64*(2*b+h) +: 64] :
                                                                   lane_data[64*(2*b+h) +: 64];
                 assign sram_mask[64*(2*b+h) +: 64] = {{32{dword_mask[1]}}, {32{dword_mask[0]}}};

@@ -1882,6 +1882,10 @@ module nfe_tb;
     int waited;
     waited = 0;
     while (!model.sq_has_room(cmd.sqid)) begin
+      // entries placed without a doorbell are rung before the wait, because
+      // they count against the room and would never complete to free it
+      if (model.queue[cmd.sqid].enabled && model.queue[cmd.sqid].sq_tail != model.queue[cmd.sqid].sq_tail_rung)
+        ring_doorbell(cmd.sqid);
       @(posedge clk_core);
       waited++;
       if (waited > 200000)
