@@ -1028,12 +1028,15 @@ write. A write is performed exactly when its frame leaves with status 0x01. An
 unmapped index reads 0 and ignores writes with status 0x01. A gap inside a
 frame ends it, and the partial frame is passed on without an access.
 
-The node finds the start of a frame by counting bytes from the last gap. After
-``rst_ring_n`` it therefore passes every byte unchanged, without an access,
-until ``ring_in_frame`` has been 0 for one cycle. The ring master must leave
-a gap after a ring reset before it sends a frame that must be served. Frames
-sent back to back from the end of the reset are passed on untouched with the
-status byte as sent.
+The node finds the start of a frame by counting bytes from the last gap. Its
+reset ends on the second ``clk_ring`` edge after ``rst_ring_n`` is released, or
+on the third when the release falls close to an edge, and bytes sampled up to
+that edge are dropped. From then on it passes every byte unchanged, without an
+access, until it samples ``ring_in_frame`` at 0. A gap therefore counts only
+from the fourth ``clk_ring`` edge after the release, and the ring master must
+leave such a gap before it sends a frame that must be served. Frames sent back
+to back from the end of the reset are passed on untouched with the status byte
+as sent.
 
 .. list-table:: Ring registers (in ``clk_core``)
    :header-rows: 1

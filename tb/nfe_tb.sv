@@ -1471,6 +1471,7 @@ module nfe_tb;
     bit [7:0]  status;
     bit [31:0] rdata;
     int        length = 8;
+    bit        must_serve;
     bit        done;
     bit        lost;
     realtime   start = -1;
@@ -1513,8 +1514,8 @@ module nfe_tb;
     ring_hist_pos[slot] = ring_drive_pos;
 
     // after a ring reset the node serves nothing until it has seen a gap. It
-    // leaves reset two edges after the port, so a gap before ring_node_from is
-    // not seen, and one before ring_clean_from may or may not be.
+    // leaves reset two or three edges after the port, so a gap before
+    // ring_node_from is not seen, and one before ring_clean_from may or may not be.
     if (rst_ring_n && !ring_in_frame && ring_edge >= ring_clean_from)
       ring_aligned = 1;
     else if (rst_ring_n && !ring_in_frame && ring_edge >= ring_node_from)
@@ -1536,7 +1537,7 @@ module nfe_tb;
           ring_hist_req[(ring_edge + 16 - back) % 16].done = 1;
         end
       end
-      ring_clean_from = ring_edge + 6;
+      ring_clean_from = ring_edge + 4;
       ring_node_from = ring_edge + 3;
       ring_aligned = 0;
       ring_unsure = 0;
@@ -1601,10 +1602,18 @@ module nfe_tb;
       end
     end else begin
       bit idle;
+      bit ready;
       ring_drive_req = null;
       // compared apart, because Verilator 5.046 folds (handle == null && x) to true
       idle = ring_current == null;
-      if (idle && ring_gap == 0 && ring_queue.size() > 0) begin
+
+      // a frame that must be served waits for a gap that the node has seen.
+      // The queue head is read in a branch of its own, because Verilator
+      // evaluates it even when the queue is empty.
+      ready = 0;
+      if (ring_queue.size() > 0)
+        ready = ring_aligned || !ring_queue[0].must_serve;
+      if (idle && ring_gap == 0 && ready) begin
         ring_current = ring_queue.pop_front();
         ring_current.start = $realtime;
         ring_pos = 0;
@@ -1630,9 +1639,10 @@ module nfe_tb;
     end
   end
 
-  function automatic ring_req ring_post(bit write, bit [7:0] index, bit [31:0] data);
+  function automatic ring_req ring_post(bit write, bit [7:0] index, bit [31:0] data, bit must_serve = 0);
     ring_req request;
     request = new();
+    request.must_serve = must_serve;
     request.write = write;
     request.node = NODE;
     request.index = index;
@@ -1668,7 +1678,7 @@ module nfe_tb;
 
   task automatic ring_write(bit [7:0] index, bit [31:0] data);
     ring_req request;
-    request = ring_post(1, index, data);
+    request = ring_post(1, index, data, 1);
     ring_wait(request);
     if (request.status != 8'h01 || request.lost)
       fail($sformatf("ring write of register %h returned status %h", index, request.status));
@@ -1676,7 +1686,7 @@ module nfe_tb;
 
   task automatic ring_read(bit [7:0] index, output bit [31:0] value);
     ring_req request;
-    request = ring_post(0, index, 0);
+    request = ring_post(0, index, 0, 1);
     ring_wait(request);
     if (request.status != 8'h01 || request.lost)
       fail($sformatf("ring read of register %h returned status %h", index, request.status));
@@ -1814,13 +1824,13 @@ module nfe_tb;
     high = $urandom_range(1);
     model.set_queue(q, sq_size, cq_size, vector, irq_enable, high);
     base = 8'h10 + 8 * (q - 1);
-    last = ring_post(1, base + 5, 0);
-    last = ring_post(1, base + 0, model.queue[q].sq_base[31:0]);
-    last = ring_post(1, base + 1, model.queue[q].sq_base[63:32]);
-    last = ring_post(1, base + 2, model.queue[q].cq_base[31:0]);
-    last = ring_post(1, base + 3, model.queue[q].cq_base[63:32]);
-    last = ring_post(1, base + 4, {16'(cq_size - 1), 16'(sq_size - 1)});
-    last = ring_post(1, base + 5, {22'h0, 2'b11, 3'h0, irq_enable, 1'b0, 3'(vector)});
+    last = ring_post(1, base + 5, 0, 1);
+    last = ring_post(1, base + 0, model.queue[q].sq_base[31:0], 1);
+    last = ring_post(1, base + 1, model.queue[q].sq_base[63:32], 1);
+    last = ring_post(1, base + 2, model.queue[q].cq_base[31:0], 1);
+    last = ring_post(1, base + 3, model.queue[q].cq_base[63:32], 1);
+    last = ring_post(1, base + 4, {16'(cq_size - 1), 16'(sq_size - 1)}, 1);
+    last = ring_post(1, base + 5, {22'h0, 2'b11, 3'h0, irq_enable, 1'b0, 3'(vector)}, 1);
     ring_wait(last);
     if (last.status != 8'h01)
       fail("ring write of a queue control register failed");
@@ -2262,10 +2272,10 @@ module nfe_tb;
     for (int q = 1; q <= 4; q++) begin
       bit [7:0] base;
       base = 8'h10 + 8 * (q - 1);
-      frames.push_back(ring_post(1, base + 0, 32'hABCD_E123 + q));
-      frames.push_back(ring_post(1, base + 1, 32'h0000_0003 * q));
-      frames.push_back(ring_post(1, base + 2, 32'h1234_5FFF));
-      frames.push_back(ring_post(1, base + 4, {16'(q * 7), 16'(q * 3)}));
+      frames.push_back(ring_post(1, base + 0, 32'hABCD_E123 + q, 1));
+      frames.push_back(ring_post(1, base + 1, 32'h0000_0003 * q, 1));
+      frames.push_back(ring_post(1, base + 2, 32'h1234_5FFF, 1));
+      frames.push_back(ring_post(1, base + 4, {16'(q * 7), 16'(q * 3)}, 1));
     end
     ring_other(4);
     ring_wait(frames[frames.size() - 1]);
@@ -2287,6 +2297,15 @@ module nfe_tb;
     ring_other(1);
     ring_wait(request);
     ring_expect(8'h07, 32'h0000_1234);
+
+    // first served read after a ring reset, at four release phases
+    for (int phase = 0; phase < 4; phase++) begin
+      #0.37;
+      rst_ring_n = 0;
+      #(160.37 + 10 * phase);
+      rst_ring_n = 1;
+      ring_expect(8'h07, 32'h0000_1234);
+    end
 
     // an access during core reset
     #0.37;
