@@ -27,7 +27,7 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout
 | static IR drop <= 3% per rail | | 0.152% (1.83 mV) at sign-off on route 4 and on eco 5, from the feed points of `signoff/power_sources.toml` | route 4, eco 5 |
 | about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | current RTL: 54,275 instances in the netlist after the floorplan at NUM_TAGS 16 (52,864 by the same count before the port-level repairs; 52,709 recorded at the freeze) | place 34 |
 | 4 KB page in at most 280 cycles, one beat a cycle each way | `bench_page_cycles` <= 280 | 275 each direction on the current RTL; mixed one to one 324 cycles a page (310 before the port-level repairs), over the 285 that the link sets, a miss (`mixed_page_rate`) | workload run, current RTL |
-| bench, coverage and mutants | every run passes, 90% of lines and branches | current RTL: 11 of 12 runs fail the continuity checks of `pcie_tx` and `be_wr` (`nfe:bench`), so coverage and mutants are not judged; the other checks pass, apart from the queue re-creation part of run `disable`, which stops on its watchdog at seed 1. Before the repairs: all runs passed, coverage passed, mutants passed with survivors 1, 6 and 15 | sign-off function checks on the current RTL and on commit b342ab1 |
+| bench, coverage and mutants | every run passes, 90% of lines and branches | current RTL: every run passes, coverage and mutants pass (survivors 1, 6 and 16, and 96 in control logic); the only failing items were the pending rows that these checks made stale, now removed | sign-off function checks on commit d66af5a |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.258 ns at sign-off on eco 5's first route, not met; revision A's reserve adds 0.168 ns | eco 5, `runs/revisions.rst` |
 | scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4, eco 5, eco 6, eco 7, eco 7c, its antenna stage and eco 9 (`scripts/scan_shift.py`) | route 4, eco 5, eco 6, eco 7, eco 7c, antenna stage, eco 9 |
@@ -38,7 +38,7 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout
 ## Open items
 
 - The current RTL is to be laid out and signed off for `nfe`, `nfe_reva` and `nfe_revb`. It has been placed once (place 34, -0.186 ns). The stages after detailed routing (`flow/eco.tcl`, `flow/antenna.tcl`, `eco/revision.tcl`) were last run on route 4's database of the RTL before the repairs, and the flow is meant to carry the new layout through them unchanged (`make_signoff`, `routing`).
-- `pcie_tx_valid` drops inside MWr payloads and `be_wr_valid` inside slot transfers while ready is high, which the port rules forbid. The bench's continuity checks fail in 11 of 12 runs, so coverage and mutants are not judged (`nfe:bench`). A deeper read-ahead in `read_port` was tried and not merged (place 33: -1.088 ns, and one run of the queue re-creation test did not end). Run `disable` also stops on its watchdog at seed 1 in its queue re-creation part: after queue 3, whose SQ had wrapped, is created again over the ring, no CQ entry follows. That part passes on its own at seeds 1 to 8, and its cause has not been found.
+- Each read port of the crossbar can lose the bank of a beat to W0 for as long as W0 writes that bank. R1 reads each beat in a window of seven cycles, so W0 writing one bank for longer, as 1-dword completions of eight tags in a row can make it, can still leave `be_wr_valid` low inside a slot. No bench run shows it.
 - Reads and writes mixed one to one take 324 cycles a page in the workload run, over the 285 that the link sets (`mixed_page_rate`). No project run has measured it under the conditions of the specification's throughput section.
 - On the RTL before the repairs setup at sign-off is met on eco 9 (+0.002 ns, with sign-off's parasitics and slack checks only) and missed by 0.004 ns on eco 8 (`grt_setup`). The routed tree's insertion delay at slow is 3.020 ns, over the 3.0 ns limit, with skew 0.469 ns; the latest registers are on channel C's high tap, whose path from the trunk's spur C has no delay cell (`clock_skew`). The slot claim has +0.258 ns at sign-off on eco 5's first route, against +2.0 ns (`slot_claim_slack`).
 - Neither revision is signed off. On eco 7c's antenna stage both routed with 0 violations and 0 antenna nets and moved no base cell; revision B added 240 cells against a goal of 200 and its full run failed electrical, parasitics, crossings and slack (`revisions`).
