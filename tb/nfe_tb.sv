@@ -127,6 +127,7 @@ module nfe_tb;
   bit sd_gaps = 0;
   int be_latency_min = 4;
   int be_latency_max = 60;
+  int be_done_delay_max = 4;
   int be_capacity = 32;
   int irq_ack_delay = 20;
   int cq_doorbell_rate = 2;
@@ -954,7 +955,7 @@ module nfe_tb;
       be_done_held.push_back(work);
       return;
     end
-    delay = $urandom_range(4, 1);
+    delay = $urandom_range(be_done_delay_max, 1);
     if (work.cmd != null && work.accepted + work.cmd.done_after - cycle > delay)
       delay = work.accepted + work.cmd.done_after - cycle;
     be_post(0, work.id, work.slot, {53'h0, work.status}, delay, 1);
@@ -2124,6 +2125,96 @@ module nfe_tb;
     $display("host write %0d cycles a page, host read %0d cycles a page", read_cycles, write_cycles);
     $display("FIGURE page_cycles %0d", read_cycles > write_cycles ? read_cycles : write_cycles);
     $display("FIGURE mixed_page_cycles %0d", mixed_cycles);
+    check_counters();
+  endtask
+
+  // 128 commands of 4 KB on queues 1 and 2
+  task automatic mixed_batch(string layout, string traffic, output int cycles);
+    int pages[$];
+    int first;
+    int last;
+    rx_page_cycle.delete();
+    rx_data_bytes = 0;
+    tx_page_cycle.delete();
+    tx_data_bytes = 0;
+    for (int i = 0; i < 128; i++) begin
+      bit write;
+      int q;
+      write = traffic == "writes" || (traffic == "mixed" && i % 2 == 1);
+      if (traffic != "mixed")
+        q = 1 + i % 2;
+      else if (layout == "both")
+        q = 1 + (i / 2) % 2;
+      else
+        q = write ? 2 : 1;
+      submit(make_io(q, write ? OP_WRITE : OP_READ, 7, 0, 0));
+    end
+    wait_idle(100000);
+
+    foreach (tx_page_cycle[i])
+      pages.push_back(tx_page_cycle[i]);
+    foreach (rx_page_cycle[i])
+      pages.push_back(rx_page_cycle[i]);
+    // pages of either kind, without the first and last eighth
+    pages.sort();
+    if (pages.size() != 128)
+      fail($sformatf("%0d pages moved for 128 commands", pages.size()));
+    first = pages[15];
+    last = pages[111];
+    if (traffic == "mixed")
+      cycles = (last - first + 24) / 48;
+    else
+      cycles = (last - first + 48) / 96;
+    $display("%s, %s queues: %0d read and %0d write pages, pages 16 to 112 in %0d cycles", traffic, layout,
+             tx_page_cycle.size(), rx_page_cycle.size(), last - first);
+  endtask
+
+  // reads and writes mixed one to one, each kind on its own queue and then
+  // both kinds on both. +mixed_queues picks one layout, +mixed_traffic one kind.
+  task automatic run_mixed_spec();
+    string layout;
+    string traffic;
+    int own_cycles;
+    int both_cycles;
+    layout = "";
+    traffic = "mixed";
+    void'($value$plusargs("mixed_queues=%s", layout));
+    void'($value$plusargs("mixed_traffic=%s", traffic));
+    if (!(layout == "" || layout == "own" || layout == "both") ||
+        !(traffic == "mixed" || traffic == "reads" || traffic == "writes"))
+      fail($sformatf("mixed_queues=%s mixed_traffic=%s", layout, traffic));
+    host_latency_min = 133;
+    host_latency_max = 133;
+    split_mode = 1;
+    interleave = 0;
+    be_latency_min = 0;
+    be_latency_max = 0;
+    be_done_delay_max = 1;
+    be_capacity = 63;
+    irq_ack_delay = 4;
+    cq_doorbell_rate = 1;
+    pcie_cfg_max_payload = 1;
+    pcie_cfg_max_read_request = 2;
+    power_up(1);
+    nvme_start(8, 0);
+    setup_io_queue(1, 64, 64, 1, 1);
+    setup_io_queue(2, 64, 64, 2, 1);
+
+    // larger of the two layouts
+    if (traffic != "mixed") begin
+      mixed_batch("own", traffic, own_cycles);
+      if (traffic == "reads")
+        $display("FIGURE read_spec_page_cycles %0d", own_cycles);
+      else
+        $display("FIGURE write_spec_page_cycles %0d", own_cycles);
+    end else if (layout != "") begin
+      mixed_batch(layout, traffic, own_cycles);
+      $display("FIGURE mixed_spec_page_cycles %0d", own_cycles);
+    end else begin
+      mixed_batch("own", traffic, own_cycles);
+      mixed_batch("both", traffic, both_cycles);
+      $display("FIGURE mixed_spec_page_cycles %0d", own_cycles > both_cycles ? own_cycles : both_cycles);
+    end
     check_counters();
   endtask
 
@@ -3947,6 +4038,7 @@ module nfe_tb;
     sd_gaps = 0;
     be_latency_min = 4;
     be_latency_max = 60;
+    be_done_delay_max = 4;
     be_capacity = 32;
     irq_ack_delay = 20;
     cq_doorbell_rate = 2;
@@ -4068,6 +4160,8 @@ module nfe_tb;
       run_tx_stream();
       part("write_stream", 1200);
       run_write_stream();
+      part("mixed_spec", 1200);
+      run_mixed_spec();
       bench_end();
     end
   end
