@@ -115,7 +115,8 @@ Bench runs are named as in the testbench: ``workload``, ``nvme_random``,
      - The 280-cycle target holds for each direction alone. Fetches take up
        to four entries a request, and the mixed figure is reported beside
        the target.
-     - ``workload`` (page_cycles, mixed_page_cycles)
+     - ``workload`` (page_cycles, mixed_page_cycles,
+       mixed_spec_page_cycles)
    * - R10
      - Firmware commands were passed on undecoded, so nothing gave their
        length or direction. Identify moves 4 KB and Get Log Page 512 bytes,

@@ -881,8 +881,9 @@ are:
   inside a slot transfer while ready is high (``nfe:bench``). Until that is
   repaired, the PCIe controller and the back end must delimit a TLP or a
   slot transfer by its sop, eop and last flags, not by valid.
-* Reads and writes mixed one to one take 324 cycles a page in the workload
-  run, over the 285 that the link sets (``mixed_page_rate``).
+* Reads and writes mixed one to one take up to 311 cycles for a read page
+  and a write page at 256-byte completions after 133 cycles, over the 285
+  that the link sets (``mixed_page_rate``).
 * The slot claim keeps +0.258 ns at sign-off on eco 5's first route against
   the 2.0 ns planned for revision A (``slot_claim_slack``).
 * ``make signoff`` has not run end to end from a clean checkout

@@ -419,12 +419,36 @@ Submission fetches take up to four entries a request to fit.
 With reads and writes mixed one to one, the transmit stream carries for each
 pair of 4 KB commands the read's 272 MWr beats, the write's 8 MRd beats
 (512 bytes each), two CQ entries of 2 beats and half a fetch request. That is
-284.5 beats, so about 285 cycles a page are set by the link. The
-requirement's rate of one beat a cycle each way is not met in mixed traffic:
-the workload run gives 324 cycles a page mixed one to one on the current RTL
-(310 before the port-level repairs), and under the conditions above (256-byte
-completions after 133 cycles, 63 credits) no project run has measured it. It
-is an open item.
+284.5 beats, so the link allows about 285 cycles for a read page and a write
+page. The receive stream carries about as much, with the write's 16
+completions, the fetch completions and the doorbells.
+
+The requirement's rate of one beat a cycle each way is not met in mixed
+traffic. Under the conditions above, with 63 credits and a back end that
+answers at once, 128 alternating 4 KB Reads and Writes on two I/O queues take
+311 cycles for a read page and a write page when each kind has its own queue,
+and 310 when both kinds are on both queues. Each kind alone takes 274 (Read)
+and 277 (Write) cycles a page under the same conditions. These figures are
+measured between the ends of pages 16 and 112 of either kind. With the
+workload's own back end, which answers after 8 to 16 cycles, the mixed figure
+is 313.
+
+Two effects set the mixed rate, and neither is the link. Both were counted on
+the RTL before the crossbar granted banks by need, which gave 353 and 297
+cycles, when the back-end write stream also lost about one cycle in nine to
+gaps:
+
+* The event engine of ``cmd_exec`` takes one back-end status or host transfer
+  end at a time, in 6 to 11 cycles, two for every chunk. That is about 264
+  cycles of work for a read page and a write page, and the engine also stops
+  while ``be_if`` holds two slot transfers for the back end. Statuses and
+  transfer ends wait in front of it, and their slots stay held, so the issue
+  engine waits for a free slot in half of its cycles or more.
+* With each kind on its own queue, commands arrive in groups of four of one
+  kind and are issued in order. A group of Reads takes most of the 32 slots
+  while the Writes behind it wait. A write chunk also waits while the PRP
+  walker holds a transfer to the host that ``pcie_tx`` has not yet taken.
+  Each link is then idle for about a fifth of the time.
 
 Read tags must cover the round trip at full rate. At 16 bytes a cycle and 133
 cycles, 2,128 bytes are in flight, which is 5 tags at a 512-byte read request
@@ -435,7 +459,9 @@ the least that keeps full rate at 256 bytes and above.
 The 32 slots (16 KB) hold a slot from its claim until its release. For a host
 write that is the host round trip, the 32-cycle fill and the back end's
 acceptance, about 200 cycles, so 32 slots of 32 beats leave the back end a
-wide margin before claims stall.
+wide margin before claims stall. In mixed traffic under the conditions above
+a slot is held for about 600 cycles, most of it waiting for the event engine,
+and claims stall.
 
 
 Floorplan
@@ -1409,5 +1435,8 @@ module name, and the reset synchronizers are ``u_reset_sync_core``,
 The sustained workload prints ``FIGURE page_cycles N``, the larger of the
 host-read and host-write cycles per 4 KB page, each measured over at least 16
 pages of traffic in one direction. It also prints ``FIGURE mixed_page_cycles
-N`` for reads and writes mixed one to one. The first is held to 280. The
-second is over the 285 cycles that the link allows, an open miss.
+N`` for reads and writes mixed one to one, and ``FIGURE
+mixed_spec_page_cycles N``, the cycles for a read page and a write page under
+the conditions of Throughput and sizing, the larger of the two queue layouts.
+The first is held to 280. The mixed figures are over the 285 cycles that the
+link allows, an open miss.

@@ -26,7 +26,7 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout
 | detailed route | no violation, no antenna | route 5 (main's flow, RTL before the repairs): 0 router violations, 3 antenna nets after the stage's rounds, sign-off not run. Route 4, eco 5, eco 6, eco 7, eco 7c, its antenna stage and eco 8: no router violation; sign-off's routing check passes on all of them and DRC on route 4, eco 5, eco 6 and eco 7c; antenna at sign-off: met on eco 7c's antenna stage and on eco 8 (the stage lifts the wires over the limit to Metal5), 4 nets on eco 7c, 5 on eco 7, 3 on eco 6, 4 on eco 5 and 5 on route 4 | antenna stage, eco 8, eco 7c, eco 7, eco 6, eco 5, route 4 |
 | static IR drop <= 3% per rail | | 0.152% (1.83 mV) at sign-off on route 4 and on eco 5, from the feed points of `signoff/power_sources.toml` | route 4, eco 5 |
 | about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | current RTL: 54,275 instances in the netlist after the floorplan at NUM_TAGS 16 (52,864 by the same count before the port-level repairs; 52,709 recorded at the freeze) | place 34 |
-| 4 KB page in at most 280 cycles, one beat a cycle each way | `bench_page_cycles` <= 280 | 275 each direction on the current RTL; mixed one to one 324 cycles a page (310 before the port-level repairs), over the 285 that the link sets, a miss (`mixed_page_rate`) | workload run, current RTL |
+| 4 KB page in at most 280 cycles, one beat a cycle each way | `bench_page_cycles` <= 280 | 275 each direction on the current RTL; mixed one to one at the specification's throughput conditions 311 cycles for a read page and a write page with each kind on its own queue and 310 with both kinds on both queues (353 and 297 before the crossbar's grants by need), 313 in the workload's own mixed figure, over the 285 that the link sets, a miss (`mixed_page_rate`) | workload run, current RTL |
 | bench, coverage and mutants | every run passes, 90% of lines and branches | current RTL: every run passes, coverage and mutants pass (survivors 1, 6 and 16, and 96 in control logic); the only failing items were the pending rows that these checks made stale, now removed | sign-off function checks on commit d66af5a |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.258 ns at sign-off on eco 5's first route, not met; revision A's reserve adds 0.168 ns | eco 5, `runs/revisions.rst` |
@@ -38,8 +38,8 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout
 ## Open items
 
 - The current RTL is to be laid out and signed off for `nfe`, `nfe_reva` and `nfe_revb`. It has been placed once (place 34, -0.186 ns). The stages after detailed routing (`flow/eco.tcl`, `flow/antenna.tcl`, `eco/revision.tcl`) were last run on route 4's database of the RTL before the repairs, and the flow is meant to carry the new layout through them unchanged (`make_signoff`, `routing`).
-- Each read port of the crossbar can lose the bank of a beat to W0 for as long as W0 writes that bank. R1 reads each beat in a window of seven cycles, so W0 writing one bank for longer, as 1-dword completions of eight tags in a row can make it, can still leave `be_wr_valid` low inside a slot. No bench run shows it.
-- Reads and writes mixed one to one take 324 cycles a page in the workload run, over the 285 that the link sets (`mixed_page_rate`). No project run has measured it under the conditions of the specification's throughput section.
+- Each read port of the crossbar can lose the bank of a beat to W0 for as long as W0 writes that bank. R1 reads each beat in a window of seven cycles, so W0 writing one bank for longer, as 1-dword completions of eight tags in a row can make it, can still leave `be_wr_valid` low inside a slot. The bench's runs pass at seed 1, the seed that sign-off runs, and run `workload` at seed 6 shows one such gap in its part with 64-byte completions.
+- Reads and writes mixed one to one take 311 cycles for a read page and a write page under the conditions of the specification's throughput section with each kind on its own queue, and 310 with both kinds on both queues, over the 285 that the link sets (`mixed_page_rate`). On the RTL before the crossbar's grants by need (353 and 297) the event engine of `cmd_exec`, the in-order issue of four-command groups and the back-end write stream's gaps set it, not the link; the first two remain.
 - On the RTL before the repairs setup at sign-off is met on eco 9 (+0.002 ns, with sign-off's parasitics and slack checks only) and missed by 0.004 ns on eco 8 (`grt_setup`). The routed tree's insertion delay at slow is 3.020 ns, over the 3.0 ns limit, with skew 0.469 ns; the latest registers are on channel C's high tap, whose path from the trunk's spur C has no delay cell (`clock_skew`). The slot claim has +0.258 ns at sign-off on eco 5's first route, against +2.0 ns (`slot_claim_slack`).
 - Neither revision is signed off. On eco 7c's antenna stage both routed with 0 violations and 0 antenna nets and moved no base cell; revision B added 240 cells against a goal of 200 and its full run failed electrical, parasitics, crossings and slack (`revisions`).
 - Weaknesses found and not repaired: a doorbell that reaches `queue_mgr` within two cycles after its queue's enable rises is ignored (firmware enables a queue before the host can ring it); with bus master enable held at 0 past a completion timeout, a held MRd still goes out when the enable returns, and its completion is counted as unexpected; with the enable at 0, CSTS.RDY does not fall after CC.EN is cleared while a read waits for the enable; a DONE for an active id on a slot that the id does not hold is acted on.
