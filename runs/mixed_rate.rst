@@ -78,7 +78,10 @@ shortens the event engine: the note state goes straight to the action's
 state, a release is made in the cycle that takes the note, and a transfer to
 the host asks for its second row while it captures the first. That is 264
 cycles of work for a read page and a write page down to 208. The second gives
-a write chunk's job to the PRP walker ahead of the event engine's jobs.
+a write chunk's job to the PRP walker ahead of the event engine's jobs. A
+third run fetched at most two submission entries a request in ``queue_mgr``,
+to test the grouping, although four are needed to fit the fetches on the
+link.
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +106,17 @@ a write chunk's job to the PRP walker ahead of the event engine's jobs.
      - 332
      - 298
      - 335
+   * - fetch of at most two entries
+     - 313
+     - 306
+     - 310
 
-Neither comes near 285, and the first makes the event engine wait longer in
-``EVENT_SEND`` instead, so neither was kept. The mixed rate stays a miss
-(``mixed_page_rate``). The rate with R1's gaps removed has not been measured,
-and the two changes were run only in the workload run, without timing.
+None comes near 285. The first makes the event engine wait longer in
+``EVENT_SEND`` instead, and smaller fetch groups help the own-queue layout
+but not the other, whose write stream needs about 289 cycles with R1's gaps.
+None was kept. The mixed rate stays a miss
+(``mixed_page_rate``). The changes were run only in the workload run,
+without timing, and the rate with R1's gaps removed is in the next section.
 
 After the crossbar's grants by need
 -----------------------------------
