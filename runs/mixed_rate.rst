@@ -79,9 +79,9 @@ state, a release is made in the cycle that takes the note, and a transfer to
 the host asks for its second row while it captures the first. That is 264
 cycles of work for a read page and a write page down to 208. The second gives
 a write chunk's job to the PRP walker ahead of the event engine's jobs. A
-third run fetched at most two submission entries a request in ``queue_mgr``,
-to test the grouping, although four are needed to fit the fetches on the
-link.
+third run fetched at most two submission entries a request in ``queue_mgr``
+in place of the four that the specification sets, to test the grouping. Its
+``page_cycles`` is 276.
 
 .. list-table::
    :header-rows: 1
