@@ -1266,6 +1266,42 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,137,408
      - 64%
+   * - place 35
+     - crossbar grants by need and two read-ahead entries a bank (working
+       tree of commit 3391fc3 without the R0 skid register), main's flow,
+       six threads
+     - detailed placement (``stream_continuity.rst``)
+     - -0.544 (``stage_xbar.u_read_r0.next_valid[0]``)
+     - -11.118
+     - not run
+     - not run
+     - not run
+     - 2,944,995
+     - 60%
+   * - place 36
+     - commit d66af5a, main's flow, six threads
+     - detailed placement
+     - -0.020 (``cmd_exec.event_low[63]``)
+     - -0.022
+     - not run
+     - not run
+     - not run
+     - 2,960,809
+     - 61%
+   * - grt 35
+     - place 36 with the clock tree (-1.165 ns after it, on a chain of 46
+       rebuffer cells that the global-route stage removes) and global-route
+       stages of commit d66af5a, ten threads
+     - global route after repair; route stage refused (overflow)
+     - -1.437 (``slot_mgr.busy[8]`` to ``slot_mgr.request[3]``; -0.057 at
+       the repair's own estimate before the second route)
+     - -26.7
+     - -0.014
+     - 22 in 21 gcells in the first route, 5 in 5 gcells after repair, all
+       horizontal in channel A (x 1836 to 1879 and 2549 um)
+     - not run
+     - 3,289,943
+     - 67%
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
