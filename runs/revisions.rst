@@ -884,3 +884,83 @@ cell of the base. Revision A adds 138 cells (135 and three diodes), within
 its goal of 200; revision B adds 240 (the copied cones, 8 repair buffers
 and 14 diodes), over it. Revision B's 10 pins over a limit are its own
 count at the placement estimate.
+
+Patches on the RTL of commit d66af5a
+------------------------------------
+
+The RTL of commit d66af5a grants the staging banks by need (``stage_xbar``)
+and reads two beats a bank ahead (``read_port``). Its testbench rings the
+entries placed without a doorbell before a host waits for SQ room, and
+waits for a ring gap after a ring reset. Neither patch touches those lines,
+and both apply to it as committed with ``--fuzz=0``. The testbench hunks
+land 181 lines (revision A) and 189 lines (revision B) below their places
+in the patches and the specification hunks 355 lines below, so neither
+patch was made again.
+
+The four targets were run one after the other, each testbench built with two
+Verilator jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - command
+     - result
+     - time
+   * - ``make reva-bench``
+     - 12 of 12 runs pass
+     - 16 minutes
+   * - ``make reva-base-fails``
+     - ``edge_cases`` fails on the base RTL with the case's message
+     - 14 minutes
+   * - ``make revb-bench``
+     - 12 of 12 runs pass
+     - 14 minutes
+   * - ``make revb-base-fails``
+     - ``errors`` fails on the base RTL with the case's message
+     - 12 minutes
+
+No run took more than 12 s of wall time. The workload runs print the
+figures below. The base's row comes from the workload run of revision A's
+base copy (``build/reva/base``), run by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - RTL
+     - ``page_cycles``
+     - ``mixed_page_cycles``
+   * - base, with revision A's testbench
+     - 275
+     - 313
+   * - revision A
+     - 275
+     - 313
+   * - revision B
+     - 275
+     - 313
+
+On this RTL the reserve costs no mixed cycles, where it cost 19 (310 to 329)
+before the port-level repairs. Revision A's specification text keeps the
+older figures.
+
+On the base RTL the new cases fail as before
+(``build/reva/base/build/bench/edge_cases.log`` and
+``build/revb/base/build/bench/errors.log``)::
+
+   BENCH FAIL 32 Read chunks hold slots at the back end, expected 30 with two slots kept
+   BENCH FAIL an admin transfer found no slot while Read chunks held the others
+   BENCH FAIL 32 Write chunks hold slots at the back end, expected 30 with two slots kept
+   BENCH FAIL an admin transfer found no slot while Write chunks held the others
+   BENCH FAIL 4 rules missed
+   reva-base-fails: the new case fails on the base RTL
+
+   BENCH FAIL MRd 0000000200026004 of cid 0018 after its PRP offset error
+   [117072000] %Fatal: nfe_ref.sv:47: Assertion failed in nfe_ref_pkg.fail
+   revb-base-fails: the new case fails on the base RTL
+
+Not run on this RTL: ``make reva-claim-path``, whose whole-block figures
+follow ABC's mapping of the other units, the synthesis of ``prp_walker`` and
+``cmd_exec`` alone for revision B's cell counts, the function checks of the
+sign-off command and the layout of either revision.
