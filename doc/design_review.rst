@@ -354,11 +354,11 @@ The simulations and proofs are not kept in the repository.
 Surviving mutants
 -----------------
 
-The mutant check leaves four survivors on commit 0301d70. By a reading of
+The mutant check leaves four survivors on commit d66af5a. By a reading of
 the RTL, not a formal proof, three of them
 cannot be told apart at the ports:
 
-* ``sq_fetch.fetched_queue`` never reset (15). The register is read only
+* ``sq_fetch.fetched_queue`` never reset (16). The register is read only
   while ``fetched_valid`` is high, in the fetch's wait state, which is
   entered at the same edge that loads it. Reset returns the fetch to idle.
 * ``slot_waiting`` in ``cmd_exec`` set on every event hit (6). It is read
@@ -367,13 +367,13 @@ cannot be told apart at the ports:
   of its host read, while the event engine is busy and takes no ABORTED. An
   ABORTED earlier than that needs an ABORT before the claim, and ABORT is
   sent only after CC.EN is cleared, when no claim is granted.
-* ``~note_valid`` stuck at 1 in ``cmd_idle`` (97). ``cmd_idle`` is used only
+* ``~note_valid`` stuck at 1 in ``cmd_idle`` (96). ``cmd_idle`` is used only
   together with ``fetch_idle``, and a note stays pending past its first
   cycle only while the fetch writes the command store, when ``fetch_idle`` is
   low.
 
 The fourth (1, ``ending_mrd`` never set in ``pcie_tx``) sends no extra MRd,
 because ``host_dma`` cannot offer one in the cycle after ``mrd_ready``. It
-costs one idle cycle after an MRd, which raises ``mixed_page_cycles`` from
-310 to 352 while ``page_cycles`` stays at 275. No limit holds the mixed
+costs one idle cycle after an MRd, which on commit 0301d70 raised
+``mixed_page_cycles`` from 310 to 352 while ``page_cycles`` stayed at 275. No limit holds the mixed
 figure, so no test can reject it.
