@@ -30,8 +30,25 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
+
+# the outline was fixed at the RTL freeze from 46% of the netlist then, and
+# the die area is a locked goal, so RTL added later raises the utilization.
+# A figure outside 46 +- 2 passes only as the open item floorplan_utilization
+# of signoff/pending, and only while the outline is the frozen one (below).
+set utilization_open 0
+set pending_file [open signoff/pending]
+foreach line [split [read $pending_file] "\n"] {
+    if {[lindex [split $line] 0] eq "floorplan_utilization"} {
+        set utilization_open 1
+    }
+}
+close $pending_file
 if {abs($utilization - 46.0) > 2.0} {
-    fail [format "utilization %.1f%% at the floorplan, 46 +- 2 wanted" $utilization]
+    if {$utilization_open} {
+        puts [format "OPEN: utilization %.1f%% at the floorplan, 46 +- 2 wanted (signoff/pending: floorplan_utilization)" $utilization]
+    } else {
+        fail [format "utilization %.1f%% at the floorplan, 46 +- 2 wanted" $utilization]
+    }
 }
 
 set db [odb::dbDatabase_create]
@@ -43,6 +60,13 @@ set core_y0 [microns $block [$core yMin]]
 set core_x1 [microns $block [$core xMax]]
 set core_y1 [microns $block [$core yMax]]
 set die [$block getDieArea]
+
+# outline fixed at the RTL freeze
+set die_size [format "%.2f x %.2f" [microns $block [$die dx]] [microns $block [$die dy]]]
+set core_size [format "%.2f x %.2f" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+if {$die_size ne "2813.76 x 1769.04" || $core_size ne "2793.60 x 1746.36"} {
+    fail "die $die_size um and core $core_size um, the RTL freeze fixed 2813.76 x 1769.04 and 2793.60 x 1746.36"
+}
 
 # aspect
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
