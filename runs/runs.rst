@@ -1302,6 +1302,31 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,289,943
      - 67%
+   * - place 37
+     - place 36's RTL and flow with a trial step, not kept, that put the 2,048
+       read-ahead entry flops beside their macro pins before legalization
+       (build p1, four threads)
+     - detailed placement
+     - +0.003
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 2,981,041
+     - 61%
+   * - grt 36
+     - place 37 with the clock tree and global-route stages of commit
+       d66af5a, four threads
+     - first global route; stopped by the stage (overflow)
+     - not reached (-25.1 after the tree, on a rebuffer chain that the
+       global-route stage removes)
+     - not reached
+     - -0.110
+     - 68,385 in 18,316 gcells in the first route (Metal4 61,521), total
+       wirelength 17.85 m against 12.10 m in grt 35's first route
+     - not run
+     - 3,278,879
+     - 67%
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the

@@ -110,6 +110,14 @@ where it drove two, and the placer spreads them along the channel, so the
 last net of the read path is long. The slot claim crosses the channel, which
 holds more crossbar logic than before.
 
+Place 37 tried to shorten the macro reads by putting each of the 2,048
+read-ahead entry flops beside the macro pin that drives it, on the channel
+side, before legalization. The placement met (+0.003 ns), but the first
+global route of grt 36 overflowed by 68,385 units in 18,316 gcells, 61,521
+of them on Metal4, with 17.85 m of wire against 12.10 m in grt 35's first
+route: the entries pulled their select logic and clock gates to the macro
+edges. The step was not kept.
+
 Not checked
 -----------
 
