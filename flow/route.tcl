@@ -9,8 +9,10 @@ set_propagated_clock [all_clocks]
 set reports $::env(NFE_BUILD)/reports
 file mkdir $reports
 
-# detailed routing starts only from a global route without overflow, since
-# route 2 (813 overflowed gcells) stalled near 930 violations in them
+# detailed routing starts only from a global route with at most 5 units of
+# overflow: route 2 (813 overflowed gcells) stalled near 930 violations in
+# them, and route 7 cleared grt 35's 5 gcells, each one track over, in its
+# first route
 set congestion $reports/5_grt_overflow.txt
 if {![file exists $congestion]} {
     error "route: $congestion is missing"
@@ -18,7 +20,7 @@ if {![file exists $congestion]} {
 set file [open $congestion]
 lassign [read $file] overflow overflow_cells
 close $file
-if {![string is integer -strict $overflow] || $overflow > 0} {
+if {![string is integer -strict $overflow] || $overflow > 5} {
     error "route: global route left overflow $overflow in $overflow_cells gcells"
 }
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5

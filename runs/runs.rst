@@ -1302,6 +1302,18 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,289,943
      - 67%
+   * - route 7
+     - grt 35, route stage of commit b405339 with the overflow guard at 5
+       units (build x1/nfe_r7), ten threads
+     - detailed route (nine passes to 0 violations in 50 minutes), three
+       antenna rounds (37 and 9 nets in the later two); 112 minutes
+     - not measured
+     - not measured
+     - not measured
+     - 5 units in 5 gcells at the start, cleared by the router
+     - 0 router violations; 5 antenna nets after the rounds
+     - 3,294,504
+     - 68%
    * - place 37
      - place 36's RTL and flow with a trial step, not kept, that put the 2,048
        read-ahead entry flops beside their macro pins before legalization

@@ -110,6 +110,13 @@ where it drove two, and the placer spreads them along the channel, so the
 last net of the read path is long. The slot claim crosses the channel, which
 holds more crossbar logic than before.
 
+Route 7 is grt 35 through the route stage with the overflow guard at 5 units
+instead of 0, at ten threads. The router cleared the five gcells in its first
+route (58,937, 15,666, 14,600, 406, 11, 3, 2, 2 and 0 violations in nine
+passes, 50 minutes), and the stage's three antenna rounds ended with 0
+markers and 5 nets over the antenna rule, in 112 minutes in all. The guard is
+now 5 units in the flow.
+
 Place 37 tried to shorten the macro reads by putting each of the 2,048
 read-ahead entry flops beside the macro pin that drives it, on the channel
 side, before legalization. The placement met (+0.003 ns), but the first
