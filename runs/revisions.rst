@@ -942,8 +942,8 @@ base copy (``build/reva/base``), run by hand.
      - 313
 
 On this RTL the reserve costs no mixed cycles, where it cost 19 (310 to 329)
-before the port-level repairs. Revision A's specification text keeps the
-older figures.
+before the port-level repairs. Revision A's specification text now gives
+313.
 
 On the base RTL the new cases fail as before
 (``build/reva/base/build/bench/edge_cases.log`` and
@@ -960,7 +960,33 @@ On the base RTL the new cases fail as before
    [117072000] %Fatal: nfe_ref.sv:47: Assertion failed in nfe_ref_pkg.fail
    revb-base-fails: the new case fails on the base RTL
 
+The sign-off command's function checks on each patched copy of commit
+798c128 (``make reva-function``, ``make revb-function``, two threads each) pass
+lock, design, bench (17 of 17 items), coverage and mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - lines (%)
+     - branches (%)
+     - mutants (%)
+     - control mutants (%)
+     - mixed_spec_page_cycles
+   * - A
+     - 98.5
+     - 97.5
+     - 90
+     - 95
+     - 311
+   * - B
+     - 98.6
+     - 97.5
+     - 90
+     - 95
+     - 311
+
 Not run on this RTL: ``make reva-claim-path``, whose whole-block figures
 follow ABC's mapping of the other units, the synthesis of ``prp_walker`` and
-``cmd_exec`` alone for revision B's cell counts, the function checks of the
-sign-off command and the layout of either revision.
+``cmd_exec`` alone for revision B's cell counts, and the layout of either
+revision.
