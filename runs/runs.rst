@@ -1314,6 +1314,19 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - 0 router violations; 5 antenna nets after the rounds
      - 3,294,504
      - 68%
+   * - eco 10
+     - route 7, repair stage of commit c65956b (build x1/nfe_r7), twelve
+       threads
+     - repair at sign-off's parasitics (-1.091 ns before it), incremental
+       route (1,050 s, 0 markers), four antenna rounds; sign-off's
+       parasitics and slack checks only
+     - -0.909 at sign-off (``slot_mgr.busy[0]`` to ``slot_mgr.request[3]``)
+     - -6.4 at sign-off (41 of 36,506 endpoints)
+     - +0.043 at sign-off
+     -
+     - 0 router violations; 1 antenna net
+     - not recorded
+     - not recorded
    * - place 37
      - place 36's RTL and flow with a trial step, not kept, that put the 2,048
        read-ahead entry flops beside their macro pins before legalization

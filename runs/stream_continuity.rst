@@ -117,6 +117,20 @@ passes, 50 minutes), and the stage's three antenna rounds ended with 0
 markers and 5 nets over the antenna rule, in 112 minutes in all. The guard is
 now 5 units in the flow.
 
+Eco 10 is the repair stage on route 7 (twelve threads). At sign-off's
+parasitics before repair setup was -1.091 ns (TNS -7.8 ns) and hold -0.078
+ns, and the clock balance brought the latest register at slow from 3.030 to
+2.995 ns. After repair, an incremental route with 0 markers and four antenna
+rounds, 1 net is over the antenna rule. Sign-off's parasitics and slack
+checks alone (``--only parasitics,slack``)::
+
+   FAIL  slack  setup/func/slow_1p08V_125C: -0.90944 ns, u_slot_mgr.busy[0]$_DFF_PN0_/Q
+                to u_slot_mgr.request[3]$_DFF_PN0_/D; 41 of 36506 endpoints miss, by 6.397 ns in all
+   figures: setup_slack_ns=-0.90944 hold_slack_ns=0.042581
+
+The slot claim crosses channel A, and the repair by sizing and buffers
+cannot make up its wire. No other check was run on eco 10.
+
 Place 37 tried to shorten the macro reads by putting each of the 2,048
 read-ahead entry flops beside the macro pin that drives it, on the channel
 side, before legalization. The placement met (+0.003 ns), but the first

@@ -6,7 +6,7 @@ NFE is the NVMe front end, with SD-mode fallback, of an SD Express card controll
 
 The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout of the RTL as it stood before the port-level repairs below: route 4, main's flow of commit c1f920e with that RTL built from branch r9m-s9 (`runs/route4.rst`), repaired twice on its routed database by the repair stage of this repository (eco 6, then eco 7c), with the four nets left over the antenna rule lifted to Metal5. The twelve 256x64 macros form the staging banks, command store and PRP cache in two columns 320 um apart, and the crossbar sits in the channels between the rows. The CQ staging macro is in the northwest corner.
 
-**The design is not signed off, and its current RTL has no repaired routed layout.** The RTL carries repairs for fourteen defects seen at the ports, each listed with its failing test in `doc/spec.rst`: doorbells behind a paired write, queues created again, the reported SQ head, the SD credit refund, bus master enable, `be_cmd_valid` inside a FIRMWARE command, statuses for ids without a command, the precedence of a failing DONE, BAR0 completion fields, the mode strap and handshake data under reset, and `pcie_tx_valid` and `be_wr_valid` falling inside a TLP or a slot transfer. The last two are mended in the crossbar, which now grants each bank by need and lets a read port take several banks in a cycle, and in read ports with two entries a bank (`runs/stream_continuity.rst`). Every bench run passes, and the sign-off command's design, bench, coverage and mutant checks pass on the current RTL. Place 36 of that RTL ends at -0.020 ns of setup, within the -0.375 ns bound after placement. Its global route (grt 35) leaves 5 gcells of channel A over capacity by one track each and -1.437 ns of setup, on the slot claim and on macro reads that now drive four entries. Route 7, grt 35 through the route stage with its overflow guard raised from 0 to 5 units, cleared those gcells and ends with 0 router violations and 5 antenna nets after its antenna rounds (112 minutes at ten threads). The repair stage and sign-off have not been run on it. Putting the read-ahead entries beside their macro pins (place 37) met after placement, but its global route overflowed by 68,385 units, so that step was not kept. Every other layout and sign-off figure in the table below belongs to the RTL before the port-level repairs, and `nfe`, `nfe_reva` and `nfe_revb` are still to be laid out and signed off on the current RTL. The best database of that earlier RTL is eco 9 (`7_eco4`): sign-off's parasitics and slack checks pass on it (setup +0.002 ns, hold +0.010 ns), its full run was not made, and its insertion delay at slow is 3.020 ns, over the 3.0 ns limit (`runs/eco.rst`). Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. What is met and what is open is listed below and in `signoff/pending`.
+**The design is not signed off, and its current RTL has no repaired routed layout.** The RTL carries repairs for fourteen defects seen at the ports, each listed with its failing test in `doc/spec.rst`: doorbells behind a paired write, queues created again, the reported SQ head, the SD credit refund, bus master enable, `be_cmd_valid` inside a FIRMWARE command, statuses for ids without a command, the precedence of a failing DONE, BAR0 completion fields, the mode strap and handshake data under reset, and `pcie_tx_valid` and `be_wr_valid` falling inside a TLP or a slot transfer. The last two are mended in the crossbar, which now grants each bank by need and lets a read port take several banks in a cycle, and in read ports with two entries a bank (`runs/stream_continuity.rst`). Every bench run passes, and the sign-off command's design, bench, coverage and mutant checks pass on the current RTL. Place 36 of that RTL ends at -0.020 ns of setup, within the -0.375 ns bound after placement. Its global route (grt 35) leaves 5 gcells of channel A over capacity by one track each and -1.437 ns of setup, on the slot claim and on macro reads that now drive four entries. Route 7, grt 35 through the route stage with its overflow guard raised from 0 to 5 units, cleared those gcells and ends with 0 router violations and 5 antenna nets after its antenna rounds (112 minutes at ten threads). Its repair (eco 10) ends at -0.909 ns of setup at sign-off on the slot claim (41 endpoints, TNS -6.4 ns) and +0.043 ns of hold, with 1 antenna net; only sign-off's parasitics and slack checks were run on it. Putting the read-ahead entries beside their macro pins (place 37) met after placement, but its global route overflowed by 68,385 units, so that step was not kept. Every other layout and sign-off figure in the table below belongs to the RTL before the port-level repairs, and `nfe`, `nfe_reva` and `nfe_revb` are still to be laid out and signed off on the current RTL. The best database of that earlier RTL is eco 9 (`7_eco4`): sign-off's parasitics and slack checks pass on it (setup +0.002 ns, hold +0.010 ns), its full run was not made, and its insertion delay at slow is 3.020 ns, over the 3.0 ns limit (`runs/eco.rst`). Layout figures not marked as sign-off's come from the project's flow and use placement or global-route estimates at sign-off's layer RC. What is met and what is open is listed below and in `signoff/pending`.
 
 **The RTL is frozen** at commit b37e6af (`doc/spec.rst`, section RTL freeze). A later change under `rtl/` needs a reason from a report, a review finding or a failing test, and is listed in that section. Seven units have changed since, each with its path as the reason: per-macro control registers in `stage_xbar` and a part-select fix in `read_port` (route 1's worst sign-off path and its gate-level simulation failures), shorter logic in the `cmd_exec` issue path, `cpl_align`, `host_dma` and `queue_mgr` (place 15's worst paths), the `entry_error` flags of `cmd_exec` (grt 17's worst path), and four changes in `cmd_exec` and `prp_walker` (grt 20's worst paths), with no cycle changed at the ports. Fourteen repairs of defects seen at the ports and one timing change of the completion writer followed, each with its failing test. At 46% utilization the frozen netlist gives a core of 2793.60 x 1746.36 um and a die of 2813.76 x 1769.04 um (4,977,654 um2).
 
@@ -14,7 +14,7 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | current RTL: -0.020 ns after placement (place 36), met; -1.437 ns at global route (grt 35). RTL before the crossbar change: -0.186 ns after placement (place 34). RTL before the port-level repairs: eco 7c and its antenna stage at sign-off: -0.164 ns (3 of 32,490 endpoints, TNS -0.29 ns), not met, on `stage_xbar.grant_r0[1]` to bank3_lo `A_ADDR[4]`, `cpl_align.hold_valid` to `al_data[95]` and the command store's read to `cmd_exec.event_low[30]`. Eco 9, sized twice at sign-off's parasitics: +0.002 ns at sign-off (parasitics and slack checks only), met. Eco 8, sized once: -0.004 ns at sign-off on two endpoints (`prp_walker.slot_finished[30]`, `cmd_exec.issue_beat[18]`; TNS -0.008 ns), not met. Eco 6 (full run): -0.217 ns (22 endpoints); eco 5: -0.398 ns; route 4 before repair -1.133 ns. After placement -0.322 ns (place 31) and -0.345 ns (place 30, route 4's), met | place 36, grt 35 (`runs/stream_continuity.rst`), place 34, eco 9, eco 8, antenna stage, eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5, route 4, place 31, place 30 |
+| core clock 133 MHz, slow corner with OCV | setup WNS >= -0.375 ns after placement, >= 0 at sign-off | current RTL: -0.020 ns after placement (place 36), met; -1.437 ns at global route (grt 35); eco 10 at sign-off -0.909 ns (41 endpoints, `slot_mgr.busy[0]` to `request[3]`), not met; hold +0.043 ns. RTL before the crossbar change: -0.186 ns after placement (place 34). RTL before the port-level repairs: eco 7c and its antenna stage at sign-off: -0.164 ns (3 of 32,490 endpoints, TNS -0.29 ns), not met, on `stage_xbar.grant_r0[1]` to bank3_lo `A_ADDR[4]`, `cpl_align.hold_valid` to `al_data[95]` and the command store's read to `cmd_exec.event_low[30]`. Eco 9, sized twice at sign-off's parasitics: +0.002 ns at sign-off (parasitics and slack checks only), met. Eco 8, sized once: -0.004 ns at sign-off on two endpoints (`prp_walker.slot_finished[30]`, `cmd_exec.issue_beat[18]`; TNS -0.008 ns), not met. Eco 6 (full run): -0.217 ns (22 endpoints); eco 5: -0.398 ns; route 4 before repair -1.133 ns. After placement -0.322 ns (place 31) and -0.345 ns (place 30, route 4's), met | place 36, grt 35 (`runs/stream_continuity.rst`), place 34, eco 9, eco 8, antenna stage, eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5, route 4, place 31, place 30 |
 | hold, 50 ps uncertainty, fast corner | hold >= 0 | met at sign-off at every corner in both modes on eco 9 (+0.010 ns), eco 8, eco 7c (+0.010 ns at fast) and its antenna stage, eco 7 (+0.016 ns), eco 6 (+0.035 ns) and eco 5; route 4 before repair -0.074 ns at slow and -0.057 ns at fast | antenna stage, eco 7c, eco 7, eco 6, eco 5, route 4 |
 | recovery and removal in both modes | slack >= 0 | met at sign-off on eco 5 and route 4, with the reset ports timed from their clock's ideal edge within the 7.5 ns bound | eco 5, route 4, route 3 (`runs/route3.rst`) |
 | SD link 100 MHz, ring 25 MHz, asynchronous | bounded crossings, no clock groups | constrained in `flow/nfe.sdc`, early check passes | CI |
@@ -37,7 +37,7 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout
 
 ## Open items
 
-- The current RTL is to be laid out and signed off for `nfe`, `nfe_reva` and `nfe_revb`. Place 36 meets the bound after placement. Grt 35 has 5 units of overflow in channel A, which route 7 cleared (0 router violations, 5 antenna nets), and -1.437 ns of setup on the slot claim and -0.748 ns on macro reads into the read-ahead entries (`runs/stream_continuity.rst`). Route 7 has not been repaired or signed off. The stages after detailed routing (`flow/eco.tcl`, `flow/antenna.tcl`, `eco/revision.tcl`) were last run on route 4's database of the RTL before the repairs (`make_signoff`, `routing`).
+- The current RTL is to be laid out and signed off for `nfe`, `nfe_reva` and `nfe_revb`. Place 36 meets the bound after placement. Grt 35 has 5 units of overflow in channel A, which route 7 cleared (0 router violations, 5 antenna nets), and -1.437 ns of setup on the slot claim and -0.748 ns on macro reads into the read-ahead entries (`runs/stream_continuity.rst`). Eco 10, its repair, misses setup by 0.909 ns at sign-off on the slot claim across channel A (parasitics and slack checks only). The stages after detailed routing (`flow/eco.tcl`, `flow/antenna.tcl`, `eco/revision.tcl`) were last run on route 4's database of the RTL before the repairs (`make_signoff`, `routing`).
 - The current RTL fills 48.9% of the core at the floorplan, over the 46% +- 2 at which the outline was fixed at the RTL freeze. The die area is a locked goal, `NUM_TAGS` is at its least, and the read-ahead entries and skid register that the continuity rules need added about 3,300 instances, so the floorplan check passes this item as open while the outline stays the frozen one (`floorplan_utilization`).
 - Each read port of the crossbar can lose the bank of a beat to W0 for as long as W0 writes that bank. R1 reads each beat in a window of seven cycles, so W0 writing one bank for longer, as 1-dword completions of eight tags in a row can make it, can still leave `be_wr_valid` low inside a slot. The bench's runs pass at seed 1, the seed that sign-off runs, and run `workload` at seed 6 shows one such gap in its part with 64-byte completions.
 - Reads and writes mixed one to one take 311 cycles for a read page and a write page under the conditions of the specification's throughput section with each kind on its own queue, and 310 with both kinds on both queues, over the 285 that the link sets (`mixed_page_rate`). On the RTL before the crossbar's grants by need (353 and 297) the event engine of `cmd_exec`, the in-order issue of four-command groups and the back-end write stream's gaps set it, not the link; the first two remain.
