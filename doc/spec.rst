@@ -1130,6 +1130,29 @@ passed the same bench. Its cause was an out-of-range part-select in
        ripples of 31 to 34 levels. After the change no ``clk_core``
        endpoint is below +0.80 ns without wires. No cycle changes, and 71
        flip-flops are added
+   * - the data output of each read port gathers its eight entries by AND
+       and OR under two one-hot registers of the head entry
+       (``read_port``, ``data_select_lo`` and ``data_select_hi``, one for
+       the low and one for the high halves of the entries), set from the
+       head's next value, in place of the entry mux under the head bank copy
+       ``data_bank``
+     - sign-off's slack check on route 8's first detailed route (commit
+       5f555a7): -1.089 ns from R0's ``data_bank[0]`` to
+       ``u_port0_out.out_data[85]``, and 47 of the 66 failing endpoints in
+       ``stage_xbar``, where the select of ``data_bank`` reached the entry
+       muxes through two buffer trees across the core 5.0 ns after the
+       clock. An assertion checks that each copy equals the head entry in
+       every cycle. No cycle changes; each of the two ports has 16
+       flip-flops in place of two, 28 more in all
+   * - each stage macro's enable and write pins take registers of their own
+       (``stage_xbar``, ``gen_macro``, ``macro_enable`` and
+       ``macro_write``), set from the next values of its select, W0 pending
+       and lane state
+     - grt 37 and grt 39: the enable of ``bank3_hi`` from its ``select[0]``
+       copy, placed about 800 um from the pins, through gates that crossed
+       the bank rows three times (-1.032 ns at grt 39). An assertion checks
+       that each register equals the enable and write that the select copies
+       give. No cycle changes, and 16 flip-flops are added
 
 The figures after placement in rows three to eight come from one placement
 of this RTL with the flow of place 15 at sign-off's layer RC, run with one

@@ -435,32 +435,70 @@ module read_port #(
         end
     endgenerate
 
-    // the data select takes a copy of the head bank, so that the 128 select
-    // loads stay off the pop and bank request paths. The copy is kept, since
-    // synthesis merges equal flip-flops.
-    reg  [1:0] data_bank;
-    wire [ENTRY_BITS-1:0] data_entry;
+    // the data select: a one-hot copy of the head entry for the low and one
+    // for the high halves of the entries, registered from the head's next
+    // value, so that each select bit sits beside the 64 data bits that it
+    // gates (the lo and hi macros of a bank sit about 1.1 mm apart) and no
+    // select tree crosses the core ahead of the data. The pop, which comes
+    // late, picks between two values that are ready before it. The copies are
+    // kept, since synthesis merges equal flip-flops.
+    localparam [3:0] POP_FLIP = (DEPTH > 1) ? 4'd1 : 4'd0;
+    wire [3:0] popped_select = empty_select ^ (POP_FLIP << head_bank);
+    wire [ENTRY_BITS-1:0] entry_start;
+    wire [ENTRY_BITS-1:0] entry_popped;
+
+    generate
+        if (DEPTH > 1) begin : gen_select_two
+            assign entry_start  = {empty_select[first_bank], first_bank};
+            assign entry_popped = (order_count == 1) ? {popped_select[first_bank], first_bank} :
+                                                       {popped_select[second_bank], second_bank};
+        end else begin : gen_select_one
+            assign entry_start  = first_bank;
+            assign entry_popped = (order_count == 1) ? first_bank : second_bank;
+        end
+    endgenerate
+
+    wire [ENTRIES-1:0] select_start  = {{(ENTRIES-1){1'b0}}, 1'b1} << entry_start;
+    wire [ENTRIES-1:0] select_popped = {{(ENTRIES-1){1'b0}}, 1'b1} << entry_popped;
+    wire               select_new    = (order_count == 0);
+    reg  [ENTRIES-1:0] data_select_lo;
+    reg  [ENTRIES-1:0] data_select_hi;
 
     (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            data_bank <= 2'd0;
-        else if ((order_count == 0) | (pop & (order_count == 1)))
-            data_bank <= first_bank;
+            data_select_lo <= {{(ENTRIES-1){1'b0}}, 1'b1};
         else if (pop)
-            data_bank <= second_bank;
+            data_select_lo <= select_popped;
+        else if (select_new)
+            data_select_lo <= select_start;
     end
 
-    generate
-        if (DEPTH > 1) begin : gen_data_two
-            assign data_entry = {empty_select[data_bank], data_bank};
-        end else begin : gen_data_one
-            assign data_entry = data_bank;
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            data_select_hi <= {{(ENTRIES-1){1'b0}}, 1'b1};
+        else if (pop)
+            data_select_hi <= select_popped;
+        else if (select_new)
+            data_select_hi <= select_start;
+    end
+
+    reg [127:0] data_gathered;
+    integer     entry_index;
+
+    always @(*) begin
+        data_gathered = 128'd0;
+        for (entry_index = 0; entry_index < ENTRIES; entry_index = entry_index + 1) begin
+            data_gathered[63:0]   = data_gathered[63:0] |
+                                    (entry_data[128*entry_index +: 64] & {64{data_select_lo[entry_index]}});
+            data_gathered[127:64] = data_gathered[127:64] |
+                                    (entry_data[128*entry_index+64 +: 64] & {64{data_select_hi[entry_index]}});
         end
-    endgenerate
+    end
 
     assign out_valid = head_ready;
-    assign out_data  = entry_data[128*data_entry +: 128];
+    assign out_data  = data_gathered;
     assign out_last  = hold_last[head_entry];
 
     // a granted bank always has an addressed beat, and no entry is read while
@@ -470,6 +508,11 @@ module read_port #(
             assert ((grant & ~next_valid) == 4'd0);
         if (rst_n)
             assert ((grant & fill_capture) == 4'd0);
+        // the data select is the head entry, one-hot, in both copies
+        if (rst_n)
+            assert (data_select_lo == ({{(ENTRIES-1){1'b0}}, 1'b1} << head_entry));
+        if (rst_n)
+            assert (data_select_hi == ({{(ENTRIES-1){1'b0}}, 1'b1} << head_entry));
     end
 
 endmodule

@@ -381,18 +381,29 @@ module stage_xbar (
                 reg [7:0] w0_row_copy;
                 reg [1:0] w0_mask_copy;
                 reg [7:0] lane_row_copy;
+                reg       macro_enable;
+                reg       macro_write;
                 wire      write = (select[0] & w0_pending) | (select[1] & lane_full);
                 wire [1:0] dword_mask = select[0] ? w0_mask_copy : 2'b11;
+                // the enable and write pins take registers of their own, set
+                // from the next values of select, w0_pending and lane_full,
+                // so that no gate lies between a register and those pins
+                wire      lane_full_next = lane_load | (lane_full & ~w1_write);
+                wire      write_next = (select_next[0] & w0_load) | (select_next[1] & lane_full_next);
 
                 (* keep *)
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
                         select     <= 4'd0;
                         w0_pending <= 1'b0;
+                        macro_enable <= 1'b0;
+                        macro_write  <= 1'b0;
                         lane_full  <= 1'b0;
                     end else begin
                         select     <= select_next;
                         w0_pending <= w0_load;
+                        macro_enable <= write_next | select_next[2] | select_next[3];
+                        macro_write  <= write_next;
                         if (lane_load)
                             lane_full <= 1'b1;
                         else if (w1_write)
@@ -419,8 +430,15 @@ module stage_xbar (
                         lane_row_copy <= {w1_slot, w1_beat[4:2]};
                 end
 
-                assign sram_enable[2*b+h] = write | select[2] | select[3];
-                assign sram_write[2*b+h]  = write;
+                assign sram_enable[2*b+h] = macro_enable;
+                assign sram_write[2*b+h]  = macro_write;
+
+                always @(posedge clk) begin
+                    if (rst_n)
+                        assert (macro_enable == (write | select[2] | select[3]));
+                    if (rst_n)
+                        assert (macro_write == write);
+                end
                 assign sram_addr[8*(2*b+h) +: 8] = select[0] ? w0_row_copy :
                                                    select[1] ? lane_row_copy :
                                                    select[2] ? r0_read_row[8*b +: 8] : r1_read_row[8*b +: 8];
