@@ -1135,8 +1135,7 @@ passed the same bench. Its cause was an out-of-range part-select in
        (``read_port``, ``data_select_lo`` and ``data_select_hi``, one for
        the low and one for the high halves of the entries), set from the
        head's next value, in place of the entry mux under the head bank copy
-       ``data_bank``; the two entries of a bank are gathered first, into a
-       kept net a bank (``gen_gather``)
+       ``data_bank``
      - sign-off's slack check on route 8's first detailed route (commit
        5f555a7): -1.089 ns from R0's ``data_bank[0]`` to
        ``u_port0_out.out_data[85]``, and 47 of the 66 failing endpoints in
@@ -1144,10 +1143,7 @@ passed the same bench. Its cause was an out-of-range part-select in
        muxes through two buffer trees across the core 5.0 ns after the
        clock. An assertion checks that each copy equals the head entry in
        every cycle. No cycle changes; each of the two ports has 16
-       flip-flops in place of two, 28 more in all. Grt 41, of the change
-       without the bank gather, overflowed at the ends of the channels of the
-       hi macros (59 in 33 gcells after repair); gathering a bank's entries
-       beside it halves the read ports' data nets that leave each channel
+       flip-flops in place of two, 28 more in all
    * - each stage macro's enable and write pins take registers of their own
        (``stage_xbar``, ``gen_macro``, ``macro_enable`` and
        ``macro_write``), set from the next values of its select, W0 pending

@@ -484,33 +484,17 @@ module read_port #(
             data_select_hi <= select_start;
     end
 
-    // the entries of a bank are gathered beside it first, so that one data
-    // word a bank, not one an entry, leaves the bank's channel. keep holds
-    // each bank's word as a net of its own through logic optimization.
-    wire [511:0] bank_gathered;
-    reg  [127:0] data_gathered;
-    integer      bank_index;
-
-    generate
-        for (b = 0; b < 4; b = b + 1) begin : gen_gather
-            (* keep *) wire [127:0] gathered;
-            if (DEPTH > 1) begin : gen_gather_two
-                assign gathered[63:0]   = (entry_data[128*b +: 64] & {64{data_select_lo[b]}}) |
-                                          (entry_data[128*(b+4) +: 64] & {64{data_select_lo[b+4]}});
-                assign gathered[127:64] = (entry_data[128*b+64 +: 64] & {64{data_select_hi[b]}}) |
-                                          (entry_data[128*(b+4)+64 +: 64] & {64{data_select_hi[b+4]}});
-            end else begin : gen_gather_one
-                assign gathered[63:0]   = entry_data[128*b +: 64] & {64{data_select_lo[b]}};
-                assign gathered[127:64] = entry_data[128*b+64 +: 64] & {64{data_select_hi[b]}};
-            end
-            assign bank_gathered[128*b +: 128] = gathered;
-        end
-    endgenerate
+    reg [127:0] data_gathered;
+    integer     entry_index;
 
     always @(*) begin
         data_gathered = 128'd0;
-        for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1)
-            data_gathered = data_gathered | bank_gathered[128*bank_index +: 128];
+        for (entry_index = 0; entry_index < ENTRIES; entry_index = entry_index + 1) begin
+            data_gathered[63:0]   = data_gathered[63:0] |
+                                    (entry_data[128*entry_index +: 64] & {64{data_select_lo[entry_index]}});
+            data_gathered[127:64] = data_gathered[127:64] |
+                                    (entry_data[128*entry_index+64 +: 64] & {64{data_select_hi[entry_index]}});
+        end
     end
 
     assign out_valid = head_ready;
