@@ -10,12 +10,15 @@ left to the chip. Every signal pin lies on the die edge. The block is placed
 with PCIe to the west against the PCIe controller, the flash back end to the
 east, the SD link layer to the south and the register ring to the north.
 
-The block is not signed off, and no layout has been made of its current RTL,
-which carries repairs of defects seen at the ports and timing changes
-(*Specification*, RTL freeze). Route 7, its repair eco 10, and route 8 are of
-earlier states of that RTL (route 8 of commit 5f555a7, before the last
-repairs and the counter changes), and every other layout figure below
-belongs to the RTL before the port-level repairs. Eco 10 misses setup at
+The block is not signed off, and its current RTL, which carries repairs of
+defects seen at the ports and timing changes (*Specification*, RTL freeze),
+has been placed and globally routed but not detail-routed: its global route
+(grt 41) ends with 59 units of overflow after repair, over the route stage's
+guard, and -1.373 ns of setup (``runs/final_rtl.rst``). Route 7, its repair
+eco 10, and route 8 are of earlier states of that RTL (route 8 of commit
+5f555a7, before the last repairs and the counter and timing changes), and
+every other layout figure below belongs to the RTL before the port-level
+repairs. Eco 10 misses setup at
 sign-off by 0.909 ns on the slot claim, and its layout checks fail antenna
 (one net), electrical and rtl with 18 checks passing. The last full sign-off
 run to reach a verdict was made on eco 7c, route 4 repaired twice on its
@@ -876,7 +879,8 @@ Every open sign-off item stands in ``signoff/pending`` with its figure, and
 the README lists the same under Open items. Those that bear on integration
 are:
 
-* The block is not signed off, and its current RTL has not been laid out.
+* The block is not signed off, and its current RTL has not been
+  detail-routed: its global route overflows after repair (``routing``).
   Route 8 is of commit 5f555a7 and route 7 with its repair eco 10 of
   commit d66af5a. Eco 10 misses setup at sign-off by 0.909 ns, and its
   layout checks fail antenna, electrical and rtl (``routing``). The full

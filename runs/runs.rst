@@ -1357,6 +1357,12 @@ Place 38 to place 41, grt 37 to grt 40 and route 8, the claim loop and sram
 gathers at placement and the first layout of the RTL with the
 short-completion pause, are recorded in ``claim_gather.rst``.
 
+Place 42 to place 45 and grt 41 and grt 42, the final RTL with the one-hot
+data selects of the read ports and the stage macros' enable and write
+registers, a kept gather of each bank's entries (taken back) and two moves of
+the stage banks' capture registers into their channels (not kept), are
+recorded in ``final_rtl.rst``, with place 42's picture in ``place42.png``.
+
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
 planned rows with channels A and C at 200 um and cells moved across rows,
