@@ -105,3 +105,16 @@ registers of banks 2 and 3 are placed over 100 um from their pins. Grt 41,
 of the final RTL with the committed flow, is the best global route of this
 RTL; with 59 units of overflow it is over the route stage's guard of 5, and
 it was not routed.
+
+Sign-off's ``size``, ``structure`` and ``rtl`` checks were run on the
+netlist after the floorplan of this RTL (place 42's synthesis, with
+``--only rtl,size,structure``): all three pass, ``rtl`` in 372 s, compared
+with scan_en and scan_mode at 0, and the netlist has 57,979 cells
+(``synth_cells``).
+
+Both revision patches apply to this RTL (commit 140ce19). ``make reva-bench``
+and ``make revb-bench`` pass (12 of 12 runs each), ``make reva-base-fails``
+and ``make revb-base-fails`` pass (the new case fails on the base RTL with
+its own message), and ``make reva-function`` and ``make revb-function``
+(``THREADS=4``) pass lock, design, bench, coverage and mutants, with
+survivors 1, 6, 16 and 96.

@@ -32,8 +32,8 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.258 ns at sign-off on eco 5's first route, not met; revision A's reserve adds 0.168 ns. With the claim loop drawn together at placement: +0.297 ns after placement on commit d66af5a (place 38), where the claim left the three worst paths of grt 37 (-0.963 ns), +0.064 ns after placement on commit 5f555a7 (place 40) and +0.102 ns on the final RTL (place 42); eco 10, without it, -0.909 ns at sign-off | eco 5, place 38, place 40, place 42, eco 10, `runs/revisions.rst`, `runs/claim_gather.rst`, `runs/final_rtl.rst` |
 | scan, ten chains | every chain shifts | all ten chains (15,130 flops, 3,670 shift cycles) shift unchanged through the final netlists of route 4, eco 5, eco 6, eco 7, eco 7c, its antenna stage and eco 9 (`scripts/scan_shift.py`) | route 4, eco 5, eco 6, eco 7, eco 7c, antenna stage, eco 9 |
 | sign-off | SIGNOFF PASS | current RTL: the function checks pass (design, bench, coverage, mutants; lock passes only from the project's own checkout), and it has no repaired routed layout. RTL before the port-level repairs: eco 7c's antenna stage: 23 checks passed (antenna, LVS, routing, electrical, equiv, power, bench, coverage among them) and slack failed (setup -0.164 ns) before the machine's memory ended the run; DRC, gatesim, IR drop, mutants, rtl and goals did not run. Eco 7c: SIGNOFF FAIL, 28 checks passed (DRC, LVS, routing, electrical, gatesim, IR drop and power among them), antenna (4 nets) and slack (setup -0.164 ns) failed; run without `--record`. Eco 6: SIGNOFF FAIL, 27 checks passed, antenna (3 nets) and slack (setup -0.217 ns) failed, figures in `runs/signoff.csv`. Eco 9: parasitics and slack pass (`--only`), full run not made | `runs/stream_continuity.rst`, antenna stage, eco 7c (`runs/eco.rst`), eco 6 (`runs/signoff_eco6.rst`), eco 5 (`runs/signoff_eco5.rst`), route 4 (`runs/route4.rst`) |
-| revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch applies to the current RTL with the project's patch command and its bench passes there (12 of 12 runs, commit 542a88c); its case fails on the base RTL and the sign-off command's function checks pass on its patched copy (lock, design, bench, coverage, mutants), both checked on the RTL of commit d66af5a; on eco 7c's antenna stage its layout adds 138 cells (three of them diodes), moves none of 86,189 and routes with 0 violations and 0 antenna nets; its full run passed lock, design, size, structure and frozen and was then ended by the machine's memory; not signed off | `runs/revisions.rst` |
-| revision B (PRP offset check) | as revision A | patch applies to the current RTL with the project's patch command and its bench passes there (12 of 12 runs, commit 542a88c); its case fails on the base RTL and the sign-off command's function checks pass on its patched copy (lock, design, bench, coverage, mutants), both checked on the RTL of commit d66af5a; on eco 7c's antenna stage its layout adds 240 cells, over the 200-cell goal (copied note-status cones of `cmd_exec`, 8 repair buffers, 14 diodes), removes 164, moves none and routes with 0 violations and 0 antenna nets; its full run (stopped after 14 checks to free memory) passes equiv, LVS and frozen and fails electrical (12 pins, the worst on its own cells), parasitics (6 nets with no or partial parasitics), crossings (one unlisted crossing) and slack (setup -2.484 ns into `prp_walker.list_offset_bad`, hold -0.123 ns); not signed off | `runs/revisions.rst` |
+| revision A (admin reserve) | SIGNOFF PASS on the base, at most 200 cells added and 2% moved | patch applies to the final RTL (commit 140ce19) with the project's patch command, its bench passes there (12 of 12 runs), its case fails on that base RTL with its own message, and the sign-off command's function checks pass on its patched copy (lock, design, bench, coverage, mutants, survivors 1, 6, 16 and 96); on eco 7c's antenna stage its layout adds 138 cells (three of them diodes), moves none of 86,189 and routes with 0 violations and 0 antenna nets; its full run passed lock, design, size, structure and frozen and was then ended by the machine's memory; not signed off | `runs/revisions.rst` |
+| revision B (PRP offset check) | as revision A | patch applies to the final RTL (commit 140ce19) with the project's patch command, its bench passes there (12 of 12 runs), its case fails on that base RTL with its own message, and the sign-off command's function checks pass on its patched copy (lock, design, bench, coverage, mutants, survivors 1, 6, 16 and 96); on eco 7c's antenna stage its layout adds 240 cells, over the 200-cell goal (copied note-status cones of `cmd_exec`, 8 repair buffers, 14 diodes), removes 164, moves none and routes with 0 violations and 0 antenna nets; its full run (stopped after 14 checks to free memory) passes equiv, LVS and frozen and fails electrical (12 pins, the worst on its own cells), parasitics (6 nets with no or partial parasitics), crossings (one unlisted crossing) and slack (setup -2.484 ns into `prp_walker.list_offset_bad`, hold -0.123 ns); not signed off | `runs/revisions.rst` |
 
 ## Open items
 
