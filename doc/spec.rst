@@ -326,7 +326,8 @@ completion data (NVMe) or SD write data (SD mode), W1 carries back-end read
 data, R0 feeds host writes on ``pcie_tx`` (NVMe) or SD read data (SD mode),
 and R1 feeds back-end write data. Every bank is granted for the next cycle by
 need, in this order: W0 when its beat is for the bank, R1 when its next beat
-in the bank leaves within four cycles, R0, R1, and last W1. A read port can
+in the bank leaves within four cycles and the entry that the read fills is
+free or empties in this cycle, R0, R1, and last W1. A read port can
 be granted several banks in one cycle, so a bank lost to W0 is made up later
 and does not delay the beats behind it.
 
@@ -370,7 +371,17 @@ at most one cycle, so at least two cycles without W0 on that bank follow the
 run, and W0 writes one bank in at most four of any seven cycles. R1 thus
 gets the bank in the last of its four cycles at the latest. R1 takes a bank
 ahead of R0 for at most two of R0's seven cycles, which leaves R0 at least
-one. R0's beats also wait in the payload queue of ``host_dma``, which holds
+one.
+
+While ``be_wr_ready`` is low the head of R1 stays, and R1 keeps asking for
+its bank so that the next beat of that bank can enter in the cycle the head
+leaves. That read fills the head's own entry, so it goes behind R0, and a
+stalled R1 never takes a bank from R0, for any length of the stall. In the
+cycle the head leaves its entry is free, and from then on R1's requests are
+those of a stream that never stopped. This holds at a slot boundary too,
+where the stalled head is the last beat of a transfer that ended in bank 0 or
+bank 1 and beat 0 or beat 1 of the next transfer already fills the second
+entry of that bank. R0's beats also wait in the payload queue of ``host_dma``, which holds
 seven beats before an MWr starts. Completions of more than 20 bytes never
 pause ``pcie_rx``, so a stream of such completions is not slowed. A request
 whose first or last completion carries 20 bytes or less loses up to three
@@ -1153,6 +1164,20 @@ passed the same bench. Its cause was an out-of-range part-select in
        the bank rows three times (-1.032 ns at grt 39). An assertion checks
        that each register equals the enable and write that the select copies
        give. No cycle changes, and 16 flip-flops are added
+   * - ``read_port`` (R1) asks to go first for a bank only when the entry
+       that the read fills is free or empties in this cycle (``urgent``
+       also requires ``~fill_kept``), so a head held by ``be_wr_ready`` low
+       no longer puts R1 ahead of R0 on its bank
+     - with MPS 512, MWrs of 128 dwords on ``pcie_tx`` and the back end
+       holding ``be_wr_ready`` low at the last beat of a slot transfer, R1
+       asked for the held head's bank as urgent in every cycle and was
+       granted it without capturing, so R0 got no bank for its next beat and
+       ``pcie_tx_valid`` fell after 68 of 131 dwords with ``pcie_tx_ready``
+       high. An assertion checks that a bank granted on an urgent request
+       is read into a free entry, and ``make xbar-unit`` runs with
+       ``r1_ready`` low one cycle in four, where the assertion fails on the
+       RTL before the change. A stream that does not stall keeps its cycles
+       (``bench_page_cycles`` 275), and no flip-flops are added
 
 The figures after placement in rows three to eight come from one placement
 of this RTL with the flow of place 15 at sign-off's layer RC, run with one

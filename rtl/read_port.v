@@ -236,7 +236,10 @@ module read_port #(
             // that it has four cycles left, asks to go first. That is the case
             // when the bank holds no beat, or when its held beats are all
             // among the first three places, as where a unit starts on the
-            // bank that the last one ended on.
+            // bank that the last one ended on. A read into an entry whose beat
+            // stays this cycle can capture only if that beat leaves in the
+            // next one, so it never goes first. A port held by out_ready would
+            // otherwise take the bank from R0 in every cycle of the stall.
             for (b = 0; b < 4; b = b + 1) begin : gen_urgent
                 wire [1:0] near = {1'b0, head_bank == b} + {1'b0, second_valid & (second_bank == b)} +
                                   {1'b0, (order_count >= 3) & (third_bank == b)};
@@ -248,7 +251,23 @@ module read_port #(
                     assign held = {1'b0, bank_read[b]};
                 end
 
-                assign urgent[b] = want[b] & (near >= held);
+                assign urgent[b] = want[b] & (near >= held) & ~fill_kept[b];
+            end
+
+            // a bank granted on an urgent request is read into a free entry.
+            // The flags feed only the assertion.
+            reg  [3:0] urgent_asked;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    urgent_asked <= 4'd0;
+                else
+                    urgent_asked <= urgent;
+            end
+
+            always @(posedge clk) begin
+                if (rst_n)
+                    assert ((grant & urgent_asked & fill_kept) == 4'd0);
             end
         end else begin : gen_queued
             // the request is formed from registers only. An early read goes to

@@ -21,20 +21,23 @@ if ! nice verilator --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style -
     exit 1
 fi
 
-# W0 modes 0 and 5, R1 units of random length and of one beat between full slots
+# W0 modes 0 and 5, R1 units of random length and of one beat between full
+# slots, r1_ready high or low one cycle in four
 failed=0
 for wmode in 0 5; do
     for partial in 1 3; do
+        for drop in 0 1; do
         for seed in 1 2 3; do
-            log=$build/w${wmode}_p${partial}_s${seed}.log
-            "$build/Vxbar_tb" +wmode=$wmode +r1partial=$partial +seed=$seed +cycles=50000 > "$log" 2>&1
+            log=$build/w${wmode}_p${partial}_d${drop}_s${seed}.log
+            "$build/Vxbar_tb" +wmode=$wmode +r1partial=$partial +r1drop=$drop +seed=$seed +cycles=50000 > "$log" 2>&1
             if grep -q "^XBAR PASS" "$log" && ! grep -q -e "XBAR FAIL" -e "Assertion failed" "$log"; then
                 result=pass
             else
                 result=FAIL
                 failed=1
             fi
-            echo "wmode $wmode r1partial $partial seed $seed: $result $(grep -m1 '^DONE' "$log" | cut -d' ' -f2-)"
+            echo "wmode $wmode r1partial $partial r1drop $drop seed $seed: $result $(grep -m1 '^DONE' "$log" | cut -d' ' -f2-)"
+        done
         done
     done
 done

@@ -68,7 +68,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks (
 | `make scan-shift`, `scan-shift-fault` | shifts patterns through every scan chain of a netlist (`SCAN_NETLIST=`), and its planted faults |
 | `make power-sources` | writes the IR-drop feed points of `signoff/power_sources.toml` from the placed grid |
 | `make fourstate` | four-state reset check in Icarus |
-| `make xbar-unit` | `stage_xbar` alone under W0 streams at the limit of the `pcie_rx` pause, twelve runs in which R1 must keep valid inside every unit (`tests/xbar/run.sh`, which also takes another RTL folder) |
+| `make xbar-unit` | `stage_xbar` alone under W0 streams at the limit of the `pcie_rx` pause, 24 runs (half of them with `r1_ready` low one cycle in four) in which R1 must keep valid inside every unit (`tests/xbar/run.sh`, which also takes another RTL folder) |
 | `make reset-skew` | the mode strap and the ring request fields against resets that reach their flops at different times, in Icarus |
 | `make reva-bench`, `revb-bench` | applies a revision's patch to a copy in `build/REV/src` and runs its testbench there |
 | `make reva-base-fails`, `revb-base-fails` | the revision's new case on the base RTL, which must fail with its own message |
