@@ -146,7 +146,7 @@ foreach {row orient} $planned {
         set gap [expr {$lo_y0 - $previous_top}]
         set wanted 15.0
         if {$previous_orient eq "MX"} {
-            set wanted [lindex {200.0 170.0 230.0} $channel_index]
+            set wanted [lindex {200.0 200.0 230.0} $channel_index]
             incr channel_index
         }
         if {![near $gap $wanted 5.0]} {

@@ -613,13 +613,12 @@ pins.
      - pins down
      - C
 
-Each pair of rows faces a horizontal channel, 200 um high for channel A,
-170 um for channel B and 230 um for channel C, and the backs of neighbouring
-pairs are 15 um apart. The array is 6 x 118.78 + 200 + 170 + 230 + 2 x 15 =
-1,343 um tall,
-which leaves 404 um of the core height for a south band (``sd_front`` and
-the clock trunk) and a north band (ring node, register file and the CQ
-staging macro).
+Each pair of rows faces a horizontal channel, 200 um high for channels A and
+B and 230 um for channel C, and the backs of neighbouring pairs are 15 um
+apart. The array is 6 x 118.78 + 200 + 200 + 230 + 2 x 15 = 1,373 um tall,
+which leaves 374 um of the core height: 202 um for the north band (ring
+node, register file and the CQ staging macro) and 172 um for the south band
+(``sd_front`` and the clock trunk).
 
 Channel height
 ~~~~~~~~~~~~~~
@@ -645,12 +644,23 @@ halves of both overflowed horizontally across their whole height, each gcell
 row one to three tracks short of its 25 (grt 13). At 200 um the global route
 of the same design overflowed in 9 gcells, against 445 at 170 um (grt 17 and
 grt 14, ``runs/channels.rst``). Channel B, with the same load at 170 um, had
-almost no overflow and keeps that height. What overflow remained lay in the
+almost no overflow then. What overflow remained lay in the
 first gcell column of channel C's east half, where the nets that cross the
 gap within the channel meet those that turn into it from the east half
 (11 units at 200 um in grt 20, 1 at 215 um in grt 25). At 230 um, with the
 height taken from the backs of the pairs, the global route has no overflow
 (grt 26).
+
+Once each read port held two entries a bank, the global route overflowed at
+the west and east ends of the hi column's channels A and B, where every net
+between the channel and the gap or the east strip turns (grt 41: 59 units in
+33 gcells after repair, 1 to 4 tracks each, on Metal3 and Metal5). Channel B
+is therefore 200 um, with the 30 um taken from the south band, and global
+placement allows the cells in the 40 um at either end of the hi column's
+channels A and B a quarter of the density (partial blockages of 25%), so
+that their pins leave those tracks to the wires. The global route then has 9
+units of overflow in its first route and none after repair (grt 43,
+``runs/final_rtl.rst``).
 
 Regions and pins
 ~~~~~~~~~~~~~~~~

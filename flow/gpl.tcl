@@ -26,8 +26,27 @@ foreach lower_inst $macros {
             continue
         }
         set density [expr {[string match u_stage_xbar.* [$lower_inst getName]] ? 80 : 60}]
-        set region [list [expr {[$lower xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu)}] \
-            [expr {[$upper xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu)}]]
+        set x0 [expr {[$lower xMin] / double($dbu)}]
+        set x1 [expr {[$upper xMax] / double($dbu)}]
+        set y0 [expr {[$lower yMax] / double($dbu)}]
+        set y1 [expr {[$upper yMin] / double($dbu)}]
+
+        # mouths of the hi column's bank channels
+        # every net between such a channel and the gap or the east strip
+        # turns at its ends, and grt 41 overflowed horizontally only in the
+        # first gcell column at either end (59 units in 33 gcells, 1 to 4
+        # tracks each). Cells there keep a quarter of the density, so that
+        # their pins leave those tracks to the wires.
+        if {$density == 80 && [string match *_hi.u_macro [$lower_inst getName]]} {
+            set mouth 40.0
+            foreach region [list [list $x0 $y0 [expr {$x0 + $mouth}] $y1] [list [expr {$x1 - $mouth}] $y0 $x1 $y1]] {
+                create_blockage -region $region -max_density 25
+                puts "gpl: channel mouth $region, partial blockage of 25%"
+            }
+            set x0 [expr {$x0 + $mouth}]
+            set x1 [expr {$x1 - $mouth}]
+        }
+        set region [list $x0 $y0 $x1 $y1]
         create_blockage -region $region -max_density $density
         puts "gpl: channel $region, partial blockage of $density%"
     }

@@ -56,16 +56,20 @@ set height [expr {[[$bank getMaster] getHeight] / double($dbu)}]
 # about 360 in the middle of the gap. At 215 um one unit was left there
 # (grt 25). The backs of neighbouring pairs hold no pin and no cell, and
 # give up 15 um each to it (15 um still clears both halos of 10 um with the
-# blockage between them), which keeps the array's height and the north
-# band's.
+# blockage between them).
+# Channel B is 200 um. Once each read port held two entries a bank, the
+# west and east ends of its hi half overflowed horizontally at 170 um (grt
+# 41: 34 of 59 units). The 30 um come from the south band, and the north
+# band keeps the 202 um that the CQ staging macro needs beside it.
 set east_strip 240.0
 set column_gap 320.0
-set channels {200.0 170.0 230.0}
+set channels {200.0 200.0 230.0}
 set back_gap 15.0
+set north_band 201.84
 set hi_x [snap [expr {$core_x1 - $east_strip - $width}] 0 $site_width]
 set lo_x [snap [expr {$hi_x - $column_gap - $width}] 0 $site_width]
 set stack [expr {6 * $height + [tcl::mathop::+ {*}$channels] + 2 * $back_gap}]
-set y [expr {$core_y0 + ($core_y1 - $core_y0 - $stack) / 2}]
+set y [expr {$core_y1 - $north_band - $stack}]
 
 # the pins are on the bottom edge, so MX faces them north and R0 south
 set rows {

@@ -118,3 +118,57 @@ and ``make revb-base-fails`` pass (the new case fails on the base RTL with
 its own message), and ``make reva-function`` and ``make revb-function``
 (``THREADS=4``) pass lock, design, bench, coverage and mutants, with
 survivors 1, 6, 16 and 96.
+
+Channel B at 200 um and the channel mouths
+------------------------------------------
+
+Place 46 and place 47 lay out commit 3515b63's RTL (the R1 urgent rule; its
+netlist was synthesized without the assertion flags, which feed only
+assertions) with six threads each. Both take channel B to 200 um, with the
+30 um from the south band, and give the 40 um at either end of the hi
+column's channels A and B a partial blockage of 25% during global placement,
+since every overflowed gcell of grt 41 lay in the first gcell column at
+either end (east end of A 25 units, west end of B 23, east end of B 11).
+Place 47 also puts every capture register of the stage banks in front of its
+pin after global placement, holds them there and runs global placement again
+from that placement, so that the other cells and the entries' clock gates
+move around them (place 44 had only legalized them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 12 14 20
+
+   * - run
+     - RTL and flow
+     - after placement (WNS)
+     - slot claim after placement
+     - after the tree (setup, hold)
+     - global route: overflow first and after repair; setup, hold after
+       repair
+   * - place 46, grt 43
+     - commit 3515b63's RTL, channel B 200 um, mouth blockages
+     - -0.045 ns (TNS -0.076)
+     - +0.154 ns
+     - -0.468, -0.037 ns
+     - 9 in 9 gcells, 0; -0.927 ns (TNS -16.0), -0.068 ns (TNS -2.4)
+   * - place 47, grt 44
+     - place 46's flow and the 2,048 captures held in front of their pins
+       through a second global placement
+     - -0.571 ns
+     - +0.079 ns
+     - -0.613, +0.008 ns
+     - 2,539 in 2,221 gcells; stopped by the stage before repair
+
+Grt 43 is the first global route of the final RTL without overflow. Its two
+worst paths end on weak gates that drive long nets: ``cmd_exec.event_state[0]``
+to ``prp_walker.work_position[11]`` (-0.927 ns), whose last gate, an
+``xor2_1``, drives 0.155 pF at a slew of 1.99 ns, and
+``event_state[1]`` to ``cmd_exec.issue_chunk[7]`` (-0.476 ns) through a
+``nor2_2`` at 0.149 pF and 0.98 ns. The bank read paths of grt 41
+(``bank2_hi`` to R1 entries, -1.245 ns) and ``aw_dest`` to the enable of
+``prp_cache_hi`` (-1.373 ns) are not among its three worst. Grt 43 went on to
+detailed routing as route 9.
+
+Place 47's captures, held against the macro edges, took the tracks in front
+of the pins, and its first global route overflowed in 2,221 gcells, so the
+move is not kept. Place 46's flow is the committed one.

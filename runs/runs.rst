@@ -1352,6 +1352,39 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 3,278,879
      - 67%
+   * - grt 41
+     - place 42 (commit ee9a9d0, the RTL of 140ce19), eight threads
+     - global route after repair; route stage refused (overflow)
+     - -1.373 (``cpl_align.aw_dest[0]`` to the enable of ``prp_cache_hi``)
+     - -106.9
+     - -0.087
+     - 131 in 90 gcells in the first route, 59 in 33 after repair
+     - not run
+     - not recorded
+     - 49.1% at floorplan
+   * - grt 43
+     - place 46 (commit 3515b63's RTL, channel B 200 um and the mouth
+       blockages), six threads
+     - global route after repair
+     - -0.927 (``cmd_exec.event_state[0]`` to
+       ``prp_walker.work_position[11]``)
+     - -16.0
+     - -0.068
+     - 9 in 9 gcells in the first route, 0 after repair
+     - not run
+     - 3,300,702
+     - 68%
+   * - grt 44
+     - place 47 (place 46's flow and the stage captures held at their pins
+       through a second global placement), six threads
+     - first global route; stopped by the stage (overflow)
+     - -0.571 after placement
+     - not reached
+     - +0.008 after the tree
+     - 2,539 in 2,221 gcells in the first route
+     - not run
+     - 2,987,546 placed
+     - 61% placed
 
 Place 38 to place 41, grt 37 to grt 40 and route 8, the claim loop and sram
 gathers at placement and the first layout of the RTL with the
@@ -1361,7 +1394,9 @@ Place 42 to place 45 and grt 41 and grt 42, the final RTL with the one-hot
 data selects of the read ports and the stage macros' enable and write
 registers, a kept gather of each bank's entries (taken back) and two moves of
 the stage banks' capture registers into their channels (not kept), are
-recorded in ``final_rtl.rst``, with place 42's picture in ``place42.png``.
+recorded in ``final_rtl.rst``, with place 42's picture in ``place42.png``,
+and so are place 46 and place 47 and grt 43 and grt 44, which take channel B
+to 200 um and keep cells out of the channels' mouths.
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
