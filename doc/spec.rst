@@ -1183,10 +1183,10 @@ passed the same bench. Its cause was an out-of-range part-select in
        asked for the held head's bank as urgent in every cycle and was
        granted it without capturing, so R0 got no bank for its next beat and
        ``pcie_tx_valid`` fell after 68 of 131 dwords with ``pcie_tx_ready``
-       high. An assertion checks that a bank granted on an urgent request
-       is read into a free entry, and ``make xbar-unit`` runs with
-       ``r1_ready`` low one cycle in four, where the assertion fails on the
-       RTL before the change. A stream that does not stall keeps its cycles
+       high. ``make xbar-unit`` checks that a bank granted to R1 on an
+       urgent request is read into a free entry, in runs with ``r1_ready``
+       low one cycle in four, and that check fails on the RTL before the
+       change. A stream that does not stall keeps its cycles
        (``bench_page_cycles`` 275), and no flip-flops are added
 
 The figures after placement in rows three to eight come from one placement

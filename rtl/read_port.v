@@ -253,22 +253,6 @@ module read_port #(
 
                 assign urgent[b] = want[b] & (near >= held) & ~fill_kept[b];
             end
-
-            // a bank granted on an urgent request is read into a free entry.
-            // The flags feed only the assertion.
-            reg  [3:0] urgent_asked;
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    urgent_asked <= 4'd0;
-                else
-                    urgent_asked <= urgent;
-            end
-
-            always @(posedge clk) begin
-                if (rst_n)
-                    assert ((grant & urgent_asked & fill_kept) == 4'd0);
-            end
         end else begin : gen_queued
             // the request is formed from registers only. An early read goes to
             // the head or to the beat behind a head that can leave now, and a

@@ -53,6 +53,19 @@ module xbar_tb;
   int r1_unit_beats;
   int r1_unit_count[$];
 
+  // R1 goes ahead of R0 only with a read that captures, so a bank granted
+  // on an urgent request of R1 is read into a free entry
+  reg [3:0] r1_urgent_asked = 0;
+  int r1_urgent_lost = 0;
+  always @(posedge clk) begin
+    if (rst_n && (dut.u_read_r1.grant & r1_urgent_asked & dut.u_read_r1.fill_kept) != 0) begin
+      r1_urgent_lost++;
+      if (r1_urgent_lost == 1)
+        $display("XBAR FAIL a bank granted to R1 on an urgent request captured nothing at cycle %0d", cycle);
+    end
+    r1_urgent_asked <= rst_n ? dut.u_read_r1.urgent : 4'd0;
+  end
+
   function automatic bit allowed(int b);
     // at most three in a row, at most four in any seven
     int ones;
