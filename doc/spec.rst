@@ -378,7 +378,8 @@ its bank so that the next beat of that bank can enter in the cycle the head
 leaves. That read fills the head's own entry, so it goes behind R0, and a
 stalled R1 never takes a bank from R0, for any length of the stall. In the
 cycle the head leaves its entry is free, and from then on R1's requests are
-those of a stream that never stopped. This holds at a slot boundary too,
+those of a stream that never stopped. The same holds while the first beat of
+a transfer waits for the four beats behind it. This holds at a slot boundary too,
 where the stalled head is the last beat of a transfer that ended in bank 0 or
 bank 1 and beat 0 or beat 1 of the next transfer already fills the second
 entry of that bank. R0's beats also wait in the payload queue of ``host_dma``, which holds
