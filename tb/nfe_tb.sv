@@ -2262,7 +2262,7 @@ module nfe_tb;
   // +mixed_host=paired uses queues of 256 entries, rings an SQ once per two
   // entries and a CQ once per eight, acknowledges an interrupt 2 cycles after
   // its request, and sends a waiting completion ahead of doorbells nine times
-  // in ten.
+  // in ten. +mixed_host=single does the same but rings an SQ for every entry.
   task automatic run_mixed_spec();
     string layout;
     string traffic;
@@ -2277,7 +2277,8 @@ module nfe_tb;
     void'($value$plusargs("mixed_traffic=%s", traffic));
     void'($value$plusargs("mixed_host=%s", host));
     if (!(layout == "" || layout == "own" || layout == "both") ||
-        !(traffic == "mixed" || traffic == "reads" || traffic == "writes") || !(host == "bench" || host == "paired"))
+        !(traffic == "mixed" || traffic == "reads" || traffic == "writes") ||
+        !(host == "bench" || host == "paired" || host == "single"))
       fail($sformatf("mixed_queues=%s mixed_traffic=%s mixed_host=%s", layout, traffic, host));
     host_latency_min = 133;
     host_latency_max = 133;
@@ -2292,9 +2293,9 @@ module nfe_tb;
     pcie_cfg_max_payload = 1;
     pcie_cfg_max_read_request = 2;
     queue_size = 64;
-    if (host == "paired") begin
+    if (host == "paired" || host == "single") begin
       irq_ack_delay = 1;
-      sq_doorbell_batch = 2;
+      sq_doorbell_batch = host == "paired" ? 2 : 1;
       cq_doorbell_batch = 8;
       pair_doorbells = 1;
       completion_lead_tenths = 9;
