@@ -2,7 +2,7 @@
 set -u
 
 usage() {
-    echo "usage: $0 [-m bench|paired|single] [-q 'own both'] [-t num_tags] [-b bench_dir] [-j jobs] seed..." >&2
+    echo "usage: $0 [-m bench|paired|single|paced|shallow] [-q 'own both'] [-t num_tags] [-b bench_dir] [-j jobs] seed..." >&2
     exit 2
 }
 

@@ -133,6 +133,7 @@ module nfe_tb;
   int cq_doorbell_rate = 2;
   int cq_doorbell_batch = 1;
   int sq_doorbell_batch = 1;
+  int host_queue_depth = 0;
   int completion_lead_tenths = 0;
   int errors_expected = 0;
   int timeouts_expected = 0;
@@ -2212,6 +2213,8 @@ module nfe_tb;
     int first;
     int last;
     int placed[5];
+    int held[$];
+    int kept[$];
     rx_page_cycle.delete();
     rx_data_bytes = 0;
     tx_page_cycle.delete();
@@ -2231,8 +2234,24 @@ module nfe_tb;
         q = 1 + (i / 2) % 2;
       else
         q = write ? 2 : 1;
-      placed[q]++;
-      submit(make_io(q, write ? OP_WRITE : OP_READ, 7, 0, 0), placed[q] % sq_doorbell_batch == 0);
+      if (host_queue_depth > 0) begin
+        held.push_back(2 * q + write);
+      end else begin
+        placed[q]++;
+        submit(make_io(q, write ? OP_WRITE : OP_READ, 7, 0, 0), placed[q] % sq_doorbell_batch == 0);
+      end
+    end
+
+    // paced host
+    while (held.size() > 0) begin
+      kept.delete();
+      foreach (held[n])
+        if (model.queue[held[n] / 2].outstanding < host_queue_depth)
+          submit(make_io(held[n] / 2, held[n] % 2 ? OP_WRITE : OP_READ, 7, 0, 0));
+        else
+          kept.push_back(held[n]);
+      held = kept;
+      @(posedge clk_core);
     end
     ring_all();
     wait_idle(100000);
@@ -2263,6 +2282,9 @@ module nfe_tb;
   // entries and a CQ once per eight, acknowledges an interrupt 2 cycles after
   // its request, and sends a waiting completion ahead of doorbells nine times
   // in ten. +mixed_host=single does the same but rings an SQ for every entry.
+  // +mixed_host=paced is single with at most 16 commands outstanding on each
+  // queue, placing the next one when a completion entry of that queue arrives.
+  // +mixed_host=shallow is paced with at most 8.
   task automatic run_mixed_spec();
     string layout;
     string traffic;
@@ -2278,7 +2300,8 @@ module nfe_tb;
     void'($value$plusargs("mixed_host=%s", host));
     if (!(layout == "" || layout == "own" || layout == "both") ||
         !(traffic == "mixed" || traffic == "reads" || traffic == "writes") ||
-        !(host == "bench" || host == "paired" || host == "single"))
+        !(host == "bench" || host == "paired" || host == "single" || host == "paced" ||
+          host == "shallow"))
       fail($sformatf("mixed_queues=%s mixed_traffic=%s mixed_host=%s", layout, traffic, host));
     host_latency_min = 133;
     host_latency_max = 133;
@@ -2293,9 +2316,10 @@ module nfe_tb;
     pcie_cfg_max_payload = 1;
     pcie_cfg_max_read_request = 2;
     queue_size = 64;
-    if (host == "paired" || host == "single") begin
+    if (host != "bench") begin
       irq_ack_delay = 1;
       sq_doorbell_batch = host == "paired" ? 2 : 1;
+      host_queue_depth = host == "paced" ? 16 : host == "shallow" ? 8 : 0;
       cq_doorbell_batch = 8;
       pair_doorbells = 1;
       completion_lead_tenths = 9;
@@ -4610,6 +4634,7 @@ module nfe_tb;
     cq_doorbell_rate = 2;
     cq_doorbell_batch = 1;
     sq_doorbell_batch = 1;
+    host_queue_depth = 0;
     completion_lead_tenths = 0;
     errors_expected = 0;
     timeouts_expected = 0;
