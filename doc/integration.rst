@@ -895,11 +895,11 @@ are:
   (``clock_skew``). A top that balances its own clock against the block
   should take the figures of the block that is finally delivered, not
   these.
-* Reads and writes mixed one to one take up to 322 cycles for a read
-  page and a write page at 256-byte completions after 133 cycles with each
-  kind on its own queue, and up to 307 with both kinds on both queues,
-  over the 285 that the link sets (``mixed_page_rate``). The own-queue figure
-  depends on how the host groups its commands and doorbells.
+* Reads and writes mixed one to one take about 300 to 340 cycles for a
+  read page and a write page at 256-byte completions after 133 cycles with
+  each kind on its own queue, depending on how the host groups its commands
+  and doorbells, and 304 to 311 with both kinds on both queues, over the 285
+  that the link sets (``mixed_page_rate``).
 * The slot claim keeps +0.258 ns at sign-off on eco 5's first route against
   the 2.0 ns planned for revision A (``slot_claim_slack``).
 * ``make signoff`` has not run end to end from a clean checkout

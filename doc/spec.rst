@@ -485,18 +485,18 @@ completions, the fetch completions and the doorbells.
 The requirement's rate of one beat a cycle each way is not met in mixed
 traffic. Under the conditions above, with 63 credits and a back end that
 answers at once, 128 alternating 4 KB Reads and Writes on two I/O queues take
-up to 322 cycles for a read page and a write page when each kind has its own
-queue, and up to 307 when both kinds are on both queues. The own-queue figure
-depends on how the host groups commands and doorbells. Over seeds 1 to 6 it
-is 308 to 316 cycles with a host that rings the SQ tail doorbell after each
-command and the CQ head doorbell after each entry, and 308 to 322 with a
-host that rings them after every second command and every eighth entry on
-queues of 256 entries. With both kinds on both queues either host gives 305
-to 307. Each kind alone takes 274 (Read) and 277 (Write) cycles a page under
-the same conditions. These figures are measured between the ends of pages 16
-and 112 of either kind (part ``mixed_spec`` of run ``workload``, repeated by
+about 300 to 340 cycles for a read page and a write page when each kind has
+its own queue, depending on how the host groups its commands and doorbells,
+and 304 to 311 when both kinds are on both queues. Five host models were
+measured over seeds 1 to 10: SQ tail doorbells after each command or each
+second command, CQ head doorbells after each entry or each eighth, and all
+128 commands placed at once or at most 16 or 8 outstanding a queue. They give
+303 to 327 cycles with each kind on its own queue. Each kind alone takes 274
+(Read) and 277 (Write) cycles a page under the same conditions. These
+figures are measured between the ends of pages 16 and 112 of either kind
+(part ``mixed_spec`` of run ``workload``, repeated by
 ``scripts/mixed_rate.sh``). With the workload's own back end, which answers
-after 8 to 16 cycles, the mixed figure is 309.
+after 8 to 16 cycles, the mixed figure is 304 to 336 over the same seeds.
 
 Two effects set the mixed rate, and neither is the link. Both were counted on
 the RTL before the crossbar granted banks by need, which gave 353 and 297

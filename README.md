@@ -26,7 +26,7 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout
 | detailed route | no violation, no antenna | RTL of commit 5f555a7: route 8 0 router violations in its first detailed route, 344 antenna nets before the antenna rounds, whose reroute had not converged (225 violations) when it was stopped; no final database. RTL of commit d66af5a: route 7, 0 router violations and 5 antenna nets after the stage's rounds; its repair eco 10 has 1 antenna net at sign-off. Route 5 (main's flow, RTL before the repairs): 0 router violations, 3 antenna nets after the stage's rounds, sign-off not run. Route 4, eco 5, eco 6, eco 7, eco 7c, its antenna stage and eco 8: no router violation; sign-off's routing check passes on all of them and DRC on route 4, eco 5, eco 6 and eco 7c; antenna at sign-off: met on eco 7c's antenna stage and on eco 8 (the stage lifts the wires over the limit to Metal5), 4 nets on eco 7c, 5 on eco 7, 3 on eco 6, 4 on eco 5 and 5 on route 4 | route 8, route 7, eco 10, antenna stage, eco 8, eco 7c, eco 7, eco 6, eco 5, route 4 |
 | static IR drop <= 3% per rail | | 0.152% (1.83 mV) at sign-off on route 4 and on eco 5, from the feed points of `signoff/power_sources.toml` | route 4, eco 5 |
 | about 52,000 cells (corrected estimate), NUM_TAGS 16 to 48 | at most 62,000 | current RTL: 57,992 instances in the netlist after the floorplan at NUM_TAGS 16 (57,560 before the counter and timing changes, 54,275 before the crossbar change, 52,864 before the port-level repairs; 52,709 recorded at the freeze) | place 42, place 36 |
-| 4 KB page in at most 280 cycles, one beat a cycle each way | `bench_page_cycles` <= 280 | 275 each direction on the current RTL; mixed one to one at the specification's throughput conditions up to 322 cycles for a read page and a write page with each kind on its own queue and up to 307 with both kinds on both queues over seeds 1 to 6 and two host models (353 and 297 before the crossbar's grants by need), 309 in the workload's own mixed figure, over the 285 that the link sets, a miss (`mixed_page_rate`) | workload run, `scripts/mixed_rate.sh`, commit 542a88c |
+| 4 KB page in at most 280 cycles, one beat a cycle each way | `bench_page_cycles` <= 280 | 275 each direction on the current RTL; mixed one to one at the specification's throughput conditions about 300 to 340 cycles for a read page and a write page with each kind on its own queue, depending on how the host groups its commands and doorbells (303 to 327 over five host models and seeds 1 to 10), and 304 to 311 with both kinds on both queues (353 and 297 before the crossbar's grants by need), 304 to 336 in the workload's own mixed figure over the same seeds, over the 285 that the link sets, a miss (`mixed_page_rate`) | workload run, `scripts/mixed_rate.sh`, commits be53ae4 and 3520c69 (RTL of commit 3515b63) |
 | bench, coverage and mutants | every run passes, 90% of lines and branches | current RTL: every run passes, coverage and mutants pass (survivors 1, 6 and 16, and 96 in control logic) | sign-off function checks on commit ee9a9d0 (the RTL of 140ce19), and in CI |
 | completion beat in its bank within 6 cycles | | RTL assertion, silent in every bench run | bench |
 | slot claim keeps 2.0 ns for the admin reserve | +2.0 ns slack | +0.258 ns at sign-off on eco 5's first route, not met; revision A's reserve adds 0.168 ns. With the claim loop drawn together at placement: +0.297 ns after placement on commit d66af5a (place 38), where the claim left the three worst paths of grt 37 (-0.963 ns), +0.064 ns after placement on commit 5f555a7 (place 40) and +0.102 ns on the final RTL (place 42); eco 10, without it, -0.909 ns at sign-off | eco 5, place 38, place 40, place 42, eco 10, `runs/revisions.rst`, `runs/claim_gather.rst`, `runs/final_rtl.rst` |
@@ -39,7 +39,7 @@ The picture shows eco 7c's antenna stage (`7_antenna`, `runs/eco.rst`), a layout
 
 - The current RTL is to be laid out and signed off for `nfe`, `nfe_reva` and `nfe_revb`. Place 42 meets the bound after placement (-0.005 ns). Grt 41 ends with 59 units of overflow in 33 gcells after repair, over the route stage's guard of 5, at the west and east ends of the hi macro column's channels A and B, and -1.373 ns of setup; it was not detail-routed. Global placement puts the read ports' capture registers of banks 2 and 3 more than 100 um from their pins (their outputs then run to channel A), and moving them into channel B, or every bank's captures into its channel, overfilled the channels once the clock trees and repair buffers came in (place 44 and place 45, `runs/final_rtl.rst`), so the next step is in the floorplan's channels or in where global placement puts the crossbar's registers, not in repair. `flow/eco.tcl` was last run on route 7 (eco 10), and `flow/antenna.tcl` and `eco/revision.tcl` on eco 7c, whose base is route 4 of the RTL before the repairs (`make_signoff`, `routing`).
 - The current RTL fills 49.1% of the core at the floorplan, over the 46% +- 2 at which the outline was fixed at the RTL freeze. The die area is a locked goal, `NUM_TAGS` is at its least, and the read-ahead entries and skid register that the continuity rules need added about 3,300 instances, so the floorplan check passes this item as open while the outline stays the frozen one (`floorplan_utilization`).
-- Reads and writes mixed one to one take up to 322 cycles for a read page and a write page under the conditions of the specification's throughput section with each kind on its own queue, and up to 307 with both kinds on both queues, over the 285 that the link sets (`mixed_page_rate`, seeds 1 to 6 and two host models, `scripts/mixed_rate.sh`). The own-queue figure depends on how the host groups commands and doorbells (308 to 316 with the bench's host, 308 to 322 with one that rings per two commands and per eight entries). On the RTL before the crossbar's grants by need (353 and 297) the event engine of `cmd_exec`, the in-order issue of four-command groups and the back-end write stream's gaps set it, not the link; the first two remain.
+- Reads and writes mixed one to one take about 300 to 340 cycles for a read page and a write page under the conditions of the specification's throughput section with each kind on its own queue, depending on how the host groups its commands and doorbells, and 304 to 311 with both kinds on both queues, over the 285 that the link sets (`mixed_page_rate`; 303 to 327 over five host models and seeds 1 to 10, `scripts/mixed_rate.sh`). On the RTL before the crossbar's grants by need (353 and 297) the event engine of `cmd_exec`, the in-order issue of four-command groups and the back-end write stream's gaps set it, not the link; the first two remain.
 - On the RTL before the repairs setup at sign-off is met on eco 9 (+0.002 ns, with sign-off's parasitics and slack checks only) and missed by 0.004 ns on eco 8 (`grt_setup`). The routed tree's insertion delay at slow is 3.020 ns, over the 3.0 ns limit, with skew 0.469 ns; the latest registers are on channel C's high tap, whose path from the trunk's spur C has no delay cell (`clock_skew`). The slot claim has +0.258 ns at sign-off on eco 5's first route, against +2.0 ns (`slot_claim_slack`).
 - Neither revision is signed off. On eco 7c's antenna stage both routed with 0 violations and 0 antenna nets and moved no base cell; revision B added 240 cells against a goal of 200 and its full run failed electrical, parasitics, crossings and slack (`revisions`).
 - Weaknesses found and not repaired: a doorbell that reaches `queue_mgr` within two cycles after its queue's enable rises is ignored (firmware enables a queue before the host can ring it); a DONE for an active id on a slot that the id does not hold is acted on; the pause of `pcie_rx_ready` costs up to three input cycles for every completion of 1 to 5 dwords, whichever bank it writes (part `tx_stream`, unaligned Writes with reads split at every 64 bytes, takes 8.3% longer); a tag can still time out while its MRd waits in the output registers of `pcie_tx` with `pcie_tx_ready` held at 0 for more than an epoch, and such an MRd then keeps CSTS.RDY at 1 after CC.EN is cleared until the link takes it; a completion of a read sent before RDY fell must reach the block before CC.EN is set again, since the reads after the enable take the lowest free tags; a submission fetch that fails after CC.EN is cleared does not set CSTS.CFS.
