@@ -652,6 +652,17 @@ module nfe_tb;
     end
   endfunction
 
+  // a gap is seen at the falling edge, so that the bench reports it before
+  // the RTL's own assertion on pcie_tx stops the simulation at the rising one
+  always @(negedge clk_core) begin
+    if (rst_core_n && tx_in_tlp && !pcie_tx_valid) begin
+      if (tx_gap_count == 0)
+        miss($sformatf("pcie_tx_valid low inside a TLP at cycle %0d after %0d dwords (DW0 %h), pcie_tx_ready %b", cycle,
+                       tx_dw.size(), tx_dw[0], pcie_tx_ready));
+      tx_gap_count++;
+    end
+  end
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       if (pcie_tx_valid || pcie_rx_ready || be_sts_ready || be_rd_ready || be_cmd_valid || be_wr_valid || pcie_irq_req)
@@ -671,12 +682,6 @@ module nfe_tb;
     end else begin
       if (tx_hold && (!pcie_tx_valid || tx_held != {pcie_tx_sop, pcie_tx_eop, pcie_tx_keep, pcie_tx_data}))
         fail("pcie_tx changed while it waited for ready");
-      if (tx_in_tlp && !pcie_tx_valid) begin
-        if (tx_gap_count == 0)
-          miss($sformatf("pcie_tx_valid low inside a TLP after %0d dwords (DW0 %h), pcie_tx_ready %b", tx_dw.size(),
-                         tx_dw[0], pcie_tx_ready));
-        tx_gap_count++;
-      end
       if (pcie_tx_valid && stray_status != "")
         fail($sformatf("pcie_tx TLP after %s", stray_status));
       if (pcie_tx_valid && !nvme_latched)
