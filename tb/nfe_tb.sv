@@ -123,6 +123,8 @@ module nfe_tb;
   bit rx_gaps = 0;
   bit be_drops = 0;
   bit be_gaps = 0;
+  int be_end_hold_min = 0;
+  int be_end_hold_max = 0;
   bit sd_drops = 0;
   bit sd_gaps = 0;
   int be_latency_min = 4;
@@ -150,6 +152,8 @@ module nfe_tb;
   // reported once and counted, so that a run goes on with its other checks
   int tx_gap_count;
   int be_wr_gap_count;
+  int be_end_bank = -1;
+  int be_end_place;
 
   function automatic void miss(string message);
     $display("BENCH FAIL %s", message);
@@ -657,8 +661,10 @@ module nfe_tb;
   always @(negedge clk_core) begin
     if (rst_core_n && tx_in_tlp && !pcie_tx_valid) begin
       if (tx_gap_count == 0)
-        miss($sformatf("pcie_tx_valid low inside a TLP at cycle %0d after %0d dwords (DW0 %h), pcie_tx_ready %b", cycle,
-                       tx_dw.size(), tx_dw[0], pcie_tx_ready));
+        miss($sformatf("pcie_tx_valid low inside a TLP at cycle %0d after %0d dwords (DW0 %h), pcie_tx_ready %b%s", cycle,
+                       tx_dw.size(), tx_dw[0], pcie_tx_ready, be_end_bank < 0 ? "" :
+                       $sformatf(", while be_wr was held %0d beats before the end of a slot transfer ending in bank %0d",
+                                 be_end_place, be_end_bank)));
       tx_gap_count++;
     end
   end
@@ -956,6 +962,8 @@ module nfe_tb;
   bit [143:0] be_cmd_held;
   bit be_wr_hold;
   bit [133:0] be_wr_held;
+  int be_end_wait = -1;
+  int be_end_holds[4];
   int be_write_count;
   int be_chunk_id;
   int be_aborted_writes;
@@ -1241,7 +1249,12 @@ module nfe_tb;
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       be_wr_ready <= 0;
+      be_end_wait = -1;
+      be_end_bank = -1;
     end else begin
+      int offered;
+      be_work transfer;
+
       if (be_wr_hold && (!be_wr_valid || be_wr_held != {be_wr_slot, be_wr_last, be_wr_data}))
         fail("be_wr changed while it waited for ready");
       if (be_wr_words.size() > 0 && be_wr_ready && !be_wr_valid) begin
@@ -1296,7 +1309,32 @@ module nfe_tb;
       end
       be_wr_hold = be_wr_valid && !be_wr_ready;
       be_wr_held = {be_wr_slot, be_wr_last, be_wr_data};
-      be_wr_ready <= be_drops ? ($urandom_range(3) != 0) : 1'b1;
+
+      // one of the last four beats of a slot transfer held, counted by the
+      // bank that the transfer ends in. Ready is registered, so it falls one
+      // cycle ahead, from the beat count of the transfer on the port or of the
+      // next one announced on be_cmd. Beat n - 3 of n is taken half the time,
+      // because a hold there leaves the last beat waiting inside the block
+      // with the next transfer read in behind it.
+      offered = be_wr_words.size() / 4;
+      transfer = be_wr_list.size() > 0 ? be_wr_list[0] : null;
+      if (be_wr_valid && be_wr_ready && be_wr_last) begin
+        be_end_wait = -1;
+        be_end_bank = -1;
+        if (be_end_hold_max > 0)
+          be_end_place = $urandom_range(1) ? 2 : $urandom_range(3);
+      end else if (be_wr_hold && be_end_wait < 0 && be_end_hold_max > 0 && transfer != null &&
+                   offered == (transfer.beats > be_end_place ? transfer.beats - 1 - be_end_place : 0)) begin
+        be_end_wait = $urandom_range(be_end_hold_max, be_end_hold_min) - 1;
+        be_end_bank = (transfer.beats - 1) % 4;
+        be_end_holds[be_end_bank]++;
+      end else if (be_end_wait > 0)
+        be_end_wait--;
+      if (be_end_hold_max > 0 && be_end_wait != 0 && transfer != null &&
+          offered == (transfer.beats > be_end_place ? transfer.beats - 1 - be_end_place : 0))
+        be_wr_ready <= 0;
+      else
+        be_wr_ready <= be_drops ? ($urandom_range(3) != 0) : 1'b1;
     end
   end
 
@@ -4331,6 +4369,50 @@ module nfe_tb;
     check_counters();
   endtask
 
+  // firmware data from the host in slot transfers of 1 to 32 beats, which the
+  // back end holds for 20 to 200 cycles at one of their last four beats,
+  // while Reads leave in MWrs of 512 bytes
+  task automatic run_transfer_end_hold();
+    int tx_gaps;
+    pcie_cfg_max_payload = 2;
+    host_latency_min = 10;
+    host_latency_max = 90;
+    be_capacity = 63;
+    be_end_hold_min = 20;
+    be_end_hold_max = 200;
+    power_up(1);
+    nvme_start(16, 0);
+    for (int q = 1; q <= 4; q++)
+      setup_io_queue(q, 64, 64, q, 1);
+    be_end_holds = '{default: 0};
+    be_end_place = 2;
+    tx_gaps = tx_gap_count;
+    for (int round = 0; round < 3; round++) begin
+      nfe_cmd firmware[$];
+
+      // every firmware command at the back end before the Reads, so that a
+      // transfer of another one is announced while the end of one is held
+      for (int i = 0; i < 6; i++) begin
+        firmware.push_back(make_firmware(2, OP_DSM, 4 * $urandom_range(512, 128), 0, pick_offset(), 0));
+        submit(firmware[i]);
+      end
+      foreach (firmware[i])
+        while (firmware[i].be_id < 0)
+          @(posedge clk_core);
+      for (int i = 0; i < 12; i++)
+        submit(make_io(1, OP_READ, $urandom_range(15, 7), 0, pick_list_offset()));
+      wait_idle(60000);
+    end
+    $display("- transfer_end_hold: holds of transfers ending in banks 0 to 3: %0d %0d %0d %0d at cycle %0d",
+             be_end_holds[0], be_end_holds[1], be_end_holds[2], be_end_holds[3], cycle);
+    if (tx_gap_count > tx_gaps)
+      miss($sformatf("transfer_end_hold: pcie_tx_valid low inside a TLP for %0d cycles", tx_gap_count - tx_gaps));
+    for (int b = 0; b < 4; b++)
+      if (be_end_holds[b] < 3)
+        fail($sformatf("only %0d slot transfers ending in bank %0d were held", be_end_holds[b], b));
+    check_counters();
+  endtask
+
   task automatic run_admin_stream();
     power_up(1);
     nvme_start(16, 0);
@@ -4629,6 +4711,8 @@ module nfe_tb;
     rx_gaps = 0;
     be_drops = 0;
     be_gaps = 0;
+    be_end_hold_min = 0;
+    be_end_hold_max = 0;
     sd_drops = 0;
     sd_gaps = 0;
     be_latency_min = 4;
@@ -4861,6 +4945,8 @@ module nfe_tb;
       run_ready_drops();
       part("admin_stream", 1200);
       run_admin_stream();
+      part("transfer_end_hold", 1200);
+      run_transfer_end_hold();
       bench_end();
     end
   end
