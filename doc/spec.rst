@@ -1184,10 +1184,14 @@ passed the same bench. Its cause was an out-of-range part-select in
        asked for the held head's bank as urgent in every cycle and was
        granted it without capturing, so R0 got no bank for its next beat and
        ``pcie_tx_valid`` fell after 68 of 131 dwords with ``pcie_tx_ready``
-       high. ``make xbar-unit`` checks that a bank granted to R1 on an
-       urgent request is read into a free entry, in runs with ``r1_ready``
-       low one cycle in four, and that check fails on the RTL before the
-       change. A stream that does not stall keeps its cycles
+       high. The bench's part ``transfer_end_hold`` (run
+       ``ready_drops``) holds ``be_wr_ready`` low for 20 to 200 cycles near
+       the end of slot transfers that end in every bank while MWrs of 128
+       dwords stream, and fails on the RTL before the change (seeds 1 to 8,
+       transfers ending in bank 0 and in bank 1). ``make xbar-unit`` checks
+       that a bank granted to R1 on an urgent request is read into a free
+       entry, and that check fails on the RTL before the change too. A
+       stream that does not stall keeps its cycles
        (``bench_page_cycles`` 275), and no flip-flops are added
 
 The figures after placement in rows three to eight come from one placement
