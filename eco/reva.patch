@@ -18,7 +18,7 @@ doc/interface.rst.
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -861,8 +861,12 @@
+@@ -905,8 +905,12 @@
  The block starts with no credit after reset. Every cycle with
  ``be_credit_valid`` high adds one credit, and the count saturates at 63. The
  back end grants its capacity this way after reset. A slot claim needs at least
@@ -33,7 +33,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ``be_credit_valid`` once the back end has finished with it. A slot that is
  released without its chunk ever reaching the back end (a failed host read,
  CC.EN cleared or an SD abort before sending) gives its credit back to the
-@@ -1188,6 +1192,11 @@
+@@ -1243,6 +1247,11 @@
     * - Several slot claims in one cycle
       - One grant a cycle, round robin over claimants 0 to 3 starting after the
         one granted last. The others stay requested.
@@ -48,7 +48,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -386,10 +386,9 @@
+@@ -454,10 +454,9 @@
  that drops its request on a disable or an SD abort can still be granted in the
  two cycles after, so it leaves its claim state only when no grant has come by
  then. The routed base keeps at least 2.0 ns of setup slack at the slow corner
@@ -62,7 +62,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  
  Throughput and sizing
-@@ -746,6 +745,116 @@
+@@ -1313,6 +1312,116 @@
  fills leaves to 8 and a new flop would otherwise break the limit or go to a
  distant leaf.
  
@@ -182,7 +182,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
 diff -ruN a/model/nfe_ref.sv b/model/nfe_ref.sv
 --- a/model/nfe_ref.sv
 +++ b/model/nfe_ref.sv
-@@ -83,6 +83,7 @@
+@@ -88,6 +88,7 @@
      bit [10:0] final_status;
      bit [31:0] final_dw0;
      bit        final_hold;
@@ -303,7 +303,7 @@ diff -ruN a/rtl/slot_mgr.v b/rtl/slot_mgr.v
 diff -ruN a/tb/nfe_tb.sv b/tb/nfe_tb.sv
 --- a/tb/nfe_tb.sv
 +++ b/tb/nfe_tb.sv
-@@ -805,6 +805,11 @@
+@@ -974,6 +974,11 @@
    bit be_done_hold;
    be_work be_done_held[$];
  
@@ -315,7 +315,7 @@ diff -ruN a/tb/nfe_tb.sv b/tb/nfe_tb.sv
    function automatic int be_latency();
      return $urandom_range(be_latency_max, be_latency_min);
    endfunction
-@@ -856,6 +861,7 @@
+@@ -1047,6 +1052,7 @@
      be_rd_current = null;
      be_wr_list.delete();
      be_wr_words.delete();
@@ -323,7 +323,7 @@ diff -ruN a/tb/nfe_tb.sv b/tb/nfe_tb.sv
      be_sts_list.delete();
      fw_table.delete();
      be_abort_wait.delete();
-@@ -884,6 +890,9 @@
+@@ -1075,6 +1081,9 @@
      foreach (be_wr_list[i])
        if (be_wr_list[i].id == id)
          be_wr_list[i].aborted = 1;
@@ -333,7 +333,7 @@ diff -ruN a/tb/nfe_tb.sv b/tb/nfe_tb.sv
      fw_table.delete(id);
    endfunction
  
-@@ -1026,7 +1035,7 @@
+@@ -1227,7 +1236,7 @@
          idle = be_rd_current == null;
          if (idle && !(be_gaps && $urandom_range(2) == 0))
            foreach (be_rd_list[i])
@@ -342,7 +342,7 @@ diff -ruN a/tb/nfe_tb.sv b/tb/nfe_tb.sv
                be_rd_current = be_rd_list[i];
                be_rd_list.delete(i);
                be_rd_beat = 0;
-@@ -1092,7 +1101,10 @@
+@@ -1304,7 +1313,10 @@
                                 be_wr_words[w], work.cmd.data[work.offset / 4 + w]));
            void'(be_wr_list.pop_front());
            be_wr_words.delete();
@@ -354,7 +354,7 @@ diff -ruN a/tb/nfe_tb.sv b/tb/nfe_tb.sv
          end
        end
        be_wr_hold = be_wr_valid && !be_wr_ready;
-@@ -1125,11 +1137,17 @@
+@@ -1368,11 +1380,17 @@
            be_sts_valid <= 0;
        end
  
@@ -372,7 +372,7 @@ diff -ruN a/tb/nfe_tb.sv b/tb/nfe_tb.sv
              state.request = {32'(state.cmd.xfer_offset[state.step]), 16'(state.cmd.xfer_bytes[state.step]), 15'h0,
                               1'(state.cmd.xfer_to_host[state.step])};
              state.waiting = 1;
-@@ -2851,6 +2869,9 @@
+@@ -3380,6 +3398,9 @@
      bit [31:0] value;
      nfe_cmd cmd;
      int reads_peak;
@@ -382,7 +382,7 @@ diff -ruN a/tb/nfe_tb.sv b/tb/nfe_tb.sv
      power_up(1);
      nvme_start(16, 1, 16, 32);
      cpld_unasked_ok = 1;
-@@ -2998,6 +3019,40 @@
+@@ -3527,6 +3548,40 @@
                       NUM_TAGS));
      wait_idle(60000);
  

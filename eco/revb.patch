@@ -18,7 +18,7 @@ model/nfe_ref.sv, doc/spec.rst, doc/interface.rst.
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -765,7 +765,9 @@
+@@ -784,7 +784,9 @@
  Field without moving data. PRP1 may have any dword offset. PRP2 is the second
  page or a pointer to a PRP list, which starts at a qword offset in its page.
  The last entry of a list page points to the next list page when more entries
@@ -32,7 +32,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -746,6 +746,56 @@
+@@ -1313,6 +1313,56 @@
  fills leaves to 8 and a new flop would otherwise break the limit or go to a
  distant leaf.
  
@@ -92,7 +92,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
 diff -ruN a/model/nfe_ref.sv b/model/nfe_ref.sv
 --- a/model/nfe_ref.sv
 +++ b/model/nfe_ref.sv
-@@ -25,6 +25,7 @@
+@@ -27,6 +27,7 @@
    localparam bit [10:0] SC_OK       = 11'h000;
    localparam bit [10:0] SC_INVALID  = 11'h002;
    localparam bit [10:0] SC_TRANSFER = 11'h004;
@@ -100,7 +100,7 @@ diff -ruN a/model/nfe_ref.sv b/model/nfe_ref.sv
    localparam bit [10:0] SC_MEDIA    = 11'h281;
  
    // injected host faults
-@@ -70,6 +71,9 @@
+@@ -75,6 +76,9 @@
      bit        hardware;
      bit [63:0] pages[$];
      bit [63:0] lists[$];
@@ -110,7 +110,7 @@ diff -ruN a/model/nfe_ref.sv b/model/nfe_ref.sv
      bit [31:0] data[];
      bit        written[];
      int        written_count;
-@@ -348,6 +352,8 @@
+@@ -374,6 +378,8 @@
          list_page = alloc_page(PG_LIST, high);
          page_of(list_page).cmd = cmd;
          cmd.lists.push_back(list_page);
@@ -119,7 +119,7 @@ diff -ruN a/model/nfe_ref.sv b/model/nfe_ref.sv
          entry_address = list_page + list_offset;
          cmd.prp2 = entry_address;
          p = 1;
-@@ -359,10 +365,12 @@
+@@ -385,10 +391,12 @@
              cmd.lists.push_back(list_page);
              write_dword(entry_address, list_page[31:0]);
              write_dword(entry_address + 4, list_page[63:32]);
@@ -132,7 +132,7 @@ diff -ruN a/model/nfe_ref.sv b/model/nfe_ref.sv
              entry_address += 8;
              p++;
            end
-@@ -370,6 +378,14 @@
+@@ -396,6 +404,14 @@
        end
      endfunction
  
@@ -147,7 +147,7 @@ diff -ruN a/model/nfe_ref.sv b/model/nfe_ref.sv
      // host data, or the data predicted for the host
      function automatic void fill_data(nfe_cmd cmd);
        cmd.data = new[cmd.bytes / 4];
-@@ -457,6 +473,8 @@
+@@ -528,6 +544,8 @@
            offset = page.base_offset + address[11:0];
            if (page.cmd.to_host)
              return $sformatf("MRd from to-host buffer %h (cid %h)", address, page.cmd.cid);
@@ -156,7 +156,7 @@ diff -ruN a/model/nfe_ref.sv b/model/nfe_ref.sv
            if (offset < 0 || offset + bytes > page.cmd.bytes)
              return $sformatf("MRd %h +%0d outside buffer of cid %h", address, bytes, page.cmd.cid);
            return "";
-@@ -480,6 +498,8 @@
+@@ -551,6 +569,8 @@
        cmd = page.cmd;
        if (!cmd.to_host)
          return $sformatf("MWr into to-device buffer %h of cid %h", address, cmd.cid);
@@ -165,7 +165,7 @@ diff -ruN a/model/nfe_ref.sv b/model/nfe_ref.sv
        offset = page.base_offset + address[11:0];
        if (offset < 0 || offset >= cmd.bytes)
          return $sformatf("MWr %h outside buffer of cid %h (offset %0d)", address, cmd.cid, offset);
-@@ -640,6 +660,9 @@
+@@ -788,6 +808,9 @@
          return $sformatf("%s chunk for LBA %0d that no command owns", op == 0 ? "READ" : "WRITE", lba);
        end
        cmd = lba_owner[lba];
@@ -194,7 +194,7 @@ diff -ruN a/rtl/cmd_exec.v b/rtl/cmd_exec.v
  
      integer i;
  
-@@ -769,7 +771,7 @@
+@@ -923,7 +925,7 @@
                  ISSUE_LIST_WAIT: begin
                      if (list_done) begin
                          if (list_err) begin
@@ -206,7 +206,7 @@ diff -ruN a/rtl/cmd_exec.v b/rtl/cmd_exec.v
 diff -ruN a/rtl/nfe.v b/rtl/nfe.v
 --- a/rtl/nfe.v
 +++ b/rtl/nfe.v
-@@ -840,6 +840,7 @@
+@@ -849,6 +849,7 @@
      wire [5:0]   list_entries;
      wire         list_done;
      wire         list_err;
@@ -214,7 +214,7 @@ diff -ruN a/rtl/nfe.v b/rtl/nfe.v
      wire         list_free_valid;
      wire [5:0]   list_free_id;
      wire         job_valid;
-@@ -1019,6 +1020,7 @@
+@@ -1033,6 +1034,7 @@
          .list_entries    (list_entries),
          .list_done       (list_done),
          .list_err        (list_err),
@@ -222,7 +222,7 @@ diff -ruN a/rtl/nfe.v b/rtl/nfe.v
          .list_free_valid (list_free_valid),
          .list_free_id    (list_free_id),
          .job_valid       (job_valid),
-@@ -1061,6 +1063,7 @@
+@@ -1075,6 +1077,7 @@
          .list_entries    (list_entries),
          .list_done       (list_done),
          .list_err        (list_err),
@@ -321,7 +321,7 @@ diff -ruN a/rtl/prp_walker.v b/rtl/prp_walker.v
 diff -ruN a/tb/nfe_tb.sv b/tb/nfe_tb.sv
 --- a/tb/nfe_tb.sv
 +++ b/tb/nfe_tb.sv
-@@ -2183,6 +2183,21 @@
+@@ -2636,6 +2636,21 @@
      end
      wait_idle(60000);
  
