@@ -36,15 +36,15 @@ ci: function fourstate fourstate-fault reset-skew xbar-unit gpl check-floorplan 
 # the sign-off command on the final database, then the project's own checks of it,
 # then revisions A and B made on that database and signed off the same way
 # (FINAL=7_eco takes the database repaired after routing, and builds it with eco;
-# FINAL=7_eco2 that database repaired a second time, with eco2; FINAL=7_antenna
-# that one with its last antenna violations lifted, with antenna; FINAL=7_antenna3
-# that one sized at sign-off's parasitics and its antennas lifted again, with
-# antenna3; FINAL=7_eco4 that one sized once more, with eco4).
+# FINAL=7_eco2 that database repaired a second time, with eco2; FINAL=7_eco3
+# that one repaired with its repeater chains taken out, with eco3; FINAL=7_eco4
+# that one sized at sign-off's parasitics, with eco4; FINAL=7_antenna that one
+# with its antenna violations lifted, with antenna).
 # Every part runs, and the target fails if any part failed. Only the base's
 # run records: a revision's level is nfe too, and its --record would write
 # its figures over the base's in runs/signoff.csv.
 FINAL ?= 6_final
-signoff: final $(if $(filter 7_eco,$(FINAL)),eco) $(if $(filter 7_eco2,$(FINAL)),eco2) $(if $(filter 7_antenna,$(FINAL)),antenna) $(if $(filter 7_antenna3,$(FINAL)),antenna3) $(if $(filter 7_eco4,$(FINAL)),eco4)
+signoff: final $(if $(filter 7_eco,$(FINAL)),eco) $(if $(filter 7_eco2,$(FINAL)),eco2) $(if $(filter 7_eco3,$(FINAL)),eco3) $(if $(filter 7_eco4,$(FINAL)),eco4) $(if $(filter 7_antenna,$(FINAL)),antenna)
 	@status=0; \
 	signoff run signoff/nfe.toml -D build=$(FLOW_BUILD) -D final=$(FINAL) -j $(THREADS) --record --out $(SIGNOFF_OUT)/nfe || status=1; \
 	$(MAKE) clock-report scan-shift FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) CLOCK_STAGE=$(FINAL) SCAN_NETLIST=$(FLOW_BUILD)/$(FINAL).v || status=1; \

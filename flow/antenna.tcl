@@ -202,6 +202,10 @@ proc lift_guide {net guide} {
     if {$middle eq "NULL" || $upper eq "NULL"} {
         error "antenna: no layer two above [$layer getName] to lift [$net getName] to"
     }
+    # signals stop at Metal5, so a Metal4 island has nowhere to go
+    if {$level + 2 > [[$tech findLayer Metal5] getRoutingLevel]} {
+        return 0
+    }
     if {[$upper getDirection] ne [$layer getDirection]} {
         error "antenna: [$upper getName] does not run as [$layer getName] does"
     }

@@ -651,6 +651,77 @@ foreach net [signal_nets] {
 set spare [$spare getName]
 odb::dbWire_destroy [[$block findNet $spare] getWire]
 
+# repeater chains
+# repair_design buffers a long wire with sg13g2_buf_2 about every 100 um, and
+# eco 11's worst path at sign-off (-0.537 ns, R1's data_select_lo[1] to
+# be_if.u_wr.out_data[39]) crossed 17 of them in a row, 3.5 ns for about
+# 2 mm, which sizing alone does not recover. With ECO_REPAIR=chains
+# every run of three or more single-load buf_1 and buf_2 on a path under the
+# margin goes before the global router follows the changes, since it cannot
+# join two routed nets, and the timing repair below buffers the joined net
+# again. The nets of those cells lose their wires first.
+proc repeater_cell {inst} {
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+        return 0
+    }
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        return 0
+    }
+    return [expr {[llength [loads_of [$out getNet]]] == 1}]
+}
+proc remove_repeater_chains {margin} {
+    set names {}
+    set endpoints 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+        incr endpoints
+        set cells {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {$inst ni $cells} {
+                lappend cells $inst
+            }
+        }
+        set run {}
+        foreach inst [concat $cells [list ""]] {
+            if {$inst ne "" && [repeater_cell $inst]} {
+                lappend run [$inst getName]
+                continue
+            }
+            if {[llength $run] >= 3} {
+                foreach name $run {
+                    if {$name ni $names} {
+                        lappend names $name
+                    }
+                }
+            }
+            set run {}
+        }
+    }
+    puts "eco: [llength $names] repeaters in chains on the paths of $endpoints endpoints under the $margin ns margin"
+    foreach name $names {
+        foreach iterm [[$::block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    # an empty list would make remove_buffers strip every buffer
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+}
+
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "chains"} {
+    remove_repeater_chains $::env(SETUP_SLACK_MARGIN)
+    report_state "after the repeater chains went, joined nets at placement estimate"
+}
+
 # the global router follows every change from here, so that it routes
 # again each net whose pins changed or moved to another gcell. Buffer
 # removal is left out, because the global router cannot join the routes of
@@ -804,7 +875,7 @@ set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "re
 if {$eco_repair eq "sizing"} {
     size_paths [expr {[info exists ::env(ECO_SIZING_MARGIN)] ? $::env(ECO_SIZING_MARGIN) : 0.05}]
     report_state "after sizing, sign-off parasitics"
-} elseif {$eco_repair eq "resizer"} {
+} elseif {$eco_repair in {resizer chains}} {
     # buffers at the drivers of long nets
     # on route 4 an a22oi_1 drove 0.254 pF at 3.23 ns of slew into bank3_hi's
     # address, a nand2_2 0.298 pF on the paths into cmd_exec.entry_wait_final,
@@ -839,7 +910,7 @@ if {$eco_repair eq "sizing"} {
     # cell.
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap
 } else {
-    error "eco: ECO_REPAIR is resizer or sizing, not $eco_repair"
+    error "eco: ECO_REPAIR is resizer, chains or sizing, not $eco_repair"
 }
 
 # legalization

@@ -110,7 +110,7 @@ define eco_pass
 	$(call run_stage,$(FLOW_BUILD)/$(2).gds,$(FLOW_BUILD)/$(2).def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/$(2).def -rd gds=$(FLOW_BUILD)/$(2).gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
 endef
 
-.PHONY: eco eco2 antenna eco3 antenna3 eco4
+.PHONY: eco eco2 eco3 eco4 antenna
 
 eco: final
 	$(call eco_pass,6_final,7_eco)
@@ -118,31 +118,28 @@ eco: final
 eco2: eco
 	$(call eco_pass,7_eco,7_eco2)
 
-# the antenna violations that a repair leaves, lifted as jumpers
-# (flow/antenna.tcl): 7_eco2 into 7_antenna, and 7_eco3 into 7_antenna3
+# a pass that lifts the antenna violations of a repaired stage as jumpers
+# (flow/antenna.tcl)
 define antenna_pass
 	$(call run_stage,$(FLOW_BUILD)/$(2).odb,$(FLOW_BUILD)/$(1).odb flow/antenna.tcl $(LATE_COMMON),\
 		ANTENNA_FROM=$(1) ANTENNA_TO=$(2) $(STAGE_MEMORY) $(OPENROAD_STAGE) flow/antenna.tcl)
 	$(call run_stage,$(FLOW_BUILD)/$(2).gds,$(FLOW_BUILD)/$(2).def flow/stream.py,$(STAGE_MEMORY) klayout -zz -rd def_file=$(FLOW_BUILD)/$(2).def -rd gds=$(FLOW_BUILD)/$(2).gds -rd platform=$(PLATFORM_DIR) -r flow/stream.py)
 endef
 
-antenna: eco2
-	$(call antenna_pass,7_eco2,7_antenna)
+# a third repair, on 7_eco2 at its sign-off parasitics, that first takes out
+# the repeater chains on the failing paths (ECO_REPAIR=chains in
+# flow/eco.tcl), and a fourth by sizing alone (ECO_REPAIR=sizing); sign-off
+# then takes -D final=7_eco4
+eco3: eco2
+	$(call eco_pass,7_eco2,7_eco3,ECO_REPAIR=chains)
 
-# a third repair, by sizing alone at sign-off's parasitics (ECO_REPAIR=sizing
-# in flow/eco.tcl), on 7_antenna, and its antenna violations lifted in turn;
-# sign-off then takes -D final=7_antenna3
-eco3: antenna
-	$(call eco_pass,7_antenna,7_eco3,ECO_REPAIR=sizing)
+eco4: eco3
+	$(call eco_pass,7_eco3,7_eco4,ECO_REPAIR=sizing)
 
-antenna3: eco3
-	$(call antenna_pass,7_eco3,7_antenna3)
-
-# the same sizing once more, on 7_antenna3 with its own sign-off parasitics,
-# since the reroute after a sizing moves other endpoints by some tens of
-# picoseconds (eco 8); sign-off then takes -D final=7_eco4
-eco4: antenna3
-	$(call eco_pass,7_antenna3,7_eco4,ECO_REPAIR=sizing)
+# the antenna violations that a repair leaves, lifted as jumpers
+# (flow/antenna.tcl), 7_eco4 into 7_antenna
+antenna: eco4
+	$(call antenna_pass,7_eco4,7_antenna)
 
 # clock report of one stage's database at every corner, one corner a session.
 # A routed database is timed with sign-off's SPEF of it, which its
@@ -150,7 +147,7 @@ eco4: antenna3
 CLOCK_STAGE ?= 6_final
 CLOCK_REPORT = openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
 CLOCK_PARASITICS = $(FLOW_BUILD)/parasitics_$(CLOCK_STAGE)
-ROUTED_STAGES = 6_final 7_eco 7_eco2 7_antenna 7_eco3 7_antenna3 7_eco4
+ROUTED_STAGES = 6_final 7_eco 7_eco2 7_eco3 7_eco4 7_antenna
 
 clock-parasitics:
 ifneq ($(filter $(CLOCK_STAGE),$(ROUTED_STAGES)),)

@@ -62,8 +62,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks (
 | `make picture` | the placed layout picture |
 | `make cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, and the final database and GDS |
 | `make eco`, `eco2` | sign-off's parasitics of the final database, the repair on the routed database and its GDS (`7_eco`); `eco2` repairs `7_eco` again into `7_eco2` |
-| `make antenna`, `eco3`, `antenna3`, `eco4` | `antenna` lifts the wires over the antenna limit in `7_eco2` to Metal5 (`7_antenna`, `flow/antenna.tcl`); `eco3` sizes cells on the worst paths of `7_antenna` at sign-off's parasitics (`ECO_REPAIR=sizing`, `7_eco3`), `antenna3` lifts what that leaves (`7_antenna3`), and `eco4` sizes once more (`7_eco4`) |
-| `make signoff` | the flow to GDS, the sign-off command on it with `--record`, the clock report and scan shift of the final database, then revisions A and B made on it and signed off (`FINAL=7_eco`, `7_eco2`, `7_antenna`, `7_antenna3` or `7_eco4` for a repaired one; not yet run end to end) |
+| `make eco3`, `eco4`, `antenna` | `eco3` repairs `7_eco2` again after taking out the runs of three or more `buf_1` and `buf_2` repeaters on its failing paths (`ECO_REPAIR=chains`, `7_eco3`), `eco4` sizes cells on the worst paths of `7_eco3` at sign-off's parasitics (`ECO_REPAIR=sizing`, `7_eco4`), and `antenna` lifts the wires over the antenna limit in `7_eco4` to Metal5 (`7_antenna`, `flow/antenna.tcl`) |
+| `make signoff` | the flow to GDS, the sign-off command on it with `--record`, the clock report and scan shift of the final database, then revisions A and B made on it and signed off (`FINAL=7_eco`, `7_eco2`, `7_eco3`, `7_eco4` or `7_antenna` for a repaired one; not yet run end to end) |
 | `make clock-report`, `clock-report-fault` | insertion delay and skew at every corner (`CLOCK_STAGE=4_cts` for the clock-tree database), and its planted faults |
 | `make scan-shift`, `scan-shift-fault` | shifts patterns through every scan chain of a netlist (`SCAN_NETLIST=`), and its planted faults |
 | `make power-sources` | writes the IR-drop feed points of `signoff/power_sources.toml` from the placed grid |
