@@ -5,8 +5,8 @@ These runs lay out the RTL with the port-level repairs, the read-port start
 rule, the held-MRd repair and the counter changes. Each starts from the same
 synthesis and global placement of its RTL, with eight threads, and is judged
 after placement and after global route, with the stages' estimates at
-sign-off's layer RC. No run here was detail-routed, and no figure here is
-sign-off's. The figures come from each stage's log and its reports of the
+sign-off's layer RC. No figure here is sign-off's. The detailed route of
+grt 43 is recorded in ``route9.rst``. The figures come from each stage's log and its reports of the
 worst paths; the congestion figures from ``5_grt_congestion.rpt`` and
 ``5_grt_congestion_repair.rpt``.
 
@@ -166,8 +166,7 @@ to ``prp_walker.work_position[11]`` (-0.927 ns), whose last gate, an
 ``event_state[1]`` to ``cmd_exec.issue_chunk[7]`` (-0.476 ns) through a
 ``nor2_2`` at 0.149 pF and 0.98 ns. The bank read paths of grt 41
 (``bank2_hi`` to R1 entries, -1.245 ns) and ``aw_dest`` to the enable of
-``prp_cache_hi`` (-1.373 ns) are not among its three worst. Grt 43 went on to
-detailed routing as route 9.
+``prp_cache_hi`` (-1.373 ns) are not among its three worst.
 
 Place 47's captures, held against the macro edges, took the tracks in front
 of the pins, and its first global route overflowed in 2,221 gcells, so the

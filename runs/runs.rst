@@ -1385,6 +1385,40 @@ is the first detailed route (``route.rst``). No figure here is sign-off's.
      - not run
      - 2,987,546 placed
      - 61% placed
+   * - route 9
+     - grt 43, route stage of commit 3515b63, ten threads
+     - detailed route (0 violations in its first route), three antenna
+       rounds (361, 30 and 1 nets); 3,397 s
+     - -0.847 at sign-off (96 of 36,873 endpoints)
+     - -15.42 at sign-off
+     - -0.193 at sign-off (shift, slow), -0.051 at fast
+     - none at the start
+     - 0 router violations; 1 antenna net
+     - 3,305,008
+     - 68%
+   * - eco 11
+     - route 9, repair stage of commit 3515b63, ten threads
+     - repair at sign-off's parasitics (116 cells, 273 nets), incremental
+       route (504 s, 0 markers); antenna diodes found no site (DPL-0036)
+     - -0.537 at sign-off (R1 ``data_select_lo[1]`` to
+       ``be_if.u_wr.out_data[39]``)
+     - -6.40 at sign-off (35 endpoints)
+     - +0.030 at sign-off
+     -
+     - 0 markers; 6 antenna nets
+     - not recorded
+     - not recorded
+   * - eco 12
+     - eco 11, repair stage of commit 3515b63, ten threads
+     - repair at sign-off's parasitics (37 cells, 99 nets), incremental
+       route (659 s); full sign-off run cut off by the machine's stop
+     - -0.217 (own estimate at sign-off's parasitics of eco 11)
+     - not recorded
+     - not recorded
+     -
+     - 8 antenna nets at sign-off; LVS passes
+     - not recorded
+     - not recorded
 
 Place 38 to place 41, grt 37 to grt 40 and route 8, the claim loop and sram
 gathers at placement and the first layout of the RTL with the
@@ -1396,7 +1430,9 @@ registers, a kept gather of each bank's entries (taken back) and two moves of
 the stage banks' capture registers into their channels (not kept), are
 recorded in ``final_rtl.rst``, with place 42's picture in ``place42.png``,
 and so are place 46 and place 47 and grt 43 and grt 44, which take channel B
-to 200 um and keep cells out of the channels' mouths.
+to 200 um and keep cells out of the channels' mouths. Route 9, eco 11 and
+eco 12, the detailed route of grt 43 and its repairs, are recorded in
+``route9.rst``.
 
 Place 17 to grt 21 tried the orientation of the top two rows, taller
 channels and moving cells across macro rows (``channels.rst``). Grt 19, the
