@@ -10,26 +10,19 @@ left to the chip. Every signal pin lies on the die edge. The block is placed
 with PCIe to the west against the PCIe controller, the flash back end to the
 east, the SD link layer to the south and the register ring to the north.
 
-The block is not signed off, and its current RTL, which carries repairs of
+The block is not signed off. Its current RTL, which carries repairs of
 defects seen at the ports and timing changes (*Specification*, RTL freeze),
-has been placed and globally routed but not detail-routed: its global route
-(grt 41) ends with 59 units of overflow after repair, over the route stage's
-guard, and -1.373 ns of setup (``runs/final_rtl.rst``). Route 7, its repair
-eco 10, and route 8 are of earlier states of that RTL (route 8 of commit
-5f555a7, before the last repairs and the counter and timing changes), and
-every other layout figure below belongs to the RTL before the port-level
-repairs. Eco 10 misses setup at
-sign-off by 0.909 ns on the slot claim, and its layout checks fail antenna
-(one net), electrical and rtl with 18 checks passing. The last full sign-off
-run to reach a verdict was made on eco 7c, route 4 repaired twice on its
-routed database, and it fails antenna and slack with 28 checks passing. The
-figures that sign-off has recorded are those of eco 6, the repair before it.
-Eco 9, eco 7c after the antenna stage and two sizing passes, passes
-sign-off's parasitics and slack checks and has had no full run (*Repair on
-the routed database (eco 1)*). The open items stand in ``signoff/pending``
-under ``slot_claim_slack``, ``clock_skew``, ``routing``, ``grt_setup``,
-``make_signoff``, ``revisions``, ``mixed_page_rate`` and
-``floorplan_utilization`` (`Open items`_). Figures below name the run that
+is laid out as route 9 and repaired twice on its routed database (eco 11 and
+eco 12, ``runs/route9.rst``). On eco 12, sign-off's checks give -0.295 ns of
+setup on 36 endpoints, +0.010 ns of hold, 8 antenna nets and three sram pins
+over their slew or capacitance limits, and routing passes. A full sign-off
+run on route 9 passes equivalence, crossings and LVS. The project's clock
+report gives 2.922 ns of insertion delay and 0.431 ns of skew at slow on eco
+12. The open items stand in ``signoff/pending`` under ``slot_claim_slack``,
+``routing``, ``grt_setup``, ``electrical_pins``, ``make_signoff``,
+``revisions``, ``mixed_page_rate`` and ``floorplan_utilization`` (`Open
+items`_). Where a figure below names an earlier layout (route 1 to eco 7c),
+it belongs to the RTL before the port-level repairs. Figures below name the run that
 produced them.
 They all come from layouts that are not signed off, and those from a
 clock-tree run are placement estimates. Two functional revisions, ``nfe_reva``
@@ -879,29 +872,22 @@ Every open sign-off item stands in ``signoff/pending`` with its figure, and
 the README lists the same under Open items. Those that bear on integration
 are:
 
-* The block is not signed off, and its current RTL has not been
-  detail-routed: its global route overflows after repair (``routing``).
-  Route 8 is of commit 5f555a7 and route 7 with its repair eco 10 of
-  commit d66af5a. Eco 10 misses setup at sign-off by 0.909 ns, and its
-  layout checks fail antenna, electrical and rtl (``routing``). The full
-  sign-off run on eco 7c, of the RTL before the port-level repairs, fails on
-  setup (-0.164 ns on three endpoints) and four antenna nets, with DRC, LVS,
-  routing, electrical, gatesim and IR drop passing. Eco 9 meets setup
-  (+0.002 ns) and hold (+0.010 ns) in sign-off's parasitics and slack checks,
-  and its other checks have not been run (``grt_setup``). Recovery and
+* The block is not signed off. On eco 12, the latest repair of route 9,
+  setup misses by 0.295 ns at sign-off on 36 endpoints, 8 nets break the
+  antenna rule and three sram pins are over their slew or capacitance limits
+  (``grt_setup``, ``routing``, ``electrical_pins``). Hold, recovery and
   removal pass in both modes.
-* The routed tree of eco 7c has 3.020 ns of insertion delay at slow, over
-  the 3.0 ns limit, and 0.469 ns of skew; typ and fast pass
-  (``clock_skew``). A top that balances its own clock against the block
-  should take the figures of the block that is finally delivered, not
-  these.
+* The routed tree of eco 12 has 2.922 ns of insertion delay and 0.431 ns of
+  skew at slow, within the limits at every corner. A top that balances its
+  own clock against the block should take the figures of the block that is
+  finally delivered, not these.
 * Reads and writes mixed one to one take about 300 to 340 cycles for a
   read page and a write page at 256-byte completions after 133 cycles with
   each kind on its own queue, depending on how the host groups its commands
   and doorbells, and 304 to 311 with both kinds on both queues, over the 285
   that the link sets (``mixed_page_rate``).
-* The slot claim keeps +0.258 ns at sign-off on eco 5's first route against
-  the 2.0 ns planned for revision A (``slot_claim_slack``).
+* The slot claim keeps +0.208 ns at sign-off on eco 12 against the 2.0 ns
+  planned for revision A (``slot_claim_slack``).
 * ``make signoff`` has not run end to end from a clean checkout
   (``make_signoff``).
 * Neither revision is signed off, and neither has a full sign-off run that
@@ -910,4 +896,4 @@ are:
   views of a final database. They were built for route 1 and for eco 6
   (``FLOW_BUILD=build/r12 FINAL=7_eco``, each view file made by name, since
   that build comes from route 4's flow; the views check passes), not for
-  eco 7 or either revision.
+  any layout of the current RTL or either revision.
