@@ -142,8 +142,8 @@ reason = "the mode strap is stable from the assertion of rst_core_n until 4 clk_
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_file.ring_ack", "u_ring_node.ring_req", "u_sd_front.sd_mode", "u_sd_front.u_cmd_fifo.rd_gray", "u_sd_front.u_cmd_fifo.wr_bin[2]", "u_sd_front.u_cmd_fifo.wr_gray", "u_sd_front.u_rdata_fifo.rd_bin[3]", "u_sd_front.u_rdata_fifo.rd_gray", "u_sd_front.u_rdata_fifo.wr_bin[3]", "u_sd_front.u_rdata_fifo.wr_gray", "u_sd_front.u_resp_fifo.rd_bin[2]", "u_sd_front.u_resp_fifo.rd_gray", "u_sd_front.u_resp_fifo.wr_bin[2]", "u_sd_front.u_resp_fifo.wr_gray", "u_sd_front.u_wdata_fifo.rd_bin[3]", "u_sd_front.u_wdata_fifo.rd_gray", "u_sd_front.u_wdata_fifo.wr_gray"]
-reason = "ring request and acknowledge levels of the two-phase toggle handshake, the SD mode level, and the Gray pointers of the four SD FIFOs (the top pointer bit equals the Gray top bit), each into a two-flop synchronizer of the receiving clock"
+from = ["u_reg_file.ring_ack", "u_ring_node.ring_req", "u_sd_front.sd_mode", "u_sd_front.u_cmd_fifo.rd_*[2]", "u_sd_front.u_cmd_fifo.wr_*[2]", "u_sd_front.u_resp_fifo.rd_*[2]", "u_sd_front.u_resp_fifo.wr_*[2]", "u_sd_front.u_rdata_fifo.rd_*[3]", "u_sd_front.u_rdata_fifo.wr_*[3]", "u_sd_front.u_wdata_fifo.rd_*[3]", "u_sd_front.u_wdata_fifo.wr_*[3]", "u_sd_front.u_cmd_fifo.rd_gray", "u_sd_front.u_cmd_fifo.wr_gray", "u_sd_front.u_rdata_fifo.rd_gray", "u_sd_front.u_rdata_fifo.wr_gray", "u_sd_front.u_resp_fifo.rd_gray", "u_sd_front.u_resp_fifo.wr_gray", "u_sd_front.u_wdata_fifo.rd_gray", "u_sd_front.u_wdata_fifo.wr_gray"]
+reason = "ring request and acknowledge levels of the two-phase toggle handshake, the SD mode level, and the Gray pointers of the four SD FIFOs, each into a two-flop synchronizer of the receiving clock; the top bit of a Gray pointer equals the binary pointer's top bit, so the top bits are named by a pattern that takes both registers"
 
 [[crossing]]
 scheme = "reset"
