@@ -18,10 +18,11 @@ setup on 36 endpoints, +0.010 ns of hold, 8 antenna nets and three sram pins
 over their slew or capacitance limits, and routing passes. A full sign-off
 run on route 9 passes equivalence, crossings and LVS. The project's clock
 report gives 2.922 ns of insertion delay and 0.431 ns of skew at slow on eco
-12. The open items stand in ``signoff/pending`` under ``slot_claim_slack``,
-``routing``, ``grt_setup``, ``electrical_pins``, ``make_signoff``,
-``revisions``, ``mixed_page_rate`` and ``floorplan_utilization`` (`Open
-items`_). Where a figure below names an earlier layout (route 1 to eco 7c),
+12. Both revisions are laid out on route 9 and keep its slack and electrical
+misses. The open items stand in ``signoff/pending``, each failing sign-off
+item of ``nfe``, ``nfe_reva`` and ``nfe_revb`` under its own key, with
+``slot_claim_slack``, ``make_signoff``, ``mixed_page_rate`` and
+``floorplan_utilization`` (`Open items`_). Where a figure below names an earlier layout (route 1 to eco 7c),
 it belongs to the RTL before the port-level repairs. Figures below name the run that
 produced them.
 They all come from layouts that are not signed off, and those from a
@@ -820,49 +821,50 @@ netlist and floorplan take any of the three levels unchanged.
      - about 80 gates and two flops in ``prp_walker``, on clock leaves kept
        free for them and stitched into the nearest scan chain
 
-Revision A depends on the slack kept on the slot claim, which is +0.683 ns
-after placement against the 2.0 ns planned for it (`Open items`_).
+Revision A depends on the slack kept on the slot claim, which is +0.220 ns
+at sign-off on route 9 against the 2.0 ns planned for it, and misses by
+1.247 ns on revision A's layout (`Open items`_).
 
-.. list-table:: Revision results
+.. list-table:: Revision results (route 9's database, sign-off's checks; runs/route9.rst)
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - figure
-     - ``nfe`` (route 1)
+     - ``nfe`` (route 9)
      - ``nfe_reva``
      - ``nfe_revb``
    * - sign-off verdict
-     - SIGNOFF FAIL
-     - to be filled from its sign-off run
-     - to be filled from its sign-off run
+     - no full run to a verdict here; antenna, electrical and slack fail
+     - not run in full; slack and electrical fail
+     - not run in full; slack, electrical and cells_added fail
    * - setup WNS, slow corner
-     - -2.203 ns
-     - to be filled from its sign-off run
-     - to be filled from its sign-off run
-   * - hold WNS, fast corner
-     - -0.022 ns
-     - to be filled from its sign-off run
-     - to be filled from its sign-off run
+     - -0.847 ns
+     - -1.247 ns
+     - -0.860 ns
+   * - hold WNS
+     - -0.193 ns (slow), -0.051 ns (fast)
+     - -0.193 ns (slow), -0.051 ns (fast)
+     - -0.193 ns (slow), -0.051 ns (fast)
    * - cells added (at most 200)
      -
-     - to be filled from its sign-off run
-     - to be filled from its sign-off run
+     - 124
+     - 278
    * - instances moved (at most 2%)
      -
-     - to be filled from its sign-off run
-     - to be filled from its sign-off run
-   * - equivalence with the patched RTL
-     -
-     - to be filled from its sign-off run
-     - to be filled from its sign-off run
+     - 0
+     - 0
+   * - antenna nets
+     - 1
+     - 0
+     - 0
    * - static IR drop, ``VDD`` / ``VSS``
-     - 0.083% / 0.072%
-     - to be filled from its sign-off run
-     - to be filled from its sign-off run
-   * - scan flops
-     - 14,875
-     - to be filled from its sign-off run
-     - to be filled from its sign-off run
+     - not run
+     - not run
+     - 0.100% / 0.153%
+   * - scan flops (chains shift)
+     - 17,271
+     - 17,271
+     - 17,274
 
 
 Open items
@@ -875,7 +877,7 @@ are:
 * The block is not signed off. On eco 12, the latest repair of route 9,
   setup misses by 0.295 ns at sign-off on 36 endpoints, 8 nets break the
   antenna rule and three sram pins are over their slew or capacitance limits
-  (``grt_setup``, ``routing``, ``electrical_pins``). Hold, recovery and
+  (``nfe:slack:setup/*``, ``nfe:antenna:nets``, ``nfe:electrical:*``). Hold, recovery and
   removal pass in both modes.
 * The routed tree of eco 12 has 2.922 ns of insertion delay and 0.431 ns of
   skew at slow, within the limits at every corner. A top that balances its
@@ -891,7 +893,9 @@ are:
 * ``make signoff`` has not run end to end from a clean checkout
   (``make_signoff``).
 * Neither revision is signed off, and neither has a full sign-off run that
-  reached a verdict (``revisions``).
+  reached a verdict. On route 9 revision A misses setup by 1.247 ns on the
+  slot claim, and revision B adds 278 cells against the goal of 200 and
+  leaves 11 drivers over the fanout limit (``nfe_reva:*``, ``nfe_revb:*``).
 * ``make views`` builds the LEF abstract, Liberty, netlist, SPEF and SDC
   views of a final database. They were built for route 1 and for eco 6
   (``FLOW_BUILD=build/r12 FINAL=7_eco``, each view file made by name, since

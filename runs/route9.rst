@@ -168,10 +168,110 @@ The project's clock report with sign-off's SPEF passes on both:
 The scan shift passes on both final netlists (10 chains, 17,271 flops,
 4,204 shift cycles).
 
+Rebuild and sign-off items of route 9
+-------------------------------------
+
+Route 9 was built again from the committed flow (``make grt THREADS=6``,
+then ``make final picture-final THREADS=10``): place 46 ended at -0.045 ns,
+grt 43 at -0.927 and -0.068 ns with no overflow after repair, and the route
+stage at 0 router violations and 1 antenna net after three diode rounds,
+3,305,008 um2 (68%), as before. Sign-off's parasitics, slack, electrical and
+antenna checks on that ``6_final`` (``-j 5``) gave the figures of the table
+above, item by item::
+
+   FAIL  antenna   fail nets: mwd_data[54] on Metal2 at _137799_/A1 (ratio 220.30, at most 200.00)
+   FAIL  electrical   11 of 19 items passed
+           slew/{func,shift}/slow_1p08V_125C: 43 pins over; worst ANTENNA_766/A 2.624 ns (at most 2.507)
+           capacitance/{func,shift}/slow_1p08V_125C: 4 pins over; worst u_stage_xbar.w0_bank_data[230]$_DFF_PN0_/Q 322.9 fF (at most 300)
+           slew/{func,shift}/typ_1p20V_25C: 1 pins over; u_prp_walker.prp_cache_hi.u_macro/A_DIN[24] 0.5064 ns (at most 0.476)
+           slew/{func,shift}/fast_1p32V_m40C: 2 pins over; A_DIN[24] 0.4102 ns, A_DIN[27] 0.3849 ns (at most 0.38)
+   FAIL  slack   32 of 39 items passed
+           setup/func/slow_1p08V_125C: -0.84742 ns; 96 of 36873 endpoints miss, by 15.42 ns in all
+           hold/{func,shift}/{slow,typ,fast}: -0.19335, -0.094207, -0.051248 ns into u_cq_writer.cq_stage.u_macro/A_DIN[5]
+   PASS  parasitics
+
+Each failing item stands in ``signoff/pending`` under its own key
+(``nfe:antenna:nets``, ``nfe:electrical:slew/*`` and ``capacitance/*``,
+``nfe:slack:setup/*`` and ``hold/*``), and a second run of the same checks
+with those rows ended ``open: antenna, slack, electrical``.
+
 Revisions on route 9
 --------------------
 
-``make reva-layout`` and ``make revb-layout`` with ``BASE_STAGE=6_final``
-copied the patched logic into route 9's database. Revision A adds 124 cells
-(no flop) by substitution at two sites, removes no dead cell and moves none
-of the 95,020 placed cells of the base; 164 nets lose their wires.
+``make reva-layout BASE_STAGE=6_final THREADS=4`` and ``make revb-layout
+BASE_STAGE=6_final THREADS=5`` (stage of commit ac6d4e1) copied the patched
+logic into the rebuilt route 9 database, side by side::
+
+   revision A: 124 cells added (0 flops), 0 dead cells removed
+   revision A: 134 fillers removed, 0 of 95020 placed cells of the base moved
+   revision A: detailed route 1346 s, 0 violations
+   revision A: antenna rounds 1 to 3, 1 diode on 1 net each, 0 violations
+   revision A: cells added 127 (0 by repair), cells removed 0, cells moved 0 of 95020, nets rerouted 164, router violations 0, antenna nets 1
+   antenna: 7_reva has 1 nets over the antenna limit (mwd_data[54], lifted two layers), 0 after its round
+   revision B: group of 91 points (u_prp_walker.region_busy[8]/D ...), 1700 gates, 915 sites, 0 points put right by substitution
+   revision B: 270 cells added (3 flops), 249 dead cells removed
+   revision B: repair of the new nets added 8 buffers and sized up 3 cells
+   revision B: 355 fillers removed, 0 of 94771 placed cells of the base moved
+   revision B: detailed route 1178 s, 0 violations
+   revision B: antenna round 1, 24 diodes on 12 nets; rounds 2 and 3, 1 diode on 1 net each; 0 violations
+   revision B: cells added 304 (8 by repair), cells removed 249, cells moved 0 of 94771, nets rerouted 697, router violations 0, antenna nets 1
+   antenna: 7_revb has 1 nets over the antenna limit (mwd_data[54]), 0 after its round
+
+In both the net left over the limit is the base's own ``mwd_data[54]``,
+which the antenna stage lifts. Revision B's new flops carry the database's
+escaped names (``u_cmd_exec.issue_note_status\[0\]$_DFFE_PN0P_``) and
+join chains of clk_core; the scan shift passes on both revisions' final
+netlists (revision A 17,271 flops and 4,204 shift cycles, revision B
+17,274 flops and 4,208 cycles, 10 chains each).
+
+Sign-off's crossings, frozen, parasitics, slack, electrical, antenna,
+routing, power, IR, goals and placement checks on revision B (``-j 6``)
+gave::
+
+   PASS  placement, antenna, crossings (10 of 10), frozen (8 of 8), parasitics (3 of 3), routing
+   PASS  power        5 of 5 items passed; 126.9 mW
+   PASS  ir           drop/VSS 0.15283 % (1.83 mV), drop/VDD 0.099833 % (1.2 mV), at most 3
+   FAIL  electrical   5 of 19 items passed
+           fanout/{func,shift}/{slow,typ,fast}: 11 pins over; worst wire14035/X 16 (at most 8), tree__099873__0_1701/X 11
+           slew/{func,shift}/slow_1p08V_125C: 44 pins over; worst ANTENNA_766/A 2.624 ns (at most 2.507)
+           capacitance/{func,shift}/slow_1p08V_125C: 3 pins over; worst u_stage_xbar.w0_bank_data[230]$_DFF_PN0_/Q 322.9 fF
+           slew/{func,shift}/typ_1p20V_25C: 3 pins over; worst u_prp_walker.prp_cache_hi.u_macro/A_DIN[29] 0.5592 ns (at most 0.476)
+           slew/{func,shift}/fast_1p32V_m40C: 3 pins over; worst A_DIN[29] 0.4589 ns (at most 0.38)
+   OPEN  slack        32 of 39 items passed
+           setup/func/slow_1p08V_125C: -0.85993 ns, u_cmd_exec.event_state[0]$_DFFE_PN0P_/Q to u_prp_walker.work_position[11]$_DFF_PN0_/D;
+           94 of 36879 endpoints miss, by 16.63 ns in all
+           hold: -0.19296, -0.093982 and -0.051123 ns into u_cq_writer.cq_stage.u_macro/A_DIN[5]
+   ERROR goals        2 of 4 items passed: cells_added 278 (at most 200); bench_page_cycles has no figure, since the bench was not run
+   figures: cells_added 278, cells_removed 249, cells_resized 0, cells_moved 0, cells_moved_pct 0
+
+Each failing item of both revisions stands in ``signoff/pending`` under its
+own key. The goals check needs the bench's page figure, which only a full
+run measures.
+
+Revision B's fanout misses come from the stage itself: a patched net that
+equals a net of the base is taken from that net, which gains the new loads
+with no bound on its fanout, and only the nets that new cells drive are
+split and sized. Eleven drivers end over the fanout limit of 8, the worst
+the repair buffer ``wire14035`` with 16 loads and the tree buffer
+``tree__099873__0_1701`` with 11 (``nfe_revb:electrical:fanout/*``). Its
+cells added (278 at sign-off's count; the stage counts 304: 270 copied
+and new cells, 8 repair buffers and 26 diodes) are over the goal of 200,
+since its 96 changed points (``prp_walker``'s list check and ``cmd_exec``'s
+note status) form one group of 91 whose search finds no substitution, and
+the cones of 97 points are copied (``nfe_revb:goals:cells_added``).
+
+The same checks but power and IR on revision A (``-j 6``) gave::
+
+   PASS  placement, crossings (10 of 10), antenna, frozen (7 of 7), parasitics, routing
+   OPEN  electrical   11 of 19 items passed (the base's slew and capacitance misses, same pins and figures)
+   OPEN  slack        32 of 39 items passed
+           setup/func/slow_1p08V_125C: -1.2469 ns, u_slot_mgr.busy[11]$_DFF_PN0_/Q to u_slot_mgr.credit_count[4]$_DFF_PN0_/D;
+           110 of 36873 endpoints miss, by 22.78 ns in all
+           hold: -0.19335, -0.094207 and -0.051248 ns as the base
+   ERROR goals        3 of 4 items passed: bench_page_cycles has no figure, since the bench was not run
+   figures: cells_added 124, cells_removed 0, cells_resized 0, cells_moved 0, cells_moved_pct 0
+
+Sign-off counts 124 cells added, the stage 127 with its three diodes.
+Revision A's setup miss is its own: the admin reserve's gates go onto the
+one-cycle slot claim, which keeps +0.220 ns in the base, and the revision
+stage copies them in at their loads' centre without timing repair.
